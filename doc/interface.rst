@@ -1,0 +1,426 @@
+Interface of tocantins-dtc
+==========================
+
+tocantins-dtc takes sixteen AXI4-Stream lanes of unpacked stubs from the link
+receivers of one tracker back-end board, converts each stub to global
+coordinates, tests it against eight output regions and sends a copy to every
+output lane whose region it matches. Each output lane carries the stubs of one
+bunch crossing followed by a trailer with their count, crossing after
+crossing. Tables and windows are loaded over AXI4-Lite.
+
+This note gives what is seen at the ports and registers of ``dtc_top``, and at
+the boundary of the input partition ``dtc_part``. Every rule that the
+testbench and the reference model rely on is stated here once.
+
+Parameters
+----------
+
+=============  =======  ============================================
+name           value    meaning
+=============  =======  ============================================
+``PHI_BITS``   14       precision of global phi inside the block
+=============  =======  ============================================
+
+Phi is carried in a 16-bit field at the ports and in the registers. The block
+uses the upper ``PHI_BITS`` bits of every phi value that it reads, and writes
+phi left-aligned with zeros below.
+
+Clocks and resets
+-----------------
+
+=============  =====  ==================================================
+port           dir    description
+=============  =====  ==================================================
+``clk``        in     core clock, 850 MHz (1.176 ns)
+``rst_n``      in     core reset, active low
+``cfg_rst_n``  in     configuration reset, active low
+``cfg_clk_out`` out   AXI4-Lite clock, every other ``clk`` pulse (425 MHz)
+=============  =====  ==================================================
+
+``cfg_clk_out`` is the block's internal ``cfg_clk`` forwarded to the
+AXI4-Lite master. It rises on every second rising edge of ``clk``. It keeps
+running during either reset. When either reset is asserted, the phase of
+``cfg_clk`` is reloaded, so one ``cfg_clk`` period may be three ``clk``
+periods long. No period is ever shorter than two.
+
+Both resets are sampled by ``clk`` through two flip-flops, on assertion and on
+release alike. A reset pulse must be held low for at least 8 ``clk`` cycles.
+
+* ``rst_n`` resets the stub path: input lanes, allocators, partition FIFOs,
+  transport, merge and output lanes, and the lane status. It must also reset
+  the far end of every input and output link (the link partners share it).
+  Tables, windows, ``r_ref``, ``k`` and the lane enables keep their values.
+* ``cfg_rst_n`` resets the AXI4-Lite interface, the configuration registers
+  (windows, ``r_ref``, ``k``, lane enables) and their copies in the
+  partitions. Stubs already inside the block are still delivered. Tables are
+  never cleared.
+
+While a reset is asserted, and until it has passed the synchronizer, no port
+completes a transfer for the logic behind it:
+
+* ``in_tready`` is low while either reset is active, and while the lane is
+  disabled.
+* ``out_tvalid`` is low while ``rst_n`` is active.
+* The AXI4-Lite ports complete no handshake while ``cfg_rst_n`` is active.
+  While ``rst_n`` alone is active, an access to a lane status register is
+  held (``arready`` or ``awready`` stays low) until the core reset has ended.
+  Every other register can be accessed during a core reset.
+
+Input lanes
+-----------
+
+Lane ``n`` (0 to 15) uses ``in_tdata[64n+63:64n]``, ``in_tvalid[n]``,
+``in_tlast[n]`` and ``in_tready[n]``. It belongs to partition ``n/4`` as its
+lane ``n%4``. A beat is transferred on a rising edge of ``clk`` with
+``in_tvalid`` and ``in_tready`` both high. ``in_tready`` is driven from a
+register.
+
+======== ======== ===============================================
+bits     name     meaning
+======== ======== ===============================================
+63       valid    the beat carries a stub
+62:55    bx       crossing number
+54:50    module   module index, selects the table entry
+49:39    strip    strip number, unsigned, centre at 1024
+38:34    column   column (barrel) or ring (endcap) index
+33:30    bend     bend, passed through unchanged
+29:0     --       ignored
+======== ======== ===============================================
+
+``in_tlast`` marks the last beat of a crossing. A beat with ``valid`` low and
+``in_tlast`` high closes a crossing without adding a stub, so an empty
+crossing is a single such beat. A beat with ``valid`` and ``in_tlast`` both
+low carries nothing and is dropped. Every beat of a crossing carries the same
+``bx``. The lanes of one partition are expected to close the same crossings in
+the same order.
+
+Module table
+~~~~~~~~~~~~
+
+Each lane has a table of 32 entries of 46 bits, one per module.
+
+======== ============== =================================================
+bits     name           meaning
+======== ============== =================================================
+15:0     phi_offset     phi of the module's strip 1024 (16-bit field)
+25:16    pitch          strip pitch over radius, unsigned
+34:26    r              radius, unsigned
+43:35    z              z, signed
+44       endcap         0 barrel, 1 endcap
+45       --             reserved, write 0
+======== ============== =================================================
+
+Conversion
+~~~~~~~~~~
+
+All arithmetic is on integers, with ``P = PHI_BITS``.
+
+* ``offset = phi_offset[15:16-P]``
+* ``delta = (strip - 1024) * pitch``, a signed 22-bit product
+* ``phi = (offset + (delta >>> (22 - P))) mod 2**P``, where ``>>>`` is an
+  arithmetic shift (rounding towards minus infinity)
+* barrel: ``r = r_table``, ``z = z_table + column``
+* endcap: ``r = r_table + column``, ``z = z_table``
+
+``r`` is a 10-bit unsigned and ``z`` a 10-bit signed number. Neither can
+overflow.
+
+Window test
+~~~~~~~~~~~
+
+Region ``m`` (0 to 7) has the window ``phi_min``, ``phi_max``, ``z_min``,
+``z_max``. The region index is ``4*nonant + 2*sector + half``: bit 0 selects
+the r-z half, bit 1 the phi sector and bit 2 the nonant. The phi window is
+widened on both sides by the curvature allowance
+
+* ``allow = ((k * abs(r - r_ref)) >> 2) >> (16 - P)``
+
+and the stub matches region ``m`` when all four of these hold, compared as
+unsigned ``P+1``-bit numbers for phi and as signed numbers for z:
+
+* ``phi + allow >= phi_min[15:16-P]``
+* ``phi <= phi_max[15:16-P] + allow``
+* ``z >= z_min``
+* ``z <= z_max``
+
+The eight results form the match mask, bit ``m`` for region ``m``. Phi
+windows do not wrap around.
+
+Routing and order
+~~~~~~~~~~~~~~~~~
+
+A stub is sent to every output whose bit is set in its match mask, once. A
+stub with an empty mask is discarded and counted in its lane's status.
+
+Output ``m`` carries the crossings in the order in which the input lanes close
+them. Within one crossing the order of stubs on an output is free: stubs of
+one input lane keep their order, but stubs of different lanes may interleave
+in any way. The testbench compares each crossing of each output as a set.
+
+Output lanes
+------------
+
+Output ``m`` (0 to 7) uses ``out_tdata[64m+63:64m]``, ``out_tvalid[m]``,
+``out_tlast[m]`` and ``out_tready[m]``. ``out_tdata`` and ``out_tlast`` hold
+their value while ``out_tvalid`` is high and ``out_tready`` is low.
+``out_tvalid`` never falls without a transfer, except by ``rst_n``.
+
+Stub word (``out_tlast`` low):
+
+======== ========== ==========================================
+bits     name       meaning
+======== ========== ==========================================
+63       trailer    0
+62:55    bx         crossing number of the stub's input beat
+54:51    lane       input lane 0 to 15
+50:35    phi        global phi, ``phi << (16 - P)``
+34:25    r          radius
+24:15    z          z, signed
+14:11    bend       bend of the input beat
+10:3     mask       the stub's match mask
+2:0      --         zero
+======== ========== ==========================================
+
+Trailer word (``out_tlast`` high), one per crossing and output, also for an
+output that got no stub of that crossing:
+
+======== ========== ==========================================
+bits     name       meaning
+======== ========== ==========================================
+63       trailer    1
+62:55    bx         crossing number of partition 0's marker
+54:16    --         zero
+15:0     count      stubs sent on this output in this crossing
+======== ========== ==========================================
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+Without contention, a stub leaves on its output at most 18 ``clk`` cycles after
+its input handshake: 18 cycles is the largest allowed distance between the
+input and output handshake edges, with ``out_tready`` high. With all sixteen
+lanes saturated, 1.25 copies per stub on average spread evenly over the
+outputs, crossings of about 32 stubs per lane and ``out_tready`` high, the
+block delivers at least 5.2 stubs per cycle.
+
+AXI4-Lite
+---------
+
+The register file is an AXI4-Lite slave on ``cfg_clk`` (``cfg_clk_out``),
+with 16-bit byte addresses and 32-bit data.
+
+=================  =====  =====================================
+port               dir    width
+=================  =====  =====================================
+``cfg_awvalid``    in     1
+``cfg_awready``    out    1
+``cfg_awaddr``     in     16
+``cfg_wvalid``     in     1
+``cfg_wready``     out    1
+``cfg_wdata``      in     32
+``cfg_wstrb``      in     4
+``cfg_bvalid``     out    1
+``cfg_bready``     in     1
+``cfg_bresp``      out    2
+``cfg_arvalid``    in     1
+``cfg_arready``    out    1
+``cfg_araddr``     in     16
+``cfg_rvalid``     out    1
+``cfg_rready``     in     1
+``cfg_rdata``      out    32
+``cfg_rresp``      out    2
+=================  =====  =====================================
+
+The slave takes one write and one read at a time. A write's address and data
+may arrive in either order or together. ``cfg_wstrb`` is ignored: every write
+writes the whole register. Address bits 1:0 are ignored. Unused register bits
+read as zero. Accesses to an address outside the map complete with
+``DECERR`` (``2'b11``) and change nothing. Every other access completes with
+``OKAY``.
+
+Register map
+~~~~~~~~~~~~
+
+==================  ======  ==========================================
+address             access  register
+==================  ======  ==========================================
+0x0000 + 0x100*n    W       lane ``n`` table, entry ``e`` low word at
++ 8*e                       ``+0`` (bits 31:0 of the entry)
+0x0004 + 0x100*n    W       entry ``e`` high word (bits 45:32 of the
++ 8*e                       entry in ``wdata[13:0]``); writes the entry
+0x1000 + 0x10*m     RW      region ``m`` ``phi_min``, bits 15:0
+0x1004 + 0x10*m     RW      region ``m`` ``phi_max``, bits 15:0
+0x1008 + 0x10*m     RW      region ``m`` ``z_min``, bits 9:0, signed
+0x100C + 0x10*m     RW      region ``m`` ``z_max``, bits 9:0, signed
+0x1080              RW      ``r_ref``, bits 9:0
+0x1084              RW      ``k``, bits 7:0
+0x1088              RW      lane enables, bit ``n`` for lane ``n``
+0x1100 + 4*n        R/W1C   lane ``n`` status
+==================  ======  ==========================================
+
+Tables are write-only and read as zero. The low word of a table entry is held
+in the register file until a high word is written, which writes the 46-bit
+entry with the held low word. All configuration registers reset to zero with
+``cfg_rst_n``.
+
+Lane status:
+
+======== =========== ======================================================
+bits     name        meaning
+======== =========== ======================================================
+6:0      count       stubs of the current crossing that have left the
+                     lane's head (sent or discarded), saturating at 127
+7        --          reserved, reads zero
+14:8     last_count  ``count`` of the last closed crossing
+15       --          zero
+23:16    last_bx     crossing number of the last closed crossing
+24       bx_error    sticky: the lanes of this lane's partition closed a
+                     crossing with different crossing numbers. Writing 1
+                     clears it for the whole partition.
+31:25    unmatched   stubs discarded with an empty mask, saturating at 127
+======== =========== ======================================================
+
+The lane status resets with ``rst_n``.
+
+Writes during traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane accepts nothing until its enable bit is set, which software does after
+it has written every entry of the lane's table. A disabled lane does not take
+part in closing crossings in its partition.
+
+A table or window write may arrive while stubs are in flight. Stubs accepted
+at the input after the write's response (``cfg_bvalid``) use the new value.
+Stubs accepted before the write's address handshake may use the old or the
+new value. A read and a write of one table entry in the same cycle read the
+old entry.
+
+Test
+----
+
+=============  =====  ==================================================
+port           dir    description
+=============  =====  ==================================================
+``test_mode``  in     1 in scan modes: ``cfg_clk`` gate held open
+``scan_en``    in     scan shift enable
+``scan_in``    in     8 chain inputs
+``scan_out``   out    8 chain outputs
+=============  =====  ==================================================
+
+In functional mode ``test_mode`` and ``scan_en`` are low. In shift mode both
+are high and ``clk`` runs at 100 MHz. The eight chains are stitched in the
+layout, so the RTL drives ``scan_out`` low.
+
+Partition boundary
+------------------
+
+Each ``dtc_part`` holds four lanes, an allocator and eight FIFOs, one per
+output. Every port is on ``clk``. Its resets ``rst_n`` and ``cfg_rst_n`` come
+from the top's synchronizers.
+
+=====================  =====  =====  ========================================
+port                   dir    width  description
+=====================  =====  =====  ========================================
+``clk``                in     1      core clock
+``rst_n``              in     1      synchronized core reset
+``cfg_rst_n``          in     1      synchronized configuration reset
+``in_tdata``           in     256    lanes 0 to 3 of the partition
+``in_tvalid``          in     4
+``in_tlast``           in     4
+``in_tready``          out    4
+``xfer_push``          out    8      a word entered FIFO ``f``
+``xfer_mark``          out    8      that word is a marker
+``xfer_pop``           in     8      pop FIFO ``f``
+``xfer_data``          out    256    four return buses
+``reg_wr``             in     1      configuration write strobe
+``reg_addr``           in     10     configuration write address
+``reg_wdata``          in     46     configuration write data
+``reg_rsel``           in     2      lane whose status is returned
+``reg_rdata``          out    32     lane status
+``trace_grant``        out    4      grant vector, registered
+``scan_en``            in     1
+``scan_in``            in     8
+``scan_out``           out    8
+=====================  =====  =====  ========================================
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Counted in rising edges of ``clk``, a stub accepted at edge 1 enters the
+lane's input slice, its table entry is read at edge 2 and registered at edge 3,
+it is converted at edges 4 and 5, window-tested at edges 6 and 7 and enters the
+lane's two-entry head queue at edge 8. From the cycle after edge 8 it can be
+granted.
+
+Exactly, per lane and cycle:
+
+* The input slice holds up to two beats. ``in_tready`` is high when the slice
+  holds fewer than two beats, the lane is enabled and neither reset is
+  active, all taken from registers.
+* The pipeline from the slice to the head queue advances in a cycle when the
+  head queue held fewer than two entries at the start of that cycle. When it
+  advances, every stage passes its item on, and the slice releases one item.
+* A beat with a stub and ``in_tlast`` yields two items, the stub and then an
+  end-of-crossing token, in consecutive advancing cycles. A beat with
+  ``in_tlast`` and no stub yields a token. A beat with neither yields nothing
+  and leaves the slice as it enters the pipeline's first stage.
+* A head item that is a stub with an empty mask is discarded in the cycle that
+  it is at the front of the head queue, without arbitrating.
+
+Allocator
+~~~~~~~~~
+
+In every cycle the allocator looks at the front item of each lane's head
+queue, the eight full flags and a rotating pointer ``ptr`` (0 to 3, reset 0).
+
+* Stub grants. The lanes are visited in the order ``ptr``, ``ptr+1``,
+  ``ptr+2``, ``ptr+3`` (mod 4). A lane whose front item is a stub with mask
+  ``M`` is granted when ``M`` has no bit set in the full flags and no bit set
+  in the masks of lanes granted before it in this cycle. A granted stub is
+  written into the FIFO of every output in ``M``, and leaves the head queue.
+* Pointer. After a cycle with at least one stub grant, ``ptr`` becomes one
+  past the first lane granted in the visiting order. Otherwise it stays.
+* Markers. When the front item of every enabled lane is a token, at least one
+  lane is enabled and no full flag is set, one marker word is written into all
+  eight FIFOs and every token leaves its head queue. No stub is granted in that
+  cycle.
+* ``trace_grant`` shows in each cycle the stub grants of the cycle before,
+  bit ``i`` for lane ``i``.
+
+The marker word has bit 63 set, the crossing number of the lowest enabled
+lane's token in bits 62:55 and zeros elsewhere. Inside the partition a stub
+word has the format of the output stub word with the lane number within the
+partition in bits 52:51 and zeros in bits 54:53; the top fills in the
+partition number.
+
+FIFOs and transport
+~~~~~~~~~~~~~~~~~~~
+
+Each FIFO holds 64 words. Its occupancy counts the word in the write stage:
+it rises at the end of the cycle in which a word is granted into the FIFO and
+falls at the end of the cycle in which the top pops it. The full flag of FIFO
+``f`` comes from a register and is high in exactly the cycles in which the
+occupancy is 64.
+
+* A word granted in cycle ``t`` is pushed: ``xfer_push[f]`` is high in cycle
+  ``t+1``, with ``xfer_mark[f]`` high when the word is a marker.
+* ``xfer_pop[f]`` high in cycle ``t`` pops the oldest word of FIFO ``f``,
+  whose push the top has already seen. The word appears on return bus
+  ``j = f/2`` (``xfer_data[64j+63:64j]``) in cycle ``t+2``. At most one of ``xfer_pop[2j]`` and
+  ``xfer_pop[2j+1]`` is high in a cycle.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+``reg_wr`` is high for one cycle per write, with ``reg_addr`` and
+``reg_wdata`` valid in that cycle.
+
+``reg_addr[9:8]`` chooses the space: 0 tables (``[6:5]`` lane, ``[4:0]``
+entry), 1 windows (``[4:2]`` region, ``[1:0]`` field in the order
+``phi_min``, ``phi_max``, ``z_min``, ``z_max``), 2 other settings (``[1:0]``:
+0 ``r_ref``, 1 ``k``, 2 the partition's four lane enables), 3 status clear
+(``reg_wdata[0]`` set clears the partition's ``bx_error``). Settings other
+than tables reset with ``cfg_rst_n``.
+
+``reg_rdata`` holds the status of lane ``reg_rsel``, one cycle after
+``reg_rsel`` is applied.

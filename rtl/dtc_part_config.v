@@ -10,7 +10,7 @@ module dtc_part_config #(
   input      [45:0]           reg_wdata,
   input      [1:0]            reg_rsel,
   input      [127:0]          status,
-  output reg [31:0]           reg_rdata,
+  output     [31:0]           reg_rdata,
   output     [3:0]            table_write,
   output                      bx_error_clear,
   output reg [8*PHI_BITS-1:0] phi_min,
@@ -87,8 +87,14 @@ module dtc_part_config #(
   end
 
   // STATUS READ
+  // Bit 15 of every status word is zero and is not stored.
+  wire [31:0] status_selected = status[32*reg_rsel +: 32];
+  reg  [30:0] status_read;
+
   always @(posedge clk) begin
-    reg_rdata <= status[32*reg_rsel +: 32];
+    status_read <= {status_selected[31:16], status_selected[14:0]};
   end
+
+  assign reg_rdata = {status_read[30:15], 1'b0, status_read[14:0]};
 
 endmodule

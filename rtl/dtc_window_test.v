@@ -38,7 +38,8 @@ module dtc_window_test #(
   reg [PHI_BITS-1:0] allow_phi;
   reg [9:0]          allow_radius;
   reg [9:0]          allow_z;
-  reg [PHI_BITS-1:0] allowance;
+  reg [12:0]         curvature_low;
+  reg [12:0]         curvature_high;
   reg [7:0]          z_inside;
 
   integer region;
@@ -58,8 +59,11 @@ module dtc_window_test #(
     end
   end
 
-  // CURVATURE ALLOWANCE
-  wire [17:0] curvature = k * point_distance;
+  // CURVATURE PARTIAL PRODUCTS
+  // The product k * abs(r - r_ref) is split on the distance into two 5-bit
+  // halves, which the second stage adds before the phi compares.
+  wire [12:0] partial_low = k * point_distance[4:0];
+  wire [12:0] partial_high = k * point_distance[9:5];
 
   // Z WINDOWS
   reg [7:0] z_match;
@@ -85,9 +89,14 @@ module dtc_window_test #(
     allow_phi <= point_phi;
     allow_radius <= point_radius;
     allow_z <= point_z;
-    allowance <= curvature[17:ALLOW_SHIFT];
+    curvature_low <= partial_low;
+    curvature_high <= partial_high;
     z_inside <= z_match;
   end
+
+  // CURVATURE ALLOWANCE
+  wire [17:0]         curvature = {curvature_high, 5'b00000} + {5'b00000, curvature_low};
+  wire [PHI_BITS-1:0] allowance = curvature[17:ALLOW_SHIFT];
 
   // PHI WINDOWS
   // Both bounds are compared against phi moved by the allowance, so that

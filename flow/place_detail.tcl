@@ -12,6 +12,10 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 repair_design
 
+# Setup is repaired against ideal clocks here, because the allocator loop and the window adders miss without it.
+estimate_parasitics -placement
+repair_timing -setup
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

@@ -207,12 +207,18 @@ if {$level eq "dtc_part"} {
 # SCAN CHAINS
 # Each chain runs from scan_in[n] through SI and QN of the scan flops, lockup latches and, at the top, the partitions'
 # own chains, to scan_out[n].
-proc next_stage {net} {
-    set buffers {}
+# Repair may put the next stage behind buffers or inverter pairs that also serve functional loads, so the search
+# follows them and takes a stage only behind an even number of inverters.
+proc next_stage {net {inverted 0} {depth 0}} {
+    set repeaters {}
     foreach iterm [$net getITerms] {
         set pin [[$iterm getMTerm] getName]
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master -> kind]} {
+            lappend repeaters [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+        }
+        if {$inverted} continue
         if {$pin eq "SI" && [string match SDFH* $master]} {
             return [list flop $inst [[$inst findITerm QN] getNet]]
         }
@@ -222,19 +228,21 @@ proc next_stage {net} {
         if {[regexp {^scan_in\[(\d+)\]$} $pin -> index] && [[$inst getMaster] isBlock]} {
             return [list block $inst [[$inst findITerm "scan_out\[$index\]"] getNet]]
         }
-        if {([string match BUF* $master] || [string match HB* $master]) && $pin eq "A"} {
-            lappend buffers [[$inst findITerm Y] getNet]
+    }
+    if {!$inverted} {
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [list port $bterm NULL]
+            }
         }
     }
-    foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-            return [list port $bterm NULL]
-        }
+    if {$depth >= 6} {
+        return {}
     }
-    # Repair may have put the next stage behind buffers that also serve functional loads.
-    foreach buffered $buffers {
-        if {$buffered eq "NULL"} continue
-        set stage [next_stage $buffered]
+    foreach repeater $repeaters {
+        lassign $repeater output parity
+        if {$output eq "NULL"} continue
+        set stage [next_stage $output $parity [expr {$depth + 1}]]
         if {$stage ne {}} {
             return $stage
         }
@@ -270,7 +278,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         if {$net eq "NULL"} break
     }
     if {$end ne "scan_out\[$chain\]"} {
-        fail "chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\]"
+        fail "chain $chain from scan_in\[$chain\] stops at net [expr {$net eq "NULL" ? "-" : [$net getName]}] after $length flops"
     }
     if {[info exists ::env(SYNC_FIRST_STAGES)]} {
         foreach pattern $::env(SYNC_FIRST_STAGES) {

@@ -65,7 +65,7 @@ module dtc_part_fifo #(
     end
   end
 
-  // Payload fields: bx, lane, phi, r, z, bend, mask.
+  // MEMORY WORD
   wire [7:0]          stage_bx = stage[PAYLOAD-1 -: 8];
   wire [1:0]          stage_lane = stage[PAYLOAD-9 -: 2];
   wire [PHI_BITS-1:0] stage_phi = stage[32 +: PHI_BITS];

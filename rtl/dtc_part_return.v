@@ -1,4 +1,4 @@
-// Return register of one bus shared by two partition FIFOs.
+// Return register of the bus that two partition FIFOs have in common.
 module dtc_part_return #(
   parameter PHI_BITS = 14
 ) (

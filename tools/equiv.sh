@@ -1,0 +1,37 @@
+#!/bin/sh
+# Proves a netlist of the synthesis run equal to the RTL: tools/equiv.sh TOP NETLIST STAGES WORK RTL...
+set -e
+top=$1
+netlist=$2
+stages=$3
+work=$(realpath -m "$4")
+shift 4
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# INPUTS
+# The checker refuses inputs in its working folder and paths through links, so they go one folder below the real path.
+rm -rf "$work"
+mkdir -p "$work/in"
+libs=""
+for flavor in RVT LVT; do
+    for file in AO_${flavor}_SS_nldm_211120.lib.gz INVBUF_${flavor}_SS_nldm_220122.lib.gz \
+                OA_${flavor}_SS_nldm_211120.lib.gz SEQ_${flavor}_SS_nldm_220123.lib SIMPLE_${flavor}_SS_nldm_211120.lib.gz; do
+        libs="$libs $lib_dir/asap7sc7p5t_$file"
+    done
+done
+for macro in fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64; do
+    libs="$libs $lib_dir/$macro.lib"
+done
+lib_flags=""
+for lib in $libs; do
+    lib_flags="$lib_flags --lib $lib"
+done
+gatesyn ref --top "$top" $lib_flags --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
+cp "$netlist" "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+liberty=$(printf "'%s', " $libs | sed 's/, $//')
+sed -e "s/TOP/$top/g" -e "s|LIBERTY|$liberty|" "$(dirname "$0")/equiv.job" > "$work/job.yaml"
+
+# PROOF
+cd "$work"
+eqcheck --config job.yaml

@@ -1,0 +1,15 @@
+# THREADS
+THREADS ?= 8
+
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = THREADS=$(THREADS) gatesyn $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+PNR_RUN = laypnr -exit -no_init -threads $(THREADS)
+
+# EQUIVALENCE
+EQUIV_RUN = THREADS=$(THREADS) sh tools/equiv.sh
+
+# SIMULATION
+SIM_RUN = poppy sim

@@ -1,7 +1,6 @@
 include tools/tools.mk
 
 BUILD := build
-RTL := $(sort $(wildcard rtl/*.v))
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
@@ -34,14 +33,15 @@ endef
 # PARTITION
 PART := $(BUILD)/dtc_part
 PART_SDC := constraints/dtc_part.sdc
+PART_RTL := $(shell tclsh scripts/rtl_files.tcl dtc_part)
 PART_MACRO_LEFS := $(PLATFORM)/lef/fakeregfile_32x46.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 dtc_part_ENV = LEVEL=dtc_part BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) TOP_LAYER=M6
 
 $(PART)/stamps/synth: FORCE
-	$(call content_stamp,$@,$(SYNTH_SCRIPT) $(PART_SDC) $(RTL),$(SYNTH_RUN))
+	$(call content_stamp,$@,$(SYNTH_SCRIPT) $(PART_SDC) $(PART_RTL),$(SYNTH_RUN))
 
 $(PART)/synth.v: $(PART)/stamps/synth
-	$(SYNTH_RUN) dtc_part $(PART) $(PART_SDC) $(RTL) > $(PART)/synth.log 2>&1 || { tail -20 $(PART)/synth.log; exit 1; }
+	$(SYNTH_RUN) dtc_part $(PART) $(PART_SDC) $(PART_RTL) > $(PART)/synth.log 2>&1 || { tail -20 $(PART)/synth.log; exit 1; }
 
 dtc_part-synth: $(PART)/synth.v
 .PHONY: dtc_part-synth
@@ -71,6 +71,12 @@ dtc_part-image: $(PART)/place.png
 .PHONY: dtc_part-image
 
 dtc_part: dtc_part-report dtc_part-image
+
+$(PART)/equiv/report.json: $(PART)/synth.v tools/equiv.sh tools/equiv.job
+	$(EQUIV_RUN) dtc_part $(PART)/synth.v $(PART)/stages $(PART)/equiv $(PART_RTL) > $(PART)/equiv.log 2>&1 || { tail -5 $(PART)/equiv.log; exit 1; }
+
+dtc_part-equiv: $(PART)/equiv/report.json
+.PHONY: dtc_part-equiv
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(PART)/place.odb

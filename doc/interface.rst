@@ -55,8 +55,9 @@ release alike. A reset pulse must be held low for at least 8 ``clk`` cycles.
   partitions. Stubs already inside the block are still delivered. Tables are
   never cleared.
 
-While a reset is asserted, and until it has passed the synchronizer, no port
-completes a transfer for the logic behind it:
+A reset acts two ``clk`` cycles after its pin changes, in both directions,
+because both edges pass the synchronizer. From then until the synchronized
+reset is released, no port completes a transfer for the logic behind it:
 
 * ``in_tready`` is low while either reset is active, and while the lane is
   disabled.
@@ -72,8 +73,8 @@ Input lanes
 Lane ``n`` (0 to 15) uses ``in_tdata[64n+63:64n]``, ``in_tvalid[n]``,
 ``in_tlast[n]`` and ``in_tready[n]``. It belongs to partition ``n/4`` as its
 lane ``n%4``. A beat is transferred on a rising edge of ``clk`` with
-``in_tvalid`` and ``in_tready`` both high. ``in_tready`` is driven from a
-register.
+``in_tvalid`` and ``in_tready`` both high. ``in_tready`` is a function of
+registers alone and never depends on ``in_tvalid``.
 
 ======== ======== ===============================================
 bits     name     meaning
@@ -355,8 +356,8 @@ granted.
 Exactly, per lane and cycle:
 
 * The input slice holds up to two beats. ``in_tready`` is high when the slice
-  holds fewer than two beats, the lane is enabled and neither reset is
-  active, all taken from registers.
+  holds fewer than two beats, the lane is enabled and neither synchronized
+  reset is active (an AND of register outputs).
 * The pipeline from the slice to the head queue advances in a cycle when the
   head queue held fewer than two entries at the start of that cycle. When it
   advances, every stage passes its item on, and the slice releases one item.
@@ -382,8 +383,10 @@ queue, the eight full flags and a rotating pointer ``ptr`` (0 to 3, reset 0).
   past the first lane granted in the visiting order. Otherwise it stays.
 * Markers. When the front item of every enabled lane is a token, at least one
   lane is enabled and no full flag is set, one marker word is written into all
-  eight FIFOs and every token leaves its head queue. No stub is granted in that
-  cycle.
+  eight FIFOs and the token of every enabled lane leaves its head queue. No
+  stub is granted in that cycle. A disabled lane's token stays at its head.
+* A stub discarded for an empty mask is not a grant. It shows in no
+  ``trace_grant`` bit and does not move the pointer.
 * ``trace_grant`` shows in each cycle the stub grants of the cycle before,
   bit ``i`` for lane ``i``.
 
@@ -418,9 +421,11 @@ Configuration bus
 ``reg_addr[9:8]`` chooses the space: 0 tables (``[6:5]`` lane, ``[4:0]``
 entry), 1 windows (``[4:2]`` region, ``[1:0]`` field in the order
 ``phi_min``, ``phi_max``, ``z_min``, ``z_max``), 2 other settings (``[1:0]``:
-0 ``r_ref``, 1 ``k``, 2 the partition's four lane enables), 3 status clear
-(``reg_wdata[0]`` set clears the partition's ``bx_error``). Settings other
-than tables reset with ``cfg_rst_n``.
+0 ``r_ref``, 1 ``k``, 2 the partition's four lane enables in
+``reg_wdata[3:0]``), 3 status clear (``reg_wdata[0]`` set clears the
+partition's ``bx_error``). A write takes effect at the end of its ``reg_wr``
+cycle. When ``bx_error`` is set and cleared in the same cycle, it is set.
+Settings other than tables reset with ``cfg_rst_n``.
 
 ``reg_rdata`` holds the status of lane ``reg_rsel``, one cycle after
 ``reg_rsel`` is applied.

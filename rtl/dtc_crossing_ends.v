@@ -1,10 +1,10 @@
-// Small shift FIFO of crossing ends for one partition and output.
+// Small FIFO of crossing ends for one partition and output.
 module dtc_crossing_ends #(
-  parameter WIDTH = 6,
-  parameter DEPTH = 4
+  parameter WIDTH = 6
 ) (
   input              clk,
   input              reset_n,
+  input              scan_en,
   input              push,
   input  [WIDTH-1:0] push_value,
   input              pop,
@@ -12,51 +12,58 @@ module dtc_crossing_ends #(
   output             occupied
 );
 
-  reg [DEPTH-1:0] valid;
-  reg [WIDTH-1:0] entry [0:DEPTH-1];
+  // Four entries in a ring. Each entry has its own clock gate, because an
+  // entry is written once per crossing and held for many cycles.
+  reg [1:0] write_index;
+  reg [1:0] read_index;
+  reg [2:0] count;
 
-  // Valid bits are a thermometer code, so entry n is the last one exactly when
-  // valid[n] is set and valid[n+1] is clear.
-  wire [DEPTH:0] valid_above = {1'b0, valid};
-  wire [DEPTH-1:0] valid_below = {valid[DEPTH-2:0], 1'b1};
+  wire full = count[2];
+  wire accept = push & ~full;
 
-  // OCCUPANCY
+  // POINTERS
   always @(posedge clk) begin
     if (!reset_n) begin
-      valid <= {DEPTH{1'b0}};
-    end else if (push & ~pop & ~valid[DEPTH-1]) begin
-      valid <= {valid[DEPTH-2:0], 1'b1};
-    end else if (pop & ~push) begin
-      valid <= {1'b0, valid[DEPTH-1:1]};
+      write_index <= 2'd0;
+      read_index <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      if (accept) begin
+        write_index <= write_index + 2'd1;
+      end
+      if (pop) begin
+        read_index <= read_index + 2'd1;
+      end
+      count <= count + {2'd0, accept} - {2'd0, pop};
     end
   end
 
   // ENTRIES
+  wire [4*WIDTH-1:0] entries;
+
   genvar position;
   generate
-    for (position = 0; position < DEPTH; position = position + 1) begin : g_entry
-      wire shift = pop & valid_above[position+1];
-      wire fill_after_pop = pop & valid_above[position] & ~valid_above[position+1];
-      wire fill = ~pop & ~valid_above[position] & valid_below[position];
-      wire [WIDTH-1:0] behind;
+    for (position = 0; position < 4; position = position + 1) begin : g_entry
+      wire entry_clk;
 
-      if (position == DEPTH - 1) begin : g_last
-        assign behind = push_value;
-      end else begin : g_inner
-        assign behind = entry[position+1];
+      dtc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (accept & (write_index == position)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      reg [WIDTH-1:0] value;
+
+      always @(posedge entry_clk) begin
+        value <= push_value;
       end
 
-      always @(posedge clk) begin
-        if (shift) begin
-          entry[position] <= behind;
-        end else if (push & (fill | fill_after_pop)) begin
-          entry[position] <= push_value;
-        end
-      end
+      assign entries[WIDTH*position +: WIDTH] = value;
     end
   endgenerate
 
-  assign head = entry[0];
-  assign occupied = valid[0];
+  assign head = entries[WIDTH*read_index +: WIDTH];
+  assign occupied = count != 3'd0;
 
 endmodule

@@ -2,6 +2,7 @@
 module dtc_merge (
   input         clk,
   input         core_reset_n,
+  input         scan_en,
   input         stub_valid,
   input  [63:0] stub_word,
   input  [1:0]  stub_partition,
@@ -53,6 +54,7 @@ module dtc_merge (
       ) u_ends (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .push       (crossing_end[partition]),
         .push_value (write_pointer[partition]),
         .pop        (trailing & closed[partition]),
@@ -70,6 +72,7 @@ module dtc_merge (
   ) u_bx (
     .clk        (clk),
     .reset_n    (core_reset_n),
+    .scan_en    (scan_en),
     .push       (crossing_end[lead_partition]),
     .push_value (lead_bx),
     .pop        (trailing & bx_held),

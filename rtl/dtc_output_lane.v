@@ -1,10 +1,14 @@
 // Three-entry skid buffer that drives one output stream from registers.
-module dtc_output_lane (
+module dtc_output_lane #(
+  parameter PHI_BITS = 14
+) (
   input         clk,
   input         core_reset_n,
   input         scan_en,
   input         push,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [63:0] push_word,
+  /* verilator lint_on UNUSEDSIGNAL */
   input         push_last,
   output [1:0]  occupancy,
   output        out_tvalid,
@@ -13,14 +17,19 @@ module dtc_output_lane (
   input         out_tready
 );
 
-  // Entry 0 drives the port. Valid bits are a thermometer code.
-  reg [2:0]  valid;
-  reg [64:0] entry_0;
-  reg [64:0] entry_1;
-  reg [64:0] entry_2;
+  // Entry 0 drives the port. Valid bits are a thermometer code. The phi
+  // bits below PHI_BITS are zero in stubs and trailers alike and are not
+  // stored.
+  localparam PAD = 16 - PHI_BITS;
+  localparam STORED = 65 - PAD;
 
-  wire [64:0] incoming = {push_last, push_word};
-  wire        pop = valid[0] & out_tready;
+  reg [2:0]        valid;
+  reg [STORED-1:0] entry_0;
+  reg [STORED-1:0] entry_1;
+  reg [STORED-1:0] entry_2;
+
+  wire [STORED-1:0] incoming = {push_last, push_word[63:35+PAD], push_word[34:0]};
+  wire              pop = valid[0] & out_tready;
 
   // OCCUPANCY
   always @(posedge clk) begin
@@ -79,7 +88,7 @@ module dtc_output_lane (
   end
 
   assign out_tvalid = valid[0];
-  assign out_tdata = entry_0[63:0];
-  assign out_tlast = entry_0[64];
+  assign out_tdata = {entry_0[STORED-2:35], {(35+PAD){1'b0}}} | {29'd0, entry_0[34:0]};
+  assign out_tlast = entry_0[STORED-1];
 
 endmodule

@@ -28,7 +28,7 @@ module dtc_regfile (
   input             bus_done,
   output     [3:0]  status_lane,
   input      [31:0] status_data,
-  output reg [15:0] lane_enable
+  output     [15:0] lane_enable
 );
 
   localparam [1:0] OKAY = 2'b00;
@@ -106,7 +106,7 @@ module dtc_regfile (
   wire to_bus = (write_table & write_high) | write_window | write_setting | write_status;
 
   // REGISTER BUS REQUEST
-  reg [31:0] table_low;
+  wire [31:0] table_low;
 
   wire [31:0] write_value = write_window ? (write_field[1] ? {22'd0, write_data[9:0]} : {16'd0, write_data[15:0]})
                           : (write_field == 2'd0) ? {22'd0, write_data[9:0]}
@@ -151,65 +151,81 @@ module dtc_regfile (
   end
 
   // CONFIGURATION REGISTERS
-  reg [15:0] phi_min [0:7];
-  reg [15:0] phi_max [0:7];
-  reg [9:0]  z_min [0:7];
-  reg [9:0]  z_max [0:7];
-  reg [9:0]  r_ref;
-  reg [7:0]  k;
+  // Window word 4*m+f holds field f of region m. The z fields use the low ten
+  // bits.
+  wire [511:0] window_words;
+  wire [9:0]   r_ref;
+  wire [7:0]   k;
 
   wire store_low = executing & write_table & ~write_high;
-  wire store_config = executing & (write_window | write_setting);
-  wire config_clk;
+  wire store_window = executing & write_window;
+  wire store_setting = executing & write_setting;
 
-  dtc_clock_gate u_config_gate (
+  dtc_config_register #(
+    .WIDTH (32)
+  ) u_table_low (
     .clk         (cfg_clk),
-    .enable      (store_low | store_config | ~config_reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (config_clk)
+    .reset_n     (config_reset_n),
+    .scan_en     (scan_en),
+    .write       (store_low),
+    .write_value (write_data),
+    .value       (table_low)
   );
 
-  integer region;
+  genvar word;
+  generate
+    for (word = 0; word < 32; word = word + 1) begin : g_window
+      localparam WIDTH = (word % 4 < 2) ? 16 : 10;
 
-  always @(posedge config_clk) begin
-    if (!config_reset_n) begin
-      for (region = 0; region < 8; region = region + 1) begin
-        phi_min[region] <= 16'd0;
-        phi_max[region] <= 16'd0;
-        z_min[region] <= 10'd0;
-        z_max[region] <= 10'd0;
-      end
-      r_ref <= 10'd0;
-      k <= 8'd0;
-      lane_enable <= 16'd0;
-      table_low <= 32'd0;
-    end else begin
-      if (store_low) begin
-        table_low <= write_data;
-      end
-      if (store_config & write_window & (write_field == 2'd0)) begin
-        phi_min[write_region] <= write_data[15:0];
-      end
-      if (store_config & write_window & (write_field == 2'd1)) begin
-        phi_max[write_region] <= write_data[15:0];
-      end
-      if (store_config & write_window & (write_field == 2'd2)) begin
-        z_min[write_region] <= write_data[9:0];
-      end
-      if (store_config & write_window & (write_field == 2'd3)) begin
-        z_max[write_region] <= write_data[9:0];
-      end
-      if (store_config & write_setting & (write_field == 2'd0)) begin
-        r_ref <= write_data[9:0];
-      end
-      if (store_config & write_setting & (write_field == 2'd1)) begin
-        k <= write_data[7:0];
-      end
-      if (store_config & write_setting & (write_field == 2'd2)) begin
-        lane_enable <= write_data[15:0];
-      end
+      wire [WIDTH-1:0] value;
+
+      dtc_config_register #(
+        .WIDTH (WIDTH)
+      ) u_window (
+        .clk         (cfg_clk),
+        .reset_n     (config_reset_n),
+        .scan_en     (scan_en),
+        .write       (store_window & (write_address[4:0] == word)),
+        .write_value (write_data[WIDTH-1:0]),
+        .value       (value)
+      );
+
+      assign window_words[16*word +: 16] = {{(16-WIDTH){1'b0}}, value};
     end
-  end
+  endgenerate
+
+  dtc_config_register #(
+    .WIDTH (10)
+  ) u_r_ref (
+    .clk         (cfg_clk),
+    .reset_n     (config_reset_n),
+    .scan_en     (scan_en),
+    .write       (store_setting & (write_field == 2'd0)),
+    .write_value (write_data[9:0]),
+    .value       (r_ref)
+  );
+
+  dtc_config_register #(
+    .WIDTH (8)
+  ) u_k (
+    .clk         (cfg_clk),
+    .reset_n     (config_reset_n),
+    .scan_en     (scan_en),
+    .write       (store_setting & (write_field == 2'd1)),
+    .write_value (write_data[7:0]),
+    .value       (k)
+  );
+
+  dtc_config_register #(
+    .WIDTH (16)
+  ) u_lane_enable (
+    .clk         (cfg_clk),
+    .reset_n     (config_reset_n),
+    .scan_en     (scan_en),
+    .write       (store_setting & (write_field == 2'd2)),
+    .write_value (write_data[15:0]),
+    .value       (lane_enable)
+  );
 
   // READ
   // Every read answers two cycles after its address handshake, which leaves
@@ -226,13 +242,9 @@ module dtc_regfile (
   wire read_status = read_address[13:4] == 10'h044;
   wire read_mapped = read_table | read_window | read_setting | read_status;
 
-  wire [2:0] read_region = read_address[4:2];
   wire [1:0] read_field = read_address[1:0];
 
-  wire [15:0] window_value = (read_field == 2'd0) ? phi_min[read_region]
-                           : (read_field == 2'd1) ? phi_max[read_region]
-                           : (read_field == 2'd2) ? {6'd0, z_min[read_region]}
-                           : {6'd0, z_max[read_region]};
+  wire [15:0] window_value = window_words[16*read_address[4:0] +: 16];
 
   wire [15:0] setting_value = (read_field == 2'd0) ? {6'd0, r_ref}
                             : (read_field == 2'd1) ? {8'd0, k}

@@ -1,8 +1,6 @@
 // Stub router top level with four input partitions, transport, merge, output lanes and register file.
 module dtc_top #(
-  /* verilator lint_off UNUSEDPARAM */
   parameter PHI_BITS = 14
-  /* verilator lint_on UNUSEDPARAM */
 ) (
   input           clk,
   input           rst_n,
@@ -48,8 +46,7 @@ module dtc_top #(
 );
 
   // The partition is hardened with its own PHI_BITS default, so the value
-  // here must stay equal to it. Byte strobes are ignored by the register
-  // file, and scan chains are stitched in the layout.
+  // here must stay equal to it.
 
   // RESETS
   wire core_reset_n;
@@ -286,7 +283,9 @@ module dtc_top #(
         assign return_bus[64*partition +: 64] = xfer_data[256*partition+64*pair +: 64];
       end
 
-      dtc_transport u_transport (
+      dtc_transport #(
+        .PHI_BITS (PHI_BITS)
+      ) u_transport (
         .clk              (clk),
         .core_reset_n     (core_reset_n),
         .scan_en          (scan_en),
@@ -317,6 +316,7 @@ module dtc_top #(
         dtc_merge u_merge (
           .clk              (clk),
           .core_reset_n     (core_reset_n),
+          .scan_en          (scan_en),
           .stub_valid       (stub_valid[side]),
           .stub_word        (stub_word[64*side +: 64]),
           .stub_partition   (stub_partition[2*side +: 2]),
@@ -332,7 +332,9 @@ module dtc_top #(
           .skid_last        (skid_last)
         );
 
-        dtc_output_lane u_output_lane (
+        dtc_output_lane #(
+          .PHI_BITS (PHI_BITS)
+        ) u_output_lane (
           .clk          (clk),
           .core_reset_n (core_reset_n),
           .scan_en      (scan_en),

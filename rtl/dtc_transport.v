@@ -1,5 +1,7 @@
 // Pulls the partition FIFOs of one output pair over their return buses and hands the words to the two merges.
-module dtc_transport (
+module dtc_transport #(
+  parameter PHI_BITS = 14
+) (
   input              clk,
   input              core_reset_n,
   input              scan_en,
@@ -23,6 +25,7 @@ module dtc_transport (
 
   // Bit 4*i+p of every 8-bit vector is output 2j+i of the pair and partition p.
   // Return bus p is bus j of partition p.
+  localparam PAD = 16 - PHI_BITS;
 
   // PUSHES
   reg [7:0] push_seen;
@@ -158,19 +161,30 @@ module dtc_transport (
     stub_unknown[1] <= |(stub_pull_2[7:4] & unknown_2[7:4]);
   end
 
+  wire [58-PAD:0] packed_bus [0:3];
+
+  genvar partition;
+  generate
+    for (partition = 0; partition < 4; partition = partition + 1) begin : g_bus
+      assign packed_bus[partition] = {return_bus[64*partition+55 +: 9], return_bus[64*partition+35+PAD +: 18-PAD], return_bus[64*partition+3 +: 32]};
+    end
+  endgenerate
+
   genvar output_index;
   generate
     for (output_index = 0; output_index < 2; output_index = output_index + 1) begin : g_output
       wire [3:0] select = stub_pull_2[4*output_index +: 4];
       wire [1:0] select_index = {select[2] | select[3], select[1] | select[3]};
 
-      // The partition leaves bits 54:53 at zero for the top to fill in.
-      wire [61:0] selected = ({62{select[0]}} & {return_bus[63:55], return_bus[52:0]})
-                           | ({62{select[1]}} & {return_bus[127:119], return_bus[116:64]})
-                           | ({62{select[2]}} & {return_bus[191:183], return_bus[180:128]})
-                           | ({62{select[3]}} & {return_bus[255:247], return_bus[244:192]});
-      wire        word_clk;
-      reg [63:0]  word;
+      // The partition leaves bits 54:53 at zero for the top to fill in. Bits
+      // 2:0 and the phi bits below PHI_BITS are zero in every word and are
+      // not stored.
+      wire [58-PAD:0] selected = ({(59-PAD){select[0]}} & packed_bus[0])
+                               | ({(59-PAD){select[1]}} & packed_bus[1])
+                               | ({(59-PAD){select[2]}} & packed_bus[2])
+                               | ({(59-PAD){select[3]}} & packed_bus[3]);
+      wire            word_clk;
+      reg [60-PAD:0]  stored;
 
       dtc_clock_gate u_word_gate (
         .clk         (clk),
@@ -180,8 +194,10 @@ module dtc_transport (
       );
 
       always @(posedge word_clk) begin
-        word <= {selected[61:53], select_index, selected[52:0]};
+        stored <= {selected[58-PAD:50-PAD], select_index, selected[49-PAD:0]};
       end
+
+      wire [63:0] word = {stored[60-PAD:32], {(35+PAD){1'b0}}} | {29'd0, stored[31:0], 3'd0};
 
       wire [3:0] returned = stub_select[4*output_index +: 4];
       wire       returned_any = |returned;

@@ -42,7 +42,21 @@ module dtc_output_lane #(
     end
   end
 
-  assign occupancy = {valid[1], valid[2] | (valid[0] & ~valid[1])};
+  // The merge reads its own copy of the count, because the valid bits also
+  // select the data of a whole entry.
+  reg [1:0] count;
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      count <= 2'd0;
+    end else if (push & ~pop) begin
+      count <= count + 2'd1;
+    end else if (pop & ~push) begin
+      count <= count - 2'd1;
+    end
+  end
+
+  assign occupancy = count;
 
   // LOAD ENABLES
   wire load_0 = pop ? (valid[1] | push) : (push & ~valid[0]);
@@ -50,6 +64,8 @@ module dtc_output_lane #(
   wire load_2 = push & (pop ? valid[2] : (valid[1] & ~valid[2]));
 
   // ENTRIES
+  // An entry loads only through its clock gate, so the data select can come
+  // from the valid bits alone and out_tready drives just the three gates.
   wire entry_0_clk;
   wire entry_1_clk;
   wire entry_2_clk;
@@ -76,11 +92,11 @@ module dtc_output_lane #(
   );
 
   always @(posedge entry_0_clk) begin
-    entry_0 <= (pop & valid[1]) ? entry_1 : incoming;
+    entry_0 <= valid[1] ? entry_1 : incoming;
   end
 
   always @(posedge entry_1_clk) begin
-    entry_1 <= (pop & valid[2]) ? entry_2 : incoming;
+    entry_1 <= valid[2] ? entry_2 : incoming;
   end
 
   always @(posedge entry_2_clk) begin

@@ -24,6 +24,21 @@ module dtc_pull_arbiter (
   reg [5:0] queue_credit [0:7];
   reg [2:0] end_credit [0:7];
 
+  // Releases from the merges are registered first, because they come from
+  // the end of the read decision.
+  reg [7:0] read_released;
+  reg [7:0] trailer_released;
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      read_released <= 8'd0;
+      trailer_released <= 8'd0;
+    end else begin
+      read_released <= queue_release_read;
+      trailer_released <= end_release_trailer;
+    end
+  end
+
   wire [7:0] queue_open;
   wire [7:0] end_open;
   wire [7:0] end_taken = (stub_grant & ~known_stub) | marker_grant;
@@ -34,13 +49,18 @@ module dtc_pull_arbiter (
       assign queue_open[slot] = queue_credit[slot] != 6'd0;
       assign end_open[slot] = (end_credit[slot] != 3'd0) | end_release_stub[slot];
 
+      // The grant arrives late in the cycle, so it only picks between two
+      // sums formed beforehand.
+      wire [5:0] queue_returned = queue_credit[slot] + {5'd0, read_released[slot]} + {5'd0, queue_release_marker[slot]};
+      wire [2:0] end_returned = end_credit[slot] + {2'd0, trailer_released[slot]} + {2'd0, end_release_stub[slot]};
+
       always @(posedge clk) begin
         if (!core_reset_n) begin
           queue_credit[slot] <= QUEUE_DEPTH;
           end_credit[slot] <= END_DEPTH;
         end else begin
-          queue_credit[slot] <= queue_credit[slot] - {5'd0, stub_grant[slot]} + {5'd0, queue_release_read[slot]} + {5'd0, queue_release_marker[slot]};
-          end_credit[slot] <= end_credit[slot] - {2'd0, end_taken[slot]} + {2'd0, end_release_trailer[slot]} + {2'd0, end_release_stub[slot]};
+          queue_credit[slot] <= stub_grant[slot] ? queue_returned - 6'd1 : queue_returned;
+          end_credit[slot] <= end_taken[slot] ? end_returned - 3'd1 : end_returned;
         end
       end
     end
@@ -51,41 +71,56 @@ module dtc_pull_arbiter (
   wire [7:0] marker_request = available & known_marker & end_open;
 
   // STUBS
-  // The favoured output picks first and the pair swaps every cycle. Each
-  // partition's bus carries one word per cycle.
+  // Each output picks a partition on its own. When both pick the same one,
+  // the favoured output keeps it and the other takes its next choice. The
+  // pair swaps favour every cycle, and each partition's bus carries one word
+  // per cycle.
   reg       favoured;
   reg [1:0] turn_0;
   reg [1:0] turn_1;
 
-  wire [3:0] first_request = favoured ? stub_request[7:4] : stub_request[3:0];
-  wire [3:0] second_request = favoured ? stub_request[3:0] : stub_request[7:4];
-  wire [1:0] first_turn = favoured ? turn_1 : turn_0;
-  wire [1:0] second_turn = favoured ? turn_0 : turn_1;
-  wire [3:0] first_stub;
-  wire [3:0] second_stub;
+  wire [3:0] choice_0;
+  wire [3:0] choice_1;
+  wire [3:0] next_choice_0;
+  wire [3:0] next_choice_1;
 
-  dtc_rotating_priority u_first_priority (
-    .request (first_request),
-    .start   (first_turn),
-    .grant   (first_stub)
+  dtc_rotating_priority u_choice_0 (
+    .request (stub_request[3:0]),
+    .start   (turn_0),
+    .grant   (choice_0)
   );
 
-  dtc_rotating_priority u_second_priority (
-    .request (second_request & ~first_stub),
-    .start   (second_turn),
-    .grant   (second_stub)
+  dtc_rotating_priority u_choice_1 (
+    .request (stub_request[7:4]),
+    .start   (turn_1),
+    .grant   (choice_1)
   );
+
+  dtc_rotating_priority u_next_choice_0 (
+    .request (stub_request[3:0] & ~choice_0),
+    .start   (turn_0),
+    .grant   (next_choice_0)
+  );
+
+  dtc_rotating_priority u_next_choice_1 (
+    .request (stub_request[7:4] & ~choice_1),
+    .start   (turn_1),
+    .grant   (next_choice_1)
+  );
+
+  wire       conflict = |(choice_0 & choice_1);
+  wire [3:0] stub_0 = (conflict & favoured) ? next_choice_0 : choice_0;
+  wire [3:0] stub_1 = (conflict & ~favoured) ? next_choice_1 : choice_1;
+
+  assign stub_grant = {stub_1, stub_0};
 
   // MARKERS
   // Markers need no queue slot, so they take every bus that no stub uses.
-  wire [3:0] bus_taken = first_stub | second_stub;
-  wire [3:0] first_marker_request = favoured ? marker_request[7:4] : marker_request[3:0];
-  wire [3:0] second_marker_request = favoured ? marker_request[3:0] : marker_request[7:4];
-  wire [3:0] first_marker = first_marker_request & ~bus_taken;
-  wire [3:0] second_marker = second_marker_request & ~bus_taken & ~first_marker;
+  wire [3:0] bus_free = ~(stub_0 | stub_1);
+  wire [3:0] marker_0 = marker_request[3:0] & bus_free & ~(marker_request[7:4] & {4{favoured}});
+  wire [3:0] marker_1 = marker_request[7:4] & bus_free & ~(marker_request[3:0] & {4{~favoured}});
 
-  assign stub_grant = favoured ? {first_stub, second_stub} : {second_stub, first_stub};
-  assign marker_grant = favoured ? {first_marker, second_marker} : {second_marker, first_marker};
+  assign marker_grant = {marker_1, marker_0};
 
   // TURNS
   wire [1:0] next_turn_0 = {stub_grant[2] | stub_grant[3], stub_grant[1] | stub_grant[3]} + 2'd1;

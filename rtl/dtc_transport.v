@@ -60,7 +60,14 @@ module dtc_transport #(
       assign count_zero[slot] = count[slot] == 7'd0;
       assign count_one[slot] = count[slot] == 7'd1;
 
-      wire pushed_is_oldest = push_seen[slot] & (grant[slot] ? count_one[slot] : count_zero[slot]);
+      // The grant arrives late in the cycle, so it only picks between two
+      // states formed beforehand. A pushed word becomes the oldest when it
+      // finds the FIFO empty once the pop is counted.
+      wire [6:0] count_after_push = count[slot] + {6'd0, push_seen[slot]};
+      wire [6:0] count_after_pop = push_seen[slot] ? count[slot] : count[slot] - 7'd1;
+      wire       known_after_pop = push_seen[slot] & count_one[slot];
+      wire       known_after_push = (push_seen[slot] & count_zero[slot]) | head_known[slot];
+      wire       marker_after_push = (push_seen[slot] & count_zero[slot]) ? mark_seen[slot] : head_marker[slot];
 
       always @(posedge clk) begin
         if (!core_reset_n) begin
@@ -68,13 +75,9 @@ module dtc_transport #(
           head_known[slot] <= 1'b0;
           head_marker[slot] <= 1'b0;
         end else begin
-          count[slot] <= count[slot] + {6'd0, push_seen[slot]} - {6'd0, grant[slot]};
-          if (pushed_is_oldest) begin
-            head_known[slot] <= 1'b1;
-            head_marker[slot] <= mark_seen[slot];
-          end else if (grant[slot]) begin
-            head_known[slot] <= 1'b0;
-          end
+          count[slot] <= grant[slot] ? count_after_pop : count_after_push;
+          head_known[slot] <= grant[slot] ? known_after_pop : known_after_push;
+          head_marker[slot] <= grant[slot] ? mark_seen[slot] : marker_after_push;
         end
       end
     end

@@ -24,7 +24,7 @@ module dtc_output_lane #(
   localparam STORED = 65 - PAD;
 
   reg [2:0]        valid;
-  reg [STORED-1:0] entry_0;
+  reg [STORED-2:0] entry_0;
   reg [STORED-1:0] entry_1;
   reg [STORED-1:0] entry_2;
 
@@ -92,7 +92,7 @@ module dtc_output_lane #(
   );
 
   always @(posedge entry_0_clk) begin
-    entry_0 <= valid[1] ? entry_1 : incoming;
+    entry_0 <= valid[1] ? entry_1[STORED-2:0] : incoming[STORED-2:0];
   end
 
   always @(posedge entry_1_clk) begin
@@ -103,8 +103,20 @@ module dtc_output_lane #(
     entry_2 <= incoming;
   end
 
+  // The last flag of entry 0 is kept apart on the free-running clock, so
+  // that out_tlast is known from reset on like out_tvalid.
+  reg last_0;
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      last_0 <= 1'b0;
+    end else if (load_0) begin
+      last_0 <= valid[1] ? entry_1[STORED-1] : push_last;
+    end
+  end
+
   assign out_tvalid = valid[0];
   assign out_tdata = {entry_0[STORED-2:35], {(35+PAD){1'b0}}} | {29'd0, entry_0[34:0]};
-  assign out_tlast = entry_0[STORED-1];
+  assign out_tlast = last_0;
 
 endmodule

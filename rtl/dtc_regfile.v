@@ -288,7 +288,12 @@ module dtc_regfile (
     if (ar_handshake) begin
       read_address <= cfg_araddr;
     end
-    if (read_stage) begin
+  end
+
+  always @(posedge cfg_clk) begin
+    if (!config_reset_n) begin
+      cfg_rdata <= 32'd0;
+    end else if (read_stage) begin
       cfg_rdata <= read_value;
     end
   end

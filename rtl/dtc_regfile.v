@@ -132,13 +132,13 @@ module dtc_regfile (
       cfg_bresp <= OKAY;
     end else begin
       done_seen <= bus_done;
-      if (executing & write_mapped & to_bus) begin
+      if (executing & to_bus) begin
         bus_request <= ~bus_request;
         bus_waiting <= 1'b1;
       end else if (bus_waiting & (bus_done != done_seen)) begin
         bus_waiting <= 1'b0;
       end
-      if (executing & ~(write_mapped & to_bus)) begin
+      if (executing & ~to_bus) begin
         cfg_bvalid <= 1'b1;
         cfg_bresp <= write_mapped ? OKAY : DECERR;
       end else if (bus_waiting & (bus_done != done_seen)) begin
@@ -190,7 +190,11 @@ module dtc_regfile (
         .value       (value)
       );
 
-      assign window_words[16*word +: 16] = {{(16-WIDTH){1'b0}}, value};
+      if (WIDTH == 16) begin : g_phi
+        assign window_words[16*word +: 16] = value;
+      end else begin : g_z
+        assign window_words[16*word +: 16] = {6'd0, value};
+      end
     end
   endgenerate
 

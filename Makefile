@@ -5,7 +5,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE dtc_part dtc_top check-floorplan check-floorplan-fails
+.PHONY: all FORCE dtc_part dtc_top check-floorplan check-floorplan-top check-floorplan-fails
 
 all: dtc_part
 
@@ -78,10 +78,71 @@ $(PART)/equiv/report.json: $(PART)/synth.v tools/equiv.sh tools/equiv.job
 dtc_part-equiv: $(PART)/equiv/report.json
 .PHONY: dtc_part-equiv
 
+# PARTITION VIEWS
+# One session for each corner. The views come from the placed partition until it is routed.
+PART_VIEW_SOURCE ?= place
+
+$(PART)/views/dtc_part_%.lib: $(PART)/$(PART_VIEW_SOURCE).odb flow/abstract.tcl $(PART_SDC)
+	$(dtc_part_ENV) CORNER=$* ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) $(PNR_RUN) flow/abstract.tcl > $(PART)/abstract_$*.log 2>&1 || { tail -20 $(PART)/abstract_$*.log; exit 1; }
+
+$(PART)/views/dtc_part.lef: $(PART)/views/dtc_part_SS.lib
+
+dtc_part-views: $(PART)/views/dtc_part_SS.lib $(PART)/views/dtc_part_TT.lib $(PART)/views/dtc_part_FF.lib
+.PHONY: dtc_part-views
+
+# TOP
+TOP := $(BUILD)/dtc_top
+TOP_SDC := constraints/dtc_top.sdc
+TOP_RTL := $(shell tclsh scripts/rtl_files.tcl dtc_top)
+TOP_MACRO_LEFS := $(PLATFORM)/lef/fakeregfile_128x64.lef $(PART)/views/dtc_part.lef
+TOP_SYNC_STAGES := u_core_reset_sync.first_stage* u_config_reset_sync.first_stage*
+dtc_top_ENV = LEVEL=dtc_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 PART_LIB=$(PART)/views/dtc_part_SS.lib \
+    PART_LEF=$(PART)/views/dtc_part.lef SYNC_FIRST_STAGES="$(TOP_SYNC_STAGES)"
+
+$(TOP)/stamps/synth: FORCE $(PART)/views/dtc_part_SS.lib
+	$(call content_stamp,$@,$(SYNTH_SCRIPT) $(TOP_SDC) $(TOP_RTL) $(PART)/views/dtc_part_SS.lib,$(SYNTH_RUN))
+
+$(TOP)/synth.v: $(TOP)/stamps/synth
+	BLOCK_LIBS=$(PART)/views/dtc_part_SS.lib BLACK_BOXES=dtc_part \
+	    $(SYNTH_RUN) dtc_top $(TOP) $(TOP_SDC) $(TOP_RTL) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
+
+dtc_top-synth: $(TOP)/synth.v
+.PHONY: dtc_top-synth
+
+$(eval $(call layout_stage,dtc_top,floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v,$(TOP_SDC) $(PART)/views/dtc_part.lef))
+$(eval $(call layout_stage,dtc_top,grid,flow/grid_top.tcl,$(TOP)/floorplan.odb,))
+$(eval $(call layout_stage,dtc_top,scan_swap,flow/scan_swap.tcl,$(TOP)/grid.odb,))
+$(eval $(call layout_stage,dtc_top,place_global,flow/place_global.tcl,$(TOP)/scan_swap.odb,$(TOP_SDC)))
+$(eval $(call layout_stage,dtc_top,scan_stitch,flow/scan_stitch.tcl,$(TOP)/place_global.odb,))
+$(eval $(call layout_stage,dtc_top,place,flow/place_detail.tcl,$(TOP)/scan_stitch.odb,$(TOP_SDC)))
+
+$(TOP)/stamps/report: FORCE $(TOP)/place.odb
+	$(call content_stamp,$@,flow/report_placed.tcl flow/common.tcl $(TOP)/place.odb $(TOP_SDC),$(PNR_RUN))
+
+$(TOP)/reports/place_summary.txt: $(TOP)/stamps/report
+	$(dtc_top_ENV) $(PNR_RUN) flow/report_placed.tcl > $(TOP)/report.log 2>&1 || { tail -20 $(TOP)/report.log; exit 1; }
+
+dtc_top-report: $(TOP)/reports/place_summary.txt
+	@cat $<
+.PHONY: dtc_top-report
+
+$(TOP)/place.png: $(TOP)/place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(TOP_MACRO_LEFS)" IMAGE_DEF=$(TOP)/place.def IMAGE_FILE=$@ \
+	    IMAGE_RESOLUTION=0.25 $(OPENROAD) -exit -no_init flow/image.tcl > $(TOP)/image.log 2>&1
+
+dtc_top-image: $(TOP)/place.png
+.PHONY: dtc_top-image
+
+dtc_top: dtc_top-report dtc_top-image
+
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(PART)/place.odb
 	LEVEL=dtc_part TOP_LAYER=M6 CHECK_DEF=$(PART)/place.def MACRO_LEFS="$(PART_MACRO_LEFS)" \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/place.odb
+	LEVEL=dtc_top TOP_LAYER=M7 CHECK_DEF=$(TOP)/place.def MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	    SYNC_FIRST_STAGES="$(TOP_SYNC_STAGES)" $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 # The check must refuse a placed partition with one FIFO turned away from its channel and one lane pin on the east edge.
 check-floorplan-fails: $(PART)/place.odb

@@ -18,6 +18,16 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/place_electrical.txt
 
+# TRANSPORT OF THE FARTHEST PARTITION
+if {$level eq "dtc_top"} {
+    set transport $build_dir/reports/place_transport.txt
+    report_checks -path_delay max -from [get_pins {u_part3/xfer_push[*] u_part3/xfer_mark[*]}] -digits 1 > $transport
+    report_checks -path_delay max -to [get_pins {u_part3/xfer_pop[*]}] -digits 1 >> $transport
+    report_checks -path_delay max -from [get_pins {u_part3/xfer_data[*]}] -digits 1 >> $transport
+    report_checks -path_delay max -to [get_pins {u_part3/reg_*}] -digits 1 >> $transport
+    report_checks -path_delay max -from [get_pins {u_part3/reg_rdata[*]}] -digits 1 >> $transport
+}
+
 # AREA AND THRESHOLDS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,4 +49,4 @@ close $summary
 report_design_area
 
 # CONGESTION
-global_route -allow_congestion -congestion_report_file $build_dir/reports/place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/reports/place_congestion.rpt

@@ -170,6 +170,34 @@ if {$level eq "dtc_part"} {
     }
 }
 
+# PARTITION STRIP
+# At the top the partitions stand in R0, 2 um inside the west edge, with channels of at most 12 um between them.
+if {$level eq "dtc_top"} {
+    set strip {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "dtc_part"} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] ne "R0"} {
+            fail "partition [$inst getName] is turned [$inst getOrient]"
+        }
+        set inset [microns [expr {[$box xMin] - [$die xMin]}]]
+        if {$inset < 1.9 || $inset > 2.1} {
+            fail "partition [$inst getName] stands [format %.2f $inset] um inside the west edge"
+        }
+        lappend strip [list [$box yMin] [$box yMax] [$inst getName]]
+    }
+    set strip [lsort -integer -index 0 $strip]
+    for {set index 1} {$index < [llength $strip]} {incr index} {
+        set channel [microns [expr {[lindex $strip $index 0] - [lindex $strip $index-1 1]}]]
+        if {$channel > 12.0} {
+            fail "the channel under [lindex $strip $index 2] is [format %.1f $channel] um wide"
+        }
+    }
+    if {[llength $strip] != 4} {
+        fail "the top holds [llength $strip] partitions"
+    }
+}
+
 # KEEP-OUTS
 # No row and no cell may come within 2 um of a macro.
 set halo [expr {2.0 * $dbu - 1}]
@@ -236,7 +264,7 @@ proc next_stage {net {inverted 0} {depth 0}} {
             }
         }
     }
-    if {$depth >= 6} {
+    if {$depth >= 40} {
         return {}
     }
     foreach repeater $repeaters {

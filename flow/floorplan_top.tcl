@@ -1,0 +1,190 @@
+source flow/common.tcl
+
+# NETLIST
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $::env(PART_LEF)
+read_verilog $build_dir/synth.v
+link_design $level
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# SIZES
+# Flops are counted at the area of their scan twins. The top region is sized for the top's own cells and queues at
+# 52%, and the channels between partitions are left for repeaters.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set queue_area 0.0
+set partitions {}
+set queues {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "dtc_part"} {
+        lappend partitions $inst
+        continue
+    }
+    if {[regexp {^DFFHQNx([123])_(ASAP7_75t_.*)$} [$master getName] -> drive suffix]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_$suffix]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set queue_area [expr {$queue_area + $area}]
+        lappend queues $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set part_master [[ord::get_db] findMaster dtc_part]
+set part_width [expr {[$part_master getWidth] / double($dbu)}]
+set part_height [expr {[$part_master getHeight] / double($dbu)}]
+
+set row_height 0.270
+set site_width 0.054
+set margin 1.08
+set west_inset 2.016
+set channel 10.8
+set utilization 0.52
+set die_width [expr {$part_width + 2 * $west_inset}]
+set sites [expr {int(floor(($die_width - 2 * $margin) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set top_height [expr {($cell_area + $queue_area) / $utilization / $core_width}]
+set top_height [expr {ceil($top_height / 2.16) * 2.16}]
+set strip_height [expr {4 * ($part_height + $channel) + $west_inset}]
+set rows [expr {int(ceil(($top_height + $strip_height) / $row_height))}]
+puts "floorplan: cells [format %.1f $cell_area] um2, queues [format %.1f $queue_area] um2,\
+    top region [format %.1f $top_height] um, core $sites sites x $rows rows"
+
+# DIE AND ROWS
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+
+set die [$block getDieArea]
+set die_left [expr {[$die xMin] / double($dbu)}]
+set die_right [expr {[$die xMax] / double($dbu)}]
+set die_top [expr {[$die yMax] / double($dbu)}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# PARTITIONS
+# P0 to P3 stand in a strip under the top region, all in R0, each west edge 2 um inside the die edge, with channels
+# of 10.8 um between them. Their corners stay on a 2.16 um grid so that the rows, M4 and M5 tracks of both levels agree.
+set region_bottom [expr {$core_top - $top_height}]
+foreach inst $partitions {
+    regexp {u_part(\d)} [$inst getName] -> index
+    set top_edge [expr {$region_bottom - $channel - $index * ($part_height + $channel)}]
+    set y [expr {floor(($top_edge - $part_height) / 2.16) * 2.16}]
+    place_macro -macro_name [$inst getName] -location [list [expr {$die_left + $west_inset}] $y] -orientation R0
+}
+
+# OUTPUT QUEUES
+# One row across the bottom of the top region, outputs 2j and 2j+1 of pair j facing across a pin channel that holds
+# the pair's transport and merge logic.
+set queue_master [[ord::get_db] findMaster fakeregfile_128x64]
+set queue_width [expr {[$queue_master getWidth] / double($dbu)}]
+set queue_pin_channel 10.0
+set pair_width [expr {2 * $queue_width + $queue_pin_channel}]
+set queue_inset 2.0
+set pair_gap [expr {($core_right - $core_left - 2 * $queue_inset - 4 * $pair_width) / 3.0}]
+set queue_bottom [expr {$region_bottom + 4.32}]
+foreach inst $queues {
+    regexp {g_pair\D*(\d)\D*g_output\D*(\d)} [$inst getName] -> pair side
+    set x [expr {$core_left + $queue_inset + $pair * ($pair_width + $pair_gap) + $side * ($queue_width + $queue_pin_channel)}]
+    set orient [expr {$side == 0 ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $x $queue_bottom] -orientation $orient
+}
+foreach inst [concat $partitions $queues] {
+    $inst setPlacementStatus FIRM
+}
+
+# ROWS AND TAPS
+set halo 2.0
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+
+# CHANNELS
+# Soft blockages keep global placement of the top's logic out of the channels between the partitions, so that its
+# loops stay in the top region. Repair buffers and repeaters may still be legalized there.
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set gaps {}
+set above $region_bottom
+foreach inst [lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a getBBox] yMax]}}}} $partitions] {
+    set box [$inst getBBox]
+    lappend gaps [list [expr {[$box yMax] / double($dbu)}] $above]
+    set above [expr {[$box yMin] / double($dbu)}]
+}
+lappend gaps [list $core_bottom $above]
+foreach gap $gaps {
+    lassign $gap bottom top
+    set blockage [odb::dbBlockage_create $block [expr {int([$core xMin])}] [expr {int($bottom * $dbu)}] \
+        [expr {int([$core xMax])}] [expr {int($top * $dbu)}]]
+    $blockage setSoft
+}
+
+# PINS
+# Each input lane pin faces its partition's pin across the 2 um inset. The output lanes take M4 and M6 by turns on the
+# east edge of the top region. Clock, resets, AXI4-Lite and test pins stand on the north edge.
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match in_* $name]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getInst] getMaster] eq $part_master} {
+            set box [$iterm getBBox]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            place_pin -pin_name $name -layer M4 -location [list $die_left $y] -force_to_die_boundary
+        }
+    }
+}
+
+set names {}
+for {set output 0} {$output < 8} {incr output} {
+    for {set bit 0} {$bit < 64} {incr bit} {
+        lappend names "out_tdata\[[expr {64 * $output + $bit}]\]"
+    }
+    lappend names "out_tvalid\[$output\]" "out_tlast\[$output\]" "out_tready\[$output\]"
+}
+set east_pitch [expr {($core_top - $region_bottom - 4.0) / [llength $names]}]
+set y [expr {$core_top - 2.0}]
+set layer M4
+foreach name $names {
+    place_pin -pin_name $name -layer $layer -location [list $die_right $y] -force_to_die_boundary
+    set layer [expr {$layer eq "M4" ? "M6" : "M4"}]
+    set y [expr {$y - $east_pitch}]
+}
+
+proc place_north_row {names centre pitch top} {
+    set x [expr {$centre - [llength $names] * $pitch / 2.0}]
+    foreach name $names {
+        place_pin -pin_name $name -layer M5 -location [list $x $top] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+}
+
+set names {}
+foreach pattern {rst_n cfg_rst_n cfg_clk_out cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_r*} {
+    foreach port [get_ports $pattern] {
+        if {[get_name $port] ni $names} {
+            lappend names [get_name $port]
+        }
+    }
+}
+set centre [expr {($core_left + $core_right) / 2.0}]
+place_north_row $names [expr {$centre - 30.0}] 0.192 $die_top
+set names {}
+foreach pattern {test_mode scan_en scan_in[*] scan_out[*]} {
+    foreach port [get_ports $pattern] {
+        lappend names [get_name $port]
+    }
+}
+place_north_row $names [expr {$centre + 30.0}] 0.192 $die_top
+place_pin -pin_name clk -layer M5 -location [list $centre $die_top] -force_to_die_boundary
+
+# CHECKPOINT
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

@@ -18,7 +18,7 @@ Parameters
 =============  =======  ============================================
 name           value    meaning
 =============  =======  ============================================
-``PHI_BITS``   14       precision of global phi inside the block
+``PHI_BITS``   16       precision of global phi inside the block
 =============  =======  ============================================
 
 Phi is carried in a 16-bit field at the ports and in the registers. The block
@@ -45,6 +45,10 @@ periods long. No period is ever shorter than two.
 
 Both resets are sampled by ``clk`` through two flip-flops, on assertion and on
 release alike. A reset pulse must be held low for at least 8 ``clk`` cycles.
+The phase of ``cfg_clk`` is set only when a reset is asserted, so a
+four-state simulation must begin with both resets released for at least three
+``clk`` cycles before the first reset pulse. In silicon either power-up phase
+is correct.
 
 * ``rst_n`` resets the stub path: input lanes, allocators, partition FIFOs,
   transport, merge and output lanes, and the lane status. It must also reset
@@ -62,10 +66,14 @@ reset is released, no port completes a transfer for the logic behind it:
 * ``in_tready`` is low while either reset is active, and while the lane is
   disabled.
 * ``out_tvalid`` is low while ``rst_n`` is active.
-* The AXI4-Lite ports complete no handshake while ``cfg_rst_n`` is active.
-  While ``rst_n`` alone is active, an access to a lane status register is
-  held (``arready`` or ``awready`` stays low) until the core reset has ended.
-  Every other register can be accessed during a core reset.
+* The AXI4-Lite ports complete no handshake from the first ``cfg_clk`` edge
+  at which the synchronized ``cfg_rst_n`` is active until it is released.
+  While the synchronized ``rst_n`` alone is active, an access to a lane
+  status register is held (``arready`` or ``awready`` stays low) from the
+  first ``cfg_clk`` edge of the core reset until it has ended. Every other
+  register can be accessed during a core reset. The register file acts only
+  on ``cfg_clk`` edges, so a handshake that a ready raised one ``clk`` cycle
+  earlier can still complete in the first ``clk`` cycle of a reset.
 
 Input lanes
 -----------
@@ -189,7 +197,8 @@ output that got no stub of that crossing:
 bits     name       meaning
 ======== ========== ==========================================
 63       trailer    1
-62:55    bx         crossing number of partition 0's marker
+62:55    bx         crossing number of the marker from the lowest
+                    partition that has an enabled lane
 54:16    --         zero
 15:0     count      stubs sent on this output in this crossing
 ======== ========== ==========================================

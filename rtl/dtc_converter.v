@@ -1,6 +1,6 @@
 // Two-stage conversion of a stub to global phi, r and z.
 module dtc_converter #(
-  parameter PHI_BITS = 14
+  parameter PHI_BITS = 16
 ) (
   input                     clk,
   input                     rst_n,

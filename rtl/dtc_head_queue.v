@@ -1,6 +1,6 @@
 // Two-entry head queue of one lane, presenting its front item to the allocator.
 module dtc_head_queue #(
-  parameter PHI_BITS = 14
+  parameter PHI_BITS = 16
 ) (
   input                     clk,
   input                     rst_n,

@@ -1,6 +1,6 @@
 // One input lane, from the input slice to the head queue and its status.
 module dtc_lane #(
-  parameter PHI_BITS = 14
+  parameter PHI_BITS = 16
 ) (
   input                   clk,
   input                   rst_n,

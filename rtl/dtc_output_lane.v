@@ -1,6 +1,6 @@
 // Three-entry skid buffer that drives one output stream from registers.
 module dtc_output_lane #(
-  parameter PHI_BITS = 14
+  parameter PHI_BITS = 16
 ) (
   input         clk,
   input         core_reset_n,

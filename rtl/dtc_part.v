@@ -1,6 +1,6 @@
 // Input partition with four lanes, an allocator and eight output FIFOs.
 module dtc_part #(
-  parameter PHI_BITS = 14
+  parameter PHI_BITS = 16
 ) (
   input          clk,
   input          rst_n,

@@ -1,6 +1,6 @@
 // Configuration bus decode, window and setting copies and status read of a partition.
 module dtc_part_config #(
-  parameter PHI_BITS = 14
+  parameter PHI_BITS = 16
 ) (
   input                       clk,
   input                       cfg_rst_n,

@@ -1,6 +1,6 @@
 // One partition FIFO: write stage, memory, occupancy, full flag and read pointer.
 module dtc_part_fifo #(
-  parameter PHI_BITS = 14
+  parameter PHI_BITS = 16
 ) (
   input                         clk,
   input                         rst_n,

@@ -1,6 +1,6 @@
 // Return register of the bus that two partition FIFOs have in common.
 module dtc_part_return #(
-  parameter PHI_BITS = 14
+  parameter PHI_BITS = 16
 ) (
   input         clk,
   input         pop_even,

@@ -1,6 +1,6 @@
 // Table read and table data stages of one lane.
 module dtc_table_lookup #(
-  parameter PHI_BITS = 14
+  parameter PHI_BITS = 16
 ) (
   input                     clk,
   input                     rst_n,

@@ -1,6 +1,6 @@
 // Stub router top level with four input partitions, transport, merge, output lanes and register file.
 module dtc_top #(
-  parameter PHI_BITS = 14
+  parameter PHI_BITS = 16
 ) (
   input           clk,
   input           rst_n,

@@ -1,6 +1,6 @@
 // Pulls the partition FIFOs of one output pair over their return buses and hands the words to the two merges.
 module dtc_transport #(
-  parameter PHI_BITS = 14
+  parameter PHI_BITS = 16
 ) (
   input              clk,
   input              core_reset_n,

@@ -1,6 +1,6 @@
 // Two-stage test of a stub against the eight region windows.
 module dtc_window_test #(
-  parameter PHI_BITS = 14
+  parameter PHI_BITS = 16
 ) (
   input                       clk,
   input                       rst_n,

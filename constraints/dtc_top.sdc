@@ -47,6 +47,8 @@ if {$mode eq "func"} {
 if {$mode eq "flow"} {
     # The flow keeps the hold repair of these shift paths but not their setup, which only functional mode would ask.
     set_false_path -setup -through [get_pins {u_part*/scan_out[*]}]
+    # Both modes of sign-off hold scan_en and test_mode constant, so the flow does not spend repair on their setup.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # DRIVERS AND LOADS

@@ -74,12 +74,13 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 
 # PARTITIONS
 # P0 to P3 stand in a strip under the top region, all in R0, each west edge 2 um inside the die edge, with channels
-# of 10.8 um between them. Their corners stay on a 2.16 um grid so that the rows, M4 and M5 tracks of both levels agree.
+# of 10.8 um between them. Their corners stay on the 0.048 um pitch of M4 and M5, so that the pins of both levels
+# share tracks.
 set region_bottom [expr {$core_top - $top_height}]
 foreach inst $partitions {
     regexp {u_part(\d)} [$inst getName] -> index
     set top_edge [expr {$region_bottom - $channel - $index * ($part_height + $channel)}]
-    set y [expr {floor(($top_edge - $part_height) / 2.16) * 2.16}]
+    set y [expr {round(($top_edge - $part_height) / 0.048) * 0.048}]
     place_macro -macro_name [$inst getName] -location [list [expr {$die_left + $west_inset}] $y] -orientation R0
 }
 

@@ -59,8 +59,9 @@ is correct.
   partitions. Stubs already inside the block are still delivered. Tables are
   never cleared.
 
-A reset acts two ``clk`` cycles after its pin changes, in both directions,
-because both edges pass the synchronizer. From then until the synchronized
+Both edges of a reset pass the synchronizer, so a reset reaches the top's
+logic two ``clk`` cycles after its pin changes and the partitions' logic,
+``in_tready`` included, three cycles after, in both directions. From then until the synchronized
 reset is released, no port completes a transfer for the logic behind it:
 
 * ``in_tready`` is low while either reset is active, and while the lane is
@@ -326,7 +327,9 @@ Partition boundary
 
 Each ``dtc_part`` holds four lanes, an allocator and eight FIFOs, one per
 output. Every port is on ``clk``. Its resets ``rst_n`` and ``cfg_rst_n`` come
-from the top's synchronizers.
+from the top's synchronizers and are registered once more at its boundary, so
+the partition's logic follows them one cycle later. Below, "reset" means the
+registered copy.
 
 =====================  =====  =====  ========================================
 port                   dir    width  description

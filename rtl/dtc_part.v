@@ -26,9 +26,16 @@ module dtc_part #(
 
   localparam PAYLOAD = 42 + PHI_BITS;
 
-  // Resets come straight from the synchronizers in the top and are not
-  // registered again here, because a further flop would move the reset
-  // response of in_tready by one cycle.
+  // RESETS
+  // Both resets are registered once more at the boundary, so that in_tready
+  // is an AND of local registers and no path runs from an input port to it.
+  reg core_reset_n;
+  reg config_reset_n;
+
+  always @(posedge clk) begin
+    core_reset_n <= rst_n;
+    config_reset_n <= cfg_rst_n;
+  end
 
   // Scan chains are stitched in the layout.
   assign scan_out = 8'h00;
@@ -49,7 +56,7 @@ module dtc_part #(
     .PHI_BITS (PHI_BITS)
   ) u_config (
     .clk            (clk),
-    .cfg_rst_n      (cfg_rst_n),
+    .cfg_rst_n      (config_reset_n),
     .scan_en        (scan_en),
     .reg_wr         (reg_wr),
     .reg_addr       (reg_addr),
@@ -92,8 +99,8 @@ module dtc_part #(
         .PHI_BITS (PHI_BITS)
       ) u_lane (
         .clk           (clk),
-        .rst_n         (rst_n),
-        .cfg_rst_n     (cfg_rst_n),
+        .rst_n         (core_reset_n),
+        .cfg_rst_n     (config_reset_n),
         .scan_en       (scan_en),
         .lane_enable   (lane_enable[i]),
         .in_tdata      (in_tdata[64*i +: 64]),
@@ -135,7 +142,7 @@ module dtc_part #(
 
   dtc_allocator u_allocator (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_reset_n),
     .request     (stub_request),
     .token       (head_token),
     .mask        (head_mask),
@@ -154,7 +161,7 @@ module dtc_part #(
 
   dtc_crossing_check u_crossing (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_reset_n),
     .marker      (marker),
     .lane_enable (lane_enable),
     .head_bx     (head_bx),
@@ -173,7 +180,7 @@ module dtc_part #(
         .PHI_BITS (PHI_BITS)
       ) u_fifo (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (core_reset_n),
         .scan_en      (scan_en),
         .write        (fifo_write[f]),
         .marker       (marker),
@@ -204,7 +211,7 @@ module dtc_part #(
         .bus_data  (xfer_data[64*j +: 64])
       );
 
-      one_pop_per_bus : assert property (@(posedge clk) disable iff (!rst_n) !(xfer_pop[2*j] && xfer_pop[2*j+1]));
+      one_pop_per_bus : assert property (@(posedge clk) disable iff (!core_reset_n) !(xfer_pop[2*j] && xfer_pop[2*j+1]));
     end
   endgenerate
 

@@ -28,9 +28,17 @@ for lib in $libs; do
 done
 gatesyn ref --top "$top" $lib_flags --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 cp "$netlist" "$work/in/net.v"
+# A netlist from the layout has scan flops whose SI pins stay open until the chains are stitched. The proof holds
+# scan_en low, and the open pins of the copy are tied low, because eqcheck refuses an open pin in the compared logic.
+if [ -n "${EQUIV_SCAN:-}" ]; then
+    perl -0pi -e "s/(SDFHx\d_ASAP7_75t_\w+\s+\S+\s+\()(?![^;]*\.SI\()/\$1.SI(1'b0),\n    /g" "$work/in/net.v"
+fi
 cp -r "$stages" "$work/in/stages"
 liberty=$(printf "'%s', " $libs | sed 's/, $//')
 sed -e "s/TOP/$top/g" -e "s|LIBERTY|$liberty|" "$(dirname "$0")/equiv.job" > "$work/job.yaml"
+if [ -n "${EQUIV_SCAN:-}" ]; then
+    echo "constants: {scan_en: 0}" >> "$work/job.yaml"
+fi
 
 # PROOF
 cd "$work"

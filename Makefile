@@ -78,6 +78,33 @@ $(PART)/equiv/report.json: $(PART)/synth.v tools/equiv.sh tools/equiv.job
 dtc_part-equiv: $(PART)/equiv/report.json
 .PHONY: dtc_part-equiv
 
+# ENTRY CHECKS OF THE GLOBAL PLACEMENT
+# Every mode's constraints must match, every endpoint with a net must be constrained, macros must be legal and every
+# supply pin on its net. The netlist of that stage is then proved equal to the RTL with scan held off.
+$(PART)/place_global.v: $(PART)/place_global.odb flow/write_netlist.tcl
+	$(dtc_part_ENV) NETLIST_STAGE=place_global $(PNR_RUN) flow/write_netlist.tcl > $(PART)/write_netlist.log 2>&1 || { tail -20 $(PART)/write_netlist.log; exit 1; }
+
+dtc_part-check_global_place: $(PART)/place_global.odb flow/check_global_place.tcl
+	@for mode in flow func shift; do \
+	    $(dtc_part_ENV) CHECK_MODE=$$mode $(PNR_RUN) flow/check_global_place.tcl > $(PART)/check_global_place_$$mode.log 2>&1 \
+	        || { grep -E '^FAIL|entry check' $(PART)/check_global_place_$$mode.log; exit 1; }; \
+	    tail -1 $(PART)/check_global_place_$$mode.log; \
+	done
+
+# The entry check must refuse overlapping macros, an open supply pin, an unconstrained port and a constraint that
+# names nothing.
+dtc_part-check_global_place-fails: $(PART)/place_global.odb flow/check_global_place.tcl
+	$(dtc_part_ENV) BAD_DB=$(PART)/bad_place_global.odb $(PNR_RUN) tests/cases/bad_global_place.tcl > $(PART)/bad_global_place.log 2>&1
+	! $(dtc_part_ENV) SDC_FILE=tests/cases/bad_constraint.sdc CHECK_MODE=func CHECK_DB=$(PART)/bad_place_global.odb \
+	    $(PNR_RUN) flow/check_global_place.tcl > $(PART)/check_global_place_bad.log 2>&1
+	grep -c '^FAIL' $(PART)/check_global_place_bad.log
+
+$(PART)/equiv_global/report.json: $(PART)/place_global.v $(PART)/synth.v tools/equiv.sh tools/equiv.job
+	EQUIV_SCAN=1 $(EQUIV_RUN) dtc_part $(PART)/place_global.v $(PART)/stages $(PART)/equiv_global $(PART_RTL) > $(PART)/equiv_global.log 2>&1 || { tail -5 $(PART)/equiv_global.log; exit 1; }
+
+dtc_part-equiv_global: $(PART)/equiv_global/report.json
+.PHONY: dtc_part-check_global_place dtc_part-check_global_place-fails dtc_part-equiv_global
+
 # PARTITION VIEWS
 # One session for each corner. The views come from the placed partition until it is routed.
 PART_VIEW_SOURCE ?= place

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Continuous-integration checks; every step runs, and the summary line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    mkdir -p build/ci
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 30 "$log" | sed 's/^/    /'
+    fi
+}
+
+# SPECIFICATION, BENCHES AND MUTANTS
+step function_part signoff run signoff/dtc_part.toml --only lock,design,bench --out build/ci/function_part
+step function_top signoff run signoff/dtc_top.toml --only lock,design,bench --out build/ci/function_top
+
+# PARTITION THROUGH GLOBAL PLACEMENT
+step entry_checks_part make dtc_part-check_global_place
+step equivalence_part make dtc_part-equiv_global
+
+# PLACED LEVELS AGAINST THE FLOORPLAN AND SCAN TARGETS
+step floorplan_part make check-floorplan
+step floorplan_top make check-floorplan-top
+
+# EARLY SIGN-OFF OF EACH LEVEL
+step early_part signoff run signoff/dtc_part.toml --early build/dtc_part/place.def --out build/ci/early_part
+step early_top signoff run signoff/dtc_top.toml --early build/dtc_top/place.def --out build/ci/early_top
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

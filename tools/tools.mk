@@ -13,3 +13,9 @@ EQUIV_RUN = THREADS=$(THREADS) sh tools/equiv.sh
 
 # SIMULATION
 SIM_RUN = poppy sim
+
+# OWN CHECKS
+# The checks run with four threads, beside the flow's runs.
+CHECK_THREADS ?= 4
+CHECK_PNR_RUN = laypnr -exit -no_init -threads $(CHECK_THREADS)
+GATE_SIM_RUN = poppy sim --threads $(CHECK_THREADS) -nospecify

@@ -1,0 +1,1 @@
+s/^set period 1176$/set period 600/

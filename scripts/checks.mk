@@ -1,0 +1,202 @@
+# OWN CHECKS
+# Each check runs on both levels of one stage: CHECK_STAGE=place now, CHECK_STAGE=final once the levels are routed.
+# A level's netlist, layout and parasitics can also be given one by one, for example
+# make check-scan-flush CHECK_LEVELS=dtc_top dtc_top_NETLIST=other.v
+CHECK_STAGE ?= place
+CHECK_LEVELS ?= dtc_part dtc_top
+CHECKS := $(BUILD)/checks
+KIT_LIB_DIR := $(PLATFORM)/lib/NLDM
+
+OWN_CHECKS := check-scan-flush check-reset-known check-flat-timing check-figures check-clock-tree check-grant-trace
+.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS))
+
+own-checks: $(OWN_CHECKS)
+
+# LEVEL INPUTS
+dtc_part_MACRO_LEFS = $(PART_MACRO_LEFS)
+dtc_top_MACRO_LEFS = $(TOP_MACRO_LEFS)
+dtc_part_MACRO_LIBS = $(KIT_LIB_DIR)/fakeregfile_32x46.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
+dtc_top_MACRO_LIBS = $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(PART)/views/dtc_part_SS.lib
+dtc_part_SDC = $(PART_SDC)
+dtc_top_SDC = $(TOP_SDC)
+dtc_part_CHAINS ?= $(PART)/scan_chains.txt
+dtc_top_CHAINS ?= $(TOP)/scan_chains.txt
+MACRO_MODELS := macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v
+
+# The netlists are written from the stage's database. A placed database has no wires, so its parasitics are
+# estimated, and a final one brings the flow's extracted parasitics, which serve both corners on ASAP7.
+dtc_part_NETLIST ?= $(CHECKS)/dtc_part/$(CHECK_STAGE).v
+dtc_top_NETLIST ?= $(CHECKS)/dtc_top/$(CHECK_STAGE).v
+dtc_part_DEF ?= $(PART)/$(CHECK_STAGE).def
+dtc_top_DEF ?= $(TOP)/$(CHECK_STAGE).def
+ifeq ($(CHECK_STAGE),place)
+dtc_part_SPEF ?= $(CHECKS)/dtc_part/place.spef
+dtc_top_SPEF ?= $(CHECKS)/dtc_top/place.spef
+else
+dtc_part_SPEF ?= $(PART)/$(CHECK_STAGE).spef
+dtc_top_SPEF ?= $(TOP)/$(CHECK_STAGE).spef
+endif
+dtc_part_SPEF_SS ?= $(dtc_part_SPEF)
+dtc_part_SPEF_FF ?= $(dtc_part_SPEF)
+dtc_top_SPEF_SS ?= $(dtc_top_SPEF)
+dtc_top_SPEF_FF ?= $(dtc_top_SPEF)
+
+$(CHECKS)/%/place.v $(CHECKS)/%/place.spef &: FORCE
+	@mkdir -p $(CHECKS)/$*
+	NETLIST_DB=$(BUILD)/$*/place.odb NETLIST_FILE=$(CHECKS)/$*/place.v SPEF_FILE=$(CHECKS)/$*/place.spef \
+	    MACRO_LIBS="$($*_MACRO_LIBS)" $(CHECK_PNR_RUN) scripts/export_netlist.tcl > $(CHECKS)/$*/export_place.log 2>&1 \
+	    || { tail -20 $(CHECKS)/$*/export_place.log; exit 1; }
+
+$(CHECKS)/%/final.v: FORCE
+	@mkdir -p $(CHECKS)/$*
+	NETLIST_DB=$(BUILD)/$*/final.odb NETLIST_FILE=$@ MACRO_LIBS="$($*_MACRO_LIBS)" \
+	    $(CHECK_PNR_RUN) scripts/export_netlist.tcl > $(CHECKS)/$*/export_final.log 2>&1 \
+	    || { tail -20 $(CHECKS)/$*/export_final.log; exit 1; }
+
+# SCAN SHIFT
+# Every chain is flushed in shift mode. At the top the partitions' netlist stands inside the top's.
+SCAN_FLUSH = GATE_SIM_RUN="$(GATE_SIM_RUN)" python3 scripts/scan_flush.py --bench tb/scan_flush_tb.sv --macros $(MACRO_MODELS)
+scan_flush_dtc_part = $(SCAN_FLUSH) --level dtc_part --chains $(dtc_part_CHAINS)
+scan_flush_dtc_top = $(SCAN_FLUSH) --level dtc_top --chains $(dtc_top_CHAINS) --part-chains $(dtc_part_CHAINS) \
+    --part-netlist $(dtc_part_NETLIST)
+
+check-scan-flush: $(CHECK_LEVELS:%=check-scan-flush/%)
+
+.SECONDEXPANSION:
+check-scan-flush/%: FORCE $$(dtc_part_NETLIST) $$($$*_NETLIST)
+	$(scan_flush_$*) --netlist $($*_NETLIST) --work $(CHECKS)/$*/scan_flush
+
+# The bad netlist has the scan inputs of two partition flops swapped, so two chains change their length or path.
+check-scan-flush-fails: $(dtc_part_NETLIST)
+	python3 tests/cases/swap_scan_pins.py $(dtc_part_NETLIST) $(CHECKS)/dtc_part/swapped_scan.v
+	! $(scan_flush_dtc_part) --netlist $(CHECKS)/dtc_part/swapped_scan.v --work $(CHECKS)/dtc_part/scan_flush_fails
+
+# KNOWN CONTROL OUTPUTS
+# A four-state run of the top, from the RTL and from the netlists, with both resets released before the first pulse.
+RESET_KNOWN = GATE_SIM_RUN="$(GATE_SIM_RUN)" python3 scripts/simulate.py --top reset_known_tb --expect "RESET PASS"
+BAD_RTL := $(CHECKS)/reset_known/bad_rtl
+
+check-reset-known: check-reset-known/rtl check-reset-known/netlist
+
+check-reset-known/rtl: FORCE
+	$(RESET_KNOWN) --work $(CHECKS)/reset_known/rtl $(TOP_RTL) $(MACRO_MODELS) tb/reset_known_tb.sv
+
+check-reset-known/netlist: FORCE $(dtc_part_NETLIST) $(dtc_top_NETLIST)
+	$(RESET_KNOWN) --work $(CHECKS)/reset_known/netlist $(dtc_part_NETLIST) $(dtc_top_NETLIST) $(MACRO_MODELS) \
+	    tb/reset_known_tb.sv
+
+# The bad RTL is a copy in which the output lanes' valid register has lost its reset.
+check-reset-known-fails:
+	rm -rf $(BAD_RTL) && mkdir -p $(BAD_RTL) && cp -r rtl $(BAD_RTL)/
+	patch -s -p1 -d $(BAD_RTL) < tests/cases/output_valid_no_reset.patch
+	! $(RESET_KNOWN) --work $(CHECKS)/reset_known/bad $(addprefix $(BAD_RTL)/,$(TOP_RTL)) $(MACRO_MODELS) \
+	    tb/reset_known_tb.sv
+
+# FLAT TIMING
+# The top's netlist with the partition's linked into all four instances, each level's parasitics and the top's
+# SDC, one session for each mode and corner. Placed levels have no clock tree, so their clocks stay ideal.
+FLAT_CLOCKS = $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
+FLAT_ENV = FLAT_WORK=$(CHECKS)/flat_timing FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TOP_NETLIST=$(dtc_top_NETLIST) \
+    FLAT_PART_NETLIST=$(dtc_part_NETLIST) FLAT_TOP_SPEF_SS=$(dtc_top_SPEF_SS) FLAT_TOP_SPEF_FF=$(dtc_top_SPEF_FF) \
+    FLAT_PART_SPEF_SS=$(dtc_part_SPEF_SS) FLAT_PART_SPEF_FF=$(dtc_part_SPEF_FF)
+FLAT_SDC ?= $(TOP_SDC)
+FLAT_DRY_RUN := flat timing: dry run on the placed levels with estimated parasitics and ideal clocks
+
+check-flat-timing: $(dtc_part_NETLIST) $(dtc_top_NETLIST)
+	@mkdir -p $(CHECKS)/flat_timing
+	@$(if $(filter place,$(CHECK_STAGE)),echo "$(FLAT_DRY_RUN)")
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        log=$(CHECKS)/flat_timing/$${mode}_$$corner.log; \
+	        MODE=$$mode CORNER=$$corner FLAT_SDC=$(FLAT_SDC) $(FLAT_ENV) $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 \
+	            || status=1; \
+	        grep "^FLAT" $$log || { echo "FLAT FAIL: $$mode $$corner gave no slack, see $$log"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
+
+# The bad inputs are the top's SDC with the clock period cut to 600 ps, and a missing partition SPEF.
+check-flat-timing-fails: $(dtc_part_NETLIST) $(dtc_top_NETLIST)
+	@mkdir -p $(CHECKS)/flat_timing_fails
+	sed -f tests/cases/tight_period.sed $(TOP_SDC) > $(CHECKS)/flat_timing_fails/tight_period.sdc
+	! MODE=func CORNER=SS FLAT_SDC=$(CHECKS)/flat_timing_fails/tight_period.sdc $(FLAT_ENV) \
+	    $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/tight_period.log 2>&1
+	grep "^FLAT" $(CHECKS)/flat_timing_fails/tight_period.log
+	! MODE=func CORNER=SS FLAT_SDC=$(TOP_SDC) $(FLAT_ENV) FLAT_PART_SPEF_SS=$(CHECKS)/flat_timing_fails/missing.spef \
+	    $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/missing.log 2>&1
+	grep "^FLAT" $(CHECKS)/flat_timing_fails/missing.log
+
+# FIGURES
+# Utilization of the partition, channels between the partitions at the top, and the SLVT share at each level.
+UTILIZATION_PCT := 52
+UTILIZATION_TOLERANCE_PCT := 4
+CHANNEL_LIMIT_UM := 12
+SLVT_LIMIT_PCT := 35
+FIGURES_ENV = SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) UTILIZATION_PCT=$(UTILIZATION_PCT) \
+    UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM)
+
+check-figures: $(CHECK_LEVELS:%=check-figures/%)
+
+check-figures/%: FORCE
+	LEVEL=$* FIGURE_DEF=$($*_DEF) MACRO_LEFS="$($*_MACRO_LEFS)" $(FIGURES_ENV) \
+	    $(OPENROAD) -exit -no_init scripts/check_figures.tcl
+
+# The bad layout is the top with every cell on its SLVT twin and u_part0 moved 5 um north.
+check-figures-fails:
+	@mkdir -p $(CHECKS)/dtc_top
+	python3 tests/cases/bad_figures.py $(dtc_top_DEF) $(CHECKS)/dtc_top/bad_figures.def
+	! LEVEL=dtc_top FIGURE_DEF=$(CHECKS)/dtc_top/bad_figures.def MACRO_LEFS="$(dtc_top_MACRO_LEFS)" $(FIGURES_ENV) \
+	    $(OPENROAD) -exit -no_init scripts/check_figures.tcl
+
+# CLOCK TREE
+# Insertion delay and skew of each clock at the slow corner, from the routed layout and its extracted wires.
+CLOCK_SKEW_LIMIT_PS := 60
+CLOCK_LATENCY_LIMIT_PS := 350
+CLOCK_ENV = SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS)
+dtc_part_CLOCK_DEF ?= $(PART)/final.def
+dtc_top_CLOCK_DEF ?= $(TOP)/final.def
+dtc_part_CLOCK_SPEF ?= $(PART)/final.spef
+dtc_top_CLOCK_SPEF ?= $(TOP)/final.spef
+
+check-clock-tree: $(CHECK_LEVELS:%=check-clock-tree/%)
+
+check-clock-tree/%: FORCE
+	LEVEL=$* CLOCK_DEF=$($*_CLOCK_DEF) CLOCK_SPEF=$($*_CLOCK_SPEF) MACRO_LEFS="$($*_MACRO_LEFS)" \
+	    MACRO_LIBS="$($*_MACRO_LIBS)" SDC_FILE=$($*_SDC) $(CLOCK_ENV) $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl
+
+# The bad parasitics are the partition's with twenty times the capacitance on every clock tree net.
+check-clock-tree-fails:
+	@mkdir -p $(CHECKS)/dtc_part
+	python3 tests/cases/heavy_clock_spef.py $(dtc_part_CLOCK_SPEF) $(CHECKS)/dtc_part/heavy_clock.spef
+	! LEVEL=dtc_part CLOCK_DEF=$(dtc_part_CLOCK_DEF) CLOCK_SPEF=$(CHECKS)/dtc_part/heavy_clock.spef \
+	    MACRO_LEFS="$(dtc_part_MACRO_LEFS)" MACRO_LIBS="$(dtc_part_MACRO_LIBS)" SDC_FILE=$(PART_SDC) $(CLOCK_ENV) \
+	    $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl
+
+# GRANT TRACE
+# The partition bench compares trace_grant with the reference model cycle for cycle. It runs here on the
+# partition's synthesized and stage netlists.
+GRANT_NETLISTS ?= $(PART)/synth.v $(dtc_part_NETLIST)
+GRANT_TESTS ?= random full markers contention unmatched resets enables long
+GRANT_TRACE = GATE_SIM_RUN="$(GATE_SIM_RUN)" python3 scripts/simulate.py --top dtc_part_tb --expect "BENCH PASS"
+GRANT_SOURCES = model/dtc_model_pkg.sv macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v
+
+check-grant-trace: $(GRANT_NETLISTS)
+	@status=0; \
+	for netlist in $(GRANT_NETLISTS); do \
+	    for test in $(GRANT_TESTS); do \
+	        work=$(CHECKS)/grant_trace/$$(basename $$netlist .v)/$$test; \
+	        mkdir -p $$work; \
+	        $(GRANT_TRACE) --work $$work $(GRANT_SOURCES) $$netlist tb/dtc_part_tb.sv +test=$$test > $$work.log 2>&1 \
+	            && echo "grant trace: $$netlist, test $$test: pass" \
+	            || { echo "grant trace: $$netlist, test $$test: FAIL, see $$work.log"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
+
+# The bad netlist drives trace_grant[0] and trace_grant[1] from each other's lane.
+check-grant-trace-fails: $(PART)/synth.v
+	@mkdir -p $(CHECKS)/grant_trace
+	python3 tests/cases/swap_grant_bits.py $(PART)/synth.v $(CHECKS)/grant_trace/swapped_grant.v
+	! $(GRANT_TRACE) --work $(CHECKS)/grant_trace/fails $(GRANT_SOURCES) $(CHECKS)/grant_trace/swapped_grant.v \
+	    tb/dtc_part_tb.sv +test=random

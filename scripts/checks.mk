@@ -64,7 +64,7 @@ check-scan-flush: $(CHECK_LEVELS:%=check-scan-flush/%)
 
 .SECONDEXPANSION:
 check-scan-flush/%: FORCE $$(dtc_part_NETLIST) $$($$*_NETLIST)
-	$(scan_flush_$*) --netlist $($*_NETLIST) --work $(CHECKS)/$*/scan_flush
+	$(scan_flush_$*) --netlist $($*_NETLIST) --work $(CHECKS)/$*/scan_flush_$(CHECK_STAGE)
 
 # The bad netlist has the scan inputs of two partition flops swapped, so two chains change their length or path.
 check-scan-flush-fails: $(dtc_part_NETLIST)
@@ -82,7 +82,7 @@ check-reset-known/rtl: FORCE
 	$(RESET_KNOWN) --work $(CHECKS)/reset_known/rtl $(TOP_RTL) $(MACRO_MODELS) tb/reset_known_tb.sv
 
 check-reset-known/netlist: FORCE $(dtc_part_NETLIST) $(dtc_top_NETLIST)
-	$(RESET_KNOWN) --work $(CHECKS)/reset_known/netlist $(dtc_part_NETLIST) $(dtc_top_NETLIST) $(MACRO_MODELS) \
+	$(RESET_KNOWN) --work $(CHECKS)/reset_known/$(CHECK_STAGE) $(dtc_part_NETLIST) $(dtc_top_NETLIST) $(MACRO_MODELS) \
 	    tb/reset_known_tb.sv
 
 # The bad RTL is a copy in which the output lanes' valid register has lost its reset.
@@ -96,19 +96,19 @@ check-reset-known-fails:
 # The top's netlist with the partition's linked into all four instances, each level's parasitics and the top's
 # SDC, one session for each mode and corner. Placed levels have no clock tree, so their clocks stay ideal.
 FLAT_CLOCKS = $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
-FLAT_ENV = FLAT_WORK=$(CHECKS)/flat_timing FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TOP_NETLIST=$(dtc_top_NETLIST) \
+FLAT_ENV = FLAT_WORK=$(CHECKS)/flat_timing_$(CHECK_STAGE) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TOP_NETLIST=$(dtc_top_NETLIST) \
     FLAT_PART_NETLIST=$(dtc_part_NETLIST) FLAT_TOP_SPEF_SS=$(dtc_top_SPEF_SS) FLAT_TOP_SPEF_FF=$(dtc_top_SPEF_FF) \
     FLAT_PART_SPEF_SS=$(dtc_part_SPEF_SS) FLAT_PART_SPEF_FF=$(dtc_part_SPEF_FF)
 FLAT_SDC ?= $(TOP_SDC)
 FLAT_DRY_RUN := flat timing: dry run on the placed levels with estimated parasitics and ideal clocks
 
 check-flat-timing: $(dtc_part_NETLIST) $(dtc_top_NETLIST)
-	@mkdir -p $(CHECKS)/flat_timing
+	@mkdir -p $(CHECKS)/flat_timing_$(CHECK_STAGE)
 	@$(if $(filter place,$(CHECK_STAGE)),echo "$(FLAT_DRY_RUN)")
 	@status=0; \
 	for mode in func shift; do \
 	    for corner in SS FF; do \
-	        log=$(CHECKS)/flat_timing/$${mode}_$$corner.log; \
+	        log=$(CHECKS)/flat_timing_$(CHECK_STAGE)/$${mode}_$$corner.log; \
 	        MODE=$$mode CORNER=$$corner FLAT_SDC=$(FLAT_SDC) $(FLAT_ENV) $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 \
 	            || status=1; \
 	        grep "^FLAT" $$log || { echo "FLAT FAIL: $$mode $$corner gave no slack, see $$log"; status=1; }; \

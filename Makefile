@@ -186,3 +186,6 @@ check-floorplan-fails: $(PART)/place.odb
 signoff-early-part: $(PART)/place.odb
 	signoff run signoff/dtc_part.toml --early $(PART)/place.def --out $(BUILD)/signoff_early_part
 .PHONY: signoff-early-part
+
+# OWN CHECKS
+include scripts/checks.mk

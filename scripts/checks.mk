@@ -181,7 +181,8 @@ GRANT_TESTS ?= random full markers contention unmatched resets enables long
 GRANT_TRACE = GATE_SIM_RUN="$(GATE_SIM_RUN)" python3 scripts/simulate.py --top dtc_part_tb --expect "BENCH PASS"
 GRANT_SOURCES = model/dtc_model_pkg.sv macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v
 
-check-grant-trace: $(GRANT_NETLISTS)
+# Netlists of the flow are taken as they stand, so that a check never starts a flow stage.
+check-grant-trace: $(filter $(CHECKS)/%,$(GRANT_NETLISTS))
 	@status=0; \
 	for netlist in $(GRANT_NETLISTS); do \
 	    for test in $(GRANT_TESTS); do \
@@ -195,7 +196,7 @@ check-grant-trace: $(GRANT_NETLISTS)
 	exit $$status
 
 # The bad netlist drives trace_grant[0] and trace_grant[1] from each other's lane.
-check-grant-trace-fails: $(PART)/synth.v
+check-grant-trace-fails:
 	@mkdir -p $(CHECKS)/grant_trace
 	python3 tests/cases/swap_grant_bits.py $(PART)/synth.v $(CHECKS)/grant_trace/swapped_grant.v
 	! $(GRANT_TRACE) --work $(CHECKS)/grant_trace/fails $(GRANT_SOURCES) $(CHECKS)/grant_trace/swapped_grant.v \

@@ -34,8 +34,8 @@ target                     passes when
                            on the stage's netlist
 =========================  ===========================================================
 
-Each target has a ``-fails`` twin that runs the check on a bad input kept in
-``tests/cases`` and passes only when the check fails.
+Each target has a ``-fails`` twin, also in ``OWN_CHECKS``, that runs the check on a bad
+input kept in ``tests/cases`` and passes only when the check fails.
 
 Scan shift
 ----------

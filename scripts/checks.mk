@@ -7,8 +7,10 @@ CHECK_LEVELS ?= dtc_part dtc_top
 CHECKS := $(BUILD)/checks
 KIT_LIB_DIR := $(PLATFORM)/lib/NLDM
 
-OWN_CHECKS := check-scan-flush check-reset-known check-flat-timing check-figures check-clock-tree check-grant-trace
-.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS))
+# Every check is listed with its -fails twin, which passes only when the check refuses its bad input.
+OWN_CHECK_NAMES := scan-flush reset-known flat-timing figures clock-tree grant-trace
+OWN_CHECKS := $(foreach name,$(OWN_CHECK_NAMES),check-$(name) check-$(name)-fails)
+.PHONY: own-checks $(OWN_CHECKS)
 
 own-checks: $(OWN_CHECKS)
 

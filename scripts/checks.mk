@@ -1,6 +1,6 @@
 # OWN CHECKS
-# Each check runs on both levels of one stage: CHECK_STAGE=place now, CHECK_STAGE=final once the levels are routed.
-# A level's netlist, layout and parasitics can also be given one by one, for example
+# Each check runs on both levels of one stage, CHECK_STAGE=place for the placed levels or CHECK_STAGE=final for the
+# routed ones. A level's netlist, layout and parasitics can also be given one by one, for example
 # make check-scan-flush CHECK_LEVELS=dtc_top dtc_top_NETLIST=other.v
 CHECK_STAGE ?= place
 CHECK_LEVELS ?= dtc_part dtc_top

@@ -56,6 +56,10 @@ $(eval $(call layout_stage,dtc_part,scan_swap,flow/scan_swap.tcl,$(PART)/grid.od
 $(eval $(call layout_stage,dtc_part,place_global,flow/place_global.tcl,$(PART)/scan_swap.odb,$(PART_SDC)))
 $(eval $(call layout_stage,dtc_part,scan_stitch,flow/scan_stitch.tcl,$(PART)/place_global.odb,))
 $(eval $(call layout_stage,dtc_part,place,flow/place_detail.tcl,$(PART)/scan_stitch.odb,$(PART_SDC)))
+$(eval $(call layout_stage,dtc_part,cts,flow/cts.tcl,$(PART)/place.odb,$(PART_SDC)))
+$(eval $(call layout_stage,dtc_part,route_global,flow/route_global.tcl,$(PART)/cts.odb,$(PART_SDC)))
+$(eval $(call layout_stage,dtc_part,route,flow/route_detail.tcl,$(PART)/route_global.odb,$(PART_SDC) $(ROUTED_REPAIR_TCL)))
+$(eval $(call layout_stage,dtc_part,final,flow/finish.tcl,$(PART)/route.odb,$(PART_SDC)))
 
 $(PART)/stamps/report: FORCE $(PART)/place.odb
 	$(call content_stamp,$@,flow/report_placed.tcl flow/common.tcl $(PART)/place.odb $(PART_SDC),$(PNR_RUN))
@@ -74,7 +78,25 @@ $(PART)/place.png: $(PART)/place.odb flow/image.tcl
 dtc_part-image: $(PART)/place.png
 .PHONY: dtc_part-image
 
+$(PART)/final.png: $(PART)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(PART_MACRO_LEFS)" IMAGE_DEF=$(PART)/final.def IMAGE_FILE=$@ \
+	    IMAGE_RESOLUTION=0.1 IMAGE_SIGNALS=1 $(OPENROAD) -exit -no_init flow/image.tcl > $(PART)/image_final.log 2>&1
+
 dtc_part: dtc_part-report dtc_part-image
+
+# GDS
+# The cells keep their own layouts as instances. The register files have no layout, so their cells stay empty.
+GDS_TECH := $(PLATFORM)/KLayout/asap7.lyt
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_RUN = GDS_TECH=$(GDS_TECH) GDS_ALLOW_EMPTY='^fake' klayout -zz -r flow/gds.py
+
+$(PART)/final.gds: $(PART)/final.odb flow/gds.py
+	GDS_DEF=$(PART)/final.def GDS_OUT=$@ GDS_LEFS="$(CELL_LEFS) $(PART_MACRO_LEFS)" GDS_CELLS="$(CELL_GDS)" \
+	    $(GDS_RUN) > $(PART)/gds.log 2>&1 || { tail -20 $(PART)/gds.log; exit 1; }
+
+dtc_part-gds: $(PART)/final.gds
+.PHONY: dtc_part-gds
 
 $(PART)/equiv/report.json: $(PART)/synth.v tools/equiv.sh tools/equiv.job
 	$(EQUIV_RUN) dtc_part $(PART)/synth.v $(PART)/stages $(PART)/equiv $(PART_RTL) > $(PART)/equiv.log 2>&1 || { tail -5 $(PART)/equiv.log; exit 1; }
@@ -110,15 +132,17 @@ dtc_part-equiv_global: $(PART)/equiv_global/report.json
 .PHONY: dtc_part-check_global_place dtc_part-check_global_place-fails dtc_part-equiv_global
 
 # PARTITION VIEWS
-# One session for each corner. The views come from the placed partition until it is routed.
-PART_VIEW_SOURCE ?= place
+# One session for each corner, from the routed partition and its extracted wires.
+PART_VIEW_SOURCE ?= final
 
 $(PART)/views/dtc_part_%.lib: $(PART)/$(PART_VIEW_SOURCE).odb flow/abstract.tcl $(PART_SDC)
 	$(dtc_part_ENV) CORNER=$* ABSTRACT_SOURCE=$(PART_VIEW_SOURCE) $(PNR_RUN) flow/abstract.tcl > $(PART)/abstract_$*.log 2>&1 || { tail -20 $(PART)/abstract_$*.log; exit 1; }
 
 $(PART)/views/dtc_part.lef: $(PART)/views/dtc_part_SS.lib
 
-dtc_part-views: $(PART)/views/dtc_part_SS.lib $(PART)/views/dtc_part_TT.lib $(PART)/views/dtc_part_FF.lib
+PART_VIEWS := $(PART)/views/dtc_part_SS.lib $(PART)/views/dtc_part_TT.lib $(PART)/views/dtc_part_FF.lib
+
+dtc_part-views: $(PART_VIEWS)
 .PHONY: dtc_part-views
 
 # TOP
@@ -146,6 +170,10 @@ $(eval $(call layout_stage,dtc_top,scan_swap,flow/scan_swap.tcl,$(TOP)/grid.odb,
 $(eval $(call layout_stage,dtc_top,place_global,flow/place_global.tcl,$(TOP)/scan_swap.odb,$(TOP_SDC)))
 $(eval $(call layout_stage,dtc_top,scan_stitch,flow/scan_stitch.tcl,$(TOP)/place_global.odb,))
 $(eval $(call layout_stage,dtc_top,place,flow/place_detail.tcl,$(TOP)/scan_stitch.odb,$(TOP_SDC)))
+$(eval $(call layout_stage,dtc_top,cts,flow/cts.tcl,$(TOP)/place.odb,$(TOP_SDC) $(PART_VIEWS)))
+$(eval $(call layout_stage,dtc_top,route_global,flow/route_global.tcl,$(TOP)/cts.odb,$(TOP_SDC) $(PART_VIEWS)))
+$(eval $(call layout_stage,dtc_top,route,flow/route_detail.tcl,$(TOP)/route_global.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTED_REPAIR_TCL)))
+$(eval $(call layout_stage,dtc_top,final,flow/finish.tcl,$(TOP)/route.odb,$(TOP_SDC) $(PART_VIEWS)))
 
 $(TOP)/stamps/report: FORCE $(TOP)/place.odb
 	$(call content_stamp,$@,flow/report_placed.tcl flow/common.tcl $(TOP)/place.odb $(TOP_SDC),$(PNR_RUN))
@@ -164,7 +192,19 @@ $(TOP)/place.png: $(TOP)/place.odb flow/image.tcl
 dtc_top-image: $(TOP)/place.png
 .PHONY: dtc_top-image
 
+$(TOP)/final.png: $(TOP)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(TOP_MACRO_LEFS)" IMAGE_DEF=$(TOP)/final.def IMAGE_FILE=$@ \
+	    IMAGE_RESOLUTION=0.25 IMAGE_SIGNALS=1 $(OPENROAD) -exit -no_init flow/image.tcl > $(TOP)/image_final.log 2>&1
+
 dtc_top: dtc_top-report dtc_top-image
+
+# The partitions' cells come from the partition's own GDS.
+$(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds flow/gds.py
+	GDS_DEF=$(TOP)/final.def GDS_OUT=$@ GDS_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" GDS_CELLS="$(CELL_GDS) $(PART)/final.gds" \
+	    $(GDS_RUN) > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+
+dtc_top-gds: $(TOP)/final.gds
+.PHONY: dtc_top-gds
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(PART)/place.odb
@@ -186,6 +226,26 @@ check-floorplan-fails: $(PART)/place.odb
 signoff-early-part: $(PART)/place.odb
 	signoff run signoff/dtc_part.toml --early $(PART)/place.def --out $(BUILD)/signoff_early_part
 .PHONY: signoff-early-part
+
+# FULL SIGN-OFF
+# Every level is built to GDS and signed off, the partition first, because the top's levels check reads the
+# partition's run. The project's own checks then run on the routed levels. Every step runs, and the target fails if
+# any of them fails.
+SIGNOFF_PROJECT_CHECKS ?= own-checks
+
+signoff-part: $(PART)/final.gds $(PART_VIEWS)
+	signoff run signoff/dtc_part.toml --out $(BUILD)/signoff/dtc_part
+
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/dtc_top.toml --out $(BUILD)/signoff/dtc_top
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	for check in $(SIGNOFF_PROJECT_CHECKS); do $(MAKE) CHECK_STAGE=final $$check || status=1; done; \
+	exit $$status
+.PHONY: signoff signoff-part signoff-top
 
 # OWN CHECKS
 include scripts/checks.mk

@@ -10,26 +10,39 @@ if {[info exists ::env(CORNER)]} {
 set ::env(MODE) flow
 
 # LIBRARIES
+# Steps that repair hold read the slow and fast corners together (CORNERS), the others one corner.
 set vt_flavors {RVT LVT}
 if {[info exists ::env(VT_FLAVORS)]} {
     set vt_flavors $::env(VT_FLAVORS)
-}
-foreach flavor $vt_flavors {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
 }
 set macros {fakeregfile_32x46 fakeregfile_64x64}
 if {$level eq "dtc_top"} {
     set macros {fakeregfile_128x64}
 }
-foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+set lib_corners [list $corner]
+set corner_option {}
+if {[info exists ::env(CORNERS)]} {
+    set lib_corners $::env(CORNERS)
+    define_corners {*}$lib_corners
 }
-if {$level eq "dtc_top"} {
-    read_liberty $::env(PART_LIB)
+foreach lib_corner $lib_corners {
+    if {[info exists ::env(CORNERS)]} {
+        set corner_option [list -corner $lib_corner]
+    }
+    foreach flavor $vt_flavors {
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${flavor}_${lib_corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${lib_corner}_nldm_220122.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${flavor}_${lib_corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${flavor}_${lib_corner}_nldm_220123.lib
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${lib_corner}_nldm_211120.lib.gz
+    }
+    foreach macro $macros {
+        read_liberty {*}$corner_option $lib_dir/$macro.lib
+    }
+    if {$level eq "dtc_top"} {
+        set part_views [file dirname $::env(PART_LIB)]
+        read_liberty {*}$corner_option $part_views/dtc_part_${lib_corner}.lib
+    }
 }
 
 # CELL CHOICE

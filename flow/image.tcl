@@ -10,9 +10,13 @@ foreach view $::env(MACRO_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # PICTURE
-# Supply and signal wiring is hidden so that cells, macros and pins show.
+# Supply wiring is hidden so that cells, macros and pins show, and signal wiring too unless IMAGE_SIGNALS is set.
+set signals false
+if {[info exists ::env(IMAGE_SIGNALS)]} {
+    set signals true
+}
 save_image -resolution $::env(IMAGE_RESOLUTION) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} \
+    -display_option [list Nets/Signal $signals] \
     $::env(IMAGE_FILE)

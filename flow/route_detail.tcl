@@ -1,0 +1,27 @@
+set ::env(CORNERS) {SS FF}
+source flow/common.tcl
+read_db $build_dir/route_global.odb
+read_guides $build_dir/route.guide
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# DETAILED ROUTE
+set top_layer $::env(TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+file mkdir $build_dir/reports
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+    -verbose 1
+
+# The router's own hook repairs timing on the extracted wires where the flow has one.
+if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
+    source $::env(ROUTED_REPAIR_TCL)
+}
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules and no diode cell, so the check is kept only as a record.
+check_antennas -report_file $build_dir/reports/route_antennas.rpt
+
+# CHECKPOINT
+write_db $build_dir/route.odb

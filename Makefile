@@ -58,7 +58,7 @@ $(eval $(call layout_stage,dtc_part,scan_stitch,flow/scan_stitch.tcl,$(PART)/pla
 $(eval $(call layout_stage,dtc_part,place,flow/place_detail.tcl,$(PART)/scan_stitch.odb,$(PART_SDC)))
 $(eval $(call layout_stage,dtc_part,cts,flow/cts.tcl,$(PART)/place.odb,$(PART_SDC)))
 $(eval $(call layout_stage,dtc_part,route_global,flow/route_global.tcl,$(PART)/cts.odb,$(PART_SDC)))
-$(eval $(call layout_stage,dtc_part,route,flow/route_detail.tcl,$(PART)/route_global.odb,$(PART_SDC) $(ROUTED_REPAIR_TCL)))
+$(eval $(call layout_stage,dtc_part,route,flow/route_detail.tcl,$(PART)/route_global.odb,$(PART_SDC)))
 $(eval $(call layout_stage,dtc_part,final,flow/finish.tcl,$(PART)/route.odb,$(PART_SDC)))
 
 $(PART)/stamps/report: FORCE $(PART)/place.odb
@@ -152,7 +152,7 @@ TOP_RTL := $(shell tclsh scripts/rtl_files.tcl dtc_top)
 TOP_MACRO_LEFS := $(PLATFORM)/lef/fakeregfile_128x64.lef $(PART)/views/dtc_part.lef
 TOP_SYNC_STAGES := u_core_reset_sync.first_stage* u_config_reset_sync.first_stage*
 dtc_top_ENV = LEVEL=dtc_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 PART_LIB=$(PART)/views/dtc_part_SS.lib \
-    PART_LEF=$(PART)/views/dtc_part.lef SYNC_FIRST_STAGES="$(TOP_SYNC_STAGES)"
+    PART_LEF=$(PART)/views/dtc_part.lef SYNC_FIRST_STAGES="$(TOP_SYNC_STAGES)" ROUTER_SETTINGS_TCL=$(ROUTER_SETTINGS)
 
 $(TOP)/stamps/synth: FORCE $(PART)/views/dtc_part_SS.lib
 	$(call content_stamp,$@,$(SYNTH_SCRIPT) $(TOP_SDC) $(TOP_RTL) $(PART)/views/dtc_part_SS.lib,$(SYNTH_RUN))
@@ -170,9 +170,9 @@ $(eval $(call layout_stage,dtc_top,scan_swap,flow/scan_swap.tcl,$(TOP)/grid.odb,
 $(eval $(call layout_stage,dtc_top,place_global,flow/place_global.tcl,$(TOP)/scan_swap.odb,$(TOP_SDC)))
 $(eval $(call layout_stage,dtc_top,scan_stitch,flow/scan_stitch.tcl,$(TOP)/place_global.odb,))
 $(eval $(call layout_stage,dtc_top,place,flow/place_detail.tcl,$(TOP)/scan_stitch.odb,$(TOP_SDC)))
-$(eval $(call layout_stage,dtc_top,cts,flow/cts.tcl,$(TOP)/place.odb,$(TOP_SDC) $(PART_VIEWS)))
-$(eval $(call layout_stage,dtc_top,route_global,flow/route_global.tcl,$(TOP)/cts.odb,$(TOP_SDC) $(PART_VIEWS)))
-$(eval $(call layout_stage,dtc_top,route,flow/route_detail.tcl,$(TOP)/route_global.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTED_REPAIR_TCL)))
+$(eval $(call layout_stage,dtc_top,cts,flow/cts.tcl,$(TOP)/place.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
+$(eval $(call layout_stage,dtc_top,route_global,flow/route_global.tcl,$(TOP)/cts.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
+$(eval $(call layout_stage,dtc_top,route,flow/route_detail.tcl,$(TOP)/route_global.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
 $(eval $(call layout_stage,dtc_top,final,flow/finish.tcl,$(TOP)/route.odb,$(TOP_SDC) $(PART_VIEWS)))
 
 $(TOP)/stamps/report: FORCE $(TOP)/place.odb

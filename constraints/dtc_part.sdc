@@ -45,7 +45,10 @@ if {$mode eq "shift"} {
     set lane_budget [expr {0.4 * $period}]
 }
 set_input_delay {*}$outside -max $lane_budget $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
+# The lane inputs face the top's pins with no buffer between them, so the top cannot pad their hold. Their hold is
+# padded here for data 30 ps ahead of the mean clock, because the top's tree reaches the partitions up to 25 ps late
+# at the fast corner.
+set_input_delay {*}$outside -min -30 $lane_inputs
 set_output_delay {*}$outside -max $lane_budget $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 

@@ -4,6 +4,11 @@ read_db $build_dir/place.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+
+# A level may bring settings of the router's own, kept with the tool layer.
+if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
+    source $::env(ROUTER_SETTINGS_TCL)
+}
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
 # The tree is routed on M4 and M5, so its wires are estimated as M5 rather than the platform's clock average.

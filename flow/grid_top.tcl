@@ -26,9 +26,21 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# Each partition's M6 supply pins take short M7 straps, which join the M8 mesh above.
+# Each partition's M6 supply pins take short M7 straps, which join the M8 mesh above. The straps stand in line with
+# those of the core grid, because a signal that crosses a partition on M7 cannot step aside there, and a strap that
+# starts one track over at the partition's edge leaves it nowhere to go.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set part_left {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dtc_part"} {
+        set part_left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    }
+}
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set part_offset [expr {fmod(2.0 + $core_left - $part_left + 10.8, 10.8)}]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dtc_part -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset $part_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 

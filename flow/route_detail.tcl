@@ -7,17 +7,17 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+# A level may bring settings of the router's own, kept with the tool layer.
+if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
+    source $::env(ROUTER_SETTINGS_TCL)
+}
+
 # DETAILED ROUTE
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 file mkdir $build_dir/reports
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
     -verbose 1
-
-# The router's own hook repairs timing on the extracted wires where the flow has one.
-if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
-    source $::env(ROUTED_REPAIR_TCL)
-}
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules and no diode cell, so the check is kept only as a record.

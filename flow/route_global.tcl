@@ -6,6 +6,11 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+# A level may bring settings of the router's own, kept with the tool layer.
+if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
+    source $::env(ROUTER_SETTINGS_TCL)
+}
+
 # LAYERS
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer

@@ -1,0 +1,1174 @@
+`timescale 1ns/1ps
+module dtc_tb;
+  import dtc_model_pkg::*;
+  import dtc_traffic_pkg::*;
+
+  // RUN SETTINGS
+  real period_ns;
+  string test_name;
+  int seed;
+  int cycle_limit;
+
+  localparam int LATENCY_LIMIT = 18;
+
+  // CLOCK
+  logic clk;
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DUT
+  logic rst_n;
+  logic cfg_rst_n;
+  wire cfg_clk_out;
+  logic [1023:0] in_tdata;
+  logic [15:0] in_tvalid;
+  logic [15:0] in_tlast;
+  wire [15:0] in_tready;
+  wire [511:0] out_tdata;
+  wire [7:0] out_tvalid;
+  wire [7:0] out_tlast;
+  logic [7:0] out_tready;
+  logic cfg_awvalid;
+  wire cfg_awready;
+  logic [15:0] cfg_awaddr;
+  logic cfg_wvalid;
+  wire cfg_wready;
+  logic [31:0] cfg_wdata;
+  logic [3:0] cfg_wstrb;
+  wire cfg_bvalid;
+  logic cfg_bready;
+  wire [1:0] cfg_bresp;
+  logic cfg_arvalid;
+  wire cfg_arready;
+  logic [15:0] cfg_araddr;
+  wire cfg_rvalid;
+  logic cfg_rready;
+  wire [31:0] cfg_rdata;
+  wire [1:0] cfg_rresp;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  dtc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_clk_out(cfg_clk_out),
+    .in_tdata(in_tdata),
+    .in_tvalid(in_tvalid),
+    .in_tlast(in_tlast),
+    .in_tready(in_tready),
+    .out_tdata(out_tdata),
+    .out_tvalid(out_tvalid),
+    .out_tlast(out_tlast),
+    .out_tready(out_tready),
+    .cfg_awvalid(cfg_awvalid),
+    .cfg_awready(cfg_awready),
+    .cfg_awaddr(cfg_awaddr),
+    .cfg_wvalid(cfg_wvalid),
+    .cfg_wready(cfg_wready),
+    .cfg_wdata(cfg_wdata),
+    .cfg_wstrb(cfg_wstrb),
+    .cfg_bvalid(cfg_bvalid),
+    .cfg_bready(cfg_bready),
+    .cfg_bresp(cfg_bresp),
+    .cfg_arvalid(cfg_arvalid),
+    .cfg_arready(cfg_arready),
+    .cfg_araddr(cfg_araddr),
+    .cfg_rvalid(cfg_rvalid),
+    .cfg_rready(cfg_rready),
+    .cfg_rdata(cfg_rdata),
+    .cfg_rresp(cfg_rresp),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+  dtc_stream_model model;
+  int cycle;
+  int errors;
+  bit core_reset;                        // reset levels asked for by the test, driven at the next cycle
+  bit config_reset;
+  bit [7:0] core_history;                // driven rst_n, bit 0 for the current cycle
+  bit [7:0] config_history;
+  bit started;
+
+  // input link models
+  dtc_traffic traffic;
+  bit presenting [LANES];
+  int gap_percent;
+  int accepted_stubs;
+  int last_accept [LANES];
+
+  // output link models
+  int ready_percent;
+  int pause_length [OUTPUTS];
+  dtc_output_crossing current [OUTPUTS];
+  dtc_output_crossing seen [OUTPUTS][$];
+  int delivered_words;
+
+  // workload figure
+  bit measuring;
+  int first_delivery;
+  int window_start;
+  real window_stubs;
+
+  // latency probe
+  bit probe_armed;
+  bit probe_pending;
+  int probe_start;
+  int probe_age;
+  int probe_worst;
+  int probe_lane;
+  int probe_copies;
+
+  // AXI4-Lite master, on cfg_clk_out
+  bit cfg_edge;
+  int last_cfg_edge;
+  bit write_request;
+  bit write_active;
+  bit write_done;
+  bit [15:0] write_address;
+  bit [31:0] write_value;
+  int write_order;                       // 0 together, 1 address first, 2 data first
+  int write_gap;
+  int write_wait;
+  bit aw_sent;
+  bit w_sent;
+  bit [1:0] write_resp;
+  bit write_aborted;
+  bit read_request;
+  bit read_active;
+  bit read_done;
+  bit [15:0] read_address;
+  bit ar_sent;
+  bit [31:0] read_value;
+  bit [1:0] read_resp;
+  bit read_aborted;
+  bit [15:0] posted_address [$];         // writes whose response must be OKAY, issued back to back
+  bit [31:0] posted_value [$];
+  bit write_posted;
+  int axi_ready_percent;
+  int writes_done;
+  int reads_done;
+
+  // port values as sampled for the edge that follows
+  bit [15:0] in_tready_seen;
+  bit [15:0] in_tvalid_seen;
+  bit [15:0] in_tlast_seen;
+  bit [1023:0] in_tdata_seen;
+  bit [7:0] out_tvalid_seen;
+  bit [7:0] out_tready_seen;
+  bit [7:0] out_tlast_seen;
+  bit [511:0] out_tdata_seen;
+  bit awready_seen;
+  bit wready_seen;
+  bit bvalid_seen;
+  bit [1:0] bresp_seen;
+  bit arready_seen;
+  bit rvalid_seen;
+  bit [31:0] rdata_seen;
+  bit [1:0] rresp_seen;
+  bit awvalid_seen;
+  bit [15:0] awaddr_seen;
+  bit wvalid_seen;
+  bit [31:0] wdata_seen;
+  bit bready_seen;
+  bit arvalid_seen;
+  bit [15:0] araddr_seen;
+  bit rready_seen;
+  bit core_quiet_seen;
+  bit config_quiet_seen;
+  bit core_active_seen;                  // synchronized reset active at the top's logic
+  bit lanes_held_seen;                   // a reset active at the partitions' logic
+  bit config_at_edge;                    // reset seen by the register file at the last cfg_clk edge
+  bit core_at_edge;
+
+  // REPORTING
+  task automatic fail(string text);
+    errors++;
+    if (errors <= 20)
+      $display("cycle %0d: %s", cycle, text);
+    if (errors == 20)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    $display("run %s seed %0d: %0d cycles, %0d stubs accepted, %0d crossings, %0d stubs and %0d copies checked",
+             test_name, seed, cycle, accepted_stubs, model.crossings_checked, model.stubs_checked,
+             model.copies_checked);
+    $display("AXI4-Lite: %0d writes, %0d reads", writes_done, reads_done);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d faults", errors);
+    $finish;
+  endtask
+
+  // STREAM AND RESET ASSERTIONS
+  int hold_failures [29];
+  int hold_reported [29];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : input_hold
+    dtc_hold_check #(.WIDTH(65)) check (
+      .clk(clk), .enable(core_quiet_seen), .valid(in_tvalid_seen[lane]), .ready(in_tready_seen[lane]),
+      .payload({in_tlast_seen[lane], in_tdata_seen[64*lane +: 64]}), .failures(hold_failures[lane]));
+  end
+
+  for (genvar output_index = 0; output_index < OUTPUTS; output_index++) begin : output_hold
+    dtc_hold_check #(.WIDTH(65)) check (
+      .clk(clk), .enable(core_quiet_seen), .valid(out_tvalid_seen[output_index]),
+      .ready(out_tready_seen[output_index]),
+      .payload({out_tlast_seen[output_index], out_tdata_seen[64*output_index +: 64]}),
+      .failures(hold_failures[LANES + output_index]));
+  end
+
+  dtc_hold_check #(.WIDTH(16)) aw_hold (
+    .clk(cfg_clk_out), .enable(config_quiet_seen && started), .valid(awvalid_seen), .ready(awready_seen),
+    .payload(awaddr_seen), .failures(hold_failures[24]));
+  dtc_hold_check #(.WIDTH(32)) w_hold (
+    .clk(cfg_clk_out), .enable(config_quiet_seen && started), .valid(wvalid_seen), .ready(wready_seen),
+    .payload(wdata_seen), .failures(hold_failures[25]));
+  dtc_hold_check #(.WIDTH(16)) ar_hold (
+    .clk(cfg_clk_out), .enable(config_quiet_seen && started), .valid(arvalid_seen), .ready(arready_seen),
+    .payload(araddr_seen), .failures(hold_failures[26]));
+  dtc_hold_check #(.WIDTH(2)) b_hold (
+    .clk(cfg_clk_out), .enable(config_quiet_seen && started), .valid(bvalid_seen), .ready(bready_seen),
+    .payload(bresp_seen), .failures(hold_failures[27]));
+  dtc_hold_check #(.WIDTH(34)) r_hold (
+    .clk(cfg_clk_out), .enable(config_quiet_seen && started), .valid(rvalid_seen), .ready(rready_seen),
+    .payload({rresp_seen, rdata_seen}), .failures(hold_failures[28]));
+
+  // A reset holds the ports for the logic behind it: the top's two cycles and the partitions' three
+  // cycles after the pin changes. The register file is checked at its edges in the master below.
+  a_lanes_in_reset: assert property (@(posedge clk) disable iff (!started) lanes_held_seen |-> in_tready_seen == 0)
+    else fail($sformatf("in_tready %h while a reset is active", in_tready_seen));
+
+  a_outputs_in_reset: assert property (@(posedge clk) disable iff (!started)
+                                       core_active_seen |-> out_tvalid_seen == 0)
+    else fail($sformatf("out_tvalid %h while rst_n is active", out_tvalid_seen));
+
+  // The bound ##[1:18] of the article's bounded windows (sections 3.2 and 6.3) is counted by the
+  // bench, since Verilator takes no cycle-delay ranges.
+  a_latency: assert property (@(posedge clk) disable iff (!probe_armed) probe_pending |-> probe_age < LATENCY_LIMIT)
+    else fail($sformatf("stub of lane %0d still inside %0d cycles after its input handshake", probe_lane, probe_age));
+
+  function automatic bit is_status(bit [15:0] address);
+    return address[15:2] >= 14'h0440 && address[15:2] < 14'h0450;
+  endfunction
+
+  // CYCLE LOOP
+  // Inputs change at the falling edge and outputs are read a quarter period later, so that
+  // every value is settled for the rising edge that samples it, in RTL and in netlists alike.
+  always @(posedge cfg_clk_out)
+    cfg_edge = 1'b1;
+
+  always @(negedge clk) begin
+    drive();
+    #(period_ns / 4.0);
+    observe();
+  end
+
+  task automatic drive();
+    cycle++;
+    rst_n = !core_reset;
+    cfg_rst_n = !config_reset;
+    core_history = {core_history[6:0], rst_n};
+    config_history = {config_history[6:0], cfg_rst_n};
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (cfg_edge) begin
+      cfg_edge = 1'b0;
+      if (started && cycle - last_cfg_edge != 2 && cycle - last_cfg_edge != 3)
+        fail($sformatf("cfg_clk_out period of %0d clk cycles", cycle - last_cfg_edge));
+      last_cfg_edge = cycle;
+      axi_edge();
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n)
+        presenting[lane] = 1'b0;
+      else if (!presenting[lane] && traffic.lane_data[lane].size() > 0 && $urandom_range(99) >= gap_percent)
+        presenting[lane] = 1'b1;
+      in_tvalid[lane] = presenting[lane];
+      if (presenting[lane]) begin
+        in_tdata[64*lane +: 64] = traffic.lane_data[lane][0];
+        in_tlast[lane] = traffic.lane_last[lane][0];
+      end
+      else begin
+        in_tdata[64*lane +: 64] = {$urandom, $urandom};
+        in_tlast[lane] = 1'($urandom);
+      end
+    end
+
+    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
+      if (pause_length[output_index] > 0)
+        pause_length[output_index]--;
+      else if ($urandom_range(99) >= ready_percent)
+        pause_length[output_index] = ($urandom_range(9) == 0) ? int'($urandom_range(60)) : int'($urandom_range(3));
+      out_tready[output_index] = rst_n && pause_length[output_index] == 0;
+    end
+  endtask
+
+  task automatic observe();
+    bit [63:0] word;
+
+    in_tready_seen = in_tready;
+    in_tvalid_seen = in_tvalid;
+    in_tlast_seen = in_tlast;
+    in_tdata_seen = in_tdata;
+    out_tvalid_seen = out_tvalid;
+    out_tready_seen = out_tready;
+    out_tlast_seen = out_tlast;
+    out_tdata_seen = out_tdata;
+    awready_seen = cfg_awready;
+    wready_seen = cfg_wready;
+    bvalid_seen = cfg_bvalid;
+    bresp_seen = cfg_bresp;
+    arready_seen = cfg_arready;
+    rvalid_seen = cfg_rvalid;
+    rdata_seen = cfg_rdata;
+    rresp_seen = cfg_rresp;
+    awvalid_seen = cfg_awvalid;
+    awaddr_seen = cfg_awaddr;
+    wvalid_seen = cfg_wvalid;
+    wdata_seen = cfg_wdata;
+    bready_seen = cfg_bready;
+    arvalid_seen = cfg_arvalid;
+    araddr_seen = cfg_araddr;
+    rready_seen = cfg_rready;
+    core_active_seen = !core_history[2];
+    lanes_held_seen = !core_history[3] || !config_history[3];
+    core_quiet_seen = (core_history[5:0] == 6'h3F);
+    config_quiet_seen = (config_history[5:0] == 6'h3F);
+
+    // link partners share rst_n
+    if (!rst_n) begin
+      for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
+        current[output_index] = new();
+        seen[output_index].delete();
+      end
+      probe_pending = 1'b0;
+    end
+
+    // input handshakes
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (presenting[lane] && in_tready[lane] === 1'b1) begin
+        model.accept(lane, traffic.lane_data[lane][0], traffic.lane_last[lane][0], cycle);
+        if (traffic.lane_data[lane][0][63]) begin
+          accepted_stubs++;
+          if (probe_armed) begin
+            probe_pending = 1'b1;
+            probe_start = cycle;
+            probe_lane = lane;
+            probe_copies = -1;
+          end
+        end
+        void'(traffic.lane_data[lane].pop_front());
+        void'(traffic.lane_last[lane].pop_front());
+        presenting[lane] = 1'b0;
+        last_accept[lane] = cycle;
+      end
+    end
+
+    // output handshakes
+    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
+      if (!(out_tready[output_index] && out_tvalid[output_index] === 1'b1))
+        continue;
+      word = out_tdata[64*output_index +: 64];
+      delivered_words++;
+      if (out_tlast[output_index] === 1'b1) begin
+        current[output_index].trailer = word;
+        seen[output_index].push_back(current[output_index]);
+        current[output_index] = new();
+        compare_crossings();
+      end
+      else begin
+        current[output_index].word.push_back(word);
+        if (first_delivery < 0)
+          first_delivery = cycle;
+        if (measuring && window_start >= 0 && cycle >= window_start)
+          window_stubs += 1.0 / real'(ones(word[10:3]));
+        if (probe_pending) begin
+          if (cycle - probe_start > probe_worst)
+            probe_worst = cycle - probe_start;
+          if (probe_copies < 0)
+            probe_copies = ones(word[10:3]);
+          probe_copies--;
+          if (probe_copies == 0)
+            probe_pending = 1'b0;
+        end
+      end
+    end
+    probe_age = probe_pending ? cycle - probe_start : 0;
+
+    if (started && (^in_tready === 1'bx || ^out_tvalid === 1'bx || ^cfg_awready === 1'bx || ^cfg_bvalid === 1'bx
+                    || ^cfg_arready === 1'bx || ^cfg_rvalid === 1'bx))
+      fail("unknown value on a handshake output after reset");
+    foreach (hold_failures[index])
+      if (hold_failures[index] != hold_reported[index]) begin
+        fail($sformatf("payload or valid not held on stream check %0d", index));
+        hold_reported[index] = hold_failures[index];
+      end
+    if (cycle >= cycle_limit) begin
+      fail($sformatf("watchdog: run still busy after %0d cycles", cycle_limit));
+      finish_run();
+    end
+  endtask
+
+  task automatic compare_crossings();
+    bit [63:0] observed [OUTPUTS][$];
+    bit [63:0] trailer [OUTPUTS];
+    dtc_output_crossing crossing;
+    string report;
+    for (int output_index = 0; output_index < OUTPUTS; output_index++)
+      if (seen[output_index].size() == 0)
+        return;
+    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
+      crossing = seen[output_index].pop_front();
+      observed[output_index] = crossing.word;
+      trailer[output_index] = crossing.trailer;
+    end
+    if (model.check(observed, trailer, report) != 0)
+      fail({"crossing mismatch:", report});
+  endtask
+
+  // AXI4-LITE MASTER
+  // Handshakes of the cfg_clk_out edge just passed are taken from the values sampled before it.
+  task automatic axi_edge();
+    bit aw_handshake;
+    bit w_handshake;
+    bit b_handshake;
+    bit ar_handshake;
+    bit r_handshake;
+    bit config_blocked;
+    bit core_blocked;
+
+    config_blocked = config_at_edge && !config_history[3];
+    core_blocked = core_at_edge && !core_history[3];
+    config_at_edge = !config_history[3];
+    core_at_edge = !core_history[3];
+
+    if (!cfg_rst_n) begin
+      if (write_active || write_request) begin
+        write_aborted = 1'b1;
+        write_done = 1'b1;
+      end
+      if (read_active || read_request) begin
+        read_aborted = 1'b1;
+        read_done = 1'b1;
+      end
+      write_active = 1'b0;
+      write_request = 1'b0;
+      write_posted = 1'b0;
+      posted_address.delete();
+      posted_value.delete();
+      read_active = 1'b0;
+      read_request = 1'b0;
+      aw_sent = 1'b0;
+      w_sent = 1'b0;
+      ar_sent = 1'b0;
+      cfg_awvalid = 1'b0;
+      cfg_wvalid = 1'b0;
+      cfg_arvalid = 1'b0;
+      cfg_bready = 1'b1;
+      cfg_rready = 1'b1;
+      return;
+    end
+
+    aw_handshake = cfg_awvalid && awready_seen;
+    w_handshake = cfg_wvalid && wready_seen;
+    b_handshake = bvalid_seen && cfg_bready;
+    ar_handshake = cfg_arvalid && arready_seen;
+    r_handshake = rvalid_seen && cfg_rready;
+
+    // The register file sees a synchronized reset at its edges. A handshake may still complete at the
+    // first edge that sees it, and none after that until the reset is released.
+    if (started && config_blocked)
+      a_axi_in_reset: assert (!(aw_handshake || w_handshake || b_handshake || ar_handshake || r_handshake))
+        else fail("AXI4-Lite handshake while cfg_rst_n is active");
+    if (started && core_blocked)
+      a_status_in_reset: assert (!(ar_handshake && is_status(cfg_araddr)) && !(aw_handshake && is_status(cfg_awaddr)))
+        else fail("lane status access completed while rst_n is active");
+
+    if (aw_handshake) begin
+      cfg_awvalid = 1'b0;
+      aw_sent = 1'b1;
+      write_wait = write_gap;
+    end
+    if (w_handshake) begin
+      cfg_wvalid = 1'b0;
+      w_sent = 1'b1;
+      write_wait = write_gap;
+    end
+    if (b_handshake) begin
+      if (!(write_active && aw_sent && w_sent))
+        fail("write response without a write");
+      if (write_posted && bresp_seen !== 2'b00)
+        fail($sformatf("write of %h to %h answered %b", cfg_wdata, cfg_awaddr, bresp_seen));
+      write_resp = bresp_seen;
+      write_active = 1'b0;
+      write_done = 1'b1;
+      aw_sent = 1'b0;
+      w_sent = 1'b0;
+      writes_done++;
+    end
+    if (ar_handshake) begin
+      cfg_arvalid = 1'b0;
+      ar_sent = 1'b1;
+    end
+    if (r_handshake) begin
+      if (!(read_active && ar_sent))
+        fail("read response without a read");
+      read_value = rdata_seen;
+      read_resp = rresp_seen;
+      read_active = 1'b0;
+      read_done = 1'b1;
+      ar_sent = 1'b0;
+      reads_done++;
+    end
+
+    write_posted = write_posted && write_active;
+    if (!write_request && !write_active && posted_address.size() > 0) begin
+      write_posted = 1'b1;
+      write_address = posted_address.pop_front();
+      write_value = posted_value.pop_front();
+      write_order = 0;
+      write_gap = 0;
+      write_request = 1'b1;
+    end
+    if (write_request && !write_active) begin
+      write_request = 1'b0;
+      write_active = 1'b1;
+      cfg_awaddr = write_address;
+      cfg_wdata = write_value;
+      cfg_wstrb = 4'($urandom);
+      cfg_awvalid = (write_order != 2);
+      cfg_wvalid = (write_order != 1);
+    end
+    else if (write_active) begin
+      if (write_wait > 0)
+        write_wait--;
+      else if (write_order == 1 && aw_sent && !w_sent && !cfg_wvalid)
+        cfg_wvalid = 1'b1;
+      else if (write_order == 2 && w_sent && !aw_sent && !cfg_awvalid)
+        cfg_awvalid = 1'b1;
+    end
+    if (read_request && !read_active) begin
+      read_request = 1'b0;
+      read_active = 1'b1;
+      cfg_araddr = read_address;
+      cfg_arvalid = 1'b1;
+    end
+    cfg_bready = ($urandom_range(99) < axi_ready_percent);
+    cfg_rready = ($urandom_range(99) < axi_ready_percent);
+  endtask
+
+  task automatic axi_write(bit [15:0] address, bit [31:0] value, output logic [1:0] resp, input int order = 0,
+                           input int gap = 0);
+    wait_posted();
+    write_address = address;
+    write_value = value;
+    write_order = order;
+    write_gap = gap;
+    write_done = 1'b0;
+    write_aborted = 1'b0;
+    write_request = 1'b1;
+    while (!write_done)
+      @(posedge clk);
+    resp = write_resp;
+  endtask
+
+  task automatic axi_read(bit [15:0] address, output bit [31:0] value, output logic [1:0] resp);
+    read_address = address;
+    read_done = 1'b0;
+    read_aborted = 1'b0;
+    read_request = 1'b1;
+    while (!read_done)
+      @(posedge clk);
+    value = read_value;
+    resp = read_resp;
+  endtask
+
+  // Register write as software does it, kept in step with the model.
+  task automatic set_register(bit [15:0] address, bit [31:0] value);
+    logic [1:0] resp;
+    axi_write(address, value, resp);
+    if (resp !== 2'b00)
+      fail($sformatf("write of %h to %h answered %b", value, address, resp));
+    model.settings.write_register(address, value);
+    model.end_change();
+  endtask
+
+  task automatic wait_posted();
+    while (posted_address.size() > 0 || write_posted)
+      @(posedge clk);
+  endtask
+
+  task automatic check_register(bit [15:0] address, bit [31:0] value, bit [1:0] expected_resp = 2'b00);
+    bit [31:0] data;
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp !== expected_resp)
+      fail($sformatf("read of %h answered %b, expected %b", address, resp, expected_resp));
+    else if (resp == 2'b00 && data !== value)
+      fail($sformatf("read of %h gave %h, expected %h", address, data, value));
+  endtask
+
+  // SOFTWARE SEQUENCES
+  // Loops that call timed tasks run to bounds held in variables, so that Verilator does not unroll
+  // them and copy the task into every iteration.
+  int lane_count;
+  int region_count;
+
+  task automatic configure(int layout_value, bit [15:0] lanes);
+    bit [15:0] address [$];
+    bit [31:0] value [$];
+    traffic.layout = layout_value;
+    traffic.table_writes(lanes, posted_address, posted_value, model.settings);
+    wait_posted();
+    traffic.window_writes(address, value);
+    address.push_back(16'h1088);
+    value.push_back(32'(lanes));
+    foreach (address[index])
+      set_register(address[index], value[index]);
+  endtask
+
+  task automatic write_windows();
+    bit [15:0] address [$];
+    bit [31:0] value [$];
+    traffic.window_writes(address, value);
+    foreach (address[index])
+      set_register(address[index], value[index]);
+  endtask
+
+  function automatic int queued_beats();
+    return traffic.queued();
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_inputs();
+    while (queued_beats() > 0)
+      @(posedge clk);
+  endtask
+
+  // Waits until every beat is taken and every closed crossing has left on all outputs.
+  task automatic drain(int quiet = 40, bit all_closed = 1'b1);
+    int saved;
+    saved = ready_percent;
+    ready_percent = 100;
+    wait_inputs();
+    while (model.expected.size() > 0)
+      @(posedge clk);
+    wait_posted();
+    wait_cycles(quiet);
+    for (int output_index = 0; output_index < OUTPUTS; output_index++)
+      if (all_closed && (current[output_index].word.size() != 0 || seen[output_index].size() != 0))
+        fail($sformatf("output %0d delivered words of a crossing that never closed at the inputs", output_index));
+    ready_percent = saved;
+  endtask
+
+  task automatic check_status(bit [15:0] lanes);
+    for (int lane = 0; lane < lane_count; lane++)
+      if (lanes[lane])
+        check_register(16'(16'h1100 + 4*lane), model.status_word(lane));
+  endtask
+
+  // Waits for a cfg_clk_out edge, then 'phase' more clk cycles.
+  task automatic align_to_cfg(int phase);
+    int edge_cycle;
+    edge_cycle = last_cfg_edge;
+    while (last_cfg_edge == edge_cycle)
+      @(posedge clk);
+    wait_cycles(phase);
+  endtask
+
+  task automatic queue_crossings(int count, bit [15:0] lanes, int low, int high);
+    for (int crossing = 0; crossing < count; crossing++)
+      traffic.queue_crossing(lanes, low, high);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int end_cycle;
+    bit lane_done;
+    real rate;
+    configure(LAYOUT_WORKLOAD, 16'hFFFF);
+    gap_percent = 0;
+    ready_percent = 100;
+    queue_crossings(24, 16'hFFFF, 24, 40);
+    measuring = 1'b1;
+    while (first_delivery < 0)
+      @(posedge clk);
+    window_start = first_delivery + 200;
+    lane_done = 1'b0;
+    while (!lane_done) begin
+      @(posedge clk);
+      for (int lane = 0; lane < LANES; lane++)
+        if (traffic.lane_data[lane].size() == 0 && !presenting[lane])
+          lane_done = 1'b1;
+    end
+    end_cycle = cycle;
+    measuring = 1'b0;
+    if (end_cycle - window_start < 500)
+      fail($sformatf("workload window of %0d cycles is too short", end_cycle - window_start));
+    rate = window_stubs / real'(end_cycle - window_start);
+    drain();
+    check_status(16'hFFFF);
+    $display("workload window cycles %0d to %0d, %0.1f stubs delivered", window_start, end_cycle, window_stubs);
+    $display("FIGURE stubs_per_cycle %0.2f", rate);
+  endtask
+
+  task automatic test_latency();
+    configure(LAYOUT_WORKLOAD, 16'hFFFF);
+    gap_percent = 0;
+    ready_percent = 100;
+    probe_worst = 0;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      drain(10);
+      probe_armed = 1'b1;
+      for (int other = 0; other < LANES; other++)
+        traffic.push_beat(other, (other == lane) ? traffic.stub_beat(traffic.next_bx, lane % 14)
+                                                 : traffic.empty_beat(traffic.next_bx), 1'b1);
+      traffic.next_bx++;
+      wait_inputs();
+      for (int other = 0; other < LANES; other++)
+        if (last_accept[other] != last_accept[lane])
+          fail($sformatf("lanes %0d and %0d took the closing beat in different cycles", lane, other));
+      drain(30);
+      probe_armed = 1'b0;
+      if (probe_pending)
+        fail($sformatf("stub of lane %0d never left", lane));
+    end
+    $display("FIGURE latency_cycles %0d", probe_worst);
+  endtask
+
+  task automatic test_pauses();
+    configure(LAYOUT_STRIPS, 16'hFFFF);
+    gap_percent = 30;
+    ready_percent = 70;
+    axi_ready_percent = 60;
+    queue_crossings(30, 16'hFFFF, 0, 16);
+    wait_inputs();
+    gap_percent = 0;
+    ready_percent = 20;
+    queue_crossings(6, 16'hFFFF, 20, 40);
+    wait_inputs();
+    drain();
+    check_status(16'hFFFF);
+  endtask
+
+  task automatic test_crossings();
+    configure(LAYOUT_STRIPS, 16'hFFFF);
+    gap_percent = 0;
+    ready_percent = 100;
+    queue_crossings(4, 16'hFFFF, 0, 0);
+    traffic.queue_crossing(16'hFFFF, 1, 3, -1, MODULE_UNMATCHED);
+    traffic.queue_crossing(16'hFFFF, 2, 6, -1, MODULE_EIGHT_WAY);
+    for (int pair = 0; pair < 7; pair++)
+      traffic.queue_crossing(16'hFFFF, 1, 4, -1, MODULE_FIRST_PAIR + pair);
+    for (int region = 0; region < OUTPUTS; region++)
+      traffic.queue_crossing(16'hFFFF, 2, 5, -1, region, 16'h8421 << (region % 4));
+    drain();
+    check_status(16'hFFFF);
+    queue_crossings(12, 16'hFFFF, 0, 6);
+    traffic.queue_crossing(16'hFFFF, 0, 0);
+    drain();
+    check_status(16'hFFFF);
+  endtask
+
+  // A write while stubs are in flight: stubs accepted before its response may see either value.
+  task automatic change_register(bit [15:0] address, bit [31:0] value);
+    dtc_settings next;
+    logic [1:0] resp;
+    next = model.settings.copy();
+    next.write_register(address, value);
+    model.begin_change(next);
+    axi_write(address, value, resp);
+    if (resp !== 2'b00)
+      fail($sformatf("write of %h to %h answered %b", value, address, resp));
+    model.end_change();
+  endtask
+
+  task automatic change_table(int lane, int entry, bit [45:0] value);
+    dtc_settings next;
+    logic [1:0] resp;
+    next = model.settings.copy();
+    next.table_entry[lane][entry] = value;
+    model.begin_change(next);
+    axi_write(16'(256*lane + 8*entry), value[31:0], resp);
+    axi_write(16'(256*lane + 8*entry + 4), 32'(value[45:32]), resp);
+    model.end_change();
+  endtask
+
+  task automatic test_config_writes();
+    configure(LAYOUT_WORKLOAD, 16'hFFFF);
+    gap_percent = 60;
+    ready_percent = 100;
+    queue_crossings(40, 16'hFFFF, 0, 10);
+    wait_cycles(150);
+    change_register(16'h1014, 32'((4096 + 2048) << 2));
+    wait_cycles(150);
+    change_table(5, 2, table_value(4096 << 2, 64, 300, -200, 1'b0));
+    wait_cycles(150);
+    change_register(16'h1084, 32'd255);
+    wait_cycles(150);
+    change_register(16'h1008, 32'(-100 & 10'h3FF));
+    wait_cycles(150);
+    change_table(12, 20, table_value(2048 << 2, 64, 285, 100, 1'b1));
+    wait_cycles(150);
+    change_register(16'h1080, 32'd100);
+    drain();
+  endtask
+
+  task automatic test_long();
+    logic [1:0] resp;
+    configure(LAYOUT_WORKLOAD, 16'hFFFF);
+    gap_percent = 0;
+    ready_percent = 100;
+    traffic.queue_crossing(16'hFFFF, 0, 3);
+    for (int index = 0; index < 200; index++)
+      traffic.push_beat(9, traffic.stub_beat(traffic.next_bx, traffic.workload_module()), 1'b0);
+    drain(40, 1'b0);
+    check_status(16'h0F00);
+    traffic.queue_crossing(16'hFFFF, 0, 3);
+    traffic.queue_crossing(16'hFFFF, 1, 3, 6);
+    traffic.queue_crossing(16'hFFFF, 1, 3);
+    drain();
+    check_status(16'hFFFF);
+    axi_write(16'h1114, 32'h00FF_FFFF, resp);
+    if (resp !== 2'b00)
+      fail($sformatf("status write answered %b", resp));
+    check_status(16'hFFFF);
+    axi_write(16'h1114, 32'h0100_0000, resp);
+    if (resp !== 2'b00)
+      fail($sformatf("status write answered %b", resp));
+    model.clear_bx_error(1);
+    check_status(16'hFFFF);
+    traffic.queue_crossing(16'hFFFF, 0, 3);
+    drain();
+    check_status(16'hFFFF);
+  endtask
+
+  task automatic test_registers();
+    bit [15:0] address [$];
+    bit [31:0] value [$];
+    bit [15:0] unmapped [$];
+    logic [1:0] resp;
+
+    // Disabled lanes take nothing, with unwritten tables. The beats wait until the lanes are enabled.
+    traffic.layout = LAYOUT_STRIPS;
+    traffic.queue_crossing(16'hFFFF, 1, 1, -1, 0);
+    wait_cycles(100);
+    if (in_tready !== 16'h0000 || accepted_stubs != 0)
+      fail($sformatf("in_tready %h with every lane disabled, %0d stubs taken", in_tready, accepted_stubs));
+
+    // readback and unused bits, with address bits 1:0 set and both orders of address and data
+    for (int region = 0; region < region_count; region++)
+      for (int field = 0; field < 4; field++) begin
+        address.push_back(16'(16'h1000 + 16*region + 4*field));
+        value.push_back($urandom);
+      end
+    address.push_back(16'h1080);
+    value.push_back(32'hFFFF_FFFF);
+    address.push_back(16'h1084);
+    value.push_back(32'hFFFF_FFFF);
+    foreach (address[index]) begin
+      axi_write(address[index] | 16'($urandom_range(3)), value[index], resp, int'($urandom_range(2)),
+                int'($urandom_range(3)));
+      if (resp !== 2'b00)
+        fail($sformatf("write to %h answered %b", address[index], resp));
+      model.settings.write_register(address[index], value[index]);
+    end
+    foreach (address[index])
+      check_register(address[index] | 16'($urandom_range(3)), model.settings.read_register(address[index]));
+    for (int lane = 0; lane < lane_count; lane += 5) begin
+      check_register(16'(256 * lane + 8 * lane), 32'h0);
+      check_register(16'(256 * lane + 8 * lane + 4), 32'h0);
+    end
+    check_status(16'hFFFF);
+
+    // outside the map: DECERR, and nothing changes
+    unmapped = '{16'h108C, 16'h10F0, 16'h1140, 16'h2000, 16'h8004, 16'hFFFC};
+    foreach (unmapped[index]) begin
+      axi_write(unmapped[index], 32'hFFFF_FFFF, resp, index % 3);
+      if (resp !== 2'b11)
+        fail($sformatf("write to %h answered %b, expected DECERR", unmapped[index], resp));
+      check_register(unmapped[index], 32'h0, 2'b11);
+    end
+    foreach (address[index])
+      check_register(address[index], model.settings.read_register(address[index]));
+    check_register(16'h1088, 32'h0);
+
+    // a read and a write at once
+    fork
+      check_register(16'h1080, 32'h3FF);
+      set_register(16'h1084, 32'h5A);
+    join
+    check_register(16'h1084, 32'h5A);
+
+    configure(LAYOUT_STRIPS, 16'hFFFF);
+    drain();
+
+    // part of the lanes enabled: crossings close among the enabled lanes only
+    configure(LAYOUT_STRIPS, 16'b1000_1111_0010_0011);
+    check_register(16'h1088, 32'h8F23);
+    ready_percent = 100;
+    queue_crossings(10, 16'b1000_1111_0010_0011, 0, 6);
+    drain();
+    check_status(16'hFFFF);
+
+    // partitions 0 and 2 without an enabled lane: the trailer takes partition 1's crossing number
+    configure(LAYOUT_STRIPS, 16'hF060);
+    traffic.queue_crossing(16'hF060, 0, 4);
+    traffic.queue_crossing(16'hF060, 0, 4, 5);
+    traffic.queue_crossing(16'hF060, 0, 4, 12);
+    queue_crossings(4, 16'hF060, 0, 4);
+    drain();
+    check_status(16'hFFFF);
+  endtask
+
+  // Core reset alone in mid-traffic, at the minimum length and at both phases against cfg_clk.
+  task automatic test_reset_core();
+    logic [1:0] resp;
+    int round;
+    configure(LAYOUT_STRIPS, 16'hFFFF);
+    gap_percent = 20;
+    ready_percent = 80;
+    for (round = 0; round < 4; round++) begin
+      queue_crossings(8, 16'hFFFF, 0, 12);
+      wait_cycles(60 + 13 * round);
+      align_to_cfg(round % 2);
+      fork
+        begin
+          core_reset = 1'b1;
+          traffic.clear();
+          model.reset_core();
+          wait_cycles((round == 3) ? 40 : 8);
+          core_reset = 1'b0;
+        end
+        begin
+          // a lane status read waits for the end of the core reset, a window read does not
+          wait_cycles(3);
+          if (round == 3) begin
+            check_register(16'h1004, model.settings.read_register(16'h1004));
+            if (!core_reset)
+              fail("window read held by the core reset");
+          end
+          check_register(16'(16'h1100 + 4*round), 32'h0);
+          if (core_reset)
+            fail("status read completed during the core reset");
+        end
+        begin
+          // a write whose data arrives during the core reset
+          wait_cycles(1);
+          axi_write(16'h1088, 32'hFFFF, resp, 1, 4);
+          if (resp !== 2'b00)
+            fail($sformatf("enable write across the core reset answered %b", resp));
+        end
+      join
+      queue_crossings(6, 16'hFFFF, 0, 12);
+      drain();
+      check_status(16'hFFFF);
+    end
+  endtask
+
+  // Configuration reset alone in mid-traffic: stubs inside are delivered, lanes stop until enabled.
+  task automatic test_reset_config();
+    int stubs_before;
+    logic [1:0] resp;
+    dtc_settings cleared;
+    int round;
+    configure(LAYOUT_STRIPS, 16'hFFFF);
+    gap_percent = 20;
+    ready_percent = 100;
+    for (round = 0; round < 2; round++) begin
+      queue_crossings(8, 16'hFFFF, 0, 12);
+      wait_cycles(50 + 17 * round);
+      align_to_cfg(round);
+      cleared = model.settings.copy();
+      cleared.clear_registers();
+      model.begin_change(cleared, 1'b1);
+
+      // The write sends its address at once and its data 20 cfg_clk cycles later, so the reset cuts it.
+      fork
+        begin
+          wait_cycles(8);
+          config_reset = 1'b1;
+          wait_cycles(8);
+          config_reset = 1'b0;
+        end
+        begin
+          axi_write(16'h1084, 32'd255, resp, 1, 20);
+          if (!write_aborted)
+            fail("write across the configuration reset was not cut by it");
+        end
+      join
+      model.end_change();
+
+      // access in the first cycle after the reset ends
+      check_register(16'h1088, 32'h0);
+      stubs_before = accepted_stubs;
+      wait_cycles(100);
+      if (accepted_stubs != stubs_before)
+        fail($sformatf("%0d stubs taken after the configuration reset cleared the lane enables",
+                       accepted_stubs - stubs_before));
+      write_windows();
+      set_register(16'h1088, 32'hFFFF);
+      drain();
+    end
+  endtask
+
+  // Both resets together, at the minimum length and at both phases.
+  task automatic test_reset_both();
+    int round;
+    configure(LAYOUT_STRIPS, 16'hFFFF);
+    gap_percent = 20;
+    ready_percent = 80;
+    for (round = 0; round < 2; round++) begin
+      queue_crossings(8, 16'hFFFF, 0, 12);
+      wait_cycles(70 + 9 * round);
+      align_to_cfg(round);
+      core_reset = 1'b1;
+      config_reset = 1'b1;
+      traffic.clear();
+      model.reset_core();
+      model.settings.clear_registers();
+      wait_cycles(8);
+      core_reset = 1'b0;
+      config_reset = 1'b0;
+      check_register(16'h1100, 32'h0);
+      check_register(16'h1088, 32'h0);
+      write_windows();
+      set_register(16'h1088, 32'hFFFF);
+      queue_crossings(6, 16'hFFFF, 0, 12);
+      drain();
+      check_status(16'hFFFF);
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    model = new(PHI_BITS);
+    traffic = new();
+    lane_count = LANES;
+    region_count = OUTPUTS;
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    cycle_limit = 40000;
+    core_reset = 1'b0;
+    config_reset = 1'b0;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    core_history = '0;
+    config_history = '0;
+    config_at_edge = 1'b0;
+    core_at_edge = 1'b0;
+    started = 1'b0;
+    in_tvalid = '0;
+    in_tlast = '0;
+    in_tdata = '0;
+    out_tready = '0;
+    cfg_awvalid = 1'b0;
+    cfg_awaddr = '0;
+    cfg_wvalid = 1'b0;
+    cfg_wdata = '0;
+    cfg_wstrb = '0;
+    cfg_bready = 1'b1;
+    cfg_arvalid = 1'b0;
+    cfg_araddr = '0;
+    cfg_rready = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    errors = 0;
+    cfg_edge = 1'b0;
+    last_cfg_edge = 0;
+    write_request = 1'b0;
+    write_active = 1'b0;
+    write_done = 1'b0;
+    write_posted = 1'b0;
+    read_request = 1'b0;
+    read_active = 1'b0;
+    read_done = 1'b0;
+    aw_sent = 1'b0;
+    w_sent = 1'b0;
+    ar_sent = 1'b0;
+    write_wait = 0;
+    write_gap = 0;
+    write_order = 0;
+    axi_ready_percent = 100;
+    writes_done = 0;
+    reads_done = 0;
+    gap_percent = 0;
+    ready_percent = 100;
+    accepted_stubs = 0;
+    delivered_words = 0;
+    measuring = 1'b0;
+    first_delivery = -1;
+    window_start = -1;
+    window_stubs = 0.0;
+    probe_armed = 1'b0;
+    probe_pending = 1'b0;
+    probe_start = 0;
+    probe_age = 0;
+    probe_worst = 0;
+    probe_lane = 0;
+    probe_copies = 0;
+    foreach (hold_reported[index])
+      hold_reported[index] = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      presenting[lane] = 1'b0;
+      last_accept[lane] = 0;
+    end
+    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
+      current[output_index] = new();
+      pause_length[output_index] = 0;
+    end
+
+    // The cfg_clk phase is loaded when a reset asserts, so both resets start released and then pulse
+    // together. Nothing is judged before they have acted.
+    wait_cycles(4);
+    core_reset = 1'b1;
+    config_reset = 1'b1;
+    wait_cycles(12);
+    core_reset = 1'b0;
+    config_reset = 1'b0;
+    wait_cycles(4);
+    started = 1'b1;
+    wait_cycles(2);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "pauses": test_pauses();
+      "crossings": test_crossings();
+      "config_writes": test_config_writes();
+      "long": test_long();
+      "registers": test_registers();
+      "reset_core": test_reset_core();
+      "reset_config": test_reset_config();
+      "reset_both": test_reset_both();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -256,8 +256,9 @@ module dtc_tb;
                                        core_active_seen |-> out_tvalid_seen == 0)
     else fail($sformatf("out_tvalid %h while rst_n is active", out_tvalid_seen));
 
-  // The bound ##[1:18] of the article's bounded windows (sections 3.2 and 6.3) is counted by the
-  // bench, since Verilator takes no cycle-delay ranges.
+  // Section 6.3 of "SVA序列操作符详解:throughout/within/intersect等用法与避坑" writes such a bound as
+  // first_match(##[1:18] ...). The bench counts the cycles itself, because cycle-delay ranges do not
+  // build in Verilator.
   a_latency: assert property (@(posedge clk) disable iff (!probe_armed) probe_pending |-> probe_age < LATENCY_LIMIT)
     else fail($sformatf("stub of lane %0d still inside %0d cycles after its input handshake", probe_lane, probe_age));
 

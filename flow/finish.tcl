@@ -18,19 +18,25 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
 # TIMING ON EXTRACTED WIRES
+# Extraction refuses a layout with shorts. The database, DEF and GDS still go on to sign-off, which reports them,
+# so the stage only notes the refusal.
 file mkdir $build_dir/reports
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach lib_corner $lib_corners {
-    read_spef -corner $lib_corner $build_dir/final.spef
-}
 set summary [open $build_dir/reports/final_summary.txt w]
-foreach lib_corner $lib_corners {
-    puts $summary "$lib_corner setup_wns_ps [format %.1f [worst_slack -max -corner $lib_corner]]"
-    puts $summary "$lib_corner hold_wns_ps [format %.1f [worst_slack -min -corner $lib_corner]]"
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts $summary "extraction refused: $message"
+    puts "finish: no timing on extracted wires, extraction refused: $message"
+} else {
+    write_spef $build_dir/final.spef
+    foreach lib_corner $lib_corners {
+        read_spef -corner $lib_corner $build_dir/final.spef
+    }
+    foreach lib_corner $lib_corners {
+        puts $summary "$lib_corner setup_wns_ps [format %.1f [worst_slack -max -corner $lib_corner]]"
+        puts $summary "$lib_corner hold_wns_ps [format %.1f [worst_slack -min -corner $lib_corner]]"
+    }
+    report_checks -path_delay max -group_path_count 10 -digits 1 > $build_dir/reports/final_setup.txt
+    report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/reports/final_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_electrical.txt
+    report_clock_skew > $build_dir/reports/final_skew.txt
 }
 close $summary
-report_checks -path_delay max -group_path_count 10 -digits 1 > $build_dir/reports/final_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/reports/final_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_electrical.txt
-report_clock_skew > $build_dir/reports/final_skew.txt

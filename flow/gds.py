@@ -85,11 +85,14 @@ if missing:
     sys.exit(1)
 
 # UNUSED CELLS
-used = set(top.called_cells()) | {top.cell_index()}
-for cell in [merged.cell(index) for index in range(merged.cells())]:
-    if cell is not None and cell.cell_index() not in used and cell.is_top():
-        merged.prune_cell(cell.cell_index(), -1)
+unused = [cell.cell_index() for cell in merged.top_cells() if cell.cell_index() != top.cell_index()]
+for index in unused:
+    if merged.is_valid_cell_index(index):
+        merged.prune_cell(index, -1)
 
-merged.write(out_file)
+# The file carries no time stamps, so that the same layout always streams to the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print("gds: %s with %d instances, %d masters, empty: %s"
       % (out_file, top.child_instances(), len(targets), " ".join(sorted(empty)) or "none"))

@@ -115,7 +115,10 @@ module dtc_output_lane #(
     end
   end
 
-  assign out_tvalid = valid[0];
+  // The valid bits clear one edge after the synchronized reset asserts, so
+  // the reset register itself holds out_tvalid low in that first cycle. A pop
+  // in that cycle is no transfer, and the clear discards it.
+  assign out_tvalid = valid[0] & core_reset_n;
   assign out_tdata = {entry_0[STORED-2:35], {(35+PAD){1'b0}}} | {29'd0, entry_0[34:0]};
   assign out_tlast = last_0;
 

@@ -211,7 +211,10 @@ module dtc_part #(
         .bus_data  (xfer_data[64*j +: 64])
       );
 
-      one_pop_per_bus : assert property (@(posedge clk) disable iff (!core_reset_n) !(xfer_pop[2*j] && xfer_pop[2*j+1]));
+      // Before the top's first reset its pop register is unknown while this
+      // reset copy already reads released, and an unknown antecedent lets
+      // those cycles pass.
+      one_pop_per_bus : assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1) xfer_pop[2*j] |-> !xfer_pop[2*j+1]);
     end
   endgenerate
 

@@ -13,10 +13,11 @@ Running them
 
 Every check runs on both levels of one stage. With ``CHECK_STAGE=place`` (the default)
 the netlists are written from the placed databases and their parasitics are estimated
-from the cell locations. With ``CHECK_STAGE=final`` they are written from the routed
-databases, which bring the flow's extracted parasitics. ASAP7 has one set of extraction
-rules, so that file serves the slow and the fast corner alike. Any input can be given
-by hand, for example ``make check-scan-flush CHECK_LEVELS=dtc_top dtc_top_NETLIST=x.v``.
+from the cell locations. With ``CHECK_STAGE=final`` the checks read what sign-off
+exported and extracted for each level (``layout/final.v``, ``layout/final.def`` and
+``parasitics/SS.spef`` and ``FF.spef`` under ``build/signoff/<level>``), so a sign-off run
+of both levels comes first. Any input can be given by hand, for example
+``make check-scan-flush CHECK_LEVELS=dtc_top dtc_top_NETLIST=x.v``.
 
 =========================  ===========================================================
 target                     passes when

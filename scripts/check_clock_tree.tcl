@@ -41,8 +41,9 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
 # SINK ARRIVALS
-# Every rising-edge register and macro clock pin is a sink. At the top, the partitions' clock pins are left out,
-# because each partition's own tree follows them.
+# Every rising-edge register and macro clock pin that the clock reaches is a sink, and a divided clock's registers
+# count for that clock alone. At the top, the partitions' clock pins are left out, because each partition's own
+# tree follows them.
 set skew_limit $::env(SKEW_LIMIT_PS)
 set latency_limit $::env(LATENCY_LIMIT_PS)
 set failures {}
@@ -53,6 +54,7 @@ foreach clock [all_clocks] {
     set unread 0
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         if {[get_property [get_property $pin instance] ref_name] eq "dtc_part"} continue
+        if {$name ni [lmap other [get_property $pin clocks] {get_name $other}]} continue
         with_output_to_variable text {report_arrival -digits 3 $pin}
         if {[regexp "\\($name \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
             dict set arrivals [get_full_name $pin] $late

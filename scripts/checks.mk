@@ -25,35 +25,33 @@ dtc_part_CHAINS ?= $(PART)/scan_chains.txt
 dtc_top_CHAINS ?= $(TOP)/scan_chains.txt
 MACRO_MODELS := macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v
 
-# The netlists are written from the stage's database. A placed database has no wires, so its parasitics are
-# estimated, and a final one brings the flow's extracted parasitics, which serve both corners on ASAP7.
-dtc_part_NETLIST ?= $(CHECKS)/dtc_part/$(CHECK_STAGE).v
-dtc_top_NETLIST ?= $(CHECKS)/dtc_top/$(CHECK_STAGE).v
-dtc_part_DEF ?= $(PART)/$(CHECK_STAGE).def
-dtc_top_DEF ?= $(TOP)/$(CHECK_STAGE).def
+# The placed netlists are written from the databases, with parasitics estimated from the cell locations. The
+# final ones are those that sign-off exported and extracted, at each corner.
 ifeq ($(CHECK_STAGE),place)
-dtc_part_SPEF ?= $(CHECKS)/dtc_part/place.spef
-dtc_top_SPEF ?= $(CHECKS)/dtc_top/place.spef
+dtc_part_NETLIST ?= $(CHECKS)/dtc_part/place.v
+dtc_top_NETLIST ?= $(CHECKS)/dtc_top/place.v
+dtc_part_DEF ?= $(PART)/place.def
+dtc_top_DEF ?= $(TOP)/place.def
+dtc_part_SPEF_SS ?= $(CHECKS)/dtc_part/place.spef
+dtc_part_SPEF_FF ?= $(CHECKS)/dtc_part/place.spef
+dtc_top_SPEF_SS ?= $(CHECKS)/dtc_top/place.spef
+dtc_top_SPEF_FF ?= $(CHECKS)/dtc_top/place.spef
 else
-dtc_part_SPEF ?= $(PART)/$(CHECK_STAGE).spef
-dtc_top_SPEF ?= $(TOP)/$(CHECK_STAGE).spef
+dtc_part_NETLIST ?= $(BUILD)/signoff/dtc_part/layout/final.v
+dtc_top_NETLIST ?= $(BUILD)/signoff/dtc_top/layout/final.v
+dtc_part_DEF ?= $(BUILD)/signoff/dtc_part/layout/final.def
+dtc_top_DEF ?= $(BUILD)/signoff/dtc_top/layout/final.def
+dtc_part_SPEF_SS ?= $(BUILD)/signoff/dtc_part/parasitics/SS.spef
+dtc_part_SPEF_FF ?= $(BUILD)/signoff/dtc_part/parasitics/FF.spef
+dtc_top_SPEF_SS ?= $(BUILD)/signoff/dtc_top/parasitics/SS.spef
+dtc_top_SPEF_FF ?= $(BUILD)/signoff/dtc_top/parasitics/FF.spef
 endif
-dtc_part_SPEF_SS ?= $(dtc_part_SPEF)
-dtc_part_SPEF_FF ?= $(dtc_part_SPEF)
-dtc_top_SPEF_SS ?= $(dtc_top_SPEF)
-dtc_top_SPEF_FF ?= $(dtc_top_SPEF)
 
 $(CHECKS)/%/place.v $(CHECKS)/%/place.spef &: FORCE
 	@mkdir -p $(CHECKS)/$*
 	NETLIST_DB=$(BUILD)/$*/place.odb NETLIST_FILE=$(CHECKS)/$*/place.v SPEF_FILE=$(CHECKS)/$*/place.spef \
 	    MACRO_LIBS="$($*_MACRO_LIBS)" $(CHECK_PNR_RUN) scripts/export_netlist.tcl > $(CHECKS)/$*/export_place.log 2>&1 \
 	    || { tail -20 $(CHECKS)/$*/export_place.log; exit 1; }
-
-$(CHECKS)/%/final.v: FORCE
-	@mkdir -p $(CHECKS)/$*
-	NETLIST_DB=$(BUILD)/$*/final.odb NETLIST_FILE=$@ MACRO_LIBS="$($*_MACRO_LIBS)" \
-	    $(CHECK_PNR_RUN) scripts/export_netlist.tcl > $(CHECKS)/$*/export_final.log 2>&1 \
-	    || { tail -20 $(CHECKS)/$*/export_final.log; exit 1; }
 
 # SCAN SHIFT
 # Every chain is flushed in shift mode. At the top the partitions' netlist stands inside the top's.
@@ -64,12 +62,17 @@ scan_flush_dtc_top = $(SCAN_FLUSH) --level dtc_top --chains $(dtc_top_CHAINS) --
 
 check-scan-flush: $(CHECK_LEVELS:%=check-scan-flush/%)
 
+# Netlists that the checks write are made first. Those of the flow or of sign-off are taken as they stand, so that a
+# check never starts a flow stage.
+scan_flush_netlists_dtc_part := $(filter $(CHECKS)/%,$(dtc_part_NETLIST))
+scan_flush_netlists_dtc_top := $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
+
 .SECONDEXPANSION:
-check-scan-flush/%: FORCE $$(dtc_part_NETLIST) $$($$*_NETLIST)
+check-scan-flush/%: FORCE $$(scan_flush_netlists_$$*)
 	$(scan_flush_$*) --netlist $($*_NETLIST) --work $(CHECKS)/$*/scan_flush_$(CHECK_STAGE)
 
 # The bad netlist has the scan inputs of two partition flops swapped, so two chains change their length or path.
-check-scan-flush-fails: $(dtc_part_NETLIST)
+check-scan-flush-fails: $(filter $(CHECKS)/%,$(dtc_part_NETLIST))
 	python3 tests/cases/swap_scan_pins.py $(dtc_part_NETLIST) $(CHECKS)/dtc_part/swapped_scan.v
 	! $(scan_flush_dtc_part) --netlist $(CHECKS)/dtc_part/swapped_scan.v --work $(CHECKS)/dtc_part/scan_flush_fails
 
@@ -83,7 +86,7 @@ check-reset-known: check-reset-known/rtl check-reset-known/netlist
 check-reset-known/rtl: FORCE
 	$(RESET_KNOWN) --work $(CHECKS)/reset_known/rtl $(TOP_RTL) $(MACRO_MODELS) tb/reset_known_tb.sv
 
-check-reset-known/netlist: FORCE $(dtc_part_NETLIST) $(dtc_top_NETLIST)
+check-reset-known/netlist: FORCE $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
 	$(RESET_KNOWN) --work $(CHECKS)/reset_known/$(CHECK_STAGE) $(dtc_part_NETLIST) $(dtc_top_NETLIST) $(MACRO_MODELS) \
 	    tb/reset_known_tb.sv
 
@@ -104,7 +107,7 @@ FLAT_ENV = FLAT_WORK=$(CHECKS)/flat_timing_$(CHECK_STAGE) FLAT_CLOCKS=$(FLAT_CLO
 FLAT_SDC ?= $(TOP_SDC)
 FLAT_DRY_RUN := flat timing: dry run on the placed levels with estimated parasitics and ideal clocks
 
-check-flat-timing: $(dtc_part_NETLIST) $(dtc_top_NETLIST)
+check-flat-timing: $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
 	@mkdir -p $(CHECKS)/flat_timing_$(CHECK_STAGE)
 	@$(if $(filter place,$(CHECK_STAGE)),echo "$(FLAT_DRY_RUN)")
 	@status=0; \
@@ -119,7 +122,7 @@ check-flat-timing: $(dtc_part_NETLIST) $(dtc_top_NETLIST)
 	exit $$status
 
 # The bad inputs are the top's SDC with the clock period cut to 600 ps, and a missing partition SPEF.
-check-flat-timing-fails: $(dtc_part_NETLIST) $(dtc_top_NETLIST)
+check-flat-timing-fails: $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
 	@mkdir -p $(CHECKS)/flat_timing_fails
 	sed -f tests/cases/tight_period.sed $(TOP_SDC) > $(CHECKS)/flat_timing_fails/tight_period.sdc
 	! MODE=func CORNER=SS FLAT_SDC=$(CHECKS)/flat_timing_fails/tight_period.sdc $(FLAT_ENV) \
@@ -156,10 +159,10 @@ check-figures-fails:
 CLOCK_SKEW_LIMIT_PS := 60
 CLOCK_LATENCY_LIMIT_PS := 350
 CLOCK_ENV = SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS)
-dtc_part_CLOCK_DEF ?= $(PART)/final.def
-dtc_top_CLOCK_DEF ?= $(TOP)/final.def
-dtc_part_CLOCK_SPEF ?= $(PART)/final.spef
-dtc_top_CLOCK_SPEF ?= $(TOP)/final.spef
+dtc_part_CLOCK_DEF ?= $(BUILD)/signoff/dtc_part/layout/final.def
+dtc_top_CLOCK_DEF ?= $(BUILD)/signoff/dtc_top/layout/final.def
+dtc_part_CLOCK_SPEF ?= $(BUILD)/signoff/dtc_part/parasitics/SS.spef
+dtc_top_CLOCK_SPEF ?= $(BUILD)/signoff/dtc_top/parasitics/SS.spef
 
 check-clock-tree: $(CHECK_LEVELS:%=check-clock-tree/%)
 
@@ -183,7 +186,6 @@ GRANT_TESTS ?= random full markers contention unmatched resets enables long
 GRANT_TRACE = GATE_SIM_RUN="$(GATE_SIM_RUN)" python3 scripts/simulate.py --top dtc_part_tb --expect "BENCH PASS"
 GRANT_SOURCES = model/dtc_model_pkg.sv macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v
 
-# Netlists of the flow are taken as they stand, so that a check never starts a flow stage.
 check-grant-trace: $(filter $(CHECKS)/%,$(GRANT_NETLISTS))
 	@status=0; \
 	for netlist in $(GRANT_NETLISTS); do \

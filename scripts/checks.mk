@@ -126,10 +126,10 @@ check-flat-timing-fails: $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETL
 	@mkdir -p $(CHECKS)/flat_timing_fails
 	sed -f tests/cases/tight_period.sed $(TOP_SDC) > $(CHECKS)/flat_timing_fails/tight_period.sdc
 	! MODE=func CORNER=SS FLAT_SDC=$(CHECKS)/flat_timing_fails/tight_period.sdc $(FLAT_ENV) \
-	    $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/tight_period.log 2>&1
+	    FLAT_WORK=$(CHECKS)/flat_timing_fails $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/tight_period.log 2>&1
 	grep "^FLAT" $(CHECKS)/flat_timing_fails/tight_period.log
 	! MODE=func CORNER=SS FLAT_SDC=$(TOP_SDC) $(FLAT_ENV) FLAT_PART_SPEF_SS=$(CHECKS)/flat_timing_fails/missing.spef \
-	    $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/missing.log 2>&1
+	    FLAT_WORK=$(CHECKS)/flat_timing_fails $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/missing.log 2>&1
 	grep "^FLAT" $(CHECKS)/flat_timing_fails/missing.log
 
 # FIGURES

@@ -7,9 +7,8 @@ module dtc_merge (
   input  [63:0] stub_word,
   input  [1:0]  stub_partition,
   input  [3:0]  crossing_end,
+  input  [31:0] returned_bx,
   input  [3:0]  partition_active,
-  input  [1:0]  lead_partition,
-  input  [7:0]  lead_bx,
   input  [1:0]  skid_occupancy,
   output [3:0]  queue_release,
   output [3:0]  end_release,
@@ -40,45 +39,37 @@ module dtc_merge (
   );
 
   // CROSSING ENDS
-  // A partition's crossing end holds its write pointer at the marker, so the
-  // stubs below it belong to the crossing that the marker closed.
+  // A partition's crossing end holds the marker's crossing number and the
+  // partition's write pointer at the marker, so the stubs below it belong to
+  // the crossing that the marker closed.
   wire        trailing;
   wire [3:0]  closed;
-  wire [23:0] end_head;
+  wire [55:0] end_head;
 
   genvar partition;
   generate
     for (partition = 0; partition < 4; partition = partition + 1) begin : g_partition
       dtc_crossing_ends #(
-        .WIDTH (6)
+        .WIDTH (14)
       ) u_ends (
         .clk        (clk),
         .reset_n    (core_reset_n),
         .scan_en    (scan_en),
         .push       (crossing_end[partition]),
-        .push_value (write_pointer[partition]),
+        .push_value ({returned_bx[8*partition +: 8], write_pointer[partition]}),
         .pop        (trailing & closed[partition]),
-        .head       (end_head[6*partition +: 6]),
+        .head       (end_head[14*partition +: 14]),
         .occupied   (closed[partition])
       );
     end
   endgenerate
 
-  wire [7:0] trailer_bx_head;
-  wire       bx_held;
-
-  dtc_crossing_ends #(
-    .WIDTH (8)
-  ) u_bx (
-    .clk        (clk),
-    .reset_n    (core_reset_n),
-    .scan_en    (scan_en),
-    .push       (crossing_end[lead_partition]),
-    .push_value (lead_bx),
-    .pop        (trailing & bx_held),
-    .head       (trailer_bx_head),
-    .occupied   (bx_held)
-  );
+  // At a trailer every partition with an enabled lane holds a crossing end,
+  // and the lowest of them gives the crossing number.
+  wire [7:0] trailer_bx_head = partition_active[0] ? end_head[6 +: 8]
+                             : partition_active[1] ? end_head[20 +: 8]
+                             : partition_active[2] ? end_head[34 +: 8]
+                             : end_head[48 +: 8];
 
   // READ DECISION
   // Decided from flops alone. A word in the read stage and the skid entries
@@ -92,7 +83,7 @@ module dtc_merge (
 
   generate
     for (partition = 0; partition < 4; partition = partition + 1) begin : g_available
-      wire [5:0] limit = closed[partition] ? end_head[6*partition +: 6] : write_pointer[partition];
+      wire [5:0] limit = closed[partition] ? end_head[14*partition +: 6] : write_pointer[partition];
 
       assign available[partition] = read_pointer[partition] != limit;
     end

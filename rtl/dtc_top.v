@@ -270,9 +270,8 @@ module dtc_top #(
       wire [127:0] stub_word;
       wire [3:0]   stub_partition;
       wire [7:0]   crossing_end;
+      wire [31:0]  returned_bx;
       wire [3:0]   partition_active;
-      wire [1:0]   lead_partition;
-      wire [7:0]   lead_bx;
 
       for (partition = 0; partition < 4; partition = partition + 1) begin : g_partition
         for (side = 0; side < 2; side = side + 1) begin : g_side
@@ -300,9 +299,8 @@ module dtc_top #(
         .stub_word        (stub_word),
         .stub_partition   (stub_partition),
         .crossing_end     (crossing_end),
-        .partition_active (partition_active),
-        .lead_partition   (lead_partition),
-        .lead_bx          (lead_bx)
+        .returned_bx      (returned_bx),
+        .partition_active (partition_active)
       );
 
       for (side = 0; side < 2; side = side + 1) begin : g_output
@@ -321,9 +319,8 @@ module dtc_top #(
           .stub_word        (stub_word[64*side +: 64]),
           .stub_partition   (stub_partition[2*side +: 2]),
           .crossing_end     (crossing_end[4*side +: 4]),
+          .returned_bx      (returned_bx),
           .partition_active (partition_active),
-          .lead_partition   (lead_partition),
-          .lead_bx          (lead_bx),
           .skid_occupancy   (skid_occupancy),
           .queue_release    (queue_release[4*side +: 4]),
           .end_release      (end_release[4*side +: 4]),

@@ -18,9 +18,8 @@ module dtc_transport #(
   output     [127:0] stub_word,
   output     [3:0]   stub_partition,
   output     [7:0]   crossing_end,
-  output reg [3:0]   partition_active,
-  output reg [1:0]   lead_partition,
-  output reg [7:0]   lead_bx
+  output reg [31:0]  returned_bx,
+  output reg [3:0]   partition_active
 );
 
   // Bit 4*i+p of every 8-bit vector is output 2j+i of the pair and partition p.
@@ -164,6 +163,12 @@ module dtc_transport #(
     stub_unknown[1] <= |(stub_pull_2[7:4] & unknown_2[7:4]);
   end
 
+  // Each bus's crossing number is sampled beside the return registers, so a
+  // returned marker's number comes with its crossing end.
+  always @(posedge clk) begin
+    returned_bx <= {return_bus[64*3+55 +: 8], return_bus[64*2+55 +: 8], return_bus[64+55 +: 8], return_bus[55 +: 8]};
+  end
+
   wire [58-PAD:0] packed_bus [0:3];
 
   genvar partition;
@@ -215,23 +220,10 @@ module dtc_transport #(
     end
   endgenerate
 
-  // LEAD PARTITION
-  // The lowest partition with an enabled lane gives each trailer its crossing
-  // number. Its bus is sampled every cycle beside the return registers.
-  wire [3:0] active = {|lane_enable[15:12], |lane_enable[11:8], |lane_enable[7:4], |lane_enable[3:0]};
-
+  // PARTITION ACTIVITY
+  // A crossing waits for every partition with an enabled lane.
   always @(posedge clk) begin
-    partition_active <= active;
-    if (active[0]) begin
-      lead_partition <= 2'd0;
-    end else if (active[1]) begin
-      lead_partition <= 2'd1;
-    end else if (active[2]) begin
-      lead_partition <= 2'd2;
-    end else begin
-      lead_partition <= 2'd3;
-    end
-    lead_bx <= return_bus[64*lead_partition + 55 +: 8];
+    partition_active <= {|lane_enable[15:12], |lane_enable[11:8], |lane_enable[7:4], |lane_enable[3:0]};
   end
 
 endmodule

@@ -20,7 +20,9 @@ module dtc_part #(
   output [31:0]  reg_rdata,
   output [3:0]   trace_grant,
   input          scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [7:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output [7:0]   scan_out
 );
 

@@ -149,10 +149,12 @@ dtc_part-views: $(PART_VIEWS)
 TOP := $(BUILD)/dtc_top
 TOP_SDC := constraints/dtc_top.sdc
 TOP_RTL := $(shell tclsh scripts/rtl_files.tcl dtc_top)
-TOP_MACRO_LEFS := $(PLATFORM)/lef/fakeregfile_128x64.lef $(PART)/views/dtc_part.lef
+QUEUE_LEF := $(TOP)/macros/fakeregfile_128x64.lef
+TOP_MACRO_LEFS := $(QUEUE_LEF) $(PART)/views/dtc_part.lef
 TOP_SYNC_STAGES := u_core_reset_sync.first_stage* u_config_reset_sync.first_stage*
 dtc_top_ENV = LEVEL=dtc_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 PART_LIB=$(PART)/views/dtc_part_SS.lib \
-    PART_LEF=$(PART)/views/dtc_part.lef SYNC_FIRST_STAGES="$(TOP_SYNC_STAGES)" ROUTER_SETTINGS_TCL=$(ROUTER_SETTINGS)
+    PART_LEF=$(PART)/views/dtc_part.lef SYNC_FIRST_STAGES="$(TOP_SYNC_STAGES)" ROUTER_SETTINGS_TCL=$(ROUTER_SETTINGS) \
+    QUEUE_LEF=$(QUEUE_LEF)
 
 $(TOP)/stamps/synth: FORCE $(PART)/views/dtc_part_SS.lib
 	$(call content_stamp,$@,$(SYNTH_SCRIPT) $(TOP_SDC) $(TOP_RTL) $(PART)/views/dtc_part_SS.lib,$(SYNTH_RUN))
@@ -164,7 +166,13 @@ $(TOP)/synth.v: $(TOP)/stamps/synth
 dtc_top-synth: $(TOP)/synth.v
 .PHONY: dtc_top-synth
 
-$(eval $(call layout_stage,dtc_top,floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v,$(TOP_SDC) $(PART)/views/dtc_part.lef))
+# The queues' view is a copy of the kit's whose M4 supply straps stop 0.096 um short of the pin edge, as on the
+# smaller register files; the kit's stop 0.048 um short, and every wire into a pin beside one breaks M4 corner spacing.
+$(QUEUE_LEF): $(PLATFORM)/lef/fakeregfile_128x64.lef flow/macro_lef.py
+	@mkdir -p $(dir $@)
+	python3 flow/macro_lef.py $< $@ 0.096
+
+$(eval $(call layout_stage,dtc_top,floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v,$(TOP_SDC) $(PART)/views/dtc_part.lef $(QUEUE_LEF)))
 $(eval $(call layout_stage,dtc_top,grid,flow/grid_top.tcl,$(TOP)/floorplan.odb,))
 $(eval $(call layout_stage,dtc_top,scan_swap,flow/scan_swap.tcl,$(TOP)/grid.odb,))
 $(eval $(call layout_stage,dtc_top,place_global,flow/place_global.tcl,$(TOP)/scan_swap.odb,$(TOP_SDC)))

@@ -5,7 +5,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $::env(QUEUE_LEF)
 read_lef $::env(PART_LEF)
 read_verilog $build_dir/synth.v
 link_design $level

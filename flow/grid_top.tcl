@@ -39,7 +39,9 @@ foreach inst [$block getInsts] {
 }
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set part_offset [expr {fmod(2.0 + $core_left - $part_left + 10.8, 10.8)}]
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dtc_part -halo {0 0 0 0}
+# The core grid keeps 1 um off each partition's north edge, so that wires into the pins there can leave M5 before
+# they pass the ends of the M5 straps.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dtc_part -halo {0 0 0 1.0}
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset $part_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}

@@ -18,8 +18,10 @@ sdc = ["constraints/dtc_top.sdc"]
 vars = { MODE = "shift" }
 
 # MACROS
+# The layout takes a copy of the kit's view with the M4 supply straps 0.096 um short of the pin edge (see the Makefile).
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/dtc_top/macros/fakeregfile_128x64.lef"
 model = ["macros/fakeregfile_128x64.v"]
 
 [[macro]]
@@ -44,18 +46,21 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass two-flop synchronizers on clk"
 
+# Bit 15 of the lane status is tied low inside the partition, so its pin has no arc in the partition's timing view and
+# reads as asynchronous here.
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer flops form part of the scan chains and capture nothing"
+scheme = "static"
+from = ["u_part*.reg_rdata"]
+to = ["u_reg_bus.status_data"]
+modes = ["func"]
+reason = "reg_rdata bit 15 is a constant zero (Interface of tocantins-dtc, Register map)"
 
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
-reason = "scan flops replace the flops after synthesis, the chains are stitched by location after global placement through the partitions, and the RTL drives scan_out low"
+reason = "scan flops replace the flops after synthesis, the chains are stitched by location after global placement through the partitions, and the RTL drives scan_out low and ties the partitions' scan_in low"
 
 [[allow]]
 what = "latch"
@@ -92,3 +97,9 @@ sources.VSS = [
     ["M9", 79.08, 292.0], ["M9", 79.08, 300.0], ["M9", 79.08, 308.0], ["M9", 79.08, 342.0], ["M9", 79.08, 350.0], ["M9", 79.08, 358.0],
     ["M9", 79.08, 392.0], ["M9", 79.08, 400.0], ["M9", 79.08, 408.0], ["M9", 79.08, 442.0], ["M9", 79.08, 450.0], ["M9", 79.08, 458.0],
 ]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_wstrb[0]", "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "address bits 1:0 and the write strobes are ignored (Interface of tocantins-dtc, AXI4-Lite)"

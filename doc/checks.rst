@@ -94,7 +94,10 @@ insertion delay            at most 350 ps                derived below
 =========================  ============================  ================================
 
 Utilization counts standard cells, taps and macros over the core area, and leaves
-fillers and decaps out. The band of 4 points is the one that the floorplan check uses.
+fillers and decaps out. The target is the floorplan's, so the check judges it on the
+placed partition with its scan flops, before the clock tree and the hold repair add
+their buffers, and only prints the figure of a later layout (58.1% on the first
+routed partition). The band of 4 points is the one that the floorplan check uses.
 The SLVT share counts logic cells only, without taps, fillers and macros.
 
 Clock figures are taken at the slow corner in functional mode, with derates set to one,

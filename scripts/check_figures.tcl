@@ -54,7 +54,8 @@ figure slvt_share $slvt_share % "at most $slvt_limit %" \
     [expr {$slvt_share > $slvt_limit ? "SLVT cells are [format %.1f $slvt_share] % of the cells" : ""}]
 
 # UTILIZATION
-# Standard cells, taps and macros over the core area of the partition.
+# Standard cells, taps and macros over the core area of the partition. The target is the floorplan's, so it is
+# judged on the placed partition before the clock tree; on a later layout the figure is only printed.
 if {$level eq "dtc_part"} {
     set target $::env(UTILIZATION_PCT)
     set tolerance $::env(UTILIZATION_TOLERANCE_PCT)
@@ -62,8 +63,12 @@ if {$level eq "dtc_part"} {
     set utilization [expr {100.0 * $used_area / ([$core dx] * double([$core dy]))}]
     set low [expr {$target - $tolerance}]
     set high [expr {$target + $tolerance}]
-    figure utilization $utilization % "$low to $high %" \
-        [expr {$utilization < $low || $utilization > $high ? "utilization is [format %.1f $utilization] %" : ""}]
+    if {$::env(JUDGE_UTILIZATION)} {
+        figure utilization $utilization % "$low to $high %" \
+            [expr {$utilization < $low || $utilization > $high ? "utilization is [format %.1f $utilization] %" : ""}]
+    } else {
+        puts [format "FIGURE %s utilization_of_this_layout %.2f %% (not judged, the target is the placed one)" $level $utilization]
+    }
 }
 
 # CHANNELS

@@ -143,15 +143,18 @@ FIGURES_ENV = SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) UTILIZATION_PCT=$(UTILIZATION_PCT
 
 check-figures: $(CHECK_LEVELS:%=check-figures/%)
 
+# The partition's utilization is judged on its placed database, before the tree and the repairs add their cells.
 check-figures/%: FORCE
-	LEVEL=$* FIGURE_DEF=$($*_DEF) MACRO_LEFS="$($*_MACRO_LEFS)" $(FIGURES_ENV) \
+	LEVEL=$* FIGURE_DEF=$($*_DEF) MACRO_LEFS="$($*_MACRO_LEFS)" JUDGE_UTILIZATION=0 $(FIGURES_ENV) \
 	    $(OPENROAD) -exit -no_init scripts/check_figures.tcl
+	$(if $(filter dtc_part,$*),LEVEL=$* FIGURE_DEF=$(BUILD)/$*/place.def MACRO_LEFS="$($*_MACRO_LEFS)" \
+	    JUDGE_UTILIZATION=1 $(FIGURES_ENV) $(OPENROAD) -exit -no_init scripts/check_figures.tcl)
 
 # The bad layout is the top with every cell on its SLVT twin and u_part0 moved 5 um north.
 check-figures-fails:
 	@mkdir -p $(CHECKS)/dtc_top
 	python3 tests/cases/bad_figures.py $(dtc_top_DEF) $(CHECKS)/dtc_top/bad_figures.def
-	! LEVEL=dtc_top FIGURE_DEF=$(CHECKS)/dtc_top/bad_figures.def MACRO_LEFS="$(dtc_top_MACRO_LEFS)" $(FIGURES_ENV) \
+	! LEVEL=dtc_top FIGURE_DEF=$(CHECKS)/dtc_top/bad_figures.def MACRO_LEFS="$(dtc_top_MACRO_LEFS)" JUDGE_UTILIZATION=1 $(FIGURES_ENV) \
 	    $(OPENROAD) -exit -no_init scripts/check_figures.tcl
 
 # CLOCK TREE

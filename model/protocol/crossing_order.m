@@ -1,10 +1,3 @@
--- Crossing order between the partitions and the merge at the top
-
--- A clk cycle is two rules. The first picks the pops and queue reads, the
--- second the lane inputs and link stalls, and then clocks every register. All
--- decisions read the registers as they were at the start of the cycle. The
--- split keeps the number of rule instances small.
-
 const
   PARTS: 2;
   OUTPUTS: 2;
@@ -147,6 +140,8 @@ begin
   if crossing = CROSSINGS then
     return choice = 0;
   endif;
+  -- A lane may hold back only before the first item of a crossing. Holding
+  -- back between items as well takes the runs past their time limit.
   if choice = 0 then
     return sent = 0;
   endif;
@@ -621,6 +616,10 @@ begin
   undefine reads;
 end;
 
+-- A clk cycle is two rules. The first picks the pops and queue reads, the
+-- second the lane inputs and link stalls and clocks every register. Both
+-- decide from the registers as they were at the start of the cycle. One rule
+-- with every choice would have 8,100 instances per state.
 ruleset pull0: pull_t; pull1: pull_t; read0: read_t; read1: read_t do
 rule "arbitrate"
   !arbitrated

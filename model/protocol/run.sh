@@ -7,7 +7,8 @@ out=$root/build/protocol
 mkdir -p "$out"
 
 deadline=$((SECONDS + ${MODEL_TIME_LIMIT:-290}))
-sizes="1,1 1,2 2,1 2,2"
+# fifo,queue,crossings,stubs
+sizes="1,1,2,1 1,2,2,1 2,1,2,1 2,2,2,1 2,1,1,2 2,2,1,2"
 
 for tool in rumur cc timeout; do
   if ! command -v $tool > /dev/null; then
@@ -18,9 +19,11 @@ done
 
 # GENERATE AND COMPILE, TWO AT A TIME
 build() {
-  local name=$1 fifo=$2 queue=$3
+  local name=$1 fifo=$2 queue=$3 crossings=$4 stubs=$5
   sed -e "s/^  FIFO_DEPTH: [0-9]*;/  FIFO_DEPTH: $fifo;/" \
       -e "s/^  QUEUE_DEPTH: [0-9]*;/  QUEUE_DEPTH: $queue;/" \
+      -e "s/^  CROSSINGS: [0-9]*;/  CROSSINGS: $crossings;/" \
+      -e "s/^  STUBS: [0-9]*;/  STUBS: $stubs;/" \
       "$here/crossing_order.m" > "$out/$name.m"
   rumur --quiet --deadlock-detection off --pack-state off --threads 2 --output "$out/$name.c" "$out/$name.m" &&
     cc -std=c11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
@@ -29,11 +32,10 @@ build() {
 pids=()
 names=()
 for size in $sizes; do
-  fifo=${size%,*}
-  queue=${size#*,}
-  name=crossing_order_fifo${fifo}_queue${queue}
+  IFS=, read fifo queue crossings stubs <<< "$size"
+  name=crossing_order_fifo${fifo}_queue${queue}_crossings${crossings}_stubs${stubs}
   rm -f "$out/$name" "$out/$name.log"
-  build $name $fifo $queue > "$out/$name.build.log" 2>&1 &
+  build $name $fifo $queue $crossings $stubs > "$out/$name.build.log" 2>&1 &
   pids+=($!)
   names+=($name)
   if [ ${#pids[@]} -eq 2 ]; then

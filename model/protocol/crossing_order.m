@@ -45,12 +45,14 @@ type
   -- what the top knows of one partition FIFO from xfer_push and xfer_mark
   view_t: record
     count: 0..FIFO_DEPTH;
-    marks: array [0..FIFO_DEPTH-1] of boolean;
+    known: boolean;             -- kind of the oldest word, known when it was pushed into an empty FIFO
+    marker: boolean;
   end;
 
   slot_t: record
     valid: boolean;
     output: output_t;
+    unknown: boolean;           -- pulled without knowing its kind
     word: word_t;
   end;
 
@@ -150,14 +152,41 @@ end;
 
 -- PULL ARBITER
 
+-- A stub pulled without knowing its kind hands its crossing end back to the
+-- decision of the cycle in which it returns.
+function end_open(p: part_t; m: output_t): boolean;
+begin
+  if merges[m].queues[p].end_credit > 0 then
+    return true;
+  endif;
+  alias slot: returns[p][RETURN_STAGES] do
+    return slot.valid & slot.output = m & slot.unknown & !slot.word.marker;
+  endalias;
+end;
+
+-- A word of unknown kind goes as a stub and holds a queue place and a
+-- crossing end until it returns.
 function stub_pullable(p: part_t; m: output_t): boolean;
 begin
-  return views[p][m].count > 0 & !views[p][m].marks[0] & merges[m].queues[p].credit > 0;
+  alias view: views[p][m] do
+    if view.count = 0 | merges[m].queues[p].credit = 0 then
+      return false;
+    endif;
+    if view.known then
+      return !view.marker;
+    endif;
+    return end_open(p, m);
+  endalias;
 end;
 
 function marker_pullable(p: part_t; m: output_t): boolean;
 begin
-  return views[p][m].count > 0 & views[p][m].marks[0] & merges[m].queues[p].end_credit > 0;
+  alias view: views[p][m] do
+    if view.count = 0 | !view.known then
+      return false;
+    endif;
+    return view.marker & end_open(p, m);
+  endalias;
 end;
 
 -- One pop per partition bus, at most one stub per output, and a bus takes a
@@ -405,6 +434,13 @@ begin
       output := returns[p][RETURN_STAGES].output;
       popped := returns[p][RETURN_STAGES].word;
       alias queue: merges[output].queues[p] do
+        if returns[p][RETURN_STAGES].unknown then
+          if popped.marker then
+            queue.credit := queue.credit + 1;
+          else
+            queue.end_credit := queue.end_credit + 1;
+          endif;
+        endif;
         if popped.marker then
           assert queue.ends < END_DEPTH "marker with no free crossing end";
           queue.remaining[queue.ends] := queue.open;
@@ -426,13 +462,12 @@ begin
   for p: part_t do
     for stage: 1..RETURN_STAGES do
       if stage < RETURN_STAGES then
-        if returns[p][RETURN_STAGES - stage].valid then
-        endif;
         returns[p][RETURN_STAGES + 1 - stage] := returns[p][RETURN_STAGES - stage];
       endif;
     endfor;
     returns[p][1].valid := false;
     undefine returns[p][1].output;
+    undefine returns[p][1].unknown;
     undefine returns[p][1].word;
   endfor;
 
@@ -444,25 +479,33 @@ begin
       alias view: views[p][output] do
         assert fifo.count > 0 "pop of a FIFO word not yet written";
         popped := fifo.words[0];
-        assert popped.marker = view.marks[0] "push flag differs from the word";
-        for i: 0..FIFO_DEPTH-1 do
-          if i + 1 < fifo.count then
-            fifo.words[i] := fifo.words[i+1];
-            view.marks[i] := view.marks[i+1];
-          endif;
-        endfor;
-        undefine fifo.words[fifo.count - 1];
-        undefine view.marks[view.count - 1];
-        fifo.count := fifo.count - 1;
-        view.count := view.count - 1;
-        if popped.marker then
-          merges[output].queues[p].end_credit := merges[output].queues[p].end_credit - 1;
-        else
-          merges[output].queues[p].credit := merges[output].queues[p].credit - 1;
-        endif;
         returns[p][1].valid := true;
         returns[p][1].output := output;
         returns[p][1].word := popped;
+        returns[p][1].unknown := !view.known;
+        alias queue: merges[output].queues[p] do
+          if view.known then
+            assert popped.marker = view.marker "push flag differs from the word";
+            if view.marker then
+              queue.end_credit := queue.end_credit - 1;
+            else
+              queue.credit := queue.credit - 1;
+            endif;
+          else
+            queue.credit := queue.credit - 1;
+            queue.end_credit := queue.end_credit - 1;
+          endif;
+        endalias;
+        for i: 0..FIFO_DEPTH-1 do
+          if i + 1 < fifo.count then
+            fifo.words[i] := fifo.words[i+1];
+          endif;
+        endfor;
+        undefine fifo.words[fifo.count - 1];
+        fifo.count := fifo.count - 1;
+        view.count := view.count - 1;
+        view.known := false;
+        undefine view.marker;
       endalias;
       endalias;
     endif;
@@ -476,9 +519,14 @@ begin
           assert fifo.count < FIFO_DEPTH "write into a full FIFO";
           fifo.words[fifo.count] := fifo.stage;
           fifo.count := fifo.count + 1;
-          assert views[p][m].count < FIFO_DEPTH "push beyond the FIFO depth";
-          views[p][m].marks[views[p][m].count] := fifo.stage.marker;
-          views[p][m].count := views[p][m].count + 1;
+          alias view: views[p][m] do
+            assert view.count < FIFO_DEPTH "push beyond the FIFO depth";
+            if view.count = 0 then
+              view.known := true;
+              view.marker := fifo.stage.marker;
+            endif;
+            view.count := view.count + 1;
+          endalias;
         endif;
         fifo.staged := false;
         undefine fifo.stage;
@@ -583,7 +631,8 @@ begin
       fifos[p][m].staged := false;
       undefine fifos[p][m].stage;
       views[p][m].count := 0;
-      undefine views[p][m].marks;
+      views[p][m].known := false;
+      undefine views[p][m].marker;
     endfor;
     for stage: 1..RETURN_STAGES do
       returns[p][stage].valid := false;

@@ -1,0 +1,501 @@
+Plan of tocantins-dtc
+=====================
+
+tocantins-dtc sends every stub of one tracker back-end board to the track
+finders of its own nonant and of the neighbouring nonant. Sixteen input lanes
+feed four identical input partitions (``dtc_part``, instances ``u_part0`` to
+``u_part3``). Each partition converts its stubs to global coordinates, tests
+them against eight output regions and writes each stub into the FIFO of every
+region that it matches. The top level (``dtc_top``) pulls the partition FIFOs,
+merges the four partitions per output in crossing order, appends a trailer
+with the stub count and drives eight output lanes. The block is built in
+ASAP7 for a core clock of 850 MHz (1.176 ns).
+
+What is seen at the ports, at the registers and at the partition boundary is
+specified in *Interface of tocantins-dtc* and is not repeated here. Global
+phi is carried with ``PHI_BITS`` = 14 bits inside the block.
+
+Units
+-----
+
+=======================  ========  ===================================================
+unit                     level     job
+=======================  ========  ===================================================
+``dtc_lane``             part      input slice, table read, conversion, window test,
+                                   head queue, lane status
+``dtc_allocator``        part      one-cycle multicast grant of the four heads, markers
+``dtc_part_fifo``        part      write stage, full flag and 64x64 FIFO, one per output
+``dtc_part_return``      part      return register of one shared bus
+``dtc_transport``        top       push counts, word kinds and pull arbiter of one
+                                   output pair
+``dtc_merge``            top       queues, crossing ends, read side and trailer of one
+                                   output
+``dtc_output_lane``      top       three-entry output skid at the east edge
+``dtc_regfile``          top       AXI4-Lite slave on ``cfg_clk``
+``dtc_clock_divider``    top       ``cfg_clk`` from every other ``clk`` pulse
+``dtc_reset_sync``       top       two plain ``clk`` flops per reset
+=======================  ========  ===================================================
+
+Stub path and latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The lane pipeline is fixed by the interface: a stub accepted at edge 1 is in
+the head queue at edge 8 and can be granted in the following cycle. The rest
+of the path is counted the same way, in rising edges of ``clk``, for a stub
+that meets no contention.
+
+====  =====================================================================
+edge  event
+====  =====================================================================
+1     input handshake, stub enters the input slice
+2-7   table read and register, conversion, window test
+8     stub enters the head queue
+9     grant, stub enters the write stage, ``xfer_push`` high after it
+10    push registered at the top, kind of the word known
+11    pop register loaded, ``xfer_pop`` high after it
+12    partition FIFO read
+13    partition return register, word on the return bus after it
+14    top return register
+15    queue write, queue count updated
+16    queue read decided from flops, queue SRAM read
+17    read data enters the output skid, ``out_tvalid`` high after it
+18    output handshake
+====  =====================================================================
+
+The distance between the two handshake edges is 17 cycles against the
+specification's limit of 18, one cycle of margin. The top bench's latency run closes a crossing on all sixteen
+lanes in the same beat with one stub on one lane, for every lane, and prints
+the worst distance.
+
+Rate
+~~~~
+
+Each allocator grants at most one stub per lane and cycle, and a stub with
+1.25 copies on average spread evenly over eight outputs loads each output with
+5.2 x 1.25 / 8 = 0.81 words per cycle, plus one trailer per crossing. Every
+queue can be written once and read once per cycle, so each output must also
+drain one word per cycle. The output skid has three entries and counts a
+queue read in flight as an entry. A skid of two entries stalls the read
+decision, which sees the skid count as it was at the start of the cycle, in
+every third cycle and limits an output to two beats in three cycles. That
+gives about 4.2 stubs per cycle for the block.
+
+Memories
+--------
+
+All 56 macros are two-port with both clocks on ``clk``, pins on the left edge
+in M4 and a typical-only Liberty view. Timing through them is derated 10% and
+every figure that depends on them is an estimate. Each sits behind its own
+wrapper, with a behavioural model written for the project.
+
+=====================  ===================  =====  ==============  =================
+use                    macro                count  size (um)       wrapper
+=====================  ===================  =====  ==============  =================
+module table           fakeregfile_32x46    16     6.08 x 16.8     ``dtc_table_ram``
+partition FIFO         fakeregfile_64x64    32     8.36 x 28.0     ``dtc_fifo_ram``
+output queue           fakeregfile_128x64   8      8.36 x 33.6     ``dtc_queue_ram``
+=====================  ===================  =====  ==============  =================
+
+* A table read and a write of one entry in the same cycle return the old
+  entry.
+* A FIFO read and write never meet at one address, since the occupancy,
+  which counts the word in the write stage, never exceeds 64.
+* A queue is read only below the queue count, which is updated at the write
+  edge, and credits keep each partition's part at 32 words, so a queue read
+  never meets a write to the same address either.
+
+Table read data is registered before the converter. FIFO and queue read data
+passes at most a 2:1 select before its register.
+
+Clocks
+------
+
+==================  ================================  =========  ==================
+clock               source                            period     constraint
+==================  ================================  =========  ==================
+``clk``             port, north edge                  1.176 ns   primary clock
+``cfg_clk``         clock gate output in              2.352 ns   generated, divide
+                    ``dtc_clock_divider``                        by 2
+``cfg_clk_out``     output port, north edge           2.352 ns   generated on the
+                                                                 port
+==================  ================================  =========  ==================
+
+``cfg_clk`` is every other ``clk`` pulse through an ICG whose enable toggles
+each cycle. It runs whenever ``clk`` runs, so neither reset stops it. The
+toggle flop is loaded with a fixed phase in the cycle in which either
+synchronized reset asserts, which can lengthen one ``cfg_clk`` period to three
+``clk`` periods and never shortens one. The AXI4-Lite master is clocked by
+``cfg_clk_out`` and the ``cfg_*`` ports are timed against it. Paths between
+``clk`` and ``cfg_clk`` are timed at one core period without exception.
+
+Resets
+------
+
+Both ``rst_n`` and ``cfg_rst_n`` pass two plain ``clk`` flip-flops in the top,
+on assertion and on release alike. Neither synchronizer flop has an
+asynchronous reset, and nothing uses a reset before it. An asynchronously
+asserted reset that reached the divider's toggle flop directly could leave it
+metastable and cut a runt ``cfg_clk`` pulse, so the divider takes the
+synchronized resets like every other flop. All other flops have a synchronous
+reset or none, since the ASAP7 scan flops have no asynchronous reset. Each
+partition registers both resets again at its boundary.
+
+=============  =================================  ====================================
+reset alone    clears                             keeps, and what the ports do
+=============  =================================  ====================================
+``rst_n``      lanes, allocators, partition       tables, windows, ``r_ref``, ``k``,
+               FIFOs, transport, merge, output    lane enables. ``in_tready`` and
+               lanes, lane status                 ``out_tvalid`` low. Lane status
+                                                  accesses wait for the end of the
+                                                  reset.
+``cfg_rst_n``  AXI4-Lite slave, windows,          tables and stubs already inside,
+               ``r_ref``, ``k``, lane enables,    which are still delivered.
+               their copies in the partitions     ``in_tready`` low, no AXI4-Lite
+                                                  handshake.
+=============  =================================  ====================================
+
+``rst_n`` also resets the far end of every input and output link, so the link
+partners share it.
+
+A reset pulse must last at least 8 ``clk`` cycles. A pulse of ``L`` cycles
+reaches the synchronizer output for at least ``L - 1`` cycles, because its
+edges are sampled. Inside that window the configuration logic needs a
+``cfg_clk`` rising edge, and the first ``cfg_clk`` period after assertion can
+be three ``clk`` periods, which requires ``L - 1 >= 3``. The core logic needs
+a single ``clk`` edge after the partition's boundary register. We fix 8
+cycles for both resets, twice what is needed, so that the figure still holds
+if a register is added to a reset path. The bench applies each reset at that length, alone
+and together, at both phases against ``cfg_clk`` and in mid-traffic.
+
+Modes and scan
+--------------
+
+========  =============  ===========  ============  ===========================
+mode      ``test_mode``  ``scan_en``  ``clk``       ``cfg_clk``
+========  =============  ===========  ============  ===========================
+func      0              0            850 MHz       divided
+shift     1              1            100 MHz       gate held open
+========  =============  ===========  ============  ===========================
+
+Both modes are set by case analysis. The design has full scan with eight
+chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Each chain starts in the top,
+passes through the segment of every partition and ends at a top flop beside
+its output pin, so that no chain ends on a partition's lockup latch 440 um
+from the pin. A lockup latch sits where a chain leaves a level. The chains are
+stitched in the layout, and the RTL drives ``scan_out`` low. Clock gates
+(``dtc_clock_gate``, an ICG with its test enable on ``scan_en``) sit on the
+window registers, write stages, pipeline stages and output skids.
+
+Configuration bus
+-----------------
+
+The register file turns AXI4-Lite writes into single-cycle writes on the
+core-domain bus ``reg_*``. A table write carries the whole 46-bit entry on
+``reg_wdata[45:0]``, assembled from the held low word and the high word. The
+bus has one write strobe per partition (``reg_wr[3:0]`` at the top,
+``reg_wr`` at each partition), so a table write reaches only its lane's
+partition and a window write strobes all four. A lane enable write goes to
+one partition per cycle with that partition's four bits. Status reads use a
+lane select ``reg_rsel[1:0]`` common to the four partitions, and each
+partition returns that lane's status on its own 32-bit ``reg_rdata`` one
+cycle later.
+Register addresses and fields are in *Interface of tocantins-dtc*.
+
+Transport and merge
+-------------------
+
+This is a protocol between the levels, and it decides the crossing order on
+every output.
+
+Partition side
+~~~~~~~~~~~~~~
+
+* When the front items of all enabled lanes are end tokens and no full flag
+  is set, the allocator writes one marker into all eight FIFOs. A partition
+  never mixes two crossings in one FIFO.
+* Each FIFO write leaves the write stage as ``xfer_push[f]`` with
+  ``xfer_mark[f]`` high for a marker.
+* The full flag is a register and counts the word in the write stage. A stub
+  whose outputs include a full FIFO waits whole, as the multicast is all or
+  nothing.
+* ``xfer_pop[f]`` reads the FIFO and the word returns two cycles later on the
+  bus shared by FIFOs ``2j`` and ``2j+1``.
+
+Top side
+~~~~~~~~
+
+* The top counts the available words of every partition FIFO from the
+  pushes. It knows the kind of the oldest word when that word was pushed into
+  an empty FIFO, from ``xfer_mark``. Otherwise the kind is unknown until the
+  word returns.
+* One pull arbiter per output pair grants each partition's bus at most once
+  per cycle. Each output takes at most one stub or word of unknown kind per
+  cycle, because its queue has one write port. Known stubs come first. A
+  known marker takes a bus that no stub uses, and markers of several
+  partitions for one output can be pulled in the same cycle.
+* A stub needs a queue credit. A marker needs a crossing-end credit. A word of
+  unknown kind needs both and hands back the one that it did not use when it
+  returns. Credits count words in flight.
+* Each output queue (one 128x64 SRAM) holds 32 words per partition. A marker
+  is decoded at the top's return register and never written to the SRAM. It
+  closes the partition's crossing in the crossing-end table of that output,
+  which holds four entries per partition, each with the marker's crossing
+  number and the partition's queue write pointer at the marker.
+* The read side decides from flops. It reads stubs of the current crossing
+  from any partition's queue below its crossing end, or below its write
+  pointer while the partition has not closed the crossing. Within a crossing
+  the order of stubs on an output is free.
+* When every partition with an enabled lane has closed the current crossing
+  and none of its queue holds a stub of it, the read side sends the trailer
+  with the count through the same read stage as the queue data, so a trailer
+  never passes a stub. The trailer takes its crossing number from the lowest
+  of those partitions.
+* Queue read data goes to the three-entry output skid, which drives the
+  output lane from registers. A link pause fills the skid, then the queues,
+  then the partition FIFOs, and finally stalls the allocators.
+
+Without the marker flag, the top could only pull one word per output and
+cycle in partition order. When all sixteen lanes close a crossing in the same
+beat and a lane of ``u_part3`` carries the only stub, the markers of
+``u_part0`` to ``u_part2`` would go first and push the stub past 18 cycles.
+Taking known stubs before known markers removes that delay.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+The rules above were checked in Murphi before the merge RTL, with the model
+``model/protocol/crossing_order.m``. ``make model`` runs it outside CI
+(``model/protocol/run.sh``, which needs the ``rumur`` package). It models one
+``clk`` cycle as the registers of the design at the smallest size at which
+requests collide: two partitions of one lane each, two outputs that share one
+return bus per partition, two crossings, and partition FIFO and queue depths
+of one and two. Every input, pause and arbitration choice is free. Lanes send
+stubs with any non-empty mask and end tokens, and the output links stall at
+will. It checks:
+
+* order: a stub is read only in its own crossing, and trailers leave in
+  crossing order;
+* loss: a trailer leaves only when no stub of its crossing for that output is
+  anywhere between grant and queue read;
+* duplication: a stub read from a queue has no other copy;
+* every message that its receiver does not expect, such as a pop of a word
+  whose push was not seen, a stub into a full queue, two stubs into one queue
+  in a cycle, a marker without a free crossing end, or a push flag that
+  disagrees with the word;
+* deadlock: in every state, a cycle with every link ready and end tokens at
+  every empty head must move something. Every register change moves a word
+  forward, so such a state can always reach the end of the run.
+
+======================================  =========  ======
+run                                     states     time
+======================================  =========  ======
+FIFO 1, queue 1, 2 crossings, 1 stub    314,708    19 s
+FIFO 1, queue 2, 2 crossings, 1 stub    351,252    19 s
+FIFO 2, queue 1, 2 crossings, 1 stub    1,185,985  61 s
+FIFO 2, queue 2, 2 crossings, 1 stub    787,760    42 s
+FIFO 2, queue 1, 1 crossing, 2 stubs    111,071    5 s
+FIFO 2, queue 2, 1 crossing, 2 stubs    129,789    6 s
+======================================  =========  ======
+
+All six pass in 3.2 minutes on two threads (``run.sh`` at this revision).
+The two-stub runs are needed because, with one stub per crossing, a marker
+always separates two stubs of one partition, so two of its stubs are never in
+flight to one queue together.
+
+The model leaves out the following, to stay within five minutes:
+
+* a lane holds back only before the first item of a crossing, not between
+  items;
+* the transport from pop to the top's return register takes one cycle, not
+  three, and the output skid has one entry, so that a stalled link reaches
+  the queues at this size;
+* the crossing-end table has one entry per partition and output;
+* one lane per partition, so the allocator's rotating priority, lane enables
+  and crossing-number errors are not modelled;
+* the rate and the latency bound, which are measured by the top bench.
+
+While the model was written, each rule below was removed in turn and the
+counterexample that followed was kept. Each became a bench case.
+
+==================================  =================================================
+rule removed                        counterexample
+==================================  =================================================
+full flag counts the write stage    a second stub granted while the first is still in
+                                    the write stage overruns a one-word FIFO
+marker waits for free FIFOs         a marker written into a full FIFO overruns it
+pop only after the push is seen     the top pops a word still in the write stage
+one stub per output and cycle       two partitions return stubs for one output in
+                                    one cycle, two writes into one queue
+crossing-end credit counts          two back-to-back empty crossings of one partition
+markers in flight                   while the other lags: the second marker finds no
+                                    free crossing end
+word of unknown kind holds a        a marker pushed behind another marker has an
+crossing end                        unknown kind, is pulled as a stub and returns
+                                    with no free crossing end
+queue credit counts stubs           two stubs of one crossing back to back overfill a
+in flight                           one-word queue while the link is stalled
+trailer only after the crossing's   a trailer chosen while a stub of its crossing
+stubs                               waits in a queue loses the stub
+read side stops at the crossing     a partition one crossing ahead has its stub read
+end                                 in the crossing before its own
+skid counts the read in flight      a queue read lands on a full skid
+one queue per partition             with one shared queue per output, stubs of a
+                                    partition that is a crossing ahead fill it while
+                                    the current crossing waits: deadlock
+==================================  =================================================
+
+One more counterexample came from the deadlock check itself: its first form
+did not count the last trailer moving from the read stage to the skid, and
+reported a deadlock at the end of the run. The bench keeps the case as a run
+whose last crossing has no traffic behind it, so the trailer must leave
+without a later input.
+
+Decisions that the model settled:
+
+* A marker closes its crossing at the same edge as a stub in the same
+  position would be written into the queue, so the stubs of a closed crossing
+  are always in the queue.
+* The crossing end stores the queue write pointer at the marker, and the read
+  side counts against it.
+* Stubs of the current crossing are read before the trailer, and the trailer
+  uses the queue read stage.
+* Words of unknown kind are pulled like stubs, hold both credits and release
+  one when they return.
+* A partition with no enabled lane writes no marker, so the top leaves it out
+  of the merge. The interface gives the trailer's crossing number from
+  partition 0's marker, which does not exist when partition 0 has no enabled
+  lane, and the lowest partition with an enabled lane stands in for it.
+
+Floorplan
+---------
+
+The die is a strip of about 3.5:1, long side north to south, between the
+link receive column on the west and the transmit column on the east. From
+north to south it holds the top region and ``u_part0`` to ``u_part3``, all
+in R0, with each partition's west edge 2 um inside the die edge and its north
+edge facing the top. ``u_part3`` lies three quarters of the strip from the
+outputs.
+
+Outline
+~~~~~~~
+
+The planned cell area is an estimate until the first synthesis. The
+partition utilization is fixed at 52% and counts the macros.
+
+==================  ===============  ==============  ==============================
+                    partition        top region      source
+==================  ===============  ==============  ==============================
+cells               3,400 um2        1,800 um2       estimate, first synthesis: --
+macros              2,281 um2        2,247 um2       4 x 32x46 + 8 x 64x64, and
+                                                     8 x 128x64
+area at 52%         10,925 um2       7,783 um2       (cells + macros) / 0.52
+outline             124 x 88 um      124 x 63 um     width set by the strip
+==================  ===============  ==============  ==============================
+
+With four channels of 8 to 12 um the die is about 128 um wide and 447 to
+463 um tall (63 + 4 x 88 + 4 channels), a ratio of about 3.5:1. The first
+floorplan gives the final figure (die: --).
+
+* Inside a partition, stubs flow west to east. Each lane's table sits by its
+  input slice near the west edge. Macro pins stay on the left edge in every
+  legal orientation, so the eight FIFOs stand in two rows of four (about
+  58 x 58 um), each pair facing across a pin channel that holds the write
+  stages and full flags, with the allocator at the centre of the cluster. The
+  return buses leave the north edge above the cluster.
+* The top region holds the eight queues in one row of facing pairs, the
+  merges beside them, the output skids at the east edge, and the register
+  file and clock root under the north pins.
+* Channels between the partitions are at most 12 um wide and hold the
+  repeaters of the signals that cross the partitions on M7.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+===================================  ========  =======================================
+group                                edge      layers
+===================================  ========  =======================================
+input lanes                          west      M4, each partition beside its own pins
+output lanes (536 pins)              east      M4 and M6 by turns
+clock, resets, AXI4-Lite, test       north     M4
+partition transport, register bus,   north of  M4 at the partition, M7 across the
+scan, resets                         each      partitions to the top
+                                     part
+===================================  ========  =======================================
+
+Partitions route in M1 to M6 with their supply pins on M6. The top routes
+signals up to M7, which runs north to south over the partitions. M8 and M9
+carry the supply mesh, joined to the partition supply pins by short M7 straps.
+Over ``u_part0`` M7 carries the signals of ``u_part1`` to ``u_part3``: each
+partition has 280 transport signals (``xfer_push``, ``xfer_mark``,
+``xfer_pop``, ``xfer_data``), 91 register bus signals, 17 scan signals, 4 grant
+trace bits, 2 resets and the clock, about 395 in all. Three partitions make
+about 1,185 signals against 1,937 M7 tracks across 124 um at the 64 nm pitch,
+61% before the supply straps. Global route reports the real use.
+
+IR drop
+~~~~~~~
+
+The static drop limit of 3% is shared between the levels, since their drops
+add: at most 1% (6.3 mV at 0.63 V) inside a partition and 2% (12.6 mV) in the
+top's grid and straps. The macro power is taken as 0.4 mW per table and
+1.0 mW per FIFO or queue macro, which gives 9.6 mW of macros per partition
+and 8.0 mW in the top, to which the power run adds the logic. The top is fed
+from bumps on a 50 um pitch over the die, which are the analysis's sources.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Cells are mapped to RVT and LVT first. SLVT is used only where timing needs
+it, and at most 35% of the cells of each level may be SLVT.
+
+Timing budget
+-------------
+
+Corners are SS at 0.63 V and 100 C with OCV for setup, and SS and FF for hold.
+Setup uncertainty is 35 ps and hold uncertainty 8 ps.
+
+=================================  =========  ====================================
+item                               ps         note
+=================================  =========  ====================================
+period                             1,176
+setup uncertainty                  -35
+5% derate of the data path         -54        1,141 / 1.05
+flop clock to output and setup     -90        planned, read from the SS library at
+                                              the first timing run
+logic and wire per cycle           about 997
+=================================  =========  ====================================
+
+* Input lanes: 470 ps outside leaves about 670 ps from the pin to the first
+  register, which sits within a few um of its pin.
+* Output lanes: each output is driven from its skid register with 470 ps
+  outside.
+* AXI4-Lite: 1,290 ps outside of the 2,352 ps ``cfg_clk_out`` period.
+* Allocator loop (heads, full flags, pointer, grant and back): one cycle
+  inside the FIFO cluster, with the FIFO write registered after the grant.
+* Table read, about 240 ps derated, ends in a register.
+* Transport: from ``u_part3``'s return register about 440 um to the top's
+  return register (3 x 88 um of partitions, 4 channels, 44 um and 80 um in
+  the top), with a repeater in each channel. With M7 at 12.5 ohm and
+  0.147 fF per um, segments of about 100 um cost about 60 ps each at SS,
+  about 360 ps in all, which leaves the top's 4:1 select and the flop
+  overhead inside one cycle. A second cycle would break the latency budget,
+  so the placed timing of ``u_part3``'s push, pop and return paths is
+  checked before any other closure work.
+* Merge read decision: local to one merge, one cycle.
+
+Figures from the first runs
+---------------------------
+
+These are filled from the first synthesis and placement runs and kept in the
+run table under ``runs/``.
+
+==========================  =========  ========
+figure                      partition  top
+==========================  =========  ========
+cells after synthesis       --         --
+utilization                 --         --
+die (um)                    --
+worst setup slack at SS     --         --
+SLVT share                  --         --
+static IR drop              --         --
+==========================  =========  ========

@@ -69,7 +69,7 @@ changes to the architecture.
        one cycle.
      - flat timing of the placed top, ``u_part3`` push, pop and return paths
    * - R7
-     - Two outputs that share a return bus pop it in the same cycle and one
+     - Two outputs with a common return bus pop it in the same cycle and one
        word is lost.
      - serious
      - One pull arbiter per output pair grants each partition's bus at most

@@ -25,7 +25,7 @@ unit                     level     job
                                    head queue, lane status
 ``dtc_allocator``        part      one-cycle multicast grant of the four heads, markers
 ``dtc_part_fifo``        part      write stage, full flag and 64x64 FIFO, one per output
-``dtc_part_return``      part      return register of one shared bus
+``dtc_part_return``      part      return register of one return bus
 ``dtc_transport``        top       push counts, word kinds and pull arbiter of one
                                    output pair
 ``dtc_merge``            top       queues, crossing ends, read side and trailer of one
@@ -155,7 +155,7 @@ reset alone    clears                             keeps, and what the ports do
 =============  =================================  ====================================
 
 ``rst_n`` also resets the far end of every input and output link, so the link
-partners share it.
+partners are reset together with the block.
 
 A reset pulse must last at least 8 ``clk`` cycles. A pulse of ``L`` cycles
 reaches the synchronizer output for at least ``L - 1`` cycles, because its
@@ -219,7 +219,7 @@ Partition side
   whose outputs include a full FIFO waits whole, as the multicast is all or
   nothing.
 * ``xfer_pop[f]`` reads the FIFO and the word returns two cycles later on the
-  bus shared by FIFOs ``2j`` and ``2j+1``.
+  bus that FIFOs ``2j`` and ``2j+1`` have in common.
 
 Top side
 ~~~~~~~~
@@ -265,9 +265,9 @@ Protocol model
 
 The rules above were checked in Murphi before the merge RTL, with the model
 ``model/protocol/crossing_order.m``. ``make model`` runs it outside CI
-(``model/protocol/run.sh``, which needs the ``rumur`` package). It models one
-``clk`` cycle as the registers of the design at the smallest size at which
-requests collide: two partitions of one lane each, two outputs that share one
+(``model/protocol/run.sh``, which needs the ``rumur`` package). It follows the
+registers of the design cycle by cycle, at the smallest size at which
+requests collide: two partitions of one lane each, two outputs with one common
 return bus per partition, two crossings, and partition FIFO and queue depths
 of one and two. Every input, pause and arbitration choice is free. Lanes send
 stubs with any non-empty mask and end tokens, and the output links stall at
@@ -339,7 +339,7 @@ stubs                               waits in a queue loses the stub
 read side stops at the crossing     a partition one crossing ahead has its stub read
 end                                 in the crossing before its own
 skid counts the read in flight      a queue read lands on a full skid
-one queue per partition             with one shared queue per output, stubs of a
+one queue per partition             with one common queue per output, stubs of a
                                     partition that is a crossing ahead fill it while
                                     the current crossing waits: deadlock
 ==================================  =================================================
@@ -435,7 +435,7 @@ about 1,185 signals against 1,937 M7 tracks across 124 um at the 64 nm pitch,
 IR drop
 ~~~~~~~
 
-The static drop limit of 3% is shared between the levels, since their drops
+The static drop limit of 3% is split between the levels, since their drops
 add: at most 1% (6.3 mV at 0.63 V) inside a partition and 2% (12.6 mV) in the
 top's grid and straps. The macro power is taken as 0.4 mW per table and
 1.0 mW per FIFO or queue macro, which gives 9.6 mW of macros per partition
@@ -496,6 +496,6 @@ cells after synthesis       --         --
 utilization                 --         --
 die (um)                    --
 worst setup slack at SS     --         --
-SLVT share                  --         --
+SLVT fraction               --         --
 static IR drop              --         --
 ==========================  =========  ========

@@ -5,13 +5,17 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
 .DELETE_ON_ERROR:
-.PHONY: all ci FORCE dtc_part dtc_top check-floorplan check-floorplan-top check-floorplan-fails
+.PHONY: all ci model FORCE dtc_part dtc_top check-floorplan check-floorplan-top check-floorplan-fails
 
 all: dtc_part
 
 # The checks of every landing, summed up in one line.
 ci:
 	bash scripts/ci.sh
+
+# The crossing-order protocol model; it runs outside CI and needs the rumur package.
+model:
+	bash model/protocol/run.sh
 
 # CONTENT STAMPS
 # A stage runs again when the sha256 of its inputs' contents or of its command changes, whatever the files' dates.

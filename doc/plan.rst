@@ -13,7 +13,10 @@ ASAP7 for a core clock of 850 MHz (1.176 ns).
 
 What is seen at the ports, at the registers and at the partition boundary is
 specified in *Interface of tocantins-dtc* and is not repeated here. Global
-phi is carried with ``PHI_BITS`` = 14 bits inside the block.
+phi is carried with ``PHI_BITS`` = 16 bits inside the block. The statement of
+work plans 14 and accepts 12 to 16 after a trial synthesis. The partition came
+to 13,916, 14,454 and 14,951 cells at 12, 14 and 16 bits, so 16 comes nearest
+the planned 26,000 (run record *Trial synthesis of the phi precision*).
 
 Units
 -----
@@ -385,7 +388,10 @@ partition utilization is fixed at 52% and counts the macros.
 ==================  ===============  ==============  ==============================
                     partition        top region      source
 ==================  ===============  ==============  ==============================
-cells               3,400 um2        1,800 um2       estimate, first synthesis: --
+cells               3,400 um2        1,800 um2       estimate; first synthesis:
+                                                     2,063 um2 and 14,951 cells
+                                                     (partition), 22,720 cells
+                                                     (top)
 macros              2,281 um2        2,247 um2       4 x 32x46 + 8 x 64x64, and
                                                      8 x 128x64
 area at 52%         10,925 um2       7,783 um2       (cells + macros) / 0.52
@@ -394,7 +400,11 @@ outline             124 x 88 um      124 x 63 um     width set by the strip
 
 With four channels of 8 to 12 um the die is about 128 um wide and 447 to
 463 um tall (63 + 4 x 88 + 4 channels), a ratio of about 3.5:1. The first
-floorplan gives the final figure (die: --).
+floorplan, sized from the synthesized cells with every flop counted as its
+scan twin, gave a partition of 115.4 x 82.6 um and a die of 119.4 x 477.4 um
+(4.0:1) with a top region 99.4 um tall and channels of 10.8 um. The top
+region is taller than planned because the top logic came to 22,720 cells
+against the 14,000 estimated.
 
 * Inside a partition, stubs flow west to east. Each lane's table sits by its
   input slice near the west edge. Macro pins stay on the left edge in every
@@ -486,16 +496,22 @@ logic and wire per cycle           about 997
 Figures from the first runs
 ---------------------------
 
-These are filled from the first synthesis and placement runs and kept in the
-run table under ``runs/``.
+The run table under ``runs/`` keeps every run. These are the figures of the
+first complete layouts, from the sign-off runs recorded there.
 
-==========================  =========  ========
-figure                      partition  top
-==========================  =========  ========
-cells after synthesis       --         --
-utilization                 --         --
-die (um)                    --
-worst setup slack at SS     --         --
-SLVT fraction               --         --
-static IR drop              --         --
-==========================  =========  ========
+==================================  =============  ==============
+figure                              partition      top
+==================================  =============  ==============
+cells after synthesis               14,951         22,720
+utilization, placed before the      54.5%          --
+clock tree
+utilization, routed                 58.1%          --
+die (um)                            115.4 x 82.6   119.4 x 477.4
+worst setup slack at SS             +58.6 ps       +103.1 ps
+worst hold slack at FF              +10.0 ps       +10.8 ps
+SLVT fraction                       0%             0%
+static IR drop                      0.82%          first run 7.7%
+==================================  =============  ==============
+
+The top's figures come from its first routed run, whose grid is still being
+closed (see the run table).

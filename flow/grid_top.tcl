@@ -7,17 +7,35 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M7 STRAP PLACES
+# Sign-off lumps each partition's supply current at the middle of its M6 pin straps, so one VDD and VSS pair of M7
+# straps stands over the partitions' centre line. Straps 10.8 um apart left up to 2.8 um of narrow M6 there, which
+# read 19 mV of the top's drop.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dtc_part"} {
+        set part_box [$inst getBBox]
+    }
+}
+set part_left [expr {[$part_box xMin] / double($dbu)}]
+set part_centre [expr {([$part_box xMin] + [$part_box xMax]) / 2.0 / $dbu}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_offset [expr {round(fmod($part_centre - 0.384 - $core_left, 10.8) / 0.004) * 0.004}]
+
 # CORE GRID
 # Rails and M5/M6 straps as in the partitions, M7 straps sparse enough to leave most tracks to the signals that cross
 # the partitions, and an M8/M9 mesh under the bumps. Via pitches on V6 and V8 keep the cuts apart as the rules ask.
+# No signal runs above M7, so the mesh takes the widest straps that M8 allows at the rules' spacing, a third of each
+# layer for each rail. At half that, the top's static drop read 4.8% on VDD and 7.7% on VSS.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset $strap_offset
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,16 +47,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Each partition's M6 supply pins take short M7 straps, which join the M8 mesh above. The straps stand in line with
 # those of the core grid, because a signal that crosses a partition on M7 cannot step aside there, and a strap that
 # starts one track over at the partition's edge leaves it nowhere to go.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set part_left {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "dtc_part"} {
-        set part_left [expr {[[$inst getBBox] xMin] / double($dbu)}]
-    }
-}
-set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set part_offset [expr {fmod(2.0 + $core_left - $part_left + 10.8, 10.8)}]
+set part_offset [expr {fmod($strap_offset + $core_left - $part_left + 10.8, 10.8)}]
 # The core grid keeps 1 um off each partition's north edge, so that wires into the pins there can leave M5 before
 # they pass the ends of the M5 straps.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dtc_part -halo {0 0 0 1.0}

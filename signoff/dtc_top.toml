@@ -57,10 +57,10 @@ reason = "reg_rdata bit 15 is a constant zero (Interface of tocantins-dtc, Regis
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after synthesis, the chains are stitched by location after global placement through the partitions, and the RTL drives scan_out low and ties the partitions' scan_in low"
+reason = "scan flops replace the flops after synthesis, the chains are stitched by location after global placement through the partitions, and the RTL drives scan_out low and ties the partitions' scan_in low, which they read only with scan_en high"
 
 [[allow]]
 what = "latch"
@@ -68,34 +68,62 @@ names = ["scan_lockup_*"]
 reason = "a lockup latch ends the top's own segment of each chain where it enters the first partition"
 
 # POWER
-# Bumps stand on a 50 um pitch for each rail; each feeds its M9 strap over the 16 um of its pad.
+# Bumps stand on a 50 um pitch for each rail. Each feeds the M9 straps of its rail under its 16 um pad, at three
+# points along each strap.
 [power]
 sources.VDD = [
-    ["M9", 7.28, 17.0], ["M9", 7.28, 25.0], ["M9", 7.28, 33.0], ["M9", 7.28, 67.0], ["M9", 7.28, 75.0], ["M9", 7.28, 83.0],
-    ["M9", 7.28, 117.0], ["M9", 7.28, 125.0], ["M9", 7.28, 133.0], ["M9", 7.28, 167.0], ["M9", 7.28, 175.0], ["M9", 7.28, 183.0],
-    ["M9", 7.28, 217.0], ["M9", 7.28, 225.0], ["M9", 7.28, 233.0], ["M9", 7.28, 267.0], ["M9", 7.28, 275.0], ["M9", 7.28, 283.0],
-    ["M9", 7.28, 317.0], ["M9", 7.28, 325.0], ["M9", 7.28, 333.0], ["M9", 7.28, 367.0], ["M9", 7.28, 375.0], ["M9", 7.28, 383.0],
-    ["M9", 7.28, 417.0], ["M9", 7.28, 425.0], ["M9", 7.28, 433.0], ["M9", 57.28, 17.0], ["M9", 57.28, 25.0], ["M9", 57.28, 33.0],
-    ["M9", 57.28, 67.0], ["M9", 57.28, 75.0], ["M9", 57.28, 83.0], ["M9", 57.28, 117.0], ["M9", 57.28, 125.0], ["M9", 57.28, 133.0],
-    ["M9", 57.28, 167.0], ["M9", 57.28, 175.0], ["M9", 57.28, 183.0], ["M9", 57.28, 217.0], ["M9", 57.28, 225.0], ["M9", 57.28, 233.0],
-    ["M9", 57.28, 267.0], ["M9", 57.28, 275.0], ["M9", 57.28, 283.0], ["M9", 57.28, 317.0], ["M9", 57.28, 325.0], ["M9", 57.28, 333.0],
-    ["M9", 57.28, 367.0], ["M9", 57.28, 375.0], ["M9", 57.28, 383.0], ["M9", 57.28, 417.0], ["M9", 57.28, 425.0], ["M9", 57.28, 433.0],
-    ["M9", 107.28, 17.0], ["M9", 107.28, 25.0], ["M9", 107.28, 33.0], ["M9", 107.28, 67.0], ["M9", 107.28, 75.0], ["M9", 107.28, 83.0],
-    ["M9", 107.28, 117.0], ["M9", 107.28, 125.0], ["M9", 107.28, 133.0], ["M9", 107.28, 167.0], ["M9", 107.28, 175.0], ["M9", 107.28, 183.0],
-    ["M9", 107.28, 217.0], ["M9", 107.28, 225.0], ["M9", 107.28, 233.0], ["M9", 107.28, 267.0], ["M9", 107.28, 275.0], ["M9", 107.28, 283.0],
-    ["M9", 107.28, 317.0], ["M9", 107.28, 325.0], ["M9", 107.28, 333.0], ["M9", 107.28, 367.0], ["M9", 107.28, 375.0], ["M9", 107.28, 383.0],
-    ["M9", 107.28, 417.0], ["M9", 107.28, 425.0], ["M9", 107.28, 433.0],
+    ["M9", 7.08, 17.0], ["M9", 7.08, 25.0], ["M9", 7.08, 33.0], ["M9", 13.08, 17.0], ["M9", 13.08, 25.0], ["M9", 13.08, 33.0],
+    ["M9", 55.08, 17.0], ["M9", 55.08, 25.0], ["M9", 55.08, 33.0], ["M9", 61.08, 17.0], ["M9", 61.08, 25.0], ["M9", 61.08, 33.0],
+    ["M9", 103.08, 17.0], ["M9", 103.08, 25.0], ["M9", 103.08, 33.0], ["M9", 109.08, 17.0], ["M9", 109.08, 25.0], ["M9", 109.08, 33.0],
+    ["M9", 7.08, 67.0], ["M9", 7.08, 75.0], ["M9", 7.08, 83.0], ["M9", 13.08, 67.0], ["M9", 13.08, 75.0], ["M9", 13.08, 83.0],
+    ["M9", 55.08, 67.0], ["M9", 55.08, 75.0], ["M9", 55.08, 83.0], ["M9", 61.08, 67.0], ["M9", 61.08, 75.0], ["M9", 61.08, 83.0],
+    ["M9", 103.08, 67.0], ["M9", 103.08, 75.0], ["M9", 103.08, 83.0], ["M9", 109.08, 67.0], ["M9", 109.08, 75.0], ["M9", 109.08, 83.0],
+    ["M9", 7.08, 117.0], ["M9", 7.08, 125.0], ["M9", 7.08, 133.0], ["M9", 13.08, 117.0], ["M9", 13.08, 125.0], ["M9", 13.08, 133.0],
+    ["M9", 55.08, 117.0], ["M9", 55.08, 125.0], ["M9", 55.08, 133.0], ["M9", 61.08, 117.0], ["M9", 61.08, 125.0], ["M9", 61.08, 133.0],
+    ["M9", 103.08, 117.0], ["M9", 103.08, 125.0], ["M9", 103.08, 133.0], ["M9", 109.08, 117.0], ["M9", 109.08, 125.0], ["M9", 109.08, 133.0],
+    ["M9", 7.08, 167.0], ["M9", 7.08, 175.0], ["M9", 7.08, 183.0], ["M9", 13.08, 167.0], ["M9", 13.08, 175.0], ["M9", 13.08, 183.0],
+    ["M9", 55.08, 167.0], ["M9", 55.08, 175.0], ["M9", 55.08, 183.0], ["M9", 61.08, 167.0], ["M9", 61.08, 175.0], ["M9", 61.08, 183.0],
+    ["M9", 103.08, 167.0], ["M9", 103.08, 175.0], ["M9", 103.08, 183.0], ["M9", 109.08, 167.0], ["M9", 109.08, 175.0], ["M9", 109.08, 183.0],
+    ["M9", 7.08, 217.0], ["M9", 7.08, 225.0], ["M9", 7.08, 233.0], ["M9", 13.08, 217.0], ["M9", 13.08, 225.0], ["M9", 13.08, 233.0],
+    ["M9", 55.08, 217.0], ["M9", 55.08, 225.0], ["M9", 55.08, 233.0], ["M9", 61.08, 217.0], ["M9", 61.08, 225.0], ["M9", 61.08, 233.0],
+    ["M9", 103.08, 217.0], ["M9", 103.08, 225.0], ["M9", 103.08, 233.0], ["M9", 109.08, 217.0], ["M9", 109.08, 225.0], ["M9", 109.08, 233.0],
+    ["M9", 7.08, 267.0], ["M9", 7.08, 275.0], ["M9", 7.08, 283.0], ["M9", 13.08, 267.0], ["M9", 13.08, 275.0], ["M9", 13.08, 283.0],
+    ["M9", 55.08, 267.0], ["M9", 55.08, 275.0], ["M9", 55.08, 283.0], ["M9", 61.08, 267.0], ["M9", 61.08, 275.0], ["M9", 61.08, 283.0],
+    ["M9", 103.08, 267.0], ["M9", 103.08, 275.0], ["M9", 103.08, 283.0], ["M9", 109.08, 267.0], ["M9", 109.08, 275.0], ["M9", 109.08, 283.0],
+    ["M9", 7.08, 317.0], ["M9", 7.08, 325.0], ["M9", 7.08, 333.0], ["M9", 13.08, 317.0], ["M9", 13.08, 325.0], ["M9", 13.08, 333.0],
+    ["M9", 55.08, 317.0], ["M9", 55.08, 325.0], ["M9", 55.08, 333.0], ["M9", 61.08, 317.0], ["M9", 61.08, 325.0], ["M9", 61.08, 333.0],
+    ["M9", 103.08, 317.0], ["M9", 103.08, 325.0], ["M9", 103.08, 333.0], ["M9", 109.08, 317.0], ["M9", 109.08, 325.0], ["M9", 109.08, 333.0],
+    ["M9", 7.08, 367.0], ["M9", 7.08, 375.0], ["M9", 7.08, 383.0], ["M9", 13.08, 367.0], ["M9", 13.08, 375.0], ["M9", 13.08, 383.0],
+    ["M9", 55.08, 367.0], ["M9", 55.08, 375.0], ["M9", 55.08, 383.0], ["M9", 61.08, 367.0], ["M9", 61.08, 375.0], ["M9", 61.08, 383.0],
+    ["M9", 103.08, 367.0], ["M9", 103.08, 375.0], ["M9", 103.08, 383.0], ["M9", 109.08, 367.0], ["M9", 109.08, 375.0], ["M9", 109.08, 383.0],
+    ["M9", 7.08, 417.0], ["M9", 7.08, 425.0], ["M9", 7.08, 433.0], ["M9", 13.08, 417.0], ["M9", 13.08, 425.0], ["M9", 13.08, 433.0],
+    ["M9", 55.08, 417.0], ["M9", 55.08, 425.0], ["M9", 55.08, 433.0], ["M9", 61.08, 417.0], ["M9", 61.08, 425.0], ["M9", 61.08, 433.0],
+    ["M9", 103.08, 417.0], ["M9", 103.08, 425.0], ["M9", 103.08, 433.0], ["M9", 109.08, 417.0], ["M9", 109.08, 425.0], ["M9", 109.08, 433.0],
 ]
 sources.VSS = [
-    ["M9", 29.08, 42.0], ["M9", 29.08, 50.0], ["M9", 29.08, 58.0], ["M9", 29.08, 92.0], ["M9", 29.08, 100.0], ["M9", 29.08, 108.0],
-    ["M9", 29.08, 142.0], ["M9", 29.08, 150.0], ["M9", 29.08, 158.0], ["M9", 29.08, 192.0], ["M9", 29.08, 200.0], ["M9", 29.08, 208.0],
-    ["M9", 29.08, 242.0], ["M9", 29.08, 250.0], ["M9", 29.08, 258.0], ["M9", 29.08, 292.0], ["M9", 29.08, 300.0], ["M9", 29.08, 308.0],
-    ["M9", 29.08, 342.0], ["M9", 29.08, 350.0], ["M9", 29.08, 358.0], ["M9", 29.08, 392.0], ["M9", 29.08, 400.0], ["M9", 29.08, 408.0],
-    ["M9", 29.08, 442.0], ["M9", 29.08, 450.0], ["M9", 29.08, 458.0], ["M9", 79.08, 42.0], ["M9", 79.08, 50.0], ["M9", 79.08, 58.0],
-    ["M9", 79.08, 92.0], ["M9", 79.08, 100.0], ["M9", 79.08, 108.0], ["M9", 79.08, 142.0], ["M9", 79.08, 150.0], ["M9", 79.08, 158.0],
-    ["M9", 79.08, 192.0], ["M9", 79.08, 200.0], ["M9", 79.08, 208.0], ["M9", 79.08, 242.0], ["M9", 79.08, 250.0], ["M9", 79.08, 258.0],
-    ["M9", 79.08, 292.0], ["M9", 79.08, 300.0], ["M9", 79.08, 308.0], ["M9", 79.08, 342.0], ["M9", 79.08, 350.0], ["M9", 79.08, 358.0],
-    ["M9", 79.08, 392.0], ["M9", 79.08, 400.0], ["M9", 79.08, 408.0], ["M9", 79.08, 442.0], ["M9", 79.08, 450.0], ["M9", 79.08, 458.0],
+    ["M9", 22.08, 42.0], ["M9", 22.08, 50.0], ["M9", 22.08, 58.0], ["M9", 28.08, 42.0], ["M9", 28.08, 50.0], ["M9", 28.08, 58.0],
+    ["M9", 34.08, 42.0], ["M9", 34.08, 50.0], ["M9", 34.08, 58.0], ["M9", 76.08, 42.0], ["M9", 76.08, 50.0], ["M9", 76.08, 58.0],
+    ["M9", 82.08, 42.0], ["M9", 82.08, 50.0], ["M9", 82.08, 58.0], ["M9", 22.08, 92.0], ["M9", 22.08, 100.0], ["M9", 22.08, 108.0],
+    ["M9", 28.08, 92.0], ["M9", 28.08, 100.0], ["M9", 28.08, 108.0], ["M9", 34.08, 92.0], ["M9", 34.08, 100.0], ["M9", 34.08, 108.0],
+    ["M9", 76.08, 92.0], ["M9", 76.08, 100.0], ["M9", 76.08, 108.0], ["M9", 82.08, 92.0], ["M9", 82.08, 100.0], ["M9", 82.08, 108.0],
+    ["M9", 22.08, 142.0], ["M9", 22.08, 150.0], ["M9", 22.08, 158.0], ["M9", 28.08, 142.0], ["M9", 28.08, 150.0], ["M9", 28.08, 158.0],
+    ["M9", 34.08, 142.0], ["M9", 34.08, 150.0], ["M9", 34.08, 158.0], ["M9", 76.08, 142.0], ["M9", 76.08, 150.0], ["M9", 76.08, 158.0],
+    ["M9", 82.08, 142.0], ["M9", 82.08, 150.0], ["M9", 82.08, 158.0], ["M9", 22.08, 192.0], ["M9", 22.08, 200.0], ["M9", 22.08, 208.0],
+    ["M9", 28.08, 192.0], ["M9", 28.08, 200.0], ["M9", 28.08, 208.0], ["M9", 34.08, 192.0], ["M9", 34.08, 200.0], ["M9", 34.08, 208.0],
+    ["M9", 76.08, 192.0], ["M9", 76.08, 200.0], ["M9", 76.08, 208.0], ["M9", 82.08, 192.0], ["M9", 82.08, 200.0], ["M9", 82.08, 208.0],
+    ["M9", 22.08, 242.0], ["M9", 22.08, 250.0], ["M9", 22.08, 258.0], ["M9", 28.08, 242.0], ["M9", 28.08, 250.0], ["M9", 28.08, 258.0],
+    ["M9", 34.08, 242.0], ["M9", 34.08, 250.0], ["M9", 34.08, 258.0], ["M9", 76.08, 242.0], ["M9", 76.08, 250.0], ["M9", 76.08, 258.0],
+    ["M9", 82.08, 242.0], ["M9", 82.08, 250.0], ["M9", 82.08, 258.0], ["M9", 22.08, 292.0], ["M9", 22.08, 300.0], ["M9", 22.08, 308.0],
+    ["M9", 28.08, 292.0], ["M9", 28.08, 300.0], ["M9", 28.08, 308.0], ["M9", 34.08, 292.0], ["M9", 34.08, 300.0], ["M9", 34.08, 308.0],
+    ["M9", 76.08, 292.0], ["M9", 76.08, 300.0], ["M9", 76.08, 308.0], ["M9", 82.08, 292.0], ["M9", 82.08, 300.0], ["M9", 82.08, 308.0],
+    ["M9", 22.08, 342.0], ["M9", 22.08, 350.0], ["M9", 22.08, 358.0], ["M9", 28.08, 342.0], ["M9", 28.08, 350.0], ["M9", 28.08, 358.0],
+    ["M9", 34.08, 342.0], ["M9", 34.08, 350.0], ["M9", 34.08, 358.0], ["M9", 76.08, 342.0], ["M9", 76.08, 350.0], ["M9", 76.08, 358.0],
+    ["M9", 82.08, 342.0], ["M9", 82.08, 350.0], ["M9", 82.08, 358.0], ["M9", 22.08, 392.0], ["M9", 22.08, 400.0], ["M9", 22.08, 408.0],
+    ["M9", 28.08, 392.0], ["M9", 28.08, 400.0], ["M9", 28.08, 408.0], ["M9", 34.08, 392.0], ["M9", 34.08, 400.0], ["M9", 34.08, 408.0],
+    ["M9", 76.08, 392.0], ["M9", 76.08, 400.0], ["M9", 76.08, 408.0], ["M9", 82.08, 392.0], ["M9", 82.08, 400.0], ["M9", 82.08, 408.0],
+    ["M9", 22.08, 442.0], ["M9", 22.08, 450.0], ["M9", 22.08, 458.0], ["M9", 28.08, 442.0], ["M9", 28.08, 450.0], ["M9", 28.08, 458.0],
+    ["M9", 34.08, 442.0], ["M9", 34.08, 450.0], ["M9", 34.08, 458.0], ["M9", 76.08, 442.0], ["M9", 76.08, 450.0], ["M9", 76.08, 458.0],
+    ["M9", 82.08, 442.0], ["M9", 82.08, 450.0], ["M9", 82.08, 458.0],
 ]
 
 # STRUCTURE

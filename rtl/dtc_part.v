@@ -212,11 +212,6 @@ module dtc_part #(
         .data_odd  (read_data[128*j+64 +: 64]),
         .bus_data  (xfer_data[64*j +: 64])
       );
-
-      // Before the top's first reset its pop register is unknown while this
-      // reset copy already reads released, and an unknown antecedent lets
-      // those cycles pass.
-      one_pop_per_bus : assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1) xfer_pop[2*j] |-> !xfer_pop[2*j+1]);
     end
   endgenerate
 

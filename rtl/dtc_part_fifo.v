@@ -112,7 +112,4 @@ module dtc_part_fifo #(
     end
   end
 
-  // A pop takes a word whose push was seen, never the one in the write stage.
-  pop_has_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> (occupancy > {6'd0, push}));
-
 endmodule

@@ -104,6 +104,18 @@ module dtc_transport #(
     .marker_grant         (marker_grant)
   );
 
+  // PULL RULES
+  // Each partition's return bus carries one word a cycle, and only words
+  // whose push was seen are pulled.
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_bus_rules
+      one_pull_per_bus : assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1) grant[slot] |-> !grant[4+slot]);
+    end
+    for (slot = 0; slot < 8; slot = slot + 1) begin : g_pull_rules
+      pull_has_word : assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1) grant[slot] |-> available[slot]);
+    end
+  endgenerate
+
   // POP AND RETURN TAGS
   // A word popped in cycle t is on its bus in cycle t+2, so each tag waits in
   // the pop register and two more stages.

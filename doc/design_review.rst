@@ -74,7 +74,8 @@ changes to the architecture.
      - serious
      - One pull arbiter per output pair grants each partition's bus at most
        once per cycle.
-     - partition bench, every run (one pop per bus assertion); top bench,
+     - top bench, every run (the transport asserts one pull per partition
+       bus and cycle); top bench,
        crossings run (copies on every pair of regions)
    * - M1
      - The merge read loop conflicted with a single register on read data.

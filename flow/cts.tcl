@@ -15,7 +15,6 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # TREE
 # The register files' clock pins stay on the clock net, so the builder balances them with the flops and hangs them

@@ -6,7 +6,7 @@ dtc_part,excepted_endpoints,0
 dtc_part,exceptions,2
 dtc_part,hold_slack_ns,0.010005
 dtc_part,period_ns,1.176
-dtc_part,power_mw,70.6763
+dtc_part,power_mw,70.2709
 dtc_part,setup_slack_ns,0.058599
 dtc_part,synth_cells,15126
 dtc_part,timed_endpoints,17464

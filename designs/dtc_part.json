@@ -44,6 +44,7 @@
     "top": "dtc_part_tb",
     "files": [
       "model/dtc_model_pkg.sv",
+      "tb/dtc_traffic_pkg.sv",
       "tb/dtc_part_tb.sv"
     ],
     "inc": [],

@@ -195,14 +195,19 @@ package dtc_model_pkg;
       return other;
     endfunction
 
-    function bit [7:0] match(coord_t coord, int phi_bits);
-      bit [7:0] mask;
+    // Curvature allowance of a stub at radius r
+    function int allowance(int r, int phi_bits);
       int distance;
-      int allow;
-      distance = coord.r - int'(r_ref);
+      distance = r - int'(r_ref);
       if (distance < 0)
         distance = -distance;
-      allow = ((int'(k) * distance) >> 2) >> (16 - phi_bits);
+      return ((int'(k) * distance) >> 2) >> (16 - phi_bits);
+    endfunction
+
+    function bit [7:0] match(coord_t coord, int phi_bits);
+      bit [7:0] mask;
+      int allow;
+      allow = allowance(coord.r, phi_bits);
       mask = '0;
       for (int region = 0; region < OUTPUTS; region++) begin
         if (coord.phi + allow >= phi_field(phi_min[region], phi_bits)
@@ -313,10 +318,12 @@ package dtc_model_pkg;
     int full_cycles;
     int contention_cycles;
     string fault;
+    bit follow_handshakes;               // tvalid carries the handshakes seen at the ports
 
     function new(int phi_bits_value = PHI_BITS);
       phi_bits = phi_bits_value;
       settings = new();
+      follow_handshakes = 1'b0;
       reset_core();
       stub_grants = 0;
       markers = 0;
@@ -376,6 +383,17 @@ package dtc_model_pkg;
 
     function int occupancy(int output_index);
       return fifo[output_index].size();
+    endfunction
+
+    // A word seen after the FIFO was popped: it and every older word have left.
+    function void popped_through(int output_index, bit [63:0] word);
+      int position;
+      position = -1;
+      for (int index = fifo[output_index].size() - 1; index >= 0; index--)
+        if (fifo[output_index][index] == word)
+          position = index;
+      for (int index = 0; index <= position; index++)
+        void'(fifo[output_index].pop_front());
     endfunction
 
     function bit pipeline_empty();
@@ -604,7 +622,7 @@ package dtc_model_pkg;
 
       // INPUT SLICES
       for (int index = 0; index < PART_LANES; index++)
-        if (tvalid[index] && ready[index])
+        if (tvalid[index] && (ready[index] || follow_handshakes))
           slice[index].push_back(decode_beat(tdata[64*index +: 64], tlast[index]));
 
       // CONFIGURATION

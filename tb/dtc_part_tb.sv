@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 module dtc_part_tb;
   import dtc_model_pkg::*;
+  import dtc_traffic_pkg::*;
 
   // RUN SETTINGS
   real period_ns;
@@ -382,8 +383,37 @@ module dtc_part_tb;
     wait_writes();
   endtask
 
+  // Windows, r_ref, k and tables of an edge plan, then three stubs at every edge of every region on every
+  // lane, in crossings of 24 stubs.
+  task automatic run_edges(dtc_edge_plan plan);
+    int stubs;
+    for (int region = 0; region < OUTPUTS; region++) begin
+      write_register(10'(256 + 4*region + 0), 46'(plan.settings.phi_min[region]));
+      write_register(10'(256 + 4*region + 1), 46'(plan.settings.phi_max[region]));
+      write_register(10'(256 + 4*region + 2), 46'(plan.settings.z_min[region]));
+      write_register(10'(256 + 4*region + 3), 46'(plan.settings.z_max[region]));
+    end
+    write_register(10'(512 + 0), 46'(plan.settings.r_ref));
+    write_register(10'(512 + 1), 46'(plan.settings.k));
+    for (int lane = 0; lane < PART_LANES; lane++)
+      for (int entry = 0; entry < ENTRIES; entry++)
+        write_register(10'(32*lane + entry), plan.settings.table_entry[lane][entry]);
+    wait_writes();
+    for (int lane = 0; lane < PART_LANES; lane++) begin
+      stubs = 0;
+      for (int entry = 0; entry < ENTRIES; entry++)
+        for (int step = 0; step < EDGE_STEPS; step++) begin
+          push_beat(lane, plan.stub_beat(lane, entry, step, (next_bx + stubs / 24) % 256), stubs % 24 == 23);
+          stubs++;
+        end
+    end
+    next_bx = (next_bx + ENTRIES * EDGE_STEPS / 24) % 256;
+    drain();
+  endtask
+
   // TESTS
   task automatic test_random();
+    dtc_edge_plan plan;
     setup(STYLE_RANDOM, 4'hF);
     gap_percent = 20;
     pop_percent = 70;
@@ -395,6 +425,13 @@ module dtc_part_tb;
       end
     end
     drain();
+
+    // window edges
+    plan = new();
+    for (int round = 0; round < 6; round++) begin
+      plan.choose(round);
+      run_edges(plan);
+    end
   endtask
 
   task automatic test_full();
@@ -536,16 +573,18 @@ module dtc_part_tb;
     drain();
   endtask
 
-  // A 200-stub crossing on one lane: the status count stops at 127.
+  // A 200-stub crossing on every lane: the status counts stop at 127.
   task automatic test_long();
     setup(STYLE_RANDOM, 4'hF);
     gap_percent = 0;
     pop_percent = 90;
     for (int index = 0; index < 200; index++)
-      push_beat(1, random_stub(next_bx), 1'b0);
+      for (int lane = 0; lane < PART_LANES; lane++)
+        push_beat(lane, random_stub(next_bx), 1'b0);
     drain();
-    if (model.count[1] != SATURATE)
-      fail($sformatf("model count %0d after 200 stubs", model.count[1]));
+    for (int lane = 0; lane < PART_LANES; lane++)
+      if (model.count[lane] != SATURATE)
+        fail($sformatf("model count %0d on lane %0d after 200 stubs", model.count[lane], lane));
     for (int lane = 0; lane < PART_LANES; lane++)
       push_beat(lane, encode_beat(1'b0, next_bx, 0, 0, 0, 0), 1'b1);
     next_bx++;

@@ -10,6 +10,7 @@ module dtc_tb;
   int cycle_limit;
 
   localparam int LATENCY_LIMIT = 18;
+  localparam real RATE_LIMIT = 5.2;
 
   // CLOCK
   logic clk;
@@ -130,6 +131,13 @@ module dtc_tb;
   int probe_lane;
   int probe_copies;
 
+  // partition models, for the exact in_tready of every lane
+  dtc_part_model part_model [PARTITIONS];
+  bit part_exact [PARTITIONS];           // model state known to be the partition's
+  bit part_touched [PARTITIONS];         // held items while a write was in flight
+  int config_quiet;                      // cycles since the AXI4-Lite master last had a write
+  int ready_checks;
+
   // AXI4-Lite master, on cfg_clk_out
   bit cfg_edge;
   int last_cfg_edge;
@@ -205,7 +213,8 @@ module dtc_tb;
     $display("run %s seed %0d: %0d cycles, %0d stubs accepted, %0d crossings, %0d stubs and %0d copies checked",
              test_name, seed, cycle, accepted_stubs, model.crossings_checked, model.stubs_checked,
              model.copies_checked);
-    $display("AXI4-Lite: %0d writes, %0d reads", writes_done, reads_done);
+    $display("AXI4-Lite: %0d writes, %0d reads; in_tready of %0d partition cycles checked against the models",
+             writes_done, reads_done, ready_checks);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -362,6 +371,8 @@ module dtc_tb;
       probe_pending = 1'b0;
     end
 
+    follow_partitions();
+
     // input handshakes
     for (int lane = 0; lane < LANES; lane++) begin
       if (presenting[lane] && in_tready[lane] === 1'b1) begin
@@ -396,6 +407,7 @@ module dtc_tb;
       end
       else begin
         current[output_index].word.push_back(word);
+        part_model[int'(word[54:53])].popped_through(output_index, word & ~PARTITION_FIELD);
         if (first_delivery < 0)
           first_delivery = cycle;
         if (measuring && window_start >= 0 && cycle >= window_start)
@@ -412,6 +424,10 @@ module dtc_tb;
       end
     end
     probe_age = probe_pending ? cycle - probe_start : 0;
+    for (int part = 0; part < PARTITIONS; part++)
+      for (int output_index = 0; output_index < OUTPUTS; output_index++)
+        if (part_model[part].occupancy(output_index) >= FIFO_DEPTH)
+          part_exact[part] = 1'b0;
 
     if (started && (^in_tready === 1'bx || ^out_tvalid === 1'bx || ^cfg_awready === 1'bx || ^cfg_bvalid === 1'bx
                     || ^cfg_arready === 1'bx || ^cfg_rvalid === 1'bx))
@@ -424,6 +440,72 @@ module dtc_tb;
     if (cycle >= cycle_limit) begin
       fail($sformatf("watchdog: run still busy after %0d cycles", cycle_limit));
       finish_run();
+    end
+  endtask
+
+  // PARTITION MODELS
+  // Each partition's logic sees the resets three cycles after the pins. Its model takes the handshakes seen
+  // at the ports, and the settings of the stream model once the AXI4-Lite master has been idle for
+  // SETTLE_CYCLES. A write that changes a setting while the partition holds items leaves its model unsure
+  // until the next core reset. A FIFO holds at most the words pushed and not yet shown popped by a later
+  // word at its output, so no full flag can be set while every model FIFO holds fewer than 64 words.
+  localparam int SETTLE_CYCLES = 2;
+  localparam int READY_MARGIN = 4;
+  localparam bit [63:0] PARTITION_FIELD = 64'h0060_0000_0000_0000;
+
+  // Takes the partition's settings from the stream model; returns whether any changed.
+  function automatic bit copy_settings(int part);
+    dtc_settings own;
+    bit changed;
+    own = part_model[part].settings;
+    changed = 1'b0;
+    for (int lane = 0; lane < PART_LANES; lane++)
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        changed |= own.table_entry[lane][entry] != model.settings.table_entry[4*part + lane][entry];
+        own.table_entry[lane][entry] = model.settings.table_entry[4*part + lane][entry];
+      end
+    changed |= own.phi_min != model.settings.phi_min || own.phi_max != model.settings.phi_max
+               || own.z_min != model.settings.z_min || own.z_max != model.settings.z_max
+               || own.r_ref != model.settings.r_ref || own.k != model.settings.k
+               || own.enable[3:0] != model.settings.enable[4*part +: 4];
+    own.phi_min = model.settings.phi_min;
+    own.phi_max = model.settings.phi_max;
+    own.z_min = model.settings.z_min;
+    own.z_max = model.settings.z_max;
+    own.r_ref = model.settings.r_ref;
+    own.k = model.settings.k;
+    own.enable[3:0] = model.settings.enable[4*part +: 4];
+    return changed;
+  endfunction
+
+  task automatic follow_partitions();
+    bit writing;
+    bit [3:0] ready;
+    bit [3:0] taken;
+    writing = write_request || write_active || write_posted || posted_address.size() > 0
+              || model.next_settings != null;
+    config_quiet = writing ? 0 : config_quiet + 1;
+    for (int part = 0; part < PARTITIONS; part++) begin
+      if (!core_history[3])
+        part_exact[part] = 1'b1;
+      if (writing && !part_model[part].idle())
+        part_touched[part] = 1'b1;
+      if (config_quiet == SETTLE_CYCLES) begin
+        if (copy_settings(part) && part_touched[part])
+          part_exact[part] = 1'b0;
+        part_touched[part] = 1'b0;
+      end
+      ready = part_model[part].in_tready(core_history[3], config_history[3]);
+      if (started && part_exact[part] && config_quiet > SETTLE_CYCLES + READY_MARGIN) begin
+        ready_checks++;
+        if (in_tready[4*part +: 4] !== ready)
+          fail($sformatf("in_tready of lanes %0d to %0d %b, partition model %b", 4*part, 4*part + 3,
+                         in_tready[4*part +: 4], ready));
+      end
+      for (int lane = 0; lane < PART_LANES; lane++)
+        taken[lane] = presenting[4*part + lane] && in_tready[4*part + lane] === 1'b1;
+      part_model[part].step(core_history[3], config_history[3], taken, in_tlast[4*part +: 4],
+                            in_tdata[256*part +: 256], '0, 1'b0, '0, '0, '0);
     end
   endtask
 
@@ -631,6 +713,7 @@ module dtc_tb;
   // them and copy the task into every iteration.
   int lane_count;
   int region_count;
+  int edge_rounds;
 
   task automatic configure(int layout_value, bit [15:0] lanes);
     bit [15:0] address [$];
@@ -727,6 +810,8 @@ module dtc_tb;
     if (end_cycle - window_start < 500)
       fail($sformatf("workload window of %0d cycles is too short", end_cycle - window_start));
     rate = window_stubs / real'(end_cycle - window_start);
+    if (rate < RATE_LIMIT)
+      fail($sformatf("%0.2f stubs per cycle, below %0.1f", rate, RATE_LIMIT));
     drain();
     check_status(16'hFFFF);
     $display("workload window cycles %0d to %0d, %0.1f stubs delivered", window_start, end_cycle, window_stubs);
@@ -772,7 +857,46 @@ module dtc_tb;
     check_status(16'hFFFF);
   endtask
 
+  // Windows, r_ref, k and tables of an edge plan.
+  task automatic configure_edges(dtc_edge_plan plan);
+    bit [45:0] entry_value;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_value = plan.settings.table_entry[lane][entry];
+        posted_address.push_back(16'(256*lane + 8*entry));
+        posted_value.push_back(entry_value[31:0]);
+        posted_address.push_back(16'(256*lane + 8*entry + 4));
+        posted_value.push_back(32'(entry_value[45:32]));
+        model.settings.table_entry[lane][entry] = entry_value;
+      end
+    wait_posted();
+    for (int region = 0; region < region_count; region++) begin
+      set_register(16'(16'h1000 + 16*region), 32'(plan.settings.phi_min[region]));
+      set_register(16'(16'h1004 + 16*region), 32'(plan.settings.phi_max[region]));
+      set_register(16'(16'h1008 + 16*region), 32'(plan.settings.z_min[region]));
+      set_register(16'(16'h100C + 16*region), 32'(plan.settings.z_max[region]));
+    end
+    set_register(16'h1080, 32'(plan.settings.r_ref));
+    set_register(16'h1084, 32'(plan.settings.k));
+  endtask
+
+  // Three stubs at every edge of every region on every lane, in crossings of 24 stubs.
+  function automatic void queue_edges(dtc_edge_plan plan);
+    int stubs;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stubs = 0;
+      for (int entry = 0; entry < ENTRIES; entry++)
+        for (int step = 0; step < EDGE_STEPS; step++) begin
+          traffic.push_beat(lane, plan.stub_beat(lane, entry, step, (traffic.next_bx + stubs / 24) % 256),
+                            stubs % 24 == 23);
+          stubs++;
+        end
+    end
+    traffic.next_bx = (traffic.next_bx + ENTRIES * EDGE_STEPS / 24) % 256;
+  endfunction
+
   task automatic test_crossings();
+    dtc_edge_plan plan;
     configure(LAYOUT_STRIPS, 16'hFFFF);
     gap_percent = 0;
     ready_percent = 100;
@@ -789,6 +913,16 @@ module dtc_tb;
     traffic.queue_crossing(16'hFFFF, 0, 0);
     drain();
     check_status(16'hFFFF);
+
+    // window edges
+    plan = new();
+    for (int round = 0; round < edge_rounds; round++) begin
+      plan.choose(round);
+      configure_edges(plan);
+      queue_edges(plan);
+      drain();
+      check_status(16'hFFFF);
+    end
   endtask
 
   // A write while stubs are in flight: stubs accepted before its response may see either value.
@@ -1065,8 +1199,17 @@ module dtc_tb;
   initial begin
     model = new(PHI_BITS);
     traffic = new();
+    for (int part = 0; part < PARTITIONS; part++) begin
+      part_model[part] = new(PHI_BITS);
+      part_model[part].follow_handshakes = 1'b1;
+      part_exact[part] = 1'b1;
+      part_touched[part] = 1'b0;
+    end
+    config_quiet = 0;
+    ready_checks = 0;
     lane_count = LANES;
     region_count = OUTPUTS;
+    edge_rounds = 2;
     test_name = "workload";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));

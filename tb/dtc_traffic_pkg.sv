@@ -181,4 +181,123 @@ package dtc_traffic_pkg;
     endfunction
   endclass
 
+  // Window edges: random windows, r_ref and k, with tables whose stubs fall on every region's edges in every
+  // lane. Entry 4*region + side serves one edge of its region (side 0 phi_min, 1 phi_max, 2 z_min, 3 z_max),
+  // with three stubs one step below, on and one step above it; the phi edges are widened by the allowance
+  // of the entry's radius. Pitch 64 makes one strip one phi step.
+  localparam int EDGE_SIDES = 4;
+  localparam int EDGE_STEPS = 3;
+  localparam int EDGE_ALLOW = 30000;     // largest allowance, so that both widened edges stay in range
+  localparam int CENTRE_STRIP = 1024;
+
+  class dtc_edge_plan;
+    dtc_settings settings;
+    int column [LANES][ENTRIES];         // column of the middle stub
+
+    function new();
+      settings = new();
+    endfunction
+
+    function int clamp(int value, int low, int high);
+      return (value < low) ? low : ((value > high) ? high : value);
+    endfunction
+
+    function int with_parity(int value, int parity, int low, int high);
+      value = (value & ~1) | parity;
+      if (value < low)
+        value += 2;
+      if (value > high)
+        value -= 2;
+      return value;
+    endfunction
+
+    // Rounds cycle through a large k, a small k with r_ref far out, and any k.
+    function void choose(int round);
+      int reach;
+      int radius [LANES][ENTRIES];
+      int margin;
+      int low;
+      int high;
+      int held;
+      int region;
+      int side;
+      int allow;
+      int target;
+      int z_table;
+      int offset;
+      case (round % 3)
+        0: settings.k = 8'($urandom_range(255, 128));
+        1: settings.k = 8'($urandom_range(127, 1));
+        default: settings.k = 8'($urandom_range(255));
+      endcase
+      reach = (settings.k == 0) ? 1023 : (4 * EDGE_ALLOW - 1) / int'(settings.k);
+      reach = clamp(reach, 0, 1023);
+      if (round % 3 == 1)
+        settings.r_ref = 10'($urandom_range(clamp(511 + reach, 600, 1023), 600));
+      else
+        settings.r_ref = 10'($urandom_range(clamp(511 + reach, 0, 1023)));
+
+      margin = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          radius[lane][entry] = int'($urandom_range(clamp(int'(settings.r_ref) + reach, 0, 511),
+                                                    clamp(int'(settings.r_ref) - reach, 0, 511)));
+          allow = settings.allowance(radius[lane][entry], PHI_BITS);
+          if (allow + 1 > margin)
+            margin = allow + 1;
+        end
+
+      // both parities of every edge over two rounds
+      for (region = 0; region < OUTPUTS; region++) begin
+        low = int'($urandom_range(65535 - margin, margin));
+        high = int'($urandom_range(65535 - margin, margin));
+        if (low > high) begin
+          held = low;
+          low = high;
+          high = held;
+        end
+        low = with_parity(low, (round + region) % 2, margin, 65535 - margin);
+        high = with_parity(high, (round + region + 1) % 2, margin, 65535 - margin);
+        if (high < low)
+          high = low;
+        settings.phi_min[region] = 16'(low);
+        settings.phi_max[region] = 16'(high);
+        low = int'($urandom_range(455)) - 255;
+        high = low + int'($urandom_range(280 - low));
+        settings.z_min[region] = 10'(low);
+        settings.z_max[region] = 10'(high);
+      end
+
+      for (int lane = 0; lane < LANES; lane++)
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          region = entry / EDGE_SIDES;
+          side = entry % EDGE_SIDES;
+          allow = settings.allowance(radius[lane][entry], PHI_BITS);
+          if (side < 2) begin
+            // z anywhere inside the region's window
+            offset = (side == 0) ? int'(settings.phi_min[region]) - allow : int'(settings.phi_max[region]) + allow;
+            low = clamp(sign_extend(32'(settings.z_min[region]), 10), -256, 286);
+            high = clamp(sign_extend(32'(settings.z_max[region]), 10), -256, 286);
+            target = low + int'($urandom_range(high - low));
+            z_table = clamp(target, -256, 255);
+          end
+          else begin
+            // phi anywhere inside the region's window
+            offset = int'($urandom_range(settings.phi_max[region], settings.phi_min[region]));
+            target = sign_extend(32'((side == 2) ? settings.z_min[region] : settings.z_max[region]), 10);
+            z_table = clamp(target - 1, -256, 255);
+          end
+          column[lane][entry] = target - z_table;
+          settings.table_entry[lane][entry] = table_value(offset, 64, radius[lane][entry], z_table, 1'b0);
+        end
+    endfunction
+
+    // Stub 'step' (0 to 2) of an entry, below, on or above its edge.
+    function bit [63:0] stub_beat(int lane, int entry, int step, int bx);
+      if (entry % EDGE_SIDES < 2)
+        return encode_beat(1'b1, bx, entry, CENTRE_STRIP + step - 1, column[lane][entry], int'($urandom_range(15)));
+      return encode_beat(1'b1, bx, entry, CENTRE_STRIP, column[lane][entry] + step - 1, int'($urandom_range(15)));
+    endfunction
+  endclass
+
 endpackage

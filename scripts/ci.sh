@@ -25,8 +25,8 @@ step() {
 }
 
 # SPECIFICATION, BENCHES AND MUTANTS
-step function_part signoff run signoff/dtc_part.toml --only lock,design,bench --out build/ci/function_part
-step function_top signoff run signoff/dtc_top.toml --only lock,design,bench --out build/ci/function_top
+step function_part signoff run signoff/dtc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/function_part
+step function_top signoff run signoff/dtc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 step entry_checks_part make dtc_part-check_global_place

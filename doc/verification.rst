@@ -1,0 +1,107 @@
+Verification
+============
+
+Two self-checking testbenches test the design against a reference model. Both
+were written from *Interface of tocantins-dtc*, not from the RTL. The model
+(``model/dtc_model_pkg.sv``) computes the conversion and match mask with the
+interface's integer formulas, predicts each output's crossings as sets of stub
+words with their trailers, and follows each partition cycle by cycle, so that it
+predicts ``trace_grant``, ``in_tready``, the pushes and the popped words.
+
+Benches
+-------
+
+The top bench (``tb/dtc_tb.sv``) drives all sixteen lanes, the eight output
+links and an AXI4-Lite master clocked by ``cfg_clk_out``. Every output is
+compared with the model crossing by crossing.
+
+=================  ============================================================
+run                what it shows
+=================  ============================================================
+``workload``       sixteen saturated lanes, crossings of about 32 stubs,
+                   1.25 copies per stub spread over the outputs; prints
+                   ``FIGURE stubs_per_cycle`` and fails below 5.2
+``latency``        idle block, all lanes close a crossing in one beat with one
+                   stub on one lane, for a lane of every partition; prints the
+                   worst as ``FIGURE latency_cycles``
+``pauses``         random ``out_tready`` and ``in_tvalid`` gaps
+``crossings``      empty crossings, unmatched and eight-way stubs, copies on
+                   every pair of adjacent regions, window edges with the
+                   curvature allowance in every lane and region
+``config_writes``  window and table writes in mid-traffic
+``long``           a 200-stub crossing (the count saturates at 127) and a
+                   misaligned crossing number (``bx_error`` set, then cleared)
+``registers``      register map, read back, ``DECERR``, lanes disabled after
+                   reset
+``reset_core``     ``rst_n`` alone in mid-traffic and in mid AXI4-Lite
+                   transfer, at the minimum length, at both phases against
+                   ``cfg_clk``, with an access in the first cycle after it
+``reset_config``   the same for ``cfg_rst_n``
+``reset_both``     both resets together
+=================  ============================================================
+
+Every run also checks, on the ports alone, that a payload holds while valid
+waits (input lanes, output lanes and every AXI4-Lite channel), that no handshake
+completes on a port whose logic is in reset, that no stub takes longer than 18
+cycles when nothing contends, and that ``in_tready`` of each lane is exactly the
+model's while no FIFO can be full. The checks follow the forms that the article
+*SVA sequence operators explained: throughout, within, intersect and their
+pitfalls* describes for stream handshakes. Verilator 5.046 builds no sequence
+ranges, so they are written as one-cycle implications with a cycle counter for
+the latency bound.
+
+The partition bench (``tb/dtc_part_tb.sv``) drives one ``dtc_part`` alone and
+compares ``trace_grant``, ``xfer_push``, ``xfer_mark`` and every popped word
+with the model in every cycle. Its runs are ``random``, ``full`` (FIFO-full
+back-pressure), ``markers``, ``contention`` (eight-way masks on every lane),
+``unmatched``, ``resets``, ``enables`` and ``long``.
+
+Both benches pass every run in Verilator and in the project's four-state
+simulator. The partition's runs take 0.2 s together and the top's 9.7 s.
+
+The transport of the top asserts its own pull rules: one pull per partition
+return bus and cycle, and no pull of a word whose push was not seen. A copy of
+the RTL with the first rule inverted fails every top run.
+
+Coverage and mutants
+--------------------
+
+Figures from the sign-off command's coverage and mutant checks at commit
+``9559df5``.
+
+==========  ===========  ===========  ==================  ==================
+level       lines        branches     mutants, all        mutants, control
+==========  ===========  ===========  ==================  ==================
+dtc_part    100%         100%         29 of 30 caught     20 of 20 caught
+dtc_top     99.8%        99.6%        28 of 30 caught     18 of 20 caught
+==========  ===========  ===========  ==================  ==================
+
+The line and branch left uncovered at the top are in ``dtc_merge``: the
+trailer takes its crossing number from partition 2 only when partitions 0 and
+1 have no enabled lane and partition 2 has one, which no run sets up.
+
+Mutants that survive, with the reason that no test at the ports catches them:
+
+* ``dtc_table_lookup``, lane 1: the reset of ``entry_valid`` held off. The
+  earlier stage and the head queue are reset in the first cycle of a reset, so
+  the mutant clears itself in the second. Only a reset of one cycle shows it,
+  and the shortest legal reset is 8 cycles.
+* ``dtc_rotating_priority`` in a pull arbiter: the changed bit is never set,
+  because the first choice always takes that request. A proof of the second
+  choice against the original holds.
+* The reserved status bit held at 0: it reads zero in this revision.
+* Two pull-arbiter mutants that change which partition the outputs of one
+  pair take first. No output starves, the rate and the latency stay within
+  the specification (5.92 to 5.96 stubs per cycle, 17 cycles), and the
+  interface states no fairness rule between partitions that a test could
+  hold them to.
+
+What is not verified by simulation
+----------------------------------
+
+* Metastability: both resets pass two plain flops on both edges, and the
+  sign-off crossing check confirms that the raw resets reach only those
+  chains. The simulations apply the resets at clock edges only.
+* The protocol model (``make model``) leaves out the rate and the latency
+  bound, which the top bench measures, and several sizes that *Plan of
+  tocantins-dtc* lists.

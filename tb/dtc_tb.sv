@@ -326,7 +326,7 @@ module dtc_tb;
         pause_length[output_index]--;
       else if ($urandom_range(99) >= ready_percent)
         pause_length[output_index] = ($urandom_range(9) == 0) ? int'($urandom_range(60)) : int'($urandom_range(3));
-      out_tready[output_index] = rst_n && pause_length[output_index] == 0;
+      out_tready[output_index] = rst_n && started && pause_length[output_index] == 0;
     end
   endtask
 
@@ -571,9 +571,10 @@ module dtc_tb;
 
     aw_handshake = cfg_awvalid && awready_seen;
     w_handshake = cfg_wvalid && wready_seen;
-    b_handshake = bvalid_seen && cfg_bready;
+    // Before the first reset has acted the ports hold their start values, so no response counts.
+    b_handshake = started && bvalid_seen && cfg_bready;
     ar_handshake = cfg_arvalid && arready_seen;
-    r_handshake = rvalid_seen && cfg_rready;
+    r_handshake = started && rvalid_seen && cfg_rready;
 
     // The register file sees a synchronized reset at its edges. A handshake may still complete at the
     // first edge that sees it, and none after that until the reset is released.

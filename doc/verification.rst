@@ -99,6 +99,14 @@ Mutants that survive, with the reason that no test at the ports catches them:
 What is not verified by simulation
 ----------------------------------
 
+* A bench variant that held the AXI4-Lite response readies low until the
+  first reset had acted, instead of ignoring responses before it, failed the
+  ``pauses`` run once: a read of lane 1's status gave a last count of 20 and
+  10 unmatched stubs where the model expected 28 and 9 (cycle 15,209, seed 1).
+  The cause was not found. The committed bench passes ``pauses``,
+  ``config_writes``, ``registers``, ``reset_config`` and ``workload`` with
+  seeds 1 to 9.
+
 * Metastability: both resets pass two plain flops on both edges, and the
   sign-off crossing check confirms that the raw resets reach only those
   chains. The simulations apply the resets at clock edges only.

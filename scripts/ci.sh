@@ -38,6 +38,7 @@ step floorplan_top make check-floorplan-top
 
 # EARLY SIGN-OFF OF EACH LEVEL
 step early_part signoff run signoff/dtc_part.toml --early build/dtc_part/place.def --out build/ci/early_part
+step partition_views make dtc_part-views
 step early_top signoff run signoff/dtc_top.toml --early build/dtc_top/place.def --out build/ci/early_top
 
 echo

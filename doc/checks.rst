@@ -33,6 +33,8 @@ target                     passes when
 ``check-clock-tree``       insertion delay and skew of each clock are within their limits
 ``check-grant-trace``      the partition testbench passes on the synthesized netlist and
                            on the stage's netlist
+``check-scan-paths``       every path through a partition's ``scan_out`` ends on a scan
+                           input, and every scan enable follows ``scan_en``
 =========================  ===========================================================
 
 Each target has a ``-fails`` twin, also in ``OWN_CHECKS``, that runs the check on a bad
@@ -49,6 +51,22 @@ The testbench holds ``test_mode`` and ``scan_en`` high, runs ``clk`` at 100 MHz 
 drives each chain with its own random pattern, so that a chain that picked up another's
 tail fails too. It reads ``scan_out`` just before each rising edge and compares 64 bits
 of every chain.
+
+Scan paths
+----------
+
+In functional mode the top's SDC (``constraints/dtc_top.sdc``, section SCAN PATHS) sets
+``set_false_path -through [get_pins {u_part*/scan_out[*]}]``. The check proves it on the
+layout of each level. At the top, every load that a partition's ``scan_out[k]`` reaches
+through buffers and inverters must be the SI pin of a top scan flop or ``scan_in[k]`` of a
+partition. In the partition, every load that ``scan_in[k]`` reaches the same way must be
+an SI pin, the level's ``scan_out[k]``, or the D pin of a lockup latch whose output ends on
+those alone. A D, SE or clock pin, a logic gate or any other port fails. At both levels
+the SE pin of every scan flop, and at the top each partition's ``scan_en``, must lead back
+to the ``scan_en`` port through buffers only, no inverter. Functional mode's case analysis
+holds ``scan_en`` at 0, so every scan flop takes D and these paths end on inputs that are
+not selected. Cells are sorted by their Liberty: buffers and inverters by function, scan
+flops by their setup checks on SI and SE, and latches by their D to Q arc.
 
 Known control outputs
 ---------------------

@@ -8,7 +8,7 @@ CHECKS := $(BUILD)/checks
 KIT_LIB_DIR := $(PLATFORM)/lib/NLDM
 
 # Every check is listed with its -fails twin, which passes only when the check refuses its bad input.
-OWN_CHECK_NAMES := scan-flush reset-known flat-timing figures clock-tree grant-trace
+OWN_CHECK_NAMES := scan-flush reset-known flat-timing figures clock-tree grant-trace scan-paths
 OWN_CHECKS := $(foreach name,$(OWN_CHECK_NAMES),check-$(name) check-$(name)-fails)
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -208,3 +208,27 @@ check-grant-trace-fails:
 	python3 tests/cases/swap_grant_bits.py $(PART)/synth.v $(CHECKS)/grant_trace/swapped_grant.v
 	! $(GRANT_TRACE) --work $(CHECKS)/grant_trace/fails $(GRANT_SOURCES) $(CHECKS)/grant_trace/swapped_grant.v \
 	    tb/dtc_part_tb.sv +test=random
+
+# SCAN PATHS
+# Functional mode takes the paths through the partitions' scan outputs as false. The top's layout is traced from
+# those outputs and the partition's from its scan inputs, each with its scan enables.
+SCAN_PATHS = $(CHECK_PNR_RUN) scripts/check_scan_paths.tcl
+SCAN_PATHS_FAILS := $(CHECKS)/scan_paths_fails
+
+check-scan-paths: $(CHECK_LEVELS:%=check-scan-paths/%)
+
+check-scan-paths/%: FORCE
+	LEVEL=$* SCAN_DEF=$($*_DEF) MACRO_LEFS="$($*_MACRO_LEFS)" $(SCAN_PATHS)
+
+# The bad layout is the top's with u_part0/scan_out[0] wired to the D pin of a top flop, and the SE and D pins of
+# another flop traded. A missing layout fails too.
+check-scan-paths-fails:
+	@mkdir -p $(SCAN_PATHS_FAILS)
+	python3 tests/cases/rewire_scan_out.py $(dtc_top_DEF) $(SCAN_PATHS_FAILS)/rewired.def
+	! LEVEL=dtc_top SCAN_DEF=$(SCAN_PATHS_FAILS)/rewired.def MACRO_LEFS="$(dtc_top_MACRO_LEFS)" $(SCAN_PATHS) \
+	    > $(SCAN_PATHS_FAILS)/rewired.log 2>&1
+	grep "^SCAN PATHS FAIL: u_part0/scan_out\[0\] reaches .*/D " $(SCAN_PATHS_FAILS)/rewired.log
+	grep "^SCAN PATHS FAIL: .*/SE is driven from" $(SCAN_PATHS_FAILS)/rewired.log
+	! LEVEL=dtc_top SCAN_DEF=$(SCAN_PATHS_FAILS)/missing.def MACRO_LEFS="$(dtc_top_MACRO_LEFS)" $(SCAN_PATHS) \
+	    > $(SCAN_PATHS_FAILS)/missing.log 2>&1
+	grep "^SCAN PATHS FAIL: no layout" $(SCAN_PATHS_FAILS)/missing.log

@@ -42,6 +42,8 @@ if {$mode eq "shift"} {
 if {$mode eq "func"} {
     # Partition scan outputs feed only scan inputs of the next partition or of a chain's last top flop, and
     # functional mode holds scan_en low, so these paths carry nothing.
+    # The scan path check proves this on both levels' layouts: every load of these outputs ends on a scan input,
+    # and every scan enable follows scan_en through buffers.
     set_false_path -through [get_pins {u_part*/scan_out[*]}]
 }
 if {$mode eq "flow"} {

@@ -255,7 +255,7 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	for check in $(SIGNOFF_PROJECT_CHECKS); do $(MAKE) CHECK_STAGE=final $$check || status=1; done; \
+	for check in $(SIGNOFF_PROJECT_CHECKS); do $(MAKE) -k CHECK_STAGE=final $$check || status=1; done; \
 	exit $$status
 .PHONY: signoff signoff-part signoff-top
 

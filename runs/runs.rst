@@ -1,0 +1,27 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is in ps at SS for setup and
+FF for hold, from placement estimates until the sign-off runs, which extract
+the routed wires. Area is the standard-cell area without macros.
+
+=====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
+run    commit    level      stage reached           WNS       TNS       hold      overflow     DRC    area (um2)
+=====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
+S1     eac8788   dtc_part   synthesis, PHI 12-16    -54/-68   --        --        --           --     1,918-2,063
+P1     856d94c   dtc_part   detailed placement      -6.7      -12.1     --        0            --     2,455
+T1     856d94c   dtc_top    detailed placement      +46.0     0         +22.3     1 edge (M7)  --     3,717
+P2     5cc58dd   dtc_part   GDS, full sign-off      +58.6     0         +10.0     0            0      2,934
+P3     ae7ec72   dtc_part   GDS, full sign-off      +58.6     0         +10.0     0            0      2,934
+T2     ae7ec72   dtc_top    GDS, full sign-off      +105.3    0         +10.7     0            0      4,863
+=====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
+
+* S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
+  there is the synthesis estimate with ideal clocks.
+* P1 and T1: *First placement of both levels* (``placement.rst``).
+* P2, P3 and T2: *First sign-off of both levels* (``signoff_first.rst``), with
+  the report excerpts ``signoff_dtc_part.txt`` and ``signoff_dtc_top.txt``
+  and the figures in ``signoff.csv``.
+
+A DRC count of 0 means that the sign-off DRC found no marker beyond those of
+a stock block, and that the router's own check found none.

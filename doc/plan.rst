@@ -493,6 +493,15 @@ logic and wire per cycle           about 997
   checked before any other closure work.
 * Merge read decision: local to one merge, one cycle.
 
+RTL freeze
+----------
+
+The RTL and the macro models are frozen at commit ``e7ecfc0``, the last commit
+that touched ``rtl/`` or ``macros/``. Both levels were laid out and signed off
+from it. A later change to the RTL needs a reason from a report, a review or a
+failing test, written in its commit message. The truncation ECO leaves the
+frozen RTL as it is and comes as a patch that the build applies to a copy.
+
 Figures from the first runs
 ---------------------------
 

@@ -110,6 +110,16 @@ output queue           fakeregfile_128x64   8      8.36 x 33.6     ``dtc_queue_r
 Table read data is registered before the converter. FIFO and queue read data
 passes at most a 2:1 select before its register.
 
+The kit's view of ``fakeregfile_128x64`` ends its M4 supply straps 0.024 um
+from the signal pins at its side edge, inside the M4 corner spacing of
+0.04 um, so every wire into one of those pins broke that rule (about 1,600
+DRC markers at the first routed top). The smaller register files keep
+0.096 um. The flow writes a copy of the view at run time (``flow/macro_lef.py``)
+whose supply straps stop 0.096 um short of the side edges, and the layout and
+sign-off of the top use that copy. The kit's file is not changed. Since the
+macro has no drawn layout, its real straps are not known, and this is a
+deviation that chip integration must confirm with the macro's owner.
+
 Clocks
 ------
 

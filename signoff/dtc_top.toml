@@ -68,8 +68,8 @@ names = ["scan_lockup_*"]
 reason = "a lockup latch ends the top's own segment of each chain where it enters the first partition"
 
 # POWER
-# Bumps stand on a 50 um pitch for each rail. Each feeds the M9 straps of its rail under its 16 um pad, at three
-# points along each strap.
+# Bumps stand on a 50 um pitch for each rail, in three columns, with VDD and VSS rows alternating 25 um apart. Each
+# feeds the M9 straps of its rail under its 16 um pad, at three points along each strap.
 [power]
 sources.VDD = [
     ["M9", 7.08, 17.0], ["M9", 7.08, 25.0], ["M9", 7.08, 33.0], ["M9", 13.08, 17.0], ["M9", 13.08, 25.0], ["M9", 13.08, 33.0],
@@ -101,29 +101,47 @@ sources.VDD = [
     ["M9", 103.08, 417.0], ["M9", 103.08, 425.0], ["M9", 103.08, 433.0], ["M9", 109.08, 417.0], ["M9", 109.08, 425.0], ["M9", 109.08, 433.0],
 ]
 sources.VSS = [
-    ["M9", 22.08, 42.0], ["M9", 22.08, 50.0], ["M9", 22.08, 58.0], ["M9", 28.08, 42.0], ["M9", 28.08, 50.0], ["M9", 28.08, 58.0],
-    ["M9", 34.08, 42.0], ["M9", 34.08, 50.0], ["M9", 34.08, 58.0], ["M9", 76.08, 42.0], ["M9", 76.08, 50.0], ["M9", 76.08, 58.0],
-    ["M9", 82.08, 42.0], ["M9", 82.08, 50.0], ["M9", 82.08, 58.0], ["M9", 22.08, 92.0], ["M9", 22.08, 100.0], ["M9", 22.08, 108.0],
-    ["M9", 28.08, 92.0], ["M9", 28.08, 100.0], ["M9", 28.08, 108.0], ["M9", 34.08, 92.0], ["M9", 34.08, 100.0], ["M9", 34.08, 108.0],
-    ["M9", 76.08, 92.0], ["M9", 76.08, 100.0], ["M9", 76.08, 108.0], ["M9", 82.08, 92.0], ["M9", 82.08, 100.0], ["M9", 82.08, 108.0],
-    ["M9", 22.08, 142.0], ["M9", 22.08, 150.0], ["M9", 22.08, 158.0], ["M9", 28.08, 142.0], ["M9", 28.08, 150.0], ["M9", 28.08, 158.0],
-    ["M9", 34.08, 142.0], ["M9", 34.08, 150.0], ["M9", 34.08, 158.0], ["M9", 76.08, 142.0], ["M9", 76.08, 150.0], ["M9", 76.08, 158.0],
-    ["M9", 82.08, 142.0], ["M9", 82.08, 150.0], ["M9", 82.08, 158.0], ["M9", 22.08, 192.0], ["M9", 22.08, 200.0], ["M9", 22.08, 208.0],
-    ["M9", 28.08, 192.0], ["M9", 28.08, 200.0], ["M9", 28.08, 208.0], ["M9", 34.08, 192.0], ["M9", 34.08, 200.0], ["M9", 34.08, 208.0],
-    ["M9", 76.08, 192.0], ["M9", 76.08, 200.0], ["M9", 76.08, 208.0], ["M9", 82.08, 192.0], ["M9", 82.08, 200.0], ["M9", 82.08, 208.0],
-    ["M9", 22.08, 242.0], ["M9", 22.08, 250.0], ["M9", 22.08, 258.0], ["M9", 28.08, 242.0], ["M9", 28.08, 250.0], ["M9", 28.08, 258.0],
-    ["M9", 34.08, 242.0], ["M9", 34.08, 250.0], ["M9", 34.08, 258.0], ["M9", 76.08, 242.0], ["M9", 76.08, 250.0], ["M9", 76.08, 258.0],
-    ["M9", 82.08, 242.0], ["M9", 82.08, 250.0], ["M9", 82.08, 258.0], ["M9", 22.08, 292.0], ["M9", 22.08, 300.0], ["M9", 22.08, 308.0],
-    ["M9", 28.08, 292.0], ["M9", 28.08, 300.0], ["M9", 28.08, 308.0], ["M9", 34.08, 292.0], ["M9", 34.08, 300.0], ["M9", 34.08, 308.0],
-    ["M9", 76.08, 292.0], ["M9", 76.08, 300.0], ["M9", 76.08, 308.0], ["M9", 82.08, 292.0], ["M9", 82.08, 300.0], ["M9", 82.08, 308.0],
-    ["M9", 22.08, 342.0], ["M9", 22.08, 350.0], ["M9", 22.08, 358.0], ["M9", 28.08, 342.0], ["M9", 28.08, 350.0], ["M9", 28.08, 358.0],
-    ["M9", 34.08, 342.0], ["M9", 34.08, 350.0], ["M9", 34.08, 358.0], ["M9", 76.08, 342.0], ["M9", 76.08, 350.0], ["M9", 76.08, 358.0],
-    ["M9", 82.08, 342.0], ["M9", 82.08, 350.0], ["M9", 82.08, 358.0], ["M9", 22.08, 392.0], ["M9", 22.08, 400.0], ["M9", 22.08, 408.0],
-    ["M9", 28.08, 392.0], ["M9", 28.08, 400.0], ["M9", 28.08, 408.0], ["M9", 34.08, 392.0], ["M9", 34.08, 400.0], ["M9", 34.08, 408.0],
-    ["M9", 76.08, 392.0], ["M9", 76.08, 400.0], ["M9", 76.08, 408.0], ["M9", 82.08, 392.0], ["M9", 82.08, 400.0], ["M9", 82.08, 408.0],
-    ["M9", 22.08, 442.0], ["M9", 22.08, 450.0], ["M9", 22.08, 458.0], ["M9", 28.08, 442.0], ["M9", 28.08, 450.0], ["M9", 28.08, 458.0],
-    ["M9", 34.08, 442.0], ["M9", 34.08, 450.0], ["M9", 34.08, 458.0], ["M9", 76.08, 442.0], ["M9", 76.08, 450.0], ["M9", 76.08, 458.0],
-    ["M9", 82.08, 442.0], ["M9", 82.08, 450.0], ["M9", 82.08, 458.0],
+    ["M9", 4.08, 42.0], ["M9", 4.08, 50.0], ["M9", 4.08, 58.0], ["M9", 10.08, 42.0], ["M9", 10.08, 50.0], ["M9", 10.08, 58.0],
+    ["M9", 16.08, 42.0], ["M9", 16.08, 50.0], ["M9", 16.08, 58.0], ["M9", 52.08, 42.0], ["M9", 52.08, 50.0], ["M9", 52.08, 58.0],
+    ["M9", 58.08, 42.0], ["M9", 58.08, 50.0], ["M9", 58.08, 58.0], ["M9", 64.08, 42.0], ["M9", 64.08, 50.0], ["M9", 64.08, 58.0],
+    ["M9", 100.08, 42.0], ["M9", 100.08, 50.0], ["M9", 100.08, 58.0], ["M9", 106.08, 42.0], ["M9", 106.08, 50.0], ["M9", 106.08, 58.0],
+    ["M9", 112.08, 42.0], ["M9", 112.08, 50.0], ["M9", 112.08, 58.0], ["M9", 4.08, 92.0], ["M9", 4.08, 100.0], ["M9", 4.08, 108.0],
+    ["M9", 10.08, 92.0], ["M9", 10.08, 100.0], ["M9", 10.08, 108.0], ["M9", 16.08, 92.0], ["M9", 16.08, 100.0], ["M9", 16.08, 108.0],
+    ["M9", 52.08, 92.0], ["M9", 52.08, 100.0], ["M9", 52.08, 108.0], ["M9", 58.08, 92.0], ["M9", 58.08, 100.0], ["M9", 58.08, 108.0],
+    ["M9", 64.08, 92.0], ["M9", 64.08, 100.0], ["M9", 64.08, 108.0], ["M9", 100.08, 92.0], ["M9", 100.08, 100.0], ["M9", 100.08, 108.0],
+    ["M9", 106.08, 92.0], ["M9", 106.08, 100.0], ["M9", 106.08, 108.0], ["M9", 112.08, 92.0], ["M9", 112.08, 100.0], ["M9", 112.08, 108.0],
+    ["M9", 4.08, 142.0], ["M9", 4.08, 150.0], ["M9", 4.08, 158.0], ["M9", 10.08, 142.0], ["M9", 10.08, 150.0], ["M9", 10.08, 158.0],
+    ["M9", 16.08, 142.0], ["M9", 16.08, 150.0], ["M9", 16.08, 158.0], ["M9", 52.08, 142.0], ["M9", 52.08, 150.0], ["M9", 52.08, 158.0],
+    ["M9", 58.08, 142.0], ["M9", 58.08, 150.0], ["M9", 58.08, 158.0], ["M9", 64.08, 142.0], ["M9", 64.08, 150.0], ["M9", 64.08, 158.0],
+    ["M9", 100.08, 142.0], ["M9", 100.08, 150.0], ["M9", 100.08, 158.0], ["M9", 106.08, 142.0], ["M9", 106.08, 150.0], ["M9", 106.08, 158.0],
+    ["M9", 112.08, 142.0], ["M9", 112.08, 150.0], ["M9", 112.08, 158.0], ["M9", 4.08, 192.0], ["M9", 4.08, 200.0], ["M9", 4.08, 208.0],
+    ["M9", 10.08, 192.0], ["M9", 10.08, 200.0], ["M9", 10.08, 208.0], ["M9", 16.08, 192.0], ["M9", 16.08, 200.0], ["M9", 16.08, 208.0],
+    ["M9", 52.08, 192.0], ["M9", 52.08, 200.0], ["M9", 52.08, 208.0], ["M9", 58.08, 192.0], ["M9", 58.08, 200.0], ["M9", 58.08, 208.0],
+    ["M9", 64.08, 192.0], ["M9", 64.08, 200.0], ["M9", 64.08, 208.0], ["M9", 100.08, 192.0], ["M9", 100.08, 200.0], ["M9", 100.08, 208.0],
+    ["M9", 106.08, 192.0], ["M9", 106.08, 200.0], ["M9", 106.08, 208.0], ["M9", 112.08, 192.0], ["M9", 112.08, 200.0], ["M9", 112.08, 208.0],
+    ["M9", 4.08, 242.0], ["M9", 4.08, 250.0], ["M9", 4.08, 258.0], ["M9", 10.08, 242.0], ["M9", 10.08, 250.0], ["M9", 10.08, 258.0],
+    ["M9", 16.08, 242.0], ["M9", 16.08, 250.0], ["M9", 16.08, 258.0], ["M9", 52.08, 242.0], ["M9", 52.08, 250.0], ["M9", 52.08, 258.0],
+    ["M9", 58.08, 242.0], ["M9", 58.08, 250.0], ["M9", 58.08, 258.0], ["M9", 64.08, 242.0], ["M9", 64.08, 250.0], ["M9", 64.08, 258.0],
+    ["M9", 100.08, 242.0], ["M9", 100.08, 250.0], ["M9", 100.08, 258.0], ["M9", 106.08, 242.0], ["M9", 106.08, 250.0], ["M9", 106.08, 258.0],
+    ["M9", 112.08, 242.0], ["M9", 112.08, 250.0], ["M9", 112.08, 258.0], ["M9", 4.08, 292.0], ["M9", 4.08, 300.0], ["M9", 4.08, 308.0],
+    ["M9", 10.08, 292.0], ["M9", 10.08, 300.0], ["M9", 10.08, 308.0], ["M9", 16.08, 292.0], ["M9", 16.08, 300.0], ["M9", 16.08, 308.0],
+    ["M9", 52.08, 292.0], ["M9", 52.08, 300.0], ["M9", 52.08, 308.0], ["M9", 58.08, 292.0], ["M9", 58.08, 300.0], ["M9", 58.08, 308.0],
+    ["M9", 64.08, 292.0], ["M9", 64.08, 300.0], ["M9", 64.08, 308.0], ["M9", 100.08, 292.0], ["M9", 100.08, 300.0], ["M9", 100.08, 308.0],
+    ["M9", 106.08, 292.0], ["M9", 106.08, 300.0], ["M9", 106.08, 308.0], ["M9", 112.08, 292.0], ["M9", 112.08, 300.0], ["M9", 112.08, 308.0],
+    ["M9", 4.08, 342.0], ["M9", 4.08, 350.0], ["M9", 4.08, 358.0], ["M9", 10.08, 342.0], ["M9", 10.08, 350.0], ["M9", 10.08, 358.0],
+    ["M9", 16.08, 342.0], ["M9", 16.08, 350.0], ["M9", 16.08, 358.0], ["M9", 52.08, 342.0], ["M9", 52.08, 350.0], ["M9", 52.08, 358.0],
+    ["M9", 58.08, 342.0], ["M9", 58.08, 350.0], ["M9", 58.08, 358.0], ["M9", 64.08, 342.0], ["M9", 64.08, 350.0], ["M9", 64.08, 358.0],
+    ["M9", 100.08, 342.0], ["M9", 100.08, 350.0], ["M9", 100.08, 358.0], ["M9", 106.08, 342.0], ["M9", 106.08, 350.0], ["M9", 106.08, 358.0],
+    ["M9", 112.08, 342.0], ["M9", 112.08, 350.0], ["M9", 112.08, 358.0], ["M9", 4.08, 392.0], ["M9", 4.08, 400.0], ["M9", 4.08, 408.0],
+    ["M9", 10.08, 392.0], ["M9", 10.08, 400.0], ["M9", 10.08, 408.0], ["M9", 16.08, 392.0], ["M9", 16.08, 400.0], ["M9", 16.08, 408.0],
+    ["M9", 52.08, 392.0], ["M9", 52.08, 400.0], ["M9", 52.08, 408.0], ["M9", 58.08, 392.0], ["M9", 58.08, 400.0], ["M9", 58.08, 408.0],
+    ["M9", 64.08, 392.0], ["M9", 64.08, 400.0], ["M9", 64.08, 408.0], ["M9", 100.08, 392.0], ["M9", 100.08, 400.0], ["M9", 100.08, 408.0],
+    ["M9", 106.08, 392.0], ["M9", 106.08, 400.0], ["M9", 106.08, 408.0], ["M9", 112.08, 392.0], ["M9", 112.08, 400.0], ["M9", 112.08, 408.0],
+    ["M9", 4.08, 442.0], ["M9", 4.08, 450.0], ["M9", 4.08, 458.0], ["M9", 10.08, 442.0], ["M9", 10.08, 450.0], ["M9", 10.08, 458.0],
+    ["M9", 16.08, 442.0], ["M9", 16.08, 450.0], ["M9", 16.08, 458.0], ["M9", 52.08, 442.0], ["M9", 52.08, 450.0], ["M9", 52.08, 458.0],
+    ["M9", 58.08, 442.0], ["M9", 58.08, 450.0], ["M9", 58.08, 458.0], ["M9", 64.08, 442.0], ["M9", 64.08, 450.0], ["M9", 64.08, 458.0],
+    ["M9", 100.08, 442.0], ["M9", 100.08, 450.0], ["M9", 100.08, 458.0], ["M9", 106.08, 442.0], ["M9", 106.08, 450.0], ["M9", 106.08, 458.0],
+    ["M9", 112.08, 442.0], ["M9", 112.08, 450.0], ["M9", 112.08, 458.0],
 ]
 
 # STRUCTURE

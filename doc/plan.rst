@@ -461,6 +461,10 @@ top's grid and straps. The macro power is taken as 0.4 mW per table and
 1.0 mW per FIFO or queue macro, which gives 9.6 mW of macros per partition
 and 8.0 mW in the top, to which the power run adds the logic. The top is fed
 from bumps on a 50 um pitch over the die, which are the analysis's sources.
+The bumps of both rails stand in the same three columns (about x = 10, 58 and
+106 um) with VDD and VSS rows alternating 25 um apart, so each rail keeps its
+50 um pitch in both directions. A checkerboard of the same pitch gave VSS only
+two columns on the 119 um die, and its drop was 2.9%.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -529,8 +533,8 @@ die (um)                            115.4 x 82.6   119.4 x 477.4
 worst setup slack at SS             +58.6 ps       +103.1 ps
 worst hold slack at FF              +10.0 ps       +10.8 ps
 SLVT fraction                       0%             0%
-static IR drop                      0.82%          first run 7.7%
+static IR drop                      0.82%          1.74%
 ==================================  =============  ==============
 
-The top's figures come from its first routed run, whose grid is still being
-closed (see the run table).
+The top's drop is from the run with the bump columns described under IR drop
+(see the run table); the first grid dropped 7.7%.

@@ -328,7 +328,11 @@ The model leaves out the following, to stay within five minutes:
 * the rate and the latency bound, which are measured by the top bench.
 
 While the model was written, each rule below was removed in turn and the
-counterexample that followed was kept. Each became a bench case.
+counterexample that followed was kept as a case for the benches. The runs
+that stress these situations are the partition bench's ``full``,
+``markers`` and ``contention`` and the top bench's ``crossings``, ``pauses``
+and ``latency``, and the transport asserts the pull rules. We have not mapped
+each counterexample to the run that reaches it and checked that it does.
 
 ==================================  =================================================
 rule removed                        counterexample
@@ -359,9 +363,10 @@ one queue per partition             with one common queue per output, stubs of a
 
 One more counterexample came from the deadlock check itself: its first form
 did not count the last trailer moving from the read stage to the skid, and
-reported a deadlock at the end of the run. The bench keeps the case as a run
-whose last crossing has no traffic behind it, so the trailer must leave
-without a later input.
+reported a deadlock at the end of the run. The matching case is a last
+crossing with no traffic behind it, whose trailer must leave without a later
+input. The latency run forms it, since its crossings are followed by idle
+inputs.
 
 Decisions that the model settled:
 

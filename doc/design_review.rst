@@ -122,8 +122,9 @@ changes to the architecture.
      - serious
      - Both edges of each reset pass two plain ``clk`` flops before any use,
        the divider included.
-     - top bench, reset_core, reset_config and reset_both runs at 8 cycles and
-       both phases against ``cfg_clk``; four-state reset run
+     - sign-off crossings check (the raw resets reach only the two-flop
+       chains); top bench, reset_core, reset_config and reset_both runs at 8
+       cycles and both phases against ``cfg_clk``; four-state reset run
    * - L2
      - Markers of the other partitions, pulled one word per output and cycle,
        delay a lone stub beyond 18 cycles.

@@ -43,7 +43,7 @@ PART := $(BUILD)/dtc_part
 PART_SDC := constraints/dtc_part.sdc
 PART_RTL := $(shell tclsh scripts/rtl_files.tcl dtc_part)
 PART_MACRO_LEFS := $(PLATFORM)/lef/fakeregfile_32x46.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
-dtc_part_ENV = LEVEL=dtc_part BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) TOP_LAYER=M6
+dtc_part_ENV = LEVEL=dtc_part BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) TOP_LAYER=M6 FLOORPLAN_SETTINGS_TCL=$(FLOORPLAN_SETTINGS)
 
 $(PART)/stamps/synth: FORCE
 	$(call content_stamp,$@,$(SYNTH_SCRIPT) $(PART_SDC) $(PART_RTL),$(SYNTH_RUN))
@@ -54,7 +54,7 @@ $(PART)/synth.v: $(PART)/stamps/synth
 dtc_part-synth: $(PART)/synth.v
 .PHONY: dtc_part-synth
 
-$(eval $(call layout_stage,dtc_part,floorplan,flow/floorplan_part.tcl,$(PART)/synth.v,$(PART_SDC)))
+$(eval $(call layout_stage,dtc_part,floorplan,flow/floorplan_part.tcl,$(PART)/synth.v,$(PART_SDC) $(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,dtc_part,grid,flow/grid_part.tcl,$(PART)/floorplan.odb,))
 $(eval $(call layout_stage,dtc_part,scan_swap,flow/scan_swap.tcl,$(PART)/grid.odb,))
 $(eval $(call layout_stage,dtc_part,place_global,flow/place_global.tcl,$(PART)/scan_swap.odb,$(PART_SDC)))
@@ -158,7 +158,7 @@ TOP_MACRO_LEFS := $(QUEUE_LEF) $(PART)/views/dtc_part.lef
 TOP_SYNC_STAGES := u_core_reset_sync.first_stage* u_config_reset_sync.first_stage*
 dtc_top_ENV = LEVEL=dtc_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 PART_LIB=$(PART)/views/dtc_part_SS.lib \
     PART_LEF=$(PART)/views/dtc_part.lef SYNC_FIRST_STAGES="$(TOP_SYNC_STAGES)" ROUTER_SETTINGS_TCL=$(ROUTER_SETTINGS) \
-    QUEUE_LEF=$(QUEUE_LEF)
+    QUEUE_LEF=$(QUEUE_LEF) FLOORPLAN_SETTINGS_TCL=$(FLOORPLAN_SETTINGS)
 
 $(TOP)/stamps/synth: FORCE $(PART)/views/dtc_part_SS.lib
 	$(call content_stamp,$@,$(SYNTH_SCRIPT) $(TOP_SDC) $(TOP_RTL) $(PART)/views/dtc_part_SS.lib,$(SYNTH_RUN))
@@ -176,7 +176,7 @@ $(QUEUE_LEF): $(PLATFORM)/lef/fakeregfile_128x64.lef flow/macro_lef.py
 	@mkdir -p $(dir $@)
 	python3 flow/macro_lef.py $< $@ 0.096
 
-$(eval $(call layout_stage,dtc_top,floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v,$(TOP_SDC) $(PART)/views/dtc_part.lef $(QUEUE_LEF)))
+$(eval $(call layout_stage,dtc_top,floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v,$(TOP_SDC) $(PART)/views/dtc_part.lef $(QUEUE_LEF) $(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,dtc_top,grid,flow/grid_top.tcl,$(TOP)/floorplan.odb,))
 $(eval $(call layout_stage,dtc_top,scan_swap,flow/scan_swap.tcl,$(TOP)/grid.odb,))
 $(eval $(call layout_stage,dtc_top,place_global,flow/place_global.tcl,$(TOP)/scan_swap.odb,$(TOP_SDC)))

@@ -44,7 +44,9 @@ puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+if {[info exists ::env(FLOORPLAN_SETTINGS_TCL)] && $::env(FLOORPLAN_SETTINGS_TCL) ne ""} {
+    source $::env(FLOORPLAN_SETTINGS_TCL)
+}
 
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]

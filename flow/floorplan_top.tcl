@@ -61,7 +61,9 @@ puts "floorplan: cells [format %.1f $cell_area] um2, queues [format %.1f $queue_
 # DIE AND ROWS
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+if {[info exists ::env(FLOORPLAN_SETTINGS_TCL)] && $::env(FLOORPLAN_SETTINGS_TCL) ne ""} {
+    source $::env(FLOORPLAN_SETTINGS_TCL)
+}
 
 set die [$block getDieArea]
 set die_left [expr {[$die xMin] / double($dbu)}]

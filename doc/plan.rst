@@ -535,8 +535,8 @@ utilization, placed before the      54.5%          --
 clock tree
 utilization, routed                 58.1%          --
 die (um)                            115.4 x 82.6   119.4 x 477.4
-worst setup slack at SS             +58.6 ps       +103.1 ps
-worst hold slack at FF              +10.0 ps       +10.8 ps
+worst setup slack at SS             +58.6 ps       +105.3 ps
+worst hold slack at FF              +10.0 ps       +10.7 ps
 SLVT fraction                       0%             0%
 static IR drop                      0.82%          1.74%
 ==================================  =============  ==============

@@ -14,14 +14,20 @@ T1     856d94c   dtc_top    detailed placement      +46.0     0         +22.3   
 P2     5cc58dd   dtc_part   GDS, full sign-off      +58.6     0         +10.0     0            0      2,934
 P3     ae7ec72   dtc_part   GDS, full sign-off      +58.6     0         +10.0     0            0      2,934
 T2     ae7ec72   dtc_top    GDS, full sign-off      +105.3    0         +10.7     0            0      4,863
+P4     fcea095   dtc_part   sign-off of P3 again    +58.6     0         +10.0     0            0      2,934
+T3     fcea095   dtc_top    sign-off of T2 again    +105.3    0         +10.7     0            0      4,863
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
   there is the synthesis estimate with ideal clocks.
 * P1 and T1: *First placement of both levels* (``placement.rst``).
-* P2, P3 and T2: *First sign-off of both levels* (``signoff_first.rst``), with
-  the report excerpts ``signoff_dtc_part.txt`` and ``signoff_dtc_top.txt``
-  and the figures in ``signoff.csv``.
+* P2, P3 and T2: *First sign-off of both levels* (``signoff_first.rst``).
+* P4 and T3: the same layouts signed off again at the last commit of the
+  records, with the bench that waits for the first reset and the top fed
+  from three bump columns per rail. The partition passes, and the top is open
+  on one ``tool:`` row alone. The report excerpts are
+  ``signoff_dtc_part.txt`` and ``signoff_dtc_top.txt``, and the figures are
+  in ``signoff.csv``.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -44,7 +44,12 @@ the partition's views of the same commit) passed 26 checks, with setup at
 * ``ir``. VSS drops 2.93% (20.5 mV) at ``u_part3`` against the top's 2%
   share, VDD 1.43%. The check lumps each partition's current (70.3 mW from
   its own run) at the middle of its M6 pin straps, and ``u_part3`` is the
-  farthest from the VSS bumps. It stays open.
+  farthest from the VSS bumps. The bumps were then placed in three columns
+  for each rail, with VDD and VSS rows alternating 25 um apart, which keeps
+  each rail's 50 um pitch; VSS then dropped 1.74% and VDD 1.43% (run T3).
 
 The bench's figures in this run were 5.95 stubs per cycle and a latency of 17
-cycles.
+cycles. Run T3, at commit ``fcea095`` on the same layouts, passed 28 checks
+and left only the ``tool:`` row open::
+
+    SIGNOFF OPEN dtc_top (not signed off): 28 passed; open: electrical

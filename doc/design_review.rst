@@ -114,7 +114,10 @@ changes to the architecture.
        wrong.
      - minor
      - Figures corrected in the plan. Output pins use M4 and M6 by turns.
-     - global route of the top; M7 use over P0 not yet reported (pending)
+     - routed top (run T3 layout): 851 signal nets cross the middle of
+       ``u_part0`` on M7, 47% of its 1,808 tracks
+       (``scripts/count_m7_crossings.py``); east-edge pins routed with no
+       router or DRC marker
    * - L1
      - An asynchronously asserted reset reaches synchronous logic and the
        divider's toggle flop, which can go metastable and cut a runt

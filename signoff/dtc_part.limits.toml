@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline: the frozen netlist, scan flops counted, and the macros at 52% utilization, with the core margin
+[[goal]]
+figure = "die_area_um2"
+min = 9300
+max = 9600

@@ -68,3 +68,9 @@ min = 5.2
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# outline: four partitions at 52% utilization beside a column of lane port buffers, channels of at most 12 um,
+# and the top region at its first density
+[[goal]]
+figure = "die_area_um2"
+max = 60500

@@ -441,3 +441,67 @@ Settings other than tables reset with ``cfg_rst_n``.
 
 ``reg_rdata`` holds the status of lane ``reg_rsel``, one cycle after
 ``reg_rsel`` is applied.
+
+Truncation revision
+-------------------
+
+The truncation revision is the base design above with one functional change
+inside ``dtc_part``: a lane sends at most 96 stubs of a crossing. The base
+routes every stub. Both revisions are delivered, and every rule of the base
+holds for the truncation revision except those given here. The top, the
+ports and the partition boundary are the same in both.
+
+Limit
+~~~~~
+
+The limit is taken from the lane's ``count`` (lane status bits 6:0), which
+counts every stub of the current crossing that has left the head queue, sent
+or discarded for an empty mask. In input order, the first 96 stubs of a lane's
+crossing are handled as in the base, and every later stub is never sent.
+
+* While ``count`` is 96 or more, a stub with a non-empty mask at the front of
+  the head queue is discarded in that cycle without arbitrating. It is
+  truncated. A stub with an empty mask is discarded and counted in
+  ``unmatched`` as in the base, also after the limit.
+* The 96th stub arbitrates as in the base. When one of its FIFOs is full, it
+  waits with ``count`` at 95 until it is granted, and only then does the limit
+  apply. A truncated stub leaves whatever the full flags and markers, so a
+  truncating lane drains at one stub per cycle.
+* A truncated stub is not a grant. It shows in no ``trace_grant`` bit, writes
+  no FIFO and does not move the pointer, and the other lanes arbitrate as if
+  the lane had no request.
+* ``count`` counts truncated stubs too and saturates at 127, so after a
+  crossing of 200 stubs ``last_count`` reads 127.
+* The lane's token still closes the crossing, with the other lanes' tokens
+  and a marker as in the base. ``count`` returns to zero with it, so the next
+  crossing is sent whole.
+* ``in_tready`` follows the base rule. A truncating lane leaves one item of
+  its head queue in every cycle, so its pipeline advances in every cycle
+  after the first.
+* A crossing of exactly 96 stubs that ends in a stub with ``in_tlast`` sends
+  all 96 stubs, and its token closes it as in the base.
+
+On the output lanes, a truncated stub is missing from the crossing. The
+trailer counts the stubs sent on the output, so it does not count truncated
+stubs. Crossing order, markers and ``bx_error`` are unchanged.
+
+Truncation flag
+~~~~~~~~~~~~~~~
+
+Bit 7 of the lane status, reserved in the base, is the sticky flag
+``truncated``:
+
+======== =========== ======================================================
+bits     name        meaning
+======== =========== ======================================================
+7        truncated   sticky: the lane has truncated a stub since the last
+                     core reset
+======== =========== ======================================================
+
+The flag is set at the end of the first cycle in which the lane truncates a
+stub. A crossing of 96 stubs or fewer leaves it clear, as does one whose
+stubs after the 96th all have empty masks. It is kept through later
+crossings and cleared only by ``rst_n``, in the same cycle as ``count``. A
+write of 1 to bit 7 changes nothing, because the register file passes only
+bit 24 of a status write to the partitions, and the top is not changed in
+this revision.

@@ -59,7 +59,9 @@
       "+test=unmatched",
       "+test=resets",
       "+test=enables",
-      "+test=long"
+      "+test=long",
+      "+test=truncate",
+      "+test=truncate_full"
     ]
   },
   "spec": "doc/plan.rst",

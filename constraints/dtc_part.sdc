@@ -45,10 +45,9 @@ if {$mode eq "shift"} {
     set lane_budget [expr {0.4 * $period}]
 }
 set_input_delay {*}$outside -max $lane_budget $lane_inputs
-# The lane inputs face the top's pins with no buffer between them, so the top cannot pad their hold. Their hold is
-# padded here for data 30 ps ahead of the mean clock, because the top's tree reaches the partitions up to 25 ps late
-# at the fast corner.
-set_input_delay {*}$outside -min -30 $lane_inputs
+# The top's tree can reach the partitions up to 25 ps after its mean arrival at the fast corner, and the top's port
+# buffer delays the lane data by at least 5 ps there, so hold is padded here for data 20 ps ahead of the mean clock.
+set_input_delay {*}$outside -min -20 $lane_inputs
 set_output_delay {*}$outside -max $lane_budget $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 

@@ -32,11 +32,16 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization 0.52
-set aspect [expr {88.0 / 124.0}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set row_height 0.270
 set site_width 0.054
-set rows [expr {int(round(sqrt($core_area * $aspect) / $row_height))}]
+
+# The core is as tall as four table bands, each a table with room for one keep-out beside the next, and its width
+# follows from the area.
+set table_master [[ord::get_db] findMaster fakeregfile_32x46]
+set table_height [expr {[$table_master getHeight] / double($dbu)}]
+set band_height [expr {$table_height + 2.4}]
+set rows [expr {int(ceil(4 * $band_height / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core $sites sites x $rows rows"
 

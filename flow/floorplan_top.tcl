@@ -45,15 +45,16 @@ set part_height [expr {[$part_master getHeight] / double($dbu)}]
 set row_height 0.270
 set site_width 0.054
 set margin 1.08
-set west_inset 2.016
+set west_gap 8.064
+set east_inset 2.016
 set channel 10.8
 set utilization 0.52
-set die_width [expr {$part_width + 2 * $west_inset}]
+set die_width [expr {$west_gap + $part_width + $east_inset}]
 set sites [expr {int(floor(($die_width - 2 * $margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set top_height [expr {($cell_area + $queue_area) / $utilization / $core_width}]
 set top_height [expr {ceil($top_height / 2.16) * 2.16}]
-set strip_height [expr {4 * ($part_height + $channel) + $west_inset}]
+set strip_height [expr {4 * ($part_height + $channel) + $east_inset}]
 set rows [expr {int(ceil(($top_height + $strip_height) / $row_height))}]
 puts "floorplan: cells [format %.1f $cell_area] um2, queues [format %.1f $queue_area] um2,\
     top region [format %.1f $top_height] um, core $sites sites x $rows rows"
@@ -75,7 +76,7 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
 # PARTITIONS
-# P0 to P3 stand in a strip under the top region, all in R0, each west edge 2 um inside the die edge, with channels
+# P0 to P3 stand in a strip under the top region, all in R0, east of the column of lane port buffers, with channels
 # of 10.8 um between them. Their corners stay on the 0.048 um pitch of M4 and M5, so that the pins of both levels
 # share tracks.
 set region_bottom [expr {$core_top - $top_height}]
@@ -83,7 +84,7 @@ foreach inst $partitions {
     regexp {u_part(\d)} [$inst getName] -> index
     set top_edge [expr {$region_bottom - $channel - $index * ($part_height + $channel)}]
     set y [expr {round(($top_edge - $part_height) / 0.048) * 0.048}]
-    place_macro -macro_name [$inst getName] -location [list [expr {$die_left + $west_inset}] $y] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list [expr {$die_left + $west_gap}] $y] -orientation R0
 }
 
 # OUTPUT QUEUES
@@ -131,7 +132,7 @@ foreach gap $gaps {
 }
 
 # PINS
-# Each input lane pin faces its partition's pin across the 2 um inset. The output lanes take M4 and M6 by turns on the
+# Each input lane pin faces its partition's pin across the column of port buffers. The output lanes take M4 and M6 by turns on the
 # east edge of the top region. Clock, resets, AXI4-Lite and test pins stand on the north edge.
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -144,6 +145,97 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+
+# LANE PORT BUFFERS
+# Every lane port gets a buffer of the top in the column between the west edge and the partitions, in the row of its
+# pin. Four slots 1.2 um apart take the pins of one row and its neighbours, so that their vias stack apart.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffer_width [$buffer_master getWidth]
+set occupied {}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set slot_pitch [expr {int(1.2 * $dbu)}]
+set column_left [expr {[$core xMin] + int(0.5 * $dbu)}]
+set index 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![string match in_* $port]} continue
+    set port_net [$bterm getNet]
+    set partition_pin {}
+    foreach iterm [$port_net getITerms] {
+        if {[[$iterm getInst] getMaster] eq $part_master} {
+            set partition_pin $iterm
+        }
+    }
+    set suffix [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block $buffer_master lane_buffer_$suffix]
+    set inner_net [odb::dbNet_create $block lane_$suffix]
+    $partition_pin disconnect
+    $partition_pin connect $inner_net
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm Y] connect $port_net
+    } else {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $inner_net
+    }
+
+    set pin_box [$partition_pin getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] <= $pin_y && $pin_y < [$row_box yMax] && [$row_box xMin] < $column_left + $slot_pitch} break
+    }
+    if {!([$row_box yMin] <= $pin_y && $pin_y < [$row_box yMax])} {
+        error "no row west of the partitions holds the pin of $port"
+    }
+    set site [[$row getSite] getWidth]
+    set x [expr {$column_left + ($index % 4) * $slot_pitch}]
+    set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site - 1) / $site) * $site}]
+    set taken [expr {[dict exists $occupied [$row_box yMin]] ? [dict get $occupied [$row_box yMin]] : {}}]
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span left right
+        if {$x < $right && $x + $buffer_width > $left} {
+            set x [expr {[$row_box xMin] + (($right - [$row_box xMin] + $site - 1) / $site) * $site}]
+        }
+    }
+    if {$x + $buffer_width > [$row_box xMax]} {
+        error "no free site for the buffer of $port in row [$row getName]"
+    }
+    dict lappend occupied [$row_box yMin] [list $x [expr {$x + $buffer_width}]]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [$row_box yMin]
+    $buffer setPlacementStatus FIRM
+    incr index
+}
+puts "lane port buffers: $index"
+
+# Repeaters of the nets between the partitions and the top region would take the free sites of the column and pull
+# those nets into it, about 1,800 beside u_part0. Hard blockages over every free span of the column's rows keep later
+# cells out of it, and leave the placed buffers and taps outside any blockage.
+set column_right [expr {[$die xMin] + int(($west_gap - $halo) * $dbu)}]
+set column_top [expr {int($region_bottom * $dbu)}]
+set blockages 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= $column_right || [$row_box yMax] > $column_top} continue
+    set x [$row_box xMin]
+    set right [expr {min([$row_box xMax], $column_right)}]
+    set taken [expr {[dict exists $occupied [$row_box yMin]] ? [dict get $occupied [$row_box yMin]] : {}}]
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list $right $right]]] {
+        lassign $span left span_right
+        set left [expr {min($left, $right)}]
+        if {$left > $x} {
+            odb::dbBlockage_create $block $x [$row_box yMin] $left [$row_box yMax]
+            incr blockages
+        }
+        set x [expr {max($x, $span_right)}]
+    }
+}
+puts "column blockages: $blockages"
 
 set names {}
 for {set output 0} {$output < 8} {incr output} {

@@ -171,7 +171,8 @@ if {$level eq "dtc_part"} {
 }
 
 # PARTITION STRIP
-# At the top the partitions stand in R0, 2 um inside the west edge, with channels of at most 12 um between them.
+# At the top the partitions stand in R0, 8 um inside the west edge beyond the column of lane port buffers, with
+# channels of at most 12 um between them.
 if {$level eq "dtc_top"} {
     set strip {}
     foreach inst [$block getInsts] {
@@ -181,7 +182,7 @@ if {$level eq "dtc_top"} {
             fail "partition [$inst getName] is turned [$inst getOrient]"
         }
         set inset [microns [expr {[$box xMin] - [$die xMin]}]]
-        if {$inset < 1.9 || $inset > 2.1} {
+        if {$inset < 7.9 || $inset > 8.2} {
             fail "partition [$inst getName] stands [format %.2f $inset] um inside the west edge"
         }
         lappend strip [list [$box yMin] [$box yMax] [$inst getName]]
@@ -195,6 +196,43 @@ if {$level eq "dtc_top"} {
     }
     if {[llength $strip] != 4} {
         fail "the top holds [llength $strip] partitions"
+    }
+
+    # Every lane port meets one buffer of the top in the column, and that buffer meets only a partition pin.
+    set column_right [expr {[$die xMin] + int(7.9 * $dbu)}]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match in_* $name]} continue
+        set loads {}
+        if {[$bterm getNet] ne "NULL"} {
+            set loads [[$bterm getNet] getITerms]
+        }
+        set buffer {}
+        if {[llength $loads] == 1} {
+            set inst [[lindex $loads 0] getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set buffer $inst
+            }
+        }
+        if {$buffer eq ""} {
+            fail "lane port $name meets no single buffer of the top"
+            continue
+        }
+        set box [$buffer getBBox]
+        if {[$box xMin] < [$die xMin] || [$box xMax] > $column_right} {
+            fail "the buffer of lane port $name stands outside the column west of the partitions"
+        }
+        set pin [expr {[$bterm getIoType] eq "OUTPUT" ? "A" : "Y"}]
+        set inner [[$buffer findITerm $pin] getNet]
+        set far {}
+        foreach iterm [$inner getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                lappend far [[[$iterm getInst] getMaster] getName]
+            }
+        }
+        if {[lsort -unique $far] ne "dtc_part"} {
+            fail "the buffer of lane port $name meets [join $far {, }] and not one partition pin"
+        }
     }
 }
 

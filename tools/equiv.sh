@@ -26,8 +26,17 @@ lib_flags=""
 for lib in $libs; do
     lib_flags="$lib_flags --lib $lib"
 done
-gatesyn ref --top "$top" $lib_flags --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
+# Once the chains are stitched (EQUIV_SCAN=stitched), scan_out carries the chains, while the RTL ties it low: the
+# port is taken off the reference and off the copy of the netlist, where it becomes a wire.
+remove_flags=""
+if [ "${EQUIV_SCAN:-}" = stitched ]; then
+    remove_flags="--remove-port scan_out"
+fi
+gatesyn ref --top "$top" $lib_flags $remove_flags --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 cp "$netlist" "$work/in/net.v"
+if [ "${EQUIV_SCAN:-}" = stitched ]; then
+    perl -0pi -e 's/\bscan_out,\s*//; s/,\s*scan_out\s*\)/)/; s/\boutput(\s+\[\d+:\d+\])?\s+scan_out;/wire$1 scan_out;/' "$work/in/net.v"
+fi
 # A netlist from the layout has scan flops whose SI pins stay open until the chains are stitched. The proof holds
 # scan_en low, and the open pins of the copy are tied low, because eqcheck refuses an open pin in the compared logic.
 if [ -n "${EQUIV_SCAN:-}" ]; then

@@ -262,3 +262,4 @@ signoff:
 # OWN CHECKS
 include scripts/checks.mk
 include eco/eco.mk
+include eco/eco_layout.mk

@@ -34,3 +34,21 @@ eco-edit: $(ECO_SRC)/applied
 
 eco-refresh:
 	bash eco/refresh.sh $(ECO_EDIT)
+
+# FUNCTION CHECKS OF THE REVISION
+# Specification, benches, coverage and mutants of both levels on the patched sources. Both levels run, and the target
+# fails if either fails.
+eco-function: eco-src
+	@status=0; \
+	signoff run signoff/dtc_part_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function_part_eco || status=1; \
+	signoff run signoff/dtc_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function_top_eco || status=1; \
+	exit $$status
+.PHONY: eco-function
+
+# The benches of both levels alone, as CI runs them.
+eco-bench: eco-src
+	@status=0; \
+	signoff run signoff/dtc_part_eco.toml --only lock,design,bench --out $(BUILD)/bench_part_eco || status=1; \
+	signoff run signoff/dtc_top_eco.toml --only lock,design,bench --out $(BUILD)/bench_top_eco || status=1; \
+	exit $$status
+.PHONY: eco-bench

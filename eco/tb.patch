@@ -303,7 +303,7 @@
      finish_run();
 --- a/tb/dtc_tb.sv
 +++ b/tb/dtc_tb.sv
-@@ -1196,6 +1196,92 @@
+@@ -1196,6 +1196,97 @@
      end
    endtask
  
@@ -330,8 +330,8 @@
 +  endtask
 +
 +  // A lane truncates a crossing of 200 stubs and keeps its flag, partition 0 sends crossings of 95, 96
-+  // and 97 stubs, every lane of partition 1 truncates in one crossing under output pauses, and a core
-+  // reset comes while a lane of partition 3 discards.
++  // and 97 stubs, every lane of partition 1 and then every lane of the block truncates in one crossing
++  // under output pauses, and a core reset comes while a lane of partition 3 discards.
 +  task automatic test_truncate();
 +    int round;
 +    configure(LAYOUT_STRIPS, 16'hFFFF);
@@ -370,6 +370,11 @@
 +    end
 +    drain();
 +    expect_flags(16'hFFFF, 16'h02F4);
++    for (int lane = 0; lane < LANES; lane++)
++      queue_lane(lane, int'($urandom_range(120, 97)), 1'b1);
++    traffic.next_bx++;
++    drain();
++    expect_flags(16'hFFFF, 16'hFFFF);
 +
 +    // core reset while lane 12 discards
 +    ready_percent = 80;
@@ -396,7 +401,7 @@
    // MAIN
    initial begin
      model = new(PHI_BITS);
-@@ -1311,6 +1397,7 @@
+@@ -1311,6 +1402,7 @@
        "reset_core": test_reset_core();
        "reset_config": test_reset_config();
        "reset_both": test_reset_both();

@@ -210,6 +210,12 @@ $(TOP)/final.png: $(TOP)/final.odb flow/image.tcl
 
 dtc_top: dtc_top-report dtc_top-image
 
+# Worst setup slack of u_part3's push, pop and return paths on the routed top.
+dtc_top-transport: $(TOP)/final.odb flow/report_transport.tcl
+	$(dtc_top_ENV) $(PNR_RUN) flow/report_transport.tcl > $(TOP)/transport.log 2>&1 || { tail -20 $(TOP)/transport.log; exit 1; }
+	@cat $(TOP)/reports/final_transport.txt
+.PHONY: dtc_top-transport
+
 # The partitions' cells come from the partition's own GDS.
 $(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds flow/gds.py
 	GDS_DEF=$(TOP)/final.def GDS_OUT=$@ GDS_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" GDS_CELLS="$(CELL_GDS) $(PART)/final.gds" \

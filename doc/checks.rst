@@ -35,8 +35,6 @@ target                     passes when
                            on the stage's netlist
 ``check-scan-paths``       every path through a partition's ``scan_out`` ends on a scan
                            input, and every scan enable follows ``scan_en``
-``check-lane-ports``       every lane port of the top meets only its partition's lane
-                           pin, and the partition buffers that pin
 =========================  ===========================================================
 
 Each target has a ``-fails`` twin, also in ``OWN_CHECKS``, that runs the check on a bad
@@ -53,20 +51,6 @@ The testbench holds ``test_mode`` and ``scan_en`` high, runs ``clk`` at 100 MHz 
 drives each chain with its own random pattern, so that a chain that picked up another's
 tail fails too. It reads ``scan_out`` just before each rising edge and compares 64 bits
 of every chain.
-
-Lane ports
-----------
-
-The top's 1,072 lane ports (``in_tdata``, ``in_tvalid``, ``in_tlast`` and
-``in_tready``) are wired straight to the same pins of their partitions, which stand
-2 um inside the die's west edge, because buffers in the channels overflowed the west
-edge at global route. Each partition buffers those pins itself. The top's sign-off
-reads a partition as one Liberty cell and counts its pin as logic, so the check traces
-both layouts: at the top, each lane port must meet exactly one pin, the lane pin of its
-own partition, no more than 5 um away; in the partition, each lane input that is read
-must meet one buffer alone, and ``in_tready`` must be driven by a buffer that drives
-nothing else. Lane inputs that no logic reads (bits 29 to 0 of each beat) are counted
-and pass.
 
 Scan paths
 ----------

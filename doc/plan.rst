@@ -387,44 +387,57 @@ Decisions that the model settled:
 Floorplan
 ---------
 
-The die is a strip of about 3.5:1, long side north to south, between the
-link receive column on the west and the transmit column on the east. From
-north to south it holds the top region and ``u_part0`` to ``u_part3``, all
-in R0, with each partition's west edge 2 um inside the die edge and its north
-edge facing the top. ``u_part3`` lies three quarters of the strip from the
-outputs.
+The die is a strip of 3.5:1, long side north to south, between the link
+receive column on the west and the transmit column on the east. From north to
+south it holds the top region and ``u_part0`` to ``u_part3``, all in R0, with
+each partition's north edge facing the top. A column of lane port buffers runs
+down the west edge beside the partitions. ``u_part3`` lies three quarters of
+the strip from the outputs.
 
 Outline
 ~~~~~~~
 
-The planned cell area is an estimate until the first synthesis. The
-partition utilization is fixed at 52% and counts the macros.
+The specification's outline goals are a partition die of 9,300 to 9,600 um2
+and a top die of at most 60,500 um2. Both follow from the frozen netlist.
+Flops are counted at the area of their scan twins, and the utilization of 52%
+counts the macros.
 
 ==================  ===============  ==============  ==============================
                     partition        top region      source
 ==================  ===============  ==============  ==============================
-cells               3,400 um2        1,800 um2       estimate; first synthesis:
-                                                     2,063 um2 and 14,951 cells
-                                                     (partition), 22,720 cells
-                                                     (top)
+cells               2,469 um2        3,999 um2       synthesized netlist, scan
+                                                     twins counted
 macros              2,281 um2        2,247 um2       4 x 32x46 + 8 x 64x64, and
                                                      8 x 128x64
-area at 52%         10,925 um2       7,783 um2       (cells + macros) / 0.52
-outline             124 x 88 um      124 x 63 um     width set by the strip
+area at 52%         9,134 um2        12,015 um2      (cells + macros) / 0.52
+core                118.8 x 77.0 um  128.8 x 95.0    see below
+die                 120.9 x 79.1 um  --              core and a 1.08 um margin
 ==================  ===============  ==============  ==============================
 
-With four channels of 8 to 12 um the die is about 128 um wide and 447 to
-463 um tall (63 + 4 x 88 + 4 channels), a ratio of about 3.5:1. The first
-floorplan, sized from the synthesized cells with every flop counted as its
-scan twin, gave a partition of 115.4 x 82.6 um and a die of 119.4 x 477.4 um
-(4.0:1) with a top region 99.4 um tall and channels of 10.8 um. The top
-region is taller than planned because the top logic came to 22,720 cells
-against the 14,000 estimated.
+The partition's height comes from its west side. Each lane's band holds its
+module table (16.8 um tall) and 2.4 um beside the next table for the 2 um
+keep-out and row rounding, so four bands need 76.8 um, or 285 rows (77.0 um).
+The FIFO cluster (two rows of 28.0 um and a 4 um row gap) fits in that height
+with 8.5 um above and below it for the write stages and the return path to
+the north pins. The width then follows from the area: 118.8 um of core, of
+which the table column takes 11 um, the cluster and its east inset 65.4 um,
+and the lane datapath the 42 um between them. The partition die is 9,565 um2.
+The first floorplan (115.4 x 82.6 um, 9,561 um2) fixed the height from an
+aspect ratio of 88:124 instead, which left 3.3 um between tables and a
+narrower datapath.
+
+The top's width is the partition's plus 8.06 um for the port buffer column
+and 2.0 um east of the partitions, 131.0 um. The top region is sized for the
+top's own cells and queues at 52% over the core's width (93.3 um, rounded up
+to 95.0 um on the 2.16 um grid of the power straps). Four partitions with
+channels of 10.8 um take 361.7 um, so the die is 131.0 x 459.0 um, 60,106 um2
+and 3.50:1. The specification's 60,500 um2 is this sum with the top region at
+its first density.
 
 * Inside a partition, stubs flow west to east. Each lane's table sits by its
   input slice near the west edge. Macro pins stay on the left edge in every
   legal orientation, so the eight FIFOs stand in two rows of four (about
-  58 x 58 um), each pair facing across a pin channel that holds the write
+  61 x 60 um), each pair facing across a pin channel that holds the write
   stages and full flags, with the allocator at the centre of the cluster. The
   return buses leave the north edge above the cluster.
 * The top region holds the eight queues in one row of facing pairs, the
@@ -432,6 +445,13 @@ against the 14,000 estimated.
   file and clock root under the north pins.
 * Channels between the partitions are at most 12 um wide and hold the
   repeaters of the signals that cross the partitions on M7.
+* Every lane port has a buffer of the top (``lane_buffer_*``, BUFx2) in the
+  column between the west edge and its partition, in the row of the
+  partition's pin, so the ports are isolated from the partitions by the top's
+  own cells. Four slots 1.2 um apart spread the vias of neighbouring pins.
+  Hard blockages cover every other site of the column. Without them, the
+  repeaters of the transport nets were legalized into the column and global
+  route found 1,840 nets crossing the column beside ``u_part0``.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -439,10 +459,10 @@ Pins and layers
 ===================================  ========  =======================================
 group                                edge      layers
 ===================================  ========  =======================================
-input lanes                          west      M4, each partition beside its own pins
+input lanes                          west      M4, each in the row of its partition pin
 output lanes (536 pins)              east      M4 and M6 by turns
-clock, resets, AXI4-Lite, test       north     M4
-partition transport, register bus,   north of  M4 at the partition, M7 across the
+clock, resets, AXI4-Lite, test       north     M5
+partition transport, register bus,   north of  M5 at the partition, M7 across the
 scan, resets                         each      partitions to the top
                                      part
 ===================================  ========  =======================================
@@ -454,8 +474,12 @@ Over ``u_part0`` M7 carries the signals of ``u_part1`` to ``u_part3``: each
 partition has 280 transport signals (``xfer_push``, ``xfer_mark``,
 ``xfer_pop``, ``xfer_data``), 91 register bus signals, 17 scan signals, 4 grant
 trace bits, 2 resets and the clock, about 395 in all. Three partitions make
-about 1,185 signals against 1,937 M7 tracks across 124 um at the 64 nm pitch,
-61% before the supply straps. Global route reports the real use.
+about 1,185 signals against 1,889 M7 tracks across the partition's 120.9 um at
+the 64 nm pitch, 63% before the supply straps. The router takes many of them
+through the channels and the top region instead: on the routed top, 715
+signal nets cross the middle of ``u_part0`` on M7, 38% of its tracks, against
+851 (47%) on the first outline (``scripts/count_m7_crossings.py``, runs T2
+and T4).
 
 IR drop
 ~~~~~~~
@@ -495,7 +519,13 @@ logic and wire per cycle           about 997
 =================================  =========  ====================================
 
 * Input lanes: 470 ps outside leaves about 670 ps from the pin to the first
-  register, which sits within a few um of its pin.
+  register. The top's port buffer and its wires take 35 ps at SS (run T4, the
+  worst of the 1,072 lanes), so the partition budgets 520 ps outside its lane
+  inputs and outputs, 15 ps above what it gets. For hold, the partition pads
+  its lane inputs for data 20 ps ahead of its mean clock: the top's tree may
+  reach a partition up to 25 ps after its mean arrival at FF, and the port
+  buffer delays the data by at least 5 ps there. The first layout had no
+  port buffer and padded for 30 ps.
 * Output lanes: each output is driven from its skid register with 470 ps
   outside.
 * AXI4-Lite: 1,290 ps outside of the 2,352 ps ``cfg_clk_out`` period.

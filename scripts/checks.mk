@@ -8,7 +8,7 @@ CHECKS := $(BUILD)/checks
 KIT_LIB_DIR := $(PLATFORM)/lib/NLDM
 
 # Every check is listed with its -fails twin, which passes only when the check refuses its bad input.
-OWN_CHECK_NAMES := scan-flush reset-known flat-timing figures clock-tree grant-trace scan-paths lane-ports
+OWN_CHECK_NAMES := scan-flush reset-known flat-timing figures clock-tree grant-trace scan-paths
 OWN_CHECKS := $(foreach name,$(OWN_CHECK_NAMES),check-$(name) check-$(name)-fails)
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -232,27 +232,3 @@ check-scan-paths-fails:
 	! LEVEL=dtc_top SCAN_DEF=$(SCAN_PATHS_FAILS)/missing.def MACRO_LEFS="$(dtc_top_MACRO_LEFS)" $(SCAN_PATHS) \
 	    > $(SCAN_PATHS_FAILS)/missing.log 2>&1
 	grep "^SCAN PATHS FAIL: no layout" $(SCAN_PATHS_FAILS)/missing.log
-
-# LANE PORTS
-# The top's lane ports meet their partitions' lane pins 2 um away, and each partition buffers those pins itself. The
-# check traces both levels, because the top's sign-off reads the partition as one cell and sees no buffer there.
-LANE_REACH_UM := 5
-LANE_PORTS = $(CHECK_PNR_RUN) scripts/check_lane_ports.tcl
-LANE_PORTS_FAILS := $(CHECKS)/lane_ports_fails
-
-check-lane-ports: $(CHECK_LEVELS:%=check-lane-ports/%)
-
-check-lane-ports/%: FORCE
-	LEVEL=$* LANE_DEF=$($*_DEF) LANE_REACH_UM=$(LANE_REACH_UM) MACRO_LEFS="$($*_MACRO_LEFS)" $(LANE_PORTS)
-
-# The bad layouts are the top's with in_tdata[0] wired to u_part1, and the partition's with in_tdata[40] also on an
-# AND gate.
-check-lane-ports-fails:
-	@mkdir -p $(LANE_PORTS_FAILS)
-	python3 tests/cases/bad_lane_ports.py $(dtc_top_DEF) $(LANE_PORTS_FAILS)/top.def $(dtc_part_DEF) $(LANE_PORTS_FAILS)/part.def
-	! LEVEL=dtc_top LANE_DEF=$(LANE_PORTS_FAILS)/top.def LANE_REACH_UM=$(LANE_REACH_UM) MACRO_LEFS="$(dtc_top_MACRO_LEFS)" \
-	    $(LANE_PORTS) > $(LANE_PORTS_FAILS)/top.log 2>&1
-	grep "^LANE PORTS FAIL: in_tdata\[0\]" $(LANE_PORTS_FAILS)/top.log
-	! LEVEL=dtc_part LANE_DEF=$(LANE_PORTS_FAILS)/part.def LANE_REACH_UM=$(LANE_REACH_UM) MACRO_LEFS="$(dtc_part_MACRO_LEFS)" \
-	    $(LANE_PORTS) > $(LANE_PORTS_FAILS)/part.log 2>&1
-	grep "^LANE PORTS FAIL: in_tdata\[40\]" $(LANE_PORTS_FAILS)/part.log

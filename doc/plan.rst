@@ -490,10 +490,12 @@ top's grid and straps. The macro power is taken as 0.4 mW per table and
 1.0 mW per FIFO or queue macro, which gives 9.6 mW of macros per partition
 and 8.0 mW in the top, to which the power run adds the logic. The top is fed
 from bumps on a 50 um pitch over the die, which are the analysis's sources.
-The bumps of both rails stand in the same three columns (about x = 10, 58 and
-106 um) with VDD and VSS rows alternating 25 um apart, so each rail keeps its
-50 um pitch in both directions. A checkerboard of the same pitch gave VSS only
-two columns on the 119 um die, and its drop was 2.9%.
+The bumps of both rails stand in the same three columns, 50 um apart about
+the die's centre line (x = 15.5, 65.5 and 115.5 um on the 131 um die), with
+VDD and VSS rows alternating 25 um apart, so each rail keeps its 50 um pitch
+in both directions. A checkerboard of the same pitch gave VSS only two columns
+on the first 119 um die, and its drop was 2.9%. ``scripts/bump_sources.py``
+writes the sign-off configuration's sources from the routed top.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

@@ -99,14 +99,18 @@ check-reset-known-fails:
 
 # FLAT TIMING
 # The top's netlist with the partition's linked into all four instances, each level's parasitics and the top's
-# SDC, one session for each mode and corner. Placed levels have no clock tree, so their clocks stay ideal.
+# SDC, one session for each mode and corner. Placed levels have no clock tree, so their clocks stay ideal and the
+# run is a dry run that prints its figures without judging them.
 FLAT_CLOCKS = $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
+FLAT_JUDGE = $(if $(filter place,$(CHECK_STAGE)),0,1)
 FLAT_ENV = FLAT_WORK=$(CHECKS)/flat_timing_$(CHECK_STAGE) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TOP_NETLIST=$(dtc_top_NETLIST) \
     FLAT_PART_NETLIST=$(dtc_part_NETLIST) FLAT_TOP_SPEF_SS=$(dtc_top_SPEF_SS) FLAT_TOP_SPEF_FF=$(dtc_top_SPEF_FF) \
     FLAT_PART_SPEF_SS=$(dtc_part_SPEF_SS) FLAT_PART_SPEF_FF=$(dtc_part_SPEF_FF)
 FLAT_SDC ?= $(TOP_SDC)
-FLAT_DRY_RUN := flat timing: dry run on the placed levels with estimated parasitics and ideal clocks
+FLAT_DRY_RUN := flat timing: dry run on the placed levels with estimated parasitics and ideal clocks, nothing is judged
+FLAT_RUN = $(CHECK_PNR_RUN) scripts/flat_timing.tcl
 
+# A session must end with both slack figures, or it did not run to the end.
 check-flat-timing: $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
 	@mkdir -p $(CHECKS)/flat_timing_$(CHECK_STAGE)
 	@$(if $(filter place,$(CHECK_STAGE)),echo "$(FLAT_DRY_RUN)")
@@ -114,9 +118,11 @@ check-flat-timing: $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
 	for mode in func shift; do \
 	    for corner in SS FF; do \
 	        log=$(CHECKS)/flat_timing_$(CHECK_STAGE)/$${mode}_$$corner.log; \
-	        MODE=$$mode CORNER=$$corner FLAT_SDC=$(FLAT_SDC) $(FLAT_ENV) $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 \
+	        MODE=$$mode CORNER=$$corner FLAT_SDC=$(FLAT_SDC) FLAT_JUDGE=$(FLAT_JUDGE) $(FLAT_ENV) $(FLAT_RUN) > $$log 2>&1 \
 	            || status=1; \
-	        grep "^FLAT" $$log || { echo "FLAT FAIL: $$mode $$corner gave no slack, see $$log"; status=1; }; \
+	        grep -E "^(FLAT|FIGURE) " $$log; \
+	        [ "$$(grep -cE "^FIGURE flat $${mode}_$${corner}_(setup|hold)_slack " $$log)" = 2 ] \
+	            || { echo "FLAT FAIL: $$mode $$corner gave no slack, see $$log"; status=1; }; \
 	    done; \
 	done; \
 	exit $$status
@@ -125,10 +131,10 @@ check-flat-timing: $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
 check-flat-timing-fails: $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
 	@mkdir -p $(CHECKS)/flat_timing_fails
 	sed -f tests/cases/tight_period.sed $(TOP_SDC) > $(CHECKS)/flat_timing_fails/tight_period.sdc
-	! MODE=func CORNER=SS FLAT_SDC=$(CHECKS)/flat_timing_fails/tight_period.sdc $(FLAT_ENV) \
+	! MODE=func CORNER=SS FLAT_JUDGE=1 FLAT_SDC=$(CHECKS)/flat_timing_fails/tight_period.sdc $(FLAT_ENV) \
 	    FLAT_WORK=$(CHECKS)/flat_timing_fails $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/tight_period.log 2>&1
 	grep "^FLAT" $(CHECKS)/flat_timing_fails/tight_period.log
-	! MODE=func CORNER=SS FLAT_SDC=$(TOP_SDC) $(FLAT_ENV) FLAT_PART_SPEF_SS=$(CHECKS)/flat_timing_fails/missing.spef \
+	! MODE=func CORNER=SS FLAT_JUDGE=1 FLAT_SDC=$(TOP_SDC) $(FLAT_ENV) FLAT_PART_SPEF_SS=$(CHECKS)/flat_timing_fails/missing.spef \
 	    FLAT_WORK=$(CHECKS)/flat_timing_fails $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/missing.log 2>&1
 	grep "^FLAT" $(CHECKS)/flat_timing_fails/missing.log
 

@@ -108,6 +108,7 @@ FLAT_ENV = FLAT_WORK=$(CHECKS)/flat_timing_$(CHECK_STAGE) FLAT_CLOCKS=$(FLAT_CLO
     FLAT_PART_SPEF_SS=$(dtc_part_SPEF_SS) FLAT_PART_SPEF_FF=$(dtc_part_SPEF_FF)
 FLAT_SDC ?= $(TOP_SDC)
 FLAT_DRY_RUN := flat timing: dry run on the placed levels with estimated parasitics and ideal clocks, nothing is judged
+FLAT_FAILS := $(CHECKS)/flat_timing_fails
 FLAT_RUN = $(CHECK_PNR_RUN) scripts/flat_timing.tcl
 
 # A session must end with both slack figures, or it did not run to the end.
@@ -127,16 +128,24 @@ check-flat-timing: $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
 	done; \
 	exit $$status
 
-# The bad inputs are the top's SDC with the clock period cut to 600 ps, and a missing partition SPEF.
+# The bad inputs are a missing partition SPEF, the top's SDC with the clock period cut to 600 ps, the partition's
+# SPEF without the nets that reach its ports, and the top's netlist with the net on u_part0/clk renamed. Each is
+# judged as on the routed levels.
+FLAT_FAILS_ENV = MODE=func CORNER=SS FLAT_JUDGE=1 $(FLAT_ENV) FLAT_WORK=$(FLAT_FAILS) FLAT_SDC=$(TOP_SDC)
+
 check-flat-timing-fails: $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
-	@mkdir -p $(CHECKS)/flat_timing_fails
-	sed -f tests/cases/tight_period.sed $(TOP_SDC) > $(CHECKS)/flat_timing_fails/tight_period.sdc
-	! MODE=func CORNER=SS FLAT_JUDGE=1 FLAT_SDC=$(CHECKS)/flat_timing_fails/tight_period.sdc $(FLAT_ENV) \
-	    FLAT_WORK=$(CHECKS)/flat_timing_fails $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/tight_period.log 2>&1
-	grep "^FLAT" $(CHECKS)/flat_timing_fails/tight_period.log
-	! MODE=func CORNER=SS FLAT_JUDGE=1 FLAT_SDC=$(TOP_SDC) $(FLAT_ENV) FLAT_PART_SPEF_SS=$(CHECKS)/flat_timing_fails/missing.spef \
-	    FLAT_WORK=$(CHECKS)/flat_timing_fails $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/missing.log 2>&1
-	grep "^FLAT" $(CHECKS)/flat_timing_fails/missing.log
+	@mkdir -p $(FLAT_FAILS)
+	! $(FLAT_FAILS_ENV) FLAT_PART_SPEF_SS=$(FLAT_FAILS)/missing.spef $(FLAT_RUN) > $(FLAT_FAILS)/missing.log 2>&1
+	grep "^FLAT FAIL: FLAT_PART_SPEF_SS .* is missing" $(FLAT_FAILS)/missing.log
+	sed -f tests/cases/tight_period.sed $(TOP_SDC) > $(FLAT_FAILS)/tight_period.sdc
+	! $(FLAT_FAILS_ENV) FLAT_SDC=$(FLAT_FAILS)/tight_period.sdc $(FLAT_RUN) > $(FLAT_FAILS)/tight_period.log 2>&1
+	grep "^FLAT FAIL: func SS setup slack -" $(FLAT_FAILS)/tight_period.log
+	python3 tests/cases/strip_port_nets.py $(dtc_part_SPEF_SS) $(FLAT_FAILS)/no_port_nets.spef
+	! $(FLAT_FAILS_ENV) FLAT_PART_SPEF_SS=$(FLAT_FAILS)/no_port_nets.spef $(FLAT_RUN) > $(FLAT_FAILS)/no_port_nets.log 2>&1
+	grep "^FLAT FAIL: func SS [0-9]* partition pins lack a level's part" $(FLAT_FAILS)/no_port_nets.log
+	python3 tests/cases/rename_clock_net.py $(dtc_top_NETLIST) $(FLAT_FAILS)/renamed.v
+	! $(FLAT_FAILS_ENV) FLAT_TOP_NETLIST=$(FLAT_FAILS)/renamed.v $(FLAT_RUN) > $(FLAT_FAILS)/renamed.log 2>&1
+	grep "^FLAT FAIL: func SS reading $(dtc_top_SPEF_SS): " $(FLAT_FAILS)/renamed.log
 
 # FIGURES
 # Utilization of the partition, channels between the partitions at the top, and the SLVT share at each level.

@@ -27,8 +27,10 @@ target                     passes when
                            length
 ``check-reset-known``      no control output is unknown after reset, in a four-state
                            run of the RTL and of the netlists of the top
-``check-flat-timing``      setup and hold slack of the top with the partitions linked
-                           in is not negative in either mode at either corner
+``check-flat-timing``      with the partitions linked into the top, every boundary net
+                           carries both levels' parasitics, every driver with a load is
+                           annotated, and setup and hold slack is not negative in
+                           either mode at SS and FF
 ``check-figures``          utilization, channels and SLVT share are within their limits
 ``check-clock-tree``       insertion delay and skew of each clock are within their limits
 ``check-grant-trace``      the partition testbench passes on the synthesized netlist and
@@ -101,17 +103,135 @@ values by design.
 Flat timing
 -----------
 
-One timer session for each mode (``func``, ``shift``) and corner (SS, FF) reads the
-top's netlist, the partition's netlist for all four instances, the top's parasitics and
-the partition's with ``read_spef -path``, and the top's committed SDC. Clocks are
-propagated once the levels have a clock tree. The placed levels have none, so there the
-run is a dry run with ideal clocks and estimated parasitics.
+The top is timed with the partition's netlist linked into all four instances, in
+one timer session for each mode (``func`` and ``shift``, the SDC's ``MODE``) and
+corner (SS and FF). Each session reads the kit's Liberty of its corner, both
+netlists, the top's SPEF, the partition's SPEF once under each instance path
+(``read_spef -path u_part0`` and so on) and the top's committed SDC, so the
+uncertainty (35 ps setup, 8 ps hold) and the derates are those of sign-off. Clocks
+are propagated through both levels' trees.
 
 A clock gate whose test enable is held high has its falling arc conditioned on that
 state in the kit's Liberty, and the timer then passes no rising edge through it. The
-session reads copies of the sequential views without that condition, so that the gated
-registers are timed in shift mode. Nets that cross a partition boundary carry the
-parasitics of one level only. The annotation summary is printed with the slack.
+session reads copies of the sequential views without that condition, so that the
+gated registers are timed in shift mode.
+
+Boundary nets
+~~~~~~~~~~~~~
+
+A net that crosses a partition pin is extracted in two parts. The top's SPEF holds
+the part outside, ending at the pin as a node of the instance
+(``*I u_part0:in_tdata[40]``), and the partition's SPEF holds the part inside,
+starting at the port (``*P in_tdata[40]``). Read under the instance path, both
+nodes name the same pin, and the timer joins the two networks there. In a
+session of its own on the layouts of runs P4 and T3, the net of
+``u_part0/cfg_rst_n`` got 26.79 fF of wire from the top and 0.20 fF from the
+partition, and the rising slew at the partition's input buffer grew from
+101.1 ps with the top's part alone to 104.6 ps with both.
+
+The check weighs each level's part itself. It reads the top's SPEF and then each
+partition's, and takes the wire capacitance that every read adds to the flat net
+at each partition pin. A pin whose net reaches cells outside the partition (or a
+top port) must get a part from the top, and a pin whose net reaches cells inside
+must get one from the partition. The pins of run F1 sort as follows.
+
+=====================================  ======  ====================================
+partition pins (four instances)        count   parts required
+=====================================  ======  ====================================
+reach cells on both levels             2,072   top and partition
+reach the top only                     484     top (lane bits 29 to 0, which no
+                                               logic reads, and ``reg_addr[7]``,
+                                               which the partition does not read)
+reach the partition only               96      partition (``trace_grant`` and 20
+                                               ``xfer_data`` bits, which the top
+                                               does not use)
+=====================================  ======  ====================================
+
+Any message of the SPEF reader also fails the run, since it names a net or pin
+that the netlist lacks (a net that the SPEF names differently, for example), and
+that net's wires are then dropped.
+
+Annotation
+~~~~~~~~~~
+
+The timer's annotation report lists the drivers without parasitics and those
+that reach only some of their loads through them. Every line of it must be read.
+A driver without a load has no wire, so extraction writes no net for it and the
+report lists it as unannotated. The check passes such a driver only when its
+flat net has no load. In run F1 there are 247 of them: the unused carry and sum
+outputs of 63 adder cells, 176 SRAM read data bits that no logic reads, and 8
+AXI4-Lite inputs that no logic reads (``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]``
+and ``cfg_wstrb``). Any other unannotated driver, and any partially annotated
+one, fails.
+
+The report is not enough on its own. With the partition's SPEF stripped of its
+542 port nets it still counts no partially annotated driver, and with the net on
+``u_part0/clk`` renamed in the top's netlist it counts no unannotated one. The
+weighing above catches both (see the ``-fails`` twin below).
+
+Slack
+~~~~~
+
+The setup figure is the worst slack over every late check of the timer (setup,
+recovery and clock gating among them), the hold figure over every early one. The
+limit is 0 ps for both. Each figure is printed as a ``FIGURE`` line, for example
+``FIGURE flat func_SS_setup_slack 58.6 ps (limit at least 0 ps)``, and the worst
+path of each goes to ``build/checks/flat_timing_final/MODE_CORNER_CHECK.txt``.
+Run F1 (commit ``760f598``, on the layouts of runs P4 and T3) gave:
+
+=====  ======  ==========  =========  ============================================
+mode   corner  setup (ps)  hold (ps)  worst paths
+=====  ======  ==========  =========  ============================================
+func   SS      +58.6       +36.0      setup inside ``u_part0``, the window test's
+                                      region compare, as in the partition's run P4
+func   FF      +378.8      +9.9       setup from a lockup latch of the top to
+                                      a scan input in ``u_part0``, hold inside
+                                      ``u_part3``
+                                      (``point_token`` to ``product_radius[7]``)
+shift  SS      +441.8      +36.0      setup on ``rst_n`` to its synchronizer
+shift  FF      +470.5      +9.9       as above
+=====  ======  ==========  =========  ============================================
+
+The partition alone had +58.6 ps setup and +10.0 ps hold (P4), the top on the
+partition's views +105.3 ps and +10.7 ps (T3).
+
+Placed levels
+~~~~~~~~~~~~~
+
+With ``CHECK_STAGE=place`` the clocks are ideal and the parasitics are estimated
+from the cell locations. The estimate leaves out the nets of many drivers, tie
+cells among them, and some boundary nets, so the run is a dry run. It prints
+every figure and count with ``(dry run, not judged)`` and fails only when a
+session cannot finish or a report line cannot be read. CI does not run it.
+
+The ``-fails`` twin
+~~~~~~~~~~~~~~~~~~~
+
+The twin runs the check four times in ``func`` at SS, judged as on the routed
+levels, and passes only when each run fails for its own reason.
+
+==========================================  ==================================
+bad input                                   expected failure
+==========================================  ==================================
+partition SPEF missing                      the input is missing
+clock period cut to 600 ps                  negative setup slack (-517.4 ps)
+partition SPEF without its port nets        2,168 pins without a partition
+                                            part
+net on ``u_part0/clk`` renamed in the top   a message of the SPEF reader
+==========================================  ==================================
+
+Left out
+~~~~~~~~
+
+* The typical corner, pulse width and minimum period are not checked.
+* Slew, capacitance and fanout of the joined boundary nets are not judged. Each
+  level's sign-off judges only its own side of them.
+* Crosstalk is not analysed, and coupling capacitance is read as grounded. The
+  top's M7 wires that cross a partition and the partition's wires below are
+  extracted apart, so the coupling between them is in neither SPEF.
+* Each level's part of every boundary net is weighed, but that the timer joins
+  the parts into one network for delay calculation was seen on the one net
+  above only.
 
 Limits
 ------

@@ -16,6 +16,7 @@ P3     ae7ec72   dtc_part   GDS, full sign-off      +58.6     0         +10.0   
 T2     ae7ec72   dtc_top    GDS, full sign-off      +105.3    0         +10.7     0            0      4,863
 P4     fcea095   dtc_part   sign-off of P3 again    +58.6     0         +10.0     0            0      2,934
 T3     fcea095   dtc_top    sign-off of T2 again    +105.3    0         +10.7     0            0      4,863
+F1     760f598   flat top   flat timing of P4, T3   +58.6     --        +9.9      --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -28,6 +29,9 @@ T3     fcea095   dtc_top    sign-off of T2 again    +105.3    0         +10.7   
   on one ``tool:`` row alone. The report excerpts are
   ``signoff_dtc_part.txt`` and ``signoff_dtc_top.txt``, and the figures are
   in ``signoff.csv``.
+* F1: *Flat timing of the top with its partitions* (``flat_timing.rst``),
+  the project's own check on copies of the P4 and T3 layouts. Setup is the
+  worst of both modes at SS, hold the worst at FF.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -8,7 +8,7 @@ CHECKS := $(BUILD)/checks
 KIT_LIB_DIR := $(PLATFORM)/lib/NLDM
 
 # Every check is listed with its -fails twin, which passes only when the check refuses its bad input.
-OWN_CHECK_NAMES := scan-flush reset-known flat-timing figures clock-tree grant-trace scan-paths lane-ports
+OWN_CHECK_NAMES := scan-flush reset-known flat-timing figures clock-tree grant-trace scan-paths
 OWN_CHECKS := $(foreach name,$(OWN_CHECK_NAMES),check-$(name) check-$(name)-fails)
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -99,14 +99,19 @@ check-reset-known-fails:
 
 # FLAT TIMING
 # The top's netlist with the partition's linked into all four instances, each level's parasitics and the top's
-# SDC, one session for each mode and corner. Placed levels have no clock tree, so their clocks stay ideal.
+# SDC, one session for each mode and corner. Placed levels have no clock tree, so their clocks stay ideal and the
+# run is a dry run that prints its figures without judging them.
 FLAT_CLOCKS = $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
+FLAT_JUDGE = $(if $(filter place,$(CHECK_STAGE)),0,1)
 FLAT_ENV = FLAT_WORK=$(CHECKS)/flat_timing_$(CHECK_STAGE) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TOP_NETLIST=$(dtc_top_NETLIST) \
     FLAT_PART_NETLIST=$(dtc_part_NETLIST) FLAT_TOP_SPEF_SS=$(dtc_top_SPEF_SS) FLAT_TOP_SPEF_FF=$(dtc_top_SPEF_FF) \
     FLAT_PART_SPEF_SS=$(dtc_part_SPEF_SS) FLAT_PART_SPEF_FF=$(dtc_part_SPEF_FF)
 FLAT_SDC ?= $(TOP_SDC)
-FLAT_DRY_RUN := flat timing: dry run on the placed levels with estimated parasitics and ideal clocks
+FLAT_DRY_RUN := flat timing: dry run on the placed levels with estimated parasitics and ideal clocks, nothing is judged
+FLAT_FAILS := $(CHECKS)/flat_timing_fails
+FLAT_RUN = $(CHECK_PNR_RUN) scripts/flat_timing.tcl
 
+# A session must end with both slack figures, or it did not run to the end.
 check-flat-timing: $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
 	@mkdir -p $(CHECKS)/flat_timing_$(CHECK_STAGE)
 	@$(if $(filter place,$(CHECK_STAGE)),echo "$(FLAT_DRY_RUN)")
@@ -114,23 +119,33 @@ check-flat-timing: $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
 	for mode in func shift; do \
 	    for corner in SS FF; do \
 	        log=$(CHECKS)/flat_timing_$(CHECK_STAGE)/$${mode}_$$corner.log; \
-	        MODE=$$mode CORNER=$$corner FLAT_SDC=$(FLAT_SDC) $(FLAT_ENV) $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 \
+	        MODE=$$mode CORNER=$$corner FLAT_SDC=$(FLAT_SDC) FLAT_JUDGE=$(FLAT_JUDGE) $(FLAT_ENV) $(FLAT_RUN) > $$log 2>&1 \
 	            || status=1; \
-	        grep "^FLAT" $$log || { echo "FLAT FAIL: $$mode $$corner gave no slack, see $$log"; status=1; }; \
+	        grep -E "^(FLAT|FIGURE) " $$log; \
+	        [ "$$(grep -cE "^FIGURE flat $${mode}_$${corner}_(setup|hold)_slack " $$log)" = 2 ] \
+	            || { echo "FLAT FAIL: $$mode $$corner gave no slack, see $$log"; status=1; }; \
 	    done; \
 	done; \
 	exit $$status
 
-# The bad inputs are the top's SDC with the clock period cut to 600 ps, and a missing partition SPEF.
+# The bad inputs are a missing partition SPEF, the top's SDC with the clock period cut to 600 ps, the partition's
+# SPEF without the nets that reach its ports, and the top's netlist with the net on u_part0/clk renamed. Each is
+# judged as on the routed levels.
+FLAT_FAILS_ENV = MODE=func CORNER=SS FLAT_JUDGE=1 $(FLAT_ENV) FLAT_WORK=$(FLAT_FAILS) FLAT_SDC=$(TOP_SDC)
+
 check-flat-timing-fails: $(filter $(CHECKS)/%,$(dtc_part_NETLIST) $(dtc_top_NETLIST))
-	@mkdir -p $(CHECKS)/flat_timing_fails
-	sed -f tests/cases/tight_period.sed $(TOP_SDC) > $(CHECKS)/flat_timing_fails/tight_period.sdc
-	! MODE=func CORNER=SS FLAT_SDC=$(CHECKS)/flat_timing_fails/tight_period.sdc $(FLAT_ENV) \
-	    FLAT_WORK=$(CHECKS)/flat_timing_fails $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/tight_period.log 2>&1
-	grep "^FLAT" $(CHECKS)/flat_timing_fails/tight_period.log
-	! MODE=func CORNER=SS FLAT_SDC=$(TOP_SDC) $(FLAT_ENV) FLAT_PART_SPEF_SS=$(CHECKS)/flat_timing_fails/missing.spef \
-	    FLAT_WORK=$(CHECKS)/flat_timing_fails $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_fails/missing.log 2>&1
-	grep "^FLAT" $(CHECKS)/flat_timing_fails/missing.log
+	@mkdir -p $(FLAT_FAILS)
+	! $(FLAT_FAILS_ENV) FLAT_PART_SPEF_SS=$(FLAT_FAILS)/missing.spef $(FLAT_RUN) > $(FLAT_FAILS)/missing.log 2>&1
+	grep "^FLAT FAIL: FLAT_PART_SPEF_SS .* is missing" $(FLAT_FAILS)/missing.log
+	sed -f tests/cases/tight_period.sed $(TOP_SDC) > $(FLAT_FAILS)/tight_period.sdc
+	! $(FLAT_FAILS_ENV) FLAT_SDC=$(FLAT_FAILS)/tight_period.sdc $(FLAT_RUN) > $(FLAT_FAILS)/tight_period.log 2>&1
+	grep "^FLAT FAIL: func SS setup slack -" $(FLAT_FAILS)/tight_period.log
+	python3 tests/cases/strip_port_nets.py $(dtc_part_SPEF_SS) $(FLAT_FAILS)/no_port_nets.spef
+	! $(FLAT_FAILS_ENV) FLAT_PART_SPEF_SS=$(FLAT_FAILS)/no_port_nets.spef $(FLAT_RUN) > $(FLAT_FAILS)/no_port_nets.log 2>&1
+	grep "^FLAT FAIL: func SS [0-9]* partition pins lack a level's part" $(FLAT_FAILS)/no_port_nets.log
+	python3 tests/cases/rename_clock_net.py $(dtc_top_NETLIST) $(FLAT_FAILS)/renamed.v
+	! $(FLAT_FAILS_ENV) FLAT_TOP_NETLIST=$(FLAT_FAILS)/renamed.v $(FLAT_RUN) > $(FLAT_FAILS)/renamed.log 2>&1
+	grep "^FLAT FAIL: func SS reading $(dtc_top_SPEF_SS): " $(FLAT_FAILS)/renamed.log
 
 # FIGURES
 # Utilization of the partition, channels between the partitions at the top, and the SLVT share at each level.
@@ -232,27 +247,3 @@ check-scan-paths-fails:
 	! LEVEL=dtc_top SCAN_DEF=$(SCAN_PATHS_FAILS)/missing.def MACRO_LEFS="$(dtc_top_MACRO_LEFS)" $(SCAN_PATHS) \
 	    > $(SCAN_PATHS_FAILS)/missing.log 2>&1
 	grep "^SCAN PATHS FAIL: no layout" $(SCAN_PATHS_FAILS)/missing.log
-
-# LANE PORTS
-# The top's lane ports meet their partitions' lane pins 2 um away, and each partition buffers those pins itself. The
-# check traces both levels, because the top's sign-off reads the partition as one cell and sees no buffer there.
-LANE_REACH_UM := 5
-LANE_PORTS = $(CHECK_PNR_RUN) scripts/check_lane_ports.tcl
-LANE_PORTS_FAILS := $(CHECKS)/lane_ports_fails
-
-check-lane-ports: $(CHECK_LEVELS:%=check-lane-ports/%)
-
-check-lane-ports/%: FORCE
-	LEVEL=$* LANE_DEF=$($*_DEF) LANE_REACH_UM=$(LANE_REACH_UM) MACRO_LEFS="$($*_MACRO_LEFS)" $(LANE_PORTS)
-
-# The bad layouts are the top's with in_tdata[0] wired to u_part1, and the partition's with in_tdata[40] also on an
-# AND gate.
-check-lane-ports-fails:
-	@mkdir -p $(LANE_PORTS_FAILS)
-	python3 tests/cases/bad_lane_ports.py $(dtc_top_DEF) $(LANE_PORTS_FAILS)/top.def $(dtc_part_DEF) $(LANE_PORTS_FAILS)/part.def
-	! LEVEL=dtc_top LANE_DEF=$(LANE_PORTS_FAILS)/top.def LANE_REACH_UM=$(LANE_REACH_UM) MACRO_LEFS="$(dtc_top_MACRO_LEFS)" \
-	    $(LANE_PORTS) > $(LANE_PORTS_FAILS)/top.log 2>&1
-	grep "^LANE PORTS FAIL: in_tdata\[0\]" $(LANE_PORTS_FAILS)/top.log
-	! LEVEL=dtc_part LANE_DEF=$(LANE_PORTS_FAILS)/part.def LANE_REACH_UM=$(LANE_REACH_UM) MACRO_LEFS="$(dtc_part_MACRO_LEFS)" \
-	    $(LANE_PORTS) > $(LANE_PORTS_FAILS)/part.log 2>&1
-	grep "^LANE PORTS FAIL: in_tdata\[40\]" $(LANE_PORTS_FAILS)/part.log

@@ -74,3 +74,88 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_PART)/final.gds flow/gds.py
 
 dtc_top_eco-gds: $(ECO_TOP)/final.gds
 .PHONY: dtc_top_eco-gds
+
+# CHANGES AGAINST THE BASE
+# Cells added and moved in the partition, fill included, against the statement's 400, and the supply wiring, which
+# must not change. Both layouts are taken as they stand.
+ECO_CELL_LIMIT := 400
+ECO_CHANGES = python3 scripts/check_eco_changes.py --level dtc_part --base $(PART)/final.def --limit $(ECO_CELL_LIMIT)
+ECO_CHANGES_FAILS := $(CHECKS)/eco_changes_fails
+
+check-eco-changes: FORCE
+	$(ECO_CHANGES) --eco $(ECO_PART)/final.def
+
+# The bad layout is the revision's with 400 more cells and a VDD strap one site east. A missing layout fails too.
+check-eco-changes-fails: FORCE
+	@mkdir -p $(ECO_CHANGES_FAILS)
+	python3 tests/cases/spread_eco_cells.py $(ECO_PART)/final.def $(ECO_CHANGES_FAILS)/spread.def
+	! $(ECO_CHANGES) --eco $(ECO_CHANGES_FAILS)/spread.def > $(ECO_CHANGES_FAILS)/spread.log 2>&1
+	grep "^ECO CHANGES FAIL: .* cells added and moved, over the limit of $(ECO_CELL_LIMIT)" $(ECO_CHANGES_FAILS)/spread.log
+	grep "^ECO CHANGES FAIL: supply wiring changed on VDD" $(ECO_CHANGES_FAILS)/spread.log
+	! $(ECO_CHANGES) --eco $(ECO_CHANGES_FAILS)/missing.def > $(ECO_CHANGES_FAILS)/missing.log 2>&1
+	grep "^ECO CHANGES FAIL: no layout" $(ECO_CHANGES_FAILS)/missing.log
+.PHONY: check-eco-changes check-eco-changes-fails
+
+# The revision's top layout must be the base top's, byte for byte. The bad layout is the revision's top with its first
+# placed cell moved.
+ECO_TOP_DEF ?= $(ECO_TOP)/final.def
+ECO_TOP_FAILS := $(CHECKS)/eco_top_fails
+
+check-eco-top: FORCE
+	@cmp $(TOP)/final.def $(ECO_TOP_DEF) && echo "ECO TOP PASS: $(ECO_TOP_DEF) is the base top's layout" \
+	    || { echo "ECO TOP FAIL: $(ECO_TOP_DEF) differs from $(TOP)/final.def"; exit 1; }
+
+check-eco-top-fails: FORCE
+	@mkdir -p $(ECO_TOP_FAILS)
+	sed '0,/^\(    - .* + PLACED ( \)\([0-9]*\)/s//\1\21/' $(ECO_TOP)/final.def > $(ECO_TOP_FAILS)/moved.def
+	! $(MAKE) --no-print-directory check-eco-top ECO_TOP_DEF=$(ECO_TOP_FAILS)/moved.def > $(ECO_TOP_FAILS)/moved.log 2>&1
+	grep "^ECO TOP FAIL" $(ECO_TOP_FAILS)/moved.log
+.PHONY: check-eco-top check-eco-top-fails
+
+# The proof must also fail against the base RTL, which never truncates.
+dtc_part_eco-equiv-fails: $(ECO_PART)/final.v $(PART)/synth.v tools/equiv.sh tools/equiv.job
+	! EQUIV_SCAN=stitched $(EQUIV_RUN) dtc_part $(ECO_PART)/final.v $(PART)/stages $(ECO_PART)/equiv_base $(PART_RTL) > $(ECO_PART)/equiv_base.log 2>&1
+.PHONY: dtc_part_eco-equiv-fails
+
+# OWN CHECKS OF THE REVISION
+# The layout checks of scripts/checks.mk on what sign-off exported and extracted for the revision's levels. The
+# bench-driven grant trace stays with the revision's function checks.
+ECO_SIGNOFF := $(BUILD)/signoff
+ECO_OWN_CHECKS := check-scan-flush check-reset-known/netlist check-flat-timing check-figures check-clock-tree check-scan-paths
+ECO_CHECK_INPUTS = CHECK_STAGE=final CHECKS=$(BUILD)/checks_eco \
+    dtc_part_NETLIST=$(ECO_SIGNOFF)/dtc_part_eco/layout/final.v dtc_top_NETLIST=$(ECO_SIGNOFF)/dtc_top_eco/layout/final.v \
+    dtc_part_DEF=$(ECO_SIGNOFF)/dtc_part_eco/layout/final.def dtc_top_DEF=$(ECO_SIGNOFF)/dtc_top_eco/layout/final.def \
+    dtc_part_SPEF_SS=$(ECO_SIGNOFF)/dtc_part_eco/parasitics/SS.spef dtc_part_SPEF_FF=$(ECO_SIGNOFF)/dtc_part_eco/parasitics/FF.spef \
+    dtc_top_SPEF_SS=$(ECO_SIGNOFF)/dtc_top_eco/parasitics/SS.spef dtc_top_SPEF_FF=$(ECO_SIGNOFF)/dtc_top_eco/parasitics/FF.spef \
+    dtc_part_CLOCK_DEF=$(ECO_SIGNOFF)/dtc_part_eco/layout/final.def dtc_top_CLOCK_DEF=$(ECO_SIGNOFF)/dtc_top_eco/layout/final.def \
+    dtc_part_CLOCK_SPEF=$(ECO_SIGNOFF)/dtc_part_eco/parasitics/SS.spef dtc_top_CLOCK_SPEF=$(ECO_SIGNOFF)/dtc_top_eco/parasitics/SS.spef \
+    dtc_top_MACRO_LIBS="$(KIT_LIB_DIR)/fakeregfile_128x64.lib $(ECO_PART)/views/dtc_part_SS.lib" \
+    dtc_top_MACRO_LEFS="$(QUEUE_LEF) $(ECO_PART)/views/dtc_part.lef"
+
+eco-own-checks: FORCE
+	@status=0; \
+	for check in $(ECO_OWN_CHECKS); do $(MAKE) -k $(ECO_CHECK_INPUTS) $$check || status=1; done; \
+	exit $$status
+.PHONY: eco-own-checks
+
+# SIGN-OFF
+# The revision's partition is signed off before its top, whose levels check reads the partition's run. The make
+# signoff rule runs this target after the base levels and their checks.
+signoff-part-eco: $(ECO_PART)/final.gds $(ECO_PART_VIEWS) $(ECO_PART)/synth.v
+	signoff run signoff/dtc_part_eco.toml --out $(ECO_SIGNOFF)/dtc_part_eco
+
+signoff-top-eco: $(ECO_TOP)/final.gds
+	signoff run signoff/dtc_top_eco.toml --out $(ECO_SIGNOFF)/dtc_top_eco
+
+ECO_CHECKS := dtc_part_eco-equiv dtc_part_eco-equiv-fails check-eco-changes check-eco-changes-fails check-eco-top \
+    check-eco-top-fails eco-own-checks
+
+signoff-eco:
+	@status=0; \
+	$(MAKE) signoff-part-eco || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
+	for check in $(ECO_CHECKS); do $(MAKE) -k $$check || status=1; done; \
+	exit $$status
+.PHONY: signoff-part-eco signoff-top-eco signoff-eco
+
+SIGNOFF_PROJECT_CHECKS += signoff-eco

@@ -163,7 +163,7 @@ proc split_loads {root new_net test prefix} {
     dict for {inst class} $classes {
         if {$class ne "mixed"} continue
         incr copy_index
-        set output_net [odb::dbNet_create $::block ${prefix}_copy${copy_index}]
+        set output_net [odb::dbNet_create $::block ${prefix}_copy${copy_index}_out]
         dict set copies $inst [list $output_net ${prefix}_copy${copy_index}]
     }
     set copy_plans {}

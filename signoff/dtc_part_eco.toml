@@ -6,6 +6,21 @@ synth = "build/dtc_part_eco/synth.v"
 def = "build/dtc_part_eco/final.def"
 gds = "build/dtc_part_eco/final.gds"
 
+# FROZEN
+# The revision is an ECO on the base partition's routed layout. Register files, pins, the clock tree and the outline
+# stay, and no cell of the base moves. The supply grid shares every layer with signal wires, which the layer
+# comparison counts too, so make check-eco-changes compares the supply wiring alone.
+[frozen]
+start = "build/dtc_part/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# REVISION GOALS
+# At most 400 cells of the partition may be added or moved (statement of work, ECO).
+[[goal]]
+figure = "cells_added_and_moved"
+value = "cells_added + cells_moved"
+max = 400
+
 # MODES
 [[mode]]
 name = "func"

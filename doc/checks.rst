@@ -42,6 +42,9 @@ target                     passes when
 Each target has a ``-fails`` twin, also in ``OWN_CHECKS``, that runs the check on a bad
 input kept in ``tests/cases`` and passes only when the check fails.
 
+The truncation revision is checked by the same targets on its own sign-off outputs
+(``make eco-own-checks``), and by a few of its own, described in ``doc/eco.rst``.
+
 Scan shift
 ----------
 

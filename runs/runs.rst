@@ -17,6 +17,10 @@ T2     ae7ec72   dtc_top    GDS, full sign-off      +105.3    0         +10.7   
 P4     fcea095   dtc_part   sign-off of P3 again    +58.6     0         +10.0     0            0      2,934
 T3     fcea095   dtc_top    sign-off of T2 again    +105.3    0         +10.7     0            0      4,863
 F1     760f598   flat top   flat timing of P4, T3   +58.6     --        +9.9      --           --     --
+B1     f1a522d   dtc_part   base, sign-off timing   +60.3     0         +10.0     --           --     --
+E1     f1a522d   part ECO   ECO, sign-off in part   +60.3     0         +10.0     0            --     2,965
+E2     f1a522d   top ECO    sign-off timing         +114.0    0         +11.1     --           --     --
+E3     f1a522d   flat ECO   flat timing of E1, E2   +60.2     --        +10.0     --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -32,6 +36,10 @@ F1     760f598   flat top   flat timing of P4, T3   +58.6     --        +9.9    
 * F1: *Flat timing of the top with its partitions* (``flat_timing.rst``),
   the project's own check on copies of the P4 and T3 layouts. Setup is the
   worst of both modes at SS, hold the worst at FF.
+* B1, E1, E2 and E3: *Truncation ECO on the routed partition* (``eco.rst``).
+  E1 ran the logic, timing, layout and goals checks of the revision's
+  partition, E2 the timing and frozen checks of its top, and E3 our own layout
+  checks on both. B1 is the base partition's timing at the same commit.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -26,10 +26,6 @@ $(ECO_PART)/final.gds: $(ECO_PART)/final.odb flow/gds.py
 	GDS_DEF=$(ECO_PART)/final.def GDS_OUT=$@ GDS_LEFS="$(CELL_LEFS) $(PART_MACRO_LEFS)" GDS_CELLS="$(CELL_GDS)" \
 	    $(GDS_RUN) > $(ECO_PART)/gds.log 2>&1 || { tail -20 $(ECO_PART)/gds.log; exit 1; }
 
-$(ECO_PART)/final.png: $(ECO_PART)/final.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(PART_MACRO_LEFS)" IMAGE_DEF=$(ECO_PART)/final.def IMAGE_FILE=$@ \
-	    IMAGE_RESOLUTION=0.1 IMAGE_SIGNALS=1 $(OPENROAD) -exit -no_init flow/image.tcl > $(ECO_PART)/image_final.log 2>&1
-
 dtc_part_eco-gds: $(ECO_PART)/final.gds
 .PHONY: dtc_part_eco-gds
 

@@ -28,6 +28,10 @@ step() {
 step function_part signoff run signoff/dtc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/function_part
 step function_top signoff run signoff/dtc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
 
+# TRUNCATION REVISION
+# Benches only; its coverage and mutants take about nine more minutes and run under make eco-function.
+step bench_eco make eco-bench
+
 # PARTITION THROUGH GLOBAL PLACEMENT
 step entry_checks_part make dtc_part-check_global_place
 step equivalence_part make dtc_part-equiv_global

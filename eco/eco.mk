@@ -52,3 +52,32 @@ eco-bench: eco-src
 	signoff run signoff/dtc_top_eco.toml --only lock,design,bench --out $(BUILD)/bench_top_eco || status=1; \
 	exit $$status
 .PHONY: eco-bench
+
+# GRANT TRACE OF THE REVISION
+# The revision's partition bench on a netlist of the patched partition, or on the patched RTL with
+# ECO_GRANT_NETLISTS=rtl. Every cycle's trace_grant is compared with the patched model.
+ECO_GRANT_NETLISTS ?= $(BUILD)/dtc_part_eco/synth.v
+ECO_GRANT_TESTS ?= $(GRANT_TESTS) truncate truncate_full
+ECO_GRANT_SOURCES = $(ECO_SRC)/model/dtc_model_pkg.sv $(ECO_SRC)/tb/dtc_traffic_pkg.sv $(ECO_SRC)/macros/fakeregfile_32x46.v \
+    $(ECO_SRC)/macros/fakeregfile_64x64.v
+ECO_PART_RTL = $(addprefix $(ECO_SRC)/,$(PART_RTL))
+eco_grant_files = $(if $(filter rtl,$(1)),$(ECO_PART_RTL),$(1))
+
+eco-grant-trace: eco-src
+	@status=0; \
+	$(foreach netlist,$(ECO_GRANT_NETLISTS), \
+	    for test in $(ECO_GRANT_TESTS); do \
+	        work=$(ECO)/grant_trace/$(notdir $(basename $(netlist)))/$$test; \
+	        mkdir -p $$work; \
+	        $(GRANT_TRACE) --work $$work $(ECO_GRANT_SOURCES) $(call eco_grant_files,$(netlist)) $(ECO_SRC)/tb/dtc_part_tb.sv \
+	            +test=$$test > $$work.log 2>&1 \
+	            && echo "grant trace: $(netlist), test $$test: pass" \
+	            || { echo "grant trace: $(netlist), test $$test: FAIL, see $$work.log"; status=1; }; \
+	    done;) \
+	exit $$status
+
+# The base partition netlist has no truncation, so the revision's truncate run must fail on it.
+eco-grant-trace-fails: eco-src
+	! $(GRANT_TRACE) --work $(ECO)/grant_trace/fails $(ECO_GRANT_SOURCES) $(PART)/synth.v $(ECO_SRC)/tb/dtc_part_tb.sv \
+	    +test=truncate
+.PHONY: eco-grant-trace eco-grant-trace-fails

@@ -202,7 +202,7 @@ check-clock-tree-fails:
 GRANT_NETLISTS ?= $(PART)/synth.v $(dtc_part_NETLIST)
 GRANT_TESTS ?= random full markers contention unmatched resets enables long
 GRANT_TRACE = GATE_SIM_RUN="$(GATE_SIM_RUN)" python3 scripts/simulate.py --top dtc_part_tb --expect "BENCH PASS"
-GRANT_SOURCES = model/dtc_model_pkg.sv macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v
+GRANT_SOURCES = model/dtc_model_pkg.sv tb/dtc_traffic_pkg.sv macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v
 
 check-grant-trace: $(filter $(CHECKS)/%,$(GRANT_NETLISTS))
 	@status=0; \
@@ -217,12 +217,14 @@ check-grant-trace: $(filter $(CHECKS)/%,$(GRANT_NETLISTS))
 	done; \
 	exit $$status
 
-# The bad netlist drives trace_grant[0] and trace_grant[1] from each other's lane.
+# The bad netlist drives trace_grant[0] and trace_grant[1] from each other's lane. The bench must build, run and
+# report the mismatch.
 check-grant-trace-fails:
 	@mkdir -p $(CHECKS)/grant_trace
 	python3 tests/cases/swap_grant_bits.py $(PART)/synth.v $(CHECKS)/grant_trace/swapped_grant.v
 	! $(GRANT_TRACE) --work $(CHECKS)/grant_trace/fails $(GRANT_SOURCES) $(CHECKS)/grant_trace/swapped_grant.v \
 	    tb/dtc_part_tb.sv +test=random
+	grep -q 'trace_grant' $(CHECKS)/grant_trace/fails/dtc_part_tb.log
 
 # SCAN PATHS
 # Functional mode takes the paths through the partitions' scan outputs as false. The top's layout is traced from

@@ -35,6 +35,9 @@ target                     passes when
 ``check-clock-tree``       insertion delay and skew of each clock are within their limits
 ``check-grant-trace``      the partition testbench passes on the synthesized netlist and
                            on the stage's netlist
+``eco-grant-trace``        the truncation revision's partition testbench passes on the
+                           patched partition's netlist (its twin runs it on the base
+                           netlist)
 ``check-scan-paths``       every path through a partition's ``scan_out`` ends on a scan
                            input, and every scan enable follows ``scan_en``
 =========================  ===========================================================

@@ -113,3 +113,84 @@ What is not verified by simulation
 * The protocol model (``make model``) leaves out the rate and the latency
   bound, which the top bench measures, and several sizes that *Plan of
   tocantins-dtc* lists.
+
+Truncation revision
+-------------------
+
+The truncation revision (*Interface of tocantins-dtc*, Truncation revision)
+keeps its RTL, model and bench changes as patches in ``eco/``. ``make
+eco-src`` copies ``rtl/``, ``macros/``, ``model/`` and ``tb/`` to
+``build/eco/src`` and applies them there, so the base sources and their runs
+stay as they are. ``eco/refresh.sh`` rewrites the patches from an edited copy
+(``make eco-edit`` makes one). The sign-off configurations
+``signoff/dtc_part_eco.toml`` and ``signoff/dtc_top_eco.toml`` include the
+base limits and read the patched copy through ``designs/dtc_part_eco.json``
+and ``designs/dtc_top_eco.json``.
+
+The patched model discards a lane's matched stubs while its count is 96 or
+more and keeps the flag. The stream model drops every stub of a lane's
+crossing after its 96th. Every base run also runs on the revision, with the
+patched model. The new runs are:
+
+==================  ==========================================================
+run                 what it shows
+==================  ==========================================================
+``truncate``        partition: a crossing of 200 stubs on one lane (96 sent,
+                    flag set, ``last_count`` 127), the next crossing whole with
+                    the flag kept, crossings of 95, 96 and 97 matched stubs
+                    (the last two closed by ``in_tlast`` on their last stub),
+                    96 matched stubs followed by four unmatched ones (flag
+                    clear), a core reset while a lane discards
+``truncate_full``   partition: every lane truncates in one crossing while the
+                    FIFOs fill, three times with pops from 0% to 30%; a lane's
+                    96th stub waits with the count at 95 behind a full FIFO,
+                    then the rest of its crossing is discarded
+``truncate``        top: a crossing of 200 stubs on lane 9 with the flag read
+                    over AXI4-Lite and kept, crossings of 95, 96 and 97 stubs
+                    in partition 0, every lane of partition 1 and then all
+                    sixteen lanes truncating in one crossing under output
+                    pauses, a core reset while lane 12 discards
+==================  ==========================================================
+
+The partition bench counts the grants of each lane on ``trace_grant`` and
+reads each lane's status at ``reg_rdata``, and checks both against the
+interface's rule, not only against the model. It compares ``trace_grant``,
+``in_tready``, the pushes and the popped words with the patched model in
+every cycle, as in the base. The top bench compares every output crossing and
+its trailer with the patched stream model and the lane status over
+AXI4-Lite.
+
+Results of ``make eco-function`` at commit ``e630ff2``:
+
+==========  =======  ==========  ===========  ===============  ================
+level       runs     lines       branches     mutants, all     mutants, control
+==========  =======  ==========  ===========  ===============  ================
+dtc_part    10 pass  100%        100%         29 of 30 caught  20 of 20 caught
+dtc_top     11 pass  99.8%       99.6%        29 of 30 caught  18 of 20 caught
+==========  =======  ==========  ===========  ===============  ================
+
+The top's ``workload`` run gives 5.95 stubs per cycle and the ``latency``
+run 17 cycles, as in the base. The uncovered line and the survivors are those
+of the base (``dtc_table_lookup`` at the partition, the rotating priority and
+two pull-arbiter mutants at the top), explained above. In a first draw the
+top bench missed the truncation flag stuck at zero in lane 11, which no run
+truncated, so the top's ``truncate`` run now truncates every lane.
+``make eco-function`` took 15 minutes for both levels on a shared machine.
+CI runs only the revision's benches (``make eco-bench``, 90 s).
+
+Two probes show that the new runs test the change:
+
+* With the model and bench patches applied to the base RTL, the partition's
+  ``long``, ``truncate`` and ``truncate_full`` runs and the top's ``long``
+  and ``truncate`` runs fail.
+* ``make eco-grant-trace ECO_GRANT_NETLISTS=rtl`` runs the revision's
+  partition bench on the patched RTL in the four-state simulator, and all ten
+  runs pass. ``make eco-grant-trace-fails`` runs ``truncate`` on the base
+  partition netlist, which fails with a ``trace_grant`` mismatch at the 97th
+  stub of lane 0 (cycle 294).
+
+Not yet run on the revision: gate-level simulation and the grant trace on its
+netlist, equivalence and every layout check, which need the ECO's netlist and
+layout. The stream model treats a stub past the limit whose mask depends on a
+setting write in flight as matched, so it predicts the flag for it. No run
+writes a setting during a truncating crossing.

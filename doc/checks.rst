@@ -35,15 +35,18 @@ target                     passes when
 ``check-clock-tree``       insertion delay and skew of each clock are within their limits
 ``check-grant-trace``      the partition testbench passes on the synthesized netlist and
                            on the stage's netlist
-``eco-grant-trace``        the truncation revision's partition testbench passes on the
-                           patched partition's netlist (its twin runs it on the base
-                           netlist)
 ``check-scan-paths``       every path through a partition's ``scan_out`` ends on a scan
                            input, and every scan enable follows ``scan_en``
 =========================  ===========================================================
 
 Each target has a ``-fails`` twin, also in ``OWN_CHECKS``, that runs the check on a bad
 input kept in ``tests/cases`` and passes only when the check fails.
+
+The truncation revision adds ``eco-grant-trace`` (``eco/eco.mk``), which runs the
+revision's partition testbench on the patched partition's netlist. Its twin
+``eco-grant-trace-fails`` runs the ``truncate`` run on the base netlist, which has no
+truncation, and passes only on a ``trace_grant`` mismatch. Neither is in ``OWN_CHECKS``
+yet.
 
 Scan shift
 ----------

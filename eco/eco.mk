@@ -78,7 +78,7 @@ eco-grant-trace: eco-src
 
 # The base partition netlist has no truncation, so the revision's truncate run must build, run and report a
 # trace_grant mismatch on it.
-eco-grant-trace-fails: eco-src
+eco-grant-trace-fails: eco-src $(PART)/synth.v
 	! $(GRANT_TRACE) --work $(ECO)/grant_trace/fails $(ECO_GRANT_SOURCES) $(PART)/synth.v $(ECO_SRC)/tb/dtc_part_tb.sv \
 	    +test=truncate
 	grep -q 'trace_grant' $(ECO)/grant_trace/fails/dtc_part_tb.log

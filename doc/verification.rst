@@ -175,7 +175,7 @@ of the base (``dtc_table_lookup`` at the partition, the rotating priority and
 two pull-arbiter mutants at the top), explained above. In a first draw the
 top bench missed the truncation flag stuck at zero in lane 11, which no run
 truncated, so the top's ``truncate`` run now truncates every lane.
-``make eco-function`` took 9 to 16 minutes for both levels on the shared machine.
+``make eco-function`` took 9 to 16 minutes for both levels on a machine busy with other runs.
 CI runs only the revision's benches (``make eco-bench``, 90 s).
 
 Two probes show that the new runs test the change:

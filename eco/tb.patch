@@ -13,17 +13,6 @@
  
    localparam int STYLE_RANDOM = 0;
    localparam int STYLE_FULL = 1;
-@@ -102,8 +108,8 @@
-   task automatic finish_run();
-     $display("run %s seed %0d: %0d cycles, %0d beats, %0d stub grants, %0d markers, %0d discards, %0d popped words",
-              test_name, seed, cycle, accepted_beats, model.stub_grants, model.markers, model.discards, popped_words);
--    $display("cycles with a full FIFO %0d, lanes refused by contention or a full flag %0d",
--             model.full_cycles, model.contention_cycles);
-+    $display("cycles with a full FIFO %0d, lanes refused by contention or a full flag %0d, truncated stubs %0d",
-+             model.full_cycles, model.contention_cycles, model.truncations);
-     if (errors == 0)
-       $display("BENCH PASS");
-     else
 @@ -146,9 +152,9 @@
        if ($urandom_range(99) >= pop_percent)
          continue;
@@ -292,12 +281,18 @@
      for (int output_index = 0; output_index < OUTPUTS; output_index++)
        available[output_index] = 0;
  
-@@ -648,6 +877,8 @@
+@@ -648,6 +877,14 @@
        "resets": test_resets();
        "enables": test_enables();
        "long": test_long();
-+      "truncate": test_truncate();
-+      "truncate_full": test_truncate_full();
++      "truncate": begin
++        test_truncate();
++        $display("truncated stubs %0d", model.truncations);
++      end
++      "truncate_full": begin
++        test_truncate_full();
++        $display("truncated stubs %0d", model.truncations);
++      end
        default: fail({"unknown test ", test_name});
      endcase
      finish_run();

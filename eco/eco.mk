@@ -4,7 +4,7 @@
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_FOLDERS := rtl macros model tb
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_INPUTS := $(shell find $(ECO_FOLDERS) -type f | sort)
 ECO_EDIT := $(ECO)/edit
 ECO_PATCH_RUN := patch --batch --forward --no-backup-if-mismatch -p1

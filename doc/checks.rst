@@ -42,8 +42,15 @@ target                     passes when
 Each target has a ``-fails`` twin, also in ``OWN_CHECKS``, that runs the check on a bad
 input kept in ``tests/cases`` and passes only when the check fails.
 
-The truncation revision is checked by the same targets on its own sign-off outputs
-(``make eco-own-checks``), and by a few of its own, described in ``doc/eco.rst``.
+The truncation revision adds ``eco-grant-trace`` (``eco/eco.mk``), which runs the
+revision's partition testbench on the patched partition's netlist. Its twin
+``eco-grant-trace-fails`` runs the ``truncate`` run on the base netlist, which has no
+truncation, and passes only on a ``trace_grant`` mismatch. Neither is in ``OWN_CHECKS``
+yet.
+
+The truncation revision is also checked by the layout targets above on its own
+sign-off outputs (``make eco-own-checks``), and by a few checks of its own, described
+in ``doc/eco.rst``.
 
 Scan shift
 ----------

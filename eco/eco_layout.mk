@@ -3,7 +3,6 @@
 # finished by the base's own finish stage. Its top is the base top's routed layout, timed with the revision's views.
 ECO_PART := $(BUILD)/dtc_part_eco
 ECO_TOP := $(BUILD)/dtc_top_eco
-ECO_PART_RTL := $(addprefix $(ECO_SRC)/,$(PART_RTL))
 dtc_part_eco_ENV = LEVEL=dtc_part BUILD_DIR=$(ECO_PART) SDC_FILE=$(PART_SDC) TOP_LAYER=M6 ECO_BASE=$(PART)/route.odb
 
 # SYNTHESIS OF THE PATCHED RTL

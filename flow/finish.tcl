@@ -7,7 +7,11 @@ source $platform/setRC.tcl
 
 # FILL
 # Plain fillers close every gap in the rows and leave the taps in place. Decap cells stay out, because placed after
-# routing they can break spacing to the wires.
+# routing they can break spacing to the wires. The placement blockages are lifted first, so that the rows of the
+# top's port buffer column are filled too and every n-well reaches a tap.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose

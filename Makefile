@@ -267,3 +267,4 @@ signoff:
 
 # OWN CHECKS
 include scripts/checks.mk
+include eco/eco.mk

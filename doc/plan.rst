@@ -495,7 +495,8 @@ the die's centre line (x = 15.5, 65.5 and 115.5 um on the 131 um die), with
 VDD and VSS rows alternating 25 um apart, so each rail keeps its 50 um pitch
 in both directions. A checkerboard of the same pitch gave VSS only two columns
 on the first 119 um die, and its drop was 2.9%. ``scripts/bump_sources.py``
-writes the sign-off configuration's sources from the routed top.
+writes them from the routed top into ``signoff/dtc_top_bumps.toml``, which
+both revisions' sign-off configurations of the top include.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

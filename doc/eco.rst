@@ -93,8 +93,9 @@ target                                    passes when
 
 ``check-eco-changes`` and ``check-eco-top`` have ``-fails`` twins on bad layouts
 made from the revision's (400 more cells and a supply strap moved, and a top
-cell moved). The grant trace of the revision is left to its function checks
-(``make eco-function``).
+cell moved). ``make signoff`` also runs the revision's grant trace
+(``eco-grant-trace`` in ``eco/eco.mk``) on the routed netlist that sign-off
+exported, as well as on the synthesized one.
 
 The sign-off configurations ``signoff/dtc_part_eco.toml`` and
 ``signoff/dtc_top_eco.toml`` hold the same limits as the base. Their

@@ -113,8 +113,7 @@ dtc_part_eco-equiv-fails: $(ECO_PART)/final.v $(PART)/synth.v tools/equiv.sh too
 .PHONY: dtc_part_eco-equiv-fails
 
 # OWN CHECKS OF THE REVISION
-# The layout checks of scripts/checks.mk on what sign-off exported and extracted for the revision's levels. The
-# bench-driven grant trace stays with the revision's function checks.
+# The layout checks of scripts/checks.mk on what sign-off exported and extracted for the revision's levels.
 ECO_SIGNOFF := $(BUILD)/signoff
 ECO_OWN_CHECKS := check-scan-flush check-reset-known/netlist check-flat-timing check-figures check-clock-tree check-scan-paths
 ECO_CHECK_INPUTS = CHECK_STAGE=final CHECKS=$(BUILD)/checks_eco \
@@ -142,14 +141,18 @@ signoff-part-eco: $(ECO_PART)/final.gds $(ECO_PART_VIEWS) $(ECO_PART)/synth.v
 signoff-top-eco: $(ECO_TOP)/final.gds
 	signoff run signoff/dtc_top_eco.toml --out $(ECO_SIGNOFF)/dtc_top_eco
 
+# The revision's grant trace (eco/eco.mk) runs on the routed netlist that sign-off exported, as well as on the
+# synthesized one.
 ECO_CHECKS := dtc_part_eco-equiv dtc_part_eco-equiv-fails check-eco-changes check-eco-changes-fails check-eco-top \
-    check-eco-top-fails eco-own-checks
+    check-eco-top-fails eco-own-checks eco-grant-trace-fails
+ECO_GRANT_ROUTED := $(ECO_PART)/synth.v $(ECO_SIGNOFF)/dtc_part_eco/layout/final.v
 
 signoff-eco:
 	@status=0; \
 	$(MAKE) signoff-part-eco || status=1; \
 	$(MAKE) signoff-top-eco || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) -k $$check || status=1; done; \
+	$(MAKE) -k eco-grant-trace ECO_GRANT_NETLISTS="$(ECO_GRANT_ROUTED)" || status=1; \
 	exit $$status
 .PHONY: signoff-part-eco signoff-top-eco signoff-eco
 

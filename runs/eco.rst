@@ -14,6 +14,7 @@ B1    ``dtc_part``        sign-off, timing only, on the base layout
 E1    ``dtc_part_eco``    sign-off, logic, timing, layout and goals
 E2    ``dtc_top_eco``     sign-off, timing and frozen
 E3    both revisions      ``eco-own-checks`` on the outputs of E1 and E2
+E4    ``dtc_part_eco``    ``eco-grant-trace`` on E1's routed netlist, at ``0accbf8``
 ====  ==================  ======================================================
 
 Changes
@@ -79,7 +80,16 @@ the patched RTL, with scan held off and ``scan_out`` left out on both sides::
     Verdict: EQUIVALENT (exit 0)
 
 The same proof against the base RTL fails (``dtc_part_eco-equiv-fails``), at
-``trace_grant[2]`` after 2,382 cycles, as it must. E1's ``equiv`` check
+``trace_grant[2]`` after 2,382 cycles, as it must. In E4 the revision's
+partition bench passed all ten runs on the synthesized and on the routed
+netlist, the eight of the base and the two truncation runs, with
+``trace_grant`` compared with the patched model in every cycle::
+
+    grant trace: build/so_part_eco4/layout/final.v, test truncate: pass
+    grant trace: build/so_part_eco4/layout/final.v, test truncate_full: pass
+
+``eco-grant-trace-fails`` passed, so the truncation run still refuses the base
+netlist. E1's ``equiv`` check
 (against the patched RTL synthesized into ``build/dtc_part_eco/synth.v``) and
 ``rtl`` check (against the patched RTL) pass on all 3,780 registers.
 
@@ -104,4 +114,5 @@ No whole sign-off run of either revision was made here. DRC, LVS, gate-level
 simulation, bench, coverage, mutants, levels, rebuilt, record and faults were
 not run on the revision, and the top revision was run only for timing and
 frozen. ``make signoff`` from a clean checkout, which runs them all, was not
-run. The grant trace of the revision is left to its function checks.
+run. The revision's coverage and mutants belong to its function checks and were
+not run here.

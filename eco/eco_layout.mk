@@ -97,6 +97,7 @@ ECO_TOP_DEF ?= $(ECO_TOP)/final.def
 ECO_TOP_FAILS := $(CHECKS)/eco_top_fails
 
 check-eco-top: FORCE
+	@for layout in $(TOP)/final.def $(ECO_TOP_DEF); do [ -f $$layout ] || { echo "ECO TOP FAIL: no layout $$layout"; exit 1; }; done
 	@cmp $(TOP)/final.def $(ECO_TOP_DEF) && echo "ECO TOP PASS: $(ECO_TOP_DEF) is the base top's layout" \
 	    || { echo "ECO TOP FAIL: $(ECO_TOP_DEF) differs from $(TOP)/final.def"; exit 1; }
 
@@ -134,11 +135,12 @@ eco-own-checks: FORCE
 
 # SIGN-OFF
 # The revision's partition is signed off before its top, whose levels check reads the partition's run. The make
-# signoff rule runs this target after the base levels and their checks.
-signoff-part-eco: $(ECO_PART)/final.gds $(ECO_PART_VIEWS) $(ECO_PART)/synth.v
+# signoff rule runs this target after the base levels and their checks. The frozen tables start from the base's
+# final layouts.
+signoff-part-eco: $(ECO_PART)/final.gds $(ECO_PART_VIEWS) $(ECO_PART)/synth.v $(PART)/final.odb
 	signoff run signoff/dtc_part_eco.toml --out $(ECO_SIGNOFF)/dtc_part_eco
 
-signoff-top-eco: $(ECO_TOP)/final.gds
+signoff-top-eco: $(ECO_TOP)/final.gds $(TOP)/final.odb
 	signoff run signoff/dtc_top_eco.toml --out $(ECO_SIGNOFF)/dtc_top_eco
 
 # The revision's grant trace (eco/eco.mk) runs on the routed netlist that sign-off exported, as well as on the

@@ -107,6 +107,13 @@ What failed
   ``clk`` against 350 ps). The top and its tree are the base's, so this is the
   base top's open item ``check-clock-tree`` and not a result of the ECO.
 
+A clone of commit ``6a96e3d`` built the revision from nothing (``make
+dtc_part_eco-gds dtc_part_eco-views dtc_top_eco-gds dtc_part_eco-equiv
+dtc_part_eco-equiv-fails``), and its partition and top DEFs were byte for byte
+those above. That build made the base top only to its routed database, so
+``check-eco-top`` found no base final DEF there. The sign-off targets now build
+it first.
+
 What was not run
 ----------------
 

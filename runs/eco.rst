@@ -111,8 +111,9 @@ A clone of commit ``6a96e3d`` built the revision from nothing (``make
 dtc_part_eco-gds dtc_part_eco-views dtc_top_eco-gds dtc_part_eco-equiv
 dtc_part_eco-equiv-fails``), and its partition and top DEFs were byte for byte
 those of the working build at the same commit. The partition DEF is also the
-one of E1. The top DEF differs from E2's only in fill, since the base finish
-stage now fills the rows of the top's port buffer column. That build made the base top only to its routed database, so
+one of E1. The top DEF differs from E2's only in fill and placement
+blockages, because the base finish stage now lifts the blockages and fills the
+rows of the top's port buffer column. That build made the base top only to its routed database, so
 ``check-eco-top`` found no base final DEF there. The sign-off targets now build
 it first.
 

@@ -38,11 +38,11 @@ print("[power]")
 for net in ("VDD", "VSS"):
     points = []
     row = first_row[net]
-    while row + PAD / 2.0 <= strap_top:
+    while row <= strap_top:
         for column in columns:
             for x in sorted(straps[net]):
                 if abs(x - column) < PAD / 2.0 - 1.0:
-                    for y in (row - PAD / 2.0, row, row + PAD / 2.0):
+                    for y in (row - PAD / 2.0, row, min(row + PAD / 2.0, strap_top)):
                         points.append('["M9", %.2f, %.1f]' % (x, y))
         row += PITCH
     print("sources.%s = [" % net)

@@ -17,6 +17,10 @@ T2     ae7ec72   dtc_top    GDS, full sign-off      +105.3    0         +10.7   
 P4     fcea095   dtc_part   sign-off of P3 again    +58.6     0         +10.0     0            0      2,934
 T3     fcea095   dtc_top    sign-off of T2 again    +105.3    0         +10.7     0            0      4,863
 F1     760f598   flat top   flat timing of P4, T3   +58.6     --        +9.9      --           --     --
+T4a    f69099e   dtc_top    global route, failed    --        --        --        112,962      --     --
+T4b    f69099e   dtc_top    placement, failed       --        --        --        --           --     --
+P5     f69099e   dtc_part   GDS, full sign-off      +60.3     0         +10.0     6            0      2,963
+T4     7a023f1   dtc_top    GDS, full sign-off      +114.0    0         +11.1     44           0      5,075
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -32,6 +36,9 @@ F1     760f598   flat top   flat timing of P4, T3   +58.6     --        +9.9    
 * F1: *Flat timing of the top with its partitions* (``flat_timing.rst``),
   the project's own check on copies of the P4 and T3 layouts. Setup is the
   worst of both modes at SS, hold the worst at FF.
+
+* T4a, T4b, P5 and T4: *Reshape to 3.5:1 with a lane port buffer column*
+  (``reshape.rst``).
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -15,7 +15,7 @@ The stage reads ``build/dtc_part/route.odb``, the last database that the
 router wrote. The base finish stage adds only fill and the supply connections
 to it, so we start before the fill, where the free sites are still open, and
 run the base ``flow/finish.tcl`` unchanged afterwards. Fill, extraction and
-reports of the revision are then exactly those of the base. Filler names
+reports of the revision are then made by the base's own script. Filler names
 follow their row and site, so the fill of every unchanged row comes out as in
 the base. The stage reruns on whatever routed database the base build leaves,
 and stops with an error where a register or a load that it looks for is

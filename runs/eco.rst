@@ -74,24 +74,23 @@ positive request (OAI21 after a new inverter) was tried too and ended at
 Equivalence
 -----------
 
-``make dtc_part_eco-equiv`` proves the routed netlist of the revision equal to
-the patched RTL, with scan held off and ``scan_out`` left out on both sides::
+``make dtc_part_eco-equiv`` proved the routed netlist of the revision equal to
+the patched RTL in about 7 s, with scan held off and ``scan_out`` left out on
+both sides. The same proof against the base RTL fails
+(``dtc_part_eco-equiv-fails``), at ``trace_grant[2]`` after 2,382 cycles, as
+it must. E1's ``equiv`` check (against the patched RTL synthesized into
+``build/dtc_part_eco/synth.v``) and its ``rtl`` check (against the patched
+RTL) pass on all 3,780 registers.
 
-    Verdict: EQUIVALENT (exit 0)
-
-The same proof against the base RTL fails (``dtc_part_eco-equiv-fails``), at
-``trace_grant[2]`` after 2,382 cycles, as it must. In E4 the revision's
-partition bench passed all ten runs on the synthesized and on the routed
-netlist, the eight of the base and the two truncation runs, with
-``trace_grant`` compared with the patched model in every cycle::
+In E4 the revision's partition bench passed all ten runs on the synthesized
+and on the routed netlist, the eight of the base and the two truncation runs,
+with ``trace_grant`` compared with the patched model in every cycle::
 
     grant trace: build/so_part_eco4/layout/final.v, test truncate: pass
     grant trace: build/so_part_eco4/layout/final.v, test truncate_full: pass
 
-``eco-grant-trace-fails`` passed, so the truncation run still refuses the base
-netlist. E1's ``equiv`` check
-(against the patched RTL synthesized into ``build/dtc_part_eco/synth.v``) and
-``rtl`` check (against the patched RTL) pass on all 3,780 registers.
+``eco-grant-trace-fails`` passed too, so the truncation run still refuses the
+base netlist.
 
 What failed
 -----------

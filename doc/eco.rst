@@ -85,30 +85,25 @@ target                                    passes when
 ``check-eco-changes``                     at most 400 cells of the partition are added or
                                           moved, fill included, and the supply wiring is
                                           unchanged
-``check-eco-top``                         the revision's top DEF is byte for byte the base
-                                          top's
 ``eco-own-checks``                        the layout checks of ``doc/checks.rst`` pass on the
                                           revision's sign-off outputs
 ========================================  ====================================================
 
-``check-eco-changes`` and ``check-eco-top`` have ``-fails`` twins on bad layouts
-made from the revision's (400 more cells and a supply strap moved, and a top
-cell moved). ``make signoff`` also runs the revision's grant trace
+``check-eco-changes`` has a ``-fails`` twin on a bad layout made from the
+revision's (400 more cells and a supply strap moved). ``make signoff`` also runs the revision's grant trace
 (``eco-grant-trace`` in ``eco/eco.mk``) on the routed netlist that sign-off
 exported, as well as on the synthesized one.
 
 The sign-off configurations ``signoff/dtc_part_eco.toml`` and
 ``signoff/dtc_top_eco.toml`` hold the same limits as the base. Their
-``[frozen]`` tables start from the base's final DEF. Two things lie outside
-what the sign-off command can compare, so our own checks stand in:
-
-* The supply grid shares M1, M2, M5 and M6 with signal wires, and the frozen
-  check's layer comparison counts every wire on a layer, so it cannot freeze the
-  grid alone. ``check-eco-changes`` compares the supply nets' wiring.
-* The revision's top DEF is the base top's, and the frozen check refuses a start
-  that is byte for byte the final layout. The item stands in
-  ``signoff/pending`` as a tool row, and ``check-eco-top`` compares the two
-  files.
+``[frozen]`` table of the partition starts from the base's final DEF. The
+top's starts from the base top as routed, before its fill (``start.def``,
+written from ``route.odb``), and keeps every cell, pin and wire, so that
+sign-off finds only the fill added. A start equal to the final layout byte for
+byte is refused by the check, which is why the fill is left out of it. The
+supply grid shares M1, M2, M5 and M6 with signal wires, and the frozen check's
+layer comparison counts every wire on a layer, so it cannot freeze the grid
+alone. ``check-eco-changes`` compares the supply nets' wiring in its place.
 
 Running it
 ----------
@@ -118,6 +113,6 @@ their checks (``signoff-eco`` in ``eco/eco_layout.mk``). The steps can also be
 made one by one::
 
     make dtc_part_eco-final dtc_part_eco-gds dtc_part_eco-views dtc_top_eco-gds
-    make dtc_part_eco-equiv check-eco-changes check-eco-top
+    make dtc_part_eco-equiv check-eco-changes
 
 Figures of the revision are in ``runs/eco.rst``.

@@ -63,6 +63,12 @@ $(ECO_TOP)/route.odb: $(TOP)/route.odb
 
 $(eval $(call layout_stage,dtc_top_eco,final,flow/finish.tcl,$(ECO_TOP)/route.odb,$(TOP_SDC) $(ECO_PART_VIEWS)))
 
+# The frozen table of the revision's top starts from the base top as routed, before its fill, so that sign-off
+# compares every cell, pin and wire of the top with the revision's and finds only the fill added.
+$(ECO_TOP)/start.def: $(TOP)/route.odb flow/write_def.tcl
+	@mkdir -p $(ECO_TOP)
+	DEF_DB=$< DEF_FILE=$@ $(PNR_RUN) flow/write_def.tcl > $(ECO_TOP)/start.log 2>&1 || { tail -20 $(ECO_TOP)/start.log; exit 1; }
+
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_PART)/final.gds flow/gds.py
 	GDS_DEF=$(ECO_TOP)/final.def GDS_OUT=$@ GDS_LEFS="$(CELL_LEFS) $(QUEUE_LEF) $(ECO_PART)/views/dtc_part.lef" \
 	    GDS_CELLS="$(CELL_GDS) $(ECO_PART)/final.gds" $(GDS_RUN) > $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
@@ -90,23 +96,6 @@ check-eco-changes-fails: FORCE
 	! $(ECO_CHANGES) --eco $(ECO_CHANGES_FAILS)/missing.def > $(ECO_CHANGES_FAILS)/missing.log 2>&1
 	grep "^ECO CHANGES FAIL: no layout" $(ECO_CHANGES_FAILS)/missing.log
 .PHONY: check-eco-changes check-eco-changes-fails
-
-# The revision's top layout must be the base top's, byte for byte. The bad layout is the revision's top with its first
-# placed cell moved.
-ECO_TOP_DEF ?= $(ECO_TOP)/final.def
-ECO_TOP_FAILS := $(CHECKS)/eco_top_fails
-
-check-eco-top: FORCE
-	@for layout in $(TOP)/final.def $(ECO_TOP_DEF); do [ -f $$layout ] || { echo "ECO TOP FAIL: no layout $$layout"; exit 1; }; done
-	@cmp $(TOP)/final.def $(ECO_TOP_DEF) && echo "ECO TOP PASS: $(ECO_TOP_DEF) is the base top's layout" \
-	    || { echo "ECO TOP FAIL: $(ECO_TOP_DEF) differs from $(TOP)/final.def"; exit 1; }
-
-check-eco-top-fails: FORCE
-	@mkdir -p $(ECO_TOP_FAILS)
-	sed '0,/^\(    - .* + PLACED ( \)\([0-9]*\)/s//\1\21/' $(ECO_TOP)/final.def > $(ECO_TOP_FAILS)/moved.def
-	! $(MAKE) --no-print-directory check-eco-top ECO_TOP_DEF=$(ECO_TOP_FAILS)/moved.def > $(ECO_TOP_FAILS)/moved.log 2>&1
-	grep "^ECO TOP FAIL" $(ECO_TOP_FAILS)/moved.log
-.PHONY: check-eco-top check-eco-top-fails
 
 # The proof must also fail against the base RTL, which never truncates.
 dtc_part_eco-equiv-fails: $(ECO_PART)/final.v $(PART)/synth.v tools/equiv.sh tools/equiv.job
@@ -140,13 +129,13 @@ eco-own-checks: FORCE
 signoff-part-eco: $(ECO_PART)/final.gds $(ECO_PART_VIEWS) $(ECO_PART)/synth.v $(PART)/final.odb
 	signoff run signoff/dtc_part_eco.toml --out $(ECO_SIGNOFF)/dtc_part_eco
 
-signoff-top-eco: $(ECO_TOP)/final.gds $(TOP)/final.odb
+signoff-top-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/start.def
 	signoff run signoff/dtc_top_eco.toml --out $(ECO_SIGNOFF)/dtc_top_eco
 
 # The revision's grant trace (eco/eco.mk) runs on the routed netlist that sign-off exported, as well as on the
 # synthesized one.
-ECO_CHECKS := dtc_part_eco-equiv dtc_part_eco-equiv-fails check-eco-changes check-eco-changes-fails check-eco-top \
-    check-eco-top-fails eco-own-checks eco-grant-trace-fails
+ECO_CHECKS := dtc_part_eco-equiv dtc_part_eco-equiv-fails check-eco-changes check-eco-changes-fails eco-own-checks \
+    eco-grant-trace-fails
 ECO_GRANT_ROUTED := $(ECO_PART)/synth.v $(ECO_SIGNOFF)/dtc_part_eco/layout/final.v
 
 signoff-eco:

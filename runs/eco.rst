@@ -99,9 +99,9 @@ What failed
   ``eco_lane0_discard_copy1`` and its output net had the same name, which the
   netlist reader refuses. The copies' nets now end in ``_out``.
 * The top's frozen check refuses a start that is byte for byte the final DEF,
-  and the revision's top DEF is the base top's. E2 shows it as open on the
-  ``tool:`` row in ``signoff/pending``. ``make check-eco-top`` stands in and
-  passed.
+  and the revision's top DEF is the base top's. E2 shows it as open. The start
+  is now the base top as routed before its fill, and the frozen check then
+  passed (27 of 27 items).
 * In E3 ``check-clock-tree`` fails on the top (399.0 ps of insertion delay on
   ``clk`` against 350 ps). The top and its tree are the base's, so this is the
   base top's open item ``check-clock-tree`` and not a result of the ECO.
@@ -112,9 +112,9 @@ dtc_part_eco-equiv-fails``), and its partition and top DEFs were byte for byte
 those of the working build at the same commit. The partition DEF is also the
 one of E1. The top DEF differs from E2's only in fill and placement
 blockages, because the base finish stage now lifts the blockages and fills the
-rows of the top's port buffer column. That build made the base top only to its routed database, so
-``check-eco-top`` found no base final DEF there. The sign-off targets now build
-it first.
+rows of the top's port buffer column. That build made the base top only to
+its routed database, so the comparison of the two tops found no base final DEF
+there. The sign-off targets now build it first.
 
 What was not run
 ----------------

@@ -261,3 +261,4 @@ signoff:
 
 # OWN CHECKS
 include scripts/checks.mk
+include scripts/handoff.mk

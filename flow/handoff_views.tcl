@@ -44,8 +44,28 @@ foreach flavor {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
+
+    # A clock gate held open by its test enable has its falling arc conditioned on that state, and the timer then
+    # passes no rising edge, so in shift mode the gated registers would drop out of the mean clock arrival. The
+    # constraints are resolved on a copy of the sequential view without that condition.
+    set sequential asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+    if {$view ne "constraints"} {
+        read_liberty $lib_dir/$sequential
+        continue
+    }
+    set handle [open $lib_dir/$sequential]
+    set text [read $handle]
+    close $handle
+    if {![regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+        puts "handoff: no clock gate arc to mend in $sequential"
+        exit 1
+    }
+    set mended $::env(HANDOFF_WORK)/$::env(MODE)_$sequential
+    set handle [open $mended w]
+    puts -nonewline $handle $text
+    close $handle
+    read_liberty $mended
 }
 foreach macro_lib $::env(HANDOFF_LIBS) {
     read_liberty $macro_lib

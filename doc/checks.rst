@@ -42,6 +42,11 @@ target                     passes when
 Each target has a ``-fails`` twin, also in ``OWN_CHECKS``, that runs the check on a bad
 input kept in ``tests/cases`` and passes only when the check fails.
 
+The hand-off views have a check of their own, ``check-handoff``, with its twin
+``check-handoff-fails``. It runs at the end of ``make handoff`` and not under
+``own-checks``, because it needs the built views of a revision. What it covers is
+described in *Integration notes of tocantins-dtc*, Checks on the views.
+
 Scan shift
 ----------
 

@@ -16,6 +16,8 @@ P3     ae7ec72   dtc_part   GDS, full sign-off      +58.6     0         +10.0   
 T2     ae7ec72   dtc_top    GDS, full sign-off      +105.3    0         +10.7     0            0      4,863
 P4     fcea095   dtc_part   sign-off of P3 again    +58.6     0         +10.0     0            0      2,934
 T3     fcea095   dtc_top    sign-off of T2 again    +105.3    0         +10.7     0            0      4,863
+H1     74eb027   dtc_part   hand-off views of P4    +58.6     0         +10.0     --           --     2,934
+H1     74eb027   dtc_top    hand-off views of T3    +105.3    0         +10.7     --           --     4,863
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -28,6 +30,9 @@ T3     fcea095   dtc_top    sign-off of T2 again    +105.3    0         +10.7   
   on one ``tool:`` row alone. The report excerpts are
   ``signoff_dtc_part.txt`` and ``signoff_dtc_top.txt``, and the figures are
   in ``signoff.csv``.
+* H1: *Hand-off views of the base revision* (``handoff.rst``). Slack is that
+  of the views read with their SDC, which equals the sign-off runs' at every
+  mode and corner.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

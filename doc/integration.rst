@@ -1,0 +1,329 @@
+Integration notes of tocantins-dtc
+==================================
+
+tocantins-dtc is one hard block, ``dtc_top``, with four placed copies of the
+input partition ``dtc_part`` inside it. It runs on one clock of 850 MHz
+(``clk``), forwards a divided copy of it to the AXI4-Lite master
+(``cfg_clk_out``) and is built in ASAP7. The ports, registers and the
+partition boundary are specified in *Interface of tocantins-dtc*, and the
+floorplan and clocking in *Plan of tocantins-dtc*. These notes give what chip
+integration needs beyond them, and where each figure comes from.
+
+Two revisions are delivered with the same pins and the same footprint. The
+base revision routes every stub. The truncation revision adds one functional
+ECO inside the routed partition. The base partition is signed off (run P4).
+The base top ends ``SIGNOFF OPEN`` (run T3) on one item that stands in
+``signoff/pending`` as a fault of the sign-off command, so the base is not
+signed off as a whole. The truncation revision is not built yet.
+
+Hand-off views
+--------------
+
+The views are built by make from the routed databases and the sign-off runs,
+which must exist first (``make signoff``)::
+
+    make handoff                # both revisions
+    make handoff-base           # one revision, both levels, then check-handoff
+    make handoff-pins           # outline and pin table of the built views
+
+They land in ``build/handoff/<revision>/<level>/``, with ``<revision>`` either
+``base`` or ``truncation`` and ``<level>`` either ``dtc_part`` or
+``dtc_top``. The folders that a revision is built from are make variables
+(``truncation_dtc_part_DIR``, ``truncation_dtc_top_SIGNOFF`` and so on; see
+``scripts/handoff.mk``). A hand-off never starts a layout stage or a sign-off
+run. It stops when an input is missing or empty, and when a level's DEF or
+GDS is not the file that its sign-off run judged, whose verdict it prints.
+
+===================================  ========================================================
+file                                 contents
+===================================  ========================================================
+``<level>.gds``                      the level's GDS as the flow streamed it from the routed
+                                     DEF. The top's holds the partition's layout. The register
+                                     file cells are empty (see Register files).
+``<level>.lef``                      abstract (``CLASS BLOCK``) with every signal pin, the
+                                     supply pins ``VDD`` and ``VSS``, and every layer in use
+                                     blocked over the whole outline
+``<level>_<corner>.lib``             timing model at SS, TT and FF, one corner per session,
+                                     written from the routed layout without driving cells on
+                                     the ports
+``<level>.v``                        netlist without supply pins, for timing and simulation
+``<level>.pg.v``                     the same netlist with ``VDD`` and ``VSS`` connected
+``<level>_<corner>.spef``            the sign-off run's extraction of the level
+``<level>_<mode>_<corner>.sdc``      the constraints of mode ``func`` or ``shift``, resolved
+                                     at one corner
+===================================  ========================================================
+
+* Both netlists are written from the routed DEF and leave out the cells
+  without a signal pin (fillers and taps), as do the netlists that sign-off
+  exports. The top's netlist instantiates ``dtc_part`` four times, and its
+  module comes from the partition's netlist of the same revision.
+* The partition's LEF and Liberty are the views that its flow wrote
+  (``flow/abstract.tcl``), from the flow's own extraction, and that the top
+  was laid out and signed off with. The top's are written by
+  ``flow/handoff_views.tcl`` from the routed top, the sign-off extraction and
+  the partition's Liberty of the same corner.
+* ASAP7 has one set of RC rules, so the three SPEF files of a level hold the
+  same extraction. They are kept per corner so that every corner of an
+  integration run names its own file.
+* The constraints are one file per level with a ``MODE`` variable
+  (``constraints/``). That file sources a helper of the sign-off installation
+  and refers the port budgets to the register whose clock arrives nearest the
+  mean, which differs between corners. The hand-off SDC has that resolved:
+  each file names its reference register (``-reference_pin``), sets the
+  propagated clocks of the routed tree and needs no helper. Read with the
+  hand-off netlist, SPEF and Liberty in OpenROAD, each level's six files give
+  the worst setup and hold slack that sign-off reported for that mode and
+  corner (run H1).
+
+Timing model of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's Liberty is written from the routed top in which each partition is
+its own Liberty cell of the same corner. The session stops if a partition is
+timed by any other cell. Both levels' models use the flow's mode of the
+constraints: functional periods, with neither ``scan_en`` nor ``test_mode``
+held, so the scan arcs stay in. The model holds:
+
+* setup and hold checks against the rising edge of ``clk`` for every input
+  that is read, with the top's clock tree and wires and, for the lane inputs,
+  the partition's own checks at its pins;
+* clock-to-output arcs for every output, ``in_tready`` taken from the
+  partitions' arcs;
+* a combinational arc from ``clk`` to ``cfg_clk_out``;
+* the insertion delay of ``clk`` (``min_clock_tree_path`` and
+  ``max_clock_tree_path``), its minimum period and pulse width, and the pin
+  capacitances and limits.
+
+It does not hold the paths between registers, which the level's sign-off
+times, nor any path inside a partition. Inputs that no logic reads have no
+arc: bits 29 to 0 of every input beat, bits 1 and 0 of both AXI4-Lite
+addresses and ``cfg_wstrb``. Exceptions with ``-through`` or ``-to`` are left
+out of the model, so ``rst_n`` and ``cfg_rst_n`` carry plain setup and hold
+checks against ``clk`` in place of their 500 ps bound to the synchronizers.
+At the top, ``scan_en`` and ``test_mode`` have hold checks alone, since the
+flow's mode takes their setup as false.
+
+The TT and FF models carry the delays of the router's own timer, which reads
+setup at TT and FF up to 31 ps lower than sign-off's timer on the same views,
+and agrees on hold (run H1). The partition's views, which its flow writes,
+come from the same timer.
+
+The AXI4-Lite checks and arcs refer to ``clk`` as well. The AXI4-Lite
+slave's flops are clocked by ``cfg_clk``, on every second ``clk`` edge, which
+the model cannot say, so a chip timer that reads it takes one core period for
+paths that have two. AXI4-Lite is therefore best timed against
+``cfg_clk_out`` with the budgets of the block's SDC (Clocks below).
+
+Revisions
+---------
+
+=============  ================================================  =================================
+revision       function                                          views
+=============  ================================================  =================================
+base           routes every stub                                 ``build/handoff/base``
+truncation     once a lane's stub count in a crossing reaches    ``build/handoff/truncation``
+               96, discards the rest of that crossing at one
+               stub per cycle and sets a sticky flag in bit 7
+               of the lane status
+=============  ================================================  =================================
+
+The limit of 96 awaits the trigger group's approval, so both revisions are
+delivered. In the base, bit 7 of the lane status is the reserved register
+``truncated`` and reads zero. The truncation ECO keeps the SRAMs, pins, clock
+tree and power grid of the base and changes the top only through the
+partition's new abstract. The two revisions will therefore have the same
+LEF footprint and pins, the same top layout and the same file names, and the
+integrator chooses one by taking its folder. The top's Liberty of the two
+will differ only through the partitions' arcs.
+
+Pins
+----
+
+Pin sides are fixed by the statement of work. The layers and coordinates
+below follow the layout, which is being floorplanned again: the die becomes
+about 3.5:1, a column of port buffers goes to the west side of the top and
+the partitions move east. The layers are those of the base views of run H1.
+The outline and the span of each pin group along its edge are printed from
+the built views by ``make handoff-pins`` (``HANDOFF_REVISION=truncation`` for
+the other revision), and must be taken from there.
+
+====================================  =====  =======  =====  ===============
+group                                 dir    pins     edge   layer (H1)
+====================================  =====  =======  =====  ===============
+``in_tdata``                          in     1,024    west   M4
+``in_tvalid``, ``in_tlast``           in     16 + 16  west   M4
+``in_tready``                         out    16       west   M4
+``out_tdata``                         out    512      east   M4 and M6
+``out_tvalid``, ``out_tlast``         out    8 + 8    east   M4 and M6
+``out_tready``                        in     8        east   M4 and M6
+``clk``                               in     1        north  M5
+``rst_n``, ``cfg_rst_n``              in     2        north  M5
+``cfg_clk_out``                       out    1        north  M5
+AXI4-Lite ``cfg_*``                   in     73       north  M5
+AXI4-Lite ``cfg_*``                   out    41       north  M5
+``test_mode``, ``scan_en``            in     2        north  M5
+``scan_in``                           in     8        north  M5
+``scan_out``                          out    8        north  M5
+``VDD``, ``VSS``                      inout  2        face   M9 straps
+====================================  =====  =======  =====  ===============
+
+The supply pins are straps over the whole face of the die, which run north
+to south (see Power and IR drop).
+
+The lane ports meet their partitions' pins about 2 um inside the west edge
+with no buffer between, and each partition buffers those pins itself (the
+``tool:`` row in ``signoff/pending``). A driver outside must therefore see the
+partition's pin capacitance, which the top's Liberty gives. The plan names M4
+for the north pins, and the built views carry them on M5.
+
+Clocks
+------
+
+==================  =====================  ===========  ==================================
+clock               where                  period       constraint
+==================  =====================  ===========  ==================================
+``clk``             input, north edge      1.176 ns     primary clock
+``cfg_clk_out``     output, north edge     2.352 ns     generated clock on the port, every
+                                                        other ``clk`` pulse
+==================  =====================  ===========  ==================================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock, with
+derates of 5% on every delay and 10% on the register files. ``cfg_clk_out``
+is the internal ``cfg_clk`` forwarded to the AXI4-Lite master, which is
+clocked by it. It keeps running through both resets. When either reset
+asserts, the phase is reloaded and one period may last three ``clk``
+periods, never fewer than two. The ``cfg_*`` inputs and outputs are budgeted
+1,290 ps outside the block against ``cfg_clk_out`` (statement of work,
+Targets). The integrator declares ``cfg_clk_out`` at the instance pin as a
+clock generated from ``clk`` and divided by two, as the block's SDC does at
+its port.
+
+The insertion delay of ``clk`` and the delay from ``clk`` to ``cfg_clk_out``
+depend on the layout. They stand in each corner's Liberty of the top (the
+clock tree path groups of ``clk`` and the arc of ``cfg_clk_out``) and are not
+copied here. Our own clock tree check is open on the base top: its insertion
+delay is 389 ps against the 350 ps that we allow (``signoff/pending``).
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins. Each
+passes two plain ``clk`` flip-flops in the top, on assertion and on release
+alike, and the block's SDC bounds the wire from each pin to the first stage
+at 500 ps. A reset pulse must last at least 8 ``clk`` cycles (*Plan of
+tocantins-dtc*, Resets). ``rst_n`` also resets the far end of every input and
+output link, so the link partners must take the same reset. For a four-state
+simulation both resets must be released for at least three ``clk`` cycles
+before the first pulse, because the ``cfg_clk`` phase is set only when a
+reset asserts.
+
+Test modes
+----------
+
+========  =============  ===========  ============
+mode      ``test_mode``  ``scan_en``  ``clk``
+========  =============  ===========  ============
+func      0              0            850 MHz
+shift     1              1            100 MHz
+========  =============  ===========  ============
+
+Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` through the
+top and all four partitions. Each hand-off SDC holds its mode by case
+analysis.
+
+Power and IR drop
+-----------------
+
+The top's supply pins are its M9 straps, which run north to south over the
+whole die. M8 and M9 carry the mesh, and short M7 straps join it to the
+partitions' supply pins on M6. The top is fed from bumps, which stand on a
+50 um pitch for each rail, in three columns (about x = 10, 58 and 106 um on
+the current die), with rows of VDD and VSS bumps alternating 25 um apart. The
+bump positions are the sources in ``signoff/dtc_top.toml`` and follow the die,
+so the integrator must take them from that file after the new floorplan.
+
+The statement of work allows 3% of static drop on each rail. The levels'
+drops add, so we share it out as below. The figures cover the block from the
+bumps down. The drop in the package and ahead of the bumps is not in them.
+
+=============  ===========  =================  ===========  ======
+level          share        at 0.63 V          measured     run
+=============  ===========  =================  ===========  ======
+``dtc_part``   1%           6.3 mV             0.82%        P4
+``dtc_top``    2%           12.6 mV            1.74%        T3
+=============  ===========  =================  ===========  ======
+
+Sign-off reports 70.3 mW for one partition (P4) and 332.5 mW for the top
+(T3), in which each partition counts with its own 70.3 mW, on the workload
+run of the top bench. Both figures, and both drops, are estimates, because
+the macros' power is assumed at 0.4 mW per table and 1.0 mW per FIFO or queue
+macro.
+
+Register files
+--------------
+
+All 56 macros are the kit's register files (``fakeregfile_32x46``,
+``fakeregfile_64x64``, ``fakeregfile_128x64``), with their pins on the left
+edge in M4. Their cells in the GDS are empty, and sign-off's DRC and LVS take
+them as their LEF pins. The memory's provider must deliver for each of the
+three:
+
+* the layout, to be merged into the GDS cells of the same names;
+* Liberty views at SS and FF, since only a typical view exists now;
+* the power of each macro, against the 0.4 mW and 1.0 mW assumed above.
+
+The top's eight queues use a copy of the kit's ``fakeregfile_128x64`` LEF in
+which the M4 supply straps stop 0.096 um short of the side edges, as on the
+two smaller register files. The kit's straps end 0.024 um from the signal
+pins, inside the M4 corner spacing of 0.04 um (*Plan of tocantins-dtc*,
+Memories). The flow writes the copy at run time
+(``build/dtc_top/macros/fakeregfile_128x64.lef``) and the layout and sign-off
+of the top use it. The provider must confirm that the real macro's M4 supply
+shapes stop at least 0.096 um short of its side edges, as the copy has them,
+or the top must be routed again on the real view.
+
+Estimates
+---------
+
+The register files' Liberty is typical only, so every path that touches one
+is timed with that view at every corner, derated 10%, and is an estimate.
+Power and IR drop rest on the assumed macro power.
+
+=======================  ============  ============  ======  ===================================
+figure                   partition     top           run     estimate
+=======================  ============  ============  ======  ===================================
+worst setup slack, SS    +58.6 ps      +105.3 ps     P4, T3  where the path touches a register
+                                                             file
+worst hold slack, FF     +10.0 ps      +10.7 ps      P4, T3  where the path touches a register
+                                                             file
+power on the workload    70.3 mW       332.5 mW      P4, T3  yes, macro power assumed
+static IR drop           0.82%         1.74%         P4, T3  yes, macro power assumed
+=======================  ============  ============  ======  ===================================
+
+The partition's worst setup path is a window stage and touches no register
+file (*First sign-off of both levels*). For the top this was not looked at.
+The minimum period in each Liberty model follows from the level's worst
+setup slack and is an estimate in the same way. In the partition's model the
+checks of ``reg_wr``, ``reg_addr`` and ``reg_wdata`` end at the module tables'
+write pins, since a table write goes straight to its macro, and are estimates
+too. The top's port arcs start and end at flip-flops or at the partitions'
+lane pins, and pass no register file.
+
+Checks on the views
+-------------------
+
+``make check-handoff`` (``HANDOFF_REVISION`` chooses the revision) passes
+when every expected file of both levels is there and not empty, every Liberty
+reads and holds the level's cell in a library named after the level and
+corner, the pins of the LEF and of every Liberty match the ports of the
+plain netlist in name and direction, the power-aware netlist adds ``VDD`` and
+``VSS``, every SPEF names the level, and every SDC creates ``clk`` and holds
+``scan_en`` at its mode's value. ``make check-handoff-fails`` runs it on a
+copy of the base partition's views with an empty FF Liberty, a renamed LEF
+pin and a renamed TT Liberty pin, and runs the layout match on a sign-off
+report with another digest, and passes only when both refuse them.
+
+The check does not read the GDS beyond its size, nor compare the LEF's
+shapes with the layout, nor time the views. Sign-off judges the GDS (DRC,
+LVS) and the layout. The match of the views' timing with sign-off was run
+once, by hand, for run H1.

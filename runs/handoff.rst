@@ -1,0 +1,92 @@
+Hand-off views of the base revision
+===================================
+
+Run H1 built the hand-off views of both levels with ``make handoff-base`` at
+commit ``74eb027``, from the partition layout of run P4 and the top layout of
+run T3 and from those sign-off runs' extraction. The input check found the
+DEF and GDS of both levels to be the files that the sign-off runs judged::
+
+    signed layout: build/dtc_part/final.def build/dtc_part/final.gds judged PASS in build/signoff/dtc_part/report.json
+    signed layout: build/dtc_top/final.def build/dtc_top/final.gds judged OPEN in build/signoff/dtc_top/report.json
+
+Each corner's session of the top's timing model found the four partitions on
+their own Liberty cell of that corner::
+
+    handoff: dtc_top SS, 4 partitions timed as dtc_part_SS/dtc_part
+    handoff: dtc_top SS, worst setup slack 106.2 ps, worst hold slack 36.0 ps
+    handoff: dtc_top TT, worst setup slack 289.6 ps, worst hold slack 22.4 ps
+    handoff: dtc_top FF, worst setup slack 381.8 ps, worst hold slack 10.8 ps
+
+These slacks are in the flow's mode of the constraints, without driving
+cells, and are not sign-off figures. The check passed on both levels::
+
+    HANDOFF PASS: dtc_part: 16 views in build/handoff/base/dtc_part, 663 signal ports
+    HANDOFF PASS: dtc_top: 16 views in build/handoff/base/dtc_top, 1744 signal ports
+
+and ``make check-handoff-fails`` passed.
+
+Views against sign-off
+----------------------
+
+Each level's hand-off netlist, SPEF and SDC, with the kit's Liberty of the
+corner and, at the top, the partition's hand-off Liberty, were read by hand in
+one timer session for each mode and corner, and the worst slack was compared
+with the sign-off reports of P4 and T3. In shift mode the sequential view was
+the copy without the clock gate's test condition, as the flat timing check
+reads it. Setup and hold slack in ps:
+
+=========  =====  ======  ====================  ====================  ====================
+level      mode   corner  sign-off              views, OpenROAD       views, router's timer
+=========  =====  ======  ====================  ====================  ====================
+dtc_part   func   SS      +58.6 / +36.0         +58.6 / +36.0         +58.6 / +36.0
+dtc_part   func   TT      +167.7 / +21.6        +167.7 / +21.6        +147.6 / +21.6
+dtc_part   func   FF      +201.5 / +10.0        +201.5 / +10.0        +187.5 / +9.9
+dtc_part   shift  SS      +4,517.6 / +36.0      +4,517.6 / +36.0      +4,486.8 / +36.0
+dtc_part   shift  TT      +4,579.7 / +21.6      +4,579.7 / +21.6      +4,559.6 / +21.6
+dtc_part   shift  FF      +4,613.6 / +10.0      +4,613.6 / +10.0      +4,599.8 / +9.9
+dtc_top    func   SS      +105.3 / +36.0        +105.3 / +36.0        +104.9 / +36.0
+dtc_top    func   TT      +283.2 / +22.4        +283.2 / +22.4        +283.0 / +22.4
+dtc_top    func   FF      +383.5 / +10.7        +383.5 / +10.7        +380.8 / +10.8
+dtc_top    shift  SS      +441.8 / +36.0        +441.8 / +36.0        +441.8 / +36.0
+dtc_top    shift  TT      +462.8 / +22.4        +462.8 / +22.4        +462.8 / +22.4
+dtc_top    shift  FF      +470.5 / +10.7        +470.5 / +10.7        +470.5 / +10.8
+=========  =====  ======  ====================  ====================  ====================
+
+The router's timer reads the partition's worst TT path with its capture clock
+24 ps earlier than OpenROAD does. The top's TT and FF timing models and the
+partition's views come from that timer, so they carry its delays
+(``tools/README.rst``).
+
+What was changed on the way
+---------------------------
+
+* The first SDC was resolved once for all three corners. The port budgets
+  refer to the register whose clock arrives nearest the mean, which differs
+  between corners, so the partition's views read +147.1 ps at TT against
+  sign-off's +167.7. The SDC is now resolved at each corner.
+* Resolved by the router's timer at TT, the partition's SDC still referred to
+  another register than sign-off's (``g_lane[1].u_lane.u_head.front[22]``
+  for ``g_lane[2].u_lane.u_status.count[6]``). OpenROAD picks sign-off's, and
+  now writes the SDC.
+* In shift mode the clock gates' test enable is held high, and the kit's
+  Liberty then passes no rising edge through them, so the gated registers
+  dropped out of the mean. The partition's shift views read +4,512.6 ps at SS
+  against +4,517.6. The constraints session now reads the mended sequential
+  view.
+* The writer named the corner's library on every driving cell. That option is
+  taken out, as the committed SDC leaves it to the timer.
+
+The rules of the truncation revision were run on the base by pointing that
+revision at the base's folders (``truncation_dtc_part_DIR=build/dtc_part``
+and so on), at ``74eb027``. They passed the check, and 30 of the 32 views came
+out equal to the base's byte for byte. The other two, the partition's TT SDC
+of both modes, hold the same lines in another order: the writer lists the
+register file derates in no fixed order. An earlier run also differed in the
+time of writing in every SDC header, which is no longer written.
+
+Not run
+-------
+
+The GDS was not read beyond its size, and no view was used in a chip-level
+run. The truncation revision has no databases yet, so ``make
+handoff-truncation`` stops at its first missing input.

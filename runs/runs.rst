@@ -16,6 +16,11 @@ P3     ae7ec72   dtc_part   GDS, full sign-off      +58.6     0         +10.0   
 T2     ae7ec72   dtc_top    GDS, full sign-off      +105.3    0         +10.7     0            0      4,863
 P4     fcea095   dtc_part   sign-off of P3 again    +58.6     0         +10.0     0            0      2,934
 T3     fcea095   dtc_top    sign-off of T2 again    +105.3    0         +10.7     0            0      4,863
+F1     760f598   flat top   flat timing of P4, T3   +58.6     --        +9.9      --           --     --
+T4a    f69099e   dtc_top    global route, failed    --        --        --        112,962      --     --
+T4b    f69099e   dtc_top    placement, failed       --        --        --        --           --     --
+P5     f69099e   dtc_part   GDS, full sign-off      +60.3     0         +10.0     6            0      2,963
+T4     7a023f1   dtc_top    GDS, full sign-off      +114.0    0         +11.1     44           0      5,075
 H1     74eb027   dtc_part   hand-off views of P4    +58.6     0         +10.0     --           --     2,934
 H1     74eb027   dtc_top    hand-off views of T3    +105.3    0         +10.7     --           --     4,863
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
@@ -30,6 +35,12 @@ H1     74eb027   dtc_top    hand-off views of T3    +105.3    0         +10.7   
   on one ``tool:`` row alone. The report excerpts are
   ``signoff_dtc_part.txt`` and ``signoff_dtc_top.txt``, and the figures are
   in ``signoff.csv``.
+* F1: *Flat timing of the top with its partitions* (``flat_timing.rst``),
+  the project's own check on copies of the P4 and T3 layouts. Setup is the
+  worst of both modes at SS, hold the worst at FF.
+
+* T4a, T4b, P5 and T4: *Reshape to 3.5:1 with a lane port buffer column*
+  (``reshape.rst``).
 * H1: *Hand-off views of the base revision* (``handoff.rst``). Slack is that
   of the views read with their SDC, which equals the sign-off runs' at every
   mode and corner.

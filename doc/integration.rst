@@ -11,10 +11,12 @@ integration needs beyond them, and where each figure comes from.
 
 Two revisions are delivered with the same pins and the same footprint. The
 base revision routes every stub. The truncation revision adds one functional
-ECO inside the routed partition. The base partition is signed off (run P4).
-The base top ends ``SIGNOFF OPEN`` (run T3) on one item that stands in
-``signoff/pending`` as a fault of the sign-off command, so the base is not
-signed off as a whole. The truncation revision is not built yet.
+ECO inside the routed partition. Both levels of the base were reshaped to a
+3.5:1 die with a column of lane port buffers at the top (runs P5 and T4).
+Their sign-off runs failed only the record check, whose figures moved, and at
+the top the levels check, which needs a passing partition run, so the base
+is not signed off (*Reshape to 3.5:1 with a lane port buffer column*). The
+truncation revision is not built yet.
 
 Hand-off views
 --------------
@@ -73,7 +75,7 @@ file                                 contents
   propagated clocks of the routed tree and needs no helper. Read with the
   hand-off netlist, SPEF and Liberty in OpenROAD, each level's six files give
   the worst setup and hold slack that sign-off reported for that mode and
-  corner (run H1).
+  corner (runs H1 and H2).
 
 Timing model of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -85,8 +87,8 @@ constraints: functional periods, with neither ``scan_en`` nor ``test_mode``
 held, so the scan arcs stay in. The model holds:
 
 * setup and hold checks against the rising edge of ``clk`` for every input
-  that is read, with the top's clock tree and wires and, for the lane inputs,
-  the partition's own checks at its pins;
+  that is read, with the top's clock tree, port buffers and wires and, for the
+  lane inputs, the partition's own checks at its pins;
 * clock-to-output arcs for every output, ``in_tready`` taken from the
   partitions' arcs;
 * a combinational arc from ``clk`` to ``cfg_clk_out``;
@@ -103,10 +105,10 @@ checks against ``clk`` in place of their 500 ps bound to the synchronizers.
 At the top, ``scan_en`` and ``test_mode`` have hold checks alone, since the
 flow's mode takes their setup as false.
 
-The TT and FF models carry the delays of the router's own timer, which reads
-setup at TT and FF up to 31 ps lower than sign-off's timer on the same views,
-and agrees on hold (run H1). The partition's views, which its flow writes,
-come from the same timer.
+The models carry the delays of the router's own timer, which reads setup up
+to 31 ps lower than sign-off's timer on the same views, most at TT and FF,
+and agrees with it on hold within 0.1 ps (runs H1 and H2). The partition's
+views, which its flow writes, come from the same timer.
 
 The AXI4-Lite checks and arcs refer to ``clk`` as well. The AXI4-Lite
 slave's flops are clocked by ``cfg_clk``, on every second ``clk`` edge, which
@@ -121,15 +123,15 @@ Revisions
 revision       function                                          views
 =============  ================================================  =================================
 base           routes every stub                                 ``build/handoff/base``
-truncation     once a lane's stub count in a crossing reaches    ``build/handoff/truncation``
-               96, discards the rest of that crossing at one
-               stub per cycle and sets a sticky flag in bit 7
-               of the lane status
+truncation     sends at most 96 stubs of a crossing on each      ``build/handoff/truncation``
+               lane and sets the sticky flag ``truncated`` in
+               bit 7 of the lane status
 =============  ================================================  =================================
 
 The limit of 96 awaits the trigger group's approval, so both revisions are
-delivered. In the base, bit 7 of the lane status is the reserved register
-``truncated`` and reads zero. The truncation ECO keeps the SRAMs, pins, clock
+delivered. The truncation revision is specified in *Interface of
+tocantins-dtc*, Truncation revision. In the base, bit 7 of the lane status is
+reserved and reads zero. The truncation ECO keeps the SRAMs, pins, clock
 tree and power grid of the base and changes the top only through the
 partition's new abstract. The two revisions will therefore have the same
 LEF footprint and pins, the same top layout and the same file names, and the
@@ -140,15 +142,15 @@ Pins
 ----
 
 Pin sides are fixed by the statement of work. The layers and coordinates
-below follow the layout, which is being floorplanned again: the die becomes
-about 3.5:1, a column of port buffers goes to the west side of the top and
-the partitions move east. The layers are those of the base views of run H1.
-The outline and the span of each pin group along its edge are printed from
-the built views by ``make handoff-pins`` (``HANDOFF_REVISION=truncation`` for
-the other revision), and must be taken from there.
+follow the layout, which has just been reshaped to 3.5:1, with a column of
+port buffers on the west side of the top and the partitions moved east, and
+may still move. The layers below are those of the base views of run H2. The
+outline and the span of each pin group along its edge are printed from the
+built views by ``make handoff-pins`` (``HANDOFF_REVISION=truncation`` for the
+other revision), and must be taken from there.
 
 ====================================  =====  =======  =====  ===============
-group                                 dir    pins     edge   layer (H1)
+group                                 dir    pins     edge   layer (H2)
 ====================================  =====  =======  =====  ===============
 ``in_tdata``                          in     1,024    west   M4
 ``in_tvalid``, ``in_tlast``           in     16 + 16  west   M4
@@ -170,11 +172,8 @@ AXI4-Lite ``cfg_*``                   out    41       north  M5
 The supply pins are straps over the whole face of the die, which run north
 to south (see Power and IR drop).
 
-The lane ports meet their partitions' pins about 2 um inside the west edge
-with no buffer between, and each partition buffers those pins itself (the
-``tool:`` row in ``signoff/pending``). A driver outside must therefore see the
-partition's pin capacitance, which the top's Liberty gives. The plan names M4
-for the north pins, and the built views carry them on M5.
+Every lane port meets a buffer of the top in the column on the west side.
+The plan names M4 for the north pins, and the built views carry them on M5.
 
 Clocks
 ------
@@ -202,7 +201,8 @@ The insertion delay of ``clk`` and the delay from ``clk`` to ``cfg_clk_out``
 depend on the layout. They stand in each corner's Liberty of the top (the
 clock tree path groups of ``clk`` and the arc of ``cfg_clk_out``) and are not
 copied here. Our own clock tree check is open on the base top: its insertion
-delay is 389 ps against the 350 ps that we allow (``signoff/pending``).
+delay was 389 ps at SS in the first outline (``signoff/pending``) and 379 ps in
+the reshaped top, against the 350 ps that we allow.
 
 Resets
 ------
@@ -237,10 +237,12 @@ Power and IR drop
 The top's supply pins are its M9 straps, which run north to south over the
 whole die. M8 and M9 carry the mesh, and short M7 straps join it to the
 partitions' supply pins on M6. The top is fed from bumps, which stand on a
-50 um pitch for each rail, in three columns (about x = 10, 58 and 106 um on
-the current die), with rows of VDD and VSS bumps alternating 25 um apart. The
-bump positions are the sources in ``signoff/dtc_top.toml`` and follow the die,
-so the integrator must take them from that file after the new floorplan.
+50 um pitch for each rail, in three columns about the die's centre line, 50 um
+apart, with rows of VDD and VSS bumps alternating 25 um apart. The bump
+positions follow the die. ``scripts/bump_sources.py`` derives them from the
+routed top's DEF into ``signoff/dtc_top_bumps.toml``, the sources of the
+drop analysis, and the integrator must take them from that file once the
+layout is final.
 
 The statement of work allows 3% of static drop on each rail. The levels'
 drops add, so we share it out as below. The figures cover the block from the
@@ -249,13 +251,13 @@ bumps down. The drop in the package and ahead of the bumps is not in them.
 =============  ===========  =================  ===========  ======
 level          share        at 0.63 V          measured     run
 =============  ===========  =================  ===========  ======
-``dtc_part``   1%           6.3 mV             0.82%        P4
-``dtc_top``    2%           12.6 mV            1.74%        T3
+``dtc_part``   1%           6.3 mV             0.84%        P5
+``dtc_top``    2%           12.6 mV            1.97%        T4
 =============  ===========  =================  ===========  ======
 
-Sign-off reports 70.3 mW for one partition (P4) and 332.5 mW for the top
-(T3), in which each partition counts with its own 70.3 mW, on the workload
-run of the top bench. Both figures, and both drops, are estimates, because
+Sign-off reports 70.3 mW for one partition (P5) and 333.3 mW for the top
+(T4), in which each partition counts with the power of its own run, on the
+workload run of the top bench. Both figures, and both drops, are estimates, because
 the macros' power is assumed at 0.4 mW per table and 1.0 mW per FIFO or queue
 macro.
 
@@ -292,16 +294,19 @@ Power and IR drop rest on the assumed macro power.
 =======================  ============  ============  ======  ===================================
 figure                   partition     top           run     estimate
 =======================  ============  ============  ======  ===================================
-worst setup slack, SS    +58.6 ps      +105.3 ps     P4, T3  where the path touches a register
+worst setup slack, SS    +60.3 ps      +114.0 ps     P5, T4  where the path touches a register
                                                              file
-worst hold slack, FF     +10.0 ps      +10.7 ps      P4, T3  where the path touches a register
+worst hold slack, FF     +10.0 ps      +11.1 ps      P5, T4  where the path touches a register
                                                              file
-power on the workload    70.3 mW       332.5 mW      P4, T3  yes, macro power assumed
-static IR drop           0.82%         1.74%         P4, T3  yes, macro power assumed
+power on the workload    70.3 mW       333.3 mW      P5, T4  yes, macro power assumed
+static IR drop           0.84%         1.97%         P5, T4  yes, macro power assumed
 =======================  ============  ============  ======  ===================================
 
-The partition's worst setup path is a window stage and touches no register
-file (*First sign-off of both levels*). For the top this was not looked at.
+In the partition (P5), a window stage and a path from ``reg_addr[5]`` into a
+module table share the worst setup slack, so the figure stands without the
+table, while the second path is an estimate. In the top (T4), the worst setup
+path runs from ``out_tready[6]`` to an output skid's clock gate and touches no
+register file. The hold paths were not looked at.
 The minimum period in each Liberty model follows from the level's worst
 setup slack and is an estimate in the same way. In the partition's model the
 checks of ``reg_wr``, ``reg_addr`` and ``reg_wdata`` end at the module tables'
@@ -325,5 +330,5 @@ report with another digest, and passes only when both refuse them.
 
 The check does not read the GDS beyond its size, nor compare the LEF's
 shapes with the layout, nor time the views. Sign-off judges the GDS (DRC,
-LVS) and the layout. The match of the views' timing with sign-off was run
-once, by hand, for run H1.
+LVS) and the layout. The match of the views' timing with sign-off was run by
+hand, for runs H1 and H2.

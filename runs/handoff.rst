@@ -1,6 +1,12 @@
 Hand-off views of the base revision
 ===================================
 
+Runs H1 and H2 built the hand-off views of the base, from the first outline
+and from the reshaped levels.
+
+First outline
+-------------
+
 Run H1 built the hand-off views of both levels with ``make handoff-base`` at
 commit ``74eb027``, from the partition layout of run P4 and the top layout of
 run T3 and from those sign-off runs' extraction. The input check found the
@@ -24,9 +30,6 @@ cells, and are not sign-off figures. The check passed on both levels::
     HANDOFF PASS: dtc_top: 16 views in build/handoff/base/dtc_top, 1744 signal ports
 
 and ``make check-handoff-fails`` passed.
-
-Views against sign-off
-----------------------
 
 Each level's hand-off netlist, SPEF and SDC, with the kit's Liberty of the
 corner and, at the top, the partition's hand-off Liberty, were read by hand in
@@ -53,17 +56,15 @@ dtc_top    shift  FF      +470.5 / +10.7        +470.5 / +10.7        +470.5 / +
 =========  =====  ======  ====================  ====================  ====================
 
 The router's timer reads the partition's worst TT path with its capture clock
-24 ps earlier than OpenROAD does. The top's TT and FF timing models and the
-partition's views come from that timer, so they carry its delays
-(``tools/README.rst``).
+24 ps earlier than OpenROAD does. The top's timing models and the partition's
+views come from that timer, so they carry its delays (``tools/README.rst``).
 
-What was changed on the way
----------------------------
+What was changed on the way:
 
 * The first SDC was resolved once for all three corners. The port budgets
   refer to the register whose clock arrives nearest the mean, which differs
-  between corners, so the partition's views read +147.1 ps at TT against
-  sign-off's +167.7. The SDC is now resolved at each corner.
+  between corners, and sign-off resolves each corner on its own. The SDC is
+  now resolved at each corner.
 * Resolved by the router's timer at TT, the partition's SDC still referred to
   another register than sign-off's (``g_lane[1].u_lane.u_head.front[22]``
   for ``g_lane[2].u_lane.u_status.count[6]``). OpenROAD picks sign-off's, and
@@ -83,6 +84,48 @@ out equal to the base's byte for byte. The other two, the partition's TT SDC
 of both modes, hold the same lines in another order: the writer lists the
 register file derates in no fixed order. An earlier run also differed in the
 time of writing in every SDC header, which is no longer written.
+
+Reshaped levels
+---------------
+
+Run H2 built the views again with ``make handoff-base`` at commit
+``24ee118``, with the same scripts as H1, from the reshaped partition of run
+P5 and top of run T4 and those sign-off runs, which had failed only their
+record and levels checks::
+
+    signed layout: build/dtc_part/final.def build/dtc_part/final.gds judged FAIL in build/signoff/dtc_part/report.json
+    signed layout: build/dtc_top/final.def build/dtc_top/final.gds judged FAIL in build/signoff/dtc_top/report.json
+    handoff: dtc_top SS, 4 partitions timed as dtc_part_SS/dtc_part
+    handoff: dtc_top SS, worst setup slack 105.7 ps, worst hold slack 39.7 ps
+    handoff: dtc_top TT, worst setup slack 267.0 ps, worst hold slack 22.9 ps
+    handoff: dtc_top FF, worst setup slack 358.4 ps, worst hold slack 11.1 ps
+    HANDOFF PASS: dtc_part: 16 views in build/handoff/base/dtc_part, 663 signal ports
+    HANDOFF PASS: dtc_top: 16 views in build/handoff/base/dtc_top, 1744 signal ports
+
+``make check-handoff-fails`` passed again. The views were timed by hand as in
+H1. Setup and hold slack in ps:
+
+=========  =====  ======  ====================  ====================  ====================
+level      mode   corner  sign-off              views, OpenROAD       views, router's timer
+=========  =====  ======  ====================  ====================  ====================
+dtc_part   func   SS      +60.3 / +37.2         +60.3 / +37.2         +60.2 / +37.2
+dtc_part   func   TT      +170.6 / +20.9        +170.6 / +20.9        +151.7 / +20.9
+dtc_part   func   FF      +204.6 / +10.0        +204.6 / +10.0        +188.9 / +10.0
+dtc_part   shift  SS      +4,523.9 / +37.2      +4,523.9 / +37.2      +4,495.4 / +37.2
+dtc_part   shift  TT      +4,582.6 / +20.9      +4,582.6 / +20.9      +4,563.9 / +20.9
+dtc_part   shift  FF      +4,616.8 / +10.0      +4,616.8 / +10.0      +4,601.1 / +10.0
+dtc_top    func   SS      +114.0 / +39.7        +114.0 / +39.7        +106.6 / +39.7
+dtc_top    func   TT      +287.0 / +22.9        +287.0 / +22.9        +266.8 / +22.9
+dtc_top    func   FF      +378.2 / +11.1        +378.2 / +11.1        +358.5 / +11.1
+dtc_top    shift  SS      +440.7 / +39.7        +440.7 / +39.7        +440.7 / +39.7
+dtc_top    shift  TT      +461.9 / +22.9        +461.9 / +22.9        +461.9 / +22.9
+dtc_top    shift  FF      +469.9 / +11.1        +469.9 / +11.1        +469.9 / +11.1
+=========  =====  ======  ====================  ====================  ====================
+
+The router's timer now also reads the top's functional setup at SS 7.4 ps
+lower than sign-off. ``make handoff-pins`` gave an outline of 120.906 x
+79.110 um for the partition and 130.950 x 459.000 um for the top, with every
+pin group on the same edge and layer as in H1.
 
 Not run
 -------

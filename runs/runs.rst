@@ -23,6 +23,8 @@ P5     f69099e   dtc_part   GDS, full sign-off      +60.3     0         +10.0   
 T4     7a023f1   dtc_top    GDS, full sign-off      +114.0    0         +11.1     44           0      5,075
 H1     74eb027   dtc_part   hand-off views of P4    +58.6     0         +10.0     --           --     2,934
 H1     74eb027   dtc_top    hand-off views of T3    +105.3    0         +10.7     --           --     4,863
+H2     24ee118   dtc_part   hand-off views of P5    +60.3     0         +10.0     --           --     2,963
+H2     24ee118   dtc_top    hand-off views of T4    +114.0    0         +11.1     --           --     5,075
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -41,9 +43,9 @@ H1     74eb027   dtc_top    hand-off views of T3    +105.3    0         +10.7   
 
 * T4a, T4b, P5 and T4: *Reshape to 3.5:1 with a lane port buffer column*
   (``reshape.rst``).
-* H1: *Hand-off views of the base revision* (``handoff.rst``). Slack is that
-  of the views read with their SDC, which equals the sign-off runs' at every
-  mode and corner.
+* H1 and H2: *Hand-off views of the base revision* (``handoff.rst``). Slack
+  is that of the views read with their SDC, which equals the sign-off runs'
+  at every mode and corner.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

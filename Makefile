@@ -269,3 +269,4 @@ signoff:
 include scripts/checks.mk
 include eco/eco.mk
 include eco/eco_layout.mk
+include scripts/handoff.mk

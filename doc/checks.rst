@@ -1,5 +1,5 @@
 Project checks
-=======
+==============
 
 Both levels of tocantins-dtc are signed off by the machine's ``signoff`` command. A few
 things that the statement of work (Requirements, Targets) asks for lie outside it: the
@@ -19,9 +19,9 @@ exported and extracted for each level (``layout/final.v``, ``layout/final.def`` 
 of both levels comes first. Any input can be given by hand, for example
 ``make check-scan-flush CHECK_LEVELS=dtc_top dtc_top_NETLIST=x.v``.
 
-=========================  ====================================================
+=========================  ===========================================================
 target                     passes when
-=========================  ====================================================
+=========================  ===========================================================
 ``check-scan-flush``       a random pattern leaves every chain at ``scan_out`` exactly
                            one chain length after it entered, inverted for an odd
                            length
@@ -37,7 +37,7 @@ target                     passes when
                            on the stage's netlist
 ``check-scan-paths``       every path through a partition's ``scan_out`` ends on a scan
                            input, and every scan enable follows ``scan_en``
-=========================  ====================================================
+=========================  ===========================================================
 
 Each target has a ``-fails`` twin, also in ``OWN_CHECKS``, that runs the check on a bad
 input kept in ``tests/cases`` and passes only when the check fails.
@@ -51,7 +51,6 @@ yet.
 The truncation revision is also checked by the layout targets above on its own
 sign-off outputs (``make eco-own-checks``), and by a few checks of its own, described
 in ``doc/eco.rst``.
-
 The hand-off views have a check of their own, ``check-handoff``, with its twin
 ``check-handoff-fails``. It runs at the end of ``make handoff`` and not under
 ``own-checks``, because it needs the built views of a revision. What it covers is
@@ -134,9 +133,9 @@ at each partition pin. A pin whose net reaches cells outside the partition (or a
 top port) must get a part from the top, and a pin whose net reaches cells inside
 must get one from the partition. The pins of run F1 sort as follows.
 
-=====================================  ======  =============================
+=====================================  ======  ====================================
 partition pins (four instances)        count   parts required
-=====================================  ======  =============================
+=====================================  ======  ====================================
 reach cells on both levels             2,072   top and partition
 reach the top only                     484     top (lane bits 29 to 0, which no
                                                logic reads, and ``reg_addr[7]``,
@@ -144,7 +143,7 @@ reach the top only                     484     top (lane bits 29 to 0, which no
 reach the partition only               96      partition (``trace_grant`` and 20
                                                ``xfer_data`` bits, which the top
                                                does not use)
-=====================================  ======  =============================
+=====================================  ======  ====================================
 
 Any message of the SPEF reader also fails the run, since it names a net or pin
 that the netlist lacks (a net that the SPEF names differently, for example), and
@@ -178,9 +177,9 @@ limit is 0 ps for both. Each figure is printed as a ``FIGURE`` line, for example
 path of each goes to ``build/checks/flat_timing_final/MODE_CORNER_CHECK.txt``.
 Run F1 (commit ``760f598``, on the layouts of runs P4 and T3) gave:
 
-=====  ======  ==========  =========  =====================================
+=====  ======  ==========  =========  ============================================
 mode   corner  setup (ps)  hold (ps)  worst paths
-=====  ======  ==========  =========  =====================================
+=====  ======  ==========  =========  ============================================
 func   SS      +58.6       +36.0      setup inside ``u_part0``, the window test's
                                       region compare, as in the partition's run P4
 func   FF      +378.8      +9.9       setup from a lockup latch of the top to
@@ -189,7 +188,7 @@ func   FF      +378.8      +9.9       setup from a lockup latch of the top to
                                       (``point_token`` to ``product_radius[7]``)
 shift  SS      +441.8      +36.0      setup on ``rst_n`` to its synchronizer
 shift  FF      +470.5      +9.9       as above
-=====  ======  ==========  =========  =====================================
+=====  ======  ==========  =========  ============================================
 
 The partition alone had +58.6 ps setup and +10.0 ps hold (P4), the top on the
 partition's views +105.3 ps and +10.7 ps (T3).
@@ -209,15 +208,15 @@ The ``-fails`` twin
 The twin runs the check four times in ``func`` at SS, judged as on the routed
 levels, and passes only when each run fails for its own reason.
 
-==========================================  ===========================
+==========================================  ==================================
 bad input                                   expected failure
-==========================================  ===========================
+==========================================  ==================================
 partition SPEF missing                      the input is missing
 clock period cut to 600 ps                  negative setup slack (-517.4 ps)
 partition SPEF without its port nets        2,168 pins without a partition
                                             part
 net on ``u_part0/clk`` renamed in the top   a message of the SPEF reader
-==========================================  ===========================
+==========================================  ==================================
 
 Left out
 ~~~~~~~~
@@ -235,16 +234,16 @@ Left out
 Limits
 ------
 
-=========================  ============================  =========================
+=========================  ============================  ================================
 figure                     limit                         from
-=========================  ============================  =========================
+=========================  ============================  ================================
 partition utilization      52 % within 4 points          statement of work, Targets
 channel between            at most 12 um                 statement of work, Targets
 partitions
 SLVT cells per level       at most 35 % of the cells     statement of work, Targets
 clock skew                 at most 60 ps                 derived below
 insertion delay            at most 350 ps                derived below
-=========================  ============================  =========================
+=========================  ============================  ================================
 
 Utilization counts standard cells, taps and macros over the core area, and leaves
 fillers and decaps out. The target is the floorplan's, so the check judges it on the

@@ -5,8 +5,10 @@ Every run that decided something, in order. Slack is in ps at SS for setup and
 FF for hold, from placement estimates until the sign-off runs, which extract
 the routed wires. Area is the standard-cell area without macros.
 
-=====  ========  =========  ======================  ========  ========  ========  ===========  =====  ===run    commit    level      stage reached           WNS       TNS       hold      overflow     DRC    area (um2)
-=====  ========  =========  ======================  ========  ========  ========  ===========  =====  ===S1     eac8788   dtc_part   synthesis, PHI 12-16    -54/-68   --        --        --           --     1,918-2,063
+=====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
+run    commit    level      stage reached           WNS       TNS       hold      overflow     DRC    area (um2)
+=====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
+S1     eac8788   dtc_part   synthesis, PHI 12-16    -54/-68   --        --        --           --     1,918-2,063
 P1     856d94c   dtc_part   detailed placement      -6.7      -12.1     --        0            --     2,455
 T1     856d94c   dtc_top    detailed placement      +46.0     0         +22.3     1 edge (M7)  --     3,717
 P2     5cc58dd   dtc_part   GDS, full sign-off      +58.6     0         +10.0     0            0      2,934
@@ -27,7 +29,8 @@ H1     74eb027   dtc_part   hand-off views of P4    +58.6     0         +10.0   
 H1     74eb027   dtc_top    hand-off views of T3    +105.3    0         +10.7     --           --     4,863
 H2     24ee118   dtc_part   hand-off views of P5    +60.3     0         +10.0     --           --     2,963
 H2     24ee118   dtc_top    hand-off views of T4    +114.0    0         +11.1     --           --     5,075
-=====  ========  =========  ======================  ========  ========  ========  ===========  =====  ===
+=====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
+
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
   there is the synthesis estimate with ideal clocks.
 * P1 and T1: *First placement of both levels* (``placement.rst``).

@@ -51,6 +51,7 @@ yet.
 The truncation revision is also checked by the layout targets above on its own
 sign-off outputs (``make eco-own-checks``), and by a few checks of its own, described
 in ``doc/eco.rst``.
+
 The hand-off views have a check of their own, ``check-handoff``, with its twin
 ``check-handoff-fails``. It runs at the end of ``make handoff`` and not under
 ``own-checks``, because it needs the built views of a revision. What it covers is

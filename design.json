@@ -70,6 +70,7 @@
       "+test=workload",
       "+test=latency",
       "+test=pauses",
+      "+test=pauses +readies=after_reset",
       "+test=crossings",
       "+test=config_writes",
       "+test=long",

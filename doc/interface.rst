@@ -293,6 +293,15 @@ bits     name        meaning
 
 The lane status resets with ``rst_n``.
 
+A read of a lane status returns every field as it stands in one ``clk``
+cycle: right after the first rising edge of ``clk`` that follows the
+``cfg_clk`` edge of the read's address handshake. An update of the lane at
+that edge or earlier is in the word, an update at any later edge is not. A
+read that meets a crossing close therefore returns either the running
+``count`` with the old ``last_count`` and ``last_bx``, or the cleared
+``count`` with the new ones, never a mix of the two, and which of them
+follows from the cycle of the handshake.
+
 Writes during traffic
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -440,4 +449,6 @@ cycle. When ``bx_error`` is set and cleared in the same cycle, it is set.
 Settings other than tables reset with ``cfg_rst_n``.
 
 ``reg_rdata`` holds the status of lane ``reg_rsel``, one cycle after
-``reg_rsel`` is applied.
+``reg_rsel`` is applied: in cycle ``t+1`` it shows the status of the lane
+selected in cycle ``t`` as it stood in cycle ``t``, without the updates of the
+edge that ends cycle ``t``.

@@ -50,6 +50,35 @@ pitfalls* describes for stream handshakes. Verilator 5.046 builds no sequence
 ranges, so they are written as one-cycle implications with a cycle counter for
 the latency bound.
 
+Lane status reads
+-----------------
+
+A bench variant that held the AXI4-Lite response readies low until the first
+reset had acted once failed ``pauses`` with seed 1: the read of lane 1's
+status gave a last count of 20 and 10 unmatched stubs where the model
+expected 28 and 9 (cycle 15,209). Those are exactly lane 0's final values, the
+answer to the read before. Neither the register file nor the model was at
+fault: the read path selects the lane at the first ``clk`` edge after the
+address handshake and captures it two edges later, inside the four ``clk``
+cycles before ``cfg_rvalid`` (traced in Verilator), and the variant as
+described, with its readies drawn only once the reset has acted, passes
+``pauses`` with seeds 1 to 60, in RTL and in both gate netlists of the last
+gate simulation, and in the four-state simulator. The failure comes back with
+the same figures (at cycle 15,211) when the variant draws the readies for the
+next ``cfg_clk`` edge before it counts the handshakes of the edge just passed:
+the bench then takes a response that the register file never saw, and every
+read after it gets the answer to the one before. The committed bench takes
+both sides of every AXI4-Lite handshake from the values sampled before the
+edge, and the variant runs as ``test=pauses,readies=after_reset``.
+
+*Interface of tocantins-dtc* now states which status a read that meets an
+update returns. The partition bench checks ``reg_rdata`` in every cycle
+against the status before that cycle's updates, and the top bench checks
+every status read whose partition model is exact against the lane's status
+right after the first edge that follows the address handshake; the ``long``
+run reads lane 9 while its 200-stub crossing runs and closes, and reports how
+many reads met an update of the lane.
+
 The partition bench (``tb/dtc_part_tb.sv``) drives one ``dtc_part`` alone and
 compares ``trace_grant``, ``xfer_push``, ``xfer_mark`` and every popped word
 with the model in every cycle. Its runs are ``random``, ``full`` (FIFO-full
@@ -98,14 +127,6 @@ Mutants that survive, with the reason that no test at the ports catches them:
 
 What is not verified by simulation
 ----------------------------------
-
-* A bench variant that held the AXI4-Lite response readies low until the
-  first reset had acted, instead of ignoring responses before it, failed the
-  ``pauses`` run once: a read of lane 1's status gave a last count of 20 and
-  10 unmatched stubs where the model expected 28 and 9 (cycle 15,209, seed 1).
-  The cause was not found. The committed bench passes ``pauses``,
-  ``config_writes``, ``registers``, ``reset_config`` and ``workload`` with
-  seeds 1 to 9.
 
 * Metastability: both resets pass two plain flops on both edges, and the
   sign-off crossing check confirms that the raw resets reach only those

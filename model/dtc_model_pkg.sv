@@ -638,8 +638,10 @@ package dtc_model_pkg;
       trace_grant = grants;
       xfer_push = pushes;
       xfer_mark = marks;
+      // reg_rdata shows the status of the cycle in which reg_rsel was applied, before that cycle's
+      // updates (Interface of tocantins-dtc, Configuration bus).
       reg_rdata = status_before;
-      reg_rdata_known = (status_before == status_word(reg_rsel));
+      reg_rdata_known = 1'b1;
     endfunction
   endclass
 

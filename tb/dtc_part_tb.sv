@@ -83,6 +83,7 @@ module dtc_part_tb;
   int accepted_beats;
   int grant_cycles;
   int popped_words;
+  int rdata_update_checks;               // reg_rdata checks of a cycle in which the selected status changed
   int next_bx;
   int window_style;
 
@@ -104,6 +105,8 @@ module dtc_part_tb;
              test_name, seed, cycle, accepted_beats, model.stub_grants, model.markers, model.discards, popped_words);
     $display("cycles with a full FIFO %0d, lanes refused by contention or a full flag %0d",
              model.full_cycles, model.contention_cycles);
+    $display("reg_rdata checked in every cycle; %0d of them showed a status read that met an update of its lane",
+             rdata_update_checks);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -205,6 +208,8 @@ module dtc_part_tb;
     end
 
     model.step(rst_q, cfg_rst_q, in_tvalid, in_tlast, in_tdata, xfer_pop, reg_wr, reg_addr, reg_wdata, reg_rsel);
+    if (checking && model.reg_rdata_known && model.status_word(reg_rsel) != model.reg_rdata)
+      rdata_update_checks++;
     if (model.fault != "") begin
       fail({"bench fault: ", model.fault});
       model.fault = "";
@@ -625,6 +630,7 @@ module dtc_part_tb;
     accepted_beats = 0;
     grant_cycles = 0;
     popped_words = 0;
+    rdata_update_checks = 0;
     next_bx = 0;
     gap_percent = 0;
     pop_percent = 0;

@@ -6,6 +6,7 @@ module dtc_tb;
   // RUN SETTINGS
   real period_ns;
   string test_name;
+  string readies_mode;
   int seed;
   int cycle_limit;
 
@@ -161,12 +162,26 @@ module dtc_tb;
   bit [31:0] read_value;
   bit [1:0] read_resp;
   bit read_aborted;
+  bit readies_held;                      // response readies low until the first reset has acted
   bit [15:0] posted_address [$];         // writes whose response must be OKAY, issued back to back
   bit [31:0] posted_value [$];
   bit write_posted;
   int axi_ready_percent;
   int writes_done;
   int reads_done;
+
+  // Lane status reads against the partition models: a read returns the lane's status as it stands after
+  // the first clk edge that follows its address handshake.
+  bit status_sampling;                   // a status read's address was taken, its sample is due
+  int status_sample_cycle;
+  int status_read_lane;
+  bit status_snapshot_known;
+  bit [31:0] status_snapshot;
+  bit [31:0] status_neighbours [2];      // the lane's status one cycle before and after the sample
+  bit [31:0] status_before [LANES];      // every lane's status in the cycle before
+  bit status_bx_cleared [PARTITIONS];    // a bx_error clear that the partition models do not follow
+  int status_exact_reads;
+  int status_update_reads;
 
   // port values as sampled for the edge that follows
   bit [15:0] in_tready_seen;
@@ -215,6 +230,8 @@ module dtc_tb;
              model.copies_checked);
     $display("AXI4-Lite: %0d writes, %0d reads; in_tready of %0d partition cycles checked against the models",
              writes_done, reads_done, ready_checks);
+    $display("lane status reads checked against the partition models: %0d, of which %0d met an update of their lane",
+             status_exact_reads, status_update_reads);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -506,8 +523,33 @@ module dtc_tb;
         taken[lane] = presenting[4*part + lane] && in_tready[4*part + lane] === 1'b1;
       part_model[part].step(core_history[3], config_history[3], taken, in_tlast[4*part +: 4],
                             in_tdata[256*part +: 256], '0, 1'b0, '0, '0, '0);
+      if (!core_history[3])
+        status_bx_cleared[part] = 1'b0;
     end
+    follow_status_read();
   endtask
+
+  // The partition models give the status of every cycle while they are exact. The status word of the
+  // cycles around the sample tells whether the read met an update of the lane.
+  function automatic void follow_status_read();
+    int part;
+    bit [31:0] word;
+    part = status_read_lane / PART_LANES;
+    word = part_model[part].status_word(status_read_lane % PART_LANES);
+    if (status_sampling && cycle == status_sample_cycle) begin
+      status_neighbours[0] = status_before[status_read_lane];
+      status_snapshot = word;
+      status_snapshot_known = part_exact[part] && !status_bx_cleared[part] && core_history[3];
+    end
+    else if (status_sampling && cycle == status_sample_cycle + 1) begin
+      status_neighbours[1] = word;
+      status_sampling = 1'b0;
+      if (!part_exact[part])
+        status_snapshot_known = 1'b0;
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      status_before[lane] = part_model[lane / PART_LANES].status_word(lane % PART_LANES);
+  endfunction
 
   task automatic compare_crossings();
     bit [63:0] observed [OUTPUTS][$];
@@ -564,17 +606,19 @@ module dtc_tb;
       cfg_awvalid = 1'b0;
       cfg_wvalid = 1'b0;
       cfg_arvalid = 1'b0;
-      cfg_bready = 1'b1;
-      cfg_rready = 1'b1;
+      cfg_bready = !readies_held || started;
+      cfg_rready = !readies_held || started;
       return;
     end
 
     aw_handshake = cfg_awvalid && awready_seen;
     w_handshake = cfg_wvalid && wready_seen;
     // Before the first reset has acted the ports hold their start values, so no response counts.
-    b_handshake = started && bvalid_seen && cfg_bready;
+    // With the readies held low until then, every handshake counts. Both sides of a handshake are the
+    // values sampled before the edge, which are what the register file saw.
+    b_handshake = (started || readies_held) && bvalid_seen && bready_seen;
     ar_handshake = cfg_arvalid && arready_seen;
-    r_handshake = started && rvalid_seen && cfg_rready;
+    r_handshake = (started || readies_held) && rvalid_seen && rready_seen;
 
     // The register file sees a synchronized reset at its edges. A handshake may still complete at the
     // first edge that sees it, and none after that until the reset is released.
@@ -610,10 +654,24 @@ module dtc_tb;
     if (ar_handshake) begin
       cfg_arvalid = 1'b0;
       ar_sent = 1'b1;
+      // The edge just passed took the address; the status is sampled as it stands after the next one.
+      status_sampling = is_status(cfg_araddr);
+      status_sample_cycle = cycle;
+      status_read_lane = int'(cfg_araddr[5:2]);
+      status_snapshot_known = 1'b0;
     end
     if (r_handshake) begin
       if (!(read_active && ar_sent))
         fail("read response without a read");
+      if (status_snapshot_known) begin
+        status_exact_reads++;
+        if (status_neighbours[0] != status_snapshot || status_neighbours[1] != status_snapshot)
+          status_update_reads++;
+        if (rdata_seen !== status_snapshot)
+          fail($sformatf("lane %0d status read gave %h, partition model %h after the first edge past its address",
+                         status_read_lane, rdata_seen, status_snapshot));
+      end
+      status_snapshot_known = 1'b0;
       read_value = rdata_seen;
       read_resp = rresp_seen;
       read_active = 1'b0;
@@ -654,8 +712,14 @@ module dtc_tb;
       cfg_araddr = read_address;
       cfg_arvalid = 1'b1;
     end
-    cfg_bready = ($urandom_range(99) < axi_ready_percent);
-    cfg_rready = ($urandom_range(99) < axi_ready_percent);
+    if (readies_held && !started) begin
+      cfg_bready = 1'b0;
+      cfg_rready = 1'b0;
+    end
+    else begin
+      cfg_bready = ($urandom_range(99) < axi_ready_percent);
+      cfg_rready = ($urandom_range(99) < axi_ready_percent);
+    end
   endtask
 
   task automatic axi_write(bit [15:0] address, bit [31:0] value, output logic [1:0] resp, input int order = 0,
@@ -714,6 +778,7 @@ module dtc_tb;
   // them and copy the task into every iteration.
   int lane_count;
   int region_count;
+  int poll_count;
   int edge_rounds;
 
   task automatic configure(int layout_value, bit [15:0] lanes);
@@ -770,6 +835,18 @@ module dtc_tb;
     for (int lane = 0; lane < lane_count; lane++)
       if (lanes[lane])
         check_register(16'(16'h1100 + 4*lane), model.status_word(lane));
+  endtask
+
+  // Reads a lane's status while its lane is busy; the read is checked against the partition model in
+  // the AXI4-Lite master.
+  task automatic poll_status(int lane, int count);
+    bit [31:0] data;
+    logic [1:0] resp;
+    for (int index = 0; index < count; index++) begin
+      axi_read(16'(16'h1100 + 4*lane), data, resp);
+      if (resp !== 2'b00)
+        fail($sformatf("status read of lane %0d answered %b", lane, resp));
+    end
   endtask
 
   // Waits for a cfg_clk_out edge, then 'phase' more clk cycles.
@@ -978,9 +1055,12 @@ module dtc_tb;
     traffic.queue_crossing(16'hFFFF, 0, 3);
     for (int index = 0; index < 200; index++)
       traffic.push_beat(9, traffic.stub_beat(traffic.next_bx, traffic.workload_module()), 1'b0);
+    // status reads that meet the count's updates, and the close of the long crossing below
+    poll_status(9, poll_count);
     drain(40, 1'b0);
     check_status(16'h0F00);
     traffic.queue_crossing(16'hFFFF, 0, 3);
+    poll_status(9, 6);
     traffic.queue_crossing(16'hFFFF, 1, 3, 6);
     traffic.queue_crossing(16'hFFFF, 1, 3);
     drain();
@@ -993,6 +1073,7 @@ module dtc_tb;
     if (resp !== 2'b00)
       fail($sformatf("status write answered %b", resp));
     model.clear_bx_error(1);
+    status_bx_cleared[1] = 1'b1;
     check_status(16'hFFFF);
     traffic.queue_crossing(16'hFFFF, 0, 3);
     drain();
@@ -1210,12 +1291,22 @@ module dtc_tb;
     ready_checks = 0;
     lane_count = LANES;
     region_count = OUTPUTS;
+    poll_count = 24;
     edge_rounds = 2;
     test_name = "workload";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    readies_held = 1'b0;
+    if ($value$plusargs("readies=%s", readies_mode))
+      readies_held = (readies_mode == "after_reset");
+    status_sampling = 1'b0;
+    status_snapshot_known = 1'b0;
+    status_exact_reads = 0;
+    status_update_reads = 0;
+    for (int part = 0; part < PARTITIONS; part++)
+      status_bx_cleared[part] = 1'b0;
     cycle_limit = 40000;
     core_reset = 1'b0;
     config_reset = 1'b0;
@@ -1235,10 +1326,10 @@ module dtc_tb;
     cfg_wvalid = 1'b0;
     cfg_wdata = '0;
     cfg_wstrb = '0;
-    cfg_bready = 1'b1;
+    cfg_bready = !readies_held;
     cfg_arvalid = 1'b0;
     cfg_araddr = '0;
-    cfg_rready = 1'b1;
+    cfg_rready = !readies_held;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;

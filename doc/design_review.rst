@@ -5,7 +5,11 @@ The plan was reviewed against the statement of work by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in
 *Plan of tocantins-dtc* or the reason for none, and the test or run that
 covers it. R1 to R7 are serious, M1 to M6 minor, and L1 to L3 came from later
-changes to the architecture.
+changes to the architecture. P1 to P12 are the counterexamples of the protocol
+model (*Plan of tocantins-dtc*, Protocol model), each beside the directed bench
+case that reaches it. Each case prints what it reached and fails its run when
+it did not; "broken copy" names the scratch copy of the RTL, with the rule
+removed, on which the case was seen to fail.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +146,109 @@ changes to the architecture.
      - serious
      - The skid has three entries and counts the queue read in flight.
      - top bench, workload run
+   * - P1
+     - Full flag counts the write stage: without it, a second stub granted
+       while the first is still in the write stage overruns a one-word FIFO.
+     - serious
+     - The occupancy counts the word in the write stage and the full flag is
+       set with the 64th word (*Interface*, FIFOs and transport).
+     - partition bench, ``full`` run: stubs refused by a FIFO whose 64th word
+       is in the write stage. Broken copy (occupancy counting written words):
+       fails at once
+   * - P2
+     - Marker waits for free FIFOs: a marker written into a full FIFO overruns
+       it.
+     - serious
+     - No marker while a full flag is set.
+     - partition bench, ``full`` run: cycles of a marker held by a full FIFO.
+       Broken copy (marker ignores the full flags): fails
+   * - P3
+     - Pop only after the push is seen: the top pops a word still in the
+       write stage.
+     - serious
+     - The top counts a word from the cycle after its ``xfer_push``.
+     - partition bench, every run: pops in the first cycle after the push;
+       top bench, ``latency`` run: lone stubs, and in the pull order case the
+       first stub of each output pulled in the first cycle its push was seen.
+       Broken copy (pull in the push cycle): ``latency`` fails
+   * - P4
+     - One stub per output and cycle: two partitions return stubs for one
+       output in one cycle, two writes into one queue.
+     - serious
+     - Each output's arbiter grants one stub a cycle (R7).
+     - top bench, ``crossings`` run, case ends (three partitions push stubs
+       for one output in the same cycles), and ``latency`` run, pull order
+       case; the transport asserts one pull per bus. Broken copy (a second
+       grant for one output): both fail
+   * - P5
+     - Crossing-end credit counts markers in flight: two back-to-back empty
+       crossings of one partition while the other lags, and the second marker
+       finds no free crossing end.
+     - serious
+     - A marker takes a crossing-end credit when it is pulled.
+     - top bench, ``crossings`` run, case ends: partition 0 closes seven
+       crossings before the others start, three beyond its four crossing ends.
+       Broken copy (markers take no credit): hangs
+   * - P6
+     - Word of unknown kind holds a crossing end: a marker pushed behind
+       another marker has an unknown kind, is pulled as a stub and returns
+       with no free crossing end.
+     - serious
+     - A word pulled before its kind is known takes a queue credit and a
+       crossing end until it returns.
+     - top bench, ``crossings`` run, case ends: the sixth and seventh markers
+       wait behind the fifth, which waits for a crossing end. Broken copy
+       (unknown words take no crossing end): hangs
+   * - P7
+     - Queue credit counts stubs in flight: two stubs of one crossing back to
+       back overfill a one-word queue while the link is stalled.
+     - serious
+     - A stub takes its queue credit when it is pulled.
+     - top bench, ``pauses`` run, case stall: 48 stubs of one partition for a
+       stalled output, 16 more than its queue; ``crossings`` run, case ahead.
+       Broken copy (credit of 35 for the 32-word queue, as a credit that
+       misses three stubs in flight): both fail
+   * - P8
+     - Trailer only after the crossing's stubs: a trailer chosen while a stub
+       of its crossing waits in a queue loses the stub.
+     - serious
+     - No trailer while a stub below the crossing end can be read.
+     - top bench, ``pauses`` run, case stall: stubs that wait in their queue
+       behind a stalled link after every crossing end is in. Broken copy
+       (trailer as soon as every end is in): fails
+   * - P9
+     - Read side stops at the crossing end: a partition one crossing ahead has
+       its stub read in the crossing before its own.
+     - serious
+     - A crossing end holds the queue write pointer at its marker and reads
+       stop there.
+     - top bench, ``crossings`` run, case ahead: partition 0 has 32 stubs of
+       the next crossing in its queue while the others have not closed the
+       current one. Broken copy (reads up to the write pointer): fails
+   * - P10
+     - Skid counts the read in flight: a queue read lands on a full skid.
+     - serious
+     - A read starts only when the skid and the read stage have room (L3).
+     - top bench, ``pauses`` run and its case stall: stalled cycles with a
+       full skid and more words behind it. Broken copy (read stage not
+       counted): hangs
+   * - P11
+     - One queue per partition: with one common queue per output, stubs of a
+       partition a crossing ahead fill it while the current crossing waits,
+       a deadlock.
+     - serious
+     - Each partition owns 32 words of each output's queue.
+     - top bench, ``crossings`` run, case ahead: 48 stubs of partition 0 a
+       crossing ahead, 32 in its queue and 16 in its FIFO, while the others
+       finish the crossing before through their own queues. No broken copy:
+       a shared queue is a different design
+   * - P12
+     - Deadlock check, first form: the last trailer moving from the read
+       stage to the skid was not counted, and the end of a run looked like a
+       deadlock.
+     - minor
+     - The model's progress rule counts it. In the design the last crossing's
+       trailer must leave with no input behind it.
+     - top bench, ``latency`` run: every probe crossing's trailers leave with
+       idle inputs behind them (at most 19 cycles after the last beat). No
+       broken copy: the fault was in the model

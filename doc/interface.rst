@@ -433,6 +433,34 @@ occupancy is 64.
   ``j = f/2`` (``xfer_data[64j+63:64j]``) in cycle ``t+2``. At most one of ``xfer_pop[2j]`` and
   ``xfer_pop[2j+1]`` is high in a cycle.
 
+Pull order
+~~~~~~~~~~
+
+The top pulls the partitions' FIFOs with one arbiter for each pair of outputs
+``2j`` and ``2j+1``, which share return bus ``j`` of every partition. In every
+cycle each output pulls at most one stub and each bus carries at most one
+word; a marker takes only a bus that no stub uses. From one pull to the next,
+each output takes the partitions that have a stub for it in turn, starting
+after the partition that it pulled last, and when both outputs of the pair
+pick the same partition they take turns at yielding it.
+
+A user can rely on this bound, which follows from the turns: a stub that is
+the oldest word of partition ``p``'s FIFO for output ``m``, with its push
+seen, is pulled at most 3 cycles after the first cycle in which it is so,
+whatever the other partitions push, as long as
+
+* ``p``'s queue at output ``m`` has room: fewer than 32 of ``p``'s stubs for
+  ``m`` are between pull and read;
+* the stub was pushed into an empty FIFO, or ``p`` has a free crossing end at
+  ``m``: fewer than four of its crossings for ``m`` are pulled and not yet
+  finished at the output, counting words pulled before their kind was known;
+* no word of ``p`` waits for the other output of the pair.
+
+Each of the other three partitions is pulled for ``m`` at most once ahead of
+it. When ``p`` also has words for the other output of the pair, the two
+outputs share ``p``'s bus and the bound does not hold. Which partition an
+output takes first after a cycle in which it pulled nothing is not specified.
+
 Configuration bus
 ~~~~~~~~~~~~~~~~~
 

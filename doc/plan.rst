@@ -328,11 +328,14 @@ The model leaves out the following, to stay within five minutes:
 * the rate and the latency bound, which are measured by the top bench.
 
 While the model was written, each rule below was removed in turn and the
-counterexample that followed was kept as a case for the benches. The runs
-that stress these situations are the partition bench's ``full``,
-``markers`` and ``contention`` and the top bench's ``crossings``, ``pauses``
-and ``latency``, and the transport asserts the pull rules. We have not mapped
-each counterexample to the run that reaches it and checked that it does.
+counterexample that followed was kept as a case for the benches. Each is now
+a directed case of the partition bench's ``full`` run or of the top bench's
+``crossings``, ``pauses`` and ``latency`` runs, named beside its
+counterexample in *Design review* (P1 to P12). Each case prints what it
+reached and fails its run when it did not, and each fails on a scratch copy
+of the RTL with its rule removed, except the common queue, which is a
+different design, and the deadlock check's own fault below. The transport
+also asserts the pull rules.
 
 ==================================  =================================================
 rule removed                        counterexample

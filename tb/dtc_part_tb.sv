@@ -84,6 +84,12 @@ module dtc_part_tb;
   int grant_cycles;
   int popped_words;
   int rdata_update_checks;               // reg_rdata checks of a cycle in which the selected status changed
+
+  // Situations of the protocol model's counterexamples (Plan of tocantins-dtc, Protocol model)
+  bit fresh [OUTPUTS];                   // the FIFO's only announced word was pushed in the cycle before
+  int earliest_pops;                     // pops in the first cycle after the popped word's push
+  int stage_full_refusals;               // cycles in which a stub waited for a FIFO filled by the grant before
+  int marker_full_waits;                 // cycles in which every enabled lane had its token at the front and a FIFO was full
   int next_bx;
   int window_style;
 
@@ -107,6 +113,8 @@ module dtc_part_tb;
              model.full_cycles, model.contention_cycles);
     $display("reg_rdata checked in every cycle; %0d of them showed a status read that met an update of its lane",
              rdata_update_checks);
+    $display("protocol cases: %0d stubs refused by a FIFO whose last word was in the write stage, %0d cycles of a marker waiting for a full FIFO, %0d pops in the first cycle after the push",
+             stage_full_refusals, marker_full_waits, earliest_pops);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -145,6 +153,9 @@ module dtc_part_tb;
 
     // at most one pop per return bus, and only of words already announced
     xfer_pop = '0;
+    for (int output_index = 0; output_index < OUTPUTS; output_index++)
+      if (fresh[output_index] && available[output_index] != 1)
+        fresh[output_index] = 1'b0;
     for (int bus = 0; bus < 4; bus++) begin
       if ($urandom_range(99) >= pop_percent)
         continue;
@@ -154,6 +165,8 @@ module dtc_part_tb;
       if (available[choice] > 0) begin
         xfer_pop[choice] = 1'b1;
         available[choice]--;
+        if (fresh[choice])
+          earliest_pops++;
       end
     end
 
@@ -192,10 +205,14 @@ module dtc_part_tb;
     if (model.trace_grant != 0)
       grant_cycles++;
 
-    for (int output_index = 0; output_index < OUTPUTS; output_index++)
+    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
       if (model.xfer_push[output_index])
         available[output_index]++;
+      fresh[output_index] = model.xfer_push[output_index] && available[output_index] == 1;
+    end
     popped_words += $countones(xfer_pop);
+    if (checking)
+      watch_situations();
 
     ready = model.in_tready(rst_q, cfg_rst_q);
     for (int lane = 0; lane < PART_LANES; lane++) begin
@@ -226,6 +243,31 @@ module dtc_part_tb;
       finish_run();
     end
   endtask
+
+  // Before the model's step of this cycle: a FIFO whose 64th word is in the write stage refuses a
+  // waiting stub, and a marker waits for a full FIFO.
+  function automatic void watch_situations();
+    bit tokens;
+    bit any_full;
+    for (int output_index = 0; output_index < OUTPUTS; output_index++)
+      if (model.fifo[output_index].size() >= FIFO_DEPTH && model.xfer_push[output_index])
+        for (int lane = 0; lane < PART_LANES; lane++)
+          if (model.head[lane].size() > 0 && model.head[lane][0].kind == ITEM_STUB
+              && model.head[lane][0].mask[output_index]) begin
+            stage_full_refusals++;
+            break;
+          end
+    tokens = model.settings.enable[3:0] != 0;
+    any_full = 1'b0;
+    for (int lane = 0; lane < PART_LANES; lane++)
+      if (model.settings.enable[lane] && (model.head[lane].size() == 0 || model.head[lane][0].kind != ITEM_TOKEN))
+        tokens = 1'b0;
+    for (int output_index = 0; output_index < OUTPUTS; output_index++)
+      if (model.fifo[output_index].size() >= FIFO_DEPTH)
+        any_full = 1'b1;
+    if (tokens && any_full)
+      marker_full_waits++;
+  endfunction
 
   // CONFIGURATION
   task automatic write_register(bit [9:0] address, bit [45:0] data);
@@ -453,6 +495,9 @@ module dtc_part_tb;
       wait_cycles(200);
     end
     drain();
+    // the protocol model's counterexamples of the full flag, the marker and the pop
+    if (stage_full_refusals == 0 || marker_full_waits == 0 || earliest_pops == 0)
+      fail("full: no stub refused by a FIFO filled from its write stage, no marker held by a full FIFO or no earliest pop");
   endtask
 
   task automatic test_markers();
@@ -631,14 +676,19 @@ module dtc_part_tb;
     grant_cycles = 0;
     popped_words = 0;
     rdata_update_checks = 0;
+    earliest_pops = 0;
+    stage_full_refusals = 0;
+    marker_full_waits = 0;
     next_bx = 0;
     gap_percent = 0;
     pop_percent = 0;
     window_style = STYLE_RANDOM;
     for (int lane = 0; lane < PART_LANES; lane++)
       presenting[lane] = 1'b0;
-    for (int output_index = 0; output_index < OUTPUTS; output_index++)
+    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
       available[output_index] = 0;
+      fresh[output_index] = 1'b0;
+    end
 
     wait_cycles(10);
     core_reset = 1'b0;

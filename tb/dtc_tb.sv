@@ -132,6 +132,49 @@ module dtc_tb;
   int probe_lane;
   int probe_copies;
 
+  // PARTITION BOUNDARY WATCH
+  // While the partition models are exact they give every push at each partition's boundary. With the
+  // stubs that leave each output, they show the situations of the protocol model's counterexamples
+  // (Plan of tocantins-dtc, Protocol model), which the bench counts and the directed phases require.
+  typedef struct {
+    bit [63:0] word;
+    int crossing;                        // markers the partition had pushed before it
+    int pushed;                          // cycle in which xfer_push showed it
+    int depth;                           // stubs of its partition for its output inside before it
+  } pushed_stub_t;
+  pushed_stub_t stub_inside [PARTITIONS][OUTPUTS][$];
+  int marker_pushes [PARTITIONS];
+  int marker_cycle [PARTITIONS][$];
+  int marker_depth [PARTITIONS][$];      // most stubs of the partition for one output inside at the marker
+  int trailers_out [OUTPUTS];
+  bit watch_valid;                       // every partition model exact since the last core reset
+  bit [7:0] held_links;                  // output links held not ready by a directed phase
+  int last_input_cycle;
+  int sit_contention;                    // cycles with stubs of two or more partitions pushed for one output
+  int max_marker_lead;                   // crossings that one partition closed ahead of another
+  int sit_queue_full;                    // stalled cycles with more of one partition's stubs inside than its queue holds
+  int sit_trailer_wait;                  // stubs that left 20 cycles or more after every marker of their crossing
+  int sit_ahead_read;                    // stubs of a partition a crossing ahead, pushed before the lagging marker
+  int max_ahead_stubs;                   // most stubs of one partition and output waiting a crossing ahead
+  int sit_skid_full;                     // stalled cycles with four or more words of the output inside
+  int sit_idle_trailer;                  // trailers that left with no input beat after their crossing
+  int max_idle_trailer;                  // cycles from the last input beat to such a trailer
+  localparam int QUEUE_WORDS = 32;
+  localparam int END_ENTRIES = 4;
+  localparam int WATCH_PULLED = 150;     // a word behind fewer than 32 stubs is pulled by then (Pull order)
+
+  // Pull order: while a directed phase watches one output with every link ready, each stub leaves
+  // PULL_TO_OUTPUT cycles after its pull, so the bench knows every pull of that output.
+  localparam int PULL_TO_OUTPUT = 7;
+  localparam int PULL_WAIT_LIMIT = 3;    // Interface of tocantins-dtc, Pull order
+  bit pull_watch;
+  int pull_output;
+  int last_pull [PARTITIONS];
+  int pull_checks;
+  int pull_wait_worst;
+  int pull_wait_least;
+  int sit_first_pull;                    // stubs pulled in the first cycle in which their push was seen
+
   // partition models, for the exact in_tready of every lane
   dtc_part_model part_model [PARTITIONS];
   bit part_exact [PARTITIONS];           // model state known to be the partition's
@@ -232,6 +275,15 @@ module dtc_tb;
              writes_done, reads_done, ready_checks);
     $display("lane status reads checked against the partition models: %0d, of which %0d met an update of their lane",
              status_exact_reads, status_update_reads);
+    $display("partition boundary: %0d cycles with stubs of several partitions for one output, crossing lead up to %0d",
+             sit_contention, max_marker_lead);
+    $display("  %0d stalled cycles past a queue, %0d stubs behind every marker of their crossing, %0d stubs a crossing ahead (up to %0d waiting)",
+             sit_queue_full, sit_trailer_wait, sit_ahead_read, max_ahead_stubs);
+    $display("  %0d stalled cycles with a full skid, %0d trailers after idle inputs (up to %0d cycles after the last beat)",
+             sit_skid_full, sit_idle_trailer, max_idle_trailer);
+    if (pull_checks > 0)
+      $display("pull order: %0d pulls timed, waits of %0d to %0d cycles at the front of a FIFO, %0d in the first cycle",
+               pull_checks, pull_wait_least, pull_wait_worst, sit_first_pull);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -343,7 +395,7 @@ module dtc_tb;
         pause_length[output_index]--;
       else if ($urandom_range(99) >= ready_percent)
         pause_length[output_index] = ($urandom_range(9) == 0) ? int'($urandom_range(60)) : int'($urandom_range(3));
-      out_tready[output_index] = rst_n && started && pause_length[output_index] == 0;
+      out_tready[output_index] = rst_n && started && pause_length[output_index] == 0 && !held_links[output_index];
     end
   endtask
 
@@ -407,6 +459,7 @@ module dtc_tb;
         void'(traffic.lane_last[lane].pop_front());
         presenting[lane] = 1'b0;
         last_accept[lane] = cycle;
+        last_input_cycle = cycle;
       end
     end
 
@@ -417,6 +470,7 @@ module dtc_tb;
       word = out_tdata[64*output_index +: 64];
       delivered_words++;
       if (out_tlast[output_index] === 1'b1) begin
+        watch_trailer(output_index);
         current[output_index].trailer = word;
         seen[output_index].push_back(current[output_index]);
         current[output_index] = new();
@@ -424,6 +478,7 @@ module dtc_tb;
       end
       else begin
         current[output_index].word.push_back(word);
+        watch_delivery(output_index, word);
         part_model[int'(word[54:53])].popped_through(output_index, word & ~PARTITION_FIELD);
         if (first_delivery < 0)
           first_delivery = cycle;
@@ -527,7 +582,193 @@ module dtc_tb;
         status_bx_cleared[part] = 1'b0;
     end
     follow_status_read();
+    watch_boundary();
   endtask
+
+  function automatic bit partition_active(int part);
+    return model.settings.enable[4*part +: 4] != 0;
+  endfunction
+
+  function automatic void watch_reset();
+    for (int part = 0; part < PARTITIONS; part++) begin
+      for (int output_index = 0; output_index < OUTPUTS; output_index++)
+        stub_inside[part][output_index].delete();
+      marker_pushes[part] = 0;
+      marker_cycle[part].delete();
+      marker_depth[part].delete();
+      last_pull[part] = -1000;
+    end
+    for (int output_index = 0; output_index < OUTPUTS; output_index++)
+      trailers_out[output_index] = 0;
+    watch_valid = 1'b1;
+  endfunction
+
+  // After the models' step of cycle N, their push registers show the pushes of cycle N+1.
+  function automatic void watch_boundary();
+    pushed_stub_t entry;
+    int pushers;
+    int deepest;
+    int least;
+    int most;
+    int ahead;
+    int words_inside;
+    if (!core_history[3]) begin
+      watch_reset();
+      return;
+    end
+    for (int part = 0; part < PARTITIONS; part++)
+      if (!part_exact[part])
+        watch_valid = 1'b0;
+    if (!watch_valid)
+      return;
+    for (int part = 0; part < PARTITIONS; part++) begin
+      if (part_model[part].xfer_mark != 0) begin
+        deepest = 0;
+        for (int output_index = 0; output_index < OUTPUTS; output_index++)
+          if (stub_inside[part][output_index].size() > deepest)
+            deepest = stub_inside[part][output_index].size();
+        marker_pushes[part]++;
+        marker_cycle[part].push_back(cycle + 1);
+        marker_depth[part].push_back(deepest);
+      end
+      for (int output_index = 0; output_index < OUTPUTS; output_index++)
+        if (part_model[part].xfer_push[output_index] && !part_model[part].xfer_mark[output_index]) begin
+          entry.word = part_model[part].fifo[output_index][part_model[part].fifo[output_index].size() - 1]
+                       | (64'(part) << 53);
+          entry.crossing = marker_pushes[part];
+          entry.pushed = cycle + 1;
+          entry.depth = stub_inside[part][output_index].size();
+          stub_inside[part][output_index].push_back(entry);
+        end
+    end
+
+    // stubs of two or more partitions for one output in one cycle
+    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
+      pushers = 0;
+      for (int part = 0; part < PARTITIONS; part++)
+        if (part_model[part].xfer_push[output_index] && !part_model[part].xfer_mark[output_index])
+          pushers++;
+      if (pushers >= 2)
+        sit_contention++;
+    end
+
+    // crossing ends: one partition closes crossings ahead of another
+    least = -1;
+    most = -1;
+    for (int part = 0; part < PARTITIONS; part++)
+      if (partition_active(part)) begin
+        if (least < 0 || marker_pushes[part] < least)
+          least = marker_pushes[part];
+        if (marker_pushes[part] > most)
+          most = marker_pushes[part];
+      end
+    if (most - least > max_marker_lead)
+      max_marker_lead = most - least;
+
+    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
+      words_inside = 0;
+      for (int part = 0; part < PARTITIONS; part++) begin
+        // a partition's queue full while its link stalls: the rest wait in its FIFO
+        if (!out_tready[output_index] && stub_inside[part][output_index].size() > QUEUE_WORDS + 8)
+          sit_queue_full++;
+        // stubs of a crossing that another partition has not closed
+        ahead = 0;
+        foreach (stub_inside[part][output_index][index])
+          if (stub_inside[part][output_index][index].crossing > least)
+            ahead++;
+        if (ahead > max_ahead_stubs)
+          max_ahead_stubs = ahead;
+        words_inside += stub_inside[part][output_index].size();
+      end
+      // the skid full while the link stalls, with more words behind it
+      if (out_tvalid[output_index] === 1'b1 && !out_tready[output_index] && words_inside >= 4)
+        sit_skid_full++;
+    end
+  endfunction
+
+  // A stub left output 'output_index' in this cycle.
+  task automatic watch_delivery(int output_index, bit [63:0] word);
+    pushed_stub_t entry;
+    int part;
+    int crossing;
+    bit late;
+    int ready;
+    int pulled;
+    int wait_cycles;
+    if (!watch_valid)
+      return;
+    part = int'(word[54:53]);
+    if (stub_inside[part][output_index].size() == 0 || stub_inside[part][output_index][0].word != word) begin
+      fail($sformatf("output %0d stub %h is not the oldest stub of partition %0d that the partition model pushed",
+                     output_index, word, part));
+      watch_valid = 1'b0;
+      return;
+    end
+    entry = stub_inside[part][output_index].pop_front();
+    crossing = entry.crossing;
+
+    // Every partition had pushed its marker of the crossing, behind no more stubs than a queue holds,
+    // WATCH_PULLED cycles before this stub left, and this stub had fitted its queue: the top had pulled
+    // them all, and every crossing end was there, while the stub still waited in its queue.
+    late = entry.depth < QUEUE_WORDS;
+    for (int other = 0; other < PARTITIONS; other++)
+      if (partition_active(other) && (marker_cycle[other].size() <= crossing
+                                      || marker_cycle[other][crossing] > cycle - WATCH_PULLED
+                                      || marker_depth[other][crossing] >= QUEUE_WORDS))
+        late = 1'b0;
+    if (late)
+      sit_trailer_wait++;
+
+    // Pulled into its queue while another partition had not closed the crossing before.
+    if (crossing > 0 && entry.depth < QUEUE_WORDS)
+      for (int other = 0; other < PARTITIONS; other++)
+        if (partition_active(other) && marker_cycle[other].size() >= crossing
+            && marker_cycle[other][crossing - 1] > entry.pushed + WATCH_PULLED) begin
+          sit_ahead_read++;
+          break;
+        end
+
+    // pull order on the watched output
+    if (pull_watch && output_index == pull_output) begin
+      pulled = cycle - PULL_TO_OUTPUT;
+      ready = entry.pushed + 1;
+      if (last_pull[part] + 1 > ready)
+        ready = last_pull[part] + 1;
+      wait_cycles = pulled - ready;
+      if (wait_cycles == 0 && entry.pushed + 1 > last_pull[part] + 1)
+        sit_first_pull++;
+      if (wait_cycles > pull_wait_worst)
+        pull_wait_worst = wait_cycles;
+      if (wait_cycles < pull_wait_least)
+        pull_wait_least = wait_cycles;
+      pull_checks++;
+      if (wait_cycles > PULL_WAIT_LIMIT)
+        fail($sformatf("stub %h of partition %0d waited %0d cycles at the front of its FIFO for output %0d",
+                       word, part, wait_cycles, output_index));
+      if (wait_cycles < 0)
+        fail($sformatf("stub %h of partition %0d left output %0d %0d cycles sooner than a pull allows",
+                       word, part, output_index, -wait_cycles));
+      last_pull[part] = pulled;
+    end
+  endtask
+
+  // A trailer left output 'output_index' in this cycle. Every partition with an enabled lane had its
+  // marker of that crossing pulled from the output's FIFO, so the models drop it and every older word.
+  function automatic void watch_trailer(int output_index);
+    for (int part = 0; part < PARTITIONS; part++)
+      if (partition_active(part))
+        foreach (part_model[part].fifo[output_index][index])
+          if (part_model[part].fifo[output_index][index][63]) begin
+            part_model[part].popped_through(output_index, part_model[part].fifo[output_index][index]);
+            break;
+          end
+    trailers_out[output_index]++;
+    if (traffic.queued() == 0 && model.open_items() == 0 && last_input_cycle > 0) begin
+      sit_idle_trailer++;
+      if (cycle - last_input_cycle > max_idle_trailer)
+        max_idle_trailer = cycle - last_input_cycle;
+    end
+  endfunction
 
   // The partition models give the status of every cycle while they are exact. The status word of the
   // cycles around the sample tells whether the read met an update of the lane.
@@ -779,6 +1020,8 @@ module dtc_tb;
   int lane_count;
   int region_count;
   int poll_count;
+  int pull_stubs;
+  bit cases_only;                        // +cases_only: only the protocol cases, to try them on broken copies
   int edge_rounds;
 
   task automatic configure(int layout_value, bit [15:0] lanes);
@@ -863,6 +1106,107 @@ module dtc_tb;
       traffic.queue_crossing(lanes, low, high);
   endtask
 
+  // PROTOCOL CASES
+  // Directed cases for the counterexamples of the protocol model (Plan of tocantins-dtc, Protocol model).
+  // A core reset first makes the partition models exact, so that the boundary watch sees every push.
+  task automatic resync_models();
+    drain();
+    core_reset = 1'b1;
+    traffic.clear();
+    model.reset_core();
+    wait_cycles(8);
+    core_reset = 1'b0;
+    wait_cycles(6);
+    if (!watch_valid)
+      fail("partition models not exact after a core reset");
+  endtask
+
+  // One crossing numbered 'bx' on every lane of 'lanes', with 'stubs' stubs for output 'region' alone on
+  // each (an empty crossing for none). The layout must be LAYOUT_STRIPS.
+  function automatic void queue_for(bit [15:0] lanes, int bx, int stubs, int region);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane])
+        continue;
+      for (int index = 0; index < stubs; index++)
+        traffic.push_beat(lane, traffic.stub_beat(bx % 256, region), index == stubs - 1);
+      if (stubs == 0)
+        traffic.push_beat(lane, traffic.empty_beat(bx % 256), 1'b1);
+    end
+  endfunction
+
+  // Partition 0 closes seven crossings, six of them empty, while the others have not started: its
+  // fifth marker finds every crossing end of its outputs taken, and the sixth and seventh are pushed
+  // behind it, so the top learns their kind only when it pulls them.
+  task automatic lagging_ends();
+    int first;
+    int contention_before;
+    $display("cycle %0d: case ends begins", cycle);
+    contention_before = sit_contention;
+    first = traffic.next_bx;
+    for (int crossing = 0; crossing < 7; crossing++)
+      queue_for(16'h000F, first + crossing, (crossing == 6) ? 3 : 0, 2);
+    wait_cycles(150);
+    for (int crossing = 0; crossing < 7; crossing++)
+      queue_for(16'hFFF0, first + crossing, (crossing == 6) ? 2 : 0, 2);
+    traffic.next_bx = (first + 7) % 256;
+    drain();
+    $display("case ends: partition 0 closed up to %0d crossings ahead of the others (crossing ends per output: %0d), %0d cycles with stubs of several partitions for one output",
+             max_marker_lead, END_ENTRIES, sit_contention - contention_before);
+    if (max_marker_lead < END_ENTRIES + 2)
+      fail($sformatf("case ends: crossing lead %0d, no marker behind one waiting for a crossing end", max_marker_lead));
+    if (sit_contention == contention_before)
+      fail("case ends: no cycle with stubs of several partitions for one output");
+  endtask
+
+  // Partition 0 is a crossing ahead with 48 stubs for output 5: 32 fill its queue and the rest wait in
+  // its FIFO, while the other partitions' stubs of the crossing before go through their own queues.
+  task automatic lagging_queue();
+    int first;
+    int ahead_before;
+    $display("cycle %0d: case ahead begins", cycle);
+    first = traffic.next_bx;
+    ahead_before = sit_ahead_read;
+    queue_for(16'h000F, first, 0, 5);
+    queue_for(16'h000F, first + 1, 12, 5);
+    wait_cycles(200);
+    queue_for(16'hFFF0, first, 4, 5);
+    queue_for(16'hFFF0, first + 1, 1, 5);
+    traffic.next_bx = (first + 2) % 256;
+    drain();
+    $display("case ahead: %0d stubs pulled a crossing ahead, up to %0d of one partition for one output waiting",
+             sit_ahead_read - ahead_before, max_ahead_stubs);
+    if (sit_ahead_read == ahead_before || max_ahead_stubs <= QUEUE_WORDS)
+      fail("case ahead: no partition's queue filled with stubs of the crossing after the output's");
+  endtask
+
+  // Output 6's link stalls while partition 1 sends it one crossing of 24 stubs, which its queue holds,
+  // and then one of 48, which it does not.
+  task automatic stalled_link();
+    int first;
+    int trailer_before;
+    int full_before;
+    int skid_before;
+    $display("cycle %0d: case stall begins", cycle);
+    first = traffic.next_bx;
+    trailer_before = sit_trailer_wait;
+    skid_before = sit_skid_full;
+    full_before = sit_queue_full;
+    ready_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      held_links = 8'h40;
+      queue_for(16'h00F0, first + round, (round == 0) ? 6 : 12, 6);
+      queue_for(16'hFF0F, first + round, 0, 6);
+      wait_cycles(250);
+      held_links = '0;
+      drain();
+    end
+    traffic.next_bx = (first + 2) % 256;
+    $display("case stall: %0d stubs behind every crossing end, %0d stalled cycles past a queue, %0d with a full skid",
+             sit_trailer_wait - trailer_before, sit_queue_full - full_before, sit_skid_full - skid_before);
+    if (sit_trailer_wait == trailer_before || sit_queue_full == full_before || sit_skid_full == skid_before)
+      fail("case stall: a stalled link did not fill its skid and queue, or no stub waited behind its crossing ends");
+  endtask
+
   // TESTS
   task automatic test_workload();
     int end_cycle;
@@ -918,6 +1262,41 @@ module dtc_tb;
         fail($sformatf("stub of lane %0d never left", lane));
     end
     $display("FIGURE latency_cycles %0d", probe_worst);
+    $display("case last crossing: %0d trailers left with idle inputs behind them, at most %0d cycles after the last beat",
+             sit_idle_trailer, max_idle_trailer);
+    if (sit_idle_trailer == 0)
+      fail("no trailer left after its crossing's last beat with idle inputs behind it");
+    pull_order();
+  endtask
+
+  // Pull order (Interface of tocantins-dtc): every lane sends a crossing of stubs for one output alone,
+  // output after output, with every link ready. Each stub's pull is timed from its output cycle and
+  // its wait counted from the cycle in which it was at the front of its FIFO with its push seen.
+  task automatic pull_order();
+    int module_index;
+    int contention_before;
+    $display("cycle %0d: pull order begins", cycle);
+    contention_before = sit_contention;
+    for (int output_index = 0; output_index < region_count; output_index++) begin
+      drain(10);
+      module_index = 7 * (output_index % 2) + output_index / 2;
+      pull_output = output_index;
+      for (int part = 0; part < PARTITIONS; part++)
+        last_pull[part] = -1000;
+      pull_watch = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int index = 0; index < pull_stubs; index++)
+          traffic.push_beat(lane, traffic.stub_beat(traffic.next_bx, module_index), index == pull_stubs - 1);
+      traffic.next_bx = (traffic.next_bx + 1) % 256;
+      drain(20);
+      pull_watch = 1'b0;
+    end
+    if (!watch_valid || pull_checks < region_count * LANES * pull_stubs)
+      fail($sformatf("pull order: %0d pulls timed of %0d", pull_checks, region_count * LANES * pull_stubs));
+    if (pull_wait_least != 0 || sit_first_pull == 0)
+      fail($sformatf("pull order: shortest wait %0d, the timing of pulls from the outputs is off", pull_wait_least));
+    if (sit_contention == contention_before)
+      fail("pull order: no cycle with stubs of several partitions for one output");
   endtask
 
   task automatic test_pauses();
@@ -925,13 +1304,21 @@ module dtc_tb;
     gap_percent = 30;
     ready_percent = 70;
     axi_ready_percent = 60;
-    queue_crossings(30, 16'hFFFF, 0, 16);
-    wait_inputs();
+    if (!cases_only) begin
+      queue_crossings(30, 16'hFFFF, 0, 16);
+      wait_inputs();
+      gap_percent = 0;
+      ready_percent = 20;
+      queue_crossings(6, 16'hFFFF, 20, 40);
+      wait_inputs();
+      drain();
+      check_status(16'hFFFF);
+    end
+
+    // an output link that stalls for long
     gap_percent = 0;
-    ready_percent = 20;
-    queue_crossings(6, 16'hFFFF, 20, 40);
-    wait_inputs();
-    drain();
+    resync_models();
+    stalled_link();
     check_status(16'hFFFF);
   endtask
 
@@ -978,23 +1365,31 @@ module dtc_tb;
     configure(LAYOUT_STRIPS, 16'hFFFF);
     gap_percent = 0;
     ready_percent = 100;
-    queue_crossings(4, 16'hFFFF, 0, 0);
-    traffic.queue_crossing(16'hFFFF, 1, 3, -1, MODULE_UNMATCHED);
-    traffic.queue_crossing(16'hFFFF, 2, 6, -1, MODULE_EIGHT_WAY);
-    for (int pair = 0; pair < 7; pair++)
-      traffic.queue_crossing(16'hFFFF, 1, 4, -1, MODULE_FIRST_PAIR + pair);
-    for (int region = 0; region < OUTPUTS; region++)
-      traffic.queue_crossing(16'hFFFF, 2, 5, -1, region, 16'h8421 << (region % 4));
-    drain();
-    check_status(16'hFFFF);
-    queue_crossings(12, 16'hFFFF, 0, 6);
-    traffic.queue_crossing(16'hFFFF, 0, 0);
-    drain();
+    if (!cases_only) begin
+      queue_crossings(4, 16'hFFFF, 0, 0);
+      traffic.queue_crossing(16'hFFFF, 1, 3, -1, MODULE_UNMATCHED);
+      traffic.queue_crossing(16'hFFFF, 2, 6, -1, MODULE_EIGHT_WAY);
+      for (int pair = 0; pair < 7; pair++)
+        traffic.queue_crossing(16'hFFFF, 1, 4, -1, MODULE_FIRST_PAIR + pair);
+      for (int region = 0; region < OUTPUTS; region++)
+        traffic.queue_crossing(16'hFFFF, 2, 5, -1, region, 16'h8421 << (region % 4));
+      drain();
+      check_status(16'hFFFF);
+      queue_crossings(12, 16'hFFFF, 0, 6);
+      traffic.queue_crossing(16'hFFFF, 0, 0);
+      drain();
+      check_status(16'hFFFF);
+    end
+
+    // partitions that close crossings ahead of the others
+    resync_models();
+    lagging_ends();
+    lagging_queue();
     check_status(16'hFFFF);
 
     // window edges
     plan = new();
-    for (int round = 0; round < edge_rounds; round++) begin
+    for (int round = 0; round < (cases_only ? 0 : edge_rounds); round++) begin
       plan.choose(round);
       configure_edges(plan);
       queue_edges(plan);
@@ -1292,6 +1687,8 @@ module dtc_tb;
     lane_count = LANES;
     region_count = OUTPUTS;
     poll_count = 24;
+    cases_only = $test$plusargs("cases_only");
+    pull_stubs = 12;
     edge_rounds = 2;
     test_name = "workload";
     seed = 1;
@@ -1301,13 +1698,31 @@ module dtc_tb;
     readies_held = 1'b0;
     if ($value$plusargs("readies=%s", readies_mode))
       readies_held = (readies_mode == "after_reset");
+    watch_reset();
+    held_links = '0;
+    last_input_cycle = 0;
+    sit_contention = 0;
+    max_marker_lead = 0;
+    sit_queue_full = 0;
+    sit_trailer_wait = 0;
+    sit_ahead_read = 0;
+    max_ahead_stubs = 0;
+    sit_skid_full = 0;
+    sit_idle_trailer = 0;
+    max_idle_trailer = 0;
+    pull_watch = 1'b0;
+    pull_output = 0;
+    pull_checks = 0;
+    pull_wait_worst = 0;
+    pull_wait_least = 1000;
+    sit_first_pull = 0;
     status_sampling = 1'b0;
     status_snapshot_known = 1'b0;
     status_exact_reads = 0;
     status_update_reads = 0;
     for (int part = 0; part < PARTITIONS; part++)
       status_bx_cleared[part] = 1'b0;
-    cycle_limit = 40000;
+    cycle_limit = 50000;
     core_reset = 1'b0;
     config_reset = 1'b0;
     rst_n = 1'b1;

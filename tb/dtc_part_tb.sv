@@ -495,6 +495,22 @@ module dtc_part_tb;
       wait_cycles(200);
     end
     drain();
+
+    // Every stub for every output: 64 stubs fill every FIFO and the tokens behind them reach the
+    // heads, so the marker waits for the full FIFOs.
+    write_windows(STYLE_FULL);
+    wait_writes();
+    pop_percent = 0;
+    for (int lane = 0; lane < PART_LANES; lane++) begin
+      for (int index = 0; index < FIFO_DEPTH / PART_LANES; index++)
+        push_beat(lane, random_stub(next_bx), 1'b0);
+      push_beat(lane, encode_beat(1'b0, next_bx, 0, 0, 0, 0), 1'b1);
+    end
+    next_bx++;
+    wait_cycles(150);
+    pop_percent = 100;
+    drain();
+
     // the protocol model's counterexamples of the full flag, the marker and the pop
     if (stage_full_refusals == 0 || marker_full_waits == 0 || earliest_pops == 0)
       fail("full: no stub refused by a FIFO filled from its write stage, no marker held by a full FIFO or no earliest pop");

@@ -15,30 +15,40 @@ The top bench (``tb/dtc_tb.sv``) drives all sixteen lanes, the eight output
 links and an AXI4-Lite master clocked by ``cfg_clk_out``. Every output is
 compared with the model crossing by crossing.
 
-=================  ============================================================
-run                what it shows
-=================  ============================================================
-``workload``       sixteen saturated lanes, crossings of about 32 stubs,
-                   1.25 copies per stub spread over the outputs; prints
-                   ``FIGURE stubs_per_cycle`` and fails below 5.2
-``latency``        idle block, all lanes close a crossing in one beat with one
-                   stub on one lane, for a lane of every partition; prints the
-                   worst as ``FIGURE latency_cycles``
-``pauses``         random ``out_tready`` and ``in_tvalid`` gaps
-``crossings``      empty crossings, unmatched and eight-way stubs, copies on
-                   every pair of adjacent regions, window edges with the
-                   curvature allowance in every lane and region
-``config_writes``  window and table writes in mid-traffic
-``long``           a 200-stub crossing (the count saturates at 127) and a
-                   misaligned crossing number (``bx_error`` set, then cleared)
-``registers``      register map, read back, ``DECERR``, lanes disabled after
-                   reset
-``reset_core``     ``rst_n`` alone in mid-traffic and in mid AXI4-Lite
-                   transfer, at the minimum length, at both phases against
-                   ``cfg_clk``, with an access in the first cycle after it
-``reset_config``   the same for ``cfg_rst_n``
-``reset_both``     both resets together
-=================  ============================================================
+==============================  ===============================================
+run                             what it shows
+==============================  ===============================================
+``workload``                    sixteen saturated lanes, crossings of about 32
+                                stubs, 1.25 copies per stub spread over the
+                                outputs; prints ``FIGURE stubs_per_cycle`` and
+                                fails below 5.2
+``latency``                     idle block, all lanes close a crossing in one
+                                beat with one stub on one lane, for a lane of
+                                every partition; prints the worst as ``FIGURE
+                                latency_cycles``; then the last crossing and
+                                pull order cases
+``pauses``                      random ``out_tready`` and ``in_tvalid`` gaps;
+                                then the stall case
+``pauses,readies=after_reset``  the same with the AXI4-Lite response readies
+                                held low until the first reset has acted
+``crossings``                   empty crossings, unmatched and eight-way stubs,
+                                copies on every pair of adjacent regions; the
+                                ends and ahead cases; window edges with the
+                                curvature allowance in every lane and region
+``config_writes``               window and table writes in mid-traffic
+``long``                        a 200-stub crossing (the count saturates at
+                                127) with status reads while it runs and
+                                closes, and a misaligned crossing number
+                                (``bx_error`` set, then cleared)
+``registers``                   register map, read back, ``DECERR``, lanes
+                                disabled after reset
+``reset_core``                  ``rst_n`` alone in mid-traffic and in mid
+                                AXI4-Lite transfer, at the minimum length, at
+                                both phases against ``cfg_clk``, with an access
+                                in the first cycle after it
+``reset_config``                the same for ``cfg_rst_n``
+``reset_both``                  both resets together
+==============================  ===============================================
 
 Every run also checks, on the ports alone, that a payload holds while valid
 waits (input lanes, output lanes and every AXI4-Lite channel), that no handshake
@@ -49,6 +59,77 @@ model's while no FIFO can be full. The checks follow the forms that the article
 pitfalls* describes for stream handshakes. Verilator 5.046 builds no sequence
 ranges, so they are written as one-cycle implications with a cycle counter for
 the latency bound.
+
+The partition bench (``tb/dtc_part_tb.sv``) drives one ``dtc_part`` alone and
+compares ``trace_grant``, ``xfer_push``, ``xfer_mark``, every popped word and
+``reg_rdata`` with the model in every cycle. Its runs are ``random``, ``full``
+(FIFO-full back-pressure, then 64 stubs for every output that hold a marker),
+``markers``, ``contention`` (eight-way masks on every lane), ``unmatched``,
+``resets``, ``enables`` and ``long``.
+
+Both benches pass every run in Verilator and in the project's four-state
+simulator. The partition's runs take 0.2 s together and the top's 9.4 s.
+
+The transport of the top asserts its own pull rules: one pull per partition
+return bus and cycle, and no pull of a word whose push was not seen. A copy of
+the RTL with the first rule inverted fails every top run.
+
+Protocol cases
+--------------
+
+The top bench follows every partition's boundary through the partition
+models while they are exact (a core reset makes them so again) and matches
+every stub that leaves an output with its push. From that it counts the
+situations of the protocol model's counterexamples (*Plan of tocantins-dtc*,
+Protocol model), prints them at the end of every run, and its directed cases
+fail when they did not reach theirs. *Design review* names each case beside
+its counterexample (P1 to P12).
+
+==================  ===========================================================
+case                what it reaches
+==================  ===========================================================
+ends (crossings)    partition 0 closes seven crossings before the others
+                    start: its fifth marker waits for a crossing end, the
+                    sixth and seventh wait behind it with unknown kind; stubs
+                    of three partitions for one output in the same cycles
+ahead (crossings)   partition 0 a crossing ahead with 48 stubs for one output:
+                    32 in its queue, 16 in its FIFO, while the others finish
+                    the crossing before
+stall (pauses)      output 6 held for 250 cycles: 24 stubs of partition 1
+                    wait in its queue after every crossing end is in, then 48
+                    stubs overfill what the queue holds; the skid stays full
+last crossing       every probe crossing's trailers leave with idle inputs
+(latency)           behind them, at most 19 cycles after the last beat
+pull order          see below; the first stub of each output is pulled in the
+(latency)           first cycle in which its push is seen
+full (partition)    stubs refused by a FIFO whose 64th word is in the write
+                    stage, a marker held by full FIFOs, pops in the first
+                    cycle after the push
+==================  ===========================================================
+
+Each case fails on a scratch copy of the RTL with its rule removed: the full
+flag counting written words only, the marker ignoring the full flags, pulls
+in the push cycle, a second stub grant for one output, markers or words of
+unknown kind taking no crossing end (both hang), a queue credit of 35, the
+trailer chosen as soon as every crossing end is in, reads past the crossing
+end and a read stage not counted against the skid (hangs). The common queue
+per output (P11) was not tried, since it is a different design, and the
+deadlock check's own fault (P12) was in the model. ``+cases_only`` runs the
+cases of a run without the rest, for such copies.
+
+Pull order
+----------
+
+*Interface of tocantins-dtc* (Pull order) bounds the wait of a stub at the
+front of a partition's FIFO at 3 cycles. In the ``latency`` run every lane
+sends a crossing of 12 stubs for one output alone, output after output, with
+every link ready. Each stub then leaves 7 cycles after its pull, so the bench
+knows every pull of that output, and it counts each stub's wait from the
+later of the cycle after its push and the cycle after the previous pull of
+its FIFO. It fails on a wait over 3 cycles, and when the shortest wait is not
+0, which would mean that the 7 cycles are off. All 1,536 stubs wait 0 to 3
+cycles. A copy of the RTL whose pull arbiter keeps one output's turn at
+partition 0 fails with waits of 48 to 146 cycles.
 
 Lane status reads
 -----------------
@@ -77,32 +158,20 @@ against the status before that cycle's updates, and the top bench checks
 every status read whose partition model is exact against the lane's status
 right after the first edge that follows the address handshake; the ``long``
 run reads lane 9 while its 200-stub crossing runs and closes, and reports how
-many reads met an update of the lane.
-
-The partition bench (``tb/dtc_part_tb.sv``) drives one ``dtc_part`` alone and
-compares ``trace_grant``, ``xfer_push``, ``xfer_mark`` and every popped word
-with the model in every cycle. Its runs are ``random``, ``full`` (FIFO-full
-back-pressure), ``markers``, ``contention`` (eight-way masks on every lane),
-``unmatched``, ``resets``, ``enables`` and ``long``.
-
-Both benches pass every run in Verilator and in the project's four-state
-simulator. The partition's runs take 0.2 s together and the top's 9.7 s.
-
-The transport of the top asserts its own pull rules: one pull per partition
-return bus and cycle, and no pull of a word whose push was not seen. A copy of
-the RTL with the first rule inverted fails every top run.
+many reads met an update of the lane (11 of 30 with seed 1). A check one
+cycle early or late fails.
 
 Coverage and mutants
 --------------------
 
 Figures from the sign-off command's coverage and mutant checks at commit
-``9559df5``.
+``e10f60e`` (``signoff run ... --only lock,design,bench,coverage,mutants``).
 
 ==========  ===========  ===========  ==================  ==================
 level       lines        branches     mutants, all        mutants, control
 ==========  ===========  ===========  ==================  ==================
 dtc_part    100%         100%         29 of 30 caught     20 of 20 caught
-dtc_top     99.8%        99.6%        28 of 30 caught     18 of 20 caught
+dtc_top     99.8%        99.6%        28 of 30 caught     19 of 20 caught
 ==========  ===========  ===========  ==================  ==================
 
 The line and branch left uncovered at the top are in ``dtc_merge``: the
@@ -119,11 +188,14 @@ Mutants that survive, with the reason that no test at the ports catches them:
   because the first choice always takes that request. A proof of the second
   choice against the original holds.
 * The reserved status bit held at 0: it reads zero in this revision.
-* Two pull-arbiter mutants that change which partition the outputs of one
-  pair take first. No output starves, the rate and the latency stay within
-  the specification (5.92 to 5.96 stubs per cycle, 17 cycles), and the
-  interface states no fairness rule between partitions that a test could
-  hold them to.
+* One of the two pull-arbiter mutants that change which partition an output
+  takes first: the turn of output 7 moves in every cycle, so after a cycle
+  in which it pulls nothing it starts again at partition 1. The pull order
+  bound still holds (an exhaustive run of the arbiter's turns gives at most
+  3 cycles of wait for the design and this mutant alike), and the interface
+  leaves the first partition after such a cycle open. The other mutant,
+  whose turn of output 5 never moves, now fails the ``latency`` run's pull
+  order case (waits of up to 146 cycles).
 
 What is not verified by simulation
 ----------------------------------

@@ -87,7 +87,7 @@
              if ((front[lane].mask & full) == 0 && (front[lane].mask & taken) == 0) begin
                grants[lane] = 1'b1;
                taken |= front[lane].mask;
-@@ -695,6 +709,7 @@
+@@ -697,6 +711,7 @@
      int last_count [LANES];
      int last_bx [LANES];
      int unmatched_closed [LANES];
@@ -95,7 +95,7 @@
      bit bx_error [PARTITIONS];
  
      int crossings_checked;
-@@ -718,6 +733,7 @@
+@@ -720,6 +735,7 @@
          last_count[lane] = 0;
          last_bx[lane] = 0;
          unmatched_closed[lane] = 0;
@@ -103,7 +103,7 @@
        end
        for (int part = 0; part < PARTITIONS; part++) begin
          closed[part].delete();
-@@ -839,7 +855,10 @@
+@@ -841,7 +857,10 @@
              discarded = 0;
              record = lane_items[4*part + index].pop_front();
              while (!record.is_token) begin
@@ -115,7 +115,7 @@
                stubs++;
                if (record.certain_unmatched())
                  discarded++;
-@@ -890,6 +909,29 @@
+@@ -892,6 +911,29 @@
        end
      endfunction
  
@@ -145,7 +145,7 @@
      // Stubs of the lane's open crossing, or only those that no setting lets match.
      function int open_stubs(int lane, bit unmatched_only);
        int total;
-@@ -916,6 +958,7 @@
+@@ -918,6 +960,7 @@
        discarded = saturate(unmatched_closed[lane] + open_stubs(lane, 1'b1));
        word = '0;
        word[6:0] = stubs[6:0];

@@ -1,7 +1,7 @@
 --- a/tb/dtc_part_tb.sv
 +++ b/tb/dtc_part_tb.sv
-@@ -85,6 +85,12 @@
-   int popped_words;
+@@ -92,6 +92,12 @@
+   int marker_full_waits;                 // cycles in which every enabled lane had its token at the front and a FIFO was full
    int next_bx;
    int window_style;
 +  bit [7:0] pop_hold;                    // outputs that are never popped
@@ -13,7 +13,7 @@
  
    localparam int STYLE_RANDOM = 0;
    localparam int STYLE_FULL = 1;
-@@ -146,9 +152,9 @@
+@@ -160,9 +166,9 @@
        if ($urandom_range(99) >= pop_percent)
          continue;
        choice = 2*bus + int'($urandom_range(1));
@@ -24,8 +24,8 @@
 +      if (available[choice] > 0 && !pop_hold[choice]) begin
          xfer_pop[choice] = 1'b1;
          available[choice]--;
-       end
-@@ -162,7 +168,7 @@
+         if (fresh[choice])
+@@ -178,7 +184,7 @@
        reg_addr = write_address.pop_front();
        reg_wdata = write_data.pop_front();
      end
@@ -34,7 +34,7 @@
      scan_en = 1'b0;
      scan_in = '0;
    endtask
-@@ -188,6 +194,9 @@
+@@ -204,6 +210,9 @@
      end
      if (model.trace_grant != 0)
        grant_cycles++;
@@ -42,9 +42,9 @@
 +      if (trace_grant[lane] === 1'b1)
 +        lane_grants[lane]++;
  
-     for (int output_index = 0; output_index < OUTPUTS; output_index++)
+     for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
        if (model.xfer_push[output_index])
-@@ -594,6 +603,220 @@
+@@ -660,6 +669,220 @@
      drain();
    endtask
  
@@ -265,7 +265,7 @@
    // MAIN
    initial begin
      model = new(PHI_BITS);
-@@ -629,8 +852,14 @@
+@@ -699,8 +922,14 @@
      gap_percent = 0;
      pop_percent = 0;
      window_style = STYLE_RANDOM;
@@ -278,10 +278,10 @@
 +      lane_position[lane] = 0;
 +      flag_expected[lane] = 1'b0;
 +    end
-     for (int output_index = 0; output_index < OUTPUTS; output_index++)
+     for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
        available[output_index] = 0;
- 
-@@ -648,6 +877,14 @@
+       fresh[output_index] = 1'b0;
+@@ -720,6 +949,14 @@
        "resets": test_resets();
        "enables": test_enables();
        "long": test_long();
@@ -298,7 +298,7 @@
      finish_run();
 --- a/tb/dtc_tb.sv
 +++ b/tb/dtc_tb.sv
-@@ -1196,6 +1196,97 @@
+@@ -1672,6 +1672,97 @@
      end
    endtask
  
@@ -396,7 +396,7 @@
    // MAIN
    initial begin
      model = new(PHI_BITS);
-@@ -1311,6 +1402,7 @@
+@@ -1817,6 +1908,7 @@
        "reset_core": test_reset_core();
        "reset_config": test_reset_config();
        "reset_both": test_reset_both();

@@ -38,6 +38,9 @@ $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 .PHONY: $(1)-$(2)
 endef
 
+# CLOCK TREE
+CLOCK_SCRIPTS := flow/clock_procs.tcl flow/clock_part.tcl flow/clock_top.tcl
+
 # PARTITION
 PART := $(BUILD)/dtc_part
 PART_SDC := constraints/dtc_part.sdc
@@ -60,7 +63,7 @@ $(eval $(call layout_stage,dtc_part,scan_swap,flow/scan_swap.tcl,$(PART)/grid.od
 $(eval $(call layout_stage,dtc_part,place_global,flow/place_global.tcl,$(PART)/scan_swap.odb,$(PART_SDC)))
 $(eval $(call layout_stage,dtc_part,scan_stitch,flow/scan_stitch.tcl,$(PART)/place_global.odb,))
 $(eval $(call layout_stage,dtc_part,place,flow/place_detail.tcl,$(PART)/scan_stitch.odb,$(PART_SDC)))
-$(eval $(call layout_stage,dtc_part,cts,flow/cts.tcl,$(PART)/place.odb,$(PART_SDC)))
+$(eval $(call layout_stage,dtc_part,cts,flow/cts.tcl,$(PART)/place.odb,$(PART_SDC) $(CLOCK_SCRIPTS)))
 $(eval $(call layout_stage,dtc_part,route_global,flow/route_global.tcl,$(PART)/cts.odb,$(PART_SDC)))
 $(eval $(call layout_stage,dtc_part,route,flow/route_detail.tcl,$(PART)/route_global.odb,$(PART_SDC)))
 $(eval $(call layout_stage,dtc_part,final,flow/finish.tcl,$(PART)/route.odb,$(PART_SDC)))
@@ -182,7 +185,7 @@ $(eval $(call layout_stage,dtc_top,scan_swap,flow/scan_swap.tcl,$(TOP)/grid.odb,
 $(eval $(call layout_stage,dtc_top,place_global,flow/place_global.tcl,$(TOP)/scan_swap.odb,$(TOP_SDC)))
 $(eval $(call layout_stage,dtc_top,scan_stitch,flow/scan_stitch.tcl,$(TOP)/place_global.odb,))
 $(eval $(call layout_stage,dtc_top,place,flow/place_detail.tcl,$(TOP)/scan_stitch.odb,$(TOP_SDC)))
-$(eval $(call layout_stage,dtc_top,cts,flow/cts.tcl,$(TOP)/place.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
+$(eval $(call layout_stage,dtc_top,cts,flow/cts.tcl,$(TOP)/place.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(CLOCK_SCRIPTS)))
 $(eval $(call layout_stage,dtc_top,route_global,flow/route_global.tcl,$(TOP)/cts.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
 $(eval $(call layout_stage,dtc_top,route,flow/route_detail.tcl,$(TOP)/route_global.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
 $(eval $(call layout_stage,dtc_top,final,flow/finish.tcl,$(TOP)/route.odb,$(TOP_SDC) $(PART_VIEWS)))

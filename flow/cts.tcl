@@ -17,24 +17,10 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # TREE
-# The register files' clock pins stay on the clock net, so the builder balances them with the flops and hangs them
-# on the same leaves.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 25 -max_sink_slew 60
-
-foreach inst [$block getInsts] {
-    if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
-    foreach pin {rclk wclk} {
-        set net [[$inst findITerm $pin] getNet]
-        set flops 0
-        foreach iterm [$net getITerms] {
-            if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-                incr flops
-            }
-        }
-        puts "clock tree: [$inst getName]/$pin on [$net getName] with $flops flops"
-    }
-}
+# Each level builds its tree by script: the partition from a root at its clock pin, the top from a trunk down the
+# strip to the partitions' clock pins.
+set tree_script [expr {$level eq "dtc_top" ? "flow/clock_top.tcl" : "flow/clock_part.tcl"}]
+source $tree_script
 
 # PORT BUDGETS
 # Port delays count from the mean clock arrival once the tree stands, so the constraints are read again.
@@ -55,6 +41,10 @@ check_placement -verbose
 file mkdir $build_dir/reports
 estimate_parasitics -placement
 report_clock_skew > $build_dir/reports/cts_skew.txt
+report_clock_latency -corner SS > $build_dir/reports/cts_latency.txt
+set levels [open $build_dir/reports/cts_clock_levels.txt w]
+clock_report_levels $clock_port $levels
+close $levels
 foreach lib_corner $lib_corners {
     puts "cts $lib_corner: setup [format %.1f [worst_slack -max -corner $lib_corner]] ps,\
         hold [format %.1f [worst_slack -min -corner $lib_corner]] ps"

@@ -1,0 +1,133 @@
+source flow/clock_procs.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# SINKS
+# The clock port is the source of the SDC's clock. Its loads are the clock gates, the register files' clock pins and
+# the free registers.
+set clock_port [get_name [lindex [get_property [get_clocks] sources] 0]]
+set clock_bterm [$block findBTerm $clock_port]
+set gates {}
+set macro_pins {}
+set free_pins {}
+foreach iterm [clock_loads [$clock_bterm getNet]] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    } elseif {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_clock_gate]} {
+        lappend gates $inst
+    } else {
+        lappend free_pins $iterm
+    }
+}
+puts "clock tree: [llength $gates] gates, [llength $macro_pins] register file clock pins, [llength $free_pins] free registers"
+
+# LEAVES
+# A leaf drives at most 24 register clock pins from the centre of their group.
+set leaf_size 24
+set leaf_cell BUFx16f_ASAP7_75t_L
+
+# GATED BRANCHES
+# Every gate becomes the kit's strongest gate and drives its leaves itself. A gate with more leaves than a third-level
+# cell can drive (the window registers' gate) gets a middle level, and hangs one level higher to stay balanced.
+set gate_cell ICGx8DC_ASAP7_75t_L
+set gate_fanout 5
+set third_level {}
+set second_level {}
+set index 0
+foreach gate $gates {
+    set leaves [clock_cluster [clock_loads [clock_output_net $gate]] $leaf_size $leaf_cell clock_leaf_gate${index}]
+    $gate swapMaster [$db findMaster $gate_cell]
+    if {[llength $leaves] > $gate_fanout} {
+        clock_cluster $leaves $gate_fanout $leaf_cell clock_middle_gate${index}
+        lappend second_level [$gate findITerm CLK]
+    } else {
+        lappend third_level [$gate findITerm CLK]
+    }
+    incr index
+}
+
+# REGISTER FILES
+# Each register file clock pin (25 fF) gets a leaf of its own, so that it loads no register leaf and is reached with
+# the registers.
+set macro_leaves {}
+set index 0
+foreach iterm $macro_pins {
+    lappend macro_leaves [clock_input [clock_buffer $leaf_cell [list $iterm] [clock_pin_xy $iterm] clock_leaf_macro$index]]
+    incr index
+}
+
+# FREE BRANCHES
+# Free registers and register files take leaves of the same kind, driven in groups of four by a buffer that stands
+# where a gate would, so that every register sees four cells.
+set free_cell BUFx16f_ASAP7_75t_L
+set free_leaves [clock_cluster $free_pins 16 $leaf_cell clock_leaf_free]
+lappend third_level {*}[clock_cluster [concat $free_leaves $macro_leaves] 4 $free_cell clock_free]
+
+# REGIONS
+# Nine region buffers each drive the third-level cells around them.
+set region_cell BUFx24_ASAP7_75t_L
+set regions [clock_cluster $third_level [expr {int(ceil([llength $third_level] / 9.0))}] $region_cell clock_region]
+
+# ROOTS
+# Three roots stand side by side just inside the clock pin, each driving a third of the regions, so that no root net
+# spans the whole partition.
+set root_cell BUFx16f_ASAP7_75t_L
+set box [$clock_bterm getBBox]
+set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[$box yMin] / double($dbu)}]
+set roots {}
+set index 0
+foreach group [clock_split [concat $regions $second_level] 3] {
+    set x [expr {$pin_x + 2.0 * ($index - 1)}]
+    lappend roots [clock_buffer $root_cell $group [list $x [expr {$pin_y - 1.0}]] clock_root_$index]
+    incr index
+}
+detailed_placement
+
+# BALANCE
+# Regions and the third level are evened out first with their cell sizes, then the leaves. The ladders run from the
+# fastest cell at their usual load to the slowest; BUFx24 is slower than BUFx16f below about 40 fF. Register leaves
+# stop at BUFx5, which keeps the slew at 16 registers under 55 ps, and register file leaves at BUFx16f.
+set_propagated_clock [all_clocks]
+set gate_ladder {ICGx8DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set region_ladder {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+set buffer_ladder {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+set macro_ladder {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set region_cells {}
+set third_cells {}
+set leaf_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clock_leaf_macro* $name]} {
+        lappend leaf_cells [list $inst $macro_ladder]
+    } elseif {[string match clock_leaf_* $name]} {
+        lappend leaf_cells [list $inst $buffer_ladder]
+    } elseif {[string match clock_region* $name]} {
+        lappend region_cells [list $inst $region_ladder]
+    } elseif {[string match clock_free* $name]} {
+        lappend third_cells [list $inst $buffer_ladder]
+    } elseif {[lsearch -exact $gates $inst] >= 0} {
+        lappend third_cells [list $inst $gate_ladder]
+    }
+}
+clock_balance $region_cells 6.0 3
+clock_balance $third_cells 6.0 3
+
+# Third-level cells that the sizes leave more than 15 ps early, those near the clock pin, get a pad ahead of them.
+estimate_parasitics -placement
+set third_arrivals [lmap pair $third_cells {clock_latest_below [lindex $pair 0]}]
+set median [lindex [lsort -real $third_arrivals] [expr {[llength $third_arrivals] / 2}]]
+set index 0
+foreach pair $third_cells arrival $third_arrivals {
+    if {$arrival < $median - 15.0} {
+        clock_pad [lindex $pair 0] BUFx4_ASAP7_75t_L [expr {$median - 15.0}] 0.0 clock_pad$index
+        incr index
+    }
+}
+puts "clock tree: $index third-level cells padded"
+clock_balance $third_cells 6.0 3
+clock_balance $leaf_cells 4.0 6
+detailed_placement

@@ -1,0 +1,230 @@
+# PLACES
+proc clock_pin_xy {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc clock_centroid {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [clock_pin_xy $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# NETS AND PINS
+proc clock_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc clock_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_arrival {iterm} {
+    set arrival [get_property [get_pins [clock_pin_name $iterm]] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+        error "clock tree: no arrival at [clock_pin_name $iterm]"
+    }
+    return $arrival
+}
+
+# BUFFERS
+# A buffer goes in ahead of pins that share one net. Its nets are marked as clock nets, so that estimates and the
+# router take them on the clock layers.
+proc clock_buffer {cell iterms xy name} {
+    set pins [lmap iterm $iterms {get_pins [clock_pin_name $iterm]}]
+    set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $xy -buffer_name $name -net_name ${name}_net]
+    set inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    [[clock_input $inst] getNet] setSigType CLOCK
+    [clock_output_net $inst] setSigType CLOCK
+    return $inst
+}
+
+# Cuts pins into count groups of equal size, across the longer side of their box each time.
+proc clock_split {iterms count} {
+    if {$count <= 1 || [llength $iterms] <= 1} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lappend points [concat [list $iterm] [clock_pin_xy $iterm]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round([llength $sorted] * double($first) / $count))}]
+    return [concat [clock_split [lrange $sorted 0 $cut-1] $first] \
+        [clock_split [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# One buffer for each group of at most size pins, at the group's centre. Returns the buffers' inputs.
+proc clock_cluster {iterms size cell prefix} {
+    set count [expr {int(ceil([llength $iterms] / double($size)))}]
+    set inputs {}
+    set index 0
+    foreach group [clock_split $iterms $count] {
+        set inst [clock_buffer $cell $group [clock_centroid $group] ${prefix}_$index]
+        lappend inputs [clock_input $inst]
+        incr index
+    }
+    return $inputs
+}
+
+# BALANCE
+# The latest arrival at the registers below a tree cell.
+proc clock_latest_below {inst} {
+    set latest 0.0
+    foreach iterm [clock_loads [clock_output_net $inst]] {
+        set load [$iterm getInst]
+        set cell [get_lib_cells -of_objects [get_cells [$load getName]]]
+        if {![[$load getMaster] isBlock] && ([get_property $cell is_buffer] || [get_property $cell is_clock_gate])} {
+            set latest [expr {max($latest, [clock_latest_below $load])}]
+        } else {
+            set latest [expr {max($latest, [clock_arrival $iterm])}]
+        }
+    }
+    return $latest
+}
+
+# Each cell whose registers the clock reaches more than tolerance before the median is stepped one size down its
+# ladder (strongest first), and each that is more than tolerance after it one size up, for some rounds. Cells come
+# as pairs of instance and ladder.
+proc clock_balance {cells tolerance rounds} {
+    set db [ord::get_db]
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set arrivals [lmap pair $cells {clock_latest_below [lindex $pair 0]}]
+        set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+        set changed 0
+        foreach pair $cells arrival $arrivals {
+            lassign $pair inst ladder
+            set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+            if {$index < 0} continue
+            if {$arrival < $median - $tolerance && $index < [llength $ladder] - 1} {
+                incr index
+            } elseif {$arrival > $median + $tolerance && $index > 0} {
+                incr index -1
+            } else {
+                continue
+            }
+            $inst swapMaster [$db findMaster [lindex $ladder $index]]
+            incr changed
+        }
+        puts [format "clock tree: balance round %d, median %.1f ps, spread %.1f ps, %d cells resized" $round $median \
+            [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $changed]
+        if {$changed == 0} break
+    }
+}
+
+# PADS
+# Buffers go in ahead of a tree cell one at a time while the registers below it stay earlier than target less
+# tolerance. Returns the pads.
+proc clock_pad {inst cell target tolerance name} {
+    set pads {}
+    estimate_parasitics -placement
+    while {[clock_latest_below $inst] < $target - $tolerance && [llength $pads] < 8} {
+        set input [clock_input $inst]
+        lappend pads [clock_buffer $cell [list $input] [clock_pin_xy $input] ${name}_[llength $pads]]
+        estimate_parasitics -placement
+    }
+    return $pads
+}
+
+# REPORT
+# One line for each level and kind of tree cell, and one for each group of sinks by depth, gates passed and kind.
+proc clock_walk {net depth gates} {
+    upvar #0 clock_cell_rows cell_rows clock_sink_rows sink_rows
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+        set block_pin [[$inst getMaster] isBlock]
+        set gate [expr {!$block_pin && [get_property $cell is_clock_gate]}]
+        if {$block_pin || !($gate || [get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+            set kind [expr {$block_pin ? [get_name $cell] : "register"}]
+            lappend sink_rows [list $depth $gates $kind [clock_arrival $iterm]]
+            continue
+        }
+        set output [clock_output_net $inst]
+        if {$output eq "NULL"} continue
+        set driver {}
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        set kind [expr {$gate ? "gate" : "buffer"}]
+        lappend cell_rows [list [expr {$depth + 1}] $kind [[$inst getMaster] getName] [clock_arrival $iterm] \
+            [clock_arrival $driver] [llength [clock_loads $output]]]
+        clock_walk $output [expr {$depth + 1}] [expr {$gates + $gate}]
+    }
+}
+
+proc clock_report_levels {port_name channel} {
+    global clock_cell_rows clock_sink_rows
+    set clock_cell_rows {}
+    set clock_sink_rows {}
+    clock_walk [[[ord::get_db_block] findBTerm $port_name] getNet] 0 0
+    puts $channel "Tree cells below $port_name, arrivals in ps at the slow corner"
+    puts $channel [format "%-6s %-7s %6s %7s %8s %8s %8s  %s" level kind count fanout "in min" "in max" "out max" cells]
+    set groups {}
+    foreach row $clock_cell_rows {
+        dict lappend groups [lrange $row 0 1] $row
+    }
+    foreach key [lsort -dictionary [dict keys $groups]] {
+        set rows [dict get $groups $key]
+        set masters {}
+        foreach row $rows {
+            dict incr masters [lindex $row 2]
+        }
+        set fanout [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 5}]] / double([llength $rows])}]
+        puts $channel [format "%-6s %-7s %6d %7.1f %8.1f %8.1f %8.1f  %s" {*}$key [llength $rows] $fanout \
+            [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 3}]] [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 3}]] \
+            [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 4}]] $masters]
+    }
+    puts $channel ""
+    puts $channel "Sinks below $port_name"
+    puts $channel [format "%-6s %-6s %-20s %6s %8s %8s" cells gates kind count min max]
+    set groups {}
+    foreach row $clock_sink_rows {
+        dict lappend groups [lrange $row 0 2] [lindex $row 3]
+    }
+    foreach key [lsort -dictionary [dict keys $groups]] {
+        set values [dict get $groups $key]
+        puts $channel [format "%-6s %-6s %-20s %6d %8.1f %8.1f" {*}$key [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+}

@@ -90,12 +90,12 @@ detailed_placement
 # BALANCE
 # Regions and the third level are evened out first with their cell sizes, then the leaves. The ladders run from the
 # fastest cell at their usual load to the slowest; BUFx24 is slower than BUFx16f below about 40 fF. Register leaves
-# stop at BUFx5, which keeps the slew at 16 registers under 55 ps, and register file leaves at BUFx16f.
+# stop at BUFx5, which keeps the slew at 16 registers under 55 ps, and register file leaves at BUFx24.
 set_propagated_clock [all_clocks]
 set gate_ladder {ICGx8DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set region_ladder {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 set buffer_ladder {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L}
-set macro_ladder {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set macro_ladder {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set region_cells {}
 set third_cells {}
 set leaf_cells {}
@@ -123,7 +123,7 @@ set median [lindex [lsort -real $third_arrivals] [expr {[llength $third_arrivals
 set index 0
 foreach pair $third_cells arrival $third_arrivals {
     if {$arrival < $median - 15.0} {
-        clock_pad [lindex $pair 0] BUFx4_ASAP7_75t_L [expr {$median - 15.0}] 0.0 clock_pad$index
+        clock_pad [clock_input [lindex $pair 0]] {BUFx4_ASAP7_75t_L} [expr {$median - 15.0}] clock_pad$index
         incr index
     }
 }

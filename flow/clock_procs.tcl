@@ -70,6 +70,81 @@ proc clock_buffer {cell iterms xy name} {
     return $inst
 }
 
+# An inverter goes in ahead of pins that share one net, made by hand since insert_buffer takes buffers alone.
+proc clock_inverter {cell iterms xy name} {
+    set block [ord::get_db_block]
+    set source [[lindex $iterms 0] getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [clock_input $inst] connect $source
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    clock_place $inst $xy
+    return $inst
+}
+
+# A trunk cell is put on the row nearest a point, on the nearest site where it overlaps no fixed cell, and fixed there,
+# so that legalizing moves the cells around it and not the trunk.
+proc clock_place {inst xy} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $xy x y
+    set x [expr {int($x * $dbu)}]
+    set y [expr {int($y * $dbu)}]
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $row $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "clock tree: no row at $xy"
+    }
+    set row [lindex $best 0]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set width [[$inst getMaster] getWidth]
+    set fixed {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            lappend fixed [list [$other_box xMin] [$other_box xMax]]
+        }
+    }
+    set start [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step < 200} {incr step} {
+        foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+            if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+            set free 1
+            foreach span $fixed {
+                if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $left [$box yMin]
+                $inst setPlacementStatus FIRM
+                return
+            }
+        }
+    }
+    error "clock tree: no free site near $xy"
+}
+
 # Cuts pins into count groups of equal size, across the longer side of their box each time.
 proc clock_split {iterms count} {
     if {$count <= 1 || [llength $iterms] <= 1} {
@@ -114,7 +189,7 @@ proc clock_latest_below {inst} {
         if {![[$load getMaster] isBlock] && ([get_property $cell is_buffer] || [get_property $cell is_clock_gate])} {
             set latest [expr {max($latest, [clock_latest_below $load])}]
         } else {
-            set latest [expr {max($latest, [clock_arrival $iterm])}]
+            set latest [expr {max($latest, [clock_latest_at $iterm])}]
         }
     }
     return $latest
@@ -151,17 +226,112 @@ proc clock_balance {cells tolerance rounds} {
 }
 
 # PADS
-# Buffers go in ahead of a tree cell one at a time while the registers below it stay earlier than target less
-# tolerance. Returns the pads.
-proc clock_pad {inst cell target tolerance name} {
+# The latest arrival at the registers that a pin feeds: below it for a tree cell, at the pin for a sink, and inside
+# for a block whose Liberty view clock_views names (a dictionary of master and file).
+set clock_views {}
+
+proc clock_latest_at {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+    if {![[$inst getMaster] isBlock] && ([get_property $cell is_buffer] || [get_property $cell is_clock_gate])} {
+        return [clock_latest_below $inst]
+    }
+    set arrival [clock_arrival $iterm]
+    if {[dict exists $::clock_views $master]} {
+        set slew [get_property [get_pins [clock_pin_name $iterm]] slew_max]
+        set arrival [expr {$arrival + [clock_view_latency [dict get $::clock_views $master] [[$iterm getMTerm] getName] max $slew]}]
+    }
+    return $arrival
+}
+
+# Parasitics come from placement, or from a global route that each edit updates (clock_estimate global_routing).
+set clock_estimate placement
+
+proc clock_estimate {} {
+    estimate_parasitics -$::clock_estimate
+}
+
+proc clock_edit {phase} {
+    if {$::clock_estimate eq "global_routing"} {
+        global_route -${phase}_incremental
+    }
+}
+
+# Buffers go in ahead of a pin one at a time while the registers that it feeds stay earlier than target. Each pad
+# takes the cell of the list that brings them nearest the target, and a pad that brings them no nearer is taken out
+# again. Pads stand at the pin, or fixed in a row from a point {x y step} eastwards. Returns the pads.
+proc clock_pad {iterm cells target name {place {}}} {
+    set db [ord::get_db]
     set pads {}
-    estimate_parasitics -placement
-    while {[clock_latest_below $inst] < $target - $tolerance && [llength $pads] < 8} {
-        set input [clock_input $inst]
-        lappend pads [clock_buffer $cell [list $input] [clock_pin_xy $input] ${name}_[llength $pads]]
-        estimate_parasitics -placement
+    clock_estimate
+    set error [expr {$target - [clock_latest_at $iterm]}]
+    while {$error > 0.0 && [llength $pads] < 8} {
+        set xy [clock_pin_xy $iterm]
+        if {$place ne ""} {
+            lassign $place x y step
+            set xy [list [expr {$x + [llength $pads] * $step}] $y]
+        }
+        clock_edit start
+        set pad [clock_buffer [lindex $cells 0] [list $iterm] $xy ${name}_[llength $pads]]
+        if {$place ne ""} {
+            clock_place $pad $xy
+        }
+        clock_edit end
+        set best {}
+        foreach cell $cells {
+            $pad swapMaster [$db findMaster $cell]
+            clock_estimate
+            set after [expr {$target - [clock_latest_at $iterm]}]
+            if {$best eq "" || abs($after) < abs([lindex $best 1])} {
+                set best [list $cell $after]
+            }
+        }
+        if {abs([lindex $best 1]) >= abs($error)} {
+            clock_edit start
+            set source [[clock_input $pad] getNet]
+            set padded [clock_output_net $pad]
+            $iterm disconnect
+            $iterm connect $source
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $padded
+            clock_edit end
+            clock_estimate
+            break
+        }
+        $pad swapMaster [$db findMaster [lindex $best 0]]
+        lappend pads $pad
+        set error [lindex $best 1]
     }
     return $pads
+}
+
+# VIEWS
+# The latest or earliest clock tree path of a block's clock pin in its Liberty view, at an input slew in ps.
+proc clock_view_latency {lib_file pin_name kind slew} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin_name\")" $text]
+    if {$start >= 0} {
+        set start [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+    }
+    if {$start < 0 || ![regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+        error "clock tree: no ${kind}_clock_tree_path on $pin_name in $lib_file"
+    }
+    set start [string first "lu_table_template($template)" $text]
+    if {$start < 0 || ![regexp -start $start {index_1\("([^"]+)"\)} $text -> slews]} {
+        error "clock tree: no template $template in $lib_file"
+    }
+    set slews [split $slews ,]
+    set values [split $values ,]
+    set i 0
+    while {$i < [llength $slews] - 2 && $slew > [lindex $slews $i+1]} {
+        incr i
+    }
+    lassign [lrange $slews $i $i+1] low high
+    lassign [lrange $values $i $i+1] at_low at_high
+    return [expr {$at_low + ($at_high - $at_low) * ($slew - $low) / ($high - $low)}]
 }
 
 # REPORT

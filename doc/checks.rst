@@ -239,8 +239,14 @@ routed partition). The band of 4 points is the one that the floorplan check uses
 The SLVT share counts logic cells only, without taps, fillers and macros.
 
 Clock figures are taken at the slow corner in functional mode, with derates set to one,
-over the rising-edge register and macro clock pins of each clock. At the top the
-partitions' clock pins are left out, because each partition's own tree follows them.
+over the rising-edge register and macro clock pins of each clock, from the routed
+netlist and its extracted SPEF. The top is timed flat: the partition's netlist stands in
+every partition instance with its SPEF read under the instance's path, so the figures
+run from the top's clock pin to every register of the chip, the partitions' included.
+The check also prints each partition's clock pin arrival and the range of its registers
+beside the top's own, which shows how the trunk matches the levels. Its ``-fails`` twin
+gives the partition's clock nets twenty times their capacitance, read alone and in the
+flat top.
 
 * Skew. The SDC carries no skew in its uncertainty, so the tree's skew comes straight
   out of the 1,176 ps cycle. We allow 5 % of it, 60 ps.

@@ -1,22 +1,21 @@
 # INPUTS
+# At the top, the partitions' netlist and parasitics are linked into all four instances, so that every register of
+# the chip is reached through both levels' trees.
 set level $::env(LEVEL)
-foreach name {CLOCK_DEF CLOCK_SPEF} {
+set inputs {CLOCK_NETLIST CLOCK_SPEF}
+set flat [expr {$level eq "dtc_top"}]
+if {$flat} {
+    lappend inputs CLOCK_PART_NETLIST CLOCK_PART_SPEF
+}
+foreach name $inputs {
     if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
         puts "CLOCK FAIL: $name [expr {[info exists ::env($name)] ? $::env($name) : {}}] is missing"
         exit 1
     }
 }
 
-# LAYOUT AND LIBRARIES
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach view $::env(MACRO_LEFS) {
-    read_lef $view
-}
+# LIBRARIES
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavor {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
@@ -27,8 +26,36 @@ foreach flavor {RVT LVT SLVT} {
 foreach lib $::env(MACRO_LIBS) {
     read_liberty $lib
 }
-read_def $::env(CLOCK_DEF)
-read_spef $::env(CLOCK_SPEF)
+
+# NETLISTS AND PARASITICS
+# Every message of the parasitics reader names a net or pin that the netlist lacks, so it fails the check.
+proc read_parasitics {file args} {
+    with_output_to_variable messages {read_spef {*}$args $file}
+    foreach line [split [string trim $messages] \n] {
+        if {$line ne ""} {
+            puts "CLOCK FAIL: reading $file: $line"
+            exit 1
+        }
+    }
+}
+
+if {$flat} {
+    read_verilog $::env(CLOCK_PART_NETLIST)
+}
+read_verilog $::env(CLOCK_NETLIST)
+link_design $level
+read_parasitics $::env(CLOCK_SPEF)
+set partitions {}
+if {$flat} {
+    set partitions [get_cells -filter "ref_name == $::env(CLOCK_PART_MODULE)"]
+    if {![llength $partitions]} {
+        puts "CLOCK FAIL: no instance of $::env(CLOCK_PART_MODULE) in $::env(CLOCK_NETLIST)"
+        exit 1
+    }
+    foreach partition $partitions {
+        read_parasitics $::env(CLOCK_PART_SPEF) -path [get_full_name $partition]
+    }
+}
 
 # CONSTRAINTS
 # Functional mode at the slow corner, with the tree propagated. Derates are set back to one, so that the figures
@@ -40,10 +67,10 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-# SINK ARRIVALS
+# SINKS
 # Every rising-edge register and macro clock pin that the clock reaches is a sink, and a divided clock's registers
-# count for that clock alone. At the top, the partitions' clock pins are left out, because each partition's own
-# tree follows them.
+# count for that clock alone. At the top these include the partitions' registers, and the latest of each
+# partition's registers and of the top's own is printed beside its clock pin.
 set skew_limit $::env(SKEW_LIMIT_PS)
 set latency_limit $::env(LATENCY_LIMIT_PS)
 set failures {}
@@ -53,10 +80,9 @@ foreach clock [all_clocks] {
     set arrivals {}
     set unread 0
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {[get_property [get_property $pin instance] ref_name] eq "dtc_part"} continue
         if {$name ni [lmap other [get_property $pin clocks] {get_name $other}]} continue
-        with_output_to_variable text {report_arrival -digits 3 $pin}
-        if {[regexp "\\($name \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $late] && $late < 1e6} {
             dict set arrivals [get_full_name $pin] $late
         } else {
             incr unread
@@ -73,6 +99,20 @@ foreach clock [all_clocks] {
     lassign [lrange $sorted end-1 end] last_pin latest
     set skew [expr {$latest - $earliest}]
     puts "$level $name: [dict size $arrivals] sinks, earliest $first_pin, latest $last_pin"
+    foreach partition $partitions {
+        set prefix [get_full_name $partition]/
+        set inside [dict filter $arrivals key $prefix*]
+        if {![dict size $inside]} continue
+        set clock_pin [get_pins $prefix$::env(CLOCK_PART_PIN)]
+        puts [format "%s %s: clock pin at %.1f ps, registers from %.1f to %.1f ps" $prefix $name \
+            [get_property $clock_pin arrival_max_rise] [tcl::mathfunc::min {*}[dict values $inside]] \
+            [tcl::mathfunc::max {*}[dict values $inside]]]
+        set arrivals [dict remove $arrivals {*}[dict keys $inside]]
+    }
+    if {[llength $partitions] && [dict size $arrivals]} {
+        puts [format "%s %s: own sinks from %.1f to %.1f ps" $level $name [tcl::mathfunc::min {*}[dict values $arrivals]] \
+            [tcl::mathfunc::max {*}[dict values $arrivals]]]
+    }
     puts [format "FIGURE %s %s_insertion_delay %.1f ps (limit at most %s ps)" $level $name $latest $latency_limit]
     puts [format "FIGURE %s %s_skew %.1f ps (limit at most %s ps)" $level $name $skew $skew_limit]
     if {$latest > $latency_limit} {

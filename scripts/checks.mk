@@ -173,28 +173,37 @@ check-figures-fails:
 	    $(OPENROAD) -exit -no_init scripts/check_figures.tcl
 
 # CLOCK TREE
-# Insertion delay and skew of each clock at the slow corner, from the routed layout and its extracted wires.
+# Insertion delay and skew of each clock at the slow corner, from the routed netlists and extracted wires. The top
+# is timed flat, with the partition's netlist and parasitics in every partition instance, so that its figures count
+# the partitions' registers.
 CLOCK_SKEW_LIMIT_PS := 60
 CLOCK_LATENCY_LIMIT_PS := 350
-CLOCK_ENV = SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS)
-dtc_part_CLOCK_DEF ?= $(BUILD)/signoff/dtc_part/layout/final.def
-dtc_top_CLOCK_DEF ?= $(BUILD)/signoff/dtc_top/layout/final.def
+CLOCK_ENV = SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS) CLOCK_PART_MODULE=dtc_part \
+    CLOCK_PART_PIN=clk
+dtc_part_CLOCK_NETLIST ?= $(BUILD)/signoff/dtc_part/layout/final.v
+dtc_top_CLOCK_NETLIST ?= $(BUILD)/signoff/dtc_top/layout/final.v
 dtc_part_CLOCK_SPEF ?= $(BUILD)/signoff/dtc_part/parasitics/SS.spef
 dtc_top_CLOCK_SPEF ?= $(BUILD)/signoff/dtc_top/parasitics/SS.spef
+dtc_part_CLOCK_LIBS = $(dtc_part_MACRO_LIBS)
+dtc_top_CLOCK_LIBS = $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(dtc_part_MACRO_LIBS)
 
 check-clock-tree: $(CHECK_LEVELS:%=check-clock-tree/%)
 
 check-clock-tree/%: FORCE
-	LEVEL=$* CLOCK_DEF=$($*_CLOCK_DEF) CLOCK_SPEF=$($*_CLOCK_SPEF) MACRO_LEFS="$($*_MACRO_LEFS)" \
-	    MACRO_LIBS="$($*_MACRO_LIBS)" SDC_FILE=$($*_SDC) $(CLOCK_ENV) $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl
+	LEVEL=$* CLOCK_NETLIST=$($*_CLOCK_NETLIST) CLOCK_SPEF=$($*_CLOCK_SPEF) CLOCK_PART_NETLIST=$(dtc_part_CLOCK_NETLIST) \
+	    CLOCK_PART_SPEF=$(dtc_part_CLOCK_SPEF) MACRO_LIBS="$($*_CLOCK_LIBS)" SDC_FILE=$($*_SDC) $(CLOCK_ENV) \
+	    $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl
 
-# The bad parasitics are the partition's with twenty times the capacitance on every clock tree net.
+# The bad parasitics are the partition's with twenty times the capacitance on every clock tree net, read alone and
+# in the flat top.
 check-clock-tree-fails:
 	@mkdir -p $(CHECKS)/dtc_part
 	python3 tests/cases/heavy_clock_spef.py $(dtc_part_CLOCK_SPEF) $(CHECKS)/dtc_part/heavy_clock.spef
-	! LEVEL=dtc_part CLOCK_DEF=$(dtc_part_CLOCK_DEF) CLOCK_SPEF=$(CHECKS)/dtc_part/heavy_clock.spef \
-	    MACRO_LEFS="$(dtc_part_MACRO_LEFS)" MACRO_LIBS="$(dtc_part_MACRO_LIBS)" SDC_FILE=$(PART_SDC) $(CLOCK_ENV) \
-	    $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl
+	! LEVEL=dtc_part CLOCK_NETLIST=$(dtc_part_CLOCK_NETLIST) CLOCK_SPEF=$(CHECKS)/dtc_part/heavy_clock.spef \
+	    MACRO_LIBS="$(dtc_part_CLOCK_LIBS)" SDC_FILE=$(PART_SDC) $(CLOCK_ENV) $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl
+	! LEVEL=dtc_top CLOCK_NETLIST=$(dtc_top_CLOCK_NETLIST) CLOCK_SPEF=$(dtc_top_CLOCK_SPEF) \
+	    CLOCK_PART_NETLIST=$(dtc_part_CLOCK_NETLIST) CLOCK_PART_SPEF=$(CHECKS)/dtc_part/heavy_clock.spef \
+	    MACRO_LIBS="$(dtc_top_CLOCK_LIBS)" SDC_FILE=$(TOP_SDC) $(CLOCK_ENV) $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl
 
 # GRANT TRACE
 # The partition bench compares trace_grant with the reference model cycle for cycle. It runs here on the

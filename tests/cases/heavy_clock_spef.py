@@ -2,8 +2,8 @@
 import re
 import sys
 
-# Every net of the clock tree (clk itself and the tree builder's clknet nets) gets twenty times its capacitance,
-# as a tree built with far too little drive would show.
+# Every net of the clock tree (clk itself, the tree builder's clknet nets and the scripted tree's clock nets) gets
+# twenty times its capacitance, as a tree built with far too little drive would show.
 FACTOR = 20.0
 source, target = sys.argv[1:3]
 names = {}
@@ -17,7 +17,7 @@ with open(source) as spef, open(target, "w") as out:
             names.setdefault(fields[0], fields[1])
         if fields[:1] == ["*D_NET"]:
             section = "net"
-            heavy = re.fullmatch(r"clk|clknet_\S+", names.get(fields[1], fields[1])) is not None
+            heavy = re.fullmatch(r"clk|clknet_\S+|clock_\S+", names.get(fields[1], fields[1])) is not None
             if heavy:
                 nets += 1
                 line = f"*D_NET {fields[1]} {float(fields[2]) * FACTOR:g}\n"

@@ -141,6 +141,83 @@ synchronized reset asserts, which can lengthen one ``cfg_clk`` period to three
 ``cfg_clk_out`` and the ``cfg_*`` ports are timed against it. Paths between
 ``clk`` and ``cfg_clk`` are timed at one core period without exception.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+Both trees are built by script (``flow/clock_part.tcl`` and ``flow/clock_top.tcl``),
+which find the clock pins, gates, register files and partitions by query. At SS a buffer
+stage costs 25 to 40 ps: a BUFx24 driving 46 fF takes 39 ps, a BUFx16f driving 23 fF
+30 ps and an ICGx8DC (LVT) driving 23 fF 32 ps. The clock wires run on M4 to M7 at 12
+to 20 ohm/um, so a net of 100 um with its loads adds 10 to 35 ps. Every stage and every
+long net counts, and the limits are met by keeping both few.
+
+**Partition.** Every sink is four cells from the clock pin:
+
+=======  ========================================  =====  =====================================
+level    cells                                     count  place
+=======  ========================================  =====  =====================================
+root     BUFx16f                                   3      side by side inside the clock pin
+region   BUFx24                                    9      centre of the cells it drives
+third    clock gates, resized to ICGx8DC, ICGx5    66     gates where placement put them,
+         or ICGx4, and free drivers                       drivers at the centre of their leaves
+leaf     BUFx5 to BUFx24                           230    centre of at most 24 gated or 16
+                                                          free registers, or at a register
+                                                          file clock pin
+=======  ========================================  =====  =====================================
+
+Three roots split the root net, which would otherwise run 100 um from the pin to every
+region and slow all of them. A region drives the seven or so cells around it. Each gate
+drives its leaves itself, and the free registers' leaves are driven in fours by a buffer
+on the gates' level, so that gated and free registers see the same four cells. The
+window registers' gate (438 registers, 19 leaves) drives a middle level and hangs on a
+root. Each register file clock pin (25 fF) has a leaf of its own and is reached with the
+registers, since clocking it a stage early would spend most of the skew limit. Four
+stages cost about 130 ps of cells and the wires add 40 to 50 ps, so the registers are
+reached 147 to 177 ps after the clock port (run C1). The sizes are then evened out, regions
+first, then gates and drivers, then leaves, each cell stepping along a ladder from the
+fastest at its load to the slowest. BUFx24 is slower than BUFx16f below about 40 fF.
+The cells near the pin that stay more than 15 ps early get a pad.
+
+**Top.** The clock pin stands in the middle of the north edge, and ``u_part3``'s clock
+pin 377 um south of it:
+
+* A BUFx24 root inside the clock pin drives the spine, the pads of ``u_part0`` and the
+  top region's tap.
+* The spine runs on M7 straight over the partitions' clock pins, with one BUFx24
+  repeater in the channel over ``u_part1``, 199 um from the root and 180 um from
+  ``u_part3``'s pin.
+* A BUFx12f tap stands in the channel over each partition's clock pin, so that every
+  partition sees the same sharp edge.
+* Pads (BUFx2 to BUFx24) stand ahead of the taps of ``u_part0`` to ``u_part2`` and bring
+  their registers to 5 ps short of ``u_part3``'s.
+* The top region (registers, gates, the divider's gate and the queues) has the tree
+  builder's tree behind a tap at the root, padded as a whole to the partitions'
+  registers.
+
+M7 has 12.5 ohm and 0.15 fF per um, so a 190 um segment carries 2.4 kOhm and 28 fF. It
+delays the edge by about 30 ps and stretches it to 100 ps, which slows the next buffer to
+45 ps. To ``u_part3``'s pin this gives 28 ps for the root, 34 ps of wire, 46 ps for the
+repeater, 27 ps of wire and 30 ps for the tap, 170 ps in all. A repeater in every
+channel adds 25 ps of cell delay per channel and comes out about 40 ps later. The
+partition's registers follow 128 to 160 ps after its pin, so the latest register of the
+chip lands near 335 ps, against the 350 ps limit. The pads are fitted on a global route
+of the trunk, since placement estimates price the spine as thin M5 wires, and a
+partition's registers are reached through its view's latest clock tree path at the
+pin's slew. ``cfg_clk`` comes out of the divider's gate in the top region's tree, so its
+registers are balanced with the top's ``clk`` registers.
+
+======================  ====================  ===================
+run C1 at SS            insertion delay       skew
+======================  ====================  ===================
+partition ``clk``       176.9 ps              30.7 ps
+top ``clk`` (flat)      333.4 ps              39.2 ps
+top ``cfg_clk``         313.2 ps              8.1 ps
+======================  ====================  ===================
+
+The figures are those of ``check-clock-tree`` on the sign-off extraction of run C1
+(*Clock trees of both levels*), derates off. The limits are derived in *Project
+checks*, Limits.
+
 Resets
 ------
 

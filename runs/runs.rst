@@ -17,6 +17,9 @@ T2     ae7ec72   dtc_top    GDS, full sign-off      +105.3    0         +10.7   
 P4     fcea095   dtc_part   sign-off of P3 again    +58.6     0         +10.0     0            0      2,934
 T3     fcea095   dtc_top    sign-off of T2 again    +105.3    0         +10.7     0            0      4,863
 F1     760f598   flat top   flat timing of P4, T3   +58.6     --        +9.9      --           --     --
+C0     1812b19   both       routed, builder trees   +53.8     0         +10.4     --           0      --
+C1     8828eae   dtc_part   GDS, sign-off timing    +55.2     0         +10.8     --           0      --
+C1     8828eae   dtc_top    GDS, sign-off timing    +66.3     0         +2.3      --           0      --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -32,6 +35,11 @@ F1     760f598   flat top   flat timing of P4, T3   +58.6     --        +9.9    
 * F1: *Flat timing of the top with its partitions* (``flat_timing.rst``),
   the project's own check on copies of the P4 and T3 layouts. Setup is the
   worst of both modes at SS, hold the worst at FF.
+* C0 and C1: *Clock trees of both levels* (``clock_tree.rst``), the reshaped
+  floorplan with the builder's trees and with the scripted ones. C0's slack is
+  the partition's, from the flow's final report; the top's is +103.3 and
+  +11.6 ps. C1 ran only the timing groups of sign-off, so its DRC count is the
+  router's own. The flat check of C1 gives +55.0 ps setup and +10.9 ps hold.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -16,7 +16,7 @@ foreach iterm [clock_loads [$clock_bterm getNet]] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
         lappend macro_pins $iterm
-    } elseif {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_clock_gate]} {
+    } elseif {[clock_kind $inst] eq "gate"} {
         lappend gates $inst
     } else {
         lappend free_pins $iterm

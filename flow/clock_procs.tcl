@@ -58,6 +58,35 @@ proc clock_arrival {iterm} {
     return $arrival
 }
 
+# CELL KINDS
+# A tree cell is a buffer, an inverter or a clock gate, whose clock input clocks no register of its own. Everything
+# else on a clock net, blocks included, is a sink.
+set clock_kinds {}
+
+proc clock_kind {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[dict exists $::clock_kinds $name]} {
+        return [dict get $::clock_kinds $name]
+    }
+    set kind sink
+    set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+    if {![$master isBlock] && $cell ne ""} {
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            set kind buffer
+        } else {
+            foreach port [get_lib_pins -of_objects $cell] {
+                if {[get_property $port direction] eq "input" && [get_property $port is_clock]
+                    && ![get_property $port is_register_clock]} {
+                    set kind gate
+                }
+            }
+        }
+    }
+    dict set ::clock_kinds $name $kind
+    return $kind
+}
+
 # BUFFERS
 # A buffer goes in ahead of pins that share one net. Its nets are marked as clock nets, so that estimates and the
 # router take them on the clock layers.
@@ -185,8 +214,7 @@ proc clock_latest_below {inst} {
     set latest 0.0
     foreach iterm [clock_loads [clock_output_net $inst]] {
         set load [$iterm getInst]
-        set cell [get_lib_cells -of_objects [get_cells [$load getName]]]
-        if {![[$load getMaster] isBlock] && ([get_property $cell is_buffer] || [get_property $cell is_clock_gate])} {
+        if {[clock_kind $load] ne "sink"} {
             set latest [expr {max($latest, [clock_latest_below $load])}]
         } else {
             set latest [expr {max($latest, [clock_latest_at $iterm])}]
@@ -233,8 +261,7 @@ set clock_views {}
 proc clock_latest_at {iterm} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
-    if {![[$inst getMaster] isBlock] && ([get_property $cell is_buffer] || [get_property $cell is_clock_gate])} {
+    if {[clock_kind $inst] ne "sink"} {
         return [clock_latest_below $inst]
     }
     set arrival [clock_arrival $iterm]
@@ -340,11 +367,9 @@ proc clock_walk {net depth gates} {
     upvar #0 clock_cell_rows cell_rows clock_sink_rows sink_rows
     foreach iterm [clock_loads $net] {
         set inst [$iterm getInst]
-        set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
-        set block_pin [[$inst getMaster] isBlock]
-        set gate [expr {!$block_pin && [get_property $cell is_clock_gate]}]
-        if {$block_pin || !($gate || [get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-            set kind [expr {$block_pin ? [get_name $cell] : "register"}]
+        set kind [clock_kind $inst]
+        if {$kind eq "sink"} {
+            set kind [expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : "register"}]
             lappend sink_rows [list $depth $gates $kind [clock_arrival $iterm]]
             continue
         }
@@ -356,10 +381,9 @@ proc clock_walk {net depth gates} {
                 set driver $other
             }
         }
-        set kind [expr {$gate ? "gate" : "buffer"}]
         lappend cell_rows [list [expr {$depth + 1}] $kind [[$inst getMaster] getName] [clock_arrival $iterm] \
             [clock_arrival $driver] [llength [clock_loads $output]]]
-        clock_walk $output [expr {$depth + 1}] [expr {$gates + $gate}]
+        clock_walk $output [expr {$depth + 1}] [expr {$gates + ($kind eq "gate")}]
     }
 }
 

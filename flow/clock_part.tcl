@@ -25,8 +25,10 @@ foreach iterm [clock_loads [$clock_bterm getNet]] {
 puts "clock tree: [llength $gates] gates, [llength $macro_pins] register file clock pins, [llength $free_pins] free registers"
 
 # LEAVES
-# A leaf drives at most 24 register clock pins from the centre of their group.
+# A leaf drives at most 24 gated register clock pins from the centre of their group. Free registers lie scattered, so
+# their leaves take 16.
 set leaf_size 24
+set free_leaf_size 16
 set leaf_cell BUFx16f_ASAP7_75t_L
 
 # GATED BRANCHES
@@ -63,7 +65,7 @@ foreach iterm $macro_pins {
 # Free registers and register files take leaves of the same kind, driven in groups of four by a buffer that stands
 # where a gate would, so that every register sees four cells.
 set free_cell BUFx16f_ASAP7_75t_L
-set free_leaves [clock_cluster $free_pins 16 $leaf_cell clock_leaf_free]
+set free_leaves [clock_cluster $free_pins $free_leaf_size $leaf_cell clock_leaf_free]
 lappend third_level {*}[clock_cluster [concat $free_leaves $macro_leaves] 4 $free_cell clock_free]
 
 # REGIONS
@@ -89,7 +91,7 @@ detailed_placement
 
 # BALANCE
 # Regions and the third level are evened out first with their cell sizes, then the leaves. The ladders run from the
-# fastest cell at their usual load to the slowest; BUFx24 is slower than BUFx16f below about 40 fF. Register leaves
+# fastest cell at their usual load to the slowest. BUFx24 is slower than BUFx16f below about 40 fF. Register leaves
 # stop at BUFx5, which keeps the slew at 16 registers under 55 ps, and register file leaves at BUFx24.
 set_propagated_clock [all_clocks]
 set gate_ladder {ICGx8DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L}

@@ -99,27 +99,6 @@ proc clock_buffer {cell iterms xy name} {
     return $inst
 }
 
-# An inverter goes in ahead of pins that share one net, made by hand since insert_buffer takes buffers alone.
-proc clock_inverter {cell iterms xy name} {
-    set block [ord::get_db_block]
-    set source [[lindex $iterms 0] getNet]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [clock_input $inst] connect $source
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            $iterm connect $net
-        }
-    }
-    clock_place $inst $xy
-    return $inst
-}
-
 # A trunk cell is put on the row nearest a point, on the nearest site where it overlaps no fixed cell, and fixed there,
 # so that legalizing moves the cells around it and not the trunk.
 proc clock_place {inst xy} {
@@ -224,7 +203,7 @@ proc clock_latest_below {inst} {
 }
 
 # Each cell whose registers the clock reaches more than tolerance before the median is stepped one size down its
-# ladder (strongest first), and each that is more than tolerance after it one size up, for some rounds. Cells come
+# ladder (fastest first), and each that is more than tolerance after it one size up, for some rounds. Cells come
 # as pairs of instance and ladder.
 proc clock_balance {cells tolerance rounds} {
     set db [ord::get_db]

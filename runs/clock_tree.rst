@@ -113,6 +113,12 @@ and the routed partition's own listing (``flow/clock_report.tcl``, router's extr
 The -fails twin of the check refused the partition's SPEF with twenty times the
 capacitance on every clock net, alone (656.2 ps) and in the flat top (795.6 ps).
 
+The trunk's two long nets were routed on M7 for 190.8 of 200 um (root to repeater) and
+179.5 of 184 um (repeater to the taps). Sign-off's structure, equiv and rtl groups pass
+on both levels of C1, so the resized gates and the added buffers keep every register's
+clock. The partition also passes gatesim, placement, routing, DRC and LVS, and the top
+placement and routing.
+
 What did not work
 -----------------
 
@@ -140,10 +146,11 @@ What did not work
 Not checked
 -----------
 
-Only the timing groups of sign-off ran on C1. Equivalence, gate-level simulation,
-structure, DRC and LVS were not run on the new trees, and they change cells: the
-partition's 49 gates are resized from ICGx1 to ICGx8DC, ICGx5 and ICGx4 (LVT), which
-equivalence and simulation must follow. The top's hold at FF is +2.3 ps on its own (a
+Of sign-off's groups, timing, structure, equiv, rtl, placement and routing ran on C1 at
+both levels, and gatesim, DRC and LVS on the partition alone. The top's gate-level
+simulation, DRC and LVS, and every other group, were not run on the new trees, which
+resize the partition's 49 gates from ICGx1 to ICGx8DC, ICGx5 and ICGx4 (LVT) and add
+fixed cells in the top's channels. The top's hold at FF is +2.3 ps on its own (a
 path from ``scan_in[3]`` to a scan input, timed from the mean clock arrival), against
 +10.7 ps in T3, while the flat check gives +10.9 ps. The insertion delay leaves 16.6 ps
 to the limit, and the pads are fitted on estimates that have been within 10 ps of

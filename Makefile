@@ -270,3 +270,6 @@ signoff:
 
 # OWN CHECKS
 include scripts/checks.mk
+include eco/eco.mk
+include eco/eco_layout.mk
+include scripts/handoff.mk

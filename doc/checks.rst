@@ -42,6 +42,21 @@ target                     passes when
 Each target has a ``-fails`` twin, also in ``OWN_CHECKS``, that runs the check on a bad
 input kept in ``tests/cases`` and passes only when the check fails.
 
+The truncation revision adds ``eco-grant-trace`` (``eco/eco.mk``), which runs the
+revision's partition testbench on the patched partition's netlist. Its twin
+``eco-grant-trace-fails`` runs the ``truncate`` run on the base netlist, which has no
+truncation, and passes only on a ``trace_grant`` mismatch. Neither is in ``OWN_CHECKS``
+yet.
+
+The truncation revision is also checked by the layout targets above on its own
+sign-off outputs (``make eco-own-checks``), and by a few checks of its own, described
+in ``doc/eco.rst``.
+
+The hand-off views have a check of their own, ``check-handoff``, with its twin
+``check-handoff-fails``. It runs at the end of ``make handoff`` and not under
+``own-checks``, because it needs the built views of a revision. What it covers is
+described in *Integration notes of tocantins-dtc*, Checks on the views.
+
 Scan shift
 ----------
 

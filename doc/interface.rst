@@ -28,14 +28,14 @@ phi left-aligned with zeros below.
 Clocks and resets
 -----------------
 
-=============  =====  ==================================================
-port           dir    description
-=============  =====  ==================================================
-``clk``        in     core clock, 850 MHz (1.176 ns)
-``rst_n``      in     core reset, active low
-``cfg_rst_n``  in     configuration reset, active low
-``cfg_clk_out`` out   AXI4-Lite clock, every other ``clk`` pulse (425 MHz)
-=============  =====  ==================================================
+===============  =====  ==================================================
+port             dir    description
+===============  =====  ==================================================
+``clk``          in     core clock, 850 MHz (1.176 ns)
+``rst_n``        in     core reset, active low
+``cfg_rst_n``    in     configuration reset, active low
+``cfg_clk_out``  out    AXI4-Lite clock, every other ``clk`` pulse (425 MHz)
+===============  =====  ==================================================
 
 ``cfg_clk_out`` is the block's internal ``cfg_clk`` forwarded to the
 AXI4-Lite master. It rises on every second rising edge of ``clk``. It keeps
@@ -293,6 +293,15 @@ bits     name        meaning
 
 The lane status resets with ``rst_n``.
 
+A read of a lane status returns every field as it stands in one ``clk``
+cycle: right after the first rising edge of ``clk`` that follows the
+``cfg_clk`` edge of the read's address handshake. An update of the lane at
+that edge or earlier is in the word, an update at any later edge is not. A
+read that meets a crossing close therefore returns either the running
+``count`` with the old ``last_count`` and ``last_bx``, or the cleared
+``count`` with the new ones, never a mix of the two, and which of them
+follows from the cycle of the handshake.
+
 Writes during traffic
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -424,6 +433,34 @@ occupancy is 64.
   ``j = f/2`` (``xfer_data[64j+63:64j]``) in cycle ``t+2``. At most one of ``xfer_pop[2j]`` and
   ``xfer_pop[2j+1]`` is high in a cycle.
 
+Pull order
+~~~~~~~~~~
+
+The top pulls the partitions' FIFOs with one arbiter for each pair of outputs
+``2j`` and ``2j+1``, which share return bus ``j`` of every partition. In every
+cycle each output pulls at most one stub and each bus carries at most one
+word; a marker takes only a bus that no stub uses. From one pull to the next,
+each output takes the partitions that have a stub for it in turn, starting
+after the partition that it pulled last, and when both outputs of the pair
+pick the same partition they take turns at yielding it.
+
+A user can rely on this bound, which follows from the turns: a stub that is
+the oldest word of partition ``p``'s FIFO for output ``m``, with its push
+seen, is pulled at most 3 cycles after the first cycle in which it is so,
+whatever the other partitions push, as long as
+
+* ``p``'s queue at output ``m`` has room: fewer than 32 of ``p``'s stubs for
+  ``m`` are between pull and read;
+* the stub was pushed into an empty FIFO, or ``p`` has a free crossing end at
+  ``m``: fewer than four of its crossings for ``m`` are pulled and not yet
+  finished at the output, counting words pulled before their kind was known;
+* no word of ``p`` waits for the other output of the pair.
+
+Each of the other three partitions is pulled for ``m`` at most once ahead of
+it. When ``p`` also has words for the other output of the pair, the two
+outputs share ``p``'s bus and the bound does not hold. Which partition an
+output takes first after a cycle in which it pulled nothing is not specified.
+
 Configuration bus
 ~~~~~~~~~~~~~~~~~
 
@@ -440,4 +477,70 @@ cycle. When ``bx_error`` is set and cleared in the same cycle, it is set.
 Settings other than tables reset with ``cfg_rst_n``.
 
 ``reg_rdata`` holds the status of lane ``reg_rsel``, one cycle after
-``reg_rsel`` is applied.
+``reg_rsel`` is applied: in cycle ``t+1`` it shows the status of the lane
+selected in cycle ``t`` as it stood in cycle ``t``, without the updates of the
+edge that ends cycle ``t``.
+
+Truncation revision
+-------------------
+
+The truncation revision is the base design above with one functional change
+inside ``dtc_part``: a lane sends at most 96 stubs of a crossing. The base
+routes every stub. Both revisions are delivered, and every rule of the base
+holds for the truncation revision except those given here. The top, the
+ports and the partition boundary are the same in both.
+
+Limit
+~~~~~
+
+The limit is taken from the lane's ``count`` (lane status bits 6:0), which
+counts every stub of the current crossing that has left the head queue, sent
+or discarded for an empty mask. In input order, the first 96 stubs of a lane's
+crossing are handled as in the base, and every later stub is never sent.
+
+* While ``count`` is 96 or more, a stub with a non-empty mask at the front of
+  the head queue is discarded in that cycle without arbitrating. It is
+  truncated. A stub with an empty mask is discarded and counted in
+  ``unmatched`` as in the base, also after the limit.
+* The 96th stub arbitrates as in the base. When one of its FIFOs is full, it
+  waits with ``count`` at 95 until it is granted, and only then does the limit
+  apply. A truncated stub leaves whatever the full flags and markers, so a
+  truncating lane drains at one stub per cycle.
+* A truncated stub is not a grant. It shows in no ``trace_grant`` bit, writes
+  no FIFO and does not move the pointer, and the other lanes arbitrate as if
+  the lane had no request.
+* ``count`` counts truncated stubs too and saturates at 127, so after a
+  crossing of 200 stubs ``last_count`` reads 127.
+* The lane's token still closes the crossing, with the other lanes' tokens
+  and a marker as in the base. ``count`` returns to zero with it, so the next
+  crossing is sent whole.
+* ``in_tready`` follows the base rule. A truncating lane leaves one item of
+  its head queue in every cycle, so its pipeline advances in every cycle
+  after the first.
+* A crossing of exactly 96 stubs that ends in a stub with ``in_tlast`` sends
+  all 96 stubs, and its token closes it as in the base.
+
+On the output lanes, a truncated stub is missing from the crossing. The
+trailer counts the stubs sent on the output, so it does not count truncated
+stubs. Crossing order, markers and ``bx_error`` are unchanged.
+
+Truncation flag
+~~~~~~~~~~~~~~~
+
+Bit 7 of the lane status, reserved in the base, is the sticky flag
+``truncated``:
+
+======== =========== ======================================================
+bits     name        meaning
+======== =========== ======================================================
+7        truncated   sticky: the lane has truncated a stub since the last
+                     core reset
+======== =========== ======================================================
+
+The flag is set at the end of the first cycle in which the lane truncates a
+stub. A crossing of 96 stubs or fewer leaves it clear, as does one whose
+stubs after the 96th all have empty masks. It is kept through later
+crossings and cleared only by ``rst_n``, in the same cycle as ``count``. A
+write of 1 to bit 7 changes nothing, because the register file passes only
+bit 24 of a status write to the partitions, and the top is not changed in
+this revision.

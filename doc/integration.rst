@@ -200,9 +200,10 @@ its port.
 The insertion delay of ``clk`` and the delay from ``clk`` to ``cfg_clk_out``
 depend on the layout. They stand in each corner's Liberty of the top (the
 clock tree path groups of ``clk`` and the arc of ``cfg_clk_out``) and are not
-copied here. Our own clock tree check is open on the base top: its insertion
-delay was 389 ps at SS in the first outline (``signoff/pending``) and 379 ps in
-the reshaped top, against the 350 ps that we allow.
+copied here. Our own clock tree check passes on the reshaped base with the
+scripted trees (run C1): 333 ps of insertion delay at SS, partitions' registers
+included, against the 350 ps that we allow. The builder's trees reached 389 ps
+in the first outline and 379 ps in the reshaped top.
 
 Resets
 ------

@@ -111,7 +111,7 @@ ECO_CHECK_INPUTS = CHECK_STAGE=final CHECKS=$(BUILD)/checks_eco \
     dtc_part_DEF=$(ECO_SIGNOFF)/dtc_part_eco/layout/final.def dtc_top_DEF=$(ECO_SIGNOFF)/dtc_top_eco/layout/final.def \
     dtc_part_SPEF_SS=$(ECO_SIGNOFF)/dtc_part_eco/parasitics/SS.spef dtc_part_SPEF_FF=$(ECO_SIGNOFF)/dtc_part_eco/parasitics/FF.spef \
     dtc_top_SPEF_SS=$(ECO_SIGNOFF)/dtc_top_eco/parasitics/SS.spef dtc_top_SPEF_FF=$(ECO_SIGNOFF)/dtc_top_eco/parasitics/FF.spef \
-    dtc_part_CLOCK_DEF=$(ECO_SIGNOFF)/dtc_part_eco/layout/final.def dtc_top_CLOCK_DEF=$(ECO_SIGNOFF)/dtc_top_eco/layout/final.def \
+    dtc_part_CLOCK_NETLIST=$(ECO_SIGNOFF)/dtc_part_eco/layout/final.v dtc_top_CLOCK_NETLIST=$(ECO_SIGNOFF)/dtc_top_eco/layout/final.v \
     dtc_part_CLOCK_SPEF=$(ECO_SIGNOFF)/dtc_part_eco/parasitics/SS.spef dtc_top_CLOCK_SPEF=$(ECO_SIGNOFF)/dtc_top_eco/parasitics/SS.spef \
     dtc_top_MACRO_LIBS="$(KIT_LIB_DIR)/fakeregfile_128x64.lib $(ECO_PART)/views/dtc_part_SS.lib" \
     dtc_top_MACRO_LEFS="$(QUEUE_LEF) $(ECO_PART)/views/dtc_part.lef"

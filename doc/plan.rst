@@ -151,7 +151,7 @@ stage costs 25 to 40 ps: a BUFx24 driving 46 fF takes 39 ps, a BUFx16f driving 2
 to 20 ohm/um, so a net of 100 um with its loads adds 10 to 35 ps. Every stage and every
 long net counts, and the limits are met by keeping both few.
 
-**Partition.** Every sink is four cells from the clock pin:
+**Partition.** Every sink is four cells from the clock pin, or five behind a pad:
 
 =======  ========================================  =====  =====================================
 level    cells                                     count  place

@@ -150,9 +150,14 @@ Of sign-off's groups, timing, structure, equiv, rtl, placement and routing ran o
 both levels, and gatesim, DRC and LVS on the partition alone. The top's gate-level
 simulation, DRC and LVS, and every other group, were not run on the new trees, which
 resize the partition's 49 gates from ICGx1 to ICGx8DC, ICGx5 and ICGx4 (LVT) and add
-fixed cells in the top's channels. The top's hold at FF is +2.3 ps on its own (a
-path from ``scan_in[3]`` to a scan input, timed from the mean clock arrival), against
-+10.7 ps in T3, while the flat check gives +10.9 ps. The insertion delay leaves 16.6 ps
-to the limit, and the pads are fitted on estimates that have been within 10 ps of
-extraction in the runs above, not more widely tested. The top's first global route
-still overflows by over 170,000 tracks before its rounds clear it.
+fixed cells in the top's channels.
+
+The top's hold at FF is +2.3 ps on its own, against +10.7 ps in T3, on one endpoint of
+15,856 (a path from ``scan_in[3]`` to a scan input, timed from the mean clock arrival).
+All others keep 10 ps, and the flat check gives +10.9 ps. The insertion delay leaves
+16.6 ps to the limit, and the pads are fitted on estimates that came within 10 ps of
+extraction in the runs above, which is all the testing they have had. The top's first
+global route still overflows by over 170,000 tracks before its rounds clear it.
+
+The truncation ECO (E1 to E3) and the hand-off views (H1, H2) were made on the builder's
+trees and were not rebuilt on C1.

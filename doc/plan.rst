@@ -173,10 +173,10 @@ window registers' gate (438 registers, 19 leaves) drives a middle level and hang
 root. Each register file clock pin (25 fF) has a leaf of its own and is reached with the
 registers, since clocking it a stage early would spend most of the skew limit. Four
 stages cost about 130 ps of cells and the wires add 40 to 50 ps, so the registers are
-reached 147 to 177 ps after the clock port (run C1). The sizes are then evened out, regions
-first, then gates and drivers, then leaves, each cell stepping along a ladder from the
-fastest at its load to the slowest. BUFx24 is slower than BUFx16f below about 40 fF.
-The cells near the pin that stay more than 15 ps early get a pad.
+reached 147 to 177 ps after the clock port (run C1). The sizes are then evened out,
+regions first, then gates and drivers, then leaves, each cell stepping along a ladder
+from the fastest at its load to the slowest. BUFx24 is slower than BUFx16f below about
+40 fF. The cells near the pin that stay more than 15 ps early get a pad.
 
 **Top.** The clock pin stands in the middle of the north edge, and ``u_part3``'s clock
 pin 377 um south of it:

@@ -29,6 +29,9 @@ H1     74eb027   dtc_part   hand-off views of P4    +58.6     0         +10.0   
 H1     74eb027   dtc_top    hand-off views of T3    +105.3    0         +10.7     --           --     4,863
 H2     24ee118   dtc_part   hand-off views of P5    +60.3     0         +10.0     --           --     2,963
 H2     24ee118   dtc_top    hand-off views of T4    +114.0    0         +11.1     --           --     5,075
+C0     1812b19   both       routed, builder trees   +53.8     0         +10.4     --           0      --
+C1     8828eae   dtc_part   GDS, sign-off timing    +55.2     0         +10.8     --           0      --
+C1     8828eae   dtc_top    GDS, sign-off timing    +66.3     0         +2.3      --           0      --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -53,6 +56,11 @@ H2     24ee118   dtc_top    hand-off views of T4    +114.0    0         +11.1   
 * H1 and H2: *Hand-off views of the base revision* (``handoff.rst``). Slack
   is that of the views read with their SDC, which equals the sign-off runs'
   at every mode and corner.
+* C0 and C1: *Clock trees of both levels* (``clock_tree.rst``), the reshaped
+  floorplan with the builder's trees and with the scripted ones. C0's slack is
+  the partition's, from the flow's final report; the top's is +103.3 and
+  +11.6 ps. C1 ran only some groups of sign-off, so its DRC count is the
+  router's own. The flat check of C1 gives +55.0 ps setup and +10.9 ps hold.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -117,7 +117,9 @@ The trunk's two long nets were routed on M7 for 190.8 of 200 um (root to repeate
 179.5 of 184 um (repeater to the taps). Sign-off's structure, equiv and rtl groups pass
 on both levels of C1, so the resized gates and the added buffers keep every register's
 clock. The partition also passes gatesim, placement, routing, DRC and LVS, and the top
-placement and routing.
+placement and routing. Our own checks ``check-scan-paths``, ``check-figures``,
+``check-reset-known/netlist``, ``check-scan-flush``, ``check-grant-trace`` and
+``check-flat-timing`` pass on C1 (``CHECK_STAGE=final``).
 
 What did not work
 -----------------

@@ -253,12 +253,13 @@ signoff-early-part: $(PART)/place.odb
 # partition's run. The project's own checks then run on the routed levels. Every step runs, and the target fails if
 # any of them fails.
 SIGNOFF_PROJECT_CHECKS ?= own-checks
+SIGNOFF_FLAGS ?=
 
 signoff-part: $(PART)/final.gds $(PART_VIEWS)
-	signoff run signoff/dtc_part.toml --out $(BUILD)/signoff/dtc_part
+	signoff run signoff/dtc_part.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dtc_part
 
 signoff-top: $(TOP)/final.gds
-	signoff run signoff/dtc_top.toml --out $(BUILD)/signoff/dtc_top
+	signoff run signoff/dtc_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dtc_top
 
 signoff:
 	@status=0; \

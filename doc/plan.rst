@@ -135,9 +135,9 @@ clock               source                            period     constraint
 
 ``cfg_clk`` is every other ``clk`` pulse through an ICG whose enable toggles
 each cycle. It runs whenever ``clk`` runs, so neither reset stops it. The
-toggle flop is loaded with a fixed phase in the cycle in which either
-synchronized reset asserts, which can lengthen one ``cfg_clk`` period to three
-``clk`` periods and never shortens one. The AXI4-Lite master is clocked by
+toggle flop is loaded with 0, the phase that passes no pulse, in the cycle in
+which either synchronized reset asserts, which can lengthen one ``cfg_clk``
+period to three ``clk`` periods and never shortens one. The AXI4-Lite master is clocked by
 ``cfg_clk_out`` and the ``cfg_*`` ports are timed against it. Paths between
 ``clk`` and ``cfg_clk`` are timed at one core period without exception.
 
@@ -197,10 +197,17 @@ pin 377 um south of it:
 M7 has 12.5 ohm and 0.15 fF per um, so a 190 um segment carries 2.4 kOhm and 28 fF. It
 delays the edge by about 30 ps and stretches it to 100 ps, which slows the next buffer to
 45 ps. To ``u_part3``'s pin this gives 28 ps for the root, 34 ps of wire, 46 ps for the
-repeater, 27 ps of wire and 30 ps for the tap, 170 ps in all. A repeater in every
-channel adds 25 ps of cell delay per channel and comes out about 40 ps later. The
-partition's registers follow 128 to 160 ps after its pin, so the latest register of the
-chip lands near 335 ps, against the 350 ps limit. The pads are fitted on a global route
+repeater, 27 ps of wire and 30 ps for the tap, 165 ps in all. A repeater in every
+channel adds 25 ps of cell delay per channel and comes out about 40 ps later. Behind
+the tap's sharp edge the partition's registers follow 128 to 160 ps after its pin (its
+timing view), less than the 147 to 177 ps measured from the partition's own port with
+the port's slower edge. The latest register of the chip lands near 165 + 160 = 325 ps
+by this sum and at 333.4 ps as measured, against the 350 ps limit. The limit and the
+figures are taken with derates off, as *Project checks* defines them. At FF the cells
+are about 0.55 times as fast and the wires are not, so the trunk's wire share (about
+60 ps) no longer matches the pads' cells. The lanes' hold and the boundaries' hold are
+therefore judged at FF on the routed layouts rather than from this sum (see Timing
+budget). The pads are fitted on a global route
 of the trunk, since placement estimates price the spine as thin M5 wires, and a
 partition's registers are reached through its view's latest clock tree path at the
 pin's slew. ``cfg_clk`` comes out of the divider's gate in the top region's tree, so its
@@ -501,22 +508,23 @@ The FIFO cluster (two rows of 28.0 um and a 4 um row gap) fits in that height
 with 8.5 um above and below it for the write stages and the return path to
 the north pins. The width then follows from the area: 118.8 um of core, of
 which the table column takes 11 um, the cluster and its east inset 65.4 um,
-and the lane datapath the 42 um between them. The partition die is 9,565 um2.
+and the lane datapath the 42.4 um between them. The partition die is 9,565 um2.
 The first floorplan (115.4 x 82.6 um, 9,561 um2) fixed the height from an
 aspect ratio of 88:124 instead, which left 3.3 um between tables and a
 narrower datapath.
 
 The top's width is the partition's plus 8.06 um for the port buffer column
-and 2.0 um east of the partitions, 131.0 um. The top region is sized for the
+and 2.0 um east of the partitions, 130.95 um. The top region is sized for the
 top's own cells and queues at 52% over the core's width (93.3 um, rounded up
 to 95.0 um on the 2.16 um grid of the power straps). Four partitions with
-channels of 10.8 um take 361.7 um, so the die is 131.0 x 459.0 um, 60,106 um2
-and 3.50:1. The specification's 60,500 um2 is this sum with the top region at
+channels of 10.8 um and 2.0 um below ``u_part3`` take 361.7 um, so the die is
+130.95 x 459.0 um, 60,106 um2 and 3.50:1. The specification's 60,500 um2 is this sum with the top region at
 its first density.
 
 * Inside a partition, stubs flow west to east. Each lane's table sits by its
-  input slice near the west edge. Macro pins stay on the left edge in every
-  legal orientation, so the eight FIFOs stand in two rows of four (about
+  input slice near the west edge, turned MY so that its pins face east. A
+  register file's pins lie on one long edge, west in R0 and MX and east in MY
+  and R180, so the eight FIFOs stand in two rows of four (about
   61 x 60 um), each pair facing across a pin channel that holds the write
   stages and full flags, with the allocator at the centre of the cluster. The
   return buses leave the north edge above the cluster.
@@ -555,11 +563,18 @@ partition has 280 transport signals (``xfer_push``, ``xfer_mark``,
 ``xfer_pop``, ``xfer_data``), 91 register bus signals, 17 scan signals, 4 grant
 trace bits, 2 resets and the clock, about 395 in all. Three partitions make
 about 1,185 signals against 1,889 M7 tracks across the partition's 120.9 um at
-the 64 nm pitch, 63% before the supply straps. The router takes many of them
-through the channels and the top region instead: on the routed top, 715
-signal nets cross the middle of ``u_part0`` on M7, 38% of its tracks, against
-851 (47%) on the first outline (``scripts/count_m7_crossings.py``, runs T2
-and T4).
+the 64 nm pitch. The supply straps over a partition (two of 0.544 um every
+10.8 um) take about 12% of those tracks, which leaves about 1,660, so the
+budget is 71%. Shared register bus nets count once, and each net from
+``u_part1`` to ``u_part3`` must cross the middle of ``u_part0`` somewhere: on
+M7 over it, or on any layer in the port buffer column west of it or the 2 um
+east of it. On the routed top of run T5, 932 signal nets cross that line: 661
+on M7 over ``u_part0`` (35% of its tracks, 40% of those the straps leave), 244
+in the column on M3, M5 and M7, and 27 east of it on M5 and M7. The first
+outline had 851 nets on M7 over ``u_part0`` (47%, run T2). The nets in the
+column run on M3 and M5, which have more resistance than M7, so the transport
+is judged on the routed timing (``make dtc_top-transport``) rather than on the
+M7 figures below. The counts come from ``scripts/count_m7_crossings.py``.
 
 IR drop
 ~~~~~~~
@@ -569,12 +584,17 @@ add: at most 1% (6.3 mV at 0.63 V) inside a partition and 2% (12.6 mV) in the
 top's grid and straps. The macro power is taken as 0.4 mW per table and
 1.0 mW per FIFO or queue macro, which gives 9.6 mW of macros per partition
 and 8.0 mW in the top, to which the power run adds the logic. The top is fed
-from bumps on a 50 um pitch over the die, which are the analysis's sources.
+from bumps over the die, which are the analysis's sources.
 The bumps of both rails stand in the same three columns, 50 um apart about
 the die's centre line (x = 15.5, 65.5 and 115.5 um on the 131 um die), with
-VDD and VSS rows alternating 25 um apart, so each rail keeps its 50 um pitch
-in both directions. A checkerboard of the same pitch gave VSS only two columns
-on the first 119 um die, and its drop was 2.9%. ``scripts/bump_sources.py``
+VDD rows at y = 25, 75 to 425 um and VSS rows at y = 50, 100 to 450 um. The
+bump array is thus 50 x 25 um, and each rail has its own 50 x 50 um array.
+This pitch is an assumption that chip integration must confirm with the
+package. The points farthest from a bump of their rail are the die's south
+corners for VSS, about 52 um away. The worst drop is not there but at
+``u_part3``'s VSS pins beside its FIFO cluster, where each partition's 70 mW
+enters the top's grid through the M7 straps. A checkerboard at 50 um gave VSS
+only two columns on the first 119 um die, and its drop was 2.9%. ``scripts/bump_sources.py``
 writes them from the routed top into ``signoff/dtc_top_bumps.toml``, which
 both revisions' sign-off configurations of the top include.
 
@@ -596,33 +616,48 @@ item                               ps         note
 period                             1,176
 setup uncertainty                  -35
 5% derate of the data path         -54        1,141 / 1.05
-flop clock to output and setup     -90        planned, read from the SS library at
-                                              the first timing run
-logic and wire per cycle           about 997
+5% derate of the clock paths       -30        for paths between ``u_part3`` and
+that are not shared                           the top region, which share only
+                                              the root (about 305 ps a side)
+flop clock to output and setup     -113 to    SDFHx1 at SS, LVT to RVT, 40 ps
+                                   -146       clock slew and 5 fF
+logic and wire per cycle           about 890
+                                   to 920
 =================================  =========  ====================================
 
 * Input lanes: 470 ps outside leaves about 670 ps from the pin to the first
   register. The top's port buffer and its wires take 35 ps at SS (run T4, the
-  worst of the 1,072 lanes), so the partition budgets 520 ps outside its lane
-  inputs and outputs, 15 ps above what it gets. For hold, the partition pads
-  its lane inputs for data 20 ps ahead of its mean clock: the top's tree may
-  reach a partition up to 25 ps after its mean arrival at FF, and the port
-  buffer delays the data by at least 5 ps there. The first layout had no
-  port buffer and padded for 30 ps.
+  worst of the 1,072 lane ports), so the partition budgets 520 ps outside its
+  lane inputs and outputs, 15 ps above what it gets. The top's early derate
+  on the trunk and the 5 ps by which ``u_part0`` to ``u_part2`` lead
+  ``u_part3`` take most of that margin, so the lanes are judged on the routed
+  top: their worst setup slack there is +69.0 ps at SS (run T5). For hold,
+  the partition pads its lane inputs for data 20 ps ahead of its mean clock:
+  the top's tree may reach a partition up to 25 ps after its mean arrival at
+  FF, and the port buffer (a BUFx2, at least 11 ps at FF) delays the data.
+  The trunk is matched at SS, and at FF its wires weigh more against its
+  cells, so ``u_part3`` can come later than the others there. The routed top
+  gives the lanes +17.5 ps of hold at FF (run T5), and the flat timing check
+  judges the same boundary with both levels' parasitics. The first layout had
+  no port buffer and padded for 30 ps.
 * Output lanes: each output is driven from its skid register with 470 ps
   outside.
 * AXI4-Lite: 1,290 ps outside of the 2,352 ps ``cfg_clk_out`` period.
 * Allocator loop (heads, full flags, pointer, grant and back): one cycle
   inside the FIFO cluster, with the FIFO write registered after the grant.
 * Table read, about 240 ps derated, ends in a register.
-* Transport: from ``u_part3``'s return register about 440 um to the top's
-  return register (3 x 88 um of partitions, 4 channels, 44 um and 80 um in
-  the top), with a repeater in each channel. With M7 at 12.5 ohm and
-  0.147 fF per um, segments of about 100 um cost about 60 ps each at SS,
-  about 360 ps in all, which leaves the top's 4:1 select and the flop
-  overhead inside one cycle. A second cycle would break the latency budget,
-  so the placed timing of ``u_part3``'s push, pop and return paths is
-  checked before any other closure work.
+* Transport: from ``u_part3``'s return register about 410 um to the top's
+  return register (5 um to its north edge, 3 x 79.1 um of partitions, 4
+  channels, and about 124 um in the top), in five segments between the
+  repeaters of the channels. With M7 at 12.5 ohm and 0.147 fF per um,
+  segments of about 100 um cost about 60 ps each at SS, about 360 ps in all,
+  which leaves the top's 4:1 select and the flop overhead inside one cycle
+  (about 625 ps with the derates). Part of the nets run in the port buffer
+  column on M3 and M5 instead (see Pins and layers), so the routed slack is
+  what counts: +198.6 ps on push, +175.5 ps on pop and +155.3 ps on return
+  (run T5, ``make dtc_top-transport``). One more register stage on any of
+  these paths would give 18 cycles of latency, still within the limit, and a
+  second would break it.
 * Merge read decision: local to one merge, one cycle.
 
 RTL freeze

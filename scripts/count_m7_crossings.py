@@ -1,5 +1,6 @@
-"""Counts the signal nets whose M7 wires cross the middle of one partition of the routed top, against the M7 tracks
-over it. Usage: count_m7_crossings.py TOP_DEF TECH_LEF PARTITION_LEF INSTANCE"""
+"""Counts the signal nets whose wires cross the middle of one partition of the routed top: on M7 over it, against the
+M7 tracks there, and on any layer in the port buffer column west of it and the gap east of it.
+Usage: count_m7_crossings.py TOP_DEF TECH_LEF PARTITION_LEF INSTANCE"""
 import re
 import sys
 
@@ -21,19 +22,30 @@ pitch = float(re.search(r"PITCH ([\d.]+)", layer).group(1))
 middle = bottom + int(height / 2 * units)
 
 nets = text[text.index("\nNETS"):text.index("END NETS")]
+right = left + int(width * units)
 crossing = set()
+beside = {"west": {}, "east": {}}
 name = None
 for line in nets.split("\n"):
     start = re.match(r"\s*- (\S+)", line)
     if start:
         name = start.group(1)
-    for segment in re.finditer(r"(?:ROUTED|NEW) M7 \( (\d+) (\d+) (?:\d+ )?\) \( (\*|\d+) (\*|\d+)", line):
-        x_from, y_from, x_to, y_to = segment.groups()
-        y_from = int(y_from)
+    for segment in re.finditer(r"(?:ROUTED|NEW) (M\d) \( (\d+) (\d+) (?:\d+ )?\) \( (\*|\d+) (\*|\d+)", line):
+        metal, x_from, y_from, x_to, y_to = segment.groups()
+        x_from, y_from = int(x_from), int(y_from)
         y_to = y_from if y_to == "*" else int(y_to)
-        if x_to == "*" and min(y_from, y_to) <= middle <= max(y_from, y_to):
-            crossing.add(name)
+        if x_to != "*" or not min(y_from, y_to) <= middle <= max(y_from, y_to):
+            continue
+        if left <= x_from <= right:
+            if metal == "M7":
+                crossing.add(name)
+        else:
+            side = "west" if x_from < left else "east"
+            beside[side].setdefault(name, set()).add(metal)
 
 tracks = int(width / pitch)
 print("M7 over %s: %d signal nets cross its middle, %d tracks across its %.1f um (%.0f%%)"
       % (instance, len(crossing), tracks, width, 100.0 * len(crossing) / tracks))
+for side, found in beside.items():
+    layers = sorted({metal for metals in found.values() for metal in metals})
+    print("%s of %s: %d signal nets cross its middle (%s)" % (side, instance, len(found), ", ".join(layers) or "none"))

@@ -5,7 +5,10 @@ The plan was reviewed against the statement of work by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in
 *Plan of tocantins-dtc* or the reason for none, and the test or run that
 covers it. R1 to R7 are serious, M1 to M6 minor, and L1 to L3 came from later
-changes to the architecture. P1 to P12 are the counterexamples of the protocol
+changes to the architecture. C1 to C7 came from reading the first complete
+layouts, and V1 to V9 from the review of the plan as changed for them (the
+3.5:1 outline, the port buffer column and the clock structure), which worked
+cases through the statement of work and the changed plan alone. P1 to P12 are the counterexamples of the protocol
 model (*Plan of tocantins-dtc*, Protocol model), each beside the directed bench
 case that reaches it. Each case prints what it reached and fails its run when
 it did not; "broken copy" names the scratch copy of the RTL, with the rule
@@ -252,3 +255,138 @@ removed, on which the case was seen to fail.
      - top bench, ``latency`` run: every probe crossing's trailers leave with
        idle inputs behind them (at most 19 cycles after the last beat). No
        broken copy: the fault was in the model
+   * - C1
+     - The 1,072 lane ports of the top met the partitions' pins 2 um away
+       with no cell of the top between them, so the block handed to chip
+       integration had no port isolation (sign-off ``electrical``, port
+       buffers).
+     - serious
+     - Each lane port has a BUFx2 of the top in a column between the west
+       edge and its partition, placed by ``flow/floorplan_top.tcl``. The
+       partitions moved 8.1 um east. The lane budget (520 ps) and hold pad
+       (-20 ps) follow the buffer.
+     - runs T4 and T5: sign-off ``electrical``, 13 of 13 items;
+       ``check-floorplan-top`` traces every lane port to one buffer in the
+       column
+   * - C2
+     - The die came out 4.0:1 (119.4 x 477.4 um) against about 3.5:1.
+     - serious
+     - The partition's height comes from its four table bands (79.1 um) and
+       its width from the area at 52% (120.9 um). The die is 130.95 x
+       459.0 um, 3.50:1, inside the specification's outline goals.
+     - runs P5, T4 and T5 (``goals``, ``check-figures`` for the channels),
+       *Reshape to 3.5:1 with a lane port buffer column*
+   * - C3
+     - The top's insertion delay was 389 ps against our 350 ps, from the
+       tree builder's defaults at both levels.
+     - serious
+     - Scripted trees: the partition's with four cell levels, the top's with
+       a root, one M7 spine repeater, a tap over each partition pin and
+       pads matched to ``u_part3``. 333.4 ps and 39.2 ps of skew.
+     - runs C1 and T5, ``check-clock-tree`` (flat at the top),
+       *Clock trees of both levels*
+   * - C4
+     - The flat timing check left about 250 nets with one level's
+       parasitics and did not judge its summary.
+     - minor
+     - The 247 nets were drivers with no load. The check now measures each
+       level's part of every partition pin's net, fails on any
+       missing part, and judges setup and hold at SS and FF in both modes.
+     - run F1 and the final runs, ``check-flat-timing`` and its failing twin
+       (missing partition SPEF, SPEF without port nets, renamed net, tight
+       period)
+   * - C5
+     - A bench variant with the AXI4-Lite response readies held low read a
+       lane status that the model did not expect.
+     - minor
+     - The bench counted a response handshake that the register file never
+       took. It now takes both sides of every handshake from values sampled
+       before the edge, and the interface states what a status read that
+       meets an update returns.
+     - top bench, ``pauses`` run with ``readies=after_reset``; every status
+       read checked against the model
+   * - C6
+     - The protocol model's counterexamples were not bench cases.
+     - minor
+     - Each is a directed case, rows P1 to P12.
+     - rows P1 to P12
+   * - C7
+     - Two pull-arbiter mutants survived, because no rule between partitions
+       was stated.
+     - minor
+     - The interface states the pull order: a stub at the front of its FIFO
+       is pulled within 3 cycles of waiting, under the conditions given
+       there. One mutant is now caught. The other stays within the stated
+       bound and survives.
+     - top bench, ``latency`` run, which times all 1,536 pulls
+   * - V1
+     - Changed plan, M7: every net from ``u_part1`` to ``u_part3`` must cross
+       the middle of ``u_part0``, at least 951 own nets, while only 715 did
+       so on M7. The rest run in the port buffer column or east of the
+       partition, outside the budget, and the supply straps were not
+       counted.
+     - minor
+     - The plan budgets the crossing by cut line with the straps (about
+       12% of the M7 tracks) and gives the measured split: 661 on M7, 244 in
+       the column on M3, M5 and M7, 27 east. Transport is judged on the
+       routed slack.
+     - run T5, ``scripts/count_m7_crossings.py``, ``make dtc_top-transport``
+   * - V2
+     - Changed plan, bumps: "a 50 um pitch" while VDD and VSS rows alternate
+       25 um apart, so the array is 50 x 25 um. Row positions were not
+       given, and the end rows leave one rail farther away.
+     - minor
+     - The plan gives the 50 x 25 um array and its rows as an assumption
+       for chip integration to confirm, and where the worst drop lies.
+     - runs T4 and T5, sign-off ``ir``
+   * - V3
+     - Changed plan: the figures table still paired the first outline's
+       dies with its drops.
+     - minor
+     - The figures table gives the final runs.
+     - runs P6 and T5
+   * - V4
+     - Changed plan, clocks: 28 + 34 + 46 + 27 + 30 is 165 ps, not 170, and
+       the partition's latency was given as 147 to 177 ps in one place and
+       128 to 160 ps in another. With a 5% late derate the measured 333.4 ps
+       would be 350.1 ps.
+     - minor
+     - Fixed to 165 ps. Both partition figures stand and the plan says what
+       each is measured from. The limit is our own and is taken with derates
+       off, as *Project checks* defines it.
+     - ``check-clock-tree``, run T5
+   * - V5
+     - Changed plan: the trunk is matched at SS only. At FF the cells speed
+       up and the wires do not, so ``u_part3`` can come 15 to 33 ps after the
+       mean, against the 25 ps that the lane hold pad assumes.
+     - minor
+     - Hold at the lanes and at every boundary is judged at FF on the
+       routed top (+17.5 ps on the lanes) and by flat timing.
+     - run T5 (sign-off ``slack`` at FF), ``check-flat-timing``
+   * - V6
+     - Changed plan, cycle budget: the flop overhead is 113 to 146 ps at SS,
+       not 90, and the unshared clock paths need a 5% derate (about 30 ps).
+     - minor
+     - The budget table takes both, about 890 to 920 ps per cycle. The
+       transport still fits (about 625 ps).
+     - run T5, sign-off ``slack``
+   * - V7
+     - Changed plan: the transport path was priced at 440 um with 3 x 88 um
+       partitions, and "a second cycle would break the latency budget" is
+       wrong, since one more stage gives 18 cycles.
+     - minor
+     - 410 um in five segments, and the latency sentence corrected.
+     - run T5, ``make dtc_top-transport``
+   * - V8
+     - Changed plan: macro pins were said to stay on the left edge in every
+       legal orientation, while MY and R180 put them east, and the facing
+       FIFO pairs need MY.
+     - minor
+     - Corrected, with the orientations used.
+     - ``check-floorplan``
+   * - V9
+     - Changed plan: the divider's reset phase was not named. Loading the
+       pulse phase would shorten a ``cfg_clk`` period to one ``clk`` period.
+     - minor
+     - The toggle flop is loaded with 0, the phase that passes no pulse.
+     - top bench, ``reset_core`` and ``reset_config`` runs at both phases

@@ -206,9 +206,9 @@ check-clock-tree-fails:
 	    MACRO_LIBS="$(dtc_top_CLOCK_LIBS)" SDC_FILE=$(TOP_SDC) $(CLOCK_ENV) $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl
 
 # GRANT TRACE
-# The partition bench compares trace_grant with the reference model cycle for cycle. It runs here on the
-# partition's synthesized and stage netlists.
-GRANT_NETLISTS ?= $(PART)/synth.v $(dtc_part_NETLIST)
+# The partition bench compares trace_grant with the reference model cycle for cycle. It runs here on the RTL
+# (named rtl) and on the partition's synthesized and stage netlists.
+GRANT_NETLISTS ?= rtl $(PART)/synth.v $(dtc_part_NETLIST)
 GRANT_TESTS ?= random full markers contention unmatched resets enables long
 GRANT_TRACE = GATE_SIM_RUN="$(GATE_SIM_RUN)" python3 scripts/simulate.py --top dtc_part_tb --expect "BENCH PASS"
 GRANT_SOURCES = model/dtc_model_pkg.sv tb/dtc_traffic_pkg.sv macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v
@@ -219,7 +219,8 @@ check-grant-trace: $(filter $(CHECKS)/%,$(GRANT_NETLISTS))
 	    for test in $(GRANT_TESTS); do \
 	        work=$(CHECKS)/grant_trace/$$(basename $$netlist .v)/$$test; \
 	        mkdir -p $$work; \
-	        $(GRANT_TRACE) --work $$work $(GRANT_SOURCES) $$netlist tb/dtc_part_tb.sv +test=$$test > $$work.log 2>&1 \
+	        files=$$netlist; [ $$netlist = rtl ] && files="$(filter-out macros/%,$(PART_RTL))"; \
+	        $(GRANT_TRACE) --work $$work $(GRANT_SOURCES) $$files tb/dtc_part_tb.sv +test=$$test > $$work.log 2>&1 \
 	            && echo "grant trace: $$netlist, test $$test: pass" \
 	            || { echo "grant trace: $$netlist, test $$test: FAIL, see $$work.log"; status=1; }; \
 	    done; \

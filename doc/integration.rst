@@ -11,12 +11,9 @@ integration needs beyond them, and where each figure comes from.
 
 Two revisions are delivered with the same pins and the same footprint. The
 base revision routes every stub. The truncation revision adds one functional
-ECO inside the routed partition. Both levels of the base were reshaped to a
-3.5:1 die with a column of lane port buffers at the top (runs P5 and T4).
-Their sign-off runs failed only the record check, whose figures moved, and at
-the top the levels check, which needs a passing partition run, so the base
-is not signed off (*Reshape to 3.5:1 with a lane port buffer column*). The
-truncation revision is not built yet.
+ECO inside the routed partition. Both revisions passed sign-off at both
+levels (runs P6, T5, E4 and E5, at commit ``c1de193``), on the 3.5:1 die with
+its column of lane port buffers at the top.
 
 Hand-off views
 --------------
@@ -133,7 +130,7 @@ delivered. The truncation revision is specified in *Interface of
 tocantins-dtc*, Truncation revision. In the base, bit 7 of the lane status is
 reserved and reads zero. The truncation ECO keeps the SRAMs, pins, clock
 tree and power grid of the base and changes the top only through the
-partition's new abstract. The two revisions will therefore have the same
+partition's new abstract. The two revisions therefore have the same
 LEF footprint and pins, the same top layout and the same file names, and the
 integrator chooses one by taking its folder. The top's Liberty of the two
 will differ only through the partitions' arcs.
@@ -237,9 +234,10 @@ Power and IR drop
 
 The top's supply pins are its M9 straps, which run north to south over the
 whole die. M8 and M9 carry the mesh, and short M7 straps join it to the
-partitions' supply pins on M6. The top is fed from bumps, which stand on a
-50 um pitch for each rail, in three columns about the die's centre line, 50 um
-apart, with rows of VDD and VSS bumps alternating 25 um apart. The bump
+partitions' supply pins on M6. The top is fed from bumps, which stand in three
+columns about the die's centre line, 50 um apart, with rows of VDD and VSS
+bumps alternating 25 um apart (a 50 x 25 um array, 50 x 50 um for each rail).
+This bump pitch is our assumption and must be confirmed with the package. The bump
 positions follow the die. ``scripts/bump_sources.py`` derives them from the
 routed top's DEF into ``signoff/dtc_top_bumps.toml``, the sources of the
 drop analysis, and the integrator must take them from that file once the
@@ -252,12 +250,12 @@ bumps down. The drop in the package and ahead of the bumps is not in them.
 =============  ===========  =================  ===========  ======
 level          share        at 0.63 V          measured     run
 =============  ===========  =================  ===========  ======
-``dtc_part``   1%           6.3 mV             0.84%        P5
-``dtc_top``    2%           12.6 mV            1.97%        T4
+``dtc_part``   1%           6.3 mV             0.84%        P6
+``dtc_top``    2%           12.6 mV            1.98%        T5
 =============  ===========  =================  ===========  ======
 
-Sign-off reports 70.3 mW for one partition (P5) and 333.3 mW for the top
-(T4), in which each partition counts with the power of its own run, on the
+Sign-off reports 70.7 mW for one partition (P6) and 334.9 mW for the top
+(T5), in which each partition counts with the power of its own run, on the
 workload run of the top bench. Both figures, and both drops, are estimates, because
 the macros' power is assumed at 0.4 mW per table and 1.0 mW per FIFO or queue
 macro.
@@ -295,19 +293,20 @@ Power and IR drop rest on the assumed macro power.
 =======================  ============  ============  ======  ===================================
 figure                   partition     top           run     estimate
 =======================  ============  ============  ======  ===================================
-worst setup slack, SS    +60.3 ps      +114.0 ps     P5, T4  where the path touches a register
+worst setup slack, SS    +55.2 ps      +66.3 ps      P6, T5  where the path touches a register
                                                              file
-worst hold slack, FF     +10.0 ps      +11.1 ps      P5, T4  where the path touches a register
+worst hold slack, FF     +10.8 ps      +2.3 ps       P6, T5  where the path touches a register
                                                              file
-power on the workload    70.3 mW       333.3 mW      P5, T4  yes, macro power assumed
-static IR drop           0.84%         1.97%         P5, T4  yes, macro power assumed
+power on the workload    70.7 mW       334.9 mW      P6, T5  yes, macro power assumed
+static IR drop           0.84%         1.98%         P6, T5  yes, macro power assumed
 =======================  ============  ============  ======  ===================================
 
-In the partition (P5), a window stage and a path from ``reg_addr[5]`` into a
-module table share the worst setup slack, so the figure stands without the
-table, while the second path is an estimate. In the top (T4), the worst setup
-path runs from ``out_tready[6]`` to an output skid's clock gate and touches no
-register file. The hold paths were not looked at.
+In runs P5 and T4, before the scripted clock trees, the partition's worst
+setup slack was shared by a window stage and a path into a module table, and
+the top's worst setup path ran from ``out_tready[6]`` to an output skid's
+clock gate and touched no register file. The worst paths of P6 and T5 were
+not read for register files, and neither were the hold paths, so the figures
+above are taken as estimates. The top's 2.3 ps of hold is on ``scan_in[3]``.
 The minimum period in each Liberty model follows from the level's worst
 setup slack and is an estimate in the same way. In the partition's model the
 checks of ``reg_wr``, ``reg_addr`` and ``reg_wdata`` end at the module tables'

@@ -669,25 +669,30 @@ from it. A later change to the RTL needs a reason from a report, a review or a
 failing test, written in its commit message. The truncation ECO leaves the
 frozen RTL as it is and comes as a patch that the build applies to a copy.
 
-Figures from the first runs
----------------------------
+Figures of the signed-off layouts
+---------------------------------
 
 The run table under ``runs/`` keeps every run. These are the figures of the
-first complete layouts, from the sign-off runs recorded there.
+first complete layouts (runs P4 and T3) and of the reshaped layouts with the
+scripted clock trees (runs P6 and T5), from the sign-off runs recorded there.
 
-==================================  =============  ==============
-figure                              partition      top
-==================================  =============  ==============
-cells after synthesis               14,951         22,720
-utilization, placed before the      54.5%          --
+==================================  =============  =============  =============  =============
+figure                              partition,     partition,     top,           top,
+                                    P4             P6             T3             T5
+==================================  =============  =============  =============  =============
+cells after synthesis               14,951         15,126         22,720         22,704
+cells placed                        --             20,512         --             33,765
+utilization, placed before the      54.5%          54.6%          --             --
 clock tree
-utilization, routed                 58.1%          --
-die (um)                            115.4 x 82.6   119.4 x 477.4
-worst setup slack at SS             +58.6 ps       +105.3 ps
-worst hold slack at FF              +10.0 ps       +10.7 ps
-SLVT fraction                       0%             0%
-static IR drop                      0.82%          1.74%
-==================================  =============  ==============
+utilization, routed                 58.1%          58.6%          --             --
+die (um)                            115.4 x 82.6   120.9 x 79.1   119.4 x 477.4  131.0 x 459.0
+worst setup slack at SS             +58.6 ps       +55.2 ps       +105.3 ps      +66.3 ps
+worst hold slack at FF              +10.0 ps       +10.8 ps       +10.7 ps       +2.3 ps
+clock insertion delay at SS         208 ps         177 ps         389 ps         333 ps
+SLVT fraction                       0%             0%             0%             0%
+static IR drop                      0.82%          0.84%          1.74%          1.98%
+==================================  =============  =============  =============  =============
 
-The top's drop is from the run with the bump columns described under IR drop
-(see the run table); the first grid dropped 7.7%.
+The top's 2.3 ps of hold is one endpoint, ``scan_in[3]`` into the first scan
+flop of its chain. Every other endpoint keeps 10 ps or more. The first grid of
+the top dropped 7.7%.

@@ -32,6 +32,13 @@ H2     24ee118   dtc_top    hand-off views of T4    +114.0    0         +11.1   
 C0     1812b19   both       routed, builder trees   +53.8     0         +10.4     --           0      --
 C1     8828eae   dtc_part   GDS, sign-off timing    +55.2     0         +10.8     --           0      --
 C1     8828eae   dtc_top    GDS, sign-off timing    +66.3     0         +2.3      --           0      --
+P6     c1de193   dtc_part   GDS, full sign-off      +55.2     0         +10.8     --           0      2,974
+T5     c1de193   dtc_top    GDS, full sign-off      +66.3     0         +2.3      --           0      5,016
+E4     c1de193   part ECO   GDS, full sign-off      +55.2     0         +10.8     --           0      2,976
+E5     c1de193   top ECO    GDS, full sign-off      +66.4     0         +2.3      --           0      5,016
+G1     c1de193   dtc_part   grant trace, base       --        --        --        --           --     --
+G2     c1de193   part ECO   grant trace, ECO        --        --        --        --           --     --
+R1     c1de193   dtc_part   bench, split undone     --        --        --        --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -61,6 +68,13 @@ C1     8828eae   dtc_top    GDS, sign-off timing    +66.3     0         +2.3    
   the partition's, from the flow's final report; the top's is +103.3 and
   +11.6 ps. C1 ran only some groups of sign-off, so its DRC count is the
   router's own. The flat check of C1 gives +55.0 ps setup and +10.9 ps hold.
+
+* P6, T5, E4 and E5: ``make signoff SIGNOFF_FLAGS=--record`` on the layouts
+  with the scripted clock trees, at commit ``c1de193``: SIGNOFF PASS at all
+  four levels and every project check passing, in 52 minutes on layouts that
+  were already built. The figures are in ``signoff.csv``.
+* G1 and G2: *Grant-trace comparisons* (``grant_trace.rst``).
+* R1: *Restructuring for timing* (``restructuring.rst``).
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

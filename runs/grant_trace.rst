@@ -1,0 +1,63 @@
+Grant-trace comparisons
+=======================
+
+The allocator's grants must match the reference model's cycle for cycle at the
+partition boundary (``trace_grant``). The partition testbench
+(``tb/dtc_part_tb.sv``) compares ``trace_grant`` with the model in every cycle
+of every run, and counts a mismatch in any cycle as a failure. The four
+partition instances of the top are one netlist, so one boundary is compared
+for each revision, on the RTL, on the synthesized netlist and on the routed
+netlist that sign-off exported. The counts below are mismatching cycles.
+
+Base revision
+-------------
+
+Run G1: ``make check-grant-trace`` (``scripts/checks.mk``) at commit
+``c1de193`` under ``make signoff`` for the netlists of run P6, and at ``ff0675f``, which adds the RTL to the check, with
+``GRANT_NETLISTS=rtl`` for the RTL.
+
+==============  ======  ===========  ===  ===========  ======
+run             cycles  stub grants  RTL  synthesized  routed
+==============  ======  ===========  ===  ===========  ======
+``random``      5,622   3,299        0    0            0
+``full``        6,079   2,924        0    0            0
+``markers``     1,252   463          0    0            0
+``contention``  4,912   1,906        0    0            0
+``unmatched``   1,300   79           0    0            0
+``resets``      1,870   854          0    0            0
+``enables``     915     434          0    0            0
+``long``        1,360   960          0    0            0
+all             23,310  10,919       0    0            0
+==============  ======  ===========  ===  ===========  ======
+
+Truncation revision
+-------------------
+
+Run G2: ``make eco-grant-trace`` (``eco/eco.mk``) under ``make signoff`` at
+commit ``c1de193`` for the patched synthesized netlist and the routed ECO
+netlist of run E4, and with ``ECO_GRANT_NETLISTS=rtl`` for the patched RTL. The
+revision's model truncates at 96, and its ``long``, ``truncate`` and
+``truncate_full`` runs drive crossings past the limit, so truncated stubs are
+compared too: they must show in no ``trace_grant`` bit.
+
+=================  ======  ===========  ===  ===========  ======
+run                cycles  stub grants  RTL  synthesized  routed
+=================  ======  ===========  ===  ===========  ======
+``random``         5,622   3,299        0    0            0
+``full``           6,079   2,924        0    0            0
+``markers``        1,252   463          0    0            0
+``contention``     4,912   1,906        0    0            0
+``unmatched``      1,300   79           0    0            0
+``resets``         1,870   854          0    0            0
+``enables``        915     434          0    0            0
+``long``           912     552          0    0            0
+``truncate``       982     781          0    0            0
+``truncate_full``  2,638   1,541        0    0            0
+all                26,482  12,833       0    0            0
+=================  ======  ===========  ===  ===========  ======
+
+Both checks are seen to fail on a bad input. ``check-grant-trace-fails`` swaps
+``trace_grant[0]`` and ``[1]`` in the synthesized netlist, and the bench
+reports 20 mismatching cycles in its ``random`` run.
+``eco-grant-trace-fails`` runs the revision's ``truncate`` run on the base
+netlist, which never truncates, and fails on the first stub past the limit.

@@ -39,6 +39,7 @@ E5     c1de193   top ECO    GDS, full sign-off      +66.4     0         +2.3    
 G1     c1de193   dtc_part   grant trace, base       --        --        --        --           --     --
 G2     c1de193   part ECO   grant trace, ECO        --        --        --        --           --     --
 R1     c1de193   dtc_part   bench, split undone     --        --        --        --           --     --
+M1     75e0ef5   all four   clean make signoff      +55.2     0         +2.3      --           0      --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -75,6 +76,11 @@ R1     c1de193   dtc_part   bench, split undone     --        --        --      
   were already built. The figures are in ``signoff.csv``.
 * G1 and G2: *Grant-trace comparisons* (``grant_trace.rst``).
 * R1: *Restructuring for timing* (``restructuring.rst``).
+* M1: ``make signoff`` from a clean checkout of commit ``75e0ef5``, release
+  1.0: both levels and both revisions rebuilt from the RTL, SIGNOFF PASS at
+  all four, the record check within 2% of P6 to E5, and every project check
+  passing, in 2,635 s. WNS and hold are the worst over the four
+  configurations. The excerpts are ``signoff_<level>.txt``.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

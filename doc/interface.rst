@@ -544,3 +544,30 @@ crossings and cleared only by ``rst_n``, in the same cycle as ``count``. A
 write of 1 to bit 7 changes nothing, because the register file passes only
 bit 24 of a status write to the partitions, and the top is not changed in
 this revision.
+
+Limit-80 revision
+-----------------
+
+The limit-80 revision (``limit80``) is the truncation revision with the limit
+moved from 96 to 80 stubs. Every rule of the truncation revision holds, with
+the numbers below in place of its own. The top, the ports, the partition
+boundary and the register map are the same in all three revisions.
+
+=====================================================  ==========  =======
+rule of the truncation revision                        truncation  limit80
+=====================================================  ==========  =======
+``count`` at which a stub with a matched mask is       96          80
+truncated (the limit)
+``count`` at which the last stub under the limit       95          79
+waits behind a full FIFO
+stubs of a crossing that are sent at most              96          80
+crossing length that sends every stub and leaves       96          80
+``truncated`` clear, at most
+=====================================================  ==========  =======
+
+``count`` still counts truncated stubs and saturates at 127, so after a
+crossing of 200 stubs ``last_count`` reads 127 in this revision too.
+
+The revision is made in metal and vias alone on the truncation revision's
+layout (see the plan, Spare cells), so that it can follow the truncation
+revision's base layers into production.

@@ -24,3 +24,4 @@ GATE_SIM_RUN = poppy sim --threads $(CHECK_THREADS) -nospecify
 # Commands of the router's own that a level's layout stages source (ROUTER_SETTINGS_TCL).
 ROUTER_SETTINGS := tools/router_settings.tcl
 FLOORPLAN_SETTINGS := tools/floorplan_settings.tcl
+HOLD_SETTINGS := tools/hold_settings.tcl

@@ -46,7 +46,8 @@ PART := $(BUILD)/dtc_part
 PART_SDC := constraints/dtc_part.sdc
 PART_RTL := $(shell tclsh scripts/rtl_files.tcl dtc_part)
 PART_MACRO_LEFS := $(PLATFORM)/lef/fakeregfile_32x46.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
-dtc_part_ENV = LEVEL=dtc_part BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) TOP_LAYER=M6 FLOORPLAN_SETTINGS_TCL=$(FLOORPLAN_SETTINGS)
+dtc_part_ENV = LEVEL=dtc_part BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) TOP_LAYER=M6 FLOORPLAN_SETTINGS_TCL=$(FLOORPLAN_SETTINGS) \
+    HOLD_SETTINGS_TCL=$(HOLD_SETTINGS)
 
 $(PART)/stamps/synth: FORCE
 	$(call content_stamp,$@,$(SYNTH_SCRIPT) $(PART_SDC) $(PART_RTL),$(SYNTH_RUN))
@@ -61,11 +62,13 @@ $(eval $(call layout_stage,dtc_part,floorplan,flow/floorplan_part.tcl,$(PART)/sy
 $(eval $(call layout_stage,dtc_part,grid,flow/grid_part.tcl,$(PART)/floorplan.odb,))
 $(eval $(call layout_stage,dtc_part,scan_swap,flow/scan_swap.tcl,$(PART)/grid.odb,))
 $(eval $(call layout_stage,dtc_part,place_global,flow/place_global.tcl,$(PART)/scan_swap.odb,$(PART_SDC)))
-$(eval $(call layout_stage,dtc_part,scan_stitch,flow/scan_stitch.tcl,$(PART)/place_global.odb,))
+$(eval $(call layout_stage,dtc_part,spares,flow/spares.tcl,$(PART)/place_global.odb,))
+$(eval $(call layout_stage,dtc_part,scan_stitch,flow/scan_stitch.tcl,$(PART)/spares.odb,))
 $(eval $(call layout_stage,dtc_part,place,flow/place_detail.tcl,$(PART)/scan_stitch.odb,$(PART_SDC)))
 $(eval $(call layout_stage,dtc_part,cts,flow/cts.tcl,$(PART)/place.odb,$(PART_SDC) $(CLOCK_SCRIPTS)))
 $(eval $(call layout_stage,dtc_part,route_global,flow/route_global.tcl,$(PART)/cts.odb,$(PART_SDC)))
-$(eval $(call layout_stage,dtc_part,route,flow/route_detail.tcl,$(PART)/route_global.odb,$(PART_SDC)))
+$(eval $(call layout_stage,dtc_part,route_detail,flow/route_detail.tcl,$(PART)/route_global.odb,$(PART_SDC)))
+$(eval $(call layout_stage,dtc_part,route,flow/route_hold.tcl,$(PART)/route_detail.odb,$(PART_SDC) $(HOLD_SETTINGS)))
 $(eval $(call layout_stage,dtc_part,final,flow/finish.tcl,$(PART)/route.odb,$(PART_SDC)))
 
 $(PART)/stamps/report: FORCE $(PART)/place.odb
@@ -161,7 +164,7 @@ TOP_MACRO_LEFS := $(QUEUE_LEF) $(PART)/views/dtc_part.lef
 TOP_SYNC_STAGES := u_core_reset_sync.first_stage* u_config_reset_sync.first_stage*
 dtc_top_ENV = LEVEL=dtc_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 PART_LIB=$(PART)/views/dtc_part_SS.lib \
     PART_LEF=$(PART)/views/dtc_part.lef SYNC_FIRST_STAGES="$(TOP_SYNC_STAGES)" ROUTER_SETTINGS_TCL=$(ROUTER_SETTINGS) \
-    QUEUE_LEF=$(QUEUE_LEF) FLOORPLAN_SETTINGS_TCL=$(FLOORPLAN_SETTINGS)
+    QUEUE_LEF=$(QUEUE_LEF) FLOORPLAN_SETTINGS_TCL=$(FLOORPLAN_SETTINGS) HOLD_SETTINGS_TCL=$(HOLD_SETTINGS)
 
 $(TOP)/stamps/synth: FORCE $(PART)/views/dtc_part_SS.lib
 	$(call content_stamp,$@,$(SYNTH_SCRIPT) $(TOP_SDC) $(TOP_RTL) $(PART)/views/dtc_part_SS.lib,$(SYNTH_RUN))
@@ -183,11 +186,13 @@ $(eval $(call layout_stage,dtc_top,floorplan,flow/floorplan_top.tcl,$(TOP)/synth
 $(eval $(call layout_stage,dtc_top,grid,flow/grid_top.tcl,$(TOP)/floorplan.odb,))
 $(eval $(call layout_stage,dtc_top,scan_swap,flow/scan_swap.tcl,$(TOP)/grid.odb,))
 $(eval $(call layout_stage,dtc_top,place_global,flow/place_global.tcl,$(TOP)/scan_swap.odb,$(TOP_SDC)))
-$(eval $(call layout_stage,dtc_top,scan_stitch,flow/scan_stitch.tcl,$(TOP)/place_global.odb,))
+$(eval $(call layout_stage,dtc_top,spares,flow/spares.tcl,$(TOP)/place_global.odb,))
+$(eval $(call layout_stage,dtc_top,scan_stitch,flow/scan_stitch.tcl,$(TOP)/spares.odb,))
 $(eval $(call layout_stage,dtc_top,place,flow/place_detail.tcl,$(TOP)/scan_stitch.odb,$(TOP_SDC)))
 $(eval $(call layout_stage,dtc_top,cts,flow/cts.tcl,$(TOP)/place.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(CLOCK_SCRIPTS)))
 $(eval $(call layout_stage,dtc_top,route_global,flow/route_global.tcl,$(TOP)/cts.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
-$(eval $(call layout_stage,dtc_top,route,flow/route_detail.tcl,$(TOP)/route_global.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
+$(eval $(call layout_stage,dtc_top,route_detail,flow/route_detail.tcl,$(TOP)/route_global.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
+$(eval $(call layout_stage,dtc_top,route,flow/route_hold.tcl,$(TOP)/route_detail.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(HOLD_SETTINGS)))
 $(eval $(call layout_stage,dtc_top,final,flow/finish.tcl,$(TOP)/route.odb,$(TOP_SDC) $(PART_VIEWS)))
 
 $(TOP)/stamps/report: FORCE $(TOP)/place.odb

@@ -24,4 +24,4 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_laye
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
 
 # CHECKPOINT
-write_db $build_dir/route.odb
+write_db $build_dir/route_detail.odb

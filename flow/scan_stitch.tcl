@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build_dir/place_global.odb
+read_db $build_dir/spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -20,9 +20,10 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # The earlier stages repair hold with the slow and fast corners loaded together, where port delays count from the
 # slow corner's mean clock arrival, and before detailed routing. Sign-off reads the fast corner alone on extracted
 # wires, which put one scan input of the top 8 ps below the flow's figure. Hold is read here the same way and
-# repaired on the routed layout. The slow corner is not loaded, so the margin stays small to spare setup: 10 ps in
-# the partition, and 13 ps at the top, whose extraction read up to 3 ps more hold than sign-off's.
-set hold_margin [expr {$level eq "dtc_top" ? 13 : 10}]
+# repaired on the routed layout. The slow corner is not loaded, so the margins stay small to spare setup. They sit
+# above the 10 ps that sign-off should see by what our extraction read over sign-off's: 1 ps in the partition and
+# 3 ps at the top.
+set hold_margin [expr {$level eq "dtc_top" ? 13 : 11}]
 file mkdir $build_dir/reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/route_hold.spef

@@ -48,12 +48,14 @@ if {$level eq "dtc_part"} {
         }
         lappend units transport$pair [list "g_pair\[$pair\].u_transport.*"]
     }
+    lappend own_islands regfile
     lappend units regfile [list "u_regfile.*" "u_reg_bus.*"]
     set coverage_radius 25.0
 }
 
 # Islands closer than this to an earlier one are dropped, so that neighbouring units share one. A lane keeps its
-# own, because its count and request gating are where a change of the truncation limit lands.
+# own, because its count and request gating are where a change of the truncation limit lands, and so does the
+# register file, whose flop runs on the configuration clock.
 set merge_distance 8.0
 
 # REGISTERS
@@ -141,7 +143,19 @@ puts "spares: [expr {[llength $islands] / 2}] islands, farthest register [format
 # ties are kept from repair, which would otherwise remove or resize them. The flop stays free for the clock tree, which
 # hangs it on the nearest leaf, and it joins the scan chains when they are stitched.
 set scan_enable [$block findNet scan_en]
-set clock_net [[$block findBTerm clk] getNet]
+set core_clock [[$block findBTerm clk] getNet]
+
+# The register file's flop takes the configuration clock from the divider's gate, as the register file does.
+proc island_clock {island} {
+    if {$island ne "regfile"} {
+        return $::core_clock
+    }
+    set gate [$::block findInst u_clock_divider.u_gate.u_icg]
+    if {$gate eq "NULL"} {
+        error "spares: no configuration clock gate for the register file's island"
+    }
+    return [[$gate findITerm GCLK] getNet]
+}
 set tie_low [$db findMaster TIELOx1_ASAP7_75t_R]
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/spares.txt w]
@@ -166,7 +180,7 @@ foreach {island position} $islands {
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
                 switch [[$iterm getMTerm] getName] {
-                    CLK {$iterm connect $clock_net}
+                    CLK {$iterm connect [island_clock $island]}
                     SE {$iterm connect $scan_enable}
                     SI {}
                     default {$iterm connect $tie_net}

@@ -278,4 +278,5 @@ signoff:
 include scripts/checks.mk
 include eco/eco.mk
 include eco/eco_layout.mk
+include eco/limit80_layout.mk
 include scripts/handoff.mk

@@ -137,3 +137,13 @@ signoff-limit80:
 .PHONY: signoff-part-limit80 signoff-top-limit80 signoff-limit80
 
 SIGNOFF_PROJECT_CHECKS += signoff-limit80
+
+# LIMIT PATHS
+# Worst setup slack from each lane's upper count bits on the routed partition of either revision
+# (LIMIT_REVISION=dtc_part_eco or dtc_part_limit80).
+LIMIT_REVISION ?= dtc_part_limit80
+
+limit-paths: $(BUILD)/$(LIMIT_REVISION)/final.odb flow/report_limit.tcl
+	LEVEL=dtc_part BUILD_DIR=$(BUILD)/$(LIMIT_REVISION) SDC_FILE=$(PART_SDC) $(PNR_RUN) flow/report_limit.tcl > $(BUILD)/$(LIMIT_REVISION)/limit.log 2>&1 || { tail -20 $(BUILD)/$(LIMIT_REVISION)/limit.log; exit 1; }
+	@cat $(BUILD)/$(LIMIT_REVISION)/reports/final_limit.txt
+.PHONY: limit-paths

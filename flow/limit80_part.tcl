@@ -82,22 +82,33 @@ proc nearest_spare {master_name position} {
     return $best
 }
 
-# The limit compares are the truncation revision's gates of the lane that read both count bits 6 and 5. The base's
-# own count logic reads them too, so the name narrows the search.
-proc limit_gates {lane count5_n count6_n} {
-    set gates {}
-    foreach iterm [$count5_n getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match eco_lane${lane}_* [$inst getName]]} continue
-        foreach other [$inst getITerms] {
-            if {[$other getNet] eq $count6_n && [$other isInputSignal]} {
-                lappend gates [list $inst $iterm]
-                break
+# The truncation revision's compares of a lane: its limit gate drives the request gating, and its truncate gate the
+# discard and the flag. Both must read count bits 6 and 5.
+proc compare_gate {name count5_n count6_n} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "limit80: no gate $name in the truncation database"
+    }
+    foreach net [list $count5_n $count6_n] {
+        set reads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst && [$iterm isInputSignal]} {
+                set reads 1
             }
         }
+        if {!$reads} {
+            error "limit80: $name does not read [$net getName]"
+        }
     }
-    return $gates
+    return $inst
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
 }
 
 # EDITS
@@ -117,9 +128,11 @@ proc connect {iterm net} {
 }
 
 # LIMIT OF 80
-# The registers have only an inverted output, so the nets carry complements. The truncation revision compares
-# count6_n and count5_n (96 or more). A spare NAND and inverter make both bits 5 and 4 low, which takes the place of
-# count5_n in the compares: the limit becomes count[6] & (count[5] | count[4]), 80 or more.
+# The registers have only an inverted output, so the nets carry complements. The truncation revision's limit gate is
+# NOR2(count6_n, count5_n), 96 or more. A spare AOI21 of count5_n and count4_n with count6_n gives
+# count[6] & (count[5] | count[4]), 80 or more, and takes over the limit net, so the request gating sees one gate as
+# before. The old gate stays in place with its output open. A spare inverter gives the truncate gate the limit's
+# complement on both of its count inputs.
 global_route -start_incremental
 
 foreach lane {0 1 2 3} {
@@ -130,29 +143,31 @@ foreach lane {0 1 2 3} {
     set count4_n [pin_net $count4 QN]
     set count5_n [pin_net $count5 QN]
     set count6_n [pin_net $count6 QN]
+    set limit_gate [compare_gate eco_lane${lane}_limit $count5_n $count6_n]
+    set truncate_gate [compare_gate eco_lane${lane}_truncate $count5_n $count6_n]
+    set limit_output [output_iterm $limit_gate]
+    set at_limit [$limit_output getNet]
 
-    set compares [limit_gates $lane $count5_n $count6_n]
-    if {[llength $compares] == 0} {
-        error "limit80: lane $lane has no gate that reads count bits 6 and 5"
-    }
-    set compare_insts [lmap pair $compares {lindex $pair 0}]
-    puts "limit80: lane $lane compares [join [lmap inst $compare_insts {$inst getName}] {, }]"
-
-    set nand [nearest_spare NAND2x1_ASAP7_75t_R [middle [list $count4 $count5]]]
-    set inverter [nearest_spare INVx1_ASAP7_75t_R [middle [concat [list $nand] $compare_insts]]]
-    foreach inst [list $nand $inverter] {
+    set compare [nearest_spare AOI21x1_ASAP7_75t_R [middle [list $count4 $count5 $count6 $limit_gate]]]
+    set inverter [nearest_spare INVx1_ASAP7_75t_R [middle [list $compare $truncate_gate]]]
+    foreach inst [list $compare $inverter] {
         $inst setDoNotTouch 0
     }
 
-    set upper_n [odb::dbNet_create $block limit80_lane${lane}_upper_n]
-    set upper_clear [odb::dbNet_create $block limit80_lane${lane}_upper_clear]
-    connect [$nand findITerm A] $count5_n
-    connect [$nand findITerm B] $count4_n
-    connect [$nand findITerm Y] $upper_n
-    connect [$inverter findITerm A] $upper_n
-    connect [$inverter findITerm Y] $upper_clear
-    foreach pair $compares {
-        connect [lindex $pair 1] $upper_clear
+    lappend touched_nets $at_limit
+    $limit_output disconnect
+    connect [$compare findITerm A1] $count5_n
+    connect [$compare findITerm A2] $count4_n
+    connect [$compare findITerm B] $count6_n
+    connect [$compare findITerm Y] $at_limit
+
+    set below [odb::dbNet_create $block limit80_lane${lane}_below]
+    connect [$inverter findITerm A] $at_limit
+    connect [$inverter findITerm Y] $below
+    foreach iterm [$truncate_gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] in [list $count5_n $count6_n]} {
+            connect $iterm $below
+        }
     }
 }
 

@@ -2,7 +2,7 @@
 # The views of each revision land in build/handoff/<revision>/<level>. Both levels are taken as they stand from
 # their layout folders and from their sign-off runs, so a hand-off never starts a flow stage or a sign-off run.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_REVISIONS ?= base truncation
+HANDOFF_REVISIONS ?= base truncation limit80
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
@@ -17,6 +17,10 @@ truncation_dtc_part_DIR ?= $(BUILD)/dtc_part_eco
 truncation_dtc_top_DIR ?= $(BUILD)/dtc_top_eco
 truncation_dtc_part_SIGNOFF ?= $(BUILD)/signoff/dtc_part_eco
 truncation_dtc_top_SIGNOFF ?= $(BUILD)/signoff/dtc_top_eco
+limit80_dtc_part_DIR ?= $(BUILD)/dtc_part_limit80
+limit80_dtc_top_DIR ?= $(BUILD)/dtc_top_limit80
+limit80_dtc_part_SIGNOFF ?= $(BUILD)/signoff/dtc_part_limit80
+limit80_dtc_top_SIGNOFF ?= $(BUILD)/signoff/dtc_top_limit80
 
 .PHONY: handoff handoff-level check-handoff check-handoff-fails handoff-pins $(HANDOFF_REVISIONS:%=handoff-%)
 

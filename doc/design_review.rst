@@ -8,7 +8,10 @@ covers it. R1 to R7 are serious, M1 to M6 minor, and L1 to L3 came from later
 changes to the architecture. C1 to C7 came from reading the first complete
 layouts, and V1 to V9 from the review of the plan as changed for them (the
 3.5:1 outline, the port buffer column and the clock structure), which worked
-cases through the statement of work and the changed plan alone. P1 to P12 are the counterexamples of the protocol
+cases through the statement of work and the changed plan alone. S1 to S8 came
+from the same kind of review of the spare cells and the limit-80 revision
+(*Plan of tocantins-dtc*, Spare cells, and *Interface of tocantins-dtc*,
+Limit-80 revision). P1 to P12 are the counterexamples of the protocol
 model (*Plan of tocantins-dtc*, Protocol model), each beside the directed bench
 case that reaches it. Each case prints what it reached and fails its run when
 it did not; "broken copy" names the scratch copy of the RTL, with the rule
@@ -390,3 +393,81 @@ removed, on which the case was seen to fail.
      - minor
      - The toggle flop is loaded with 0, the phase that passes no pulse.
      - top bench, ``reset_core`` and ``reset_config`` runs at both phases
+   * - S1
+     - Spare cells: the partition's core was sized for 52% from the
+       synthesized netlist, so the 28.8 um2 of spares either lift the
+       utilization above 52% or need a larger die, over 9,600 um2. The plan
+       gave no figure with the spares in.
+     - minor
+     - The spares come after the floorplan, so the outline stays at
+       9,565 um2. They count in the placed utilization, which the floorplan
+       check holds within 4 points of 52%: 54.9% with them. The plan says so
+       and what the share is taken of.
+     - ``check-floorplan`` (CI), run P7 (sign-off ``goals``)
+   * - S2
+     - A free spare was one "whose output drives nothing", but the spare flop
+       sits in a scan chain and drives the next scan input, so a change that
+       needs a register would find none.
+     - minor
+     - A spare is free while every data input is on its island's tie net
+       (the flop's ``D``). ``flow/limit80_part.tcl`` uses this rule. No
+       change has used a spare flop yet.
+     - run L1 (spares taken, printed by the stage)
+   * - S3
+     - The limit compare may share its gate or net with the count's
+       saturation logic, or be folded into several request gates. Rewiring it
+       would then break saturation (``last_count`` reading 95 after 200
+       stubs) or need more spares than an island holds.
+     - major
+     - The truncation ECO built each lane's compares as cells of their own
+       that only the truncation logic reads: one NOR2 on the request gating
+       and one OR3 for the discard and flag. The stage finds them by name,
+       checks that they read count bits 6 and 5, and rewires them with one
+       AOI21 and one inverter a lane.
+     - ``make dtc_part_limit80-equiv``, limit-80 benches (200-stub crossing at
+       both levels)
+   * - S4
+     - The changed limit path lies on the one-cycle allocator loop, the
+       spares are x1 RVT, and the island may be up to 20 um away. Its cost
+       had no budget.
+     - major
+     - The AOI21 takes over the limit net, so the request gating stays one
+       gate deep. The count-to-occupancy paths are measured on both revisions
+       by ``make limit-paths`` and judged by sign-off. Distances are straight
+       lines between cell centres, as the plan now says.
+     - runs E6 and L1 (``runs/limit80.rst``), sign-off ``slack``
+   * - S5
+     - The plan named only the stage of the limit-80 revision: no patch, no
+       equivalence proof, no sign-off of either level with the new views, and
+       no check that no cell or fill moved.
+     - major
+     - The revision has its patches in ``eco/limit80/``, sign-off
+       configurations of both levels with a ``[frozen]`` table on the base
+       layers and a goal of no cell changed, the proof against the RTL
+       patched to 80 with a ``-fails`` twin, and ``check-limit80-changes``
+       (*Limit-80 ECO*).
+     - runs L1 and L2, ``make signoff``
+   * - S6
+     - The truncation ECO lands at the lane islands and may take or move the
+       spares that the limit change needs.
+     - minor
+     - The truncation ECO adds cells of its own and legalizes them with
+       every other cell locked, so it neither uses nor moves a spare.
+     - run E6 (sign-off ``frozen`` placement: no start cell moved)
+   * - S7
+     - The register file runs on ``cfg_clk``, but every spare flop was on
+       ``clk``, so a late register in the AXI4-Lite slave would load on
+       every ``clk`` edge.
+     - minor
+     - The register file keeps an island of its own, whose flop is on
+       ``cfg_clk`` from the divider's gate.
+     - run T6 (``reports/spares.txt``), sign-off ``crossings`` and ``clocks``
+   * - S8
+     - The limit-80 table replaced counts but not ordinals ("the 96th stub",
+       "stubs after the 96th"), so a 100-stub crossing with matched stubs 81
+       to 96 and empty ones after could be read as leaving ``truncated``
+       clear.
+     - minor
+     - The section reads every 96, 95, 96th and 95th as 80, 79, 80th and
+       79th, and the table names the 81st stub as the first truncated.
+     - limit-80 benches (counts 79, 80 and 81, flag checks)

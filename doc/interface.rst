@@ -550,7 +550,8 @@ Limit-80 revision
 
 The limit-80 revision (``limit80``) is the truncation revision with the limit
 moved from 96 to 80 stubs. Every rule of the truncation revision holds, with
-the numbers below in place of its own. The top, the ports, the partition
+each 96 and 95 of it read as 80 and 79, and each 96th and 95th stub as the
+80th and 79th. The table gives them. The top, the ports, the partition
 boundary and the register map are the same in all three revisions.
 
 =====================================================  ==========  =======
@@ -563,6 +564,8 @@ waits behind a full FIFO
 stubs of a crossing that are sent at most              96          80
 crossing length that sends every stub and leaves       96          80
 ``truncated`` clear, at most
+the stub from which stubs with a matched mask are      97th        81st
+truncated and set ``truncated``
 =====================================================  ==========  =======
 
 ``count`` still counts truncated stubs and saturates at 127, so after a

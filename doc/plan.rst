@@ -604,6 +604,113 @@ Threshold voltages
 Cells are mapped to RVT and LVT first. SLVT is used only where timing needs
 it, and at most 35% of the cells of each level may be SLVT.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late change can be made in metal
+and vias alone once the base layers are made. They are generic and serve
+whatever change comes. ``flow/spares.tcl`` places them as islands after
+global placement, before the scan chains are stitched, and the later stages
+legalize, clock and route them with the rest.
+
+An island stands at the middle of the registers of each unit where late
+changes land, found by name in the placed database:
+
+=========  ===========================================================
+level      units with an island of their own
+=========  ===========================================================
+partition  the status, count and head request of each lane (4); the
+           window test of each lane (4); the allocator; the pointers,
+           occupancy and full flag of each FIFO (8)
+top        the merge of each output, with its queues, crossing ends
+           and read side (8); the output lane and trailer of each
+           output (8); the transport of each output pair (4); the
+           register file and configuration bus
+=========  ===========================================================
+
+An island within 8 um of an earlier one is dropped, since the two units then
+share it. A lane's island always stands, because its count and request
+gating are where a change of the truncation limit lands, and so does the
+register file's, whose flop runs on ``cfg_clk``. Islands are then added at
+the register farthest from every island until no register is more than
+20 um (partition) or 25 um (top) from one. Distances are straight lines
+between cell centres, so a wire to a spare runs up to 1.4 times as far.
+
+Every island holds the same mix of 14 cells, all RVT, 1.52 um2:
+
+==========  =====  ===============================================
+cell        count  use
+==========  =====  ===============================================
+INVx1       2      inversion, and an AND or OR with a NAND or NOR
+BUFx2       1      a buffer or a delay
+NAND2x1     2
+NOR2x1      2
+AOI21x1     1
+OAI21x1     1
+AOI22x1     1      a 2:1 select with an inverter
+XOR2x1      1      a compare or a parity bit
+TIEHIx1     1      a constant one for a change
+SDFHx1      1      a register
+TIELOx1     1      holds every input of the island low
+==========  =====  ===============================================
+
+==============================  ===========  ===========
+figure                          partition    top
+==============================  ===========  ===========
+islands                         19           26
+spare cells                     266          364
+area                            28.8 um2     39.4 um2
+share of the standard cells     1.15%        0.95%
+farthest register from an       19.7 um      24.8 um
+island
+==============================  ===========  ===========
+
+The figures come from ``reports/spares.txt`` of each level's build (runs P7
+and T6). The share is taken of the standard-cell area after global
+placement, taps, ties and the top's port buffers included. The spares come
+after the floorplan, which is sized from the synthesized netlist, so the
+outline does not change. They do count in the placed utilization, which the
+floorplan check holds within 4 points of 52%: the partition's is 54.9% with
+them (run P7), against 54.6% without (run P6).
+
+* Gate inputs and the flop's data input are tied low by the island's TIELO.
+  Gate outputs are left open. Gates, ties and the tie net are marked
+  dont-touch, so that repair neither removes nor resizes them.
+* The spare flop is clocked by the ungated core clock, and the register
+  file's by ``cfg_clk`` from the divider's gate. It is connected to that net
+  before the tree is built, so the tree hangs it on a leaf like any other
+  register. A flop whose clock is tied off would need a new clock tree sink
+  when it is used, which a change in metal alone cannot make without
+  touching the frozen tree.
+* The spare flop is a scan flop in a scan chain: ``SE`` is on ``scan_en`` and
+  the chains are stitched through it by location, so its output drives the
+  next scan input. A spare flop that a change puts to use is then tested
+  with no change to the chains. Its data input is tied low, so in shift mode
+  it only passes the chain on. ``SDFHx1`` has no reset. A change that needs
+  one builds it from a spare gate on the reset net.
+* A change finds its spares by query. A spare is free while every data
+  input is on its island's tie net (for the flop, its ``D``), and the
+  nearest free spare of the cell that the change needs is taken.
+* The truncation ECO adds cells of its own and legalizes them with every
+  other cell locked, so it neither uses nor moves a spare.
+
+The limit-80 revision is the first change made on them
+(``flow/limit80_part.tcl``). The truncation ECO built each lane's compares as
+cells of their own, which only the truncation logic reads: a NOR2 of the
+inverted count bits 6 and 5 (``eco_lane<N>_limit``, 96 or more) that drives
+the request gating, and an OR3 with the head request (``eco_lane<N>_truncate``)
+that drives the discard and the flag. The stage finds both by name and checks
+that each reads those two count bits. The base's count and saturation logic
+is untouched. A spare AOI21 of the inverted bits 5 and 4 with bit 6 gives
+``count[6] & (count[5] | count[4])``, 80 or more, and takes over the NOR2's
+output net, whose gate stays in place with its output open. The request gating
+then sees one gate, as before. A spare inverter gives the OR3 the limit's
+complement on both of its count inputs. Each lane takes the nearest free
+AOI21 and INVx1, and no constant is needed. The path from the upper count
+bits through the request gating and the allocator to the FIFO occupancy lies
+on the one-cycle allocator loop. ``make limit-paths`` gives its slack on
+either revision (``runs/limit80.rst``).
+
 Timing budget
 -------------
 

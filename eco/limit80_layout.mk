@@ -48,6 +48,23 @@ dtc_part_limit80-layers: $(LIMIT80_PART)/final.odb $(ECO_PART)/final.odb scripts
 	python3 scripts/compare_layers.py $(ECO_PART)/final.def $(LIMIT80_PART)/final.def
 .PHONY: dtc_part_limit80-layers
 
+# CHANGES AGAINST THE TRUNCATION REVISION
+# No cell may be added or moved, fill included, and the supply wiring must stay, as in check-eco-changes.
+LIMIT80_CHANGES = python3 scripts/check_eco_changes.py --level dtc_part --base $(ECO_PART)/final.def --limit 0
+LIMIT80_CHANGES_FAILS := $(CHECKS)/limit80_changes_fails
+
+check-limit80-changes: FORCE
+	$(LIMIT80_CHANGES) --eco $(LIMIT80_PART)/final.def
+
+# The bad layout is the revision's with 400 more cells and a VDD strap one site east.
+check-limit80-changes-fails: FORCE
+	@mkdir -p $(LIMIT80_CHANGES_FAILS)
+	python3 tests/cases/spread_eco_cells.py $(LIMIT80_PART)/final.def $(LIMIT80_CHANGES_FAILS)/spread.def
+	! $(LIMIT80_CHANGES) --eco $(LIMIT80_CHANGES_FAILS)/spread.def > $(LIMIT80_CHANGES_FAILS)/spread.log 2>&1
+	grep "^ECO CHANGES FAIL: .* cells added and moved, over the limit of 0" $(LIMIT80_CHANGES_FAILS)/spread.log
+	grep "^ECO CHANGES FAIL: supply wiring changed on VDD" $(LIMIT80_CHANGES_FAILS)/spread.log
+.PHONY: check-limit80-changes check-limit80-changes-fails
+
 # EQUIVALENCE
 # The routed netlist of the revision against the RTL patched to 80, with scan held off.
 $(LIMIT80_PART)/final.v: $(LIMIT80_PART)/final.odb flow/write_netlist.tcl
@@ -124,7 +141,8 @@ signoff-top-limit80: $(LIMIT80_TOP)/final.gds $(LIMIT80_TOP)/start.def
 	signoff run signoff/dtc_top_limit80.toml $(SIGNOFF_FLAGS) --out $(LIMIT80_SIGNOFF)/dtc_top_limit80
 
 # The revision's grant trace runs on the routed netlist that sign-off exported, as well as on the synthesized one.
-LIMIT80_CHECKS := dtc_part_limit80-equiv dtc_part_limit80-equiv-fails limit80-own-checks limit80-grant-trace-fails
+LIMIT80_CHECKS := dtc_part_limit80-equiv dtc_part_limit80-equiv-fails check-limit80-changes check-limit80-changes-fails \
+    limit80-own-checks limit80-grant-trace-fails
 LIMIT80_GRANT_ROUTED := $(LIMIT80_PART)/synth.v $(LIMIT80_SIGNOFF)/dtc_part_limit80/layout/final.v
 
 signoff-limit80:

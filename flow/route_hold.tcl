@@ -21,9 +21,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # slow corner's mean clock arrival, and before detailed routing. Sign-off reads the fast corner alone on extracted
 # wires, which put one scan input of the top 8 ps below the flow's figure. Hold is read here the same way and
 # repaired on the routed layout. The slow corner is not loaded, so the margins stay small to spare setup. They sit
-# above the 10 ps that sign-off should see by what our extraction read over sign-off's: 1 ps in the partition and
+# above the 10 ps that sign-off should see by what our extraction read over sign-off's: 2 ps in the partition and
 # 3 ps at the top.
-set hold_margin [expr {$level eq "dtc_top" ? 13 : 11}]
+set hold_margin [expr {$level eq "dtc_top" ? 13 : 12}]
 file mkdir $build_dir/reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/route_hold.spef

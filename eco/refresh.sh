@@ -1,19 +1,23 @@
 #!/usr/bin/env bash
-# Rewrites the truncation revision's patches from an edited copy of rtl/, model/ and tb/.
-# Usage: eco/refresh.sh [EDITED_COPY], by default build/eco/edit (made by make eco-edit).
+# Rewrites a revision's patches from an edited copy of rtl/, model/ and tb/.
+# Usage: eco/refresh.sh [EDITED_COPY [BASE [PATCHES]]], by default build/eco/edit (made by make eco-edit) against
+# the repository's own folders, into eco/.
 set -eu
 cd "$(dirname "$0")/.."
 edited=${1:-build/eco/edit}
+base_root=${2:-.}
+patches=${3:-eco}
+[ -d "$base_root" ] || { echo "no base folder at $base_root"; exit 1; }
 [ -d "$edited" ] || { echo "no edited copy at $edited"; exit 1; }
 
 # One patch per source folder, file by file with fixed labels, so that a rerun on the same copy gives the same
 # bytes and patch -p1 applies it from the repository root.
 for folder in rtl model tb; do
-    patch_file=eco/$folder.patch
+    patch_file=$patches/$folder.patch
     : > "$patch_file.new"
-    files=$( { (cd "$folder" && find . -type f); (cd "$edited/$folder" && find . -type f); } | sed 's|^\./||' | sort -u)
+    files=$( { (cd "$base_root/$folder" && find . -type f); (cd "$edited/$folder" && find . -type f); } | sed 's|^\./||' | sort -u)
     for file in $files; do
-        base=$folder/$file
+        base=$base_root/$folder/$file
         changed=$edited/$folder/$file
         [ -e "$base" ] || base=/dev/null
         [ -e "$changed" ] || changed=/dev/null
@@ -27,4 +31,4 @@ for folder in rtl model tb; do
         rm -f "$patch_file.new" "$patch_file"
     fi
 done
-ls -l eco/*.patch
+ls -l "$patches"/*.patch

@@ -272,5 +272,6 @@ signoff:
 # OWN CHECKS
 include scripts/checks.mk
 include eco/eco.mk
+include eco/limit80.mk
 include eco/eco_layout.mk
 include scripts/handoff.mk

@@ -1,0 +1,33 @@
+# LIMIT-80 REVISION
+# The truncation revision's patched sources are copied to $(LIMIT80_SRC) and the limit-80 patches are applied there,
+# so that the base and the truncation revision stay as they are.
+LIMIT80 := $(BUILD)/limit80
+LIMIT80_SRC := $(LIMIT80)/src
+LIMIT80_PATCHES := eco/limit80/rtl.patch eco/limit80/model.patch eco/limit80/tb.patch
+LIMIT80_EDIT := $(LIMIT80)/edit
+
+.PHONY: limit80-src limit80-edit limit80-refresh
+
+$(LIMIT80)/stamps/src: FORCE $(ECO_SRC)/applied
+	$(call content_stamp,$@,$(ECO_INPUTS) $(ECO_PATCHES) $(LIMIT80_PATCHES),$(ECO_PATCH_RUN) $(ECO_PATCHES) $(LIMIT80_PATCHES))
+
+$(LIMIT80_SRC)/applied: $(LIMIT80)/stamps/src
+	rm -rf $(LIMIT80_SRC)
+	mkdir -p $(LIMIT80_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_FOLDERS)) $(LIMIT80_SRC)/
+	for patch_file in $(LIMIT80_PATCHES); do \
+	    $(ECO_PATCH_RUN) -d $(LIMIT80_SRC) < $$patch_file > $(LIMIT80)/patch.log 2>&1 || { cat $(LIMIT80)/patch.log; exit 1; }; \
+	done
+	@find $(LIMIT80_SRC) -name '*.rej' | grep . && exit 1 || true
+	touch $@
+
+limit80-src: $(LIMIT80_SRC)/applied
+
+# The edited copy is diffed against the truncation sources, so eco-src must be current for the refresh.
+limit80-edit: $(LIMIT80_SRC)/applied
+	@if [ -e $(LIMIT80_EDIT) ]; then echo "$(LIMIT80_EDIT) exists, refresh or remove it first"; exit 1; fi
+	cp -r $(LIMIT80_SRC) $(LIMIT80_EDIT)
+	rm -f $(LIMIT80_EDIT)/applied
+
+limit80-refresh: $(ECO_SRC)/applied
+	bash eco/refresh.sh $(LIMIT80_EDIT) $(ECO_SRC) eco/limit80

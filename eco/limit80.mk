@@ -31,3 +31,20 @@ limit80-edit: $(LIMIT80_SRC)/applied
 
 limit80-refresh: $(ECO_SRC)/applied
 	bash eco/refresh.sh $(LIMIT80_EDIT) $(ECO_SRC) eco/limit80
+
+# FUNCTION CHECKS OF THE REVISION
+# As for the truncation revision, on the limit-80 sources. Both levels run, and the target fails if either fails.
+limit80-function: limit80-src
+	@status=0; \
+	signoff run signoff/dtc_part_limit80.toml $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function_part_limit80 || status=1; \
+	signoff run signoff/dtc_top_limit80.toml $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function_top_limit80 || status=1; \
+	exit $$status
+.PHONY: limit80-function
+
+# The benches of both levels alone, as CI runs them.
+limit80-bench: limit80-src
+	@status=0; \
+	signoff run signoff/dtc_part_limit80.toml $(SIGNOFF_FLAGS) --only lock,design,bench --out $(BUILD)/bench_part_limit80 || status=1; \
+	signoff run signoff/dtc_top_limit80.toml $(SIGNOFF_FLAGS) --only lock,design,bench --out $(BUILD)/bench_top_limit80 || status=1; \
+	exit $$status
+.PHONY: limit80-bench

@@ -48,3 +48,34 @@ limit80-bench: limit80-src
 	signoff run signoff/dtc_top_limit80.toml $(SIGNOFF_FLAGS) --only lock,design,bench --out $(BUILD)/bench_top_limit80 || status=1; \
 	exit $$status
 .PHONY: limit80-bench
+
+# GRANT TRACE OF THE REVISION
+# The revision's partition bench on the patched RTL (rtl) and on netlists of the patched partition, with every
+# cycle's trace_grant compared with the patched model.
+LIMIT80_GRANT_NETLISTS ?= rtl $(BUILD)/dtc_part_limit80/synth.v
+LIMIT80_GRANT_TESTS ?= $(ECO_GRANT_TESTS)
+LIMIT80_GRANT_SOURCES = $(LIMIT80_SRC)/model/dtc_model_pkg.sv $(LIMIT80_SRC)/tb/dtc_traffic_pkg.sv \
+    $(LIMIT80_SRC)/macros/fakeregfile_32x46.v $(LIMIT80_SRC)/macros/fakeregfile_64x64.v
+LIMIT80_PART_RTL = $(addprefix $(LIMIT80_SRC)/,$(PART_RTL))
+limit80_grant_files = $(if $(filter rtl,$(1)),$(LIMIT80_PART_RTL),$(1))
+
+limit80-grant-trace: limit80-src
+	@status=0; \
+	$(foreach netlist,$(LIMIT80_GRANT_NETLISTS), \
+	    for test in $(LIMIT80_GRANT_TESTS); do \
+	        work=$(LIMIT80)/grant_trace/$(notdir $(basename $(netlist)))/$$test; \
+	        mkdir -p $$work; \
+	        $(GRANT_TRACE) --work $$work $(LIMIT80_GRANT_SOURCES) $(call limit80_grant_files,$(netlist)) \
+	            $(LIMIT80_SRC)/tb/dtc_part_tb.sv +test=$$test > $$work.log 2>&1 \
+	            && echo "grant trace: $(netlist), test $$test: pass" \
+	            || { echo "grant trace: $(netlist), test $$test: FAIL, see $$work.log"; status=1; }; \
+	    done;) \
+	exit $$status
+
+# The truncation RTL sends stubs 81 to 96 of a crossing, so the revision's truncate run must build, run and report a
+# trace_grant mismatch on it.
+limit80-grant-trace-fails: limit80-src
+	! $(GRANT_TRACE) --work $(LIMIT80)/grant_trace/fails $(LIMIT80_GRANT_SOURCES) $(ECO_PART_RTL) \
+	    $(LIMIT80_SRC)/tb/dtc_part_tb.sv +test=truncate
+	grep -q 'trace_grant' $(LIMIT80)/grant_trace/fails/dtc_part_tb.log
+.PHONY: limit80-grant-trace limit80-grant-trace-fails

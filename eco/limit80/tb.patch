@@ -153,26 +153,68 @@
        traffic.push_beat(lane, traffic.empty_beat(traffic.next_bx), 1'b1);
    endfunction
  
-@@ -1694,11 +1697,15 @@
+@@ -1694,9 +1697,57 @@
      check_status(lanes);
    endtask
  
 -  // A lane truncates a crossing of 200 stubs and keeps its flag, partition 0 sends crossings of 95, 96
 -  // and 97 stubs, every lane of partition 1 and then every lane of the block truncates in one crossing
 -  // under output pauses, and a core reset comes while a lane of partition 3 discards.
++  // Each output is held in turn while lanes 1 to 3 of every partition fill their FIFO for it. Lane 0 of
++  // each partition then sends the limit's stubs for the other outputs and 30 more for the held one, which
++  // must leave its head although that FIFO is full.
++  task automatic truncate_behind_full();
++    int start;
++    int waiting;
++    bit busy;
++    ready_percent = 100;
++    for (int held = 0; held < OUTPUTS; held++) begin
++      held_links = 8'(1 << held);
++      for (int lane = 0; lane < LANES; lane++)
++        if (lane % PART_LANES != 0)
++          queue_lane(lane, 60, 1'b1, 1'b1, 1'b0, held);
++      wait_cycles(200);
++      for (int part = 0; part < PARTITIONS; part++) begin
++        for (int index = 0; index < STUB_LIMIT; index++)
++          queue_lane(4*part, 1, 1'b1, 1'b0, 1'b0, (held + 1 + index % 7) % OUTPUTS);
++        queue_lane(4*part, 30, 1'b1, 1'b1, 1'b1, held);
++      end
++      traffic.next_bx++;
++      start = cycle;
++      busy = 1'b1;
++      while (busy && cycle - start < 400) begin
++        @(posedge clk);
++        busy = 1'b0;
++        for (int part = 0; part < PARTITIONS; part++)
++          if (traffic.lane_data[4*part].size() > 0)
++            busy = 1'b1;
++      end
++      for (int part = 0; part < PARTITIONS; part++) begin
++        waiting = 0;
++        for (int lane = 4*part + 1; lane < 4*part + 4; lane++)
++          waiting += traffic.lane_data[lane].size();
++        if (traffic.lane_data[4*part].size() > 0)
++          fail($sformatf("case full: lane %0d's stubs past the limit held by the full FIFO of output %0d", 4*part,
++                         held));
++        if (waiting == 0)
++          fail($sformatf("case full: partition %0d's FIFO for output %0d never filled", part, held));
++      end
++      $display("case full: output %0d held, the lanes past the limit took their last beats after %0d cycles",
++               held, cycle - start);
++      held_links = '0;
++      drain();
++      expect_flags(16'hFFFF, 16'h1111);
++    end
++  endtask
++
 +  // A lane truncates a crossing of 200 stubs and keeps its flag. Partitions 0 and 3 send crossings of one
 +  // stub under, at and over the limit, closed by a beat of their own and by tlast on their last stub. Every
 +  // lane of partition 1 and then every lane of the block truncates in one crossing under output pauses, a
-+  // core reset comes while a lane of partition 3 discards, and a lane of partition 1 truncates behind a
-+  // full FIFO.
++  // core reset comes while a lane of partition 3 discards, and lanes truncate behind full FIFOs.
    task automatic test_truncate();
      int round;
-+    int start;
-+    int waiting;
      configure(LAYOUT_STRIPS, 16'hFFFF);
-     gap_percent = 0;
-     ready_percent = 100;
-@@ -1710,20 +1717,28 @@
+@@ -1710,20 +1761,28 @@
          queue_lane(lane, int'($urandom_range(3)), 1'b0);
      traffic.next_bx++;
      drain();
@@ -204,7 +246,7 @@
  
      ready_percent = 20;
      for (round = 0; round < 2; round++) begin
-@@ -1734,9 +1749,9 @@
+@@ -1734,9 +1793,9 @@
        wait_inputs();
      end
      drain();
@@ -216,7 +258,7 @@
      traffic.next_bx++;
      drain();
      expect_flags(16'hFFFF, 16'hFFFF);
-@@ -1757,10 +1772,37 @@
+@@ -1757,10 +1816,12 @@
      expect_flags(16'hFFFF, 16'h0000);
      queue_crossings(1, 16'hFFFF, 0, 3);
      for (int lane = 0; lane < LANES; lane++)
@@ -226,32 +268,7 @@
      drain();
      expect_flags(16'hFFFF, 16'h0000);
 +
-+    // Output 3 is held while lanes 5 to 7 fill partition 1's FIFO for it. Lane 4 then sends the limit's
-+    // stubs for output 0 and 30 more for output 3, which must leave its head although that FIFO is full.
-+    ready_percent = 100;
-+    held_links = 8'h08;
-+    for (int lane = 5; lane < 8; lane++)
-+      queue_lane(lane, 60, 1'b1, 1'b1, 1'b0, 3);
-+    for (int lane = 0; lane < LANES; lane++)
-+      if (lane < 4 || lane >= 8)
-+        queue_lane(lane, 0, 1'b0);
-+    wait_cycles(200);
-+    queue_lane(4, STUB_LIMIT, 1'b1, 1'b0, 1'b0, 0);
-+    queue_lane(4, 30, 1'b1, 1'b1, 1'b1, 3);
-+    traffic.next_bx++;
-+    start = cycle;
-+    while (traffic.lane_data[4].size() > 0 && cycle - start < 400)
-+      @(posedge clk);
-+    waiting = traffic.lane_data[5].size() + traffic.lane_data[6].size() + traffic.lane_data[7].size();
-+    $display("case full: lane 4 took its last beat after %0d cycles, %0d beats of lanes 5 to 7 behind the full FIFO",
-+             cycle - start, waiting);
-+    if (traffic.lane_data[4].size() > 0)
-+      fail("case full: lane 4's stubs past the limit held by the full FIFO of output 3");
-+    if (waiting == 0)
-+      fail("case full: partition 1's FIFO for output 3 never filled");
-+    held_links = '0;
-+    drain();
-+    expect_flags(16'hFFFF, 16'h0010);
++    truncate_behind_full();
    endtask
  
    // MAIN

@@ -32,6 +32,9 @@ step function_top signoff run signoff/dtc_top.toml --only lock,design,bench,cove
 # Benches only; its coverage and mutants take about nine more minutes and run under make eco-function.
 step bench_eco make eco-bench
 
+# LIMIT-80 REVISION
+step bench_limit80 make limit80-bench
+
 # PARTITION THROUGH GLOBAL PLACEMENT
 step entry_checks_part make dtc_part-check_global_place
 step equivalence_part make dtc_part-equiv_global

@@ -287,3 +287,108 @@ netlist, equivalence and every layout check, which need the ECO's netlist and
 layout. The stream model treats a stub past the limit whose mask depends on a
 setting write in flight as matched, so it predicts the flag for it. No run
 writes a setting during a truncating crossing.
+
+Limit-80 revision
+-----------------
+
+The limit-80 revision (*Interface of tocantins-dtc*, Limit-80 revision) keeps
+its patches in ``eco/limit80/``, over the truncation sources. ``make
+limit80-src`` copies ``build/eco/src`` to ``build/limit80/src`` and applies
+the RTL, model and bench patches there, and stops on any reject. ``make
+limit80-edit`` and ``make limit80-refresh`` work as for the truncation
+revision, with ``eco/refresh.sh`` diffing the edited copy against
+``build/eco/src``. The sign-off configurations
+``signoff/dtc_part_limit80.toml`` and ``signoff/dtc_top_limit80.toml`` read
+the patched copy through ``designs/dtc_part_limit80.json`` and
+``designs/dtc_top_limit80.json``.
+
+The model's limit is its constant ``STUB_LIMIT``, which the model patch sets
+to 80. The bench patch makes the truncation runs count from it, so that
+their crossings sit at the limit of the revision being built, and adds the
+cases below. The runs keep their names:
+
+==================  ==========================================================
+run                 what it shows
+==================  ==========================================================
+``truncate``        partition: a crossing of 200 stubs on one lane (80 sent,
+                    flag set, ``last_count`` 127), the next crossing whole
+                    with the flag kept, crossings of 79, 80 and 81 matched
+                    stubs closed by a beat, by ``in_tlast`` and by
+                    ``in_tlast``, then again closed by ``in_tlast``, by a beat
+                    and by a beat, 80 matched stubs followed by four
+                    unmatched ones (flag clear), a core reset while a lane
+                    discards
+``truncate_full``   partition: every lane truncates in one crossing while the
+                    FIFOs fill, three times with pops from 0% to 30%; a
+                    lane's 80th stub waits with the count at 79 behind a full
+                    FIFO, then the rest of its crossing is discarded
+``truncate``        top: a crossing of 200 stubs on lane 9 (``last_count``
+                    127) with the flag read over AXI4-Lite and kept,
+                    crossings of 79, 80 and 81 stubs closed by a beat in
+                    partition 0 and by ``in_tlast`` in partition 3, every
+                    lane of partition 1 and then all sixteen lanes truncating
+                    in one crossing under output pauses, a core reset while
+                    lane 12 discards, and each output held in turn while
+                    three lanes of every partition fill their FIFO for it
+                    and the fourth sends 80 stubs elsewhere and 30 more for
+                    the held output
+==================  ==========================================================
+
+In the top's last case the 30 stubs past the limit must leave the lane's head
+although their FIFO is full. The case fails when a lane past the limit has
+not taken its last beat 400 cycles after its first, or when the other three
+lanes of a partition have no beat left waiting, which would mean that their
+FIFO never filled. Every other check is that of the truncation revision: the
+partition bench compares ``trace_grant``, ``in_tready``, the pushes and the
+popped words with the patched model in every cycle and checks each lane's
+grants and status against the interface's rule, and the top bench compares
+every output crossing with the stream model and the lane status over
+AXI4-Lite.
+
+Results of ``make limit80-function SIGNOFF_FLAGS="-j 4"`` at commit
+``628f700``:
+
+==========  =======  ==========  ===========  ===============  ================
+level       runs     lines       branches     mutants, all     mutants, control
+==========  =======  ==========  ===========  ===============  ================
+dtc_part    10 pass  100%        100%         29 of 30 caught  20 of 20 caught
+dtc_top     11 pass  99.8%       99.6%        29 of 30 caught  19 of 20 caught
+==========  =======  ==========  ===========  ===============  ================
+
+The top's ``workload`` run gives 5.95 stubs per cycle and the ``latency``
+run 17 cycles, as in the base. The uncovered line is the base's, in
+``dtc_merge``. The survivors are also the base's, explained above: the reset
+of ``entry_valid`` in lane 1's ``dtc_table_lookup`` at the partition, and at
+the top the rotating priority of a pull arbiter and the turn of output 7 that
+moves in every cycle. The mutant of the changed limit line (``count[5] |
+count[4]`` inverted) fails ``truncate``. The run took 16 minutes with four
+cores on a busy machine.
+
+In the first draw the top had a third survivor, bit 3 of the occupancy of
+partition 2's FIFO for output 2 stuck at 0, so that this FIFO never raised its
+full flag. No run filled that FIFO, and the full-FIFO case then held output 3
+for partition 1 alone. It now holds every output in turn for every
+partition, and the mutant fails ``truncate``.
+
+Probes that the runs test the change:
+
+* With the limit-80 model and bench patches applied to the truncation RTL,
+  the partition's ``long``, ``truncate`` and ``truncate_full`` runs and the
+  top's ``long`` and ``truncate`` runs fail.
+* A scratch copy of the RTL whose lanes truncate only while no FIFO of the
+  stub's mask is full fails the top's ``truncate`` run in the full-FIFO case,
+  for every partition and output.
+* ``make limit80-grant-trace LIMIT80_GRANT_NETLISTS=rtl`` passes all ten runs
+  in the four-state simulator. So do the same runs on a netlist of the
+  patched partition made with the project's synthesis script in the build
+  folder. The committed rule for ``build/dtc_part_limit80/synth.v`` comes
+  with the revision's layout.
+* ``make limit80-grant-trace-fails`` runs ``truncate`` on the truncation RTL,
+  which fails with a ``trace_grant`` mismatch at lane 0's first stub past 80
+  (cycle 268).
+
+CI runs the revision's benches (``make limit80-bench``), which took 97 s with
+four cores from a clean ``build/limit80``. Not yet run on the revision:
+gate-level simulation, equivalence, the frozen and goal checks and every
+layout check, which need its routed partition, and the grant trace on that
+partition's netlists.

@@ -277,6 +277,7 @@ signoff:
 # OWN CHECKS
 include scripts/checks.mk
 include eco/eco.mk
+include eco/limit80.mk
 include eco/eco_layout.mk
 include eco/limit80_layout.mk
 include scripts/handoff.mk

@@ -50,7 +50,10 @@ yet.
 
 The truncation revision is also checked by the layout targets above on its own
 sign-off outputs (``make eco-own-checks``), and by a few checks of its own, described
-in ``doc/eco.rst``.
+in ``doc/eco.rst``. The limit-80 revision has the same set: ``limit80-grant-trace``
+with its twin on the truncation RTL (``eco/limit80.mk``), ``make limit80-own-checks``
+on its sign-off outputs, and the checks of ``doc/limit80.rst``. ``make signoff``
+runs the grant traces of both revisions on their routed netlists.
 
 The hand-off views have a check of their own, ``check-handoff``, with its twin
 ``check-handoff-fails``. It runs at the end of ``make handoff`` and not under

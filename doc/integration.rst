@@ -9,11 +9,12 @@ partition boundary are specified in *Interface of tocantins-dtc*, and the
 floorplan and clocking in *Plan of tocantins-dtc*. These notes give what chip
 integration needs beyond them, and where each figure comes from.
 
-Two revisions are delivered with the same pins and the same footprint. The
+Three revisions are delivered with the same pins and the same footprint. The
 base revision routes every stub. The truncation revision adds one functional
-ECO inside the routed partition. Both revisions passed sign-off at both
-levels (runs P6, T5, E4 and E5, at commit ``c1de193``), on the 3.5:1 die with
-its column of lane port buffers at the top.
+ECO inside the routed partition, and the limit-80 revision changes that
+partition's metal and vias alone. All three passed sign-off at both levels
+(runs P7, T6, E6, E7, L1 and L2, at commit ``09f8995``), on the 3.5:1 die
+with its column of lane port buffers at the top.
 
 Hand-off views
 --------------
@@ -21,12 +22,12 @@ Hand-off views
 The views are built by make from the routed databases and the sign-off runs,
 which must exist first (``make signoff``)::
 
-    make handoff                # both revisions
+    make handoff                # all three revisions
     make handoff-base           # one revision, both levels, then check-handoff
     make handoff-pins           # outline and pin table of the built views
 
 They land in ``build/handoff/<revision>/<level>/``, with ``<revision>`` either
-``base`` or ``truncation`` and ``<level>`` either ``dtc_part`` or
+``base``, ``truncation`` or ``limit80``, and ``<level>`` either ``dtc_part`` or
 ``dtc_top``. The folders that a revision is built from are make variables
 (``truncation_dtc_part_DIR``, ``truncation_dtc_top_SIGNOFF`` and so on; see
 ``scripts/handoff.mk``). A hand-off never starts a layout stage or a sign-off
@@ -123,17 +124,38 @@ base           routes every stub                                 ``build/handoff
 truncation     sends at most 96 stubs of a crossing on each      ``build/handoff/truncation``
                lane and sets the sticky flag ``truncated`` in
                bit 7 of the lane status
+limit80        as truncation, with a limit of 80 stubs           ``build/handoff/limit80``
 =============  ================================================  =================================
 
-The limit of 96 awaits the trigger group's approval, so both revisions are
-delivered. The truncation revision is specified in *Interface of
-tocantins-dtc*, Truncation revision. In the base, bit 7 of the lane status is
-reserved and reads zero. The truncation ECO keeps the SRAMs, pins, clock
-tree and power grid of the base and changes the top only through the
-partition's new abstract. The two revisions therefore have the same
-LEF footprint and pins, the same top layout and the same file names, and the
-integrator chooses one by taking its folder. The top's Liberty of the two
-will differ only through the partitions' arcs.
+The limit of 96 awaits the trigger group's approval, so all three revisions
+are delivered. The two limits are specified in *Interface of tocantins-dtc*,
+Truncation revision and Limit-80 revision. In the base, bit 7 of the lane
+status is reserved and reads zero. Each ECO keeps the SRAMs, pins, clock tree
+and power grid of the revision that it starts from and changes the top only
+through the partition's new abstract. The three revisions therefore have the
+same LEF footprint and pins, the same top layout and the same file names, and
+the integrator chooses one by taking its folder. The top's Liberty of the
+three will differ only through the partitions' arcs.
+
+* Take the base when no limit is approved.
+* Take the truncation revision for a limit of 96.
+* Take the limit-80 revision for a limit of 80. It has the truncation
+  revision's base layers (every cell and fill cell in the same place), so a
+  partition made with the truncation revision's base layers can be finished
+  as either limit by its metal and via layers alone.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold spare-cell islands for later changes in metal (*Plan of
+tocantins-dtc*, Spare cells): 19 islands and 266 cells in each partition and
+26 islands and 364 cells at the top, named ``spare_<island>_<cell>``. Their
+inputs are tied low by the island's ``TIELO`` (``spare_<island>_tie``), and
+gate outputs are open. The spare flops are clocked and sit in the scan
+chains, so they are part of the chain lengths and of the clock trees of the
+delivered views. The limit-80 revision uses eight of a partition's spares
+(*Limit-80 ECO*). The hand-off netlists hold every spare, and the
+power-aware netlist connects them like any other cell.
 
 Pins
 ----
@@ -197,9 +219,9 @@ its port.
 The insertion delay of ``clk`` and the delay from ``clk`` to ``cfg_clk_out``
 depend on the layout. They stand in each corner's Liberty of the top (the
 clock tree path groups of ``clk`` and the arc of ``cfg_clk_out``) and are not
-copied here. Our own clock tree check passes on the reshaped base with the
-scripted trees (run C1): 333 ps of insertion delay at SS, partitions' registers
-included, against the 350 ps that we allow. The builder's trees reached 389 ps
+copied here. Our own clock tree check passes on the base with the spare cells
+(run T6): 337.7 ps of insertion delay at SS, partitions' registers included,
+against the 350 ps that we allow. The builder's trees reached 389 ps
 in the first outline and 379 ps in the reshaped top.
 
 Resets
@@ -250,12 +272,12 @@ bumps down. The drop in the package and ahead of the bumps is not in them.
 =============  ===========  =================  ===========  ======
 level          share        at 0.63 V          measured     run
 =============  ===========  =================  ===========  ======
-``dtc_part``   1%           6.3 mV             0.84%        P6
-``dtc_top``    2%           12.6 mV            1.98%        T5
+``dtc_part``   1%           6.3 mV             0.84%        P7
+``dtc_top``    2%           12.6 mV            1.98%        T6
 =============  ===========  =================  ===========  ======
 
-Sign-off reports 70.7 mW for one partition (P6) and 334.9 mW for the top
-(T5), in which each partition counts with the power of its own run, on the
+Sign-off reports 70.7 mW for one partition (P7) and 335.0 mW for the top
+(T6), in which each partition counts with the power of its own run, on the
 workload run of the top bench. Both figures, and both drops, are estimates, because
 the macros' power is assumed at 0.4 mW per table and 1.0 mW per FIFO or queue
 macro.
@@ -293,20 +315,22 @@ Power and IR drop rest on the assumed macro power.
 =======================  ============  ============  ======  ===================================
 figure                   partition     top           run     estimate
 =======================  ============  ============  ======  ===================================
-worst setup slack, SS    +55.2 ps      +66.3 ps      P6, T5  where the path touches a register
+worst setup slack, SS    +50.0 ps      +55.3 ps      P7, T6  where the path touches a register
                                                              file
-worst hold slack, FF     +10.8 ps      +2.3 ps       P6, T5  where the path touches a register
+worst hold slack, FF     +11.4 ps      +12.2 ps      P7, T6  where the path touches a register
                                                              file
-power on the workload    70.7 mW       334.9 mW      P6, T5  yes, macro power assumed
-static IR drop           0.84%         1.98%         P6, T5  yes, macro power assumed
+power on the workload    70.7 mW       335.0 mW      P7, T6  yes, macro power assumed
+static IR drop           0.84%         1.98%         P7, T6  yes, macro power assumed
 =======================  ============  ============  ======  ===================================
 
 In runs P5 and T4, before the scripted clock trees, the partition's worst
 setup slack was shared by a window stage and a path into a module table, and
 the top's worst setup path ran from ``out_tready[6]`` to an output skid's
-clock gate and touched no register file. The worst paths of P6 and T5 were
-not read for register files, and neither were the hold paths, so the figures
-above are taken as estimates. The top's 2.3 ps of hold is on ``scan_in[3]``.
+clock gate and touched no register file. In P7 the partition's worst setup
+path is a window-test stage and the top's runs from an input lane into
+``u_part3``, and the top's worst hold path lies inside a merge. The other
+paths near them were not read for register files, so the figures above are
+taken as estimates.
 The minimum period in each Liberty model follows from the level's worst
 setup slack and is an estimate in the same way. In the partition's model the
 checks of ``reg_wr``, ``reg_addr`` and ``reg_wdata`` end at the module tables'

@@ -661,7 +661,7 @@ islands                         19           26
 spare cells                     266          364
 area                            28.8 um2     39.4 um2
 share of the standard cells     1.15%        0.95%
-farthest register from an       19.7 um      24.8 um
+farthest register from an       19.7 um      22.5 um
 island
 ==============================  ===========  ===========
 
@@ -693,6 +693,14 @@ them (run P7), against 54.6% without (run P6).
   nearest free spare of the cell that the change needs is taken.
 * The truncation ECO adds cells of its own and legalizes them with every
   other cell locked, so it neither uses nor moves a spare.
+
+No check notes the spares as unread or constant. Sign-off's structure check
+lists only the ports named in its allow tables, as before the spares (21
+constant outputs and 121 unread inputs in the partition, 8 unread inputs at
+the top). At the top the worst hold path at SS and TT starts at a spare
+flop's scan output, which sign-off prints as ``hold/func/SS 0.037614 ns (at
+least 0), spare_output2_1_flop0/QN to
+g_pair[2].g_output[1].u_output_lane.entry_2[16]$_DFF_P_/SI`` (run T6).
 
 The limit-80 revision is the first change made on them
 (``flow/limit80_part.tcl``). The truncation ECO built each lane's compares as
@@ -775,31 +783,37 @@ that touched ``rtl/`` or ``macros/``. Both levels were laid out and signed off
 from it. A later change to the RTL needs a reason from a report, a review or a
 failing test, written in its commit message. The truncation ECO leaves the
 frozen RTL as it is and comes as a patch that the build applies to a copy.
+The limit-80 revision comes the same way, as patches over the truncation
+patches (``eco/limit80/``), and its layout is a change in metal on the
+truncation revision's (*Limit-80 ECO*).
 
 Figures of the signed-off layouts
 ---------------------------------
 
 The run table under ``runs/`` keeps every run. These are the figures of the
-first complete layouts (runs P4 and T3) and of the reshaped layouts with the
-scripted clock trees (runs P6 and T5), from the sign-off runs recorded there.
+reshaped layouts with the scripted clock trees (runs P6 and T5) and of the
+same layouts rebuilt with the spare cells and the hold repair on the routed
+layout (runs P7 and T6), from the sign-off runs recorded there.
 
 ==================================  =============  =============  =============  =============
 figure                              partition,     partition,     top,           top,
-                                    P4             P6             T3             T5
+                                    P6             P7             T5             T6
 ==================================  =============  =============  =============  =============
-cells after synthesis               14,951         15,126         22,720         22,704
-cells placed                        --             20,512         --             33,765
-utilization, placed before the      54.5%          54.6%          --             --
+cells after synthesis               15,126         15,126         22,704         22,960
+cells placed                        20,512         20,606         33,765         34,184
+utilization, placed before the      54.6%          54.9%          --             --
 clock tree
-utilization, routed                 58.1%          58.6%          --             --
-die (um)                            115.4 x 82.6   120.9 x 79.1   119.4 x 477.4  131.0 x 459.0
-worst setup slack at SS             +58.6 ps       +55.2 ps       +105.3 ps      +66.3 ps
-worst hold slack at FF              +10.0 ps       +10.8 ps       +10.7 ps       +2.3 ps
-clock insertion delay at SS         208 ps         177 ps         389 ps         333 ps
+utilization, routed                 58.6%          58.7%          --             --
+die (um)                            120.9 x 79.1   120.9 x 79.1   131.0 x 459.0  131.0 x 459.0
+worst setup slack at SS             +55.2 ps       +50.0 ps       +66.3 ps       +55.3 ps
+worst hold slack at FF              +10.8 ps       +11.4 ps       +2.3 ps        +12.2 ps
+clock insertion delay at SS         177 ps         178 ps         333 ps         338 ps
 SLVT fraction                       0%             0%             0%             0%
-static IR drop                      0.82%          0.84%          1.74%          1.98%
+static IR drop                      0.84%          0.84%          1.98%          1.98%
 ==================================  =============  =============  =============  =============
 
-The top's 2.3 ps of hold is one endpoint, ``scan_in[3]`` into the first scan
-flop of its chain. Every other endpoint keeps 10 ps or more. The first grid of
-the top dropped 7.7%.
+T5's 2.3 ps of hold was one endpoint, ``scan_in[3]`` into the first scan flop
+of its chain. The hold repair on the routed layout gave every endpoint the
+flow's margin in T6 (``runs/hold.rst``). The top's synthesis changed with the
+partition's new views, which gave it 256 more cells. The first grid of the
+top dropped 7.7%.

@@ -61,3 +61,35 @@ Both checks are seen to fail on a bad input. ``check-grant-trace-fails`` swaps
 reports 20 mismatching cycles in its ``random`` run.
 ``eco-grant-trace-fails`` runs the revision's ``truncate`` run on the base
 netlist, which never truncates, and fails on the first stub past the limit.
+
+Limit-80 revision
+-----------------
+
+Run G3: ``make limit80-grant-trace`` (``eco/limit80.mk``) under ``make
+signoff`` at commit ``09f8995`` for the synthesized netlist of the RTL
+patched to 80 and the routed netlist of run L1, and with
+``LIMIT80_GRANT_NETLISTS=rtl`` for the patched RTL. The model truncates at 80,
+and the ``long``, ``truncate`` and ``truncate_full`` runs drive crossings
+past that limit.
+
+=================  ======  ===========  ===  ===========  ======
+run                cycles  stub grants  RTL  synthesized  routed
+=================  ======  ===========  ===  ===========  ======
+``random``         5,622   3,299        0    0            0
+``full``           6,079   2,924        0    0            0
+``markers``        1,252   463          0    0            0
+``contention``     4,912   1,906        0    0            0
+``unmatched``      1,300   79           0    0            0
+``resets``         1,870   854          0    0            0
+``enables``        915     434          0    0            0
+``long``           851     490          0    0            0
+``truncate``       1,102   921          0    0            0
+``truncate_full``  2,500   1,330        0    0            0
+all                26,403  12,700       0    0            0
+=================  ======  ===========  ===  ===========  ======
+
+``limit80-grant-trace-fails`` runs the revision's ``truncate`` run on the
+truncation RTL, which truncates from 96, and fails with a ``trace_grant``
+mismatch on lane 0's first stub past 80. The same ``make signoff`` run
+repeated G1 on the netlists of run P7 and G2 on those of run E6, with no
+mismatch.

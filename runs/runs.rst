@@ -40,6 +40,14 @@ G1     c1de193   dtc_part   grant trace, base       --        --        --      
 G2     c1de193   part ECO   grant trace, ECO        --        --        --        --           --     --
 R1     c1de193   dtc_part   bench, split undone     --        --        --        --           --     --
 M1     75e0ef5   all four   clean make signoff      +55.2     0         +2.3      --           0      --
+D1     9667591   dtc_top    hold of T5, diagnosis   --        --        +2.3      --           --     --
+P7     09f8995   dtc_part   GDS, full sign-off      +50.0     0         +11.4     --           0      2,989
+T6     09f8995   dtc_top    GDS, full sign-off      +55.3     0         +12.2     --           0      5,127
+E6     09f8995   part ECO   GDS, full sign-off      +50.0     0         +11.0     --           0      2,991
+E7     09f8995   top ECO    GDS, full sign-off      +55.3     0         +12.2     --           0      5,127
+L1     09f8995   part L80   GDS, full sign-off      +50.0     0         +11.4     --           0      2,991
+L2     09f8995   top L80    GDS, full sign-off      +55.3     0         +12.2     --           0      5,127
+G3     09f8995   part L80   grant trace, limit 80   --        --        --        --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -81,6 +89,16 @@ M1     75e0ef5   all four   clean make signoff      +55.2     0         +2.3    
   all four, the record check within 2% of P6 to E5, and every project check
   passing, in 2,635 s. WNS and hold are the worst over the four
   configurations. The excerpts are ``signoff_<level>.txt``.
+
+* D1: *Hold of the top's scan input* (``hold.rst``), the routed top of T5
+  timed in the flow with both corners and with the fast corner alone.
+* P7, T6, E6, E7, L1 and L2: ``make signoff SIGNOFF_FLAGS=--record`` at
+  commit ``09f8995``, on layouts built in place, with the spare cells
+  (``spares.rst``), the hold repair on the routed layout (``hold.rst``) and
+  the limit-80 revision (``limit80.rst``): SIGNOFF PASS at all six levels and
+  every project check passing, in 66 minutes. The figures are in
+  ``signoff.csv``.
+* G3: the limit-80 revision's grant trace (``grant_trace.rst``).
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

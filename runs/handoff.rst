@@ -1,8 +1,8 @@
-Hand-off views of the base revision
-===================================
+Hand-off views
+==============
 
 Runs H1 and H2 built the hand-off views of the base, from the first outline
-and from the reshaped levels.
+and from the reshaped levels, and H3 those of all three revisions.
 
 First outline
 -------------
@@ -133,3 +133,35 @@ Not run
 The GDS was not read beyond its size, and no view was used in a chip-level
 run. The truncation revision has no databases yet, so ``make
 handoff-truncation`` stops at its first missing input.
+That was true at H2. Run H3 below built the truncation revision's views with
+the other two.
+
+Three revisions
+---------------
+
+Run H3 built the views of all three revisions with ``make handoff`` at commit
+``529fca4``, from the layouts and sign-off runs of P7, T6, E6, E7, L1 and L2,
+in 21 minutes. The input check found every DEF and GDS to be the files that
+the sign-off runs judged, for example::
+
+    signed layout: build/dtc_part_limit80/final.def build/dtc_part_limit80/final.gds judged PASS in build/signoff/dtc_part_limit80/report.json
+    signed layout: build/dtc_top_limit80/final.def build/dtc_top_limit80/final.gds judged PASS in build/signoff/dtc_top_limit80/report.json
+
+and the check passed on all six levels::
+
+    HANDOFF PASS: dtc_part: 16 views in build/handoff/base/dtc_part, 663 signal ports
+    HANDOFF PASS: dtc_top: 16 views in build/handoff/base/dtc_top, 1744 signal ports
+    HANDOFF PASS: dtc_part: 16 views in build/handoff/truncation/dtc_part, 663 signal ports
+    HANDOFF PASS: dtc_top: 16 views in build/handoff/truncation/dtc_top, 1744 signal ports
+    HANDOFF PASS: dtc_part: 16 views in build/handoff/limit80/dtc_part, 663 signal ports
+    HANDOFF PASS: dtc_top: 16 views in build/handoff/limit80/dtc_top, 1744 signal ports
+
+``make check-handoff-fails`` passed too. The limit-80 top's timing models
+read, in the flow's mode of the constraints and not as sign-off figures::
+
+    handoff: dtc_top SS, worst setup slack 66.4 ps, worst hold slack 37.6 ps
+    handoff: dtc_top TT, worst setup slack 254.4 ps, worst hold slack 23.7 ps
+    handoff: dtc_top FF, worst setup slack 341.4 ps, worst hold slack 12.2 ps
+
+The views of H3 were not read in a timer session by hand, as H1's and H2's
+were, and the GDS was not read beyond its size.

@@ -48,6 +48,7 @@ E7     09f8995   top ECO    GDS, full sign-off      +55.3     0         +12.2   
 L1     09f8995   part L80   GDS, full sign-off      +50.0     0         +11.4     --           0      2,991
 L2     09f8995   top L80    GDS, full sign-off      +55.3     0         +12.2     --           0      5,127
 G3     09f8995   part L80   grant trace, limit 80   --        --        --        --           --     --
+H3     529fca4   all six    hand-off views          --        --        --        --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -69,7 +70,7 @@ G3     09f8995   part L80   grant trace, limit 80   --        --        --      
   E1 ran the logic, timing, layout and goals checks of the revision's
   partition, E2 the timing and frozen checks of its top, and E3 our own layout
   checks on both. B1 is the base partition's timing at the same commit.
-* H1 and H2: *Hand-off views of the base revision* (``handoff.rst``). Slack
+* H1 and H2: *Hand-off views* (``handoff.rst``), of the base revision. Slack
   is that of the views read with their SDC, which equals the sign-off runs'
   at every mode and corner.
 * C0 and C1: *Clock trees of both levels* (``clock_tree.rst``), the reshaped
@@ -99,6 +100,7 @@ G3     09f8995   part L80   grant trace, limit 80   --        --        --      
   every project check passing, in 66 minutes. The figures are in
   ``signoff.csv``.
 * G3: the limit-80 revision's grant trace (``grant_trace.rst``).
+* H3: *Hand-off views* (``handoff.rst``), of all three revisions.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

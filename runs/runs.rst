@@ -49,6 +49,7 @@ L1     09f8995   part L80   GDS, full sign-off      +50.0     0         +11.4   
 L2     09f8995   top L80    GDS, full sign-off      +55.3     0         +12.2     --           0      5,127
 G3     09f8995   part L80   grant trace, limit 80   --        --        --        --           --     --
 H3     529fca4   all six    hand-off views          --        --        --        --           --     --
+M2     529fca4   all six    clean make signoff      +50.0     0         +11.0     --           0      --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -89,7 +90,7 @@ H3     529fca4   all six    hand-off views          --        --        --      
   1.0: both levels and both revisions rebuilt from the RTL, SIGNOFF PASS at
   all four, the record check within 2% of P6 to E5, and every project check
   passing, in 2,635 s. WNS and hold are the worst over the four
-  configurations. The excerpts are ``signoff_<level>.txt``.
+  configurations.
 
 * D1: *Hold of the top's scan input* (``hold.rst``), the routed top of T5
   timed in the flow with both corners and with the fast corner alone.
@@ -101,6 +102,12 @@ H3     529fca4   all six    hand-off views          --        --        --      
   ``signoff.csv``.
 * G3: the limit-80 revision's grant trace (``grant_trace.rst``).
 * H3: *Hand-off views* (``handoff.rst``), of all three revisions.
+* M2: ``make signoff`` from a clean checkout of commit ``529fca4``, release
+  1.1: both levels and all three revisions rebuilt from the RTL, SIGNOFF PASS
+  at all six, the record check within 2% of P7 to L2 (every figure came out
+  the same), and every project check passing, in 3,979 s. WNS and hold are the
+  worst over the six configurations. The excerpts are ``signoff_<level>.txt``,
+  which until then held those of M1.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -64,8 +64,9 @@ clock insertion, own check       176.9 ps    177.5 ps    333.4 ps    337.7 ps
 ===============================  ==========  ==========  ==========  ==========
 
 The partition's worst setup path is the same window-test stage in both
-(``curvature_low`` to ``tested_mask`` of lane 1). It lost 5 ps because the
-spares took sites beside it. The top's worst setup moved from an input lane
+(``curvature_low`` to ``tested_mask`` of lane 1). It lost 5 ps in the
+rebuild. The placement around it changed with the spares, but the cause was
+not traced further. The top's worst setup moved from an input lane
 into ``u_part3`` at +66.3 ps to another at +55.3 ps; the lane budget is
 judged against the partition's new view, whose input arcs changed with its
 layout. The top's own clock tree check gives 337.7 ps of insertion and

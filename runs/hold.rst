@@ -32,9 +32,10 @@ Three effects add up:
   mean clock arrival is picked once. At FF it sits 2.9 ps later than the one
   that a session of the fast corner alone picks, so the port's data reads
   2.9 ps later and hold 2.9 ps better.
-* The last hold repair runs at global route. Detailed routing took 2.1 ps of
-  this endpoint (10.0 to 7.9 ps in the flow's timing).
-* Sign-off's extraction reads the path about 2.8 ps faster than the flow's.
+* The last hold repair runs at global route, to 10 ps. After detailed
+  routing the flow read 7.9 ps.
+* Sign-off, with its own extraction, reads the path 2.8 ps shorter than the
+  flow's session of the fast corner alone.
 
 Fix
 ---

@@ -27,10 +27,11 @@ island
 ==============================  ==============  ==============
 
 In the partition the islands of lanes 0 and 1 stand 0.6 um apart, and those
-of lanes 2 and 3 0.1 um apart, since the lanes' status registers sit
-together by the status read mux. The window test of lane 1, the allocator and
-FIFOs 1, 3 and 7 share a neighbour's island. The coverage islands sit at the
-die's west corners and along its south and west edges, by the input slices.
+of lanes 2 and 3 0.1 um apart, since the placer put the four lanes' status
+registers together near the north edge (y = 73 um). The window test of lane 1, the allocator and
+FIFOs 1, 3 and 7 share a neighbour's island. Of the seven coverage
+islands, four sit within 4 um of the die's west or south edge, two more in
+its west quarter and one in its south-east corner.
 At the top the islands lie in the top region north of the partitions, and
 the register file's has its flop on ``cfg_clk``. The stage's report is
 ``reports/spares.txt`` of each level's build.

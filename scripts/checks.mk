@@ -8,7 +8,7 @@ CHECKS := $(BUILD)/checks
 KIT_LIB_DIR := $(PLATFORM)/lib/NLDM
 
 # Every check is listed with its -fails twin, which passes only when the check refuses its bad input.
-OWN_CHECK_NAMES := scan-flush reset-known flat-timing figures clock-tree grant-trace scan-paths
+OWN_CHECK_NAMES := scan-flush reset-known flat-timing figures clock-tree grant-trace scan-paths hold-cells
 OWN_CHECKS := $(foreach name,$(OWN_CHECK_NAMES),check-$(name) check-$(name)-fails)
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -171,6 +171,30 @@ check-figures-fails:
 	python3 tests/cases/bad_figures.py $(dtc_top_DEF) $(CHECKS)/dtc_top/bad_figures.def
 	! LEVEL=dtc_top FIGURE_DEF=$(CHECKS)/dtc_top/bad_figures.def MACRO_LEFS="$(dtc_top_MACRO_LEFS)" JUDGE_UTILIZATION=1 $(FIGURES_ENV) \
 	    $(OPENROAD) -exit -no_init scripts/check_figures.tcl
+
+# HOLD-REPAIR CELLS
+# The cells that each stage's hold repair put into a routed level, by the endpoints they serve, with their area and
+# their share of the standard-cell power that sign-off read on the workload. The limits are half of release 1.1's
+# count and its standard-cell power (runs/hold_recovery.rst, run B1).
+CELL_LEFS_ALL := $(foreach flavor,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+dtc_part_HOLD_LIMITS := --max-cells 1536 --max-power-mw 4.554
+dtc_top_HOLD_LIMITS := --max-cells 1978 --max-power-mw 6.640
+HOLD_CELLS_RUN = python3 scripts/hold_cells.py --lefs $(CELL_LEFS_ALL)
+hold_cells_stages = cts=$(BUILD)/$(1)/cts.def route_global=$(BUILD)/$(1)/route_global.def route=$(BUILD)/$(1)/final.def
+
+check-hold-cells: $(CHECK_LEVELS:%=check-hold-cells/%)
+
+check-hold-cells/%: FORCE
+	@mkdir -p $(CHECKS)/$*
+	$(HOLD_CELLS_RUN) --level $* --stages $(call hold_cells_stages,$*) \
+	    --power $(BUILD)/signoff/$*/power/instances.tsv $($*_HOLD_LIMITS) --out $(CHECKS)/$*/hold_cells.txt
+
+# The bad input is the partition's layout read with the top's power table, and the partition held to a limit of
+# 100 cells.
+check-hold-cells-fails:
+	! $(HOLD_CELLS_RUN) --level dtc_part --stages $(call hold_cells_stages,dtc_part) \
+	    --power $(BUILD)/signoff/dtc_top/power/instances.tsv
+	! $(HOLD_CELLS_RUN) --level dtc_part --stages $(call hold_cells_stages,dtc_part) --max-cells 100
 
 # CLOCK TREE
 # Insertion delay and skew of each clock at the slow corner, from the routed netlists and extracted wires. The top

@@ -52,21 +52,18 @@ foreach gate $gates {
 }
 
 # REGISTER FILES
-# Each register file clock pin (25 fF) gets a leaf of its own, so that it loads no register leaf and is reached with
-# the registers.
-set macro_leaves {}
-set index 0
+# The register files' clock pins are taken off the net while the register tree is built, and hung at their planned
+# offsets once it is balanced.
 foreach iterm $macro_pins {
-    lappend macro_leaves [clock_input [clock_buffer $leaf_cell [list $iterm] [clock_pin_xy $iterm] clock_leaf_macro$index]]
-    incr index
+    $iterm disconnect
 }
 
 # FREE BRANCHES
-# Free registers and register files take leaves of the same kind, driven in groups of four by a buffer that stands
-# where a gate would, so that every register sees four cells.
+# Free registers take leaves of the same kind, driven in groups of four by a buffer that stands where a gate would,
+# so that every register sees four cells.
 set free_cell BUFx16f_ASAP7_75t_L
 set free_leaves [clock_cluster $free_pins $free_leaf_size $leaf_cell clock_leaf_free]
-lappend third_level {*}[clock_cluster [concat $free_leaves $macro_leaves] 4 $free_cell clock_free]
+lappend third_level {*}[clock_cluster $free_leaves 4 $free_cell clock_free]
 
 # REGIONS
 # Nine region buffers each drive the third-level cells around them.
@@ -92,20 +89,17 @@ detailed_placement
 # BALANCE
 # Regions and the third level are evened out first with their cell sizes, then the leaves. The ladders run from the
 # fastest cell at their usual load to the slowest. BUFx24 is slower than BUFx16f below about 40 fF. Register leaves
-# stop at BUFx5, which keeps the slew at 16 registers under 55 ps, and register file leaves at BUFx24.
+# stop at BUFx5, which keeps the slew at 16 registers under 55 ps.
 set_propagated_clock [all_clocks]
 set gate_ladder {ICGx8DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set region_ladder {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 set buffer_ladder {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L}
-set macro_ladder {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set region_cells {}
 set third_cells {}
 set leaf_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match clock_leaf_macro* $name]} {
-        lappend leaf_cells [list $inst $macro_ladder]
-    } elseif {[string match clock_leaf_* $name]} {
+    if {[string match clock_leaf_* $name]} {
         lappend leaf_cells [list $inst $buffer_ladder]
     } elseif {[string match clock_region* $name]} {
         lappend region_cells [list $inst $region_ladder]
@@ -132,4 +126,30 @@ foreach pair $third_cells arrival $third_arrivals {
 puts "clock tree: $index third-level cells padded"
 clock_balance $third_cells 6.0 3
 clock_balance $leaf_cells 4.0 6
+
+# REGISTER FILE OFFSETS
+# The register files are clocked ahead of the registers by the plan's offsets, which spare the hold buffers on their
+# inputs. The register tree's third level comes too late for that, so the register files get branches of their own,
+# one for every four clock pins, on the root nets. Each pin then gets a leaf of its own (25 fF), hung on a branch or
+# region net and padded from there.
+source flow/clock_offsets.tcl
+set port_net [$clock_bterm getNet]
+foreach iterm $macro_pins {
+    $iterm connect $port_net
+}
+set branch_inputs [clock_cluster $macro_pins 4 BUFx16f_ASAP7_75t_L clock_macro_branch]
+set root_nets [lmap root $roots {clock_output_net $root}]
+set index 0
+foreach input $branch_inputs {
+    $input disconnect
+    $input connect [lindex $root_nets [expr {$index % [llength $root_nets]}]]
+    incr index
+}
+foreach iterm $macro_pins {
+    $iterm disconnect
+}
+detailed_placement
+set offset_drivers [clock_free_drivers $port_net]
+set offset_pads {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+clock_offset_macros dtc_part clk $port_net $macro_pins $offset_drivers $leaf_cell $offset_pads
 detailed_placement

@@ -401,3 +401,110 @@ proc clock_report_levels {port_name channel} {
             [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
 }
+
+# OFFSETS
+# The median arrival at the level's own registers on a clock, register files and partitions left out.
+proc clock_register_median {clock_name} {
+    set block [ord::get_db_block]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {$clock_name ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {![llength $arrivals]} {
+        error "clock tree: no register arrivals on $clock_name"
+    }
+    return [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+}
+
+proc clock_output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Tree buffers below a net that no clock gate stands ahead of, leaves and register file cells left out.
+proc clock_free_drivers {net} {
+    set drivers {}
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        if {[clock_kind $inst] ne "buffer"} continue
+        set output [clock_output_net $inst]
+        if {$output eq "NULL"} continue
+        if {![string match *leaf* [$inst getName]] && ![string match clock_offset* [$inst getName]]} {
+            lappend drivers $inst
+        }
+        lappend drivers {*}[clock_free_drivers $output]
+    }
+    return $drivers
+}
+
+# A register file's leaf is hung on the latest free tree net that still reaches the pin before its planned arrival,
+# a near one before a far one, and then padded up to that arrival. A net that brings the pin too late teaches the
+# leaf's true delay, and the next is tried. Returns the arrival reached.
+proc clock_offset_leaf {leaf drivers target name pad_cells} {
+    set input [clock_input $leaf]
+    set sink [lindex [clock_loads [clock_output_net $leaf]] 0]
+    lassign [clock_pin_xy $sink] sink_x sink_y
+    clock_estimate
+    set ranked {}
+    foreach driver $drivers {
+        set output [clock_output_iterm $driver]
+        set arrival [clock_arrival $output]
+        lassign [clock_pin_xy $output] x y
+        set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+        lappend ranked [list $driver [expr {$arrival + 0.1 * $distance}] [expr {$arrival - 0.3 * $distance}]]
+    }
+    set leaf_delay 20.0
+    set tries 0
+    foreach entry [lsort -real -decreasing -index 2 $ranked] {
+        lassign $entry driver early
+        if {$early + $leaf_delay > $target - 2.0 || $tries >= 10} continue
+        incr tries
+        clock_edit start
+        $input disconnect
+        $input connect [clock_output_net $driver]
+        clock_edit end
+        clock_estimate
+        set reached [clock_latest_at $sink]
+        if {$reached <= $target + 2.0} {
+            clock_pad $input $pad_cells $target $name
+            clock_estimate
+            return [clock_latest_at $sink]
+        }
+        puts [format "clock tree: %s on %s reaches %.1f ps, target %.1f ps" [clock_pin_name $sink] [$driver getName] \
+            $reached $target]
+    }
+    set earliest [lindex [lsort -real -index 1 $ranked] 0]
+    error [format "clock tree: no tree net early enough for %s (target %.1f ps, earliest net %s at %.1f ps)" \
+        [clock_pin_name $sink] $target [[lindex $earliest 0] getName] [lindex $earliest 1]]
+}
+
+# Register file clock pins, taken off the clock net while the register tree was built, each get a leaf of their own
+# and are brought to their planned offsets ahead of the registers' median arrival. The leaf goes in on the clock
+# port's net and moves to its tree net at once. Returns the leaves.
+proc clock_offset_macros {level clock_name port_net pins drivers leaf_cell pad_cells} {
+    clock_estimate
+    set median [clock_register_median $clock_name]
+    set leaves {}
+    set index 0
+    foreach iterm $pins {
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        set planned [clock_planned_offset $level $master $pin]
+        set target [expr {$median - $planned}]
+        $iterm connect $port_net
+        set leaf [clock_buffer $leaf_cell [list $iterm] [clock_pin_xy $iterm] clock_leaf_macro$index]
+        set reached [clock_offset_leaf $leaf $drivers $target clock_offset_pad$index $pad_cells]
+        puts [format "clock tree: %s planned %.1f ps ahead of the registers' median %.1f ps, reached %.1f ps ahead" \
+            [clock_pin_name $iterm] $planned $median [expr {$median - $reached}]]
+        lappend leaves $leaf
+        incr index
+    }
+    return $leaves
+}

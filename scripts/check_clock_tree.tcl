@@ -70,22 +70,35 @@ set_timing_derate -late 1.0
 # SINKS
 # Every rising-edge register and macro clock pin that the clock reaches is a sink, and a divided clock's registers
 # count for that clock alone. At the top these include the partitions' registers, and the latest of each
-# partition's registers and of the top's own is printed beside its clock pin.
+# partition's registers and of the top's own is printed beside its clock pin. Register file clock pins stand ahead
+# of the registers by design: they are held to their planned offsets and left out of the register skew.
 set skew_limit $::env(SKEW_LIMIT_PS)
 set latency_limit $::env(LATENCY_LIMIT_PS)
+set offsets_file flow/clock_offsets.tcl
+if {[info exists ::env(CLOCK_OFFSETS_TCL)]} {
+    set offsets_file $::env(CLOCK_OFFSETS_TCL)
+}
+source $offsets_file
 set failures {}
 set clocks_seen 0
+set macros_seen 0
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set arrivals {}
+    set macro_arrivals {}
     set unread 0
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         if {$name ni [lmap other [get_property $pin clocks] {get_name $other}]} continue
         set late [get_property $pin arrival_max_rise]
-        if {[string is double -strict $late] && $late < 1e6} {
-            dict set arrivals [get_full_name $pin] $late
-        } else {
+        if {![string is double -strict $late] || $late >= 1e6} {
             incr unread
+            continue
+        }
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match fakeregfile_* $master]} {
+            dict set macro_arrivals [get_full_name $pin] [list $master $late]
+        } else {
+            dict set arrivals [get_full_name $pin] $late
         }
     }
     if {$unread} {
@@ -98,29 +111,54 @@ foreach clock [all_clocks] {
     lassign [lrange $sorted 0 1] first_pin earliest
     lassign [lrange $sorted end-1 end] last_pin latest
     set skew [expr {$latest - $earliest}]
-    puts "$level $name: [dict size $arrivals] sinks, earliest $first_pin, latest $last_pin"
+    puts "$level $name: [dict size $arrivals] registers, earliest $first_pin, latest $last_pin"
+    set own $arrivals
+    set own_macros $macro_arrivals
     foreach partition $partitions {
         set prefix [get_full_name $partition]/
-        set inside [dict filter $arrivals key $prefix*]
+        set inside [dict filter $own key $prefix*]
+        set own_macros [dict remove $own_macros {*}[dict keys [dict filter $own_macros key $prefix*]]]
         if {![dict size $inside]} continue
         set clock_pin [get_pins $prefix$::env(CLOCK_PART_PIN)]
         puts [format "%s %s: clock pin at %.1f ps, registers from %.1f to %.1f ps" $prefix $name \
             [get_property $clock_pin arrival_max_rise] [tcl::mathfunc::min {*}[dict values $inside]] \
             [tcl::mathfunc::max {*}[dict values $inside]]]
-        set arrivals [dict remove $arrivals {*}[dict keys $inside]]
+        set own [dict remove $own {*}[dict keys $inside]]
     }
-    if {[llength $partitions] && [dict size $arrivals]} {
-        puts [format "%s %s: own sinks from %.1f to %.1f ps" $level $name [tcl::mathfunc::min {*}[dict values $arrivals]] \
-            [tcl::mathfunc::max {*}[dict values $arrivals]]]
+    if {[llength $partitions] && [dict size $own]} {
+        puts [format "%s %s: own registers from %.1f to %.1f ps" $level $name [tcl::mathfunc::min {*}[dict values $own]] \
+            [tcl::mathfunc::max {*}[dict values $own]]]
+    }
+    foreach {pin entry} $macro_arrivals {
+        set latest [expr {max($latest, [lindex $entry 1])}]
     }
     puts [format "FIGURE %s %s_insertion_delay %.1f ps (limit at most %s ps)" $level $name $latest $latency_limit]
     puts [format "FIGURE %s %s_skew %.1f ps (limit at most %s ps)" $level $name $skew $skew_limit]
     if {$latest > $latency_limit} {
-        lappend failures [format "%s reaches %s after %.1f ps" $name $last_pin $latest]
+        lappend failures [format "%s reaches a sink after %.1f ps" $name $latest]
     }
     if {$skew > $skew_limit} {
         lappend failures [format "%s skew is %.1f ps" $name $skew]
     }
+
+    # REGISTER FILE OFFSETS
+    if {![dict size $own_macros]} continue
+    set own_values [lsort -real [dict values $own]]
+    set median [lindex $own_values [expr {[llength $own_values] / 2}]]
+    foreach {pin entry} $own_macros {
+        lassign $entry master late
+        set planned [clock_planned_offset $level $master [lindex [split $pin /] end]]
+        set offset [expr {$median - $late}]
+        incr macros_seen
+        puts [format "FIGURE %s offset %s %.1f ps ahead (plan %.1f ps, tolerance %.1f ps)" $level $pin $offset $planned \
+            $clock_offset_tolerance]
+        if {abs($offset - $planned) > $clock_offset_tolerance} {
+            lappend failures [format "%s is %.1f ps ahead of the registers' median, planned %.1f ps" $pin $offset $planned]
+        }
+    }
+}
+if {[dict size [dict get $clock_offsets $level]] && $macros_seen == 0} {
+    lappend failures "the plan gives offsets for $level but no register file clock pin was found"
 }
 if {$clocks_seen == 0} {
     lappend failures "no clock reaches a register"

@@ -219,9 +219,12 @@ check-clock-tree/%: FORCE
 	    $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl
 
 # The bad parasitics are the partition's with twenty times the capacitance on every clock tree net, read alone and
-# in the flat top.
+# in the flat top. The bad plan gives every register file clock pin no offset, which the built partition must miss.
 check-clock-tree-fails:
 	@mkdir -p $(CHECKS)/dtc_part
+	! LEVEL=dtc_part CLOCK_NETLIST=$(dtc_part_CLOCK_NETLIST) CLOCK_SPEF=$(dtc_part_CLOCK_SPEF) \
+	    CLOCK_OFFSETS_TCL=tests/cases/bad_clock_offsets.tcl MACRO_LIBS="$(dtc_part_CLOCK_LIBS)" SDC_FILE=$(PART_SDC) \
+	    $(CLOCK_ENV) $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl
 	python3 tests/cases/heavy_clock_spef.py $(dtc_part_CLOCK_SPEF) $(CHECKS)/dtc_part/heavy_clock.spef
 	! LEVEL=dtc_part CLOCK_NETLIST=$(dtc_part_CLOCK_NETLIST) CLOCK_SPEF=$(CHECKS)/dtc_part/heavy_clock.spef \
 	    MACRO_LIBS="$(dtc_part_CLOCK_LIBS)" SDC_FILE=$(PART_SDC) $(CLOCK_ENV) $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl

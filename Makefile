@@ -39,7 +39,9 @@ $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
 # CLOCK TREE
-CLOCK_SCRIPTS := flow/clock_procs.tcl flow/clock_part.tcl flow/clock_top.tcl
+CLOCK_SCRIPTS := flow/clock_procs.tcl flow/clock_part.tcl flow/clock_top.tcl flow/clock_offsets.tcl
+HOLD_SCRIPTS = flow/hold_repair.tcl $(HOLD_SETTINGS)
+CTS_SCRIPTS = $(CLOCK_SCRIPTS) flow/scan_order.tcl $(HOLD_SCRIPTS)
 
 # PARTITION
 PART := $(BUILD)/dtc_part
@@ -65,10 +67,10 @@ $(eval $(call layout_stage,dtc_part,place_global,flow/place_global.tcl,$(PART)/s
 $(eval $(call layout_stage,dtc_part,spares,flow/spares.tcl,$(PART)/place_global.odb,))
 $(eval $(call layout_stage,dtc_part,scan_stitch,flow/scan_stitch.tcl,$(PART)/spares.odb,))
 $(eval $(call layout_stage,dtc_part,place,flow/place_detail.tcl,$(PART)/scan_stitch.odb,$(PART_SDC)))
-$(eval $(call layout_stage,dtc_part,cts,flow/cts.tcl,$(PART)/place.odb,$(PART_SDC) $(CLOCK_SCRIPTS)))
-$(eval $(call layout_stage,dtc_part,route_global,flow/route_global.tcl,$(PART)/cts.odb,$(PART_SDC)))
+$(eval $(call layout_stage,dtc_part,cts,flow/cts.tcl,$(PART)/place.odb,$(PART_SDC) $(CTS_SCRIPTS)))
+$(eval $(call layout_stage,dtc_part,route_global,flow/route_global.tcl,$(PART)/cts.odb,$(PART_SDC) $(HOLD_SCRIPTS)))
 $(eval $(call layout_stage,dtc_part,route_detail,flow/route_detail.tcl,$(PART)/route_global.odb,$(PART_SDC)))
-$(eval $(call layout_stage,dtc_part,route,flow/route_hold.tcl,$(PART)/route_detail.odb,$(PART_SDC) $(HOLD_SETTINGS)))
+$(eval $(call layout_stage,dtc_part,route,flow/route_hold.tcl,$(PART)/route_detail.odb,$(PART_SDC) $(HOLD_SCRIPTS)))
 $(eval $(call layout_stage,dtc_part,final,flow/finish.tcl,$(PART)/route.odb,$(PART_SDC)))
 
 $(PART)/stamps/report: FORCE $(PART)/place.odb
@@ -189,10 +191,10 @@ $(eval $(call layout_stage,dtc_top,place_global,flow/place_global.tcl,$(TOP)/sca
 $(eval $(call layout_stage,dtc_top,spares,flow/spares.tcl,$(TOP)/place_global.odb,))
 $(eval $(call layout_stage,dtc_top,scan_stitch,flow/scan_stitch.tcl,$(TOP)/spares.odb,))
 $(eval $(call layout_stage,dtc_top,place,flow/place_detail.tcl,$(TOP)/scan_stitch.odb,$(TOP_SDC)))
-$(eval $(call layout_stage,dtc_top,cts,flow/cts.tcl,$(TOP)/place.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(CLOCK_SCRIPTS)))
-$(eval $(call layout_stage,dtc_top,route_global,flow/route_global.tcl,$(TOP)/cts.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
+$(eval $(call layout_stage,dtc_top,cts,flow/cts.tcl,$(TOP)/place.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(CTS_SCRIPTS)))
+$(eval $(call layout_stage,dtc_top,route_global,flow/route_global.tcl,$(TOP)/cts.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(HOLD_SCRIPTS)))
 $(eval $(call layout_stage,dtc_top,route_detail,flow/route_detail.tcl,$(TOP)/route_global.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
-$(eval $(call layout_stage,dtc_top,route,flow/route_hold.tcl,$(TOP)/route_detail.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(HOLD_SETTINGS)))
+$(eval $(call layout_stage,dtc_top,route,flow/route_hold.tcl,$(TOP)/route_detail.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(HOLD_SCRIPTS)))
 $(eval $(call layout_stage,dtc_top,final,flow/finish.tcl,$(TOP)/route.odb,$(TOP_SDC) $(PART_VIEWS)))
 
 $(TOP)/stamps/report: FORCE $(TOP)/place.odb

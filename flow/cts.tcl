@@ -4,6 +4,7 @@ read_db $build_dir/place.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+source flow/hold_repair.tcl
 
 # A level may bring settings of the router's own, kept with the tool layer.
 if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
@@ -22,6 +23,11 @@ set block [ord::get_db_block]
 set tree_script [expr {$level eq "dtc_top" ? "flow/clock_top.tcl" : "flow/clock_part.tcl"}]
 source $tree_script
 
+# SCAN ORDER
+source flow/scan_order.tcl
+estimate_parasitics -placement
+scan_order_by_leaf $block 8
+
 # PORT BUDGETS
 # Port delays count from the mean clock arrival once the tree stands, so the constraints are read again.
 set ::clock_tree_built 1
@@ -29,11 +35,12 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # REPAIR
-# Hold is repaired at both corners with a margin, because the block's hold reads a few ps worse in flat timing
-# of the whole chip than alone.
+# Hold goes first, so that the setup repair's own hold pass, which takes plain buffers, finds little left; what
+# setup repair undoes is repaired again after it.
 repair_design
+repair_hold [hold_margin cts]
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 12
+repair_hold [hold_margin cts]
 detailed_placement
 check_placement -verbose
 

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+source flow/hold_repair.tcl
 
 # A level may bring settings of the router's own, kept with the tool layer.
 if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
@@ -25,8 +26,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+repair_hold [hold_margin route_global]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold [hold_margin route_global]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_incremental.rpt
 check_placement -verbose
@@ -44,3 +46,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 # CHECKPOINT
 write_guides $build_dir/route.guide
 write_db $build_dir/route_global.odb
+write_def $build_dir/route_global.def

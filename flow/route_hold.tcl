@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+source flow/hold_repair.tcl
 
 # A level may bring settings of the router's own, kept with the tool layer.
 if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
@@ -19,11 +20,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # HOLD AT THE FAST CORNER
 # The earlier stages repair hold with the slow and fast corners loaded together, where port delays count from the
 # slow corner's mean clock arrival, and before detailed routing. Sign-off reads the fast corner alone on extracted
-# wires, which put one scan input of the top 8 ps below the flow's figure. Hold is read here the same way and
-# repaired on the routed layout. The slow corner is not loaded, so the margins stay small to spare setup. They sit
-# above the 10 ps that sign-off should see by what our extraction read over sign-off's: 2 ps in the partition and
-# 3 ps at the top.
-set hold_margin [expr {$level eq "dtc_top" ? 13 : 12}]
+# wires, and so does this stage, which repairs what is left on the routed layout. The slow corner is not loaded,
+# so the margin stays small to spare setup.
+set hold_margin [hold_margin route]
 file mkdir $build_dir/reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/route_hold.spef
@@ -34,14 +33,9 @@ foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
 }
 
-# Settings of the router's own keep the repair to the endpoints that miss the margin.
-set hold_repair_options {}
-if {[info exists ::env(HOLD_SETTINGS_TCL)] && $::env(HOLD_SETTINGS_TCL) ne ""} {
-    source $::env(HOLD_SETTINGS_TCL)
-}
 global_route -start_incremental
 if {$before < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    repair_hold $hold_margin
 }
 
 set new_insts {}

@@ -129,23 +129,23 @@ clock_balance $leaf_cells 4.0 6
 
 # REGISTER FILE OFFSETS
 # The register files are clocked ahead of the registers by the plan's offsets, which spare the hold buffers on their
-# inputs. The register tree's third level comes too late for that, so the register files get branches of their own,
-# one for every four clock pins, on the root nets. Each pin then gets a leaf of its own (25 fF), hung on a branch or
-# region net and padded from there.
+# inputs. The register tree's third level comes too late for that, so the register files with an offset get a root
+# of their own beside the others, which keeps their long wires off the registers' roots, and a branch for every
+# four clock pins. Each pin then gets a leaf of its own (25 fF), hung on a branch or a net of the register tree and
+# padded from there.
 source flow/clock_offsets.tcl
 set port_net [$clock_bterm getNet]
+set early_pins {}
 foreach iterm $macro_pins {
-    $iterm connect $port_net
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[clock_planned_offset dtc_part $master [[$iterm getMTerm] getName]] > 0} {
+        $iterm connect $port_net
+        lappend early_pins $iterm
+    }
 }
-set branch_inputs [clock_cluster $macro_pins 4 BUFx16f_ASAP7_75t_L clock_macro_branch]
-set root_nets [lmap root $roots {clock_output_net $root}]
-set index 0
-foreach input $branch_inputs {
-    $input disconnect
-    $input connect [lindex $root_nets [expr {$index % [llength $root_nets]}]]
-    incr index
-}
-foreach iterm $macro_pins {
+set branch_inputs [clock_cluster $early_pins 4 BUFx16f_ASAP7_75t_L clock_macro_branch]
+clock_buffer BUFx24_ASAP7_75t_L $branch_inputs [list [expr {$pin_x + 4.0}] [expr {$pin_y - 1.0}]] clock_root_macro
+foreach iterm $early_pins {
     $iterm disconnect
 }
 detailed_placement

@@ -451,6 +451,9 @@ proc clock_offset_leaf {leaf drivers target name pad_cells} {
     set input [clock_input $leaf]
     set sink [lindex [clock_loads [clock_output_net $leaf]] 0]
     lassign [clock_pin_xy $sink] sink_x sink_y
+    clock_edit start
+    $input disconnect
+    clock_edit end
     clock_estimate
     set ranked {}
     foreach driver $drivers {
@@ -464,10 +467,9 @@ proc clock_offset_leaf {leaf drivers target name pad_cells} {
     set tries 0
     foreach entry [lsort -real -decreasing -index 2 $ranked] {
         lassign $entry driver early
-        if {$early + $leaf_delay > $target - 2.0 || $tries >= 10} continue
+        if {$early + $leaf_delay > $target + 5.0 || $tries >= 10} continue
         incr tries
         clock_edit start
-        $input disconnect
         $input connect [clock_output_net $driver]
         clock_edit end
         clock_estimate
@@ -479,6 +481,13 @@ proc clock_offset_leaf {leaf drivers target name pad_cells} {
         }
         puts [format "clock tree: %s on %s reaches %.1f ps, target %.1f ps" [clock_pin_name $sink] [$driver getName] \
             $reached $target]
+        clock_edit start
+        $input disconnect
+        clock_edit end
+    }
+    foreach entry [lrange [lsort -real -index 1 $ranked] 0 4] {
+        puts [format "clock tree: %s could hang on %s, reached from about %.1f ps" [clock_pin_name $sink] \
+            [[lindex $entry 0] getName] [lindex $entry 1]]
     }
     set earliest [lindex [lsort -real -index 1 $ranked] 0]
     error [format "clock tree: no tree net early enough for %s (target %.1f ps, earliest net %s at %.1f ps)" \

@@ -95,10 +95,23 @@ foreach clock [all_clocks] {
             continue
         }
         set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match fakeregfile_* $master]} {
-            dict set macro_arrivals [get_full_name $pin] [list $master $late]
-        } else {
+        if {![string match fakeregfile_* $master]} {
             dict set arrivals [get_full_name $pin] $late
+        }
+    }
+
+    # The timer lists a register file by its read clock alone, so both clock pins are taken by name.
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"] {
+        set master [get_property $cell ref_name]
+        foreach pin_name {wclk rclk} {
+            set pin [get_pins -quiet [get_full_name $cell]/$pin_name]
+            if {$pin eq "" || $name ni [lmap other [get_property $pin clocks] {get_name $other}]} continue
+            set late [get_property $pin arrival_max_rise]
+            if {![string is double -strict $late] || $late >= 1e6} {
+                incr unread
+                continue
+            }
+            dict set macro_arrivals [get_full_name $pin] [list $master $late]
         }
     }
     if {$unread} {
@@ -150,9 +163,9 @@ foreach clock [all_clocks] {
         set planned [clock_planned_offset $level $master [lindex [split $pin /] end]]
         set offset [expr {$median - $late}]
         incr macros_seen
-        puts [format "FIGURE %s offset %s %.1f ps ahead (plan %.1f ps, tolerance %.1f ps)" $level $pin $offset $planned \
-            $clock_offset_tolerance]
-        if {abs($offset - $planned) > $clock_offset_tolerance} {
+        puts [format "FIGURE %s offset %s %.1f ps ahead (plan %.1f ps, from %.1f to %.1f ps)" $level $pin $offset \
+            $planned [expr {$planned - $clock_offset_short}] [expr {$planned + $clock_offset_over}]]
+        if {$offset < $planned - $clock_offset_short || $offset > $planned + $clock_offset_over} {
             lappend failures [format "%s is %.1f ps ahead of the registers' median, planned %.1f ps" $pin $offset $planned]
         }
     }

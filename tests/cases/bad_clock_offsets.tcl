@@ -8,7 +8,8 @@ set clock_offsets {
         fakeregfile_128x64 {wclk 0 rclk 0}
     }
 }
-set clock_offset_tolerance 10.0
+set clock_offset_short 25.0
+set clock_offset_over 10.0
 
 proc clock_planned_offset {level master pin} {
     return [dict get $::clock_offsets $level $master $pin]

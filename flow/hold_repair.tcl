@@ -14,12 +14,12 @@ if {[info exists ::env(HOLD_SETTINGS_TCL)] && $::env(HOLD_SETTINGS_TCL) ne ""} {
 
 # MARGINS
 # Each stage repairs hold to a margin over the slack that sign-off should read, in ps. The routed layout's margin is
-# the most that our extraction read hold better than sign-off did at any endpoint under 30 ps of slack. The earlier
+# the most that our extraction read hold better than sign-off did at any endpoint, ports included. The earlier
 # stages add the median of their own estimates' spread and leave the tail to the routed layout, where the spread is
 # smallest (plan, Hold repair).
 set hold_margins {
-    dtc_part {cts 4 route_global 4 route 3}
-    dtc_top {cts 6 route_global 6 route 5}
+    dtc_part {cts 7 route_global 7 route 6}
+    dtc_top {cts 9 route_global 9 route 8}
 }
 
 proc hold_margin {stage} {

@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$before < $hold_margin} {
+set repaired [expr {$before < $hold_margin}]
+if {$repaired} {
     repair_hold $hold_margin
 }
 
@@ -79,7 +80,8 @@ foreach net $touched_nets {
 puts "route hold: worst hold [format %.1f $before] ps, [llength $new_insts] cells added, [llength $touched_nets] nets to\
     route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_hold_congestion.rpt
-if {[llength $new_insts] > 0} {
+# The repair can rewire a net without adding a cell, which leaves that net without its detailed wires.
+if {$repaired} {
     detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
         -verbose 1
 }

@@ -7,7 +7,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # ISLAND CELLS
 # Every island holds the same generic mix. Gate inputs and the flop's data input are tied low by the island's own
-# tie cell, and every output is left open. The spare TIEHI gives a late change its constant one.
+# tie cell. Gate outputs are left open, and the flop's output drives the next scan input once the chains are
+# stitched. The spare TIEHI gives a late change its constant one.
 set island_cells {
     inv INVx1_ASAP7_75t_R 2
     buf BUFx2_ASAP7_75t_R 1
@@ -54,8 +55,8 @@ if {$level eq "dtc_part"} {
 }
 
 # Islands closer than this to an earlier one are dropped, so that neighbouring units share one. A lane keeps its
-# own, because its count and request gating are where a change of the truncation limit lands, and so does the
-# register file, whose flop runs on the configuration clock.
+# own, because its stub count and request gating decide what the lane admits, which is where late changes to a
+# lane's rules land, and so does the register file, whose flop runs on the configuration clock.
 set merge_distance 8.0
 
 # REGISTERS

@@ -5,7 +5,7 @@
 # corners of the partition no tree net reaches their read clock early enough.
 set clock_offsets {
     dtc_part {
-        fakeregfile_64x64 {wclk 60 rclk 50}
+        fakeregfile_64x64 {wclk 50 rclk 40}
         fakeregfile_32x46 {wclk 0 rclk 0}
     }
     dtc_top {

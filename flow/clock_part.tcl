@@ -149,7 +149,13 @@ foreach iterm $early_pins {
     $iterm disconnect
 }
 detailed_placement
-set offset_drivers [clock_free_drivers $port_net]
+# The registers' roots are left out, since a leaf wire from them would delay every register.
+set offset_drivers {}
+foreach driver [clock_free_drivers $port_net] {
+    if {[lsearch -exact $roots $driver] < 0} {
+        lappend offset_drivers $driver
+    }
+}
 set offset_pads {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 clock_offset_macros dtc_part clk $port_net $macro_pins $offset_drivers $leaf_cell $offset_pads
 detailed_placement

@@ -26,9 +26,10 @@ proc hold_margin {stage} {
     return [dict get $::hold_margins $::level $stage]
 }
 
-# Hold cells may not take a path's setup slack below this, in ps, at the stages that load the slow corner. Without
-# it, delay cells went onto the ends of the partition's window-test paths and cost them 28 to 37 ps.
-set hold_setup_margin 20
+# Hold cells may not take a path's setup slack below the level's setup target, in ps, at the stages that load the
+# slow corner. Without such a bound, delay cells went onto the ends of the partition's window-test paths and cost
+# them 28 to 37 ps, and onto the top's lane inputs, which then kept 6.9 ps in sign-off.
+set hold_setup_margins {dtc_part 45 dtc_top 50}
 
 proc repair_hold {margin} {
     set cells {}
@@ -38,7 +39,8 @@ proc repair_hold {margin} {
     if {[llength $cells]} {
         unset_dont_use $cells
     }
-    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin {*}$::hold_repair_options
+    set setup_margin [dict get $::hold_setup_margins $::level]
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$::hold_repair_options
     if {[llength $cells]} {
         set_dont_use $cells
     }

@@ -175,7 +175,7 @@ check-figures-fails:
 # HOLD-REPAIR CELLS
 # The cells that each stage's hold repair put into a routed level, by the endpoints they serve, with their area and
 # their share of the standard-cell power that sign-off read on the workload. The limits are half of release 1.1's
-# count and its standard-cell power (runs/hold_recovery.rst, run B1).
+# count and its standard-cell power (runs/hold_recovery.rst, run N1).
 CELL_LEFS_ALL := $(foreach flavor,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 dtc_part_HOLD_LIMITS := --max-cells 1536 --max-power-mw 4.554
 dtc_top_HOLD_LIMITS := --max-cells 1978 --max-power-mw 6.640

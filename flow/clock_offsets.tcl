@@ -2,14 +2,15 @@
 # How far, in ps at the slow corner with no derates, each register file clock pin is planned ahead of the median
 # arrival at its level's own registers. The plan derives each value (Hold repair, Register file clock offsets). The
 # partition's tables take none: their write pins sit on paths from the configuration bus ports, and from the far
-# corners of the partition no tree net reaches their read clock early enough.
+# corners of the partition no tree net reaches their read clock early enough. The top's queues take none: their
+# leaves, hung on the balanced tree, made the top's registers later and cost more clock power than they saved.
 set clock_offsets {
     dtc_part {
         fakeregfile_64x64 {wclk 50 rclk 40}
         fakeregfile_32x46 {wclk 0 rclk 0}
     }
     dtc_top {
-        fakeregfile_128x64 {wclk 70 rclk 55}
+        fakeregfile_128x64 {wclk 0 rclk 0}
     }
 }
 

@@ -9,13 +9,9 @@ set clock_port [get_name [lindex [get_property [get_clocks clk] sources] 0]]
 set clock_bterm [$block findBTerm $clock_port]
 set clock_net [$clock_bterm getNet]
 set partition_pins {}
-set queue_pins {}
 foreach iterm [clock_loads $clock_net] {
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} continue
-    if {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_memory]} {
-        lappend queue_pins $iterm
-    } else {
+    if {[[$inst getMaster] isBlock] && ![get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_memory]} {
         lappend partition_pins [list $iterm [lindex [clock_pin_xy $iterm] 1]]
     }
 }
@@ -23,10 +19,10 @@ set partition_pins [lmap pair [lsort -real -decreasing -index 1 $partition_pins]
 puts "clock tree: [llength $partition_pins] partition clock pins"
 
 # TOP REGION
-# The tree builder makes the top region's own tree (registers, gates and the configuration clock's divider) with the
-# partitions' and queues' pins taken off the net, so that it balances the top's registers among themselves. The
-# trunk then delays that tree as a whole to the partitions' registers, and the queues are hung on it last.
-foreach iterm [concat $partition_pins $queue_pins] {
+# The tree builder makes the top region's own tree (registers, gates, the configuration clock's divider and the
+# queues) with the partitions' pins taken off the net, so that it balances the top's sinks among themselves. The
+# trunk then delays that tree as a whole to the partitions' registers.
+foreach iterm $partition_pins {
     $iterm disconnect
 }
 if {![info exists clock_tree_options]} {
@@ -120,13 +116,4 @@ set top_before [clock_latest_at $top_input]
 clock_pad $top_input $pad_cells $target clock_trunk_pad_top [list [expr {$pin_x + 2.0}] [expr {$pin_y - 3.0}] 2.0]
 puts [format "clock tree: partitions' registers at %.1f ps (global route), the top's at %.1f ps before its pads and\
     %.1f ps after (placement)" $target $top_before [clock_latest_at $top_input]]
-detailed_placement
-
-# QUEUE OFFSETS
-# Each queue clock pin gets a leaf of its own, hung on a free net of the top region's tree at the plan's offset
-# ahead of the top's registers, which spares the hold buffers on the queues' inputs.
-source flow/clock_offsets.tcl
-set offset_drivers [clock_free_drivers [clock_output_net $top_tap]]
-clock_offset_macros dtc_top clk $clock_net $queue_pins $offset_drivers BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L \
-    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 detailed_placement

@@ -1,8 +1,9 @@
 # SCAN ORDER BY CLOCK LEAF
 # Once the tree stands, each chain's flops are stitched again leaf by leaf, the leaves that the clock reaches latest
 # first, so that every scan stage feeds a flop on its own leaf or on an earlier one and the scan paths need few hold
-# cells. A chain keeps its flops, its scan input and its last flop, which the lockup latch follows. A scan input
-# that sat behind a buffer on a functional net is taken onto its stage's own output.
+# cells. A chain keeps its flops, its first flop, which the scan input port feeds, and its last flop, which the
+# lockup latch follows. A scan input that sat behind a buffer on a functional net is taken onto its stage's own
+# output.
 # The next flop of a chain and the net its scan input is on, past the buffers and pairs of inverters that repairs
 # put on the way.
 proc scan_next_flop {net {inverted 0} {depth 0}} {
@@ -51,7 +52,7 @@ proc scan_order_by_leaf {block chains} {
         }
 
         set groups {}
-        foreach flop [lrange $members 0 end-1] {
+        foreach flop [lrange $members 1 end-1] {
             set clock_net [[$flop findITerm CLK] getNet]
             set arrival [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
             if {![dict exists $groups $clock_net]} {
@@ -60,7 +61,7 @@ proc scan_order_by_leaf {block chains} {
             lassign [dict get $groups $clock_net] latest flops
             dict set groups $clock_net [list [expr {max($latest, $arrival)}] [concat $flops [list $flop]]]
         }
-        set order {}
+        set order [list [lindex $members 0]]
         foreach entry [lsort -real -decreasing -index 0 [dict values $groups]] {
             lappend order {*}[lindex $entry 1]
         }

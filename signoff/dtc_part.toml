@@ -127,3 +127,9 @@ reason = "bits 2:0 and 54:53 of a partition's stub word and bit 15 of the lane s
 what = "unread_input"
 names = ["reg_addr[7]"]
 reason = "no space of the configuration bus decodes address bit 7 (Interface of tocantins-dtc, Configuration bus)"
+
+# RELEASE GOALS
+# Release 1.2 cuts the hold-repair cells, and the standard-cell area with them (release 1.1: 2,988.9 um2, run M2).
+[[goal]]
+figure = "cell_area_um2"
+max = 2900

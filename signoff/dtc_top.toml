@@ -72,3 +72,9 @@ reason = "a lockup latch ends the top's own segment of each chain where it enter
 what = "unread_input"
 names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_wstrb[0]", "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
 reason = "address bits 1:0 and the write strobes are ignored (Interface of tocantins-dtc, AXI4-Lite)"
+
+# RELEASE GOALS
+# Release 1.2 cuts the hold-repair cells, and the standard-cell area with them (release 1.1: 5,126.6 um2, run M2).
+[[goal]]
+figure = "cell_area_um2"
+max = 5030

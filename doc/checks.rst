@@ -32,7 +32,12 @@ target                     passes when
                            annotated, and setup and hold slack is not negative in
                            either mode at SS and FF
 ``check-figures``          utilization, channels and SLVT share are within their limits
-``check-clock-tree``       insertion delay and skew of each clock are within their limits
+``check-clock-tree``       insertion delay and register skew of each clock are within
+                           their limits, and each register file's clock pins stand at
+                           their planned offsets
+``check-hold-cells``       each routed level holds at most half of release 1.1's
+                           hold-repair cells, and its standard-cell power on the
+                           workload is below release 1.1's
 ``check-grant-trace``      the partition testbench passes on the synthesized netlist and
                            on the stage's netlist
 ``check-scan-paths``       every path through a partition's ``scan_out`` ends on a scan
@@ -247,6 +252,9 @@ partitions
 SLVT cells per level       at most 35 % of the cells     statement of work, Targets
 clock skew                 at most 60 ps                 derived below
 insertion delay            at most 350 ps                derived below
+hold-repair cells          1,536 part, 1,978 top         half of release 1.1's (run N1)
+standard-cell power        below 4.554 mW part,          release 1.1's (run N1)
+                           6.640 mW top
 =========================  ============================  ================================
 
 Utilization counts standard cells, taps and macros over the core area, and leaves
@@ -258,13 +266,25 @@ The SLVT share counts logic cells only, without taps, fillers and macros.
 
 Clock figures are taken at the slow corner in functional mode, with derates set to one,
 over the rising-edge register and macro clock pins of each clock, from the routed
-netlist and its extracted SPEF. The top is timed flat: the partition's netlist stands in
+netlist and its extracted SPEF. The register files' clock pins stand ahead of the
+registers by design (*Plan of tocantins-dtc*, Hold repair), so they count in the
+insertion delay but not in the skew. Each of them is printed as its own figure, its
+lead over the median of its level's registers, which must lie between 25 ps short of
+the plan in ``flow/clock_offsets.tcl`` and 10 ps beyond it. The top is timed flat: the partition's netlist stands in
 every partition instance with its SPEF read under the instance's path, so the figures
 run from the top's clock pin to every register of the chip, the partitions' included.
 The check also prints each partition's clock pin arrival and the range of its registers
 beside the top's own, which shows how the trunk matches the levels. Its ``-fails`` twin
 gives the partition's clock nets twenty times their capacitance, read alone and in the
-flat top.
+flat top, and reads the routed partition against a plan with no offsets.
+
+``check-hold-cells`` (``scripts/hold_cells.py``) counts the cells named ``hold<N>``,
+which every hold repair of the flow inserts, by the stage whose DEF first holds them,
+and follows each cell's output through other hold cells and logic gates to the
+endpoints it serves. Its power column is sign-off's per-instance power table of the
+same layout, read as it stands, and a table that does not match the layout cell for
+cell stops it. Its twin reads the partition with the top's power table, and with a
+limit of 100 cells.
 
 * Skew. The SDC carries no skew in its uncertainty, so the tree's skew comes straight
   out of the 1,176 ps cycle. We allow 5 % of it, 60 ps.

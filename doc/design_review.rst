@@ -11,7 +11,8 @@ layouts, and V1 to V9 from the review of the plan as changed for them (the
 cases through the statement of work and the changed plan alone. S1 to S8 came
 from the same kind of review of the spare cells and the limit-80 revision
 (*Plan of tocantins-dtc*, Spare cells, and *Interface of tocantins-dtc*,
-Limit-80 revision). P1 to P12 are the counterexamples of the protocol
+Limit-80 revision), and A1 to A18 from one of the hold-repair recovery
+(*Plan of tocantins-dtc*, Hold repair). P1 to P12 are the counterexamples of the protocol
 model (*Plan of tocantins-dtc*, Protocol model), each beside the directed bench
 case that reaches it. Each case prints what it reached and fails its run when
 it did not; "broken copy" names the scratch copy of the RTL, with the rule
@@ -471,3 +472,152 @@ removed, on which the case was seen to fail.
      - The section reads every 96, 95, 96th and 95th as 80, 79, 80th and
        79th, and the table names the 81st stub as the first truncated.
      - limit-80 benches (counts 79, 80 and 81, flag checks)
+   * - A1
+     - The offset table's spare setup took off the offset alone, though a pin
+       may land 10 ps beyond its plan, so the queues' read side kept 10 ps
+       less than it showed.
+     - minor
+     - The table takes off the offset and the 10 ps (*Hold repair*). The
+       queues now take no offset, and the tables' write enable keeps the least,
+       63 ps.
+     - runs P8 and T7 (sign-off setup at SS)
+   * - A2
+     - A 20 ps setup bound on hold cells lies below the setup targets, and
+       delay cells had cost the window-test paths 28 to 37 ps in a trial.
+     - major
+     - Hold cells keep off paths within the level's setup target, 45 ps in the
+       partition and 50 ps at the top, at the stages that load the slow
+       corner. At 20 ps the top's lane inputs had kept +6.9 ps in sign-off.
+     - runs P8 and T7 (sign-off setup at SS)
+   * - A3
+     - The repair on the routed layout loads the fast corner alone, so a delay
+       cell added there is never timed at SS by the flow.
+     - major
+     - Left as is: that stage adds a handful of cells (7 in the partition, 2
+       at the top), and sign-off judges setup at SS after it.
+     - runs P8 and T7 (sign-off setup at SS, ``route.log``)
+   * - A4
+     - The offset derivation takes the launching register at the median and
+       leaves out its skew, the derates on both unshared clock paths and the
+       tolerance, so a pin at its plan can still need a hold cell.
+     - major
+     - The offsets are designed to cut most cells, not all. The pins that
+       still need one are counted by class in every build.
+     - ``check-hold-cells`` (runs P8 and T7)
+   * - A5
+     - The FIFOs' read enable sits on the ``xfer_pop`` port paths, and a read
+       offset near 50 ps plus its tolerance could pass 58.8 ps (5% of the
+       period) off the mean arrival.
+     - major
+     - The FIFOs' read offset is 40 ps, at most 50 ps with the tolerance.
+     - sign-off ``clocks`` (port skew) of run P8
+   * - A6
+     - The top sees a partition through its timing view and may not carry the
+       FIFOs' earlier read clock or the tables' clocks on the port paths into
+       them.
+     - major
+     - The views are written from the routed partition, one corner a session,
+       and carry the constraints that its own clock arrivals give at each pin.
+       The flat timing check times both levels' netlists and parasitics
+       together.
+     - ``check-flat-timing`` on runs P8 and T7
+   * - A7
+     - The margins were measured at FF alone, while sign-off checks hold at SS
+       and TT too.
+     - minor
+     - Left as is: sign-off's worst hold is +32.3 ps at SS and +19.7 ps at TT
+       in the partition, +20.5 and +11.4 ps at the top, above FF's at both.
+     - runs P8 and T7 (sign-off hold at SS and TT)
+   * - A8
+     - The delay cells were freed without a trial of pin access, routing, DRC
+       and LVS, and a weak delay cell driving a long wire may miss the slew
+       limit.
+     - major
+     - The trial is the signed-off layouts themselves, with the cell counts
+       of runs K5 and K6 beside them (*Hold repair*, Delay cells).
+     - runs P8 and T7 (sign-off ``routing``, ``drc``, ``lvs``, ``electrical``)
+   * - A9
+     - The largest difference measured on release 1.1 is no bound for a new
+       layout with delay cells and offsets.
+     - major
+     - The spread was measured again on the release layouts (run N3). The
+       partition stays inside its 6 ps margin (5.4 ps at most), but the top's
+       partition pins spread up to 15.0 ps beyond its 8 ps margin, so the
+       margin is no bound there. Sign-off keeps hold at or above zero, those
+       endpoints keep 6.0 ps or more, and the next change of the margins should
+       start from N3.
+     - run N3, sign-off hold at FF (runs P8 and T7)
+   * - A10
+     - Port endpoints depend on which register the constraints take as the
+       mean-arrival reference, which differs between the flow and sign-off.
+     - major
+     - The routed margin covers the largest difference at any endpoint, ports
+       included, after a trial at 3 ps left the configuration-port paths into
+       the tables 2.2 ps short.
+     - runs K5 and P8 (sign-off hold at FF)
+   * - A11
+     - The re-stitched chains no longer keep their first flop, so the flop
+       behind a scan input port can move to the latest leaf.
+     - major
+     - A chain now keeps its first flop as well, after a build that moved it
+       left that port path at 0.0 ps of hold in the flat timing check. The
+       top's worst hold at FF is still such a path, at +2.8 ps.
+     - runs P8 and T7 (sign-off hold), ``check-scan-flush``
+   * - A12
+     - The leaf order's corner and mode are not stated, and no check reads
+       the chains after the new stitching.
+     - minor
+     - The leaves are ordered by their arrival at SS on placement estimates.
+       ``check-scan-flush`` shifts every chain of both routed levels and
+       ``check-scan-paths`` reads the stitched paths.
+     - ``make signoff`` project checks
+   * - A13
+     - The unchanged truncation ECO on the new base may add cells with the
+       old margins or break hold on its new paths.
+     - major
+     - The ECO script repairs no timing, so it adds only its own cells (23,
+       77 with fill, none moved), and sign-off of the revision judges its
+       paths (+74.7 ps setup, +4.3 ps hold at FF).
+     - runs E8 and E9, ``check-eco-changes``
+   * - A14
+     - The limit-80 revision cannot add a cell, so a base whose hold cells
+       used the allocator loop's setup leaves it no room.
+     - major
+     - The base keeps hold cells off paths within 45 ps of setup. In the
+       flow's timing the count paths keep +81.2 to +125.8 ps on the
+       truncation revision and +60.7 to +91.3 ps on the limit-80 revision
+       (+51.5 to +80.8 ps in release 1.1).
+     - runs L3 and L4, ``make limit-paths``
+   * - A15
+     - The island figures are those of release 1.1, and the nearest free
+       spare can be another lane's.
+     - minor
+     - The islands are placed before the clock tree, which alone changed, and
+       ``reports/spares.txt`` is read again on the new base. The spare search
+       is unchanged.
+     - runs P8 and T7 (``reports/spares.txt``), run L3
+   * - A16
+     - The FIFOs' root and the queues' leaves load nets after the trees are
+       balanced, with 12 ps of insertion headroom at the top.
+     - minor
+     - The FIFOs' leaves are kept off the registers' roots, which had made the
+       partition's latest register 14 ps later and the top's insertion
+       367.6 ps, and the queues take no offset, since their leaves made the
+       top's registers later (368.3 ps, 72.4 ps of skew). The clock check is
+       run flat on both levels.
+     - ``check-clock-tree`` (runs P8 and T7)
+   * - A17
+     - No projected hold-cell count was given, and several groups had no fix.
+     - major
+     - The trials count every class at global route
+       (``runs/hold_recovery.rst``), and each build is held to half of release
+       1.1's count.
+     - runs K1 to K6, ``check-hold-cells``
+   * - A18
+     - No projection of area and power was given.
+     - minor
+     - Sign-off's ``cell_area_um2`` is a goal of each level, and
+       ``check-hold-cells`` holds the standard-cell power below release
+       1.1's. The partition meets both. The top meets its area and misses its
+       power, which stands in ``signoff/pending`` with its cause.
+     - runs P8 and T7

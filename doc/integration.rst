@@ -13,7 +13,7 @@ Three revisions are delivered with the same pins and the same footprint. The
 base revision routes every stub. The truncation revision adds one functional
 ECO inside the routed partition, and the limit-80 revision changes that
 partition's metal and vias alone. All three passed sign-off at both levels
-(runs P7, T6, E6, E7, L1 and L2, at commit ``09f8995``), on the 3.5:1 die
+(runs P8, T7, E8, E9, L3 and L4 of release 1.2, at commit ``d6f4a9b``), on the 3.5:1 die
 with its column of lane port buffers at the top.
 
 Hand-off views
@@ -144,6 +144,26 @@ three will differ only through the partitions' arcs.
   partition made with the truncation revision's base layers can be finished
   as either limit by its metal and via layers alone.
 
+Changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes each level's clock tree and hold repair, and nothing at
+its pins (*Plan of tocantins-dtc*, Hold repair):
+
+* The partition clocks its eight FIFOs ahead of its registers, the write
+  clock by 50 ps and the read clock by 40 ps at SS (planned, derates off),
+  through a fourth root and branches of their own. The offsets stay inside
+  the partition. Its timing views are written from the routed partition and
+  carry what they do to the port paths, which are the ``xfer_pop`` inputs
+  into the FIFOs' read enables. The tables and the top's queues keep no
+  offset.
+* The hold repairs use the kit's RVT delay cells ``HB1xp67_ASAP7_75t_R`` to
+  ``HB4xp67_ASAP7_75t_R``, which the netlists and GDS of every revision
+  therefore contain. No other new cell is used.
+* The scan chains keep their lengths, lockup latches and ports, but their
+  order inside each level changed, so a test program must take the chain
+  order from the delivered netlists of release 1.2.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -219,9 +239,12 @@ its port.
 The insertion delay of ``clk`` and the delay from ``clk`` to ``cfg_clk_out``
 depend on the layout. They stand in each corner's Liberty of the top (the
 clock tree path groups of ``clk`` and the arc of ``cfg_clk_out``) and are not
-copied here. Our own clock tree check passes on the base with the spare cells
-(run T6): 337.7 ps of insertion delay at SS, partitions' registers included,
-against the 350 ps that we allow. The builder's trees reached 389 ps
+copied here. Our own clock tree check passes on the base of release 1.2 (run
+T7): 344.4 ps of insertion delay and 41.1 ps of skew at SS, partitions'
+registers included, against the 350 ps and 60 ps that we allow. Inside the
+partition the FIFOs' clock pins lead its registers by design (Changes in
+release 1.2), which that check reports pin by pin and leaves out of the
+skew. The builder's trees reached 389 ps
 in the first outline and 379 ps in the reshaped top.
 
 Resets
@@ -272,12 +295,12 @@ bumps down. The drop in the package and ahead of the bumps is not in them.
 =============  ===========  =================  ===========  ======
 level          share        at 0.63 V          measured     run
 =============  ===========  =================  ===========  ======
-``dtc_part``   1%           6.3 mV             0.84%        P7
-``dtc_top``    2%           12.6 mV            1.98%        T6
+``dtc_part``   1%           6.3 mV             0.84%        P8
+``dtc_top``    2%           12.6 mV            1.98%        T7
 =============  ===========  =================  ===========  ======
 
-Sign-off reports 70.7 mW for one partition (P7) and 335.0 mW for the top
-(T6), in which each partition counts with the power of its own run, on the
+Sign-off reports 70.5 mW for one partition (P8) and 334.6 mW for the top
+(T7), in which each partition counts with the power of its own run, on the
 workload run of the top bench. Both figures, and both drops, are estimates, because
 the macros' power is assumed at 0.4 mW per table and 1.0 mW per FIFO or queue
 macro.
@@ -315,20 +338,22 @@ Power and IR drop rest on the assumed macro power.
 =======================  ============  ============  ======  ===================================
 figure                   partition     top           run     estimate
 =======================  ============  ============  ======  ===================================
-worst setup slack, SS    +50.0 ps      +55.3 ps      P7, T6  where the path touches a register
+worst setup slack, SS    +74.7 ps      +51.0 ps      P8, T7  where the path touches a register
                                                              file
-worst hold slack, FF     +11.4 ps      +12.2 ps      P7, T6  where the path touches a register
+worst hold slack, FF     +4.4 ps       +2.8 ps       P8, T7  where the path touches a register
                                                              file
-power on the workload    70.7 mW       335.0 mW      P7, T6  yes, macro power assumed
-static IR drop           0.84%         1.98%         P7, T6  yes, macro power assumed
+power on the workload    70.5 mW       334.6 mW      P8, T7  yes, macro power assumed
+static IR drop           0.84%         1.98%         P8, T7  yes, macro power assumed
 =======================  ============  ============  ======  ===================================
 
 In runs P5 and T4, before the scripted clock trees, the partition's worst
 setup slack was shared by a window stage and a path into a module table, and
 the top's worst setup path ran from ``out_tready[6]`` to an output skid's
-clock gate and touched no register file. In P7 the partition's worst setup
-path is a window-test stage and the top's runs from an input lane into
-``u_part3``, and the top's worst hold path lies inside a merge. The other
+clock gate and touched no register file. In P8 the partition's worst setup
+path is a window-test stage and its worst hold path at FF ends on a FIFO's
+write data, and in T7 the top's worst setup path runs from an input lane into
+``u_part3`` and its worst hold path from ``scan_in[3]`` into its chain's
+first flop. The other
 paths near them were not read for register files, so the figures above are
 taken as estimates.
 The minimum period in each Liberty model follows from the level's worst

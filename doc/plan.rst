@@ -151,12 +151,12 @@ stage costs 25 to 40 ps: a BUFx24 driving 46 fF takes 39 ps, a BUFx16f driving 2
 to 20 ohm/um, so a net of 100 um with its loads adds 10 to 35 ps. Every stage and every
 long net counts, and the limits are met by keeping both few.
 
-**Partition.** Every sink is four cells from the clock pin, or five behind a pad:
+**Partition.** Every register is four cells from the clock pin, or five behind a pad:
 
 =======  ========================================  =====  =====================================
 level    cells                                     count  place
 =======  ========================================  =====  =====================================
-root     BUFx16f                                   3      side by side inside the clock pin
+root     BUFx16f, and a BUFx24 for the FIFOs       3 + 1  side by side inside the clock pin
 region   BUFx24                                    9      centre of the cells it drives
 third    clock gates, resized to ICGx8DC, ICGx5    66     gates where placement put them,
          or ICGx4, and free drivers                       drivers at the centre of their leaves
@@ -170,10 +170,12 @@ region and slow all of them. A region drives the seven or so cells around it. Ea
 drives its leaves itself, and the free registers' leaves are driven in fours by a buffer
 on the gates' level, so that gated and free registers see the same four cells. The
 window registers' gate (438 registers, 19 leaves) drives a middle level and hangs on a
-root. Each register file clock pin (25 fF) has a leaf of its own and is reached with the
-registers, since clocking it a stage early would spend most of the skew limit. Four
-stages cost about 130 ps of cells and the wires add 40 to 50 ps, so the registers are
-reached 147 to 177 ps after the clock port (run C1). The sizes are then evened out,
+root. Four stages cost about 130 ps of cells and the wires add 40 to 50 ps, so the
+registers are reached 147 to 177 ps after the clock port (run C1). Each register file
+clock pin (25 fF) has a leaf of its own. The FIFOs' pins are clocked ahead of the
+registers by a designed offset (*Hold repair*), through a fourth root of their own
+(BUFx24) beside the others and a branch (BUFx16f) for every four pins. The tables'
+leaves hang on the register tree and are reached with the registers. The sizes are then evened out,
 regions first, then gates and drivers, then leaves, each cell stepping along a ladder
 from the fastest at its load to the slowest. BUFx24 is slower than BUFx16f below about
 40 fF. The cells near the pin that stay more than 15 ps early get a pad.
@@ -629,9 +631,10 @@ top        the merge of each output, with its queues, crossing ends
 =========  ===========================================================
 
 An island within 8 um of an earlier one is dropped, since the two units then
-share it. A lane's island always stands, because its count and request
-gating are where a change of the truncation limit lands, and so does the
-register file's, whose flop runs on ``cfg_clk``. Islands are then added at
+share it. A lane's island always stands, because the lane's stub count and
+request gating decide what the lane admits, and a late change to a lane's
+rules lands there. The register file's island stands too, because its flop
+runs on ``cfg_clk``. Islands are then added at
 the register farthest from every island until no register is more than
 20 um (partition) or 25 um (top) from one. Distances are straight lines
 between cell centres, so a wire to a spare runs up to 1.4 times as far.
@@ -660,13 +663,14 @@ figure                          partition    top
 islands                         19           26
 spare cells                     266          364
 area                            28.8 um2     39.4 um2
-share of the standard cells     1.15%        0.95%
-farthest register from an       19.7 um      22.5 um
+share of the standard cells     1.15%        0.96%
+farthest register from an       19.7 um      24.3 um
 island
 ==============================  ===========  ===========
 
-The figures come from ``reports/spares.txt`` of each level's build (runs P7
-and T6). The share is taken of the standard-cell area after global
+The figures come from ``reports/spares.txt`` of each level's build (runs P8
+and T7). The top's islands follow its placement, which release 1.2 changed
+(22.5 um and 0.95% in T6). The share is taken of the standard-cell area after global
 placement, taps, ties and the top's port buffers included. The spares come
 after the floorplan, which is sized from the synthesized netlist, so the
 outline does not change. They do count in the placed utilization, which the
@@ -718,6 +722,165 @@ AOI21 and INVx1, and no constant is needed. The path from the upper count
 bits through the request gating and the allocator to the FIFO occupancy lies
 on the one-cycle allocator loop. ``make limit-paths`` gives its slack on
 either revision (``runs/limit80.rst``).
+
+Hold repair
+-----------
+
+Release 1.1 carried 3,073 hold cells in the partition and 3,957 at the top,
+8.6% and 6.2% of the standard-cell area (run N1, ``make check-hold-cells``
+on the layouts of ``529fca4``). Nearly all were BUFx2 and BUFx4, sorted here
+by the endpoints they serve:
+
+=================================  =========  =====
+endpoints                          partition  top
+=================================  =========  =====
+register-file write data           1,317      1,840
+register-file write address,       72         52
+enable
+register-file read address,        85         63
+enable
+scan inputs                        660        1,386
+functional register inputs         686        67
+partition inputs                   --         493
+other and mixed                    253        56
+=================================  =========  =====
+
+Four causes stand behind them, and each has its fix below.
+
+* The register-file views give every input pin 50 ps of hold, which the
+  constraints grow by 10% for a typical-only view. With 8 ps of hold
+  uncertainty a pin needs its data 63 ps after its clock. An SDFHx1 gives
+  QN about 34 ps after its clock at FF, so with the clocks matched each pin
+  needed two to four buffers.
+* Every scan hold cell sat on a link between flops on different clock
+  leaves. The chains are stitched by location before the tree exists.
+* The router's hold repair also pads endpoints that meet the margin
+  narrowly, and the setup repair runs a hold pass of its own with plain
+  buffers.
+* The margins (12, 10 and 12 or 13 ps at the clock tree, global route and
+  routed layout) were set from single endpoints, well above the measured
+  spread.
+
+**Register file clock offsets.** A register file's clock pins are clocked
+ahead of the level's registers by a designed offset, one for the write clock
+and one for the read clock. An earlier write clock eases the write pins'
+hold and costs their setup. An earlier read clock eases the read address
+and enable hold, costs their setup and gives the read data more time. The
+read data leave the macro 196 ps after its clock (218 ps derated by 0.9),
+far beyond any offset, so their hold is not at risk.
+
+At FF a pin meets its hold with no cell when the clock leads the launching
+register by about 63 + 5 - 34 - 2 = 32 ps (hold and uncertainty, the
+derates on the unshared clock paths, the register's clock to QN, the
+wire). The tree's cells are about 0.6 times as fast at FF as at SS, so that
+is about 53 ps at SS, where the tree is built. The setup slack at SS of
+release 1.1 (run M2) bounds each side, and the column on the right takes
+off the offset and the 10 ps by which a pin may land beyond it:
+
+==================  ========  ============================  ======  =========
+register files      side      worst setup slack, 1.1        offset  left
+==================  ========  ============================  ======  =========
+partition FIFOs     write     748.8 ps (waddr)              50 ps   688 ps
+partition FIFOs     read      279.7 ps (ren)                40 ps   229 ps
+partition tables    write     73.3 ps (wen, from reg_addr)  0       63 ps
+partition tables    read      487.7 ps (ren)                0       477 ps
+top queues          write     564.0 ps (waddr)              0       554 ps
+top queues          read      130.5 ps (raddr)              0       120 ps
+==================  ========  ============================  ======  =========
+
+The tables take no offset. Their write pins sit on paths from the
+configuration bus ports, where 73 ps of setup leaves no room, and they
+stand at the partition's west edge, up to 130 um of wire from the clock
+pin, where no net of the tree reaches them early enough for their read
+side. The FIFOs get a root of their own beside the registers' roots, with a
+branch for every four pins, and from there the farthest pins reach about
+55 ps ahead at most. Leaves on the registers' roots would reach further,
+but their long wires made the partition's latest register 14 ps later and
+took the top over its insertion limit (runs/hold_recovery.rst). The FIFOs'
+offsets are therefore 50 and 40 ps, short of the 53 ps above, and their
+pins keep a few hold cells. The FIFOs' read enable also comes from the
+``xfer_pop`` ports, so their read clock stays inside the 5% of the period
+(58.8 ps) by which sign-off lets a register on a port path stand off the
+mean arrival. The read data leave a register file 196 ps after its read clock, so
+the read offsets put no hold at risk.
+
+The top's queues take no offset either. A first build gave them 70 and 55 ps
+with a leaf each (BUFx12f) hung on nets of the top region's tree after the
+tree builder had balanced it. The leaves' wires made the top's own registers
+later, so the flat clock check read 368.3 ps of insertion and 72.4 ps of
+skew, and the 16 leaves took 252 uW of clock power, where release 1.1's
+1,840 hold cells on the queues' write data took 75 uW. The queues stay on
+the tree builder's tree, as in release 1.1, and the delay cells and margins
+cut their hold cells instead.
+
+The tree script takes the register files' clock pins off the net while the
+register tree is built and balanced. Each pin then gets a leaf of its own,
+hung on the latest free tree net that still reaches it before its planned
+arrival, and padded up to it. ``flow/clock_offsets.tcl`` holds the plan.
+The offsets are fitted on placement estimates, which put the registers'
+median later and the long leaf wires earlier than the routed layout, so on
+the routed layout a pin lands up to 23 ps short of its plan and rarely
+beyond it. ``check-clock-tree`` judges the register skew without the
+register-file pins, against the same 60 ps limit as before, and reports
+each pin's offset from the median of its level's registers as a figure of
+its own, which must lie between 25 ps short of the plan and 10 ps beyond
+it. Falling short costs hold cells, and landing beyond costs setup on the
+register file's input paths, which the table above allows for. The
+insertion delay limit (350 ps) still counts every sink.
+
+**Scan order.** Once the tree stands, each chain is stitched again leaf by
+leaf, the leaves that the clock reaches latest first, so that a scan stage
+feeds a flop on its own leaf or on an earlier one. A chain keeps its flops,
+its first flop, which the scan input port feeds, and its last flop, which
+the lockup latch follows, so the chain lengths, the port paths and the
+lockups stay as stitched. A first build moved the first flop too, onto the
+latest leaf behind the port, and the flat timing check read that port path
+at 0.0 ps of hold at SS.
+
+**Delay cells.** Hold repair may take the kit's RVT delay cells
+(``HB1xp67`` to ``HB4xp67``), which the stock dont-use list bars with the
+other small cells. At FF and a light load ``HB4xp67`` gives 34 to 36 ps for
+0.102 um2, where a BUFx2 gives 13 to 15 ps for 0.073 um2. Both are about
+twice as slow at SS, so a delay cell costs setup in the same proportion as
+buffers do. They are freed for the hold repair calls alone, so setup
+repair and synthesis never use them. The trial on the partition (runs K5
+and K6) took 567 cells and 46.7 um2 with them against 1,203 cells and
+97.5 um2 without, and the release layouts route with no violation in the
+router's own check and pass sign-off's routing, DRC, LVS and electrical
+checks with them (runs P8 and T7).
+
+**Margins.** The flow's hold slack at FF was compared with sign-off's at
+every endpoint of release 1.1's layouts (run N2, ``scripts/hold_spread.tcl``
+and ``scripts/hold_spread.py``), with each stage's own wires. A positive
+difference means that the flow reads more slack than sign-off:
+
+==========================  ===============  ===============
+flow minus sign-off, ps     partition        top
+==========================  ===============  ===============
+placement, median / max     +0.4 / +21.7     +0.5 / +92.4
+global route, median / max  +0.6 / +16.5     +0.5 / +62.3
+extracted, median / max     +0.6 / +5.2      +0.7 / +7.2
+==========================  ===============  ===============
+
+The extracted wires of the routed layout spread least, so that is where the
+repair aims closest. Its margin covers the largest difference at any
+endpoint, ports included, rounded up: 6 ps in the partition and 8 ps at the
+top. The largest difference under 30 ps of slack left the ports aside, and
+a trial at 3 ps left the partition's configuration-port paths into the
+tables 2.2 ps short in sign-off. The earlier stages repair to that margin
+plus their median difference, 7 and 9 ps, and leave the tail to the routed
+layout. The 8 ps hold uncertainty of the specification lies inside every
+one of these slacks, so sign-off is held to zero, not to a margin.
+
+**Setup.** At the stages that load the slow corner, hold cells may not take
+a path's setup slack below the level's setup target, 45 ps in the partition
+and 50 ps at the top. With a bound of 20 ps, delay cells went onto the ends
+of the partition's window-test paths and onto the top's lane inputs, which
+then kept 6.9 ps in sign-off. Hold goes before setup repair and again after
+it, so that the setup repair's own hold pass, which takes plain buffers,
+finds little left. The repair on the routed layout loads the fast corner
+alone and cannot see setup. It adds few cells (a handful per level), and
+sign-off judges setup after it.
 
 Timing budget
 -------------
@@ -790,30 +953,32 @@ truncation revision's (*Limit-80 ECO*).
 Figures of the signed-off layouts
 ---------------------------------
 
-The run table under ``runs/`` keeps every run. These are the figures of the
-reshaped layouts with the scripted clock trees (runs P6 and T5) and of the
-same layouts rebuilt with the spare cells and the hold repair on the routed
-layout (runs P7 and T6), from the sign-off runs recorded there.
+The run table under ``runs/`` keeps every run. These are the figures of
+release 1.1 (runs P7 and T6, with the spare cells and the hold repair on the
+routed layout) and of release 1.2 (runs P8 and T7, with the hold-repair
+recovery), from the sign-off runs recorded there.
 
 ==================================  =============  =============  =============  =============
 figure                              partition,     partition,     top,           top,
-                                    P6             P7             T5             T6
+                                    P7             P8             T6             T7
 ==================================  =============  =============  =============  =============
-cells after synthesis               15,126         15,126         22,704         22,960
-cells placed                        20,512         20,606         33,765         34,184
-utilization, placed before the      54.6%          54.9%          --             --
+cells after synthesis               15,126         15,126         22,960         22,705
+cells placed                        20,606         18,557         34,184         33,254
+hold-repair cells                   3,073          996            3,957          791
+standard-cell area (um2)            2,988.9        2,804.1        5,126.6        4,972.1
+utilization, placed before the      54.9%          54.9%          --             --
 clock tree
-utilization, routed                 58.6%          58.7%          --             --
+utilization, routed                 58.7%          56.7%          --             --
 die (um)                            120.9 x 79.1   120.9 x 79.1   131.0 x 459.0  131.0 x 459.0
-worst setup slack at SS             +55.2 ps       +50.0 ps       +66.3 ps       +55.3 ps
-worst hold slack at FF              +10.8 ps       +11.4 ps       +2.3 ps        +12.2 ps
-clock insertion delay at SS         177 ps         178 ps         333 ps         338 ps
+worst setup slack at SS             +50.0 ps       +74.7 ps       +55.3 ps       +51.0 ps
+worst hold slack at FF              +11.4 ps       +4.4 ps        +12.2 ps       +2.8 ps
+clock insertion delay at SS         178 ps         186 ps         338 ps         344 ps
 SLVT fraction                       0%             0%             0%             0%
 static IR drop                      0.84%          0.84%          1.98%          1.98%
 ==================================  =============  =============  =============  =============
 
-T5's 2.3 ps of hold was one endpoint, ``scan_in[3]`` into the first scan flop
-of its chain. The hold repair on the routed layout gave every endpoint the
-flow's margin in T6 (``runs/hold.rst``). The top's synthesis changed with the
-partition's new views, which gave it 256 more cells. The first grid of the
-top dropped 7.7%.
+The partition's placement before the clock tree is the same in both
+releases, since the recovery changes only the stages from the clock tree on.
+The hold slack at FF is smaller by design, since the margins now follow the
+measured spread. The top's synthesis changed with the partition's new views
+(255 fewer cells).

@@ -50,6 +50,26 @@ L2     09f8995   top L80    GDS, full sign-off      +55.3     0         +12.2   
 G3     09f8995   part L80   grant trace, limit 80   --        --        --        --           --     --
 H3     529fca4   all six    hand-off views          --        --        --        --           --     --
 M2     529fca4   all six    clean make signoff      +50.0     0         +11.0     --           0      --
+N1     90b6599   both       hold cells of M2        --        --        --        --           --     --
+N2     c700921   both       hold spread of M2       --        --        --        --           --     --
+K1     86e422b   dtc_part   global route, trial     +41.2     --        --        --           --     --
+K2     e3ab4f5   dtc_part   global route, trial     +52.4     --        --        --           --     --
+K3     13b0f6f   dtc_part   global route, trial     +32.5     --        --        --           --     --
+K4     e3ab4f5   dtc_part   global route, trial     +42.4     --        --        --           --     --
+K5     e3ab4f5   dtc_part   global route, trial     +34.2     --        --        --           --     --
+K6     e3ab4f5   dtc_part   global route, trial     +21.1     --        --        --           --     --
+K7     70bee4b   dtc_top    GDS, clock check        --        --        --        --           --     4,897
+K8     daa811c   dtc_top    GDS, sign-off timing    +6.9      0         --        --           --     --
+K9     70bee4b   dtc_top    GDS, full sign-off      +61.6     0         +6.7      --           0      4,965
+K10    --        dtc_top    global route, failed    --        --        --        3.6% of die  --     --
+P8     d6f4a9b   dtc_part   GDS, full sign-off      +74.7     0         +4.4      --           0      2,804
+T7     d6f4a9b   dtc_top    GDS, full sign-off      +51.0     0         +2.8      --           0      4,972
+E8     d6f4a9b   part ECO   GDS, full sign-off      +74.7     0         +4.3      --           0      2,806
+E9     d6f4a9b   top ECO    GDS, full sign-off      +51.2     0         +2.8      --           0      4,972
+L3     d6f4a9b   part L80   GDS, full sign-off      +74.7     0         +3.9      --           0      2,806
+L4     d6f4a9b   top L80    GDS, full sign-off      +51.2     0         +2.8      --           0      4,972
+N3     d6f4a9b   both       hold spread of M3       --        --        --        --           --     --
+M3     d6f4a9b   all six    clean make signoff      +51.0     0         +2.8      --           0      --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -108,6 +128,21 @@ M2     529fca4   all six    clean make signoff      +50.0     0         +11.0   
   the same), and every project check passing, in 3,979 s. WNS and hold are the
   worst over the six configurations. The excerpts are ``signoff_<level>.txt``,
   which until then held those of M1.
+
+* N1, N2, K1 to K10, N3 and P8 to M3: *Hold-repair recovery*
+  (``hold_recovery.rst``). N1 counted release 1.1's hold cells (area is the
+  standard-cell area of both levels), N2 and N3 compared the flow's hold
+  with sign-off's at every endpoint. K1 to K6 are trials on the partition,
+  judged at global route, where the setup slack is the flow's. K7 to K10 are
+  trials of the top on their partitions, from before the commits named, whose
+  changes they led to. K10 stopped at global route with 3.6% of the die over
+  capacity.
+* P8, T7, E8, E9, L3 and L4: the runs of M3, ``make signoff
+  SIGNOFF_FLAGS=--record`` from a clean checkout of ``d6f4a9b``, release 1.2:
+  both levels and all three revisions rebuilt from the RTL, SIGNOFF PASS at
+  all six, and every project check passing but ``check-hold-cells`` on the
+  top's power (``signoff/pending``), in 4,651 s. The figures are in
+  ``signoff.csv`` and the excerpts in ``signoff_<level>.txt``.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -1,84 +1,84 @@
 name,figure,value
-dtc_part,cell_area_um2,2988.86
+dtc_part,cell_area_um2,2804.05
 dtc_part,core_area_um2,9137.5
 dtc_part,die_area_um2,9564.87
 dtc_part,excepted_endpoints,0
 dtc_part,exceptions,2
-dtc_part,hold_slack_ns,0.011415
+dtc_part,hold_slack_ns,0.004443
 dtc_part,period_ns,1.176
-dtc_part,power_mw,70.668
-dtc_part,setup_slack_ns,0.049968
+dtc_part,power_mw,70.4716
+dtc_part,setup_slack_ns,0.074717
 dtc_part,synth_cells,15126
 dtc_part,timed_endpoints,17502
-dtc_part,wire_length_um,124390
-dtc_part_eco,cell_area_um2,2990.85
+dtc_part,wire_length_um,130986
+dtc_part_eco,cell_area_um2,2806.05
 dtc_part_eco,cells_added_and_moved,23
 dtc_part_eco,core_area_um2,9137.5
 dtc_part_eco,die_area_um2,9564.87
 dtc_part_eco,excepted_endpoints,0
 dtc_part_eco,exceptions,2
-dtc_part_eco,hold_slack_ns,0.011024
+dtc_part_eco,hold_slack_ns,0.004295
 dtc_part_eco,period_ns,1.176
-dtc_part_eco,power_mw,70.6689
-dtc_part_eco,setup_slack_ns,0.04999
+dtc_part_eco,power_mw,70.4721
+dtc_part_eco,setup_slack_ns,0.074718
 dtc_part_eco,synth_cells,15066
 dtc_part_eco,timed_endpoints,17502
-dtc_part_eco,wire_length_um,124685
-dtc_part_limit80,cell_area_um2,2990.85
+dtc_part_eco,wire_length_um,131291
+dtc_part_limit80,cell_area_um2,2806.05
 dtc_part_limit80,cells_added_removed_and_moved,0
 dtc_part_limit80,core_area_um2,9137.5
 dtc_part_limit80,die_area_um2,9564.87
 dtc_part_limit80,excepted_endpoints,0
 dtc_part_limit80,exceptions,2
-dtc_part_limit80,hold_slack_ns,0.011369
+dtc_part_limit80,hold_slack_ns,0.003885
 dtc_part_limit80,period_ns,1.176
-dtc_part_limit80,power_mw,70.6688
-dtc_part_limit80,setup_slack_ns,0.05001
+dtc_part_limit80,power_mw,70.4722
+dtc_part_limit80,setup_slack_ns,0.074718
 dtc_part_limit80,synth_cells,15120
 dtc_part_limit80,timed_endpoints,17502
-dtc_part_limit80,wire_length_um,124697
+dtc_part_limit80,wire_length_um,131300
 dtc_top,bench_latency_cycles,17
 dtc_top,bench_stubs_per_cycle,5.95
-dtc_top,cell_area_um2,5126.58
+dtc_top,cell_area_um2,4972.09
 dtc_top,core_area_um2,58836.4
 dtc_top,die_area_um2,60106.1
 dtc_top,excepted_endpoints,40
 dtc_top,exceptions,7
-dtc_top,hold_slack_ns,0.012231
+dtc_top,hold_slack_ns,0.002771
 dtc_top,max_delays_ns,0.5
 dtc_top,period_ns,1.176
-dtc_top,power_mw,334.958
-dtc_top,setup_slack_ns,0.055329
-dtc_top,synth_cells,22960
+dtc_top,power_mw,334.567
+dtc_top,setup_slack_ns,0.050995
+dtc_top,synth_cells,22705
 dtc_top,timed_endpoints,31800
-dtc_top,wire_length_um,568574
+dtc_top,wire_length_um,625390
 dtc_top_eco,bench_latency_cycles,17
 dtc_top_eco,bench_stubs_per_cycle,5.95
-dtc_top_eco,cell_area_um2,5126.58
+dtc_top_eco,cell_area_um2,4972.09
 dtc_top_eco,core_area_um2,58836.4
 dtc_top_eco,die_area_um2,60106.1
 dtc_top_eco,excepted_endpoints,40
 dtc_top_eco,exceptions,7
-dtc_top_eco,hold_slack_ns,0.012231
+dtc_top_eco,hold_slack_ns,0.002771
 dtc_top_eco,max_delays_ns,0.5
 dtc_top_eco,period_ns,1.176
-dtc_top_eco,power_mw,334.962
-dtc_top_eco,setup_slack_ns,0.055345
-dtc_top_eco,synth_cells,22960
+dtc_top_eco,power_mw,334.569
+dtc_top_eco,setup_slack_ns,0.051174
+dtc_top_eco,synth_cells,22705
 dtc_top_eco,timed_endpoints,31800
-dtc_top_eco,wire_length_um,568574
+dtc_top_eco,wire_length_um,625390
 dtc_top_limit80,bench_latency_cycles,17
 dtc_top_limit80,bench_stubs_per_cycle,5.95
-dtc_top_limit80,cell_area_um2,5126.58
+dtc_top_limit80,cell_area_um2,4972.09
 dtc_top_limit80,core_area_um2,58836.4
 dtc_top_limit80,die_area_um2,60106.1
 dtc_top_limit80,excepted_endpoints,40
 dtc_top_limit80,exceptions,7
-dtc_top_limit80,hold_slack_ns,0.012231
+dtc_top_limit80,hold_slack_ns,0.002771
 dtc_top_limit80,max_delays_ns,0.5
 dtc_top_limit80,period_ns,1.176
-dtc_top_limit80,power_mw,334.961
-dtc_top_limit80,setup_slack_ns,0.055339
-dtc_top_limit80,synth_cells,22960
+dtc_top_limit80,power_mw,334.57
+dtc_top_limit80,setup_slack_ns,0.051174
+dtc_top_limit80,synth_cells,22705
 dtc_top_limit80,timed_endpoints,31800
-dtc_top_limit80,wire_length_um,568574
+dtc_top_limit80,wire_length_um,625390

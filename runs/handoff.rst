@@ -165,3 +165,24 @@ read, in the flow's mode of the constraints and not as sign-off figures::
 
 The views of H3 were not read in a timer session by hand, as H1's and H2's
 were, and the GDS was not read beyond its size.
+
+Release 1.2
+-----------
+
+Run H4 built the views of all three revisions of release 1.2 with
+``make handoff`` in the clean checkout of run M3 (commit ``d6f4a9b``), from
+the layouts and sign-off runs of P8, T7, E8, E9, L3 and L4, in 1,287 s. The
+input check found every DEF and GDS to be those that the sign-off runs
+judged, the check passed on all six levels with the same view and port
+counts as H3, and ``make check-handoff-fails`` passed. The limit-80 top's
+timing models read, in the flow's mode of the constraints and not as
+sign-off figures::
+
+    handoff: dtc_top SS, worst setup slack 54.3 ps, worst hold slack 17.2 ps
+    handoff: dtc_top TT, worst setup slack 276.2 ps, worst hold slack 8.9 ps
+    handoff: dtc_top FF, worst setup slack 357.9 ps, worst hold slack 1.4 ps
+
+The netlists and GDS now hold the kit's RVT delay cells, and the partition's
+FIFO clock offsets stay inside it (*Integration notes of tocantins-dtc*,
+Changes in release 1.2). The views were not read in a timer session by
+hand, and the GDS was not read beyond its size.

@@ -70,6 +70,7 @@ L3     d6f4a9b   part L80   GDS, full sign-off      +74.7     0         +3.9    
 L4     d6f4a9b   top L80    GDS, full sign-off      +51.2     0         +2.8      --           0      4,972
 N3     d6f4a9b   both       hold spread of M3       --        --        --        --           --     --
 M3     d6f4a9b   all six    clean make signoff      +51.0     0         +2.8      --           0      --
+H4     d6f4a9b   all six    hand-off views          --        --        --        --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -143,6 +144,8 @@ M3     d6f4a9b   all six    clean make signoff      +51.0     0         +2.8    
   all six, and every project check passing but ``check-hold-cells`` on the
   top's power (``signoff/pending``), in 4,651 s. The figures are in
   ``signoff.csv`` and the excerpts in ``signoff_<level>.txt``.
+* H4: *Hand-off views* (``handoff.rst``), of all three revisions of release
+  1.2.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

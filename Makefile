@@ -1,6 +1,16 @@
 include tools/tools.mk
 
+# SPEED GRADE
+# GRADE=g1000 builds the 1,000 MHz grade from the same RTL and scripts, in a build folder of its own, and signs it
+# off with the configurations named *_g1000. The constraints read the grade from the environment.
+GRADE ?= g850
 BUILD := build
+CONFIG_SUFFIX :=
+ifeq ($(GRADE),g1000)
+BUILD := build/g1000
+CONFIG_SUFFIX := _g1000
+export GRADE
+endif
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
@@ -252,29 +262,35 @@ check-floorplan-fails: $(PART)/place.odb
 
 # SIGN-OFF
 signoff-early-part: $(PART)/place.odb
-	signoff run signoff/dtc_part.toml --early $(PART)/place.def --out $(BUILD)/signoff_early_part
+	signoff run signoff/dtc_part$(CONFIG_SUFFIX).toml --early $(PART)/place.def --out $(BUILD)/signoff_early_part
 .PHONY: signoff-early-part
 
 # FULL SIGN-OFF
-# Every level is built to GDS and signed off, the partition first, because the top's levels check reads the
-# partition's run. The project's own checks then run on the routed levels. Every step runs, and the target fails if
-# any of them fails.
+# Every level of a grade is built to GDS and signed off, the partition first, because the top's levels check reads
+# the partition's run. The project's own checks then run on the routed levels. Both grades are signed off, the
+# 850 MHz grade first. Every step runs, and the target fails if any of them fails.
 SIGNOFF_PROJECT_CHECKS ?= own-checks
 SIGNOFF_FLAGS ?=
 
 signoff-part: $(PART)/final.gds $(PART_VIEWS)
-	signoff run signoff/dtc_part.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dtc_part
+	signoff run signoff/dtc_part$(CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dtc_part
 
 signoff-top: $(TOP)/final.gds
-	signoff run signoff/dtc_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dtc_top
+	signoff run signoff/dtc_top$(CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dtc_top
 
-signoff:
+signoff-grade:
 	@status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	for check in $(SIGNOFF_PROJECT_CHECKS); do $(MAKE) -k CHECK_STAGE=final $$check || status=1; done; \
 	exit $$status
-.PHONY: signoff signoff-part signoff-top
+
+signoff:
+	@status=0; \
+	$(MAKE) GRADE=g850 signoff-grade || status=1; \
+	$(MAKE) GRADE=g1000 signoff-grade || status=1; \
+	exit $$status
+.PHONY: signoff signoff-grade signoff-part signoff-top
 
 # OWN CHECKS
 include scripts/checks.mk

@@ -4,8 +4,17 @@ if {[info exists ::env(MODE)]} {
     set mode $::env(MODE)
 }
 
+# GRADE
+set grade g850
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+
 # CLOCKS
 set period 1176
+if {$grade eq "g1000"} {
+    set period 1000
+}
 if {$mode eq "shift"} {
     set period 10000
 }
@@ -41,6 +50,9 @@ set outside [at_mean_arrival clk]
 set lane_inputs [get_ports {in_tdata[*] in_tvalid[*] in_tlast[*]}]
 set lane_outputs [get_ports {in_tready[*]}]
 set lane_budget 520
+if {$grade eq "g1000"} {
+    set lane_budget 450
+}
 if {$mode eq "shift"} {
     set lane_budget [expr {0.4 * $period}]
 }

@@ -4,8 +4,17 @@ if {[info exists ::env(MODE)]} {
     set mode $::env(MODE)
 }
 
+# GRADE
+set grade g850
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+
 # CORE CLOCK
 set period 1176
+if {$grade eq "g1000"} {
+    set period 1000
+}
 if {$mode eq "shift"} {
     set period 10000
 }
@@ -62,6 +71,10 @@ set outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk_out]
 set budget 470
 set cfg_budget 1290
+if {$grade eq "g1000"} {
+    set budget 400
+    set cfg_budget 1100
+}
 if {$mode eq "shift"} {
     set budget [expr {0.4 * $period}]
     set cfg_budget [expr {0.4 * $period}]

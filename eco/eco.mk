@@ -40,16 +40,16 @@ eco-refresh:
 # fails if either fails.
 eco-function: eco-src
 	@status=0; \
-	signoff run signoff/dtc_part_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function_part_eco || status=1; \
-	signoff run signoff/dtc_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function_top_eco || status=1; \
+	signoff run signoff/dtc_part$(CONFIG_SUFFIX)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function_part_eco || status=1; \
+	signoff run signoff/dtc_top$(CONFIG_SUFFIX)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function_top_eco || status=1; \
 	exit $$status
 .PHONY: eco-function
 
 # The benches of both levels alone, as CI runs them.
 eco-bench: eco-src
 	@status=0; \
-	signoff run signoff/dtc_part_eco.toml --only lock,design,bench --out $(BUILD)/bench_part_eco || status=1; \
-	signoff run signoff/dtc_top_eco.toml --only lock,design,bench --out $(BUILD)/bench_top_eco || status=1; \
+	signoff run signoff/dtc_part$(CONFIG_SUFFIX)_eco.toml --only lock,design,bench --out $(BUILD)/bench_part_eco || status=1; \
+	signoff run signoff/dtc_top$(CONFIG_SUFFIX)_eco.toml --only lock,design,bench --out $(BUILD)/bench_top_eco || status=1; \
 	exit $$status
 .PHONY: eco-bench
 

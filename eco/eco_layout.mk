@@ -127,10 +127,10 @@ eco-own-checks: FORCE
 # signoff rule runs this target after the base levels and their checks. The frozen tables start from the base's
 # final layouts.
 signoff-part-eco: $(ECO_PART)/final.gds $(ECO_PART_VIEWS) $(ECO_PART)/synth.v $(PART)/final.odb
-	signoff run signoff/dtc_part_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/dtc_part_eco
+	signoff run signoff/dtc_part$(CONFIG_SUFFIX)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/dtc_part_eco
 
 signoff-top-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/start.def
-	signoff run signoff/dtc_top_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/dtc_top_eco
+	signoff run signoff/dtc_top$(CONFIG_SUFFIX)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/dtc_top_eco
 
 # The revision's grant trace (eco/eco.mk) runs on the routed netlist that sign-off exported, as well as on the
 # synthesized one.

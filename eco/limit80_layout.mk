@@ -154,7 +154,10 @@ signoff-limit80:
 	exit $$status
 .PHONY: signoff-part-limit80 signoff-top-limit80 signoff-limit80
 
+# The limit-80 revision is delivered at 850 MHz only.
+ifeq ($(GRADE),g850)
 SIGNOFF_PROJECT_CHECKS += signoff-limit80
+endif
 
 # LIMIT PATHS
 # Worst setup slack from each lane's upper count bits on the routed partition of either revision

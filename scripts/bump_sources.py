@@ -1,7 +1,3 @@
-"""Prints the [power] sources of the top's sign-off configuration from its routed DEF: bumps on a 50 um pitch for
-each rail in three columns about the die's centre line, VDD and VSS rows alternating 25 um apart, each 16 um pad
-feeding the M9 straps of its rail below it at three points along each strap.
-Usage: bump_sources.py TOP_DEF"""
 import re
 import sys
 

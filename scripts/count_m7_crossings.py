@@ -1,6 +1,3 @@
-"""Counts the signal nets whose wires cross the middle of one partition of the routed top: on M7 over it, against the
-M7 tracks there, and on any layer in the port buffer column west of it and the gap east of it.
-Usage: count_m7_crossings.py TOP_DEF TECH_LEF PARTITION_LEF INSTANCE"""
 import re
 import sys
 

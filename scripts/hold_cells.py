@@ -1,14 +1,3 @@
-"""Count the cells that the flow's hold repairs inserted into one level, by stage and by the endpoint class they serve.
-
-The hold repair names every buffer it inserts hold<N>. A cell belongs to the first stage whose DEF holds it
-(--stages NAME=DEF, in flow order; a later DEF holds the earlier cells too). A cell's endpoints are the pins that its
-output reaches through other hold cells and logic gates; its class is theirs, or 'mixed' where they differ. Area comes from the
-cells' LEF, power from sign-off's per-instance power table of the same layout (the workload's activity at sign-off's
-power corner), read as it stands. Anything the script cannot read or match stops it with an error.
-
-Usage: python3 scripts/hold_cells.py --level NAME --stages cts=A.def route_global=B.def route=C.def
-           --lefs CELLS.lef... [--power instances.tsv] [--max-cells N] [--max-power-mw P] [--out REPORT]
-"""
 import argparse
 import re
 import sys

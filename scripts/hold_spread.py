@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Spread of the flow's hold slack at the fast corner against sign-off's, endpoint by endpoint."""
-
 import argparse
 import math
 import re
@@ -121,7 +119,7 @@ def summary(label, spread):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("flow", help="flow table, endpoint<TAB>slack_ps")
     parser.add_argument("signoff", help="sign-off's sta.tsv of mode func at corner FF")
     parser.add_argument("--listed", type=int, default=10, help="endpoints listed at each end of the spread")

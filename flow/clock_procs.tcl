@@ -446,7 +446,9 @@ proc clock_free_drivers {net} {
 
 # A register file's leaf is hung on the latest free tree net that still reaches the pin before its planned arrival,
 # a near one before a far one, and then padded up to that arrival. A net that brings the pin too late teaches the
-# leaf's true delay, and the next is tried. Returns the arrival reached.
+# leaf's true delay, and the next is tried. Up to 30 nets are tried, because in a denser placement the free nets near
+# a table can all come too late, and only the region and branch nets further down the list leave room for a pad.
+# Returns the arrival reached.
 proc clock_offset_leaf {leaf drivers target name pad_cells} {
     set input [clock_input $leaf]
     set sink [lindex [clock_loads [clock_output_net $leaf]] 0]
@@ -467,7 +469,7 @@ proc clock_offset_leaf {leaf drivers target name pad_cells} {
     set tries 0
     foreach entry [lsort -real -decreasing -index 2 $ranked] {
         lassign $entry driver early
-        if {$early + $leaf_delay > $target + 5.0 || $tries >= 10} continue
+        if {$early + $leaf_delay > $target + 5.0 || $tries >= 30} continue
         incr tries
         clock_edit start
         $input connect [clock_output_net $driver]

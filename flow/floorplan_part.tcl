@@ -43,6 +43,13 @@ set table_height [expr {[$table_master getHeight] / double($dbu)}]
 set band_height [expr {$table_height + 2.4}]
 set rows [expr {int(ceil(4 * $band_height / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+
+# The 1,000 MHz grade keeps the 850 MHz grade's outline, so that both grades fit one place in the chip. Its netlist
+# maps to larger cells, so it takes the 850 MHz grade's width (2,199 sites from that grade's netlist) instead of one
+# sized from its own area.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
+    set sites 2199
+}
 puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core $sites sites x $rows rows"
 
 # DIE AND ROWS

@@ -29,6 +29,7 @@ proc figure {name value unit limit text} {
 # Fillers and decaps only fill rows, so they count neither as cells nor as used area.
 set cells 0
 set slvt_cells 0
+set lvt_cells 0
 set used_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -40,6 +41,9 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL $name]} {
         incr slvt_cells
     }
+    if {[string match *_ASAP7_75t_L $name]} {
+        incr lvt_cells
+    }
 }
 if {$cells == 0} {
     puts "FIGURES FAIL: $::env(FIGURE_DEF) holds no standard cell"
@@ -49,7 +53,8 @@ if {$cells == 0} {
 # THRESHOLD MIX
 set slvt_limit $::env(SLVT_LIMIT_PCT)
 set slvt_share [expr {100.0 * $slvt_cells / $cells}]
-puts "$level: $slvt_cells SLVT cells of $cells"
+puts "$level: $slvt_cells SLVT and $lvt_cells LVT cells of $cells"
+puts [format "FIGURE %s lvt_share %.2f %% (no limit)" $level [expr {100.0 * $lvt_cells / $cells}]]
 figure slvt_share $slvt_share % "at most $slvt_limit %" \
     [expr {$slvt_share > $slvt_limit ? "SLVT cells are [format %.1f $slvt_share] % of the cells" : ""}]
 

@@ -165,6 +165,23 @@ check-figures/%: FORCE
 	$(if $(filter dtc_part,$*),LEVEL=$* FIGURE_DEF=$(BUILD)/$*/place.def MACRO_LEFS="$($*_MACRO_LEFS)" \
 	    JUDGE_UTILIZATION=1 $(FIGURES_ENV) $(OPENROAD) -exit -no_init scripts/check_figures.tcl)
 
+# Threshold shares of both levels at each stage of the flow, from the stages' own layouts.
+VT_STAGES := place cts route_global final
+VT_SHARES := $(foreach level,dtc_part dtc_top,$(VT_STAGES:%=vt-shares/$(level)/%))
+vt_level = $(firstword $(subst /, ,$(1)))
+vt_stage = $(lastword $(subst /, ,$(1)))
+
+vt-shares: $(VT_SHARES)
+.PHONY: vt-shares $(VT_SHARES)
+
+$(VT_SHARES): vt-shares/%: FORCE
+	@mkdir -p $(CHECKS)/$(call vt_level,$*)
+	@LEVEL=$(call vt_level,$*) FIGURE_DEF=$(BUILD)/$*.def MACRO_LEFS="$($(call vt_level,$*)_MACRO_LEFS)" JUDGE_UTILIZATION=0 \
+	    $(FIGURES_ENV) $(OPENROAD) -exit -no_init scripts/check_figures.tcl > $(CHECKS)/$*_vt.log 2>&1 \
+	    || { tail -5 $(CHECKS)/$*_vt.log; exit 1; }
+	@grep -E "^FIGURE [a-z_]+ (slvt|lvt)_share " $(CHECKS)/$*_vt.log | sed 's/^FIGURE /$(call vt_stage,$*): /' | grep . \
+	    || { echo "vt shares: no figure in $(CHECKS)/$*_vt.log"; exit 1; }
+
 # The bad layout is the top with every cell on its SLVT twin and u_part0 moved 5 um north.
 check-figures-fails:
 	@mkdir -p $(CHECKS)/dtc_top

@@ -48,6 +48,13 @@ step early_part signoff run signoff/dtc_part.toml --early build/dtc_part/place.d
 step partition_views make dtc_part-views
 step early_top signoff run signoff/dtc_top.toml --early build/dtc_top/place.def --out build/ci/early_top
 
+# 1,000 MHZ GRADE
+# The grade's constraints through the partition's placement, its entry checks and early sign-off. The grade's top,
+# its routing and its truncation revision run under make signoff.
+step entry_checks_part_g1000 make GRADE=g1000 dtc_part-check_global_place
+step floorplan_part_g1000 make GRADE=g1000 check-floorplan
+step early_part_g1000 signoff run signoff/dtc_part_g1000.toml --early build/g1000/dtc_part/place.def --out build/ci/early_part_g1000
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -1,8 +1,12 @@
 # HAND-OFF VIEWS
 # The views of each revision land in build/handoff/<revision>/<level>. Both levels are taken as they stand from
 # their layout folders and from their sign-off runs, so a hand-off never starts a flow stage or a sign-off run.
+# Both grades are handed off, the limit-80 revision at 850 MHz only.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_REVISIONS ?= base truncation limit80
+ifeq ($(GRADE),g1000)
+HANDOFF_REVISIONS := base truncation
+endif
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
@@ -22,9 +26,13 @@ limit80_dtc_top_DIR ?= $(BUILD)/dtc_top_limit80
 limit80_dtc_part_SIGNOFF ?= $(BUILD)/signoff/dtc_part_limit80
 limit80_dtc_top_SIGNOFF ?= $(BUILD)/signoff/dtc_top_limit80
 
-.PHONY: handoff handoff-level check-handoff check-handoff-fails handoff-pins $(HANDOFF_REVISIONS:%=handoff-%)
+.PHONY: handoff handoff-grade handoff-level check-handoff check-handoff-fails handoff-pins $(HANDOFF_REVISIONS:%=handoff-%)
 
-handoff: $(HANDOFF_REVISIONS:%=handoff-%)
+handoff:
+	$(MAKE) --no-print-directory GRADE=g850 handoff-grade
+	$(MAKE) --no-print-directory GRADE=g1000 handoff-grade
+
+handoff-grade: $(HANDOFF_REVISIONS:%=handoff-%)
 
 $(HANDOFF_REVISIONS:%=handoff-%): handoff-%:
 	$(MAKE) --no-print-directory handoff-level HANDOFF_REVISION=$* HANDOFF_LEVEL=dtc_part

@@ -44,10 +44,10 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/route_global_electrical.txt
 
 # ENDPOINTS
-# Every setup endpoint within 50 ps of failing at SS, with its startpoint, for the breakdown by path class.
+# Every setup endpoint at SS with its worst slack and startpoint, for the breakdown by path class.
 set endpoint_file [open $build_dir/reports/route_global_endpoints.txt w]
 set endpoint_paths [find_timing_paths -path_delay max -corner SS -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max 50]
+    -slack_max 10000]
 foreach path $endpoint_paths {
     set endpoint [get_full_name [get_property $path endpoint]]
     set startpoint [get_full_name [get_property $path startpoint]]

@@ -5,11 +5,11 @@ import sys
 
 PART_CLASSES = [
     ("scan", r"^scan_|scan_lockup_", "either"),
+    ("FIFO write side", r"u_fifo\.u_memory\.u_macro/(wclk|wen_in|waddr_in|wdata_in|wmask_in)", "end"),
+    ("FIFO read side", r"u_fifo\.u_memory\.", "either"),
     ("lane ports", r"^in_t", "either"),
     ("transport", r"^xfer_", "either"),
     ("configuration bus", r"^reg_|u_config\.", "either"),
-    ("FIFO write side", r"u_fifo\.u_memory/(wclk|wen_in|waddr_in|wdata_in|wmask_in)", "end"),
-    ("FIFO read side", r"u_fifo\.u_memory/", "either"),
     ("table read", r"u_lookup\.", "either"),
     ("window test", r"u_window\.", "end"),
     ("converter", r"u_converter\.", "end"),
@@ -19,14 +19,16 @@ PART_CLASSES = [
 TOP_CLASSES = [
     ("scan", r"^scan_|scan_lockup_|/scan_in", "either"),
     ("lane ports", r"^(in|out)_t|lane_buffer_", "either"),
+    ("resets", r"^(rst_n|cfg_rst_n)$|_reset_sync\.", "either"),
     ("AXI4-Lite", r"^cfg_", "either"),
+    ("register file", r"u_regfile\.|u_reg_bus\.|^u_part\d/reg_", "either"),
     ("transport from u_part3", r"^u_part3/", "either"),
     ("transport from u_part2", r"^u_part2/", "either"),
     ("transport from u_part1", r"^u_part1/", "either"),
     ("transport from u_part0", r"^u_part0/", "either"),
+    ("transport, top side", r"u_transport\.", "end"),
     ("merge read loop", r"u_merge\.", "end"),
     ("output lane", r"u_output_lane\.", "end"),
-    ("register file", r"u_regfile\.|u_reg_bus\.", "either"),
 ]
 
 
@@ -66,7 +68,7 @@ for number, line in enumerate(lines, 1):
     if name not in worst or slack < worst[name][0]:
         worst[name] = (slack, endpoint)
 
-print(f"{args.level}: {len(lines)} endpoints within 50 ps of failing, {sum(failing.values())} failing")
+print(f"{args.level}: {len(lines)} endpoints, {sum(failing.values())} failing")
 print(f"{'class':26} {'failing':>8} {'below ' + format(args.near_ps, 'g') + ' ps':>12} {'worst ps':>9}  worst endpoint")
 for name in names:
     if name in worst:

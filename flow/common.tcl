@@ -8,6 +8,10 @@ if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
 }
 set ::env(MODE) flow
+set grade g850
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
 
 # LIBRARIES
 # Steps that repair hold read the slow and fast corners together (CORNERS), the others one corner.

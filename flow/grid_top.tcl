@@ -36,6 +36,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
+
+# Sign-off takes each partition's current in at the middle of its M6 pin straps, and at 850 MHz 85 of u_part3's
+# 104 mA of VSS current rose through the one VSS strap over the centre line. The 1,000 MHz grade draws about a fifth
+# more, so it gets a pair on either side of that one, in the core grid too, so that the M7 tracks stay in line
+# across the partitions' edges.
+if {$grade eq "g1000"} {
+    set centre_offset [expr {$part_centre - 0.384 - $core_left}]
+    foreach side {-1 1} {
+        add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -number_of_straps 1 \
+            -offset [expr {$centre_offset + $side * 1.536}]
+    }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -52,6 +64,12 @@ set part_offset [expr {fmod($strap_offset + $core_left - $part_left + 10.8, 10.8
 # they pass the ends of the M5 straps.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dtc_part -halo {0 0 0 1.0}
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset $part_offset
+if {$grade eq "g1000"} {
+    foreach side {-1 1} {
+        add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -number_of_straps 1 \
+            -offset [expr {$part_centre - 0.384 - $part_left + $side * 1.536}]
+    }
+}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 

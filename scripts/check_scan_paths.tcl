@@ -186,21 +186,24 @@ if {$traced == 0} {
 }
 
 # SCAN ENABLES
-# Each SE pin, and at the top each partition's scan_en pin, is followed back through buffers to the level's scan_en
-# port. An inverter is refused, since scan_en low must select D.
+# Each SE pin, and at the top each partition's scan_en pin, is followed back through buffers and inverters to the
+# level's scan_en port. The setup repair pairs inverters on the enable tree at 1,000 MHz; an odd number of them is
+# refused, since scan_en low must select D. A net's source is kept with the number of inverters, mod 2, from it.
 set enable_sources {}
 proc enable_source {net} {
     set path {}
+    set inversions 0
+    set tail 0
     while {1} {
         if {[dict exists $::enable_sources [$net getName]]} {
-            set source [dict get $::enable_sources [$net getName]]
+            lassign [dict get $::enable_sources [$net getName]] source tail
             break
         }
-        if {[$net getName] in $path} {
+        if {[lsearch -index 0 $path [$net getName]] >= 0} {
             set source "a loop through net [$net getName]"
             break
         }
-        lappend path [$net getName]
+        lappend path [list [$net getName] $inversions]
         set found [drivers $net]
         if {[llength $found] != 1} {
             set source "net [$net getName] with [llength $found] drivers"
@@ -212,9 +215,13 @@ proc enable_source {net} {
             break
         }
         set inst [$driver getInst]
-        if {[role [$inst getMaster]] ne "buffer"} {
+        set role [role [$inst getMaster]]
+        if {$role ni {buffer inverter}} {
             set source "[pin_name $driver] ([[$inst getMaster] getName])"
             break
+        }
+        if {$role eq "inverter"} {
+            incr inversions
         }
         set net NULL
         foreach iterm [$inst getITerms] {
@@ -227,10 +234,11 @@ proc enable_source {net} {
             break
         }
     }
-    foreach name $path {
-        dict set ::enable_sources $name $source
+    foreach entry $path {
+        lassign $entry name before
+        dict set ::enable_sources $name [list $source [expr {($inversions - $before + $tail) % 2}]]
     }
-    return $source
+    return [list $source [expr {($inversions + $tail) % 2}]]
 }
 
 set enables 0
@@ -250,9 +258,11 @@ foreach inst [$block getInsts] {
         lappend findings "[$inst getName] has an open scan enable"
         continue
     }
-    set source [enable_source [$iterm getNet]]
+    lassign [enable_source [$iterm getNet]] source odd
     if {$source ne ""} {
-        lappend findings "[pin_name $iterm] is driven from $source, not from scan_en through buffers"
+        lappend findings "[pin_name $iterm] is driven from $source, not from scan_en through buffers and inverter pairs"
+    } elseif {$odd} {
+        lappend findings "[pin_name $iterm] is driven from scan_en through an odd number of inverters"
     }
 }
 if {$enables == 0} {

@@ -192,10 +192,15 @@ check-figures-fails:
 # HOLD-REPAIR CELLS
 # The cells that each stage's hold repair put into a routed level, by the endpoints they serve, with their area and
 # their share of the standard-cell power that sign-off read on the workload. The limits are half of release 1.1's
-# count and its standard-cell power (runs/hold_recovery.rst, run N1).
+# count and its standard-cell power (runs/hold_recovery.rst, run N1). The 1,000 MHz grade is held to the same count;
+# its power has no release of its own to be held to, so it is reported only.
 CELL_LEFS_ALL := $(foreach flavor,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 dtc_part_HOLD_LIMITS := --max-cells 1536 --max-power-mw 4.554
 dtc_top_HOLD_LIMITS := --max-cells 1978 --max-power-mw 6.640
+ifeq ($(GRADE),g1000)
+dtc_part_HOLD_LIMITS := --max-cells 1536
+dtc_top_HOLD_LIMITS := --max-cells 1978
+endif
 HOLD_CELLS_RUN = python3 scripts/hold_cells.py --lefs $(CELL_LEFS_ALL)
 hold_cells_stages = cts=$(BUILD)/$(1)/cts.def route_global=$(BUILD)/$(1)/route_global.def route=$(BUILD)/$(1)/final.def
 
@@ -291,8 +296,8 @@ check-scan-paths: $(CHECK_LEVELS:%=check-scan-paths/%)
 check-scan-paths/%: FORCE
 	LEVEL=$* SCAN_DEF=$($*_DEF) MACRO_LEFS="$($*_MACRO_LEFS)" $(SCAN_PATHS)
 
-# The bad layout is the top's with u_part0/scan_out[0] wired to the D pin of a top flop, and the SE and D pins of
-# another flop traded. A missing layout fails too.
+# The bad layouts are the top's with u_part0/scan_out[0] wired to the D pin of a top flop and the SE and D pins of
+# another flop traded, and the top's with the first buffer on scan_en made an inverter. A missing layout fails too.
 check-scan-paths-fails:
 	@mkdir -p $(SCAN_PATHS_FAILS)
 	python3 tests/cases/rewire_scan_out.py $(dtc_top_DEF) $(SCAN_PATHS_FAILS)/rewired.def
@@ -300,6 +305,10 @@ check-scan-paths-fails:
 	    > $(SCAN_PATHS_FAILS)/rewired.log 2>&1
 	grep "^SCAN PATHS FAIL: u_part0/scan_out\[0\] reaches .*/D " $(SCAN_PATHS_FAILS)/rewired.log
 	grep "^SCAN PATHS FAIL: .*/SE is driven from" $(SCAN_PATHS_FAILS)/rewired.log
+	python3 tests/cases/invert_scan_enable.py $(dtc_top_DEF) $(SCAN_PATHS_FAILS)/inverted.def
+	! LEVEL=dtc_top SCAN_DEF=$(SCAN_PATHS_FAILS)/inverted.def MACRO_LEFS="$(dtc_top_MACRO_LEFS)" $(SCAN_PATHS) \
+	    > $(SCAN_PATHS_FAILS)/inverted.log 2>&1
+	grep "^SCAN PATHS FAIL: .*/SE is driven from scan_en through an odd number of inverters" $(SCAN_PATHS_FAILS)/inverted.log
 	! LEVEL=dtc_top SCAN_DEF=$(SCAN_PATHS_FAILS)/missing.def MACRO_LEFS="$(dtc_top_MACRO_LEFS)" $(SCAN_PATHS) \
 	    > $(SCAN_PATHS_FAILS)/missing.log 2>&1
 	grep "^SCAN PATHS FAIL: no layout" $(SCAN_PATHS_FAILS)/missing.log

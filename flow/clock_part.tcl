@@ -112,14 +112,20 @@ foreach inst [$block getInsts] {
 clock_balance $region_cells 6.0 3
 clock_balance $third_cells 6.0 3
 
-# Third-level cells that the sizes leave more than 15 ps early, those near the clock pin, get a pad ahead of them.
+# Third-level cells that the sizes leave more than 15 ps early, those near the clock pin, get a pad ahead of them. In
+# the 1,000 MHz grade's denser placement the leaves below them still came 25 ps early at their slowest size, so
+# there the pads aim 6 ps short of the median.
+set pad_early 15.0
+if {$grade eq "g1000"} {
+    set pad_early 6.0
+}
 estimate_parasitics -placement
 set third_arrivals [lmap pair $third_cells {clock_latest_below [lindex $pair 0]}]
 set median [lindex [lsort -real $third_arrivals] [expr {[llength $third_arrivals] / 2}]]
 set index 0
 foreach pair $third_cells arrival $third_arrivals {
-    if {$arrival < $median - 15.0} {
-        clock_pad [clock_input [lindex $pair 0]] {BUFx4_ASAP7_75t_L} [expr {$median - 15.0}] clock_pad$index
+    if {$arrival < $median - $pad_early} {
+        clock_pad [clock_input [lindex $pair 0]] {BUFx4_ASAP7_75t_L} [expr {$median - $pad_early}] clock_pad$index
         incr index
     }
 }

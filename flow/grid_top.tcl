@@ -34,20 +34,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset $strap_offset
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+# The 1,000 MHz grade's M8 takes straps half as wide at half the pitch, the same share of the layer, so that each M7
+# strap meets the mesh every 3 um instead of 6.
+set mesh_width 2.0
+set mesh_pitch 6.0
+if {$grade eq "g1000"} {
+    set mesh_width 1.0
+    set mesh_pitch 3.0
+}
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_width / 2}] -pitch $mesh_pitch \
+    -offset [expr {$mesh_pitch / 3}]
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 
-# Sign-off takes each partition's current in at the middle of its M6 pin straps, and at 850 MHz 85 of u_part3's
-# 104 mA of VSS current rose through the one VSS strap over the centre line. The 1,000 MHz grade draws about a fifth
-# more, so it gets a pair on either side of that one, in the core grid too, so that the M7 tracks stay in line
-# across the partitions' edges.
-if {$grade eq "g1000"} {
-    set centre_offset [expr {$part_centre - 0.384 - $core_left}]
-    foreach side {-1 1} {
-        add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -number_of_straps 1 \
-            -offset [expr {$centre_offset + $side * 1.536}]
-    }
-}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -60,16 +58,44 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # those of the core grid, because a signal that crosses a partition on M7 cannot step aside there, and a strap that
 # starts one track over at the partition's edge leaves it nowhere to go.
 set part_offset [expr {fmod($strap_offset + $core_left - $part_left + 10.8, 10.8)}]
+
+# SOUTH PARTITION
+# The southernmost partition is 50 um from the first VSS bump row, and sign-off takes its current in at the middle
+# of its M6 pins, so nearly all of it rose through the one VSS strap over its centre line. In the 1,000 MHz grade it
+# gets a pair of straps on either side of that one. No other partition needs them, and the clock spine, which runs
+# beside the central pair over the others, ends at this partition's north edge.
+set partition_instances [list -cells dtc_part]
+if {$grade eq "g1000"} {
+    set south_partition ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "dtc_part" &&
+            ($south_partition eq "" || [[$inst getBBox] yMin] < [[$south_partition getBBox] yMin])} {
+            set south_partition $inst
+        }
+    }
+    set south_centre [expr {$part_centre - 0.384 - $part_left}]
+    define_pdn_grid -name south_partition -voltage_domains CORE -macro -instances [$south_partition getName] \
+        -halo {0 0 0 1.0}
+    add_pdn_stripe -grid south_partition -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset $part_offset
+    foreach side {-1 1} {
+        add_pdn_stripe -grid south_partition -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -number_of_straps 1 \
+            -offset [expr {$south_centre + $side * 1.536}]
+    }
+    add_pdn_connect -grid south_partition -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid south_partition -layers {M7 M8}
+    set others {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "dtc_part" && $inst ne $south_partition} {
+            lappend others [$inst getName]
+        }
+    }
+    set partition_instances [list -instances $others]
+}
+
 # The core grid keeps 1 um off each partition's north edge, so that wires into the pins there can leave M5 before
 # they pass the ends of the M5 straps.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dtc_part -halo {0 0 0 1.0}
+define_pdn_grid -name partitions -voltage_domains CORE -macro {*}$partition_instances -halo {0 0 0 1.0}
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset $part_offset
-if {$grade eq "g1000"} {
-    foreach side {-1 1} {
-        add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -number_of_straps 1 \
-            -offset [expr {$part_centre - 0.384 - $part_left + $side * 1.536}]
-    }
-}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 

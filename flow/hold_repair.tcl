@@ -16,14 +16,20 @@ if {[info exists ::env(HOLD_SETTINGS_TCL)] && $::env(HOLD_SETTINGS_TCL) ne ""} {
 # Each stage repairs hold to a margin over the slack that sign-off should read, in ps. The routed layout's margin is
 # the most that our extraction read hold better than sign-off did at any endpoint, ports included. The earlier
 # stages add the median of their own estimates' spread and leave the tail to the routed layout, where the spread is
-# smallest (plan, Hold repair).
+# smallest (plan, Hold repair). Each grade has margins of its own, from its own spread.
 set hold_margins {
-    dtc_part {cts 7 route_global 7 route 6}
-    dtc_top {cts 9 route_global 9 route 8}
+    g850 {
+        dtc_part {cts 7 route_global 7 route 6}
+        dtc_top {cts 9 route_global 9 route 8}
+    }
+    g1000 {
+        dtc_part {cts 6 route_global 6 route 5}
+        dtc_top {cts 9 route_global 9 route 8}
+    }
 }
 
 proc hold_margin {stage} {
-    return [dict get $::hold_margins $::level $stage]
+    return [dict get $::hold_margins $::grade $::level $stage]
 }
 
 # Hold cells may not take a path's setup slack below the level's setup target, in ps, at the stages that load the

@@ -982,3 +982,273 @@ releases, since the recovery changes only the stages from the clock tree on.
 The hold slack at FF is smaller by design, since the margins now follow the
 measured spread. The top's synthesis changed with the partition's new views
 (255 fewer cells).
+
+1,000 MHz grade
+---------------
+
+The block has a second speed grade with a 1,000 MHz core clock. It is built
+from the same RTL, constraints and scripts on the same outline as the
+850 MHz grade, so that either grade fits the same place in the chip. The
+constraints and the flow read the grade from the ``GRADE`` variable
+(``make GRADE=g1000``), the grade builds in ``build/g1000``, and its sign-off
+configurations are ``dtc_part_g1000``, ``dtc_top_g1000`` and their truncation
+revisions ``dtc_part_g1000_eco`` and ``dtc_top_g1000_eco``. The limit-80
+revision is delivered at 850 MHz only. The 850 MHz grade keeps every setting
+of release 1.2.
+
+Specification
+~~~~~~~~~~~~~
+
+=================================  ================  ================
+item                               850 MHz grade     1,000 MHz grade
+=================================  ================  ================
+``clk`` at SS 0.63 V 100 C, OCV    1.176 ns          1.000 ns
+``cfg_clk``, ``cfg_clk_out``       2.352 ns          2.000 ns
+scan shift                         10 ns             10 ns
+setup and hold uncertainty         35 ps, 8 ps       35 ps, 8 ps
+lanes and test ports, outside      470 ps            400 ps
+AXI4-Lite, outside                 1,290 ps          1,100 ps
+partition lane budget              520 ps            450 ps
+partition transport and register   500 ps in,        500 ps in,
+bus budgets                        600 ps out        600 ps out
+partition ``scan_in`` budget       808 ps            720 ps
+table and FIFO or queue power      0.4, 1.0 mW       0.47, 1.18 mW
+static drop, partition and top     1%, 2%            1%, 2%
+SLVT cells at each level           at most 35%       at most 35%
+latency, rate                      18 cycles, 5.2    18 cycles, 5.2
+                                   stubs per cycle   stubs per cycle
+clock insertion, register skew     350 ps, 60 ps     350 ps, 60 ps
+=================================  ================  ================
+
+Hold is judged at FF and at every other corner in both grades. The
+neighbours keep their share of the cycle on the ports: 470 of 1,176 ps is
+40%, which gives 400 ps, and 1,290 of 2,353 ps is 55% of the configuration
+clock, which gives 1,100 ps. The register-file power that the statement of
+work assumes at 850 MHz scales with the clock, 1,000 / 850 times 0.4 and
+1.0 mW. The partition's lane budget is derived as before: 400 ps outside,
+35 ps for the top's port buffer and its wires at SS (run T4) and a 15 ps
+margin. The transport and register-bus budgets stay at 500 and 600 ps,
+because they stand for the top's wires and select, which do not get faster
+with the clock; the routed top, which reads the partition through its views,
+is what judges those paths. The scan input budget stays half a period plus
+220 ps. Outline, die goals, channels, layers, scan modes and spare islands
+are those of the 850 MHz grade. ``flow/floorplan_part.tcl`` gives the
+grade's partition the 850 MHz grade's 2,199 sites, since the faster netlist
+(15,498 cells after synthesis against 15,126) sized it 122.1 um wide and
+broke the die goal (run V1).
+
+The latency and rate are counted in cycles and come from the same RTL, so
+they hold in both grades. The allocator stays one cycle, and the grant
+traces of the grade's RTL, synthesized and routed netlists are compared with
+the model in every cycle, as in the 850 MHz grade.
+
+The project's clock limits stay. At 1,000 MHz the budget below already
+counts 30 ps for the derate on unshared clock paths, which follows from the
+insertion delay (about 305 ps a side between ``u_part3`` and the top region),
+and the sign-off clock check holds the registers on port paths to 5% of the
+period (50 ps) off the mean arrival. A tighter insertion or skew limit would
+buy nothing that these two do not already bound.
+
+Timing budget
+~~~~~~~~~~~~~
+
+=================================  ==========  ==========
+item                               850 MHz     1,000 MHz
+=================================  ==========  ==========
+period                             1,176       1,000
+setup uncertainty                  -35         -35
+5% derate of the data path         -54         -46
+5% derate of unshared clock paths  -30         -30
+flop clock to output and setup     -113 to     -113 to
+                                   -146        -146
+logic and wire per cycle           890 to 920  743 to 776
+=================================  ==========  ==========
+
+* Input lanes: 400 ps outside leaves 600 ps to the first register. The
+  partition budgets 450 ps at its lane pins.
+* Transport from ``u_part3``: about 360 ps of M7 wire and repeaters at SS
+  and the top's 4:1 select fit in the 743 ps with about 300 ps to spare.
+  The routed top of run V3 gives +216.5 ps on push, +128.6 ps on pop and
+  +155.6 ps on return (``make GRADE=g1000 dtc_top-transport``).
+* Allocator loop, table read and merge read loop: one cycle each, as
+  before.
+
+Trial
+~~~~~
+
+The 850 MHz grade's flow was run unchanged at 1,000 MHz to global route on
+both levels (run V1), with every setup endpoint written at global route and
+sorted by path class (``scripts/endpoint_classes.py``). Synthesis and the
+placement repair mapped about a fifth of the cells to LVT, against a tenth in
+the 850 MHz grade, and no cell to SLVT. One partition endpoint failed:
+
+=============================  =============  ==============
+partition class                failing        worst at
+                               endpoints      global route
+=============================  =============  ==============
+scan output (functional mode)  1              -11.5 ps
+window test                    0              +17.1 ps
+table read into converter      0              +25.6 ps
+converter                      0              +37.3 ps
+configuration bus to tables    0              +41.8 ps
+transport ports                0              +50.9 ps
+allocator loop                 0              +67.3 ps
+lane ports                     0              +117.1 ps
+FIFO read side                 0              +154.9 ps
+FIFO write side                0              +565.6 ps
+=============================  =============  ==============
+
+=============================  =============  ==============
+top class                      failing        worst at
+                               endpoints      global route
+=============================  =============  ==============
+transport credits (top side)   0              +44.8 ps
+register bus to partitions     0              +48.2 ps
+lane ports                     0              +56.7 ps
+merge read loop                0              +64.1 ps
+transport from ``u_part3``     0              +83.5 ps
+transport from ``u_part2``     0              +89.4 ps
+scan                           0              +96.1 ps
+output lanes                   0              +144.3 ps
+AXI4-Lite                      0              +525.4 ps
+=============================  =============  ==============
+
+The failing endpoint is ``scan_out[6]`` in functional mode: the lockup latch
+opens on the falling edge, half a period (500 ps) before the capture edge,
+and the port keeps its 250 ps budget. The top's constraints take those paths
+as false in functional mode, which ``check-scan-paths`` proves on both
+levels, and the flow's setup repair closed it once the outline was fixed. The window-test stage of lane 2, the table read into the
+converter and the converter are the tightest logic, all positive.
+
+Closure plan
+~~~~~~~~~~~~
+
+* Every class closes by placement, buffering and sizing with RVT and LVT
+  cells, which the flow already uses. No path needs SLVT, so the grade has
+  no SLVT cell against the 35% that it may have. The LVT share is reported
+  at each stage as a figure of its own (``make GRADE=g1000 vt-shares``).
+* No RTL change: no path report shows logic that cannot meet the cycle.
+* The FIFO offsets stay at 50 ps (write) and 40 ps (read). At 1,000 MHz the
+  tightest pins of each side keep their setup (see the table below), and the
+  read clock, 40 ps ahead and allowed 10 ps beyond that, stays within the
+  5% of the period (50 ps) by which sign-off lets a register on a port path
+  stand off the mean arrival, since the FIFOs' read enable comes from the
+  ``xfer_pop`` ports. A larger read offset would break that bound.
+
+==================  ======  ==================================  ==================================
+register files      side    worst setup slack, 850 MHz          worst setup slack, 1,000 MHz
+                            (run M3)                            (run V2)
+==================  ======  ==================================  ==================================
+partition FIFOs     write   754.8 ps (wen)                      571.3 ps (wdata)
+partition FIFOs     read    301.1 ps (ren, ``xfer_pop``)        87.1 ps (ren, ``xfer_pop``)
+partition tables    write   130.0 ps (wdata, ``reg_wdata``)     28.8 ps (waddr, ``reg_addr``)
+partition tables    read    495.1 ps (ren)                      272.6 ps (ren)
+==================  ======  ==================================  ==================================
+
+**Offset tolerance.** ``check-clock-tree`` lets a register-file clock pin
+land up to 25 ps short of its plan or 10 ps beyond it, in both grades. Beyond
+plan, the clock comes earlier and the pin's own inputs lose setup: the
+tightest are the tables' write pins, 28.8 ps at 1,000 MHz and 130.0 ps at
+850 MHz, so 10 ps leaves them 18.8 ps. Short of plan, the clock comes later:
+the read data that leave the macro gain setup, and their registers keep
+321.1 ps or more at 1,000 MHz, and the pin's inputs lose hold. 25 ps at SS
+is about 15 ps at FF, about one BUFx2 (13 to 15 ps at FF), so a pin within
+the tolerance needs
+at most one small cell more on each input than planned. In run V2 the FIFOs'
+write clocks landed 37.4 to 42.9 ps ahead (plan 50) and their read clocks
+16.4 to 37.9 ps ahead (plan 40).
+
+Power grid
+~~~~~~~~~~
+
+The drop follows the current. Sign-off's workload gives a partition
+82.7 mW at 1,000 MHz against 70.5 mW at 850 MHz (runs V2 and M3), nearly
+all of it in the register files (77.5 mW), and the leakage stays 1.55 mW,
+since the grade uses no SLVT cell. Each level's drop therefore scales from
+the 850 MHz grade by about 1.17:
+
+==========  =========  ===============  ==========  ============
+level       850 MHz    scaled to        limit       1,000 MHz,
+            (run M3)   1,000 MHz                    as built
+==========  =========  ===============  ==========  ============
+partition   0.84%      0.98%            1%          0.98% (V2)
+top         1.98%      2.32%            2%          1.78% (V7)
+==========  =========  ===============  ==========  ============
+
+The partition's worst drop sits at the centres of the four tables, where
+sign-off takes each macro's current in, and it rises with the tables' power
+(0.4 to 0.47 mW). Its grid stays as it is, since the scaled figure lies
+within the 1% and the run confirmed it.
+
+At 850 MHz the top's drop was worst at the VSS pins of ``u_part3``, the
+southernmost partition, 50 um from the first VSS bump row. Sign-off takes
+each partition's current in at the middle of its M6 pin straps, and at
+850 MHz 85 of ``u_part3``'s 104 mA of VSS current rose through the one M7
+VSS strap over the partition's centre line and left it at the M8 straps
+every 6 um. The grade's top changes two things (runs V3 to V7 in the run
+record):
+
+* M8 takes straps of 1.0 um at a 3 um pitch instead of 2.0 um at 6 um, the
+  same share of the layer for each rail, so that every M7 strap meets the
+  mesh twice as often. Nothing but supply runs on M8, so this costs no
+  signal track. It took the drop to 2.05%.
+* ``u_part3`` alone gets one more pair of M7 straps on either side of its
+  centre pair, 1.536 um apart. Pairs over every partition took the drop to
+  1.75%, but the clock spine, which runs beside the centre pair down to the
+  partitions' clock pins, then left 17 ps later in the tree script's global
+  route estimate, and the flat clock check failed its limits. The spine
+  ends at ``u_part3``'s north edge, so the pairs over ``u_part3`` leave it
+  alone.
+
+M9, the M7 straps elsewhere, the M7 joins to the partitions' M6 pins and the
+bump sources (``signoff/dtc_top_bumps.toml``) stay those of the 850 MHz
+grade. The two pairs over ``u_part3`` take 3.1 um of M7 there, 48 of the
+1,889 tracks across the partition, which no other partition's signals
+cross. At the first pass of global route the top's M7
+had 964,738 tracks in run V7 against 970,828 at 850 MHz (run M3's build),
+29.3% of them used against 27.7%, and 2 edges over capacity against 332.
+
+Hold
+~~~~
+
+The grade keeps the hold plan of release 1.2: the FIFO clock offsets, the
+delay cells for the hold repair alone, repair before and after the setup
+repair, and the setup bound of 45 ps in the partition and 50 ps at the top.
+A path with less setup slack than the bound takes no hold cell. At
+1,000 MHz more paths lie under it, but both levels closed hold in sign-off
+with it (runs V2 and V3), so it stays. The grade uses no SLVT cell, so no
+fast-corner path is shortened by one.
+
+The margins come from the grade's own spread, measured as for the 850 MHz
+grade (run V4, ``scripts/hold_spread.tcl`` and ``scripts/hold_spread.py`` on
+the layouts of V2 and V3 against their sign-off runs). Flow minus sign-off
+at FF, in ps:
+
+==========================  ==================  ==================
+estimate                    partition           top
+                            p50 / p95 / max     p50 / p95 / max
+==========================  ==================  ==================
+placement                   0.24 / 4.38 / 20.2  0.32 / 5.30 / 74.9
+global route                0.27 / 4.18 / 14.2  0.50 / 5.07 / 49.3
+extracted                   0.49 / 1.93 / 4.45  0.73 / 3.15 / 7.68
+extracted, register-file    1.18 / 2.49 / 4.45  1.64 / 3.09 / 4.55
+pins
+extracted, the top's        --                  3.10 / 4.69 / 7.30
+partition pins
+==========================  ==================  ==================
+
+The rule is that of the 850 MHz grade: the routed repair's margin is the
+largest extracted difference at any endpoint, rounded up, and the earlier
+stages add their median. That gives 5 ps on the routed partition and 6 ps
+at its clock tree and global route (6 and 7 ps at 850 MHz), and 8 ps on
+the routed top and 9 ps before (as at 850 MHz). ``flow/hold_repair.tcl``
+holds both grades' margins. The top's partition pins, taken as a class of
+their own, spread up to 7.30 ps, inside the top's 8 ps; at 850 MHz they
+spread up to 15.0 ps (run N3). At global route the partition pins spread up
+to 49.3 ps, so that stage's margin does not bound them, and the routed
+repair is the one that does.
+
+Scan shift runs at 100 MHz in both grades, so its setup has about nine
+nanoseconds to spare. Its hold paths, from each scan flop to the next one's
+scan input, are repaired with the functional ones and judged by sign-off's
+shift mode at every corner.

@@ -12,7 +12,9 @@ cases through the statement of work and the changed plan alone. S1 to S8 came
 from the same kind of review of the spare cells and the limit-80 revision
 (*Plan of tocantins-dtc*, Spare cells, and *Interface of tocantins-dtc*,
 Limit-80 revision), and A1 to A18 from one of the hold-repair recovery
-(*Plan of tocantins-dtc*, Hold repair). P1 to P12 are the counterexamples of the protocol
+(*Plan of tocantins-dtc*, Hold repair). W1 to W8 came from one review of
+the 1,000 MHz grade, given the specification's targets and the grade's
+section of the plan alone (*Plan of tocantins-dtc*, 1,000 MHz grade). P1 to P12 are the counterexamples of the protocol
 model (*Plan of tocantins-dtc*, Protocol model), each beside the directed bench
 case that reaches it. Each case prints what it reached and fails its run when
 it did not; "broken copy" names the scratch copy of the RTL, with the rule
@@ -621,3 +623,76 @@ removed, on which the case was seen to fail.
        1.1's. The partition meets both. The top meets its area and misses its
        power, which stands in ``signoff/pending`` with its cause.
      - runs P8 and T7
+   * - W1
+     - The offset tolerance took 10 ps off the tables' write slack measured
+       at their landing, not at plan, so a table clock short in one build and
+       beyond plan in the next could lose 35 ps of 28.8 ps. The plan also had
+       the read data gaining setup when their clock comes late.
+     - major
+     - The slacks are read back to the plan with each pin's landing. The
+       tables landed within 3.4 ps of plan in run V2, so they keep at least
+       15.4 ps at 10 ps beyond plan. The read data lose setup when late
+       (321.1 ps left) and hold when early, which their 196 ps from clock to
+       output covers. Plan text corrected.
+     - ``check-clock-tree`` offsets and sign-off's setup (run M4)
+   * - W2
+     - The partition's lane ports kept +117.1 ps against 450 ps and the
+       top's lane class +56.7 ps against 400 ps, which suggests the port
+       buffer costs about 110 ps, not 35 ps.
+     - minor
+     - The two figures are different paths: the top's was ``out_tready`` into
+       an output lane's clock gate, not an input lane. The input lanes are
+       timed through the partition's view on the routed top and in the flat
+       check, which judge the 450 ps budget's split; the budget only steers
+       the partition's repair.
+     - sign-off of ``dtc_top_g1000``, ``check-flat-timing`` (run M4)
+   * - W3
+     - Nothing keeps SLVT out, yet the partition's drop (0.98% of 1%) leaves
+       about 1.7 mW, which SLVT leakage on a small share of cells would use.
+     - major
+     - The flow reads RVT and LVT libraries alone in synthesis and every
+       repair, the ECO's included, so no SLVT cell can be placed. The plan
+       now says the 35% allowance cannot be used under the 1% limit, and
+       that leakage was measured (1.555 mW in V2), not carried over.
+     - ``check-figures``, ``make vt-shares`` (run M4)
+   * - W4
+     - The truncation revision at 1,000 MHz had no plan: its gates on the
+       allocator's requests, their slack and the 400-cell limit.
+     - major
+     - The plan now has a section on it: 24 cells added and none moved on
+       V2's partition, the gated paths at +76.2 to +131.0 ps at 1,000 MHz in
+       the flow's timing, and the revision's own sign-off, equivalence and
+       grant trace.
+     - ``dtc_part_g1000_eco`` sign-off, ``check-eco-changes``,
+       ``make limit-paths`` (run M4)
+   * - W5
+     - The budget's 30 ps of unshared clock derate is 5% of 305 ps a side;
+       at the 350 ps insertion limit it would be 35 ps, and the budget has
+       no term for skew on internal paths.
+     - minor
+     - No change to the limits. The budget is a plan figure and follows the
+       built tree (344.6 ps at the latest register in V7, most of it shared
+       with the launch side); sign-off times every path with its own clock
+       arrivals and derates, skew included.
+     - sign-off slack at every corner (run M4)
+   * - W6
+     - The transport's 300 ps of spare counted the whole cycle, though the
+       partition's side uses 400 ps of it.
+     - minor
+     - The plan now budgets the top's 600 ps share, which leaves about
+       175 ps for the select and setup, and quotes the routed slacks.
+     - ``make GRADE=g1000 dtc_top-transport`` (runs V3 and M4)
+   * - W7
+     - The 850 MHz budget column gave 890 to 920 ps of logic, where its terms
+       leave 911 to 944 ps.
+     - minor
+     - Corrected in both budget tables.
+     - none needed
+   * - W8
+     - The top's routed margin (8 ps) comes from one run's spread; the
+       partition pins spread 15.0 ps at 850 MHz (N3).
+     - minor
+     - The margin follows the grade's own spread (7.30 ps at the partition
+       pins in V4). Sign-off judges hold at those pins whatever the margin,
+       and the 15.0 ps of N3 came with the 850 MHz grade's trees and margins.
+     - sign-off hold at FF of ``dtc_top_g1000`` (run M4)

@@ -899,8 +899,8 @@ that are not shared                           the top region, which share only
                                               the root (about 305 ps a side)
 flop clock to output and setup     -113 to    SDFHx1 at SS, LVT to RVT, 40 ps
                                    -146       clock slew and 5 fF
-logic and wire per cycle           about 890
-                                   to 920
+logic and wire per cycle           911 to
+                                   944
 =================================  =========  ====================================
 
 * Input lanes: 470 ps outside leaves about 670 ps from the pin to the first
@@ -1061,15 +1061,18 @@ setup uncertainty                  -35         -35
 5% derate of unshared clock paths  -30         -30
 flop clock to output and setup     -113 to     -113 to
                                    -146        -146
-logic and wire per cycle           890 to 920  743 to 776
+logic and wire per cycle           911 to 944  743 to 776
 =================================  ==========  ==========
 
 * Input lanes: 400 ps outside leaves 600 ps to the first register. The
   partition budgets 450 ps at its lane pins.
-* Transport from ``u_part3``: about 360 ps of M7 wire and repeaters at SS
-  and the top's 4:1 select fit in the 743 ps with about 300 ps to spare.
-  The routed top of run V3 gives +216.5 ps on push, +128.6 ps on pop and
-  +155.6 ps on return (``make GRADE=g1000 dtc_top-transport``).
+* Transport from ``u_part3``: the partition keeps its register within
+  400 ps of the cycle (its 600 ps output budget), and the top's 600 ps take
+  about 360 ps of M7 wire and repeaters at SS, 35 ps of uncertainty and
+  30 ps of unshared clock derate, which leaves about 175 ps for the top's
+  4:1 select and its register's setup. The routed top of run V3 gives
+  +216.5 ps on push, +128.6 ps on pop and +155.6 ps on return
+  (``make GRADE=g1000 dtc_top-transport``).
 * Allocator loop, table read and merge read loop: one cycle each, as
   before.
 
@@ -1124,9 +1127,14 @@ Closure plan
 ~~~~~~~~~~~~
 
 * Every class closes by placement, buffering and sizing with RVT and LVT
-  cells, which the flow already uses. No path needs SLVT, so the grade has
-  no SLVT cell against the 35% that it may have. The LVT share is reported
-  at each stage as a figure of its own (``make GRADE=g1000 vt-shares``).
+  cells, which the flow already uses. No path needs SLVT, and the flow
+  reads no SLVT library in synthesis or in any repair, the ECO's included,
+  so the grade has no SLVT cell against the 35% that it may have. That
+  allowance could not be used anyway: the partition's drop is 0.98% of its
+  1%, and about 1.7 mW more would take it over, which SLVT leakage on a few
+  percent of the cells would reach. The SLVT and LVT shares are reported at
+  each stage as figures of their own (``make GRADE=g1000 vt-shares``), and
+  ``check-figures`` judges the SLVT share of the routed levels.
 * No RTL change: no path report shows logic that cannot meet the cycle.
 * The FIFO offsets stay at 50 ps (write) and 40 ps (read). At 1,000 MHz the
   tightest pins of each side keep their setup (see the table below), and the
@@ -1146,25 +1154,32 @@ partition tables    read    495.1 ps (ren)                      272.6 ps (ren)
 ==================  ======  ==================================  ==================================
 
 **Offset tolerance.** ``check-clock-tree`` lets a register-file clock pin
-land up to 25 ps short of its plan or 10 ps beyond it, in both grades. Beyond
-plan, the clock comes earlier and the pin's own inputs lose setup: the
-tightest are the tables' write pins, 28.8 ps at 1,000 MHz and 130.0 ps at
-850 MHz, so 10 ps leaves them 18.8 ps. Short of plan, the clock comes later:
-the read data that leave the macro gain setup, and their registers keep
-321.1 ps or more at 1,000 MHz, and the pin's inputs lose hold. 25 ps at SS
+land up to 25 ps short of its plan or 10 ps beyond it, in both grades.
+Sign-off times every pin where it landed, so the tolerance bounds how far a
+rebuild may move a pin from its plan, and the slacks above are read back to
+the plan with each pin's landing of run V2. Beyond plan, the clock comes
+earlier: the pin's inputs lose setup and the read data lose hold. The
+tightest inputs are the tables' write pins. At 1,000 MHz their clocks
+landed within 3.4 ps of plan, so at plan they keep at least 25.4 ps, and
+10 ps beyond plan leaves 15.4 ps. At 850 MHz they keep 130.0 ps (run M3). The read data
+leave a register file 196 ps after its clock, far more than any offset, so
+their hold is not at risk. Short of plan, the clock comes later: the read
+data lose setup, and their registers keep 321.1 ps or more at 1,000 MHz,
+and the pin's inputs lose hold, which the hold repair buys back. 25 ps at SS
 is about 15 ps at FF, about one BUFx2 (13 to 15 ps at FF), so a pin within
-the tolerance needs
-at most one small cell more on each input than planned. In run V2 the FIFOs'
-write clocks landed 37.4 to 42.9 ps ahead (plan 50) and their read clocks
-16.4 to 37.9 ps ahead (plan 40).
+the tolerance needs at most one small cell more on each input than planned.
+In run V2 the FIFOs' write clocks landed 37.4 to 42.9 ps ahead (plan 50),
+their read clocks 16.4 to 37.9 ps ahead (plan 40), and the tables' clocks
+within 3.4 ps of their plan of 0 ps.
 
 Power grid
 ~~~~~~~~~~
 
 The drop follows the current. Sign-off's workload gives a partition
 82.7 mW at 1,000 MHz against 70.5 mW at 850 MHz (runs V2 and M3), nearly
-all of it in the register files (77.5 mW), and the leakage stays 1.55 mW,
-since the grade uses no SLVT cell. Each level's drop therefore scales from
+all of it in the register files (77.5 mW). Sign-off's leakage at its power
+corner (TT) read 1.555 mW in V2 against 1.552 mW in M3, although the LVT
+share doubled. Each level's drop therefore scales from
 the 850 MHz grade by about 1.17:
 
 ==========  =========  ===============  ==========  ============
@@ -1250,5 +1265,34 @@ repair is the one that does.
 
 Scan shift runs at 100 MHz in both grades, so its setup has about nine
 nanoseconds to spare. Its hold paths, from each scan flop to the next one's
-scan input, are repaired with the functional ones and judged by sign-off's
-shift mode at every corner.
+scan input, are repaired with the functional ones, since the flow's own mode
+leaves ``scan_en`` free, and sign-off judges them in its shift mode. The
+margins are derived at FF, where hold is tightest: the partition of run V2
+kept +4.5 ps of hold at FF, +14.7 ps at TT and +23.7 ps at SS.
+
+Other figures
+~~~~~~~~~~~~~
+
+* Placed utilization of the partition: 55.4% in run V2, within the
+  floorplan check's 48 to 56%, on the 850 MHz grade's core of 2,199 sites
+  by 285 rows.
+* ``cfg_clk``: the divider sits on the core tree, and the flat clock check
+  reads ``cfg_clk`` at the top's registers with 328.9 ps of insertion and
+  9.9 ps of skew (run V7), within the same 350 and 60 ps. Paths between
+  ``clk`` and ``cfg_clk`` are timed at one core period, 1,000 ps.
+
+Truncation revision
+~~~~~~~~~~~~~~~~~~~
+
+The grade's truncation revision is made by the unchanged
+``flow/eco_part.tcl`` on the grade's routed partition, as at 850 MHz
+(*Truncation ECO*). It adds the request gating of
+each lane beside the lane's count and status registers, with the tree,
+register files, pins and grid frozen, and it must stay within 400 cells
+added or moved. On the partition of run V2 it added 24 cells and moved
+none, and the paths through the new gates into the FIFOs' occupancy
+registers kept +76.2 to +131.0 ps at 1,000 MHz in the flow's timing
+(``make GRADE=g1000 limit-paths LIMIT_REVISION=dtc_part_eco``). Its
+equivalence with the patched RTL is proved with the ``-fails`` twin, and its
+grant trace is compared with the patched model, as at 850 MHz.
+

@@ -71,6 +71,15 @@ L4     d6f4a9b   top L80    GDS, full sign-off      +51.2     0         +2.8    
 N3     d6f4a9b   both       hold spread of M3       --        --        --        --           --     --
 M3     d6f4a9b   all six    clean make signoff      +51.0     0         +2.8      --           0      --
 H4     d6f4a9b   all six    hand-off views          --        --        --        --           --     --
+V1     990035e   dtc_part   1,000 MHz trial, GR     -11.5     --        +7.6      --           --     --
+V1     990035e   dtc_top    1,000 MHz trial, GR     +44.8     0         +9.4      --           --     --
+V2     6aea65a   dtc_part   1,000 MHz, sign-off     +27.1     0         +4.5      --           0      2,862.9
+V2     6aea65a   dtc_top    1,000 MHz, GR           +3.1      0         +3.0      --           --     --
+V3     fa7ce56   dtc_top    1,000 MHz, sign-off     +49.1     0         +6.1      --           0      4,960.5
+V4     fa7ce56   both       hold spread of V2, V3   --        --        --        --           --     --
+V5     fa7ce56+  dtc_top    west pair, flat clock   --        --        --        --           --     --
+V6     fa7ce56+  both       M8 mesh, sign-off       +25.6     0         +3.3      --           0      2,857.6
+V7     fd70675   dtc_top    south pairs, sign-off   +26.0     0         +5.3      --           0      5,036.0
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -146,6 +155,14 @@ H4     d6f4a9b   all six    hand-off views          --        --        --      
   ``signoff.csv`` and the excerpts in ``signoff_<level>.txt``.
 * H4: *Hand-off views* (``handoff.rst``), of all three revisions of release
   1.2.
+
+* V1 to V7: *1,000 MHz grade* (``grade_1000.rst``). V1 is the 850 MHz
+  grade's flow at 1,000 MHz (the partition's sign-off failed the die goal),
+  V2 the grade's partition on the 850 MHz grade's outline, V3 to V7 the
+  top's grid and clock trials, and V4 the flow's hold against sign-off's at
+  every endpoint. V5 and V6 ran on ``fa7ce56`` with the grid change of their
+  row in the record, and V6's partition with the grade's margins and clock
+  pads. Slack and area of V6 are its partition's.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -60,6 +60,13 @@ with its twin on the truncation RTL (``eco/limit80.mk``), ``make limit80-own-che
 on its sign-off outputs, and the checks of ``doc/limit80.rst``. ``make signoff``
 runs the grant traces of both revisions on their routed netlists.
 
+With ``GRADE=g1000`` every check runs on the 1,000 MHz grade's levels in
+``build/g1000``, with the grade's constraints. ``check-hold-cells`` then holds each
+level to the same cell count as the 850 MHz grade and reports its power without a
+limit, since the grade has no earlier release to compare with. ``make vt-shares``
+prints the SLVT and LVT shares of both levels after placement, the clock tree, global
+route and routing, from the same script as ``check-figures``.
+
 The hand-off views have a check of their own, ``check-handoff``, with its twin
 ``check-handoff-fails``. It runs at the end of ``make handoff`` and not under
 ``own-checks``, because it needs the built views of a revision. What it covers is
@@ -88,9 +95,10 @@ partition. In the partition, every load that ``scan_in[k]`` reaches the same way
 an SI pin, the level's ``scan_out[k]``, or the D pin of a lockup latch whose output ends on
 those alone. A D, SE or clock pin, a logic gate or any other port fails. At both levels
 the SE pin of every scan flop, and at the top each partition's ``scan_en``, must lead back
-to the ``scan_en`` port through buffers only, no inverter. Functional mode's case analysis
-holds ``scan_en`` at 0, so every scan flop takes D and these paths end on inputs that are
-not selected. Cells are sorted by their Liberty: buffers and inverters by function, scan
+to the ``scan_en`` port through buffers and an even number of inverters. The setup repair
+of the 1,000 MHz grade pairs inverters on the partition's enable tree, and an odd count
+would select SI with ``scan_en`` low. Functional mode's case analysis holds ``scan_en``
+at 0, so every scan flop takes D and these paths end on inputs that are not selected. Cells are sorted by their Liberty: buffers and inverters by function, scan
 flops by their setup checks on SI and SE, and latches by their D to Q arc.
 
 Known control outputs

@@ -630,8 +630,8 @@ removed, on which the case was seen to fail.
        the read data gaining setup when their clock comes late.
      - major
      - The slacks are read back to the plan with each pin's landing. The
-       tables landed within 3.4 ps of plan in run V2, so they keep at least
-       15.4 ps at 10 ps beyond plan. The read data lose setup when late
+       tables landed within 5.2 ps of plan in run M4 and keep 25.6 ps, so
+       they keep at least 10.4 ps at 10 ps beyond plan. The read data lose setup when late
        (321.1 ps left) and hold when early, which their 196 ps from clock to
        output covers. Plan text corrected.
      - ``check-clock-tree`` offsets and sign-off's setup (run M4)

@@ -1070,8 +1070,8 @@ logic and wire per cycle           911 to 944  743 to 776
   400 ps of the cycle (its 600 ps output budget), and the top's 600 ps take
   about 360 ps of M7 wire and repeaters at SS, 35 ps of uncertainty and
   30 ps of unshared clock derate, which leaves about 175 ps for the top's
-  4:1 select and its register's setup. The routed top of run V3 gives
-  +216.5 ps on push, +128.6 ps on pop and +155.6 ps on return
+  4:1 select and its register's setup. The routed top of run M4 gives
+  +209.2 ps on push, +61.6 ps on pop and +111.5 ps on return
   (``make GRADE=g1000 dtc_top-transport``).
 * Allocator loop, table read and merge read loop: one cycle each, as
   before.
@@ -1159,18 +1159,23 @@ Sign-off times every pin where it landed, so the tolerance bounds how far a
 rebuild may move a pin from its plan, and the slacks above are read back to
 the plan with each pin's landing of run V2. Beyond plan, the clock comes
 earlier: the pin's inputs lose setup and the read data lose hold. The
-tightest inputs are the tables' write pins. At 1,000 MHz their clocks
-landed within 3.4 ps of plan, so at plan they keep at least 25.4 ps, and
-10 ps beyond plan leaves 15.4 ps. At 850 MHz they keep 130.0 ps (run M3). The read data
+tightest inputs are the tables' write pins. At 1,000 MHz they keep 25.6 ps
+(run M4) with their clocks within 5.2 ps of plan, so at plan they keep at
+least 20.4 ps, and 10 ps beyond plan leaves 10.4 ps. At 850 MHz they keep
+130.0 ps (run M3). The read data
 leave a register file 196 ps after its clock, far more than any offset, so
 their hold is not at risk. Short of plan, the clock comes later: the read
 data lose setup, and their registers keep 321.1 ps or more at 1,000 MHz,
 and the pin's inputs lose hold, which the hold repair buys back. 25 ps at SS
 is about 15 ps at FF, about one BUFx2 (13 to 15 ps at FF), so a pin within
 the tolerance needs at most one small cell more on each input than planned.
-In run V2 the FIFOs' write clocks landed 37.4 to 42.9 ps ahead (plan 50),
-their read clocks 16.4 to 37.9 ps ahead (plan 40), and the tables' clocks
-within 3.4 ps of their plan of 0 ps.
+In run M4 the FIFOs' write clocks landed 21.4 to 43.2 ps ahead (plan 50),
+their read clocks 17.7 to 38.3 ps ahead (plan 40), and the tables' clocks
+within 5.2 ps of their plan of 0 ps. FIFO 7's write clock, 28.6 ps short,
+lies outside the tolerance and stands in ``signoff/pending``: its leaf's
+long wire came 21 ps later on the routed layout than the placement estimate
+on which it was fitted. With the 850 MHz grade's clock pads it landed
+37.3 ps ahead (run V8), but the top's flat clock then missed its limits.
 
 Power grid
 ~~~~~~~~~~
@@ -1186,8 +1191,8 @@ the 850 MHz grade by about 1.17:
 level       850 MHz    scaled to        limit       1,000 MHz,
             (run M3)   1,000 MHz                    as built
 ==========  =========  ===============  ==========  ============
-partition   0.84%      0.98%            1%          0.98% (V2)
-top         1.98%      2.32%            2%          1.78% (V7)
+partition   0.84%      0.98%            1%          0.98% (M4)
+top         1.98%      2.32%            2%          1.78% (M4)
 ==========  =========  ===============  ==========  ============
 
 The partition's worst drop sits at the centres of the four tables, where
@@ -1231,7 +1236,8 @@ delay cells for the hold repair alone, repair before and after the setup
 repair, and the setup bound of 45 ps in the partition and 50 ps at the top.
 A path with less setup slack than the bound takes no hold cell. At
 1,000 MHz more paths lie under it, but both levels closed hold in sign-off
-with it (runs V2 and V3), so it stays. The grade uses no SLVT cell, so no
+with it (+3.3 ps in the partition and +5.3 ps at the top at FF, run M4), so
+it stays. The grade uses no SLVT cell, so no
 fast-corner path is shortened by one.
 
 The margins come from the grade's own spread, measured as for the 850 MHz
@@ -1267,18 +1273,19 @@ Scan shift runs at 100 MHz in both grades, so its setup has about nine
 nanoseconds to spare. Its hold paths, from each scan flop to the next one's
 scan input, are repaired with the functional ones, since the flow's own mode
 leaves ``scan_en`` free, and sign-off judges them in its shift mode. The
-margins are derived at FF, where hold is tightest: the partition of run V2
-kept +4.5 ps of hold at FF, +14.7 ps at TT and +23.7 ps at SS.
+margins are derived at FF, where hold is tightest: the partition of run M4
+kept +3.3 ps of hold at FF, +16.9 ps at TT and +29.6 ps at SS.
 
 Other figures
 ~~~~~~~~~~~~~
 
-* Placed utilization of the partition: 55.4% in run V2, within the
+* Placed utilization of the partition: 55.4% in run M4, within the
   floorplan check's 48 to 56%, on the 850 MHz grade's core of 2,199 sites
   by 285 rows.
 * ``cfg_clk``: the divider sits on the core tree, and the flat clock check
   reads ``cfg_clk`` at the top's registers with 328.9 ps of insertion and
-  9.9 ps of skew (run V7), within the same 350 and 60 ps. Paths between
+  9.9 ps of skew (run M4), within the same 350 and 60 ps. ``clk`` reads
+  344.6 ps and 57.8 ps there, partitions' registers included. Paths between
   ``clk`` and ``cfg_clk`` are timed at one core period, 1,000 ps.
 
 Truncation revision

@@ -110,6 +110,26 @@ and the worst on either rail is now 1.78% on VDD at ``u_part1``, which no
 change touched. The spine's estimate stayed at 352.4 ps and the flat clock
 check read V6's figures again.
 
+FIFO 7's write clock
+--------------------
+
+The own checks of run M4 (below) found one register-file pin outside its
+tolerance: FIFO 7's write clock in the grade's partition landed 21.4 ps ahead
+of the registers' median, against a plan of 50 ps and a floor of 25 ps::
+
+    FIGURE dtc_part offset g_fifo[7].u_fifo.u_memory.u_macro/wclk 21.4 ps ahead (plan 50.0 ps, from 25.0 to 60.0 ps)
+    CLOCK FAIL: g_fifo[7].u_fifo.u_memory.u_macro/wclk is 21.4 ps ahead of the registers' median, planned 50.0 ps
+
+The tree script had fitted it 42.5 ps ahead on placement estimates, and its
+long leaf wire came 21 ps later on the routed layout. V6's third-level clock
+pads (6 ps) had moved the registers' median and the nets that the fit could
+take. Run V8 went back to the 850 MHz grade's pads (15 ps) on the same
+commit: FIFO 7's write clock landed 37.3 ps ahead and the partition passed
+its clock check (skew 49.9 ps), but the top's tree script then put the
+partitions' registers at 376.1 ps instead of 352.4 ps, and the flat clock
+check read 351.3 ps of insertion and 68.6 ps of skew. M4's layout stays, and
+the pin stands in ``signoff/pending``.
+
 Hold spread and margins
 -----------------------
 
@@ -130,6 +150,61 @@ tree (``rebuffer1829`` and ``rebuffer1830``), and the check followed
 buffers alone. It now follows inverters too and refuses an odd count. Its
 ``-fails`` twin gained a top layout whose first buffer on ``scan_en`` is an
 inverter, which it refuses.
+
+Release run
+-----------
+
+Run M4 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+``85d3ed2``) built both grades from the RTL to GDS and signed off all ten
+configurations. The grade's layouts came out equal to those of V6 (partition)
+and V7 (top), checked by the DEFs' checksums, and the 850 MHz grade's equal
+to run M3's. Every figure of the 850 MHz grade that the record holds came out
+the same as M3's to the record's rounding, so none moved beyond its 2%.
+
+======================================  ===============  ===============  ===============  ===============
+figure                                  partition,       partition,       top,             top,
+                                        850 MHz          1,000 MHz        850 MHz          1,000 MHz
+======================================  ===============  ===============  ===============  ===============
+setup at SS / TT / FF (ps)              +74.7 / +156.1   +25.6 / +86.5    +51.0 / +270.4   +26.0 / +217.0
+                                        / +185.6         / +114.7         / +377.6         / +302.1
+hold at SS / TT / FF (ps)               +32.3 / +19.7    +29.6 / +16.9    +20.5 / +11.4    +36.2 / +22.1
+                                        / +4.4           / +3.3           / +2.8           / +5.3
+flat timing, setup SS / hold FF (ps)    --               --               +54.3 / +6.6     +29.5 / +5.3
+SLVT share                              0%               0%               0%               0%
+LVT share, routed                       10.4%            22.5%            15.5%            22.1%
+cells after synthesis                   15,126           15,498           22,705           23,119
+cells placed                            18,557           19,050           33,254           33,854
+standard-cell area (um2)                2,804.1          2,857.6          4,972.1          5,036.0
+standard-cell power (mW), of it         4.358 (1.552)    5.279 (1.555)    7.034 (1.045)    7.964 (1.048)
+leakage
+hold-repair cells                       996              964              791              698
+static drop                             0.84%            0.98%            1.98%            1.78%
+clock insertion / skew at SS (ps)       186.1 / 30.3     194.7 / 49.2     344.4 / 41.1     344.6 / 57.8
+placed / routed utilization             54.9% / 56.7%    55.4% / 57.3%    --               --
+======================================  ===============  ===============  ===============  ===============
+
+The top's clock figures are the flat check's, with the partitions' registers.
+Power is sign-off's on the workload at its power corner (TT); leakage is the
+standard cells'. The grade has fewer hold cells. In the partition its
+margins are 1 ps lower, and at the top most of the difference lies in the
+partitions' inputs (181 cells against 261), which was not traced further.
+The grade's worst setup path at the top is an input lane into ``u_part3``
+(``in_tdata[171]``, +26.0 ps). In the partition it is a table's write data
+from the register bus port (``reg_wdata[38]``, +25.6 ps), then the
+window-test stage (+29.6 ps).
+``make GRADE=g1000 dtc_top-transport`` gives +209.2 ps on push, +61.6 ps on
+pop and +111.5 ps on return from ``u_part3``.
+
+The grade's routed levels, from M4's build (``make GRADE=g1000
+build/g1000/dtc_top/final.png build/g1000/dtc_part/final.png``):
+
+.. image:: ../doc/images/dtc_top_g1000_routed.png
+   :alt: routed top of the 1,000 MHz grade, u_part0 at the north and u_part3 at the south
+   :width: 160
+
+.. image:: ../doc/images/dtc_part_g1000_routed.png
+   :alt: routed partition of the 1,000 MHz grade, tables at the west edge and the FIFO cluster at the east
+   :width: 400
 
 Not checked
 -----------

@@ -80,6 +80,7 @@ V4     fa7ce56   both       hold spread of V2, V3   --        --        --      
 V5     fa7ce56+  dtc_top    west pair, flat clock   --        --        --        --           --     --
 V6     fa7ce56+  both       M8 mesh, sign-off       +25.6     0         +3.3      --           0      2,857.6
 V7     fd70675   dtc_top    south pairs, sign-off   +26.0     0         +5.3      --           0      5,036.0
+V8     85d3ed2+  both       clock pads at 15 ps     +49.9     --        +7.9      --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -162,7 +163,9 @@ V7     fd70675   dtc_top    south pairs, sign-off   +26.0     0         +5.3    
   top's grid and clock trials, and V4 the flow's hold against sign-off's at
   every endpoint. V5 and V6 ran on ``fa7ce56`` with the grid change of their
   row in the record, and V6's partition with the grade's margins and clock
-  pads. Slack and area of V6 are its partition's.
+  pads. Slack and area of V6 are its partition's. V8 ran on ``85d3ed2``
+  with the 850 MHz grade's clock pads in the grade's partition, to the
+  routed top and the flat clock check; its slack is the top's in the flow.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

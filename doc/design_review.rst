@@ -659,10 +659,10 @@ removed, on which the case was seen to fail.
      - The truncation revision at 1,000 MHz had no plan: its gates on the
        allocator's requests, their slack and the 400-cell limit.
      - major
-     - The plan now has a section on it: 24 cells added and none moved on
-       V2's partition, the gated paths at +76.2 to +131.0 ps at 1,000 MHz in
-       the flow's timing, and the revision's own sign-off, equivalence and
-       grant trace.
+     - The plan now has a section on it: 24 logic cells added (58 with
+       fill) and none moved in run M4, the gated paths at +77.2 to +108.9 ps
+       at 1,000 MHz in the flow's timing, and the revision's own sign-off,
+       equivalence and grant trace.
      - ``dtc_part_g1000_eco`` sign-off, ``check-eco-changes``,
        ``make limit-paths`` (run M4)
    * - W5

@@ -2,9 +2,9 @@ Integration notes of tocantins-dtc
 ==================================
 
 tocantins-dtc is one hard block, ``dtc_top``, with four placed copies of the
-input partition ``dtc_part`` inside it. It runs on one clock of 850 MHz
-(``clk``), forwards a divided copy of it to the AXI4-Lite master
-(``cfg_clk_out``) and is built in ASAP7. The ports, registers and the
+input partition ``dtc_part`` inside it. It runs on one clock (``clk``) of
+850 MHz, or of 1,000 MHz in its faster grade, forwards a divided copy of it
+to the AXI4-Lite master (``cfg_clk_out``) and is built in ASAP7. The ports, registers and the
 partition boundary are specified in *Interface of tocantins-dtc*, and the
 floorplan and clocking in *Plan of tocantins-dtc*. These notes give what chip
 integration needs beyond them, and where each figure comes from.
@@ -22,13 +22,15 @@ Hand-off views
 The views are built by make from the routed databases and the sign-off runs,
 which must exist first (``make signoff``)::
 
-    make handoff                # all three revisions
+    make handoff                # all three revisions at 850 MHz, base and truncation at 1,000 MHz
     make handoff-base           # one revision, both levels, then check-handoff
     make handoff-pins           # outline and pin table of the built views
 
 They land in ``build/handoff/<revision>/<level>/``, with ``<revision>`` either
 ``base``, ``truncation`` or ``limit80``, and ``<level>`` either ``dtc_part`` or
-``dtc_top``. The folders that a revision is built from are make variables
+``dtc_top``, and those of the 1,000 MHz grade in
+``build/g1000/handoff/<revision>/<level>/`` (``make GRADE=g1000 handoff-base``
+builds one of its revisions). The folders that a revision is built from are make variables
 (``truncation_dtc_part_DIR``, ``truncation_dtc_top_SIGNOFF`` and so on; see
 ``scripts/handoff.mk``). A hand-off never starts a layout stage or a sign-off
 run. It stops when an input is missing or empty, and when a level's DEF or
@@ -164,6 +166,41 @@ its pins (*Plan of tocantins-dtc*, Hold repair):
   order inside each level changed, so a test program must take the chain
   order from the delivered netlists of release 1.2.
 
+1,000 MHz grade
+~~~~~~~~~~~~~~~
+
+The block is also delivered as a 1,000 MHz grade, in its base and
+truncation revisions, built from the same RTL and scripts with
+``GRADE=g1000``. The limit-80 revision exists at 850 MHz only. The grade has
+the same pins, outline, die, layers and scan chains' ports as the 850 MHz
+grade, so it fits the same place in the chip. ``make handoff`` builds its
+views in ``build/g1000/handoff/<revision>/<level>/`` beside those of the
+850 MHz grade. What differs (*Plan of tocantins-dtc*, 1,000 MHz grade):
+
+* ``clk`` runs at 1.000 ns, and ``cfg_clk`` and ``cfg_clk_out`` at
+  2.000 ns from the same divider. The lanes and test ports are budgeted
+  400 ps outside the block and AXI4-Lite 1,100 ps outside against
+  ``cfg_clk_out``. The grade's hand-off SDCs carry these figures.
+* The netlists use LVT cells on 22.5% of the partition's cells and
+  22.1% of the top's (against 10.4% and 15.5% at 850 MHz),
+  and no SLVT cell. The delay cells of the hold repair are those of the
+  850 MHz grade.
+* The top's M8 straps are 1.0 um wide on a 3 um pitch instead of 2.0 um on
+  6 um, the same share of the layer, and ``u_part3``, the southernmost
+  partition, has one more pair of M7 straps on either side of the pair over
+  its centre line. The M9 straps, and so the supply pins and the bump
+  sources, are those of the 850 MHz grade.
+* Sign-off's workload gives a partition 82.8 mW and the top 392.6 mW,
+  with the register files' power of the specification scaled with the clock
+  (0.47 mW per table, 1.18 mW per FIFO or queue). The static drop is
+  0.98% in the partition and 1.78% at the top, within their 1% and 2%
+  (run M4).
+* The flat clock check reads 344.6 ps of insertion delay and 57.8 ps of
+  skew for ``clk`` at SS, partitions' registers included (run M4). Inside
+  the partition the FIFOs' clocks lead the registers as at 850 MHz, FIFO 7's
+  write clock by 21.4 ps instead of the planned 50 ps, which costs hold
+  cells on its inputs but no timing (``signoff/pending``).
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -263,12 +300,12 @@ reset asserts.
 Test modes
 ----------
 
-========  =============  ===========  ============
+========  =============  ===========  ====================
 mode      ``test_mode``  ``scan_en``  ``clk``
-========  =============  ===========  ============
-func      0              0            850 MHz
+========  =============  ===========  ====================
+func      0              0            850 or 1,000 MHz
 shift     1              1            100 MHz
-========  =============  ===========  ============
+========  =============  ===========  ====================
 
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` through the
 top and all four partitions. Each hand-off SDC holds its mode by case

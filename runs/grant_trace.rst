@@ -93,3 +93,35 @@ truncation RTL, which truncates from 96, and fails with a ``trace_grant``
 mismatch on lane 0's first stub past 80. The same ``make signoff`` run
 repeated G1 on the netlists of run P7 and G2 on those of run E6, with no
 mismatch.
+
+1,000 MHz grade
+---------------
+
+Runs G4 and G5: the same benches on the 1,000 MHz grade's partition under
+run M4 (commit ``85d3ed2``). G4 is ``check-grant-trace`` on the RTL, the
+grade's synthesized netlist and the routed netlist that sign-off exported;
+G5 is ``eco-grant-trace`` on the grade's truncation revision, synthesized and
+routed. The RTL is the same in both grades, so the RTL column of G5 is that
+of G2.
+
+======================  ======  ===========  ===  ===========  ======
+run                     cycles  stub grants  RTL  synthesized  routed
+======================  ======  ===========  ===  ===========  ======
+G4 ``random``           5,622   3,299        0    0            0
+G4 ``full``             6,079   2,924        0    0            0
+G4 ``markers``          1,252   463          0    0            0
+G4 ``contention``       4,912   1,906        0    0            0
+G4 ``unmatched``        1,300   79           0    0            0
+G4 ``resets``           1,870   854          0    0            0
+G4 ``enables``          915     434          0    0            0
+G4 ``long``             1,360   960          0    0            0
+G4 all                  23,310  10,919       0    0            0
+G5 ``long``             912     552          --   0            0
+G5 ``truncate``         982     781          --   0            0
+G5 ``truncate_full``    2,638   1,541        --   0            0
+======================  ======  ===========  ===  ===========  ======
+
+G5's other seven runs are those of G4, with the same cycles and grants and
+no mismatch on either netlist. ``eco-grant-trace-fails`` ran the
+revision's ``truncate`` run on the grade's base netlist and failed with 20
+``trace_grant`` mismatches, as it should.

@@ -186,3 +186,26 @@ The netlists and GDS now hold the kit's RVT delay cells, and the partition's
 FIFO clock offsets stay inside it (*Integration notes of tocantins-dtc*,
 Changes in release 1.2). The views were not read in a timer session by
 hand, and the GDS was not read beyond its size.
+
+Release 1.3
+-----------
+
+Run H5 built the views of both grades of release 1.3 from the layouts and
+sign-off runs of M4's checkout (commit ``85d3ed2``): ``make GRADE=g850
+handoff-grade`` in that checkout for the three revisions at 850 MHz, in
+2,209 s while M4's 1,000 MHz half ran beside it, and ``make GRADE=g1000
+handoff-grade`` for the base and truncation at 1,000 MHz in a second clean
+checkout of the same commit, whose grade layouts are equal to M4's (the
+DEFs' checksums), in @H5G s. The input check found every DEF and GDS to be
+those that the sign-off runs judged, the check passed on all ten levels, and
+``make check-handoff-fails`` passed. The 1,000 MHz top's timing models read,
+in the flow's mode of the constraints and not as sign-off figures::
+
+@H5LINES
+
+The 850 MHz views equal H4's in their counts of views and ports. The
+1,000 MHz views carry the grade's constraints (``clk`` at 1.000 ns, 400 ps
+on the lanes and test ports, 1,100 ps on AXI4-Lite), its LVT cells and its
+grid (*Integration notes of tocantins-dtc*, 1,000 MHz grade). The views were
+not read in a timer session by hand, and the GDS was not read beyond its
+size.

@@ -81,6 +81,10 @@ V5     fa7ce56+  dtc_top    west pair, flat clock   --        --        --      
 V6     fa7ce56+  both       M8 mesh, sign-off       +25.6     0         +3.3      --           0      2,857.6
 V7     fd70675   dtc_top    south pairs, sign-off   +26.0     0         +5.3      --           0      5,036.0
 V8     85d3ed2+  both       clock pads at 15 ps     +49.9     --        +7.9      --           --     --
+M4     85d3ed2   all ten    clean make signoff      +25.6     0         +2.8      --           0      --
+G4     85d3ed2   dtc_part   grant trace, 1,000 MHz  --        --        --        --           --     --
+G5     85d3ed2   part ECO   grant trace, 1,000 MHz  --        --        --        --           --     --
+H5     85d3ed2   all ten    hand-off views          --        --        --        --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -166,6 +170,18 @@ V8     85d3ed2+  both       clock pads at 15 ps     +49.9     --        +7.9    
   pads. Slack and area of V6 are its partition's. V8 ran on ``85d3ed2``
   with the 850 MHz grade's clock pads in the grade's partition, to the
   routed top and the flat clock check; its slack is the top's in the flow.
+
+* M4: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+  ``85d3ed2``, release 1.3: both grades and all five revisions rebuilt from
+  the RTL, SIGNOFF PASS at all ten configurations, and every project check
+  passing but the two in ``signoff/pending``. The 850 MHz grade's layouts
+  and figures equal those of M3 (P8 to L4), and the 1,000 MHz grade's
+  layouts those of V6 and V7. WNS and hold are the worst over the ten. The
+  figures are in ``signoff.csv`` and the excerpts in
+  ``signoff_<configuration>.txt``.
+* G4 and G5: *Grant-trace comparisons* (``grant_trace.rst``), the
+  1,000 MHz grade's base and truncation revision under M4.
+* H5: *Hand-off views* (``handoff.rst``), of both grades of release 1.3.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -639,12 +639,13 @@ removed, on which the case was seen to fail.
      - The partition's lane ports kept +117.1 ps against 450 ps and the
        top's lane class +56.7 ps against 400 ps, which suggests the port
        buffer costs about 110 ps, not 35 ps.
-     - minor
+     - major
      - The two figures are different paths: the top's was ``out_tready`` into
        an output lane's clock gate, not an input lane. The input lanes are
        timed through the partition's view on the routed top and in the flat
        check, which judge the 450 ps budget's split; the budget only steers
-       the partition's repair.
+       the partition's repair. In run M4 the worst input lane into
+       ``u_part3`` keeps +26.0 ps at the top.
      - sign-off of ``dtc_top_g1000``, ``check-flat-timing`` (run M4)
    * - W3
      - Nothing keeps SLVT out, yet the partition's drop (0.98% of 1%) leaves

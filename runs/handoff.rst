@@ -196,12 +196,15 @@ handoff-grade`` in that checkout for the three revisions at 850 MHz, in
 2,209 s while M4's 1,000 MHz half ran beside it, and ``make GRADE=g1000
 handoff-grade`` for the base and truncation at 1,000 MHz in a second clean
 checkout of the same commit, whose grade layouts are equal to M4's (the
-DEFs' checksums), in @H5G s. The input check found every DEF and GDS to be
+DEFs' checksums), in 996 s, and ``make GRADE=g1000 check-handoff-fails``
+there. The input check found every DEF and GDS to be
 those that the sign-off runs judged, the check passed on all ten levels, and
-``make check-handoff-fails`` passed. The 1,000 MHz top's timing models read,
+both ``-fails`` runs passed. The 1,000 MHz base top's timing models read,
 in the flow's mode of the constraints and not as sign-off figures::
 
-@H5LINES
+    handoff: dtc_top SS, worst setup slack 35.9 ps, worst hold slack 32.9 ps
+    handoff: dtc_top TT, worst setup slack 222.7 ps, worst hold slack 20.8 ps
+    handoff: dtc_top FF, worst setup slack 299.6 ps, worst hold slack 5.3 ps
 
 The 850 MHz views equal H4's in their counts of views and ports. The
 1,000 MHz views carry the grade's constraints (``clk`` at 1.000 ns, 400 ps

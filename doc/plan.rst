@@ -9,7 +9,8 @@ them against eight output regions and writes each stub into the FIFO of every
 region that it matches. The top level (``dtc_top``) pulls the partition FIFOs,
 merges the four partitions per output in crossing order, appends a trailer
 with the stub count and drives eight output lanes. The block is built in
-ASAP7 for a core clock of 850 MHz (1.176 ns).
+ASAP7 for a core clock of 850 MHz (1.176 ns), and from the same RTL on the
+same outline as a second grade for 1,000 MHz (1,000 MHz grade).
 
 What is seen at the ports, at the registers and at the partition boundary is
 specified in *Interface of tocantins-dtc* and is not repeated here. Global

@@ -1,0 +1,217 @@
+Releases of tocantins-dtc
+=========================
+
+Each release is a commit whose revisions were rebuilt from the RTL to GDS and
+signed off by ``make signoff`` in a clean checkout, in the run named below.
+Release 1.3 stays buildable from ``1cd51d5``, release 1.2 from ``06e6c3f``,
+release 1.1 from ``529fca4`` and release 1.0 from ``75e0ef5``, where
+``make signoff`` rebuilds and signs off their revisions as before. Runs are
+listed in ``runs/runs.rst``.
+
+=======  ===================  =========================================
+release  sign-off run         revisions
+=======  ===================  =========================================
+1.3      M4 from ``85d3ed2``  base, truncation and limit-80 at 850 MHz,
+                              base and truncation at 1,000 MHz
+1.2      M3 from ``d6f4a9b``  base, truncation and limit-80
+1.1      M2 from ``529fca4``  base, truncation and limit-80
+1.0      M1 from ``75e0ef5``  base and truncation
+=======  ===================  =========================================
+
+Release 1.4
+-----------
+
+.. release 1.4 note goes here
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 1,000 MHz grade, in its base and truncation revisions,
+beside the three revisions at 850 MHz, whose layouts and figures are those of
+release 1.2. The grade closed with the 850 MHz grade's flow and RVT and LVT
+cells alone, on the same outline (2,199 sites), with a partition built on its
+own hold margins and a top whose M8 mesh is finer and whose southernmost
+partition has two more pairs of M7 straps. The limit-80 revision is
+delivered at 850 MHz only.
+
+==================================  ================  ================  =========
+figure, 850 -> 1,000 MHz            partition         top               runs
+==================================  ================  ================  =========
+worst setup at SS (ps)              +74.7 -> +25.6    +51.0 -> +26.0    M4
+worst hold at FF (ps)               +4.4 -> +3.3      +2.8 -> +5.3      M4
+LVT share of the cells              10.4% -> 22.5%    15.5% -> 22.1%    M4
+standard-cell area (um2)            2,804.1 ->        4,972.1 ->        M4
+                                    2,857.6           5,036.0
+power on the workload (mW)          70.5 -> 82.8      334.6 -> 392.6    M4
+static drop                         0.84% -> 0.98%    1.98% -> 1.78%    M4
+==================================  ================  ================  =========
+
+Release 1.3 is commit ``1cd51d5``. Its flow, constraints and RTL are those of
+``85d3ed2``, from whose clean checkout run M4, ``make signoff
+SIGNOFF_FLAGS=--record``, rebuilt both grades and all five revisions from the
+RTL to GDS in 8,532 s (142 minutes, while CI, the 850 MHz grade's hand-off
+and a second run of the 1,000 MHz half shared the machine) and wrote the
+figures of ``runs/signoff.csv``. The commits after ``85d3ed2`` add only
+records and documents. M4 gave ``SIGNOFF PASS`` at all ten configurations,
+and every project check passed but two, which stand in ``signoff/pending``
+with their causes. ``check-hold-cells`` finds the 850 MHz top's standard-cell
+power above release 1.1's, as in release 1.2. ``check-clock-tree`` finds one
+FIFO write clock of the 1,000 MHz partition, and so of its truncation
+revision, 28.6 ps short of its planned offset, 3.6 ps beyond the tolerance
+(``runs/grade_1000.rst``). To deliver the 1,000 MHz grade, take the views of
+``build/g1000/handoff/base`` or ``build/g1000/handoff/truncation``
+(``doc/integration.rst``, 1,000 MHz grade).
+
+Release 1.2
+-----------
+
+Release 1.2 cuts the hold-repair cells of release 1.1 at their causes and
+rebuilds all three revisions on the result. The partition's FIFOs are
+clocked ahead of its registers, the scan chains are stitched again by clock
+leaf once the tree stands, and hold repair takes the kit's delay cells and
+margins derived from the measured spread against sign-off (*Plan of
+tocantins-dtc*, Hold repair, and ``runs/hold_recovery.rst``). Counted by the
+same script (``make check-hold-cells``) on both releases, with sign-off's
+power on the workload:
+
+==================================  ================  ================  =========
+figure                              partition         top               runs
+==================================  ================  ================  =========
+hold-repair cells                   3,073 -> 996      3,957 -> 791      N1, P8 T7
+standard-cell area (um2)            2,988.9 ->        5,126.6 ->        M2, M3
+                                    2,804.1           4,972.1
+standard-cell power (mW)            4.554 -> 4.358    6.640 -> 7.034    M2, M3
+==================================  ================  ================  =========
+
+Release 1.2 is commit ``06e6c3f``. Its flow, constraints and RTL are those of
+``d6f4a9b``, from whose clean checkout run M3, ``make signoff
+SIGNOFF_FLAGS=--record``, rebuilt both levels and all three revisions from
+the RTL to GDS in 4,651 s (78 minutes) and wrote the figures of
+``runs/signoff.csv``. M3 gave ``SIGNOFF PASS`` for ``dtc_part``,
+``dtc_top``, ``dtc_part_eco``, ``dtc_top_eco``, ``dtc_part_limit80`` and
+``dtc_top_limit80``, and its runs are P8, T7, E8, E9, L3 and L4. The commits
+after ``d6f4a9b`` add only the records and documents of M3 and of the
+hand-off views built from it (run H4). The top misses one target of the
+release. Its standard-cell power rose by 0.39 mW although its hold cells took
+0.25 mW less, because its placement repair kept 1,483 buffers and its wires
+grew by a tenth (``signoff/pending``, ``runs/hold_recovery.rst``). To deliver
+a revision other than the base, take the views of
+``build/handoff/truncation`` or ``build/handoff/limit80``
+(``doc/integration.rst``, Revisions).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``529fca4``. It adds generic spare cells at both
+levels (*Plan of tocantins-dtc*, Spare cells), a hold repair on each routed
+level (``runs/hold.rst``) and the limit-80 revision, made in metal and vias
+alone on the truncation revision's layout, which sends at most 80 stubs of a
+lane's crossing (*Interface of tocantins-dtc*, Limit-80 revision).
+``make signoff`` from a clean checkout of it (run M2) rebuilt both levels and
+all three revisions from the RTL to GDS and gave ``SIGNOFF PASS`` for all six
+configurations, the record check included, with every project check passing,
+in 66 minutes (3,979 s). ``signoff/pending`` was empty. To deliver a revision
+other than the base, take the views of ``build/handoff/truncation`` or
+``build/handoff/limit80`` (``doc/integration.rst``, Revisions).
+
+The release's figures, all at 850 MHz, are those of runs P7, T6, E6, E7, L1
+and L2 at commit ``09f8995``, on layouts built in place, which M2 rebuilt with
+the same figures:
+
+=============================  ==================  ==================  =============  =============  ========
+target (statement of work)     limit               base                truncation     limit-80       runs
+                                                                       revision       revision
+=============================  ==================  ==================  =============  =============  ========
+core clock at SS, setup (ps)   slack >= 0          +50.0 part,         +50.0 part,    +50.0 part,    P7 T6 E6
+                                                   +55.3 top           +55.3 top      +55.3 top      E7 L1 L2
+hold at FF (ps)                slack >= 0          +11.4 part,         +11.0 part,    +11.4 part,    P7 T6 E6
+                                                   +12.2 top           +12.2 top      +12.2 top      E7 L1 L2
+flat timing, both levels (ps)  slack >= 0          +49.9 setup,        +49.9 setup,   +49.9 setup,   P7 T6 E6
+                                                   +11.7 hold          +11.6 hold     +11.6 hold     E7 L1 L2
+lanes, 470 ps outside          met in SDC          +55.3 ps setup at   same top       same top       T6
+                                                   the top             layout         layout
+AXI4-Lite, 1,290 ps outside    met in SDC          met                 met            met            T6 E7 L2
+partition utilization          52%                 54.9% placed,       58.7% routed   58.7% routed   P7 E6 L1
+                                                   58.7% routed
+die area, specification (um2)  part 9,300-9,600,   9,565 part,         9,565 part,    9,565 part,    P7 T6
+                               top at most 60,500  60,106 top          60,106 top     60,106 top
+outline                        about 3.5:1         130.95 x 459.0 um,  same           same           T6
+                                                   3.50:1
+channels between partitions    at most 12 um       10.8 um             same           same           T6
+routing layers                 part M1-M6, top M7  routing check       passes         passes         all
+                                                   passes
+SLVT share per level           at most 35%         0% and 0%           0% and 0%      0% and 0%      all
+static IR drop                 1% part, 2% top     0.84% part,         0.84% part,    0.84% part,    all
+                                                   1.98% top           1.98% top      1.98% top
+clock insertion, skew (ps)     our 350, 60         337.7, 42.3         same tree      same tree      T6 E7 L2
+                                                   at the top
+latency, input to output lane  at most 18 cycles   17 cycles           17 cycles      17 cycles      T6 E7 L2
+sustained rate, 1.25 copies    at least 5.2        5.95 stubs per      5.95           5.95           T6 E7 L2
+                               stubs per cycle     cycle
+ECO cells added or moved       at most 400 a part  --                  23 logic (50   none, 8        E6 L1
+                                                                       with fill)     spares
+                                                                                      rewired
+cells, synthesized             estimate 26,000     15,126 part,        15,066 part    15,120 part    P7 T6 E6
+                               a part and          22,960 top,         (patched RTL)  (patched RTL)  L1
+                               14,000 top          83,464 block
+cells, placed                  block about         20,606 part,        20,629 part,   as truncation  P7 T6 E6
+                               118,000             34,184 top,         116,700 block                 L1
+                                                   116,608 block
+spare cells                    --                  266 a part,         same           8 of a part's  P7 T6 L1
+                                                   364 top                            in use
+=============================  ==================  ==================  =============  =============  ========
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``75e0ef5``. It delivers the base, which routes every
+stub, and the truncation revision, made by one functional ECO on the routed
+partition, which sends at most 96 stubs of a lane's crossing (*Interface of
+tocantins-dtc*, Truncation revision). ``make signoff`` from a clean checkout
+of it (run M1) rebuilt both levels and both revisions from the RTL to GDS and
+gave ``SIGNOFF PASS`` for ``dtc_part``, ``dtc_top``, ``dtc_part_eco`` and
+``dtc_top_eco``, the record check included, with every project check
+passing, in 44 minutes (2,635 s). ``signoff/pending`` was empty. To deliver
+the truncation revision instead of the base, take the views of
+``build/handoff/truncation`` (``doc/integration.rst``, Revisions).
+
+The release's figures, all at 850 MHz, are those of runs P6, T5, E4 and E5 at
+commit ``c1de193``, whose layouts M1 rebuilt within the record check's 2%.
+The top's worst hold slack at FF was 2.3 ps, on one scan input port, and
+every other endpoint kept 10 ps.
+
+=============================  ==================  ======================  ======================  ========
+target (statement of work)     limit               base                    truncation revision     runs
+=============================  ==================  ======================  ======================  ========
+core clock at SS, setup (ps)   slack >= 0          +55.2 part, +66.3 top   +55.2 part, +66.4 top   P6 T5 E4
+                                                                                                   E5
+hold at FF (ps)                slack >= 0          +10.8 part, +2.3 top    +10.8 part, +2.3 top    P6 T5 E4
+                                                                                                   E5
+flat timing, both levels (ps)  slack >= 0          +55.0 setup,            +55.0 setup,            P6 T5 E4
+                                                   +10.9 hold              +10.9 hold              E5
+lanes, 470 ps outside          met in SDC          +69.0 ps setup          same top layout         T5
+                                                   at the top
+AXI4-Lite, 1,290 ps outside    met in SDC          met                     met                     T5 E5
+partition utilization          52%                 54.6% placed,           58.6% routed            P6 E4
+                                                   58.6% routed
+die area, specification (um2)  part 9,300-9,600,   9,565 part, 60,106 top  9,565 part, 60,106 top  P6 T5
+                               top at most 60,500
+outline                        about 3.5:1         130.95 x 459.0 um,      same                    T5
+                                                   3.50:1
+channels between partitions    at most 12 um       10.8 um                 same                    T5
+routing layers                 part M1-M6, top M7  routing check passes    routing check passes    all
+SLVT share per level           at most 35%         0% and 0%               0% and 0%               all
+static IR drop                 1% part, 2% top     0.84% part, 1.98% top   0.84% part, 1.98% top   all
+clock insertion, skew (ps)     our 350, 60         333.4, 39.2 at the top  same tree               T5 E5
+latency, input to output lane  at most 18 cycles   17 cycles               17 cycles               T5 E5
+sustained rate, 1.25 copies    at least 5.2        5.95 stubs per cycle    5.95 stubs per cycle    T5 E5
+                               stubs per cycle
+ECO cells added or moved       at most 400 a part  --                      23 logic                E4
+                                                                           (68 with fill)
+cells, synthesized             estimate 26,000     15,126 part,            15,066 part             P6 T5 E4
+                               a part and          22,704 top,             (patched RTL)
+                               14,000 top          83,208 block
+cells, placed                  block about         20,512 part,            20,535 part,            P6 T5 E4
+                               118,000             33,765 top,             115,905 block
+                                                   115,813 block
+=============================  ==================  ======================  ======================  ========

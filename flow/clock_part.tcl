@@ -66,9 +66,16 @@ set free_leaves [clock_cluster $free_pins $free_leaf_size $leaf_cell clock_leaf_
 lappend third_level {*}[clock_cluster $free_leaves 4 $free_cell clock_free]
 
 # REGIONS
-# Nine region buffers each drive the third-level cells around them.
+# Nine region buffers each drive the third-level cells around them. In the 1,000 MHz grade's denser placement a
+# region of nine strong gates spanned 40 um and came 25 ps after the others at its fastest size, so there the regions
+# are twelve.
 set region_cell BUFx24_ASAP7_75t_L
-set regions [clock_cluster $third_level [expr {int(ceil([llength $third_level] / 9.0))}] $region_cell clock_region]
+set region_count 9
+if {$grade eq "g1000"} {
+    set region_count 12
+}
+set regions [clock_cluster $third_level [expr {int(ceil([llength $third_level] / double($region_count)))}] $region_cell \
+    clock_region]
 
 # ROOTS
 # Three roots stand side by side just inside the clock pin, each driving a third of the regions, so that no root net
@@ -109,6 +116,11 @@ foreach inst [$block getInsts] {
         lappend third_cells [list $inst $gate_ladder]
     }
 }
+# In the 1,000 MHz grade the roots are sized too, since the root that carries the far regions came 10 ps late.
+if {$grade eq "g1000"} {
+    set root_ladder {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+    clock_balance [lmap root $roots {list $root $root_ladder}] 6.0 3
+}
 clock_balance $region_cells 6.0 3
 clock_balance $third_cells 6.0 3
 
@@ -116,22 +128,47 @@ clock_balance $third_cells 6.0 3
 # the 1,000 MHz grade's denser placement the leaves below them still came 25 ps early at their slowest size, so
 # there the pads aim 6 ps short of the median.
 set pad_early 15.0
+set pad_cells {BUFx4_ASAP7_75t_L}
 if {$grade eq "g1000"} {
     set pad_early 6.0
+    set pad_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 }
 estimate_parasitics -placement
 set third_arrivals [lmap pair $third_cells {clock_latest_below [lindex $pair 0]}]
 set median [lindex [lsort -real $third_arrivals] [expr {[llength $third_arrivals] / 2}]]
 set index 0
+set padded 0
 foreach pair $third_cells arrival $third_arrivals {
     if {$arrival < $median - $pad_early} {
-        clock_pad [clock_input [lindex $pair 0]] {BUFx4_ASAP7_75t_L} [expr {$median - $pad_early}] clock_pad$index
+        if {[llength [clock_pad [clock_input [lindex $pair 0]] $pad_cells [expr {$median - $pad_early}] clock_pad$index]]} {
+            incr padded
+        }
         incr index
     }
 }
-puts "clock tree: $index third-level cells padded"
+puts "clock tree: $padded of $index early third-level cells padded"
 clock_balance $third_cells 6.0 3
 clock_balance $leaf_cells 4.0 6
+
+# LEAF PADS
+# In the 1,000 MHz grade, leaves that stay more than 8 ps early at their slowest size, those of small gates near the
+# clock pin, get a pad of their own aimed 4 ps short of the leaves' median.
+if {$grade eq "g1000"} {
+    estimate_parasitics -placement
+    set leaf_arrivals [lmap pair $leaf_cells {clock_latest_below [lindex $pair 0]}]
+    set median [lindex [lsort -real $leaf_arrivals] [expr {[llength $leaf_arrivals] / 2}]]
+    set index 0
+    set padded 0
+    foreach pair $leaf_cells arrival $leaf_arrivals {
+        if {$arrival < $median - 8.0} {
+            if {[llength [clock_pad [clock_input [lindex $pair 0]] $pad_cells [expr {$median - 4.0}] clock_leaf_pad$index]]} {
+                incr padded
+            }
+            incr index
+        }
+    }
+    puts "clock tree: $padded of $index early leaves padded"
+}
 
 # REGISTER FILE OFFSETS
 # The register files are clocked ahead of the registers by the plan's offsets, which spare the hold buffers on their

@@ -428,7 +428,8 @@ proc clock_output_iterm {inst} {
     return NULL
 }
 
-# Tree buffers below a net that no clock gate stands ahead of, leaves and register file cells left out.
+# Tree buffers below a net that no clock gate stands ahead of, leaves, pads and register file cells left out. A pad
+# is a weak cell that a register file's leaf would slow, with every register below it.
 proc clock_free_drivers {net} {
     set drivers {}
     foreach iterm [clock_loads $net] {
@@ -436,7 +437,8 @@ proc clock_free_drivers {net} {
         if {[clock_kind $inst] ne "buffer"} continue
         set output [clock_output_net $inst]
         if {$output eq "NULL"} continue
-        if {![string match *leaf* [$inst getName]] && ![string match clock_offset* [$inst getName]]} {
+        if {![string match *leaf* [$inst getName]] && ![string match clock_offset* [$inst getName]]
+            && ![string match clock_pad* [$inst getName]]} {
             lappend drivers $inst
         }
         lappend drivers {*}[clock_free_drivers $output]

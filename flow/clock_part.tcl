@@ -200,5 +200,15 @@ foreach driver [clock_free_drivers $port_net] {
     }
 }
 set offset_pads {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-clock_offset_macros dtc_part clk $port_net $macro_pins $offset_drivers $leaf_cell $offset_pads
+set offset_leaves [clock_offset_macros dtc_part clk $port_net $macro_pins $offset_drivers $leaf_cell $offset_pads]
 detailed_placement
+
+# Each leaf hung later loads the nets of those hung before it, which in the 1,000 MHz grade left FIFO 7's write clock
+# 16 ps later than fitted. There every pin that has drifted more than 5 ps from its plan is fitted again on the
+# finished tree, for up to three rounds.
+if {$grade eq "g1000"} {
+    for {set round 0} {$round < 3} {incr round} {
+        if {![clock_offset_refit dtc_part clk $macro_pins $offset_leaves $offset_drivers $offset_pads 5.0 $round]} break
+        detailed_placement
+    }
+}

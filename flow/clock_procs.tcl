@@ -521,3 +521,50 @@ proc clock_offset_macros {level clock_name port_net pins drivers leaf_cell pad_c
     }
     return $leaves
 }
+
+# Takes the pads above a register file's leaf away, so that the leaf hangs on the net that fed them.
+proc clock_offset_unpad {leaf} {
+    set input [clock_input $leaf]
+    set net [$input getNet]
+    while {$net ne "NULL"} {
+        set pad {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set pad [$iterm getInst]
+            }
+        }
+        if {$pad eq "" || ![string match clock_offset_pad* [$pad getName]]} break
+        set source [[clock_input $pad] getNet]
+        $input disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+        $input connect $source
+        set net $source
+    }
+}
+
+# Every register file pin whose offset lies more than tolerance from its plan is fitted again: its pads are taken
+# away and its leaf is hung and padded afresh. Returns the number of pins fitted again.
+proc clock_offset_refit {level clock_name pins leaves drivers pad_cells tolerance round} {
+    clock_estimate
+    set median [clock_register_median $clock_name]
+    set refitted 0
+    set index 0
+    foreach iterm $pins leaf $leaves {
+        set master [[[$iterm getInst] getMaster] getName]
+        set planned [clock_planned_offset $level $master [[$iterm getMTerm] getName]]
+        set achieved [expr {$median - [clock_latest_at $iterm]}]
+        if {abs($achieved - $planned) > $tolerance} {
+            clock_edit start
+            clock_offset_unpad $leaf
+            clock_edit end
+            set reached [clock_offset_leaf $leaf $drivers [expr {$median - $planned}] clock_offset_pad${index}r$round \
+                $pad_cells]
+            puts [format "clock tree: round %d, %s was %.1f ps ahead, planned %.1f ps, fitted again to %.1f ps ahead" \
+                $round [clock_pin_name $iterm] $achieved $planned [expr {$median - $reached}]]
+            incr refitted
+        }
+        incr index
+    }
+    return $refitted
+}

@@ -59,7 +59,13 @@ if {$mode eq "shift"} {
 set_input_delay {*}$outside -max $lane_budget $lane_inputs
 # The top's tree can reach the partitions up to 25 ps after its mean arrival at the fast corner, and the top's port
 # buffer delays the lane data by at least 5 ps there, so hold is padded here for data 20 ps ahead of the mean clock.
-set_input_delay {*}$outside -min -20 $lane_inputs
+# In the 1,000 MHz grade the partition takes 10 ps more of that hold, because the top's hold cells on the lane inputs
+# stand in the channel mouths beside the column of port buffers, where they overflowed the global route.
+set lane_hold_lead 20
+if {$grade eq "g1000"} {
+    set lane_hold_lead 30
+}
+set_input_delay {*}$outside -min [expr {-$lane_hold_lead}] $lane_inputs
 set_output_delay {*}$outside -max $lane_budget $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 

@@ -204,7 +204,14 @@ $(eval $(call layout_stage,dtc_top,place,flow/place_detail.tcl,$(TOP)/scan_stitc
 $(eval $(call layout_stage,dtc_top,cts,flow/cts.tcl,$(TOP)/place.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(CTS_SCRIPTS)))
 $(eval $(call layout_stage,dtc_top,route_global,flow/route_global.tcl,$(TOP)/cts.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(HOLD_SCRIPTS)))
 $(eval $(call layout_stage,dtc_top,route_detail,flow/route_detail.tcl,$(TOP)/route_global.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
-$(eval $(call layout_stage,dtc_top,route,flow/route_hold.tcl,$(TOP)/route_detail.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(HOLD_SCRIPTS)))
+# In the 1,000 MHz grade the trunk's pads are fitted again on the routed top before its last hold repair.
+TOP_ROUTE_SOURCE := route_detail
+ifeq ($(GRADE),g1000)
+TOP_ROUTE_SOURCE := clock_trim
+dtc_top_ENV += ROUTE_SOURCE=clock_trim
+$(eval $(call layout_stage,dtc_top,clock_trim,flow/clock_trim.tcl,$(TOP)/route_detail.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(CLOCK_SCRIPTS)))
+endif
+$(eval $(call layout_stage,dtc_top,route,flow/route_hold.tcl,$(TOP)/$(TOP_ROUTE_SOURCE).odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(HOLD_SCRIPTS)))
 $(eval $(call layout_stage,dtc_top,final,flow/finish.tcl,$(TOP)/route.odb,$(TOP_SDC) $(PART_VIEWS)))
 
 $(TOP)/stamps/report: FORCE $(TOP)/place.odb

@@ -94,6 +94,11 @@ global_route -allow_congestion
 set clock_estimate global_routing
 clock_estimate
 set latest [lmap iterm $partition_pins {clock_latest_at $iterm}]
+foreach iterm $partition_pins arrival $latest {
+    set pin [get_pins [clock_pin_name $iterm]]
+    puts [format "clock tree: %s at %.1f ps with a slew of %.1f ps, its registers at %.1f ps (global route)" \
+        [clock_pin_name $iterm] [get_property $pin arrival_max_rise] [get_property $pin slew_max] $arrival]
+}
 set latest_index [lindex [lsort -real -indices $latest] end]
 set target [lindex $latest $latest_index]
 set pad_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \

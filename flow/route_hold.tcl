@@ -1,6 +1,11 @@
 set ::env(CORNER) FF
 source flow/common.tcl
-read_db $build_dir/route_detail.odb
+# The 1,000 MHz grade's top comes from the routed trunk's trim.
+set source route_detail
+if {[info exists ::env(ROUTE_SOURCE)]} {
+    set source $::env(ROUTE_SOURCE)
+}
+read_db $build_dir/$source.odb
 read_guides $build_dir/route.guide
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -312,3 +312,16 @@ check-scan-paths-fails:
 	! LEVEL=dtc_top SCAN_DEF=$(SCAN_PATHS_FAILS)/missing.def MACRO_LEFS="$(dtc_top_MACRO_LEFS)" $(SCAN_PATHS) \
 	    > $(SCAN_PATHS_FAILS)/missing.log 2>&1
 	grep "^SCAN PATHS FAIL: no layout" $(SCAN_PATHS_FAILS)/missing.log
+
+# CLOCK TRACE
+# Every clock pin of the partition with the tree cells above it, at the clock tree, global route or routed stage
+# (TRACE_STAGE = cts, route_global or final), and its grouping by leaf, level and region. A diagnostic, not a check.
+TRACE_STAGE ?= final
+
+clock-trace:
+	@mkdir -p $(CHECKS)/dtc_part
+	GRADE=$(GRADE) LEVEL=dtc_part BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) TRACE_STAGE=$(TRACE_STAGE) \
+	    TRACE_OUT=$(CHECKS)/dtc_part/clock_trace_$(TRACE_STAGE).txt $(CHECK_PNR_RUN) scripts/clock_trace.tcl \
+	    > $(CHECKS)/dtc_part/clock_trace_$(TRACE_STAGE).log 2>&1 || { tail -20 $(CHECKS)/dtc_part/clock_trace_$(TRACE_STAGE).log; exit 1; }
+	python3 scripts/clock_trace.py $(CHECKS)/dtc_part/clock_trace_$(TRACE_STAGE).txt
+.PHONY: clock-trace

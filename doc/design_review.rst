@@ -14,7 +14,10 @@ from the same kind of review of the spare cells and the limit-80 revision
 Limit-80 revision), and A1 to A18 from one of the hold-repair recovery
 (*Plan of tocantins-dtc*, Hold repair). W1 to W8 came from one review of
 the 1,000 MHz grade, given the specification's targets and the grade's
-section of the plan alone (*Plan of tocantins-dtc*, 1,000 MHz grade). P1 to P12 are the counterexamples of the protocol
+section of the plan alone (*Plan of tocantins-dtc*, 1,000 MHz grade). Z1 to Z11 came from one
+review of the grade's clock tree as built for release 1.4, given the
+specification's targets and the plan's clock sections alone (*Plan of
+tocantins-dtc*, Clock structure and 1,000 MHz grade). P1 to P12 are the counterexamples of the protocol
 model (*Plan of tocantins-dtc*, Protocol model), each beside the directed bench
 case that reaches it. Each case prints what it reached and fails its run when
 it did not; "broken copy" names the scratch copy of the RTL, with the rule
@@ -697,3 +700,90 @@ removed, on which the case was seen to fail.
        pins in V4). Sign-off judges hold at those pins whatever the margin,
        and the 15.0 ps of N3 came with the 850 MHz grade's trees and margins.
      - sign-off hold at FF of ``dtc_top_g1000`` (run M4)
+   * - Z1
+     - The routed trim could run again in the truncation revision's top and
+       swap pads of a frozen tree.
+     - major
+     - It does not run there: that top copies the base top's routed
+       database, trimmed, and runs only the finish stage. The plan says so.
+     - sign-off's frozen table of ``dtc_top_g1000_eco`` (run M5)
+   * - Z2
+     - A new partition view under a top that is not timed again could
+       deliver 50.3 ps of partition skew (X6) and 59.4 ps flat, and a higher
+       hold on the lane pins, unchecked.
+     - major
+     - ``make signoff`` rebuilds the top from the partition's views and runs
+       the flat clock and flat timing checks on the routed netlists of both
+       levels, so no top is signed off against another partition than its
+       own. The flat check, not a separate partition limit, holds the sum.
+     - ``check-clock-tree`` and ``check-flat-timing`` at 1,000 MHz (run M5)
+   * - Z3
+     - The trunk's 61 ps of M7 that the top region's launch clock lacks
+       could eat the top's +5.3 ps of hold at FF into ``u_part3`` if the
+       wire were slower than extracted.
+     - major
+     - Sign-off times FF on its own FF extraction with the 5% derate on
+       cells and wires, and the flat timing check reads both levels at FF.
+       The kit gives no wire corner beyond those. The plan now says which
+       checks judge this.
+     - sign-off hold at FF of ``dtc_top_g1000`` and ``check-flat-timing``
+       (run M5)
+   * - Z4
+     - The chains' offsets at FF differ from those at SS by their unmatched
+       wire, up to about 35 ps for the top region, and no clock limit bounds
+       them.
+     - minor
+     - Listed as a limit of the trim in the plan. Hold at FF is judged by
+       sign-off on the routed layout after the trim.
+     - sign-off hold at FF (run M5)
+   * - Z5
+     - The offset tolerance of 25 ps at SS is 15 ps at FF only if the
+       shortfall is cell delay, and a wire shortfall keeps its size.
+     - minor
+     - The trace found FIFO 7's shortfall in later leaves loading its nets,
+       not in routed wire, and the plan's account is corrected. Sign-off
+       times each pin where it landed, at FF.
+     - run Q1, sign-off hold at FF of ``dtc_part_g1000`` (run M5)
+   * - Z6
+     - The trim moves ``cfg_clk`` with the top region, and the section gave
+       no ``cfg_clk`` figures for the new runs.
+     - minor
+     - The table now gives ``cfg_clk`` for each run. Its registers move with
+       the top's own ``clk`` registers behind the same pads.
+     - ``check-clock-tree`` (``cfg_clk``) at 1,000 MHz (run M5)
+   * - Z7
+     - ``u_part3`` sets the insertion delay, the trim cannot move it, and a
+       swap on the root net moves it after it was read.
+     - minor
+     - Stated in the plan with X5's 2.1 ps. No tap size brought it earlier
+       (X7). The aim of 340 ps is missed in X7 by 1.2 ps and recorded.
+     - runs X5 and X7
+   * - Z8
+     - A padded partition left later than ``u_part3`` by the first fit would
+       become the trim's reference, and a chain outside the band is left
+       there.
+     - minor
+     - Listed as limits of the trim. Neither case moved a clock figure past
+       its limit in X5 to X7, and the clock check judges every build.
+     - runs X5 to X7, ``check-clock-tree`` (run M5)
+   * - Z9
+     - The evidence that the 850 MHz grade is unchanged named run M4 without
+       saying it holds both grades.
+     - minor
+     - The plan names M4's 850 MHz build and says the trim runs at
+       1,000 MHz only.
+     - run X9, DEF checksums of M5 against M4
+   * - Z10
+     - The aims of 340 ps and 50 ps were neither gates nor derived.
+     - minor
+     - The plan states that they are the release's recorded goals, on which
+       no check fails, and what the 10 ps covers.
+     - none needed
+   * - Z11
+     - Figures that did not follow: the read clocks' 47.7 ps, the two
+       accounts of FIFO 7, the tables' 10 ps, X5's 338.6 against 336.4 ps.
+     - minor
+     - Corrected: the read clocks end 31.4 to 42.6 ps ahead, FIFO 7's
+       shortfall came from later leaves, the tables landed within 5.2 ps, and
+       338.6 ps is X5's figure before the trim.
+     - none needed

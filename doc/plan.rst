@@ -1162,7 +1162,9 @@ the plan with each pin's landing of run V2. Beyond plan, the clock comes
 earlier: the pin's inputs lose setup and the read data lose hold. The
 tightest inputs are the tables' write pins. At 1,000 MHz they keep 25.6 ps
 (run M4) with their clocks within 5.2 ps of plan, so at plan they keep at
-least 20.4 ps, and 10 ps beyond plan leaves 10.4 ps. At 850 MHz they keep
+least 20.4 ps, and 10 ps beyond plan leaves 10.4 ps. In run M5 the
+partition's worst setup path kept +44.7 ps, so the tables' write pins kept at
+least that with their clocks within 7.4 ps of plan. At 850 MHz they keep
 130.0 ps (run M3). The read data
 leave a register file 196 ps after its clock, far more than any offset, so
 their hold is not at risk. Short of plan, the clock comes later: the read
@@ -1170,13 +1172,12 @@ data lose setup, and their registers keep 321.1 ps or more at 1,000 MHz,
 and the pin's inputs lose hold, which the hold repair buys back. 25 ps at SS
 is about 15 ps at FF, about one BUFx2 (13 to 15 ps at FF), so a pin within
 the tolerance needs at most one small cell more on each input than planned.
-In run M4 the FIFOs' write clocks landed 21.4 to 43.2 ps ahead (plan 50),
-their read clocks 17.7 to 38.3 ps ahead (plan 40), and the tables' clocks
-within 5.2 ps of their plan of 0 ps. FIFO 7's write clock, 28.6 ps short,
-lies outside the tolerance and stands in ``signoff/pending``: its leaf's
-long wire came 21 ps later on the routed layout than the placement estimate
-on which it was fitted. With the 850 MHz grade's clock pads it landed
-37.3 ps ahead (run V8), but the top's flat clock then missed its limits.
+In run M5 (release 1.4) the FIFOs' write clocks landed 37.3 to 44.9 ps
+ahead (plan 50), their read clocks 25.7 to 39.4 ps ahead (plan 40), and the
+tables' clocks within 7.4 ps of their plan of 0 ps, all within the
+tolerance. In release 1.3 (run M4) FIFO 7's write clock landed 28.6 ps short
+of plan, because the leaves fitted after it loaded the nets it hung on (see
+Clock tree).
 
 Power grid
 ~~~~~~~~~~
@@ -1237,57 +1238,231 @@ delay cells for the hold repair alone, repair before and after the setup
 repair, and the setup bound of 45 ps in the partition and 50 ps at the top.
 A path with less setup slack than the bound takes no hold cell. At
 1,000 MHz more paths lie under it, but both levels closed hold in sign-off
-with it (+3.3 ps in the partition and +5.3 ps at the top at FF, run M4), so
+with it (+3.2 ps in the partition and +7.7 ps at the top at FF, run M5), so
 it stays. The grade uses no SLVT cell, so no
 fast-corner path is shortened by one.
 
 The margins come from the grade's own spread, measured as for the 850 MHz
-grade (run V4, ``scripts/hold_spread.tcl`` and ``scripts/hold_spread.py`` on
-the layouts of V2 and V3 against their sign-off runs). Flow minus sign-off
-at FF, in ps:
+grade (``scripts/hold_spread.tcl`` and ``scripts/hold_spread.py``): first on
+the layouts of V2 and V3 (run V4), and again on the layouts of release 1.4
+(run Y1, on the layouts of X4 and X5 against their sign-off timing). Flow
+minus sign-off at FF, in ps, every endpoint joined (8,753 in the partition,
+15,883 at the top):
 
-==========================  ==================  ==================
-estimate                    partition           top
-                            p50 / p95 / max     p50 / p95 / max
-==========================  ==================  ==================
-placement                   0.24 / 4.38 / 20.2  0.32 / 5.30 / 74.9
-global route                0.27 / 4.18 / 14.2  0.50 / 5.07 / 49.3
-extracted                   0.49 / 1.93 / 4.45  0.73 / 3.15 / 7.68
-extracted, register-file    1.18 / 2.49 / 4.45  1.64 / 3.09 / 4.55
-pins
-extracted, the top's        --                  3.10 / 4.69 / 7.30
-partition pins
-==========================  ==================  ==================
+==========================  ===================  ===================
+estimate                    partition            top
+                            p50 / p95 / max      p50 / p95 / max
+==========================  ===================  ===================
+placement, V4               0.24 / 4.38 / 20.2   0.32 / 5.30 / 74.9
+placement, Y1               0.32 / 4.82 / 17.2   0.40 / 5.32 / 77.0
+global route, V4            0.27 / 4.18 / 14.2   0.50 / 5.07 / 49.3
+global route, Y1            0.45 / 4.76 / 14.2   0.47 / 6.95 / 69.5
+extracted, V4               0.49 / 1.93 / 4.45   0.73 / 3.15 / 7.68
+extracted, Y1               0.51 / 1.78 / 4.03   0.72 / 3.50 / 7.06
+extracted, register-file    1.18 / 2.49 / 4.45   1.64 / 3.09 / 4.55
+pins, V4
+extracted, register-file    1.04 / 2.09 / 2.83   1.79 / 3.28 / 6.65
+pins, Y1
+extracted, the top's        --                   3.10 / 4.69 / 7.30
+partition pins, V4
+extracted, the top's        --                   4.65 / 5.40 / 5.51
+partition pins, Y1
+==========================  ===================  ===================
 
 The rule is that of the 850 MHz grade: the routed repair's margin is the
 largest extracted difference at any endpoint, rounded up, and the earlier
-stages add their median. That gives 5 ps on the routed partition and 6 ps
-at its clock tree and global route (6 and 7 ps at 850 MHz), and 8 ps on
-the routed top and 9 ps before (as at 850 MHz). ``flow/hold_repair.tcl``
-holds both grades' margins. The top's partition pins, taken as a class of
-their own, spread up to 7.30 ps, inside the top's 8 ps; at 850 MHz they
-spread up to 15.0 ps (run N3). At global route the partition pins spread up
-to 49.3 ps, so that stage's margin does not bound them, and the routed
-repair is the one that does.
+stages add their median. On Y1 that gives 5 ps on the routed partition and
+6 ps at its clock tree and global route (6 and 7 ps at 850 MHz), and 8 ps on
+the routed top and 9 ps before (as at 850 MHz), the margins that V4 gave, so
+they are kept. ``flow/hold_repair.tcl`` holds both grades' margins. They
+leave about 1 ps to spare on the routed layouts (4.03 against 5 ps and
+7.06 against 8 ps). The top's partition pins, taken as a class of their
+own, spread up to 5.51 ps, inside the top's 8 ps; at 850 MHz they spread up
+to 15.0 ps (run N3). At global route the partition pins spread up to
+40.3 ps, so that stage's margin does not bound them, and the routed repair
+is the one that does. Only functional mode at FF was compared. The output
+ports read 15 to 18 ps less hold slack in the flow than in sign-off (median),
+which costs hold cells rather than hiding a miss.
 
 Scan shift runs at 100 MHz in both grades, so its setup has about nine
 nanoseconds to spare. Its hold paths, from each scan flop to the next one's
 scan input, are repaired with the functional ones, since the flow's own mode
 leaves ``scan_en`` free, and sign-off judges them in its shift mode. The
-margins are derived at FF, where hold is tightest: the partition of run M4
-kept +3.3 ps of hold at FF, +16.9 ps at TT and +29.6 ps at SS.
+margins are derived at FF, where hold is tightest: the partition of run M5
+kept +3.2 ps of hold at FF, +15.8 ps at TT and +20.6 ps at SS.
+
+Clock tree
+~~~~~~~~~~
+
+The grade's trees are those of the 850 MHz grade (*Clock structure*) with
+the changes below, which apply to the 1,000 MHz grade alone: the scripts
+read the grade, and the make file puts the routed trim below into the
+1,000 MHz top's stages only. Run X9 rebuilt the 850 MHz grade with them, and
+its final DEFs of both levels equal those of M4's 850 MHz build.
+
+In release 1.3 the partition's registers spread over 49.2 ps against
+30.3 ps at 850 MHz. The trace of that layout (run Q1,
+``scripts/clock_trace.tcl``) put the cause at the region level. The
+regions' register medians spread over 26.1 ps (11.8 ps at 850 MHz). The
+earliest branch (lane 0's table read gate, 146.5 ps) stood under a near
+region at the slowest gate and leaf (ICGx4, BUFx5), and the pads that
+should have lifted it were refused, since a single BUFx4 overshot the 6 ps
+aim: one pad was kept of fifteen tried. The latest branch (lane 1's window
+gate, 195.3 ps) stood under a region whose seven ICGx8DC gates spanned
+40 um, at the fastest sizes, on a root that also fed the farthest region.
+Vt and cell sizes of the tree were those of the 850 MHz grade, and the
+tables' leaves landed within 5.2 ps of their plan.
+
+**Partition.** The changes and what each gave at the clock tree stage, on
+release 1.3's placement (run X8, placement estimates, derates off):
+
+=============================================  ===========  ===========  =============
+partition tree at the clock tree stage         earliest     latest       register skew
+=============================================  ===========  ===========  =============
+release 1.3 (run M4)                           151.4 ps     202.6 ps     51.2 ps
+all changes below                              164.0 ps     195.2 ps     31.2 ps
+all but the pads' ladder (one BUFx4)           160.0 ps     195.4 ps     35.4 ps
+all but the leaves' pads                       155.6 ps     195.3 ps     39.7 ps
+all but the second fit of the register files   164.5 ps     195.0 ps     30.5 ps
+=============================================  ===========  ===========  =============
+
+* Twelve regions instead of nine, so that no region drives a long row of
+  strong gates.
+* The three roots are evened out along a ladder (BUFx24 to BUFx10), as the
+  regions are.
+* Third-level pads take the best of BUFx2, BUFx3 and BUFx4.
+* After the leaves are evened out, a leaf that stays more than 8 ps before
+  the leaves' median gets a pad aimed 4 ps short of it.
+* A register file's leaf hangs on no pad, since a pad is a weak cell that
+  the leaf would slow with every register below it.
+* Once every register file pin has its leaf, each pin more than 5 ps off
+  its plan is fitted again on the finished tree, for up to three rounds. A
+  leaf hung after a pin loads the nets that the pin hangs on. In release
+  1.3 that left FIFO 7's write clock 16 ps later than fitted (42.5 ps ahead
+  at its fit, 26.7 ps at the end of the stage, 22.3 ps routed), so the
+  shortfall came from the later leaves and not from the routed wire. In the
+  new tree two read clocks came 10 ps short (30 ps against 40), and after
+  the three rounds every read clock stood 31.4 to 42.6 ps ahead at the
+  clock tree stage.
+
+Without twelve regions, or without the roots' ladder, the register files'
+fit found no tree net early enough for FIFO 7's write clock and the stage
+stopped (run X8), so the fit depends on the tree it hangs on.
+
+The lifted early branches are the lane inputs' registers, and they raised
+the hold that the partition's view asks of the top on the lane pins by 7 to
+9 ps (``in_tdata[61]`` 31.8 to 39.3 ps at FF). The top's hold repair then
+put 260 cells on lane inputs against 124, in the channel mouths beside the
+column of port buffers, and its global route overflowed by 4,187 tracks
+(run X1). The partition therefore pads the lane inputs' hold for data 30 ps
+ahead of its mean clock at 1,000 MHz, not 20 ps, and the cells stand beside
+its own pins. The top then carries 9 hold cells on lane inputs and
+overflows by 12 tracks (run X4).
+
+=================================  ==============  ==============  ==============
+partition (run X4), derates off    clock tree      global route    routed
+=================================  ==============  ==============  ==============
+earliest / latest register         164.0 / 195.2   163.1 / 196.2   156.2 / 184.4
+register skew                      31.2 ps         33.1 ps         28.2 ps
+FIFO write clocks ahead (plan 50)  42.0 to 48.6    40.4 to 47.0    37.9 to 45.1
+FIFO read clocks ahead (plan 40)   31.4 to 42.6    28.6 to 40.8    25.8 to 39.5
+tables' clocks ahead (plan 0)      -7.4 to 4.3     -6.9 to 3.8     -7.0 to 3.9
+=================================  ==============  ==============  ==============
+
+The routed figures are the flow's extraction. The offset tolerance and its
+derivation are unchanged.
+
+**Top.** The trunk is the 850 MHz grade's, and its pads are still fitted at
+the clock tree stage on a global route. That route priced the trunk's long
+root net differently from one placement to the next. In release 1.3 it put
+the latest partition's registers at 352.4 ps, 7.8 ps above the routed
+344.6 ps. With run V8's partition it put them at 376.1 ps: the root net
+brought the spine's input to 87.1 ps with a 156 ps slew, where the same net
+routed brings it to 69.6 ps with 106 ps, and the partition's view was
+2.0 ps earlier than release 1.3's, not later. The top's own registers,
+padded to that figure, then came 9.9 ps after the partitions' latest
+register. With the new partition the same route said 369.3 ps against
+338.6 ps routed (run X5).
+
+A stage between detailed routing and the routed hold repair
+(``flow/clock_trim.tcl``) therefore fits the pads again on the extracted
+layout. It reads each partition's latest register as the pin's extracted
+arrival plus the latest clock tree path of the partition's routed view at
+the pin's slew, and the top's own latest register, at SS with derates off.
+Every chain of pads but the latest partition's aims 5 ps short of the
+latest partition, as the first fit did, and is left alone within 4 ps of
+that. Its pads' cells are swapped along a ladder (BUFx2 to BUFx24), pad by
+pad, while that brings the chain nearer. The swapped pads are legalized
+with every other cell locked, and only their own nets are routed again. A
+chain can only be moved within its pads' range: in run X7 the top's two
+pads ended 8.2 ps short of their aim. The latest partition's tap was tried
+on every size from BUFx6f to BUFx24 and none brought its registers earlier
+by half a picosecond (run X7), so the tap stays BUFx12f. The latest
+partition's chain is the reference and is not trimmed, but the swapped pads'
+nets are routed again, and where a swapped pad stands on the root net that
+moves the reference too: in X5 the latest partition's registers went from
+338.6 ps before the trim to 336.5 ps after it.
+
+The truncation revision's top copies the base top's routed database, with
+its trimmed pads, and runs only the finish stage with the revision's views,
+so the trim does not run for it, and sign-off's frozen table compares every
+cell and wire of that top with the base's. Hold at FF, where the trunk's wire
+share and the pads' cells no longer match, is judged by sign-off on its own
+FF extraction with the 5% derate on cells and wires, and by the flat timing
+check at FF, not by the trim, which works at SS.
+
+==================================  ========  ========  ========  ========
+flat clock at SS, derates off       release   new       run V8's  second
+                                    1.3 (M4)  (X5)      (X6)      (X7)
+==================================  ========  ========  ========  ========
+partition's own skew                49.2 ps   28.1 ps   50.3 ps   30.0 ps
+top's registers before the trim     --        349.3 ps  353.5 ps  325.8 ps
+insertion delay (``clk``)           344.6 ps  336.4 ps  344.3 ps  341.2 ps
+skew (``clk``)                      57.8 ps   36.8 ps   59.4 ps   38.9 ps
+``cfg_clk`` insertion, skew         328.9 ps  333.5 ps  338.7 ps  327.6 ps
+                                    9.9 ps    10.0 ps   10.7 ps   8.5 ps
+==================================  ========  ========  ========  ========
+
+X6 is V8's partition under the new top. X7 is the new partition built with
+the 850 MHz grade's 15 ps third-level pads, a partition change of V8's kind,
+under the new top. Its skew stays within 50 ps, but its insertion is 1.2 ps
+over the 340 ps aim: ``u_part3``'s pin came 3.5 ps later than in X5 and the
+partition's own latest register 1.3 ps later. The insertion delay is that of
+the latest partition, which the trim does not move. Release 1.3's figures
+are sign-off's; the others are the flow's extraction through the same clock
+check, which read release 1.3 within 0.5 ps of sign-off.
+
+The limits stay 350 ps and 60 ps, as derived for both grades, and
+``check-clock-tree`` holds every build to them. The aims of 340 ps and 50 ps
+are 10 ps inside them. They are this release's goals for the ``clk`` figures
+of the flat check, recorded in ``runs/`` and the README, and no check fails
+on them. The 10 ps covers what moved between the runs above: 0.5 ps between
+the flow's extraction and sign-off's, 3.5 ps of the spine between two top
+placements, 1.3 ps of a partition change and the trim's 4 ps band.
+
+The trim has limits of its own:
+
+* It swaps cells and neither adds nor takes out a pad, so a chain whose pads
+  cannot reach its aim stays off it and the stage goes on (the top's chain
+  in X7 ended 8.2 ps short of its aim).
+* The reference is the latest partition by arrival. A padded partition that
+  the first fit left later than the unpadded one would become the reference
+  and pull the others later. None did in X5 to X7.
+* It aims at SS. A chain's offset at FF differs by the share of its unmatched
+  wire, up to about 60 ps on the trunk, which sign-off's FF hold judges.
 
 Other figures
 ~~~~~~~~~~~~~
 
-* Placed utilization of the partition: 55.4% in run M4, within the
+* Placed utilization of the partition: 55.4% in runs M4 and M5, within the
   floorplan check's 48 to 56%, on the 850 MHz grade's core of 2,199 sites
   by 285 rows.
 * ``cfg_clk``: the divider sits on the core tree, and the flat clock check
-  reads ``cfg_clk`` at the top's registers with 328.9 ps of insertion and
-  9.9 ps of skew (run M4), within the same 350 and 60 ps. ``clk`` reads
-  344.6 ps and 57.8 ps there, partitions' registers included. Paths between
-  ``clk`` and ``cfg_clk`` are timed at one core period, 1,000 ps.
+  reads ``cfg_clk`` at the top's registers with 332.6 ps of insertion and
+  10.1 ps of skew (run M5; 328.9 ps and 9.9 ps in M4), within the same 350
+  and 60 ps. ``clk`` reads 334.3 ps and 36.9 ps there, partitions'
+  registers included (344.6 ps and 57.8 ps in M4). Paths between ``clk``
+  and ``cfg_clk`` are timed at one core period, 1,000 ps.
 
 Truncation revision
 ~~~~~~~~~~~~~~~~~~~

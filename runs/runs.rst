@@ -85,6 +85,19 @@ M4     85d3ed2   all ten    clean make signoff      +25.6     0         +2.8    
 G4     85d3ed2   dtc_part   grant trace, 1,000 MHz  --        --        --        --           --     --
 G5     85d3ed2   part ECO   grant trace, 1,000 MHz  --        --        --        --           --     --
 H5     85d3ed2   all ten    hand-off views          --        --        --        --           --     --
+Q1     85d3ed2   dtc_part   clock trace of M4       --        --        --        --           --     --
+X1     116a0fe   both       tree changes, to GDS    -420.2    --        +2.7      4,187        0      --
+X2     85d3ed2+  both       V8 again, to GDS        +49.9     --        +7.9      --           0      --
+X3     85d3ed2+  dtc_top    wide trunk nets         -27.8     --        +5.0      --           0      --
+X4     215bf73+  both       lane hold lead, to GDS  +20.1     --        +2.7      12           0      --
+X5     3dc16af   both       routed trim, to GDS     +20.1     --        +3.4      12           0      --
+X6     3dc16af+  dtc_top    trim on V8's partition  +49.9     --        +8.8      --           0      --
+X7     3dc16af+  both       15 ps pads, trim        +8.1      --        +5.3      --           0      --
+X8     3dc16af   dtc_part   clock tree variants     --        --        --        --           --     --
+X9     3dc16af   both       850 MHz rebuilt         +74.7     0         +4.4      --           0      --
+Y1     3dc16af   both       hold spread of X4, X5   +20.1     0         +3.2      --           --     --
+M5     3dc16af   all ten    clean make signoff      +44.3     0         +2.8      --           0      --
+H6     3dc16af   all ten    hand-off views          --        --        --        --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -182,6 +195,24 @@ H5     85d3ed2   all ten    hand-off views          --        --        --      
 * G4 and G5: *Grant-trace comparisons* (``grant_trace.rst``), the
   1,000 MHz grade's base and truncation revision under M4.
 * H5: *Hand-off views* (``handoff.rst``), of both grades of release 1.3.
+
+* Q1, X1 to X9 and Y1: *Clock margin of the 1,000 MHz grade*
+  (``clock_margin.rst``). They ran in working trees of their own with
+  ``make GRADE=g1000`` from copies of M4's databases; a commit with a plus
+  names the commit with the run's one change beside it (X2 and X6: V8's
+  15 ps pads in the partition; X3 and X4's top: wide trunk nets; X7: 15 ps
+  pads in the new partition). Slack is the flow's final SS setup and FF
+  hold of the level named, or of the partition for both, and the figures of
+  X9 are M4's, since its DEFs equal M4's. Y1's are sign-off's timing.
+* M5: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+  ``3dc16af``, release 1.4: both grades and all five revisions rebuilt from
+  the RTL, SIGNOFF PASS at all ten configurations, and every project check
+  passing but ``check-hold-cells`` on the 850 MHz top's power
+  (``signoff/pending``), in 7,760 s. The 850 MHz grade's layouts equal M4's
+  and the 1,000 MHz grade's those of X4 (partition) and X5 (top). WNS and
+  hold are the worst over the ten. The figures are in ``signoff.csv`` and
+  the excerpts in ``signoff_<configuration>.txt``.
+* H6: *Hand-off views* (``handoff.rst``), of both grades of release 1.4.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

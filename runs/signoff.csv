@@ -24,31 +24,31 @@ dtc_part_eco,setup_slack_ns,0.074718
 dtc_part_eco,synth_cells,15066
 dtc_part_eco,timed_endpoints,17502
 dtc_part_eco,wire_length_um,131291
-dtc_part_g1000,cell_area_um2,2857.59
+dtc_part_g1000,cell_area_um2,2848.47
 dtc_part_g1000,core_area_um2,9137.5
 dtc_part_g1000,die_area_um2,9564.87
 dtc_part_g1000,excepted_endpoints,0
 dtc_part_g1000,exceptions,2
-dtc_part_g1000,hold_slack_ns,0.003347
+dtc_part_g1000,hold_slack_ns,0.003223
 dtc_part_g1000,period_ns,1
-dtc_part_g1000,power_mw,82.7871
-dtc_part_g1000,setup_slack_ns,0.02558
+dtc_part_g1000,power_mw,82.7574
+dtc_part_g1000,setup_slack_ns,0.044652
 dtc_part_g1000,synth_cells,15498
 dtc_part_g1000,timed_endpoints,17506
-dtc_part_g1000,wire_length_um,133818
-dtc_part_g1000_eco,cell_area_um2,2859.63
+dtc_part_g1000,wire_length_um,134335
+dtc_part_g1000_eco,cell_area_um2,2850.51
 dtc_part_g1000_eco,cells_added_and_moved,24
 dtc_part_g1000_eco,core_area_um2,9137.5
 dtc_part_g1000_eco,die_area_um2,9564.87
 dtc_part_g1000_eco,excepted_endpoints,0
 dtc_part_g1000_eco,exceptions,2
-dtc_part_g1000_eco,hold_slack_ns,0.003347
+dtc_part_g1000_eco,hold_slack_ns,0.003264
 dtc_part_g1000_eco,period_ns,1
-dtc_part_g1000_eco,power_mw,82.7876
-dtc_part_g1000_eco,setup_slack_ns,0.025596
+dtc_part_g1000_eco,power_mw,82.7579
+dtc_part_g1000_eco,setup_slack_ns,0.044326
 dtc_part_g1000_eco,synth_cells,15504
 dtc_part_g1000_eco,timed_endpoints,17506
-dtc_part_g1000_eco,wire_length_um,134003
+dtc_part_g1000_eco,wire_length_um,134507
 dtc_part_limit80,cell_area_um2,2806.05
 dtc_part_limit80,cells_added_removed_and_moved,0
 dtc_part_limit80,core_area_um2,9137.5
@@ -94,34 +94,34 @@ dtc_top_eco,timed_endpoints,31800
 dtc_top_eco,wire_length_um,625390
 dtc_top_g1000,bench_latency_cycles,17
 dtc_top_g1000,bench_stubs_per_cycle,5.95
-dtc_top_g1000,cell_area_um2,5035.96
+dtc_top_g1000,cell_area_um2,4934.38
 dtc_top_g1000,core_area_um2,58836.4
 dtc_top_g1000,die_area_um2,60106.1
 dtc_top_g1000,excepted_endpoints,40
 dtc_top_g1000,exceptions,7
-dtc_top_g1000,hold_slack_ns,0.00527
+dtc_top_g1000,hold_slack_ns,0.007725
 dtc_top_g1000,max_delays_ns,0.5
 dtc_top_g1000,period_ns,1
-dtc_top_g1000,power_mw,392.644
-dtc_top_g1000,setup_slack_ns,0.026025
-dtc_top_g1000,synth_cells,23119
-dtc_top_g1000,timed_endpoints,31798
-dtc_top_g1000,wire_length_um,592761
+dtc_top_g1000,power_mw,392.027
+dtc_top_g1000,setup_slack_ns,0.076263
+dtc_top_g1000,synth_cells,23182
+dtc_top_g1000,timed_endpoints,31802
+dtc_top_g1000,wire_length_um,549451
 dtc_top_g1000_eco,bench_latency_cycles,17
 dtc_top_g1000_eco,bench_stubs_per_cycle,5.95
-dtc_top_g1000_eco,cell_area_um2,5035.96
+dtc_top_g1000_eco,cell_area_um2,4934.38
 dtc_top_g1000_eco,core_area_um2,58836.4
 dtc_top_g1000_eco,die_area_um2,60106.1
 dtc_top_g1000_eco,excepted_endpoints,40
 dtc_top_g1000_eco,exceptions,7
-dtc_top_g1000_eco,hold_slack_ns,0.00527
+dtc_top_g1000_eco,hold_slack_ns,0.007725
 dtc_top_g1000_eco,max_delays_ns,0.5
 dtc_top_g1000_eco,period_ns,1
-dtc_top_g1000_eco,power_mw,392.646
-dtc_top_g1000_eco,setup_slack_ns,0.026025
-dtc_top_g1000_eco,synth_cells,23119
-dtc_top_g1000_eco,timed_endpoints,31798
-dtc_top_g1000_eco,wire_length_um,592761
+dtc_top_g1000_eco,power_mw,392.029
+dtc_top_g1000_eco,setup_slack_ns,0.076263
+dtc_top_g1000_eco,synth_cells,23182
+dtc_top_g1000_eco,timed_endpoints,31802
+dtc_top_g1000_eco,wire_length_um,549451
 dtc_top_limit80,bench_latency_cycles,17
 dtc_top_limit80,bench_stubs_per_cycle,5.95
 dtc_top_limit80,cell_area_um2,4972.09

@@ -1472,12 +1472,13 @@ The grade's truncation revision is made by the unchanged
 (*Truncation ECO*). It adds the request gating of
 each lane beside the lane's count and status registers, with the tree,
 register files, pins and grid frozen, and it must stay within 400 cells
-added or moved. In run M4 it added 24 logic cells (58 with fill) and moved
-none, and the paths through the new gates into the FIFOs' write stage and
-occupancy registers kept +77.2 to +108.9 ps at 1,000 MHz in the flow's
-timing (``make GRADE=g1000 limit-paths LIMIT_REVISION=dtc_part_eco``). Its
-equivalence with the patched RTL is proved with the ``-fails`` twin, and its
-grant trace matched the patched model in every cycle on the synthesized and
-routed netlists (run G5). Its sign-off read +25.6 ps of setup and +3.3 ps of
-hold in the partition, as the base.
+added or moved. On release 1.4's partition (run M5) it added 24 logic cells
+(72 with fill) and moved none, and the paths through the new gates into the
+FIFOs' occupancy registers kept +64.2 to +102.9 ps at 1,000 MHz in the
+flow's timing (``make GRADE=g1000 limit-paths LIMIT_REVISION=dtc_part_eco``;
++77.2 to +108.9 ps in M4). Its equivalence with the patched RTL is proved
+with the ``-fails`` twin, and its grant trace matched the patched model in
+every cycle on the synthesized and routed netlists (run M5, as G5 did for
+M4). Its sign-off read +44.3 ps of setup and +3.3 ps of hold in the
+partition.
 

@@ -273,6 +273,17 @@ The clock power is sign-off's. The truncation revision keeps these trees: its
 partition read +44.3 ps of setup and +3.3 ps of hold at FF, and its top is
 the base top with the revision's views.
 
+The grade's routed levels of M5 (``make GRADE=g1000
+build/g1000/dtc_top/final.png build/g1000/dtc_part/final.png``):
+
+.. image:: ../doc/images/dtc_top_g1000_routed.png
+   :alt: routed top of the 1,000 MHz grade, release 1.4, u_part0 at the north and u_part3 at the south
+   :width: 160
+
+.. image:: ../doc/images/dtc_part_g1000_routed.png
+   :alt: routed partition of the 1,000 MHz grade, release 1.4, tables at the west edge and the FIFOs at the east
+   :width: 400
+
 Failures
 --------
 

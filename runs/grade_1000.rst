@@ -195,8 +195,10 @@ window-test stage (+29.6 ps).
 ``make GRADE=g1000 dtc_top-transport`` gives +209.2 ps on push, +61.6 ps on
 pop and +111.5 ps on return from ``u_part3``.
 
-The grade's routed levels, from M4's build (``make GRADE=g1000
-build/g1000/dtc_top/final.png build/g1000/dtc_part/final.png``):
+The grade's routed levels (``make GRADE=g1000 build/g1000/dtc_top/final.png
+build/g1000/dtc_part/final.png``). The pictures are those of release 1.4,
+from M5's build (``clock_margin.rst``), whose floorplan, grid and macros are
+those of M4:
 
 .. image:: ../doc/images/dtc_top_g1000_routed.png
    :alt: routed top of the 1,000 MHz grade, u_part0 at the north and u_part3 at the south

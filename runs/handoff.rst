@@ -212,3 +212,26 @@ on the lanes and test ports, 1,100 ps on AXI4-Lite), its LVT cells and its
 grid (*Integration notes of tocantins-dtc*, 1,000 MHz grade). The views were
 not read in a timer session by hand, and the GDS was not read beyond its
 size.
+
+Release 1.4
+-----------
+
+Run H6 built the views of both grades of release 1.4 from the layouts and
+sign-off runs of M5's checkout (commit ``3dc16af``): ``make GRADE=g850
+handoff-grade`` for the three revisions at 850 MHz, in 1,575 s while M5's
+1,000 MHz half ran beside it, then ``make GRADE=g1000 handoff-grade`` for the
+base and truncation at 1,000 MHz in 866 s, and ``make check-handoff-fails``
+at both grades. The input check found every DEF and GDS to be those that the
+sign-off runs judged, the check passed on all ten levels, and both
+``-fails`` runs passed. The 850 MHz layouts are those of H5. The 1,000 MHz
+base top's timing models read, in the flow's mode of the constraints and not
+as sign-off figures::
+
+    handoff: dtc_top SS, worst setup slack 76.0 ps, worst hold slack 26.9 ps
+    handoff: dtc_top TT, worst setup slack 236.6 ps, worst hold slack 18.0 ps
+    handoff: dtc_top FF, worst setup slack 311.4 ps, worst hold slack 6.8 ps
+
+The 1,000 MHz views carry the new trees: the partition's clock tree paths at
+its ``clk`` pin and the top's trimmed trunk (*Integration notes of
+tocantins-dtc*, 1,000 MHz grade). The views were not read in a timer session
+by hand, and the GDS was not read beyond its size.

@@ -125,3 +125,15 @@ G5's other seven runs are those of G4, with the same cycles and grants and
 no mismatch on either netlist. ``eco-grant-trace-fails`` ran the
 revision's ``truncate`` run on the grade's base netlist and failed with 20
 ``trace_grant`` mismatches, as it should.
+
+Release 1.4
+-----------
+
+``make signoff`` of run M5 ran the same comparisons on release 1.4's
+netlists of both grades: 108 runs on the RTL and on the synthesized and
+routed netlists of every revision (the 1,000 MHz grade's base and truncation
+among them, on its new partition) passed with no mismatch, and
+``eco-grant-trace-fails`` failed with 20 ``trace_grant`` mismatches at both
+grades, as it should. The synthesized netlists of the partition are those
+of release 1.3 in cell count (15,498 cells at 1,000 MHz); the grade's
+partition was synthesized again, since its constraints changed.

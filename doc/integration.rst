@@ -181,8 +181,8 @@ views in ``build/g1000/handoff/<revision>/<level>/`` beside those of the
   2.000 ns from the same divider. The lanes and test ports are budgeted
   400 ps outside the block and AXI4-Lite 1,100 ps outside against
   ``cfg_clk_out``. The grade's hand-off SDCs carry these figures.
-* The netlists use LVT cells on 22.5% of the partition's cells and
-  22.1% of the top's (against 10.4% and 15.5% at 850 MHz),
+* The netlists of release 1.3 used LVT cells on 22.5% of the partition's
+  cells and 22.1% of the top's (against 10.4% and 15.5% at 850 MHz),
   and no SLVT cell. The delay cells of the hold repair are those of the
   850 MHz grade.
 * The top's M8 straps are 1.0 um wide on a 3 um pitch instead of 2.0 um on
@@ -190,16 +190,29 @@ views in ``build/g1000/handoff/<revision>/<level>/`` beside those of the
   partition, has one more pair of M7 straps on either side of the pair over
   its centre line. The M9 straps, and so the supply pins and the bump
   sources, are those of the 850 MHz grade.
-* Sign-off's workload gives a partition 82.8 mW and the top 392.6 mW,
+* Sign-off's workload gives a partition 82.8 mW and the top 392.0 mW,
   with the register files' power of the specification scaled with the clock
   (0.47 mW per table, 1.18 mW per FIFO or queue). The static drop is
   0.98% in the partition and 1.78% at the top, within their 1% and 2%
-  (run M4).
-* The flat clock check reads 344.6 ps of insertion delay and 57.8 ps of
-  skew for ``clk`` at SS, partitions' registers included (run M4). Inside
-  the partition the FIFOs' clocks lead the registers as at 850 MHz, FIFO 7's
-  write clock by 21.4 ps instead of the planned 50 ps, which costs hold
-  cells on its inputs but no timing (``signoff/pending``).
+  (run M5, as in M4).
+* The netlists of release 1.4 use LVT cells on 23.4% of the partition's
+  cells and 19.0% of the top's (run M5).
+* At the top's ``clk`` pin, the flat clock check reads 334.3 ps of insertion
+  delay and 36.9 ps of skew at SS, partitions' registers included, and
+  ``cfg_clk`` 332.6 ps and 10.1 ps (run M5, release 1.3: 344.6 ps and
+  57.8 ps for ``clk``). The partitions' clock pins are reached 163.0 to
+  171.2 ps after the top's pin, and their registers 297.4 to 334.3 ps.
+* At a partition's ``clk`` pin, the grade's timing views give the clock tree
+  paths at a 20 ps input slew as 100.3 ps (earliest, a FIFO's clock) to
+  162.1 ps (latest register) at SS and 61.9 to 107.0 ps at FF, against
+  97.2 to 170.2 ps and 58.9 to 114.4 ps in release 1.3. Alone, with its
+  port's edge, the partition reads 183.6 ps of insertion delay and 28.2 ps
+  of register skew. A top built on these views must fit its clock to them.
+  The block's own top does so on its routed layout (*Plan of
+  tocantins-dtc*, 1,000 MHz grade, Clock tree).
+* Inside the partition the FIFOs' clocks lead the registers as at 850 MHz:
+  the write clocks by 37.3 to 44.9 ps (plan 50) and the read clocks by 25.7
+  to 39.4 ps (plan 40), all within the check's tolerance.
 
 Spare cells
 ~~~~~~~~~~~

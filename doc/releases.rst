@@ -11,6 +11,8 @@ listed in ``runs/runs.rst``.
 =======  ===================  =========================================
 release  sign-off run         revisions
 =======  ===================  =========================================
+1.4      M5 from ``3dc16af``  base, truncation and limit-80 at 850 MHz,
+                              base and truncation at 1,000 MHz
 1.3      M4 from ``85d3ed2``  base, truncation and limit-80 at 850 MHz,
                               base and truncation at 1,000 MHz
 1.2      M3 from ``d6f4a9b``  base, truncation and limit-80
@@ -21,7 +23,48 @@ release  sign-off run         revisions
 Release 1.4
 -----------
 
-.. release 1.4 note goes here
+Release 1.4 gives the 1,000 MHz grade's clock room inside the project's
+limits, at the causes that a trace of release 1.3 found (*Plan of
+tocantins-dtc*, 1,000 MHz grade, Clock tree; ``runs/clock_margin.rst``). In
+the partition the tree has twelve regions, sized roots, pads from a ladder
+of three cells, pads on early leaves, and a second fit of every register-file
+pin on the finished tree. The partition pads the lane inputs' hold for data
+30 ps ahead of its mean clock, so that the top's hold cells stay out of its
+channel mouths. The top fits its trunk's pads again on the routed and
+extracted layout. RTL, limits, outline and testbench are unchanged, and the
+850 MHz grade's layouts are those of release 1.3.
+
+==================================  ================  ================  =========
+figure at 1,000 MHz, 1.3 -> 1.4     partition         top               runs
+==================================  ================  ================  =========
+clock insertion, flat (ps)          --                344.6 -> 334.3    M4, M5
+clock skew, flat (ps)               --                57.8 -> 36.9      M4, M5
+register skew, partition alone      49.2 -> 28.2      --                M4, M5
+(ps)
+FIFO write clocks ahead (ps,        21.4 to 43.2 ->   --                M4, M5
+plan 50)                            37.3 to 44.9
+FIFO read clocks ahead (ps,         17.7 to 38.3 ->   --                M4, M5
+plan 40)                            25.7 to 39.4
+worst setup at SS (ps)              +25.6 -> +44.7    +26.0 -> +76.3    M4, M5
+worst hold at FF (ps)               +3.3 -> +3.2      +5.3 -> +7.7      M4, M5
+hold-repair cells                   964 -> 784        698 -> 515        M4, M5
+standard-cell area (um2)            2,857.6 ->        5,036.0 ->        M4, M5
+                                    2,848.5           4,934.4
+standard-cell power (mW)            5.279 -> 5.250    7.964 -> 7.470    M4, M5
+==================================  ================  ================  =========
+
+Release 1.4's flow, constraints and RTL are those of ``3dc16af``, from
+whose clean checkout run M5, ``make signoff
+SIGNOFF_FLAGS=--record``, rebuilt both grades and all five revisions from
+the RTL to GDS in 7,760 s (129 minutes, while CI and the 850 MHz grade's
+hand-off shared the machine) and wrote the figures of ``runs/signoff.csv``.
+The commits after ``3dc16af`` add records, documents and a diagnostic make
+target (``clock-trace``). M5 gave ``SIGNOFF PASS`` at all ten
+configurations, and every project check passed but ``check-hold-cells`` on
+the 850 MHz top's power, which stays in ``signoff/pending`` after three
+attempts. The 1,000 MHz grade's clock check now passes, and its row left
+``signoff/pending``. The 850 MHz grade's final DEFs equal M4's at every level
+and revision.
 
 Release 1.3
 -----------

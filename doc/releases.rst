@@ -53,8 +53,8 @@ standard-cell area (um2)            2,857.6 ->        5,036.0 ->        M4, M5
 standard-cell power (mW)            5.279 -> 5.250    7.964 -> 7.470    M4, M5
 ==================================  ================  ================  =========
 
-Release 1.4's flow, constraints and RTL are those of ``3dc16af``, from
-whose clean checkout run M5, ``make signoff
+Release 1.4 is commit ``527242d``. Its flow, constraints and RTL are those
+of ``3dc16af``, from whose clean checkout run M5, ``make signoff
 SIGNOFF_FLAGS=--record``, rebuilt both grades and all five revisions from
 the RTL to GDS in 7,760 s (129 minutes, while CI and the 850 MHz grade's
 hand-off shared the machine) and wrote the figures of ``runs/signoff.csv``.

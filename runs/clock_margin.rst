@@ -80,7 +80,9 @@ the long wire came 21 ps later when routed, was wrong.
 
 **The top's estimate.** Run X2 rebuilt V8 (M4's flow with 15 ps pads in the
 partition) and printed what the top's tree script reads at its fit, before
-any pad. The partition's views differ by 2 ps (V8's latest clock tree path is
+any pad, with a scratch copy of the tree script that also printed each trunk
+cell's arrivals (not kept; the per-partition line is now part of
+``flow/clock_top.tcl``). The partition's views differ by 2 ps (V8's latest clock tree path is
 162.3 ps at zero slew against M4's 164.3 ps). The global route of the trunk
 does not:
 
@@ -92,7 +94,8 @@ does not:
 
 The root net, which runs 95 um through the top region before it reaches the
 partitions, was priced 17.5 ps slower in V8's placement. Routed and
-extracted, the spine's input comes at 69.5 ps in M4 and 69.6 ps in V8. The
+extracted (the flow's extraction, read by a scratch script that was not
+kept), the spine's input comes at 69.5 ps in M4 and 69.6 ps in V8. The
 top's own registers, padded to the estimate, came 10 ps after the
 partitions' latest register (flat 353.4 ps and 69.3 ps in X2, sign-off
 351.3 ps and 68.6 ps in V8).

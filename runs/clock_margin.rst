@@ -73,7 +73,9 @@ routed, flow extraction (trace)                   22.3 ps
 routed, sign-off (M4)                             21.4 ps
 ================================================  ===========
 
-The lead was lost inside the tree script, after the pin had been fitted:
+The line at the end of the tree script came from a scratch copy of the
+clock tree stage that printed the lead after each step (not kept). The lead
+was lost inside the tree script, after the pin had been fitted:
 the leaves fitted after it hung on the same root and branch nets, and the
 repairs and routing took only 4.4 ps more. The plan's earlier reading, that
 the long wire came 21 ps later when routed, was wrong.
@@ -104,7 +106,8 @@ Fixes
 -----
 
 Partition, on M4's placement at the clock tree stage (run X8, placement
-estimates, derates off), each line taking one change out of the full set:
+estimates, derates off), each line taking one change out of the full set in
+a scratch copy of ``flow/clock_part.tcl`` (not kept):
 
 =============================================  ===========  ===========  =============  ===============
 partition tree                                 earliest     latest       register skew  FIFO 7 write

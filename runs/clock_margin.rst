@@ -12,8 +12,9 @@ check, at most 35 ps in the partition, and every register-file pin within its
 tolerance. The runs here were built with ``make GRADE=g1000`` and eight
 threads in working trees of their own, from copies of M4's databases where a
 stage had not changed. Their clock figures are the flat clock check
-(``scripts/check_clock_tree.tcl``) on the flow's own extraction, which read
-M4 within 0.5 ps of sign-off. The plan gives the resulting tree (*Plan of
+(``scripts/check_clock_tree.tcl``) on the flow's own extraction, with
+netlists written from the flow's final databases by a scratch script (not
+kept), which read M4 within 0.5 ps of sign-off. The plan gives the resulting tree (*Plan of
 tocantins-dtc*, 1,000 MHz grade, Clock tree).
 
 Trace

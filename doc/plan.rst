@@ -1482,3 +1482,200 @@ every cycle on the synthesized and routed netlists (run M5, as G5 did for
 M4). Its sign-off read +44.3 ps of setup and +3.3 ps of hold in the
 partition.
 
+
+Short outline
+-------------
+
+The block has a derivative for a board site of about 2:1 instead of 3.5:1.
+It is the 850 MHz grade's frozen netlist (RTL of release 1.0, the same
+synthesis script and constraints) with the same clocks, modes, budgets,
+layers, drop limits, Vt share, latency and rate, laid out again. The flow
+reads the outline from the ``OUTLINE`` variable (``make OUTLINE=short``), the
+derivative builds in ``build/short``, and its sign-off configurations are
+``dtc_part_short``, ``dtc_top_short`` and their truncation revisions
+``dtc_part_short_eco`` and ``dtc_top_short_eco``. The limit-80 revision and
+the 1,000 MHz grade are not built on this outline. The strip's layouts stay
+as released.
+
+Specification
+~~~~~~~~~~~~~
+
+* Outline about 2:1, long side north to south, held by the floorplan check
+  between 1.9 and 2.1. Die at most 60,500 um2, partition die 9,300 to
+  9,700 um2 (the locked goals of ``dtc_top_short`` and ``dtc_part_short``),
+  partition utilization 52% held within 4 points, channels of at most 12 um.
+* Input lanes on the west edge, output lanes on the east edge, AXI4-Lite,
+  clock and test ports on the north edge. Partitions route in M1 to M6, the
+  top up to M7, and M8 and M9 carry the supply.
+* Every timing, drop, Vt, clock and register-file target of the 850 MHz
+  grade, unchanged. Latency and rate are those of the netlist, so the
+  benches' figures equal the strip's.
+
+Outline
+~~~~~~~
+
+The netlist's area is the strip's: 2,469 um2 of cells (scan twins counted)
+and 2,281 um2 of register files per partition, 9,134 um2 at 52%; 3,999 um2 of
+cells and 2,247 um2 of queues in the top region, 12,015 um2 at 52%. The top
+is built as on the strip: a column of lane port buffers (8.06 um) west of the
+partitions, 2.0 um east of them, and the partitions stacked north to south
+under the top region, all in R0. With a partition of core height h and width
+w = 9,134 / h, and channels c, the die is (w + 12.2) um wide and
+(12,015 / (w + 10.1) + 4 (h + 2.16 + c) + 4.2) um tall.
+
+==============================  ==================  ==================
+                                strip               short
+==============================  ==================  ==================
+partition core                  118.7 x 77.0 um     161.1 x 56.7 um
+                                2,199 sites x 285   2,984 sites x 210
+partition die                   120.9 x 79.1 um,    163.3 x 58.9 um,
+                                9,565 um2           9,612 um2
+channels                        10.8 um             8.64 um
+top region                      95.0 um             71.3 um
+die                             131.0 x 459.0 um,   173.3 x 345.6 um,
+                                60,106 um2, 3.50:1  59,906 um2, 1.99:1
+==============================  ==================  ==================
+
+The partition's height is the choice. At 56.7 um (210 rows) the die comes to
+2:1. One more table band of height would give 2.1:1 and more area, and
+channels of 10.8 um at this height would give a die of 61,400 um2, over the
+limit, because every channel now spans 173 um instead of 131 um. Channels of
+8.64 um (32 rows) keep 27 rows for repeaters and taps between the keep-outs
+of the partitions' edges, against 36 on the strip. The partition die gains
+47 um2 of core margin over the strip's, within the derivative's goal.
+
+Partition arrangement
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/floorplan_part_short.tcl`` places the partition. Stubs still flow
+west to east, lane 0 at the north.
+
+* Tables. The four tables (16.8 um, 19.2 um with keep-outs) no longer stack
+  in one column of 56.7 um. They stand in two columns, all turned MY so that
+  their pins face east: the outer lanes' tables (0 and 3) in the west column
+  5 um inside the core, at its north and south ends, and the inner lanes'
+  tables (1 and 2) in the east column, 10 um further east, 1.2 um on either
+  side of the middle. The inner lanes' input slices sit between the west
+  column's tables, by their pins; the outer lanes' slices sit east of their
+  tables. The 10 um between the columns carry the west column's read data
+  to its registers, and the outer tables' read data pass the east column
+  north and south of it.
+* FIFOs. The eight FIFOs (28.0 um tall) no longer fit in two rows (60 um
+  with the row gap). They stand in one row against the east edge, 4 um
+  inside it, at the core's middle height: FIFOs 2j and 2j+1 share return
+  bus j and face each other across pin channel j (10 um), which holds their
+  write stages, full flags and the bus's return register. The pairs stand
+  back to back 4 um apart, and 8 um apart at the row's middle, where the
+  allocator sits. The row is 122.9 um long, from x = 35.3 um to 158.2 um,
+  and leaves 14.35 um of logic rows above and below it.
+* Allocator. Its heads come from the lanes in the west and its flags and
+  write enables go to all four pin channels, whose centres are 48.1 and
+  17.4 um on either side of the row's middle. On the strip the farthest
+  channel was about 17 um across and 16 um up from the cluster's middle.
+* Return buses. Each bus's 70 transport pins stand on the north edge over
+  its pin channel, 14.35 um above the row. The register bus, scan, reset and
+  trace pins (114) stand on the north edge over the datapath west of the
+  row, and the clock pin at the north edge's middle.
+
+Top arrangement
+~~~~~~~~~~~~~~~
+
+``flow/floorplan_top.tcl`` takes the outline as a setting; only the channel
+width changes. The top region (71.3 um over the full width of 171.2 um) keeps
+the eight queues in one row of facing pairs along its south side, now 20.1 um
+apart instead of 5.4 um, with the merges and transports beside them, the
+output skids at the east edge, and the register file and clock root under
+the north pins. The lane port buffer column and its blockages are those of
+the strip.
+
+Pins and tracks
+~~~~~~~~~~~~~~~
+
+====================================  ==========  ===================================
+edge                                  length      pins and tracks
+====================================  ==========  ===================================
+partition west (4 lanes x 67)         58.9 um     268 on M4 at 0.144 um (every 3rd
+                                                  track), 9.6 um per lane in bands
+                                                  of 14.2 um; 1,226 M4 tracks
+partition north, per pin channel      6.7 um      70 on M5 at 0.096 um (every 2nd
+                                                  track), over the channel
+partition north, register bus and     10.9 um     114 on M5 at 0.096 um
+others
+top east (8 lanes x 67)               67.3 um     536 on M4 and M6 by turns at
+                                                  0.126 um: 0.251 um on each
+                                                  layer, every 5th M4 and 4th M6
+                                                  track (strip: 0.340 um)
+top north                             173.3 um    AXI4-Lite at 0.192 um 30 um west
+                                                  of the clock pin, test 30 um
+                                                  east, as on the strip
+M7 over ``u_part0``                   163.3 um    2,551 tracks, about 2,245 beside
+                                                  the straps, for about 1,185
+                                                  signals of ``u_part1`` to
+                                                  ``u_part3`` (53%; 71% on the
+                                                  strip)
+====================================  ==========  ===================================
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The partition grid is the strip's (``flow/grid_part.tcl``), found by query.
+Its current is the strip's; its M6 straps are 35% longer and its height 26%
+less. The top's M8 takes the 1,000 MHz grade's straps (1.0 um on 3.0 um,
+the same share of the layer), because each partition's current enters the
+top through the M7 straps over its centre line and, on the strip, the drop
+at the partitions' pins set the top's figure (1.98% at 850 MHz). The bumps
+are generated as on the strip by ``scripts/bump_sources.py`` into
+``signoff/dtc_top_short_bumps.toml``: three columns 50 um apart about the
+die's centre line (x = 36.7, 86.7 and 136.7 um), VDD and VSS rows 25 um
+apart. The partitions' centre line (x = 89.7 um) is 3 um from the middle
+column. The die's east and west strips are up to 37 um from a column
+(16 um on the strip), which feeds only the top region's logic and the
+output skids.
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built by the strip's scripts, which find the sinks by query.
+The partition's clock pin is at the north edge's middle, 75 um from the
+west tables and 77 um from the east FIFO pair (on the strip 60 um and
+79 um). The top's trunk runs from the north pin down the partitions' common
+clock pin line (x = 89.7 um, 3 um east of the die's middle) to ``u_part3``
+at 283 um (375 um on the strip). Limits are the project's: 350 ps of
+insertion, 60 ps of skew, and the register-file offsets and tolerances of
+the 850 MHz grade (FIFO write 50 ps, read 40 ps ahead, tables and queues 0;
+25 ps short, 10 ps over).
+
+Budgets
+~~~~~~~
+
+* Allocator to the farthest FIFO. The path from a full flag in pin
+  channel 0 or 3 through the allocator to that channel's write enable runs
+  about 48 um each way, about 30 um more each way than on the strip. Buffered
+  M4 and M5 wire of that length costs about 20 to 30 ps at SS more than on
+  the strip, against the strip partition's +74.7 ps of setup (run M5). The
+  plan meets it with placement, buffering and sizing; the allocator's own
+  logic is unchanged.
+* Transport from ``u_part3``. Its north edge is 283 um below the top's
+  north edge (375 um on the strip): about 211 um of channels and partitions
+  to the top region, 14 um inside the partition, up to 40 um across (bus 0:
+  pin channel at x = 56.7 um, queue pair at 16.4 um), and about 20 um in the
+  top region, about 285 um against 410 um on the strip. Three segments of
+  about 100 um cost about 180 ps at SS, against 360 ps on the strip.
+* Partition port budgets. The lane ports keep the strip's 520 ps (the port
+  buffer column is the same). The transport and register bus ports keep
+  500 ps outside for inputs and 600 ps for outputs: the top's share of the
+  transport is shorter than on the strip, so the strip's budgets remain an
+  upper bound, and keeping them keeps the frozen netlist. The routed top is
+  judged with ``make OUTLINE=short dtc_top-transport``.
+* Scan shift at 100 MHz: chains are ordered again by location, with the
+  strip's lengths (eight chains, within 1% of each other).
+
+Risks
+~~~~~
+
+* The allocator loop, now spread over 123 um of FIFO row.
+* Pin access on the west edge behind the west table column, and the read
+  data of the outer tables past the east column.
+* 536 output pins on 67.3 um of the top's east edge.
+* The drop of the wider top region at its east and west edges.
+* Spare cells within reach of the allocator for a later metal-only change.

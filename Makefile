@@ -11,11 +11,29 @@ BUILD := build/g1000
 CONFIG_SUFFIX := _g1000
 export GRADE
 endif
+
+# OUTLINE
+# OUTLINE=short builds the 850 MHz grade on the short outline of about 2:1, from the same RTL, constraints and
+# budgets, in a build folder of its own, and signs it off with the configurations named *_short. The default is the
+# strip of 3.5:1. The short outline's partition has a floorplan script of its own; the other scripts read the outline
+# from the environment.
+OUTLINE ?= strip
+PART_FLOORPLAN_SCRIPT := flow/floorplan_part.tcl
+ifeq ($(OUTLINE),short)
+ifneq ($(GRADE),g850)
+$(error the short outline is built at 850 MHz only)
+endif
+BUILD := build/short
+CONFIG_SUFFIX := _short
+PART_FLOORPLAN_SCRIPT := flow/floorplan_part_short.tcl
+export OUTLINE
+endif
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
 .DELETE_ON_ERROR:
-.PHONY: all ci model FORCE dtc_part dtc_top check-floorplan check-floorplan-top check-floorplan-fails
+.PHONY: all ci model FORCE dtc_part dtc_top check-floorplan check-floorplan-top check-floorplan-fails \
+    check-floorplan-top-fails
 
 all: dtc_part
 
@@ -70,7 +88,7 @@ $(PART)/synth.v: $(PART)/stamps/synth
 dtc_part-synth: $(PART)/synth.v
 .PHONY: dtc_part-synth
 
-$(eval $(call layout_stage,dtc_part,floorplan,flow/floorplan_part.tcl,$(PART)/synth.v,$(PART_SDC) $(FLOORPLAN_SETTINGS)))
+$(eval $(call layout_stage,dtc_part,floorplan,$(PART_FLOORPLAN_SCRIPT),$(PART)/synth.v,$(PART_SDC) $(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,dtc_part,grid,flow/grid_part.tcl,$(PART)/floorplan.odb,))
 $(eval $(call layout_stage,dtc_part,scan_swap,flow/scan_swap.tcl,$(PART)/grid.odb,))
 $(eval $(call layout_stage,dtc_part,place_global,flow/place_global.tcl,$(PART)/scan_swap.odb,$(PART_SDC)))
@@ -267,6 +285,13 @@ check-floorplan-fails: $(PART)/place.odb
 	! LEVEL=dtc_part TOP_LAYER=M6 CHECK_DEF=$(PART)/bad_floorplan.def MACRO_LEFS="$(PART_MACRO_LEFS)" \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
+# The short outline's check must refuse a top whose die is stretched 10% north to south.
+check-floorplan-top-fails: $(TOP)/place.odb
+	python3 tests/cases/bad_outline.py $(TOP)/place.def $(TOP)/bad_outline.def 1.1
+	! OUTLINE=short LEVEL=dtc_top TOP_LAYER=M7 CHECK_DEF=$(TOP)/bad_outline.def MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	    SYNC_FIRST_STAGES="$(TOP_SYNC_STAGES)" $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(TOP)/bad_outline.log 2>&1
+	grep "^FAIL the die is .*:1, outside 1.9 to 2.1" $(TOP)/bad_outline.log
+
 # SIGN-OFF
 signoff-early-part: $(PART)/place.odb
 	signoff run signoff/dtc_part$(CONFIG_SUFFIX).toml --early $(PART)/place.def --out $(BUILD)/signoff_early_part
@@ -274,8 +299,9 @@ signoff-early-part: $(PART)/place.odb
 
 # FULL SIGN-OFF
 # Every level of a grade is built to GDS and signed off, the partition first, because the top's levels check reads
-# the partition's run. The project's own checks then run on the routed levels. Both grades are signed off, the
-# 850 MHz grade first. Every step runs, and the target fails if any of them fails.
+# the partition's run. The project's own checks then run on the routed levels. Both grades of the strip are signed
+# off, the 850 MHz grade first, and then the short outline. Every step runs, and the target fails if any of them
+# fails.
 SIGNOFF_PROJECT_CHECKS ?= own-checks
 SIGNOFF_FLAGS ?=
 
@@ -296,6 +322,7 @@ signoff:
 	@status=0; \
 	$(MAKE) GRADE=g850 signoff-grade || status=1; \
 	$(MAKE) GRADE=g1000 signoff-grade || status=1; \
+	$(MAKE) GRADE=g850 OUTLINE=short signoff-grade || status=1; \
 	exit $$status
 .PHONY: signoff signoff-grade signoff-part signoff-top
 

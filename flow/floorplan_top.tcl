@@ -49,6 +49,14 @@ set west_gap 8.064
 set east_inset 2.016
 set channel 10.8
 set utilization 0.52
+# The short outline's die is 42 um wider, so its channels are 8.64 um, which keeps the die within 60,500 um2 at 2:1.
+set outline strip
+if {[info exists ::env(OUTLINE)]} {
+    set outline $::env(OUTLINE)
+}
+if {$outline eq "short"} {
+    set channel 8.64
+}
 set die_width [expr {$west_gap + $part_width + $east_inset}]
 set sites [expr {int(floor(($die_width - 2 * $margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
@@ -77,7 +85,7 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 
 # PARTITIONS
 # P0 to P3 stand in a strip under the top region, all in R0, east of the column of lane port buffers, with channels
-# of 10.8 um between them. Their corners stay on the 0.048 um pitch of M4 and M5, so that the pins of both levels
+# of 10.8 um between them (8.64 um on the short outline). Their corners stay on the 0.048 um pitch of M4 and M5, so that the pins of both levels
 # share tracks.
 set region_bottom [expr {$core_top - $top_height}]
 foreach inst $partitions {

@@ -35,10 +35,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset $strap_offset
 # The 1,000 MHz grade's M8 takes straps half as wide at half the pitch, the same share of the layer, so that each M7
-# strap meets the mesh every 3 um instead of 6.
+# strap meets the mesh every 3 um instead of 6. So does the short outline's, whose partitions' current comes up
+# through M7 straps of a wider partition.
 set mesh_width 2.0
 set mesh_pitch 6.0
-if {$grade eq "g1000"} {
+if {$grade eq "g1000" || ([info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "short")} {
     set mesh_width 1.0
     set mesh_pitch 3.0
 }

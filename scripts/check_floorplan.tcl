@@ -10,6 +10,10 @@ foreach view $::env(MACRO_LEFS) {
 read_def $::env(CHECK_DEF)
 
 set level $::env(LEVEL)
+set outline strip
+if {[info exists ::env(OUTLINE)]} {
+    set outline $::env(OUTLINE)
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -121,6 +125,8 @@ foreach inst [$block getInsts] {
 }
 set paired_master [dict get {dtc_part fakeregfile_64x64 dtc_top fakeregfile_128x64} $level]
 set minimum_channel 6.0
+# The short outline's tables stand in two columns, the east one about 21 um inside the core.
+set table_reach [dict get {strip 15.0 short 25.0} $outline]
 foreach inst $macros {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -129,8 +135,8 @@ foreach inst $macros {
         if {[pins_face $inst] ne "east"} {
             fail "table $name faces west, away from its datapath"
         }
-        if {[microns [expr {[$box xMin] - [$core xMin]}]] > 15.0} {
-            fail "table $name stands more than 15 um from the west edge"
+        if {[microns [expr {[$box xMin] - [$core xMin]}]] > $table_reach} {
+            fail "table $name stands more than $table_reach um from the west edge"
         }
         continue
     }
@@ -165,8 +171,9 @@ if {$level eq "dtc_part"} {
             dict incr rows [[$inst getBBox] yMin]
         }
     }
-    if {[lsort -integer [dict values $rows]] ne {4 4}} {
-        fail "the FIFOs stand in rows of [dict values $rows], not two rows of four"
+    set fifo_rows [dict get {strip {4 4} short 8} $outline]
+    if {[lsort -integer [dict values $rows]] ne $fifo_rows} {
+        fail "the FIFOs stand in rows of [join [dict values $rows] {, }], not [join $fifo_rows {, }]"
     }
 }
 
@@ -196,6 +203,15 @@ if {$level eq "dtc_top"} {
     }
     if {[llength $strip] != 4} {
         fail "the top holds [llength $strip] partitions"
+    }
+
+    # OUTLINE RATIO
+    if {$outline eq "short"} {
+        set ratio [expr {double([$die dy]) / [$die dx]}]
+        puts "outline [format %.1f [microns [$die dx]]] x [format %.1f [microns [$die dy]]] um, [format %.2f $ratio]:1"
+        if {$ratio < 1.9 || $ratio > 2.1} {
+            fail "the die is [format %.2f $ratio]:1, outside 1.9 to 2.1"
+        }
     }
 
     # Every lane port meets one buffer of the top in the column, and that buffer meets only a partition pin.

@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
 # The views of each revision land in build/handoff/<revision>/<level>. Both levels are taken as they stand from
 # their layout folders and from their sign-off runs, so a hand-off never starts a flow stage or a sign-off run.
-# Both grades are handed off, the limit-80 revision at 850 MHz only.
+# Both grades and the short outline are handed off, the limit-80 revision at 850 MHz on the strip only.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_REVISIONS ?= base truncation limit80
-ifeq ($(GRADE),g1000)
+ifneq ($(GRADE)-$(OUTLINE),g850-strip)
 HANDOFF_REVISIONS := base truncation
 endif
 HANDOFF_CORNERS := SS TT FF
@@ -31,6 +31,7 @@ limit80_dtc_top_SIGNOFF ?= $(BUILD)/signoff/dtc_top_limit80
 handoff:
 	$(MAKE) --no-print-directory GRADE=g850 handoff-grade
 	$(MAKE) --no-print-directory GRADE=g1000 handoff-grade
+	$(MAKE) --no-print-directory GRADE=g850 OUTLINE=short handoff-grade
 
 handoff-grade: $(HANDOFF_REVISIONS:%=handoff-%)
 

@@ -134,7 +134,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # PINS
 # Lane n takes band n of the four bands of the west edge, lane 0 at the north. Each pin channel's transport pins stand
-# above it on the north edge, and the register bus, scan and reset pins over the datapath west of the FIFO row.
+# above it on the north edge, and the register bus, scan and reset pins over the datapath west of the FIFO row. The
+# clock pin stands over the row's middle gap, clear of the transport pins, so that the top's trunk and the M7 supply
+# straps over the partitions' centre line do not share tracks.
 set die [$block getDieArea]
 set die_left [expr {[$die xMin] / double($dbu)}]
 set die_top [expr {[$die yMax] / double($dbu)}]
@@ -182,7 +184,8 @@ foreach pattern {rst_n cfg_rst_n scan_en scan_in[*] scan_out[*] reg_wr reg_addr[
 }
 set datapath_centre [expr {($east_column + $table_width + $row_left) / 2.0}]
 place_north_row $names $datapath_centre $north_pitch $die_top
-place_pin -pin_name clk -layer M5 -location [list [expr {($core_left + $core_right) / 2.0}] $die_top] -force_to_die_boundary
+set row_middle [expr {[lindex $pair_left 1] + $pair_width + $centre_gap / 2.0}]
+place_pin -pin_name clk -layer M5 -location [list $row_middle $die_top] -force_to_die_boundary
 
 # CHECKPOINT
 write_db $build_dir/floorplan.odb

@@ -105,9 +105,30 @@ set pair_width [expr {2 * $queue_width + $queue_pin_channel}]
 set queue_inset 2.0
 set pair_gap [expr {($core_right - $core_left - 2 * $queue_inset - 4 * $pair_width) / 3.0}]
 set queue_bottom [expr {$region_bottom + 4.32}]
+set pair_left {}
+for {set pair 0} {$pair < 4} {incr pair} {
+    lappend pair_left [expr {$core_left + $queue_inset + $pair * ($pair_width + $pair_gap)}]
+}
+
+# On the short outline the row is as wide as the top region, so each pair stands instead over the pins of its return
+# bus (xfer_data[64j]) on the partitions' north edge, with at least 4.32 um between pairs.
+if {$outline eq "short"} {
+    set part_left [expr {$die_left + $west_gap}]
+    set pair_left {}
+    set previous_right $core_left
+    for {set pair 0} {$pair < 4} {incr pair} {
+        set mterm [$part_master findMTerm "xfer_data\[[expr {64 * $pair}]\]"]
+        set bus_x [expr {$part_left + ([[$mterm getBBox] xMin] + [[$mterm getBBox] xMax]) / 2.0 / $dbu}]
+        set left [expr {max($bus_x - $pair_width / 2.0, $previous_right + 4.32)}]
+        set left [expr {min($left, $core_right - $queue_inset - (4 - $pair) * $pair_width - (3 - $pair) * 4.32)}]
+        set left [expr {round($left / 0.054) * 0.054}]
+        lappend pair_left $left
+        set previous_right [expr {$left + $pair_width}]
+    }
+}
 foreach inst $queues {
     regexp {g_pair\D*(\d)\D*g_output\D*(\d)} [$inst getName] -> pair side
-    set x [expr {$core_left + $queue_inset + $pair * ($pair_width + $pair_gap) + $side * ($queue_width + $queue_pin_channel)}]
+    set x [expr {[lindex $pair_left $pair] + $side * ($queue_width + $queue_pin_channel)}]
     set orient [expr {$side == 0 ? "MY" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list $x $queue_bottom] -orientation $orient
 }

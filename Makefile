@@ -196,11 +196,21 @@ dtc_top_ENV = LEVEL=dtc_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 PA
     PART_LEF=$(PART)/views/dtc_part.lef SYNC_FIRST_STAGES="$(TOP_SYNC_STAGES)" ROUTER_SETTINGS_TCL=$(ROUTER_SETTINGS) \
     QUEUE_LEF=$(QUEUE_LEF) FLOORPLAN_SETTINGS_TCL=$(FLOORPLAN_SETTINGS) HOLD_SETTINGS_TCL=$(HOLD_SETTINGS)
 
-$(TOP)/stamps/synth: FORCE $(PART)/views/dtc_part_SS.lib
-	$(call content_stamp,$@,$(SYNTH_SCRIPT) $(TOP_SDC) $(TOP_RTL) $(PART)/views/dtc_part_SS.lib,$(SYNTH_RUN))
+# The top is synthesized against its partition's slow view. The short outline lays out the strip's netlists, so
+# its top is synthesized against the strip partition's view, which a make of the strip brings up to date.
+TOP_SYNTH_PART_LIB := $(PART)/views/dtc_part_SS.lib
+ifeq ($(OUTLINE),short)
+TOP_SYNTH_PART_LIB := build/dtc_part/views/dtc_part_SS.lib
+
+$(TOP_SYNTH_PART_LIB): FORCE
+	$(MAKE) --no-print-directory OUTLINE=strip GRADE=g850 dtc_part-views
+endif
+
+$(TOP)/stamps/synth: FORCE $(TOP_SYNTH_PART_LIB)
+	$(call content_stamp,$@,$(SYNTH_SCRIPT) $(TOP_SDC) $(TOP_RTL) $(TOP_SYNTH_PART_LIB),$(SYNTH_RUN))
 
 $(TOP)/synth.v: $(TOP)/stamps/synth
-	BLOCK_LIBS=$(PART)/views/dtc_part_SS.lib BLACK_BOXES=dtc_part \
+	BLOCK_LIBS=$(TOP_SYNTH_PART_LIB) BLACK_BOXES=dtc_part \
 	    $(SYNTH_RUN) dtc_top $(TOP) $(TOP_SDC) $(TOP_RTL) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
 
 dtc_top-synth: $(TOP)/synth.v

@@ -1516,33 +1516,36 @@ Outline
 
 The netlist's area is the strip's: 2,469 um2 of cells (scan twins counted)
 and 2,281 um2 of register files per partition, 9,134 um2 at 52%; 3,999 um2 of
-cells and 2,247 um2 of queues in the top region, 12,015 um2 at 52%. The top
+cells and 2,247 um2 of queues in the top region, 12,012 um2 at 52%. The top
 is built as on the strip: a column of lane port buffers (8.06 um) west of the
 partitions, 2.0 um east of them, and the partitions stacked north to south
-under the top region, all in R0. With a partition of core height h and width
-w = 9,134 / h, and channels c, the die is (w + 12.2) um wide and
-(12,015 / (w + 10.1) + 4 (h + 2.16 + c) + 4.2) um tall.
+under the top region, all in R0. With a partition core of height h and width
+w = 9,134 / h, and channels c, the die is w + 12.3 um wide. Its height is
+the top region, 12,012 / (w + 10.1) um rounded up to the 2.16 um pitch of
+the M5 straps, plus 4 (h + 2.16 + c) + 2.0 um of partitions and channels and
+the 2.16 um of core margin. The rounding takes the top region from 70.2 to
+71.3 um (51.2% dense), as on the strip from 93.3 to 95.0 um.
 
 ==============================  ==================  ==================
                                 strip               short
 ==============================  ==================  ==================
 partition core                  118.7 x 77.0 um     161.1 x 56.7 um
                                 2,199 sites x 285   2,984 sites x 210
-partition die                   120.9 x 79.1 um,    163.3 x 58.9 um,
+partition die                   120.9 x 79.1 um,    163.30 x 58.86 um,
                                 9,565 um2           9,612 um2
 channels                        10.8 um             8.64 um
 top region                      95.0 um             71.3 um
-die                             131.0 x 459.0 um,   173.3 x 345.6 um,
+die                             131.0 x 459.0 um,   173.34 x 345.6 um,
                                 60,106 um2, 3.50:1  59,906 um2, 1.99:1
 ==============================  ==================  ==================
 
 The partition's height is the choice. At 56.7 um (210 rows) the die comes to
-2:1. One more table band of height would give 2.1:1 and more area, and
-channels of 10.8 um at this height would give a die of 61,400 um2, over the
-limit, because every channel now spans 173 um instead of 131 um. Channels of
-8.64 um (32 rows) keep 27 rows for repeaters and taps between the keep-outs
-of the partitions' edges, against 36 on the strip. The partition die gains
-47 um2 of core margin over the strip's, within the derivative's goal.
+1.99:1, and the window of 1.9 to 2.1 spans about 205 to 216 rows. Channels
+of 10.8 um at this height would give a die of 61,400 um2, over the limit,
+because every channel now spans 173 um instead of 131 um. Channels of
+8.64 um (32 rows) leave 594 um2 of the die limit, so each channel row more
+costs 187 um2. The partition die gains 47 um2 of core margin over the
+strip's, within the derivative's goal.
 
 Partition arrangement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1571,22 +1574,33 @@ west to east, lane 0 at the north.
 * Allocator. Its heads come from the lanes in the west and its flags and
   write enables go to all four pin channels, whose centres are 48.1 and
   17.4 um on either side of the row's middle. On the strip the farthest
-  channel was about 17 um across and 16 um up from the cluster's middle.
+  channel was about 17 um across and 16 um up from the cluster's middle. M4
+  is blocked over the FIFOs, so the flags and enables of the outer channels
+  run in the logic rows above and below the row, or over it on M6 between
+  the supply straps. Repeaters can stand in those rows, the gaps between
+  the pairs and the pin channels.
 * Return buses. Each bus's 70 transport pins stand on the north edge over
   its pin channel, 14.35 um above the row. The register bus, scan, reset and
   trace pins (114) stand on the north edge over the datapath west of the
-  row, and the clock pin at the north edge's middle.
+  row. The clock pin stands over the row's middle gap (x = 97.8 um on the
+  partition die), between the pins of buses 1 and 2. At the north edge's
+  middle it fell inside bus 1's pins, and the top's trunk would have shared
+  tracks with the M7 supply straps over the partitions' centre line.
 
 Top arrangement
 ~~~~~~~~~~~~~~~
 
-``flow/floorplan_top.tcl`` takes the outline as a setting; only the channel
-width changes. The top region (71.3 um over the full width of 171.2 um) keeps
-the eight queues in one row of facing pairs along its south side, now 20.1 um
-apart instead of 5.4 um, with the merges and transports beside them, the
-output skids at the east edge, and the register file and clock root under
-the north pins. The lane port buffer column and its blockages are those of
-the strip.
+``flow/floorplan_top.tcl`` takes the outline as a setting. The top region
+(71.3 um over the full width of 171.2 um) keeps the eight queues in one row
+of facing pairs along its south side, with the merges and transports beside
+them, the output skids at the east edge, and the register file and clock
+root under the north pins. On the strip the pairs are spread evenly over the
+width. On the short outline that would put pair 0 about 40 um west of its
+return bus, so each pair stands instead over the pins of its bus on the
+partitions' north edge (found by query of the partition's view), at least
+4.32 um from the next pair. The lane port buffers and the column's
+blockages are made by the same script from the short outline's partition
+pins.
 
 Pins and tracks
 ~~~~~~~~~~~~~~~
@@ -1602,9 +1616,16 @@ partition north, per pin channel      6.7 um      70 on M5 at 0.096 um (every 2n
 partition north, register bus and     10.9 um     114 on M5 at 0.096 um
 others
 top east (8 lanes x 67)               67.3 um     536 on M4 and M6 by turns at
-                                                  0.126 um: 0.251 um on each
-                                                  layer, every 5th M4 and 4th M6
-                                                  track (strip: 0.340 um)
+                                                  0.126 um, 0.251 um apart on
+                                                  each layer before the placer
+                                                  puts each on its layer's
+                                                  nearest track (strip:
+                                                  0.340 um); 1,402 M4 and
+                                                  1,051 M6 tracks
+top west (16 lanes x 67)              226.8 um    1,072 on M4, each in the row of
+                                                  its partition pin (0.144 um),
+                                                  with a port buffer in the
+                                                  column
 top north                             173.3 um    AXI4-Lite at 0.192 um 30 um west
                                                   of the clock pin, test 30 um
                                                   east, as on the strip
@@ -1650,17 +1671,19 @@ Budgets
 
 * Allocator to the farthest FIFO. The path from a full flag in pin
   channel 0 or 3 through the allocator to that channel's write enable runs
-  about 48 um each way, about 30 um more each way than on the strip. Buffered
-  M4 and M5 wire of that length costs about 20 to 30 ps at SS more than on
-  the strip, against the strip partition's +74.7 ps of setup (run M5). The
-  plan meets it with placement, buffering and sizing; the allocator's own
-  logic is unchanged.
-* Transport from ``u_part3``. Its north edge is 283 um below the top's
-  north edge (375 um on the strip): about 211 um of channels and partitions
-  to the top region, 14 um inside the partition, up to 40 um across (bus 0:
-  pin channel at x = 56.7 um, queue pair at 16.4 um), and about 20 um in the
-  top region, about 285 um against 410 um on the strip. Three segments of
-  about 100 um cost about 180 ps at SS, against 360 ps on the strip.
+  about 48 um each way plus up to 14 um along the FIFO, about 60 um more
+  per loop than on the strip. At the strip transport's 0.88 ps/um that is
+  about 50 ps more, against the strip partition's +74.7 ps of setup (run
+  M5), so the loop is judged on the placed and routed reports. It is met
+  with placement, buffering and sizing; the allocator's own logic is
+  unchanged.
+* Transport from ``u_part3``. Its north edge is 284 um below the die's
+  north edge (376 um on the strip): about 211 um of channels and partitions
+  to the top region, 14 um inside the partition and about 20 um in the top
+  region, with each queue pair over its bus, about 245 um against 410 um on
+  the strip. Repeaters stand only in the channels, 67.5 um apart. At the
+  strip's 0.88 ps/um that is about 215 ps at SS, against 360 ps on the
+  strip.
 * Partition port budgets. The lane ports keep the strip's 520 ps (the port
   buffer column is the same). The transport and register bus ports keep
   500 ps outside for inputs and 600 ps for outputs: the top's share of the

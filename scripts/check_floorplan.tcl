@@ -63,6 +63,15 @@ foreach net [$block getNets] {
     }
 }
 
+# OUTLINE RATIO
+if {$level eq "dtc_top" && $outline eq "short"} {
+    set ratio [expr {double([$die dy]) / [$die dx]}]
+    puts "outline [format %.1f [microns [$die dx]]] x [format %.1f [microns [$die dy]]] um, [format %.2f $ratio]:1"
+    if {$ratio < 1.9 || $ratio > 2.1} {
+        fail "the die is [format %.2f $ratio]:1, outside 1.9 to 2.1"
+    }
+}
+
 # PIN SIDES
 proc side_of {box} {
     if {[$box xMin] <= [$::die xMin]} { return west }
@@ -203,15 +212,6 @@ if {$level eq "dtc_top"} {
     }
     if {[llength $strip] != 4} {
         fail "the top holds [llength $strip] partitions"
-    }
-
-    # OUTLINE RATIO
-    if {$outline eq "short"} {
-        set ratio [expr {double([$die dy]) / [$die dx]}]
-        puts "outline [format %.1f [microns [$die dx]]] x [format %.1f [microns [$die dy]]] um, [format %.2f $ratio]:1"
-        if {$ratio < 1.9 || $ratio > 2.1} {
-            fail "the die is [format %.2f $ratio]:1, outside 1.9 to 2.1"
-        }
     }
 
     # Every lane port meets one buffer of the top in the column, and that buffer meets only a partition pin.

@@ -7,6 +7,9 @@ set db [ord::get_db]
 # SINKS
 # The clock port is the source of the SDC's clock. Its loads are the clock gates, the register files' clock pins and
 # the free registers.
+# The 1,000 MHz grade's denser placement and the short outline's wider partition spread the gates' arrivals more
+# than the strip's tree at 850 MHz, so both take the finer tree below.
+set fine_tree [expr {$grade eq "g1000" || ([info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "short")}]
 set clock_port [get_name [lindex [get_property [get_clocks] sources] 0]]
 set clock_bterm [$block findBTerm $clock_port]
 set gates {}
@@ -71,7 +74,7 @@ lappend third_level {*}[clock_cluster $free_leaves 4 $free_cell clock_free]
 # are twelve.
 set region_cell BUFx24_ASAP7_75t_L
 set region_count 9
-if {$grade eq "g1000"} {
+if {$fine_tree} {
     set region_count 12
 }
 set regions [clock_cluster $third_level [expr {int(ceil([llength $third_level] / double($region_count)))}] $region_cell \
@@ -117,7 +120,7 @@ foreach inst [$block getInsts] {
     }
 }
 # In the 1,000 MHz grade the roots are sized too, since the root that carries the far regions came 10 ps late.
-if {$grade eq "g1000"} {
+if {$fine_tree} {
     set root_ladder {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
     clock_balance [lmap root $roots {list $root $root_ladder}] 6.0 3
 }
@@ -129,7 +132,7 @@ clock_balance $third_cells 6.0 3
 # there the pads aim 6 ps short of the median.
 set pad_early 15.0
 set pad_cells {BUFx4_ASAP7_75t_L}
-if {$grade eq "g1000"} {
+if {$fine_tree} {
     set pad_early 6.0
     set pad_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 }
@@ -153,7 +156,7 @@ clock_balance $leaf_cells 4.0 6
 # LEAF PADS
 # In the 1,000 MHz grade, leaves that stay more than 8 ps early at their slowest size, those of small gates near the
 # clock pin, get a pad of their own aimed 4 ps short of the leaves' median.
-if {$grade eq "g1000"} {
+if {$fine_tree} {
     estimate_parasitics -placement
     set leaf_arrivals [lmap pair $leaf_cells {clock_latest_below [lindex $pair 0]}]
     set median [lindex [lsort -real $leaf_arrivals] [expr {[llength $leaf_arrivals] / 2}]]
@@ -206,7 +209,7 @@ detailed_placement
 # Each leaf hung later loads the nets of those hung before it, which in the 1,000 MHz grade left FIFO 7's write clock
 # 16 ps later than fitted. There every pin that has drifted more than 5 ps from its plan is fitted again on the
 # finished tree, for up to three rounds.
-if {$grade eq "g1000"} {
+if {$fine_tree} {
     for {set round 0} {$round < 3} {incr round} {
         if {![clock_offset_refit dtc_part clk $macro_pins $offset_leaves $offset_drivers $offset_pads 5.0 $round]} break
         detailed_placement

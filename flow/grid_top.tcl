@@ -93,12 +93,35 @@ if {$grade eq "g1000"} {
     set partition_instances [list -instances $others]
 }
 
+# SHORT OUTLINE
+# The short outline's partitions stand 67.5 um apart instead of 89.9 um, so each has fewer bump rows, and the VSS drop
+# at the southernmost one's centre line read 2.38%. Every partition gets the pairs beside its centre line; the clock
+# trunk runs 15 um east of them.
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "short"} {
+    set centre_offset [expr {$part_centre - 0.384 - $part_left}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "dtc_part"} continue
+        set grid partition_[$inst getName]
+        define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [$inst getName] -halo {0 0 0 1.0}
+        add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset $part_offset
+        foreach side {-1 1} {
+            add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -number_of_straps 1 \
+                -offset [expr {$centre_offset + $side * 1.536}]
+        }
+        add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+        add_pdn_connect -grid $grid -layers {M7 M8}
+    }
+    set partition_instances {}
+}
+
 # The core grid keeps 1 um off each partition's north edge, so that wires into the pins there can leave M5 before
 # they pass the ends of the M5 straps.
-define_pdn_grid -name partitions -voltage_domains CORE -macro {*}$partition_instances -halo {0 0 0 1.0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset $part_offset
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid partitions -layers {M7 M8}
+if {$partition_instances ne {}} {
+    define_pdn_grid -name partitions -voltage_domains CORE -macro {*}$partition_instances -halo {0 0 0 1.0}
+    add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset $part_offset
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid partitions -layers {M7 M8}
+}
 
 # QUEUES
 define_pdn_grid -name queues -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2.0 2.0 2.0 2.0}

@@ -55,6 +55,16 @@ step entry_checks_part_g1000 make GRADE=g1000 dtc_part-check_global_place
 step floorplan_part_g1000 make GRADE=g1000 check-floorplan
 step early_part_g1000 signoff run signoff/dtc_part_g1000.toml --early build/g1000/dtc_part/place.def --out build/ci/early_part_g1000
 
+# SHORT OUTLINE
+# The derivative's levels through placement, their entry and floorplan checks, the outline check's -fails twin and
+# early sign-off. Its routing, full sign-off, truncation revision and hand-off run under make signoff and make handoff.
+step entry_checks_part_short make OUTLINE=short dtc_part-check_global_place
+step floorplan_part_short make OUTLINE=short check-floorplan
+step floorplan_top_short make OUTLINE=short check-floorplan-top
+step outline_fails_short make OUTLINE=short check-floorplan-top-fails
+step early_part_short signoff run signoff/dtc_part_short.toml --early build/short/dtc_part/place.def --out build/ci/early_part_short
+step early_top_short signoff run signoff/dtc_top_short.toml --early build/short/dtc_top/place.def --out build/ci/early_top_short
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"

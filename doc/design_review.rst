@@ -17,7 +17,10 @@ the 1,000 MHz grade, given the specification's targets and the grade's
 section of the plan alone (*Plan of tocantins-dtc*, 1,000 MHz grade). Z1 to Z11 came from one
 review of the grade's clock tree as built for release 1.4, given the
 specification's targets and the plan's clock sections alone (*Plan of
-tocantins-dtc*, Clock structure and 1,000 MHz grade). P1 to P12 are the counterexamples of the protocol
+tocantins-dtc*, Clock structure and 1,000 MHz grade). O1 to O13 came from
+one review of the short outline before its first placement, given the
+specification's targets and the plan's section alone (*Plan of
+tocantins-dtc*, Short outline). P1 to P12 are the counterexamples of the protocol
 model (*Plan of tocantins-dtc*, Protocol model), each beside the directed bench
 case that reaches it. Each case prints what it reached and fails its run when
 it did not; "broken copy" names the scratch copy of the RTL, with the rule
@@ -786,4 +789,111 @@ removed, on which the case was seen to fail.
      - Corrected: the read clocks end 31.4 to 42.6 ps ahead, FIFO 7's
        shortfall came from later leaves, the tables landed within 5.2 ps, and
        338.6 ps is X5's figure before the trim.
+     - none needed
+   * - O1
+     - The allocator's loop to pin channels 0 and 3 runs about 60 um more
+       than on the strip, 36 to 53 ps at the strip's wire rates, against the
+       strip partition's +74.7 ps; M4 is blocked over the FIFOs.
+     - major
+     - The plan prices the loop again and judges it on the reports. No
+       placement region was needed: the loop's worst endpoint kept +113.2 ps
+       at global route (+150.4 ps on the strip).
+     - runs U1 and U2 (``scripts/endpoint_classes.py``), sign-off setup of
+       M6
+   * - O2
+     - Every pin of lanes 0 and 3 lies behind the west column's tables, and
+       the inner lanes' pins and input slices share the gap between them.
+     - major
+     - Kept. On the strip every lane's table already stood in front of its
+       own pins 5 um inside the edge, and the router reached them over the
+       tables. The lane ports are judged on the routed layout.
+     - runs U2 and M6: routing and DRC clean, lane ports +133.9 ps at global
+       route
+   * - O3
+     - The lanes' data and the outer tables' read data pass the east column
+       through two strips of 9.15 um.
+     - minor
+     - Judged on the congestion and the picture.
+     - run U1: 18 tracks of overflow at the end of global route, routed with
+       no violation
+   * - O4
+     - 536 output pins at every fourth M6 track need more than the 67.3 um
+       of the top's east edge.
+     - major
+     - Not a fault: the pins stand 0.126 um apart on M4 and M6 by turns, and
+       each is put on its own layer's nearest track. In U2 the 536 pins
+       took 536 places, at least 0.240 um apart on M4 and 0.192 um on M6.
+       The plan's pin table says so.
+     - floorplan check of U2, routing and LVS of U2 and M6
+   * - O5
+     - The partition's clock pin at the north edge's middle falls inside bus
+       1's pins, and the top's trunk and centre-line M7 straps would share
+       tracks.
+     - major
+     - The clock pin stands over the FIFO row's middle gap (x = 96.8 um),
+       between buses 1 and 2, 15 um east of the centre-line straps.
+     - floorplan of U2 and M6
+   * - O6
+     - The transport estimate (180 ps) is too low, repeaters stand only in
+       the channels, and bus 0 needs 40 um across.
+     - minor
+     - Estimate redone on 67.5 um segments (about 215 ps), and each queue
+       pair now stands over its bus, found by query of the partition's
+       view.
+     - ``make OUTLINE=short dtc_top-transport`` of U4: push +379.9, pop
+       +221.0, return +216.2 ps
+   * - O7
+     - The top's drop scales from the strip's 1.98% to about 2.6% with fewer
+       bump rows per partition, and the finer M8 keeps the same share.
+     - major
+     - Confirmed: 2.38% on VSS at ``u_part3``'s centre line in U2. Every
+       partition gets a pair of M7 straps on either side of the centre-line
+       pair, where sign-off takes its current in.
+     - sign-off drop of U4 (1.87% VSS, 1.31% VDD) and M6
+   * - O8
+     - The partition's lateral M6 drop would be 1.8 times the strip's with
+       longer straps fed from the centre line.
+     - major
+     - Not a fault in sign-off's model, which feeds a block over its pins on
+       their highest layer, here every M6 strap along its length.
+     - sign-off drop of U2 (0.82%, strip 0.84%) and M6
+   * - O9
+     - The far sinks are about 110 um from the partition's clock pin, and
+       the FIFO offsets must hold across a row of 123 um.
+     - minor
+     - The strip's tree left 52.4 ps of partition skew and 63.2 ps flat in
+       U2, over the limit. The short outline takes the 1,000 MHz grade's
+       finer tree, which gave 39.3 ps and 50.1 ps flat in U4.
+     - ``check-clock-tree`` of U2, U4 and M6
+   * - O10
+     - No spare cells are reserved near the allocator, and the truncation
+       revision's gating lands on a stretched request path.
+     - major
+     - The spare-cell script already places an island at the allocator's
+       registers; on this outline the allocator shares one 1.5 um from
+       their middle. The revision adds 24 logic cells and moves none.
+     - spares log of U2, ``check-eco-changes`` and the revision's sign-off
+       in M6
+   * - O11
+     - Chains reordered by location may lose balance and cross clock
+       branches, and the revision might add flops.
+     - minor
+     - The chains are stitched by location as on the strip; the revision
+       adds no flop (*Plan of tocantins-dtc*, ECO provision).
+     - floorplan check (chains of 475 and 476 flops, U2), ``check-scan-flush``
+       and shift hold at FF in M6
+   * - O12
+     - The pin table leaves out the die's west edge, and the strip's column
+       blockages cannot be reused.
+     - minor
+     - The table gains the west edge. The buffers and blockages are made by
+       the same script from the short outline's pins, not copied.
+     - floorplan check of U2 (every lane port meets one buffer in the
+       column)
+   * - O13
+     - The top region's height, areas and channel rows did not follow from
+       the formula.
+     - minor
+     - Corrected: the top region is rounded up to the 2.16 um strap pitch,
+       and the areas and the die's width are restated.
      - none needed

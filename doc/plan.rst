@@ -1582,7 +1582,7 @@ west to east, lane 0 at the north.
 * Return buses. Each bus's 70 transport pins stand on the north edge over
   its pin channel, 14.35 um above the row. The register bus, scan, reset and
   trace pins (114) stand on the north edge over the datapath west of the
-  row. The clock pin stands over the row's middle gap (x = 97.8 um on the
+  row. The clock pin stands over the row's middle gap (x = 96.8 um on the
   partition die), between the pins of buses 1 and 2. At the north edge's
   middle it fell inside bus 1's pins, and the top's trunk would have shared
   tracks with the M7 supply straps over the partitions' centre line.
@@ -1641,10 +1641,19 @@ Power grid and bumps
 
 The partition grid is the strip's (``flow/grid_part.tcl``), found by query.
 Its current is the strip's; its M6 straps are 35% longer and its height 26%
-less. The top's M8 takes the 1,000 MHz grade's straps (1.0 um on 3.0 um,
-the same share of the layer), because each partition's current enters the
-top through the M7 straps over its centre line and, on the strip, the drop
-at the partitions' pins set the top's figure (1.98% at 850 MHz). The bumps
+less. Sign-off feeds a block over its pins on their highest layer, every M6
+strap along its length, so the longer straps do not add lateral drop: the
+partition read 0.82% (run U2, strip 0.84%). The top's M8 takes the 1,000 MHz
+grade's straps (1.0 um on 3.0 um, the same share of the layer), because each
+partition's current enters the top through the M7 straps over its centre
+line and, on the strip, the drop at the partitions' pins set the top's figure
+(1.98% at 850 MHz). With the partitions 67.5 um apart instead of 89.9 um,
+each has fewer bump rows, and the top read 2.38% on VSS at ``u_part3``'s
+centre line (run U2). Sign-off takes a partition's current in at the middle
+of its M6 pins, so every partition gets a pair of M7 straps 1.5 um on either
+side of the centre-line pair, as the 1,000 MHz grade's southern partition
+does: 1.87% on VSS and 1.31% on VDD (run U4). The clock trunk runs 15 um east
+of them, so they cost it nothing. The bumps
 are generated as on the strip by ``scripts/bump_sources.py`` into
 ``signoff/dtc_top_short_bumps.toml``: three columns 50 um apart about the
 die's centre line (x = 36.7, 86.7 and 136.7 um), VDD and VSS rows 25 um
@@ -1657,14 +1666,28 @@ Clock trees
 ~~~~~~~~~~~
 
 Both trees are built by the strip's scripts, which find the sinks by query.
-The partition's clock pin is at the north edge's middle, 75 um from the
-west tables and 77 um from the east FIFO pair (on the strip 60 um and
-79 um). The top's trunk runs from the north pin down the partitions' common
-clock pin line (x = 89.7 um, 3 um east of the die's middle) to ``u_part3``
-at 283 um (375 um on the strip). Limits are the project's: 350 ps of
-insertion, 60 ps of skew, and the register-file offsets and tolerances of
-the 850 MHz grade (FIFO write 50 ps, read 40 ps ahead, tables and queues 0;
-25 ps short, 10 ps over).
+The partition's clock pin stands over the FIFO row's middle gap, about
+110 um (Manhattan) from the farthest table and 75 um from the east FIFO
+pair. The top's trunk runs from the north pin down the partitions' common
+clock pin line (x = 104.8 um on the die) to ``u_part3`` at 283 um (375 um on
+the strip). Limits are the project's: 350 ps of insertion, 60 ps of skew,
+and the register-file offsets and tolerances of the 850 MHz grade (FIFO
+write 50 ps, read 40 ps ahead, tables and queues 0; 25 ps short, 10 ps
+over).
+
+The strip's partition tree left 52.4 ps of skew in the partition and
+63.2 ps flat (run U2): the FIFO write stages by the clock pin came first at
+their slowest gate and leaf, and the lanes' window registers, spread up to
+133 um under one gate, came last. The short outline therefore takes the
+1,000 MHz grade's finer tree (twelve regions, roots sized along a ladder,
+third-level pads of BUFx2 to BUFx4 aimed 6 ps short, leaf pads, and the
+register files' second fit), which gave 39.3 ps in the partition and
+50.1 ps flat at 341.7 ps of insertion (run U4). It costs the partition's
+setup 49 ps (+39.4 ps against +88.6 ps), mostly on lane 3's table read into
+its converter. Three other trials failed (run U3): the clock pin between
+buses 0 and 1 stopped the register files' fit, as did the strip's tree with
+it; the register files' root at the FIFOs' middle made every register 5 ps
+later; and leaves of 16 registers gave 49.1 ps.
 
 Budgets
 ~~~~~~~

@@ -62,6 +62,31 @@ dtc_part_limit80,setup_slack_ns,0.074718
 dtc_part_limit80,synth_cells,15120
 dtc_part_limit80,timed_endpoints,17502
 dtc_part_limit80,wire_length_um,131300
+dtc_part_short,cell_area_um2,2844.51
+dtc_part_short,core_area_um2,9136.41
+dtc_part_short,die_area_um2,9611.6
+dtc_part_short,excepted_endpoints,0
+dtc_part_short,exceptions,2
+dtc_part_short,hold_slack_ns,0.005461
+dtc_part_short,period_ns,1.176
+dtc_part_short,power_mw,70.6568
+dtc_part_short,setup_slack_ns,0.039424
+dtc_part_short,synth_cells,15126
+dtc_part_short,timed_endpoints,17510
+dtc_part_short,wire_length_um,155208
+dtc_part_short_eco,cell_area_um2,2846.51
+dtc_part_short_eco,cells_added_and_moved,23
+dtc_part_short_eco,core_area_um2,9136.41
+dtc_part_short_eco,die_area_um2,9611.6
+dtc_part_short_eco,excepted_endpoints,0
+dtc_part_short_eco,exceptions,2
+dtc_part_short_eco,hold_slack_ns,0.005461
+dtc_part_short_eco,period_ns,1.176
+dtc_part_short_eco,power_mw,70.6581
+dtc_part_short_eco,setup_slack_ns,0.039423
+dtc_part_short_eco,synth_cells,15066
+dtc_part_short_eco,timed_endpoints,17510
+dtc_part_short_eco,wire_length_um,155479
 dtc_top,bench_latency_cycles,17
 dtc_top,bench_stubs_per_cycle,5.95
 dtc_top,cell_area_um2,4972.09
@@ -137,3 +162,33 @@ dtc_top_limit80,setup_slack_ns,0.051174
 dtc_top_limit80,synth_cells,22705
 dtc_top_limit80,timed_endpoints,31800
 dtc_top_limit80,wire_length_um,625390
+dtc_top_short,bench_latency_cycles,17
+dtc_top_short,bench_stubs_per_cycle,5.95
+dtc_top_short,cell_area_um2,4749.7
+dtc_top_short,core_area_um2,58790.1
+dtc_top_short,die_area_um2,59906.3
+dtc_top_short,excepted_endpoints,40
+dtc_top_short,exceptions,7
+dtc_top_short,hold_slack_ns,0.0066
+dtc_top_short,max_delays_ns,0.5
+dtc_top_short,period_ns,1.176
+dtc_top_short,power_mw,334.395
+dtc_top_short,setup_slack_ns,0.119784
+dtc_top_short,synth_cells,22705
+dtc_top_short,timed_endpoints,31796
+dtc_top_short,wire_length_um,474373
+dtc_top_short_eco,bench_latency_cycles,17
+dtc_top_short_eco,bench_stubs_per_cycle,5.95
+dtc_top_short_eco,cell_area_um2,4749.7
+dtc_top_short_eco,core_area_um2,58790.1
+dtc_top_short_eco,die_area_um2,59906.3
+dtc_top_short_eco,excepted_endpoints,40
+dtc_top_short_eco,exceptions,7
+dtc_top_short_eco,hold_slack_ns,0.0066
+dtc_top_short_eco,max_delays_ns,0.5
+dtc_top_short_eco,period_ns,1.176
+dtc_top_short_eco,power_mw,334.4
+dtc_top_short_eco,setup_slack_ns,0.119784
+dtc_top_short_eco,synth_cells,22705
+dtc_top_short_eco,timed_endpoints,31796
+dtc_top_short_eco,wire_length_um,474373

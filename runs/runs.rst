@@ -98,6 +98,16 @@ X9     3dc16af   both       850 MHz rebuilt         +74.7     0         +4.4    
 Y1     3dc16af   both       hold spread of X4, X5   +20.1     0         +3.2      --           --     --
 M5     3dc16af   all ten    clean make signoff      +44.3     0         +2.8      --           0      --
 H6     3dc16af   all ten    hand-off views          --        --        --        --           --     --
+U1     3b922cc   short      first short build       +77.6     0         +5.1      18 part,     0      --
+                                                                                  154 top
+U2     e90ef6b   short      GDS, full sign-off      +88.6     0         +4.8      18 part,     0      2,855
+                                                                                  78 top
+U3     e90ef6b+  dtc_part   tree trials, routed     +32.2 to  0         --        --           --     --
+                 short                              +77.6
+U4     8380658   short      GDS, full sign-off      +39.4     0         +5.5      95 top       0      2,845
+M6     e30c3ec   all        clean make signoff      +39.4     0         +2.8      --           0      --
+                 fourteen
+H7     e30c3ec   short      hand-off views          --        --        --        --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -213,6 +223,24 @@ H6     3dc16af   all ten    hand-off views          --        --        --      
   hold are the worst over the ten. The figures are in ``signoff.csv`` and
   the excerpts in ``signoff_<configuration>.txt``.
 * H6: *Hand-off views* (``handoff.rst``), of both grades of release 1.4.
+
+* U1 to U4: *Short outline* (``short_outline.rst``), built with ``make
+  OUTLINE=short`` in working trees of their own. U1's slack is the flow's;
+  U2 and U4 are sign-off's, the partition's setup and hold and the top's
+  overflow. U3's partitions are the flow's, each with one change to
+  ``flow/clock_part.tcl`` or ``flow/floorplan_part_short.tcl`` (the plus).
+  U4's top drop comes from a second sign-off run of the drop alone.
+* M6: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+  ``e30c3ec``, release 1.5: both grades, the short outline and all seven
+  revisions rebuilt from the RTL, SIGNOFF PASS at all fourteen
+  configurations, and every project check passing but ``check-hold-cells``
+  on the 850 MHz strip top's power (``signoff/pending``), in 11,124 s. The
+  strip's layouts equal M5's and the short outline's those of U4. WNS and
+  hold are the worst over the fourteen. The figures are in ``signoff.csv``
+  and the excerpts in ``signoff_<configuration>.txt``, renewed from M6 for
+  every configuration.
+* H7: *Hand-off views* (``handoff.rst``), of the short outline's base and
+  truncation revisions in release 1.5.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

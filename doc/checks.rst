@@ -248,6 +248,19 @@ Left out
   the parts into one network for delay calculation was seen on the one net
   above only.
 
+Floorplan and scan targets
+--------------------------
+
+``make check-floorplan`` and ``make check-floorplan-top`` (``scripts/check_floorplan.tcl``)
+read each placed level and hold it to the floorplan of the plan: routing and supply
+layers, pin sides, register files facing across their channels, the FIFOs' rows, the
+partitions' strip and channels, the port buffer column, the keep-outs, the
+partition's utilization and the eight scan chains. With ``OUTLINE=short`` the FIFOs
+stand in one row of eight, the tables may stand up to 25 um inside the west edge, and
+the top's die must lie between 1.9:1 and 2.1:1. ``check-floorplan-fails`` turns one FIFO
+and moves one lane pin, and ``check-floorplan-top-fails`` stretches the short top's die
+by 10%; both must fail, the second on the ratio.
+
 Limits
 ------
 

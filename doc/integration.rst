@@ -214,6 +214,48 @@ views in ``build/g1000/handoff/<revision>/<level>/`` beside those of the
   the write clocks by 37.3 to 44.9 ps (plan 50) and the read clocks by 25.7
   to 39.4 ps (plan 40), all within the check's tolerance.
 
+Short outline
+~~~~~~~~~~~~~
+
+The 850 MHz grade's netlists are also delivered on an outline of about 2:1,
+in the base and truncation revisions, built with ``OUTLINE=short`` (*Plan of
+tocantins-dtc*, Short outline). ``make handoff`` writes its views into
+``build/short/handoff/<revision>/<level>/``. Clocks, budgets, modes, ports
+and their sides are those of the 850 MHz grade. What differs:
+
+* The die is 173.34 x 345.6 um (59,906 um2, 1.99:1). The partitions are
+  163.30 x 58.86 um, in R0 with their west edges at x = 8.064 um and their
+  south edges at y = 205.728 (``u_part0``), 138.240, 70.752 and 3.264 um
+  (``u_part3``), 8.64 um apart. The top region above them is 71.3 um tall.
+* Pins. Each of the 1,072 lane inputs stands on the west edge on M4 in the
+  row of its partition's pin, lanes 4p to 4p+3 within ``u_part<p>``'s 58.86 um.
+  The 536 output-lane pins take 67 um of the east edge beside the top region,
+  on M4 and M6 by turns, at least 0.240 um apart on M4 and 0.192 um on M6.
+  The north pins stand as on the strip: ``clk`` at the edge's middle,
+  AXI4-Lite 30 um west of it and test 30 um east, on M5. ``make handoff-pins``
+  prints each group's span from the views.
+* Supply. The M9 straps, and so the supply pins, run north to south over
+  the whole die. Every partition has a pair of M7 straps on either side of
+  the pair over its centre line, and the M8 straps are 1.0 um on a 3 um
+  pitch. The bumps (``signoff/dtc_top_short_bumps.toml``) follow the strip's
+  rule on the wider die: three columns at x = 36.7, 86.7 and 136.7 um, VDD
+  rows at y = 25 to 325 um and VSS rows at y = 50 to 300 um, every 50 um.
+  Sign-off's static drop is 0.82% in the partition and 1.87% at the top
+  (VSS at ``u_part3``'s centre line; VDD 1.31%), within their 1% and 2%
+  (run M6).
+* Clocks. Each partition's ``clk`` pin stands on its north edge 96.8 um from
+  its west edge, over the FIFO row's middle. At the top's ``clk`` pin the flat clock check
+  reads 341.7 ps of insertion delay and 50.1 ps of skew at SS, partitions'
+  registers included, and ``cfg_clk`` 338.6 ps and 12.5 ps (run M6). The
+  partitions' clock pins are reached 147.9 to 158.6 ps after the top's pin,
+  and their registers 291.6 to 341.7 ps. At a partition's ``clk`` pin its
+  timing views give the clock tree paths at a 20 ps input slew as 106.0 ps
+  (earliest, a FIFO's clock) to 181.9 ps (latest register) at SS and 64.7 to
+  126.4 ps at FF. Alone, with its port's edge, the partition reads 205.0 ps
+  of insertion delay and 39.3 ps of register skew. The partition's tree is
+  the 1,000 MHz grade's finer one, and the FIFOs' clocks lead the registers
+  by 39.1 to 54.0 ps (write, plan 50) and 30.4 to 43.5 ps (read, plan 40).
+
 Spare cells
 ~~~~~~~~~~~
 

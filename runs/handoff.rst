@@ -235,3 +235,26 @@ The 1,000 MHz views carry the new trees: the partition's clock tree paths at
 its ``clk`` pin and the top's trimmed trunk (*Integration notes of
 tocantins-dtc*, 1,000 MHz grade). The views were not read in a timer session
 by hand, and the GDS was not read beyond its size.
+
+Release 1.5
+-----------
+
+Run H7 built the short outline's views from the layouts and sign-off runs of
+M6's checkout (commit ``e30c3ec``): ``make GRADE=g850 OUTLINE=short
+handoff-grade`` for the base and truncation revisions in 1,035 s, then ``make
+OUTLINE=short check-handoff-fails``. The input check found every DEF and GDS
+to be those that the sign-off runs judged, the check passed on all four
+levels (16 views each, 663 signal ports of the partition and 1,744 of the
+top), and the ``-fails`` twin failed on a wrong layout, an empty Liberty, a
+missing LEF pin and an extra Liberty pin, as it should. The base top's timing
+models read, in the flow's mode of the constraints and not as sign-off
+figures::
+
+    handoff: dtc_top SS, worst setup slack 111.9 ps, worst hold slack 27.0 ps
+    handoff: dtc_top TT, worst setup slack 283.4 ps, worst hold slack 13.2 ps
+    handoff: dtc_top FF, worst setup slack 356.1 ps, worst hold slack 5.8 ps
+
+The views are in ``build/short/handoff/<revision>/<level>/`` beside those of
+the strip's grades, whose layouts are unchanged from release 1.4, so H6's
+views of them stand and were not built again. The views were not read in a
+timer session by hand, and the GDS was not read beyond its size.

@@ -63,6 +63,7 @@ step floorplan_part_short make OUTLINE=short check-floorplan
 step floorplan_top_short make OUTLINE=short check-floorplan-top
 step outline_fails_short make OUTLINE=short check-floorplan-top-fails
 step early_part_short signoff run signoff/dtc_part_short.toml --early build/short/dtc_part/place.def --out build/ci/early_part_short
+step partition_views_short make OUTLINE=short dtc_part-views
 step early_top_short signoff run signoff/dtc_top_short.toml --early build/short/dtc_top/place.def --out build/ci/early_top_short
 
 echo

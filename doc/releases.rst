@@ -3,14 +3,18 @@ Releases of tocantins-dtc
 
 Each release is a commit whose revisions were rebuilt from the RTL to GDS and
 signed off by ``make signoff`` in a clean checkout, in the run named below.
-Release 1.3 stays buildable from ``1cd51d5``, release 1.2 from ``06e6c3f``,
-release 1.1 from ``529fca4`` and release 1.0 from ``75e0ef5``, where
+Release 1.4 stays buildable from ``527242d``, release 1.3 from ``1cd51d5``,
+release 1.2 from ``06e6c3f``, release 1.1 from ``529fca4`` and release 1.0
+from ``75e0ef5``, where
 ``make signoff`` rebuilds and signs off their revisions as before. Runs are
 listed in ``runs/runs.rst``.
 
 =======  ===================  =========================================
 release  sign-off run         revisions
 =======  ===================  =========================================
+1.5      M6 from ``e30c3ec``  base, truncation and limit-80 at 850 MHz,
+                              base and truncation at 1,000 MHz, base and
+                              truncation at 850 MHz on the short outline
 1.4      M5 from ``3dc16af``  base, truncation and limit-80 at 850 MHz,
                               base and truncation at 1,000 MHz
 1.3      M4 from ``85d3ed2``  base, truncation and limit-80 at 850 MHz,
@@ -19,6 +23,49 @@ release  sign-off run         revisions
 1.1      M2 from ``529fca4``  base, truncation and limit-80
 1.0      M1 from ``75e0ef5``  base and truncation
 =======  ===================  =========================================
+
+Release 1.5
+-----------
+
+Release 1.5 adds a derivative of the 850 MHz grade for a board site of about
+2:1: the same netlists, clocks, budgets and limits on a die of 173.34 x
+345.6 um, in its base and truncation revisions (*Plan of tocantins-dtc*,
+Short outline; ``runs/short_outline.rst``). Its partition is 163.30 x
+58.86 um, with the tables in two columns and the FIFOs in one row of four
+facing pairs, and the channels are 8.64 um. Its partition takes the 1,000 MHz
+grade's finer clock tree, and every partition gets M7 strap pairs beside its
+centre line. The strip's grades are unchanged: their layouts equal those of
+release 1.4.
+
+==================================  ==================  ==================  =====
+figure, strip -> short outline      partition           top                 runs
+==================================  ==================  ==================  =====
+die (um2)                           9,565 -> 9,612      60,106 -> 59,906    M5,
+                                                                            M6
+outline                             120.9 x 79.1 ->     3.50:1 -> 1.99:1    M5,
+                                    163.3 x 58.9 um                         M6
+worst setup at SS (ps)              +74.7 -> +39.4      +51.0 -> +119.8     M5,
+                                                                            M6
+worst hold at FF (ps)               +4.4 -> +5.5        +2.8 -> +6.6        M5,
+                                                                            M6
+clock insertion, skew (ps)          186.1, 30.3 ->      344.4, 41.1 ->      M5,
+                                    205.0, 39.3         341.7, 50.1 flat    M6
+static drop                         0.84% -> 0.82%      1.98% -> 1.87%      M5,
+                                                                            M6
+wire length (um)                    130,986 ->          625,390 ->          M5,
+                                    155,208             474,373             M6
+standard-cell power (mW)            4.358 -> 4.543      7.034 -> 6.126      M5,
+                                                                            M6
+==================================  ==================  ==================  =====
+
+Release 1.5's flow, constraints and RTL are those
+of ``e30c3ec``, from whose clean checkout run M6, ``make signoff
+SIGNOFF_FLAGS=--record``, rebuilt both grades and the short outline, all
+seven revisions, from the RTL to GDS in 11,124 s (185 minutes; a trial
+hand-off of U4 and two early sign-off runs shared the machine for about 15 of
+them) and wrote the figures of ``runs/signoff.csv``. Run H7 built the short
+outline's hand-off views (``runs/handoff.rst``). CI's script gained one step
+after ``e30c3ec`` (``04f1834``), and then passed 21 of 21 in 1,181 s.
 
 Release 1.4
 -----------

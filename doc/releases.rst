@@ -58,7 +58,7 @@ standard-cell power (mW)            4.358 -> 4.543      7.034 -> 6.126      M5,
                                                                             M6
 ==================================  ==================  ==================  =====
 
-Release 1.5's flow, constraints and RTL are those
+Release 1.5 is commit ``c2242e6``. Its flow, constraints and RTL are those
 of ``e30c3ec``, from whose clean checkout run M6, ``make signoff
 SIGNOFF_FLAGS=--record``, rebuilt both grades and the short outline, all
 seven revisions, from the RTL to GDS in 11,124 s (185 minutes; a trial

@@ -28,6 +28,25 @@ CONFIG_SUFFIX := _short
 PART_FLOORPLAN_SCRIPT := flow/floorplan_part_short.tcl
 export OUTLINE
 endif
+
+# QUEUE MEMORY
+# QUEUE=rf64 builds the register-file derivative of the 850 MHz grade on the strip, whose eight output queues each
+# hold two 64x64 register files instead of one 128x64, into build/rf64, and signs it off with the configurations
+# named *_rf64. Its partitions are the strip's own, built and signed off under build/.
+QUEUE ?= base
+PART_BUILD = $(BUILD)
+ifeq ($(QUEUE),rf64)
+ifneq ($(GRADE)-$(OUTLINE),g850-strip)
+$(error the register-file derivative is built at 850 MHz on the strip only)
+endif
+BUILD := build/rf64
+PART_BUILD := build
+CONFIG_SUFFIX := _rf64
+export QUEUE
+else ifneq ($(QUEUE),base)
+$(error unknown queue memory $(QUEUE))
+endif
+PART_SIGNOFF = $(PART_BUILD)/signoff
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
@@ -55,12 +74,14 @@ define content_stamp
 endef
 
 # A layout stage: level, stage name, script, checkpoint it starts from, other inputs.
+# Each level's folder is LEVEL_DIR; the register-file derivative's top stands in build/rf64 over the strip's
+# partitions in build/.
 define layout_stage
-$(BUILD)/$(1)/stamps/$(2): FORCE $(4) $(5)
+$($(1)_DIR)/stamps/$(2): FORCE $(4) $(5)
 	$$(call content_stamp,$$@,$(3) flow/common.tcl $(4) $(5),$$(PNR_RUN) $$($(1)_ENV))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
-	$$($(1)_ENV) $$(PNR_RUN) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+$($(1)_DIR)/$(2).odb: $($(1)_DIR)/stamps/$(2)
+	$$($(1)_ENV) $$(PNR_RUN) $(3) > $($(1)_DIR)/$(2).log 2>&1 || { tail -20 $($(1)_DIR)/$(2).log; exit 1; }
 
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 .PHONY: $(1)-$(2)
@@ -72,7 +93,8 @@ HOLD_SCRIPTS = flow/hold_repair.tcl $(HOLD_SETTINGS)
 CTS_SCRIPTS = $(CLOCK_SCRIPTS) flow/scan_order.tcl $(HOLD_SCRIPTS)
 
 # PARTITION
-PART := $(BUILD)/dtc_part
+PART := $(PART_BUILD)/dtc_part
+dtc_part_DIR := $(PART)
 PART_SDC := constraints/dtc_part.sdc
 PART_RTL := $(shell tclsh scripts/rtl_files.tcl dtc_part)
 PART_MACRO_LEFS := $(PLATFORM)/lef/fakeregfile_32x46.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
@@ -187,9 +209,16 @@ dtc_part-views: $(PART_VIEWS)
 
 # TOP
 TOP := $(BUILD)/dtc_top
+dtc_top_DIR := $(TOP)
 TOP_SDC := constraints/dtc_top.sdc
-TOP_RTL := $(shell tclsh scripts/rtl_files.tcl dtc_top)
+TOP_RTL := $(shell tclsh scripts/rtl_files.tcl dtc_top $(QUEUE))
+QUEUE_MACRO := fakeregfile_128x64
 QUEUE_LEF := $(TOP)/macros/fakeregfile_128x64.lef
+ifeq ($(QUEUE),rf64)
+QUEUE_MACRO := fakeregfile_64x64
+QUEUE_LEF := $(PLATFORM)/lef/fakeregfile_64x64.lef
+endif
+QUEUE_LIB := $(PLATFORM)/lib/NLDM/$(QUEUE_MACRO).lib
 TOP_MACRO_LEFS := $(QUEUE_LEF) $(PART)/views/dtc_part.lef
 TOP_SYNC_STAGES := u_core_reset_sync.first_stage* u_config_reset_sync.first_stage*
 dtc_top_ENV = LEVEL=dtc_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 PART_LIB=$(PART)/views/dtc_part_SS.lib \
@@ -218,11 +247,19 @@ dtc_top-synth: $(TOP)/synth.v
 
 # The queues' view is a copy of the kit's whose M4 supply straps stop 0.096 um short of the pin edge, as on the
 # smaller register files; the kit's stop 0.048 um short, and every wire into a pin beside one breaks M4 corner spacing.
+# The register-file derivative reads the kit's 64x64 view as it stands, so it has no such rule.
+ifeq ($(QUEUE),base)
 $(QUEUE_LEF): $(PLATFORM)/lef/fakeregfile_128x64.lef flow/macro_lef.py
 	@mkdir -p $(dir $@)
 	python3 flow/macro_lef.py $< $@ 0.096
+endif
 
-$(eval $(call layout_stage,dtc_top,floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v,$(TOP_SDC) $(PART)/views/dtc_part.lef $(QUEUE_LEF) $(FLOORPLAN_SETTINGS)))
+# The register-file derivative's queues have an arrangement of their own, which the floorplan script sources.
+TOP_FLOORPLAN_INPUTS := $(TOP_SDC) $(PART)/views/dtc_part.lef $(QUEUE_LEF) $(FLOORPLAN_SETTINGS)
+ifeq ($(QUEUE),rf64)
+TOP_FLOORPLAN_INPUTS += flow/floorplan_queues_rf64.tcl
+endif
+$(eval $(call layout_stage,dtc_top,floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,dtc_top,grid,flow/grid_top.tcl,$(TOP)/floorplan.odb,))
 $(eval $(call layout_stage,dtc_top,scan_swap,flow/scan_swap.tcl,$(TOP)/grid.odb,))
 $(eval $(call layout_stage,dtc_top,place_global,flow/place_global.tcl,$(TOP)/scan_swap.odb,$(TOP_SDC)))
@@ -295,12 +332,15 @@ check-floorplan-fails: $(PART)/place.odb
 	! LEVEL=dtc_part TOP_LAYER=M6 CHECK_DEF=$(PART)/bad_floorplan.def MACRO_LEFS="$(PART_MACRO_LEFS)" \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
-# The short outline's check must refuse a top whose die is stretched 10% north to south.
+# The outline checks of the short outline and of the register-file derivative must refuse a top whose die is
+# stretched 10% north to south.
+OUTLINE_RATIO_RANGE := $(if $(filter rf64,$(QUEUE)),3.3 to 3.8,1.9 to 2.1)
+
 check-floorplan-top-fails: $(TOP)/place.odb
 	python3 tests/cases/bad_outline.py $(TOP)/place.def $(TOP)/bad_outline.def 1.1
-	! OUTLINE=short LEVEL=dtc_top TOP_LAYER=M7 CHECK_DEF=$(TOP)/bad_outline.def MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	! OUTLINE=$(OUTLINE) LEVEL=dtc_top TOP_LAYER=M7 CHECK_DEF=$(TOP)/bad_outline.def MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	    SYNC_FIRST_STAGES="$(TOP_SYNC_STAGES)" $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(TOP)/bad_outline.log 2>&1
-	grep "^FAIL the die is .*:1, outside 1.9 to 2.1" $(TOP)/bad_outline.log
+	grep "^FAIL the die is .*:1, outside $(OUTLINE_RATIO_RANGE)" $(TOP)/bad_outline.log
 
 # SIGN-OFF
 signoff-early-part: $(PART)/place.odb
@@ -316,14 +356,15 @@ SIGNOFF_PROJECT_CHECKS ?= own-checks
 SIGNOFF_FLAGS ?=
 
 signoff-part: $(PART)/final.gds $(PART_VIEWS)
-	signoff run signoff/dtc_part$(CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dtc_part
+	signoff run signoff/dtc_part$(CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(PART_SIGNOFF)/dtc_part
 
 signoff-top: $(TOP)/final.gds
 	signoff run signoff/dtc_top$(CONFIG_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dtc_top
 
+# The register-file derivative has no partition of its own: its top reads the strip partition's run.
 signoff-grade:
 	@status=0; \
-	$(MAKE) signoff-part || status=1; \
+	$(if $(filter rf64,$(QUEUE)),,$(MAKE) signoff-part || status=1;) \
 	$(MAKE) signoff-top || status=1; \
 	for check in $(SIGNOFF_PROJECT_CHECKS); do $(MAKE) -k CHECK_STAGE=final $$check || status=1; done; \
 	exit $$status
@@ -333,6 +374,7 @@ signoff:
 	$(MAKE) GRADE=g850 signoff-grade || status=1; \
 	$(MAKE) GRADE=g1000 signoff-grade || status=1; \
 	$(MAKE) GRADE=g850 OUTLINE=short signoff-grade || status=1; \
+	$(MAKE) GRADE=g850 QUEUE=rf64 signoff-grade || status=1; \
 	exit $$status
 .PHONY: signoff signoff-grade signoff-part signoff-top
 

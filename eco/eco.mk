@@ -1,7 +1,7 @@
 # TRUNCATION REVISION
 # The frozen RTL, models and benches are copied to $(ECO_SRC) and the revision's patches are applied there, so that
 # the base sources stay as they are.
-ECO := $(BUILD)/eco
+ECO := $(PART_BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_FOLDERS := rtl macros model tb
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch

@@ -1,8 +1,10 @@
 # TRUNCATION REVISION, LAYOUT
 # The revision's partition is the base's routed database with the truncation logic added by flow/eco_part.tcl, and
 # finished by the base's own finish stage. Its top is the base top's routed layout, timed with the revision's views.
-ECO_PART := $(BUILD)/dtc_part_eco
+ECO_PART := $(PART_BUILD)/dtc_part_eco
 ECO_TOP := $(BUILD)/dtc_top_eco
+dtc_part_eco_DIR := $(ECO_PART)
+dtc_top_eco_DIR := $(ECO_TOP)
 dtc_part_eco_ENV = LEVEL=dtc_part BUILD_DIR=$(ECO_PART) SDC_FILE=$(PART_SDC) TOP_LAYER=M6 ECO_BASE=$(PART)/route.odb
 
 # SYNTHESIS OF THE PATCHED RTL
@@ -105,15 +107,16 @@ dtc_part_eco-equiv-fails: $(ECO_PART)/final.v $(PART)/synth.v tools/equiv.sh too
 # OWN CHECKS OF THE REVISION
 # The layout checks of scripts/checks.mk on what sign-off exported and extracted for the revision's levels.
 ECO_SIGNOFF := $(BUILD)/signoff
+ECO_PART_SIGNOFF := $(PART_SIGNOFF)
 ECO_OWN_CHECKS := check-scan-flush check-reset-known/netlist check-flat-timing check-figures check-clock-tree check-scan-paths
 ECO_CHECK_INPUTS = CHECK_STAGE=final CHECKS=$(BUILD)/checks_eco \
-    dtc_part_NETLIST=$(ECO_SIGNOFF)/dtc_part_eco/layout/final.v dtc_top_NETLIST=$(ECO_SIGNOFF)/dtc_top_eco/layout/final.v \
-    dtc_part_DEF=$(ECO_SIGNOFF)/dtc_part_eco/layout/final.def dtc_top_DEF=$(ECO_SIGNOFF)/dtc_top_eco/layout/final.def \
-    dtc_part_SPEF_SS=$(ECO_SIGNOFF)/dtc_part_eco/parasitics/SS.spef dtc_part_SPEF_FF=$(ECO_SIGNOFF)/dtc_part_eco/parasitics/FF.spef \
+    dtc_part_NETLIST=$(ECO_PART_SIGNOFF)/dtc_part_eco/layout/final.v dtc_top_NETLIST=$(ECO_SIGNOFF)/dtc_top_eco/layout/final.v \
+    dtc_part_DEF=$(ECO_PART_SIGNOFF)/dtc_part_eco/layout/final.def dtc_top_DEF=$(ECO_SIGNOFF)/dtc_top_eco/layout/final.def \
+    dtc_part_SPEF_SS=$(ECO_PART_SIGNOFF)/dtc_part_eco/parasitics/SS.spef dtc_part_SPEF_FF=$(ECO_PART_SIGNOFF)/dtc_part_eco/parasitics/FF.spef \
     dtc_top_SPEF_SS=$(ECO_SIGNOFF)/dtc_top_eco/parasitics/SS.spef dtc_top_SPEF_FF=$(ECO_SIGNOFF)/dtc_top_eco/parasitics/FF.spef \
-    dtc_part_CLOCK_NETLIST=$(ECO_SIGNOFF)/dtc_part_eco/layout/final.v dtc_top_CLOCK_NETLIST=$(ECO_SIGNOFF)/dtc_top_eco/layout/final.v \
-    dtc_part_CLOCK_SPEF=$(ECO_SIGNOFF)/dtc_part_eco/parasitics/SS.spef dtc_top_CLOCK_SPEF=$(ECO_SIGNOFF)/dtc_top_eco/parasitics/SS.spef \
-    dtc_top_MACRO_LIBS="$(KIT_LIB_DIR)/fakeregfile_128x64.lib $(ECO_PART)/views/dtc_part_SS.lib" \
+    dtc_part_CLOCK_NETLIST=$(ECO_PART_SIGNOFF)/dtc_part_eco/layout/final.v dtc_top_CLOCK_NETLIST=$(ECO_SIGNOFF)/dtc_top_eco/layout/final.v \
+    dtc_part_CLOCK_SPEF=$(ECO_PART_SIGNOFF)/dtc_part_eco/parasitics/SS.spef dtc_top_CLOCK_SPEF=$(ECO_SIGNOFF)/dtc_top_eco/parasitics/SS.spef \
+    dtc_top_MACRO_LIBS="$(QUEUE_LIB) $(ECO_PART)/views/dtc_part_SS.lib" \
     dtc_top_MACRO_LEFS="$(QUEUE_LEF) $(ECO_PART)/views/dtc_part.lef"
 
 eco-own-checks: FORCE
@@ -127,23 +130,28 @@ eco-own-checks: FORCE
 # signoff rule runs this target after the base levels and their checks. The frozen tables start from the base's
 # final layouts.
 signoff-part-eco: $(ECO_PART)/final.gds $(ECO_PART_VIEWS) $(ECO_PART)/synth.v $(PART)/final.odb
-	signoff run signoff/dtc_part$(CONFIG_SUFFIX)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/dtc_part_eco
+	signoff run signoff/dtc_part$(CONFIG_SUFFIX)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_PART_SIGNOFF)/dtc_part_eco
 
 signoff-top-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/start.def
 	signoff run signoff/dtc_top$(CONFIG_SUFFIX)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/dtc_top_eco
 
 # The revision's grant trace (eco/eco.mk) runs on the routed netlist that sign-off exported, as well as on the
 # synthesized one.
+# The register-file derivative's revision signs off its top alone, over the strip's revised partition and its
+# checks, and runs the layout checks of both levels.
 ECO_CHECKS := dtc_part_eco-equiv dtc_part_eco-equiv-fails check-eco-changes check-eco-changes-fails eco-own-checks \
     eco-grant-trace-fails
-ECO_GRANT_ROUTED := $(ECO_PART)/synth.v $(ECO_SIGNOFF)/dtc_part_eco/layout/final.v
+ECO_GRANT_ROUTED := $(ECO_PART)/synth.v $(ECO_PART_SIGNOFF)/dtc_part_eco/layout/final.v
+ifeq ($(QUEUE),rf64)
+ECO_CHECKS := eco-own-checks
+endif
 
 signoff-eco:
 	@status=0; \
-	$(MAKE) signoff-part-eco || status=1; \
+	$(if $(filter rf64,$(QUEUE)),,$(MAKE) signoff-part-eco || status=1;) \
 	$(MAKE) signoff-top-eco || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) -k $$check || status=1; done; \
-	$(MAKE) -k eco-grant-trace ECO_GRANT_NETLISTS="$(ECO_GRANT_ROUTED)" || status=1; \
+	$(if $(filter rf64,$(QUEUE)),,$(MAKE) -k eco-grant-trace ECO_GRANT_NETLISTS="$(ECO_GRANT_ROUTED)" || status=1;) \
 	exit $$status
 .PHONY: signoff-part-eco signoff-top-eco signoff-eco
 

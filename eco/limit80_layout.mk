@@ -4,6 +4,8 @@
 # is the base top's routed layout, timed with the revision's views.
 LIMIT80_PART := $(BUILD)/dtc_part_limit80
 LIMIT80_TOP := $(BUILD)/dtc_top_limit80
+dtc_part_limit80_DIR := $(LIMIT80_PART)
+dtc_top_limit80_DIR := $(LIMIT80_TOP)
 dtc_part_limit80_ENV = LEVEL=dtc_part BUILD_DIR=$(LIMIT80_PART) SDC_FILE=$(PART_SDC) TOP_LAYER=M6 ECO_BASE=$(ECO_PART)/route.odb
 
 # SYNTHESIS OF THE PATCHED RTL
@@ -122,7 +124,7 @@ LIMIT80_CHECK_INPUTS = CHECK_STAGE=final CHECKS=$(BUILD)/checks_limit80 \
     dtc_top_CLOCK_NETLIST=$(LIMIT80_SIGNOFF)/dtc_top_limit80/layout/final.v \
     dtc_part_CLOCK_SPEF=$(LIMIT80_SIGNOFF)/dtc_part_limit80/parasitics/SS.spef \
     dtc_top_CLOCK_SPEF=$(LIMIT80_SIGNOFF)/dtc_top_limit80/parasitics/SS.spef \
-    dtc_top_MACRO_LIBS="$(KIT_LIB_DIR)/fakeregfile_128x64.lib $(LIMIT80_PART)/views/dtc_part_SS.lib" \
+    dtc_top_MACRO_LIBS="$(QUEUE_LIB) $(LIMIT80_PART)/views/dtc_part_SS.lib" \
     dtc_top_MACRO_LEFS="$(QUEUE_LEF) $(LIMIT80_PART)/views/dtc_part.lef"
 
 limit80-own-checks: FORCE

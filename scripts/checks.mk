@@ -18,12 +18,14 @@ own-checks: $(OWN_CHECKS)
 dtc_part_MACRO_LEFS = $(PART_MACRO_LEFS)
 dtc_top_MACRO_LEFS = $(TOP_MACRO_LEFS)
 dtc_part_MACRO_LIBS = $(KIT_LIB_DIR)/fakeregfile_32x46.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
-dtc_top_MACRO_LIBS = $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(PART)/views/dtc_part_SS.lib
+dtc_top_MACRO_LIBS = $(QUEUE_LIB) $(PART)/views/dtc_part_SS.lib
 dtc_part_SDC = $(PART_SDC)
 dtc_top_SDC = $(TOP_SDC)
 dtc_part_CHAINS ?= $(PART)/scan_chains.txt
 dtc_top_CHAINS ?= $(TOP)/scan_chains.txt
 MACRO_MODELS := macros/fakeregfile_32x46.v macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v
+dtc_part_SIGNOFF_RUN := $(PART_SIGNOFF)/dtc_part
+dtc_top_SIGNOFF_RUN := $(BUILD)/signoff/dtc_top
 
 # The placed netlists are written from the databases, with parasitics estimated from the cell locations. The
 # final ones are those that sign-off exported and extracted, at each corner.
@@ -37,19 +39,19 @@ dtc_part_SPEF_FF ?= $(CHECKS)/dtc_part/place.spef
 dtc_top_SPEF_SS ?= $(CHECKS)/dtc_top/place.spef
 dtc_top_SPEF_FF ?= $(CHECKS)/dtc_top/place.spef
 else
-dtc_part_NETLIST ?= $(BUILD)/signoff/dtc_part/layout/final.v
+dtc_part_NETLIST ?= $(PART_SIGNOFF)/dtc_part/layout/final.v
 dtc_top_NETLIST ?= $(BUILD)/signoff/dtc_top/layout/final.v
-dtc_part_DEF ?= $(BUILD)/signoff/dtc_part/layout/final.def
+dtc_part_DEF ?= $(PART_SIGNOFF)/dtc_part/layout/final.def
 dtc_top_DEF ?= $(BUILD)/signoff/dtc_top/layout/final.def
-dtc_part_SPEF_SS ?= $(BUILD)/signoff/dtc_part/parasitics/SS.spef
-dtc_part_SPEF_FF ?= $(BUILD)/signoff/dtc_part/parasitics/FF.spef
+dtc_part_SPEF_SS ?= $(PART_SIGNOFF)/dtc_part/parasitics/SS.spef
+dtc_part_SPEF_FF ?= $(PART_SIGNOFF)/dtc_part/parasitics/FF.spef
 dtc_top_SPEF_SS ?= $(BUILD)/signoff/dtc_top/parasitics/SS.spef
 dtc_top_SPEF_FF ?= $(BUILD)/signoff/dtc_top/parasitics/FF.spef
 endif
 
 $(CHECKS)/%/place.v $(CHECKS)/%/place.spef &: FORCE
 	@mkdir -p $(CHECKS)/$*
-	NETLIST_DB=$(BUILD)/$*/place.odb NETLIST_FILE=$(CHECKS)/$*/place.v SPEF_FILE=$(CHECKS)/$*/place.spef \
+	NETLIST_DB=$($*_DIR)/place.odb NETLIST_FILE=$(CHECKS)/$*/place.v SPEF_FILE=$(CHECKS)/$*/place.spef \
 	    MACRO_LIBS="$($*_MACRO_LIBS)" $(CHECK_PNR_RUN) scripts/export_netlist.tcl > $(CHECKS)/$*/export_place.log 2>&1 \
 	    || { tail -20 $(CHECKS)/$*/export_place.log; exit 1; }
 
@@ -162,7 +164,7 @@ check-figures: $(CHECK_LEVELS:%=check-figures/%)
 check-figures/%: FORCE
 	LEVEL=$* FIGURE_DEF=$($*_DEF) MACRO_LEFS="$($*_MACRO_LEFS)" JUDGE_UTILIZATION=0 $(FIGURES_ENV) \
 	    $(OPENROAD) -exit -no_init scripts/check_figures.tcl
-	$(if $(filter dtc_part,$*),LEVEL=$* FIGURE_DEF=$(BUILD)/$*/place.def MACRO_LEFS="$($*_MACRO_LEFS)" \
+	$(if $(filter dtc_part,$*),LEVEL=$* FIGURE_DEF=$($*_DIR)/place.def MACRO_LEFS="$($*_MACRO_LEFS)" \
 	    JUDGE_UTILIZATION=1 $(FIGURES_ENV) $(OPENROAD) -exit -no_init scripts/check_figures.tcl)
 
 # Threshold shares of both levels at each stage of the flow, from the stages' own layouts.
@@ -176,7 +178,7 @@ vt-shares: $(VT_SHARES)
 
 $(VT_SHARES): vt-shares/%: FORCE
 	@mkdir -p $(CHECKS)/$(call vt_level,$*)
-	@LEVEL=$(call vt_level,$*) FIGURE_DEF=$(BUILD)/$*.def MACRO_LEFS="$($(call vt_level,$*)_MACRO_LEFS)" JUDGE_UTILIZATION=0 \
+	@LEVEL=$(call vt_level,$*) FIGURE_DEF=$($(call vt_level,$*)_DIR)/$(call vt_stage,$*).def MACRO_LEFS="$($(call vt_level,$*)_MACRO_LEFS)" JUDGE_UTILIZATION=0 \
 	    $(FIGURES_ENV) $(OPENROAD) -exit -no_init scripts/check_figures.tcl > $(CHECKS)/$*_vt.log 2>&1 \
 	    || { tail -5 $(CHECKS)/$*_vt.log; exit 1; }
 	@grep -E "^FIGURE [a-z_]+ (slvt|lvt)_share " $(CHECKS)/$*_vt.log | sed 's/^FIGURE /$(call vt_stage,$*): /' | grep . \
@@ -202,14 +204,14 @@ dtc_part_HOLD_LIMITS := --max-cells 1536
 dtc_top_HOLD_LIMITS := --max-cells 1978
 endif
 HOLD_CELLS_RUN = python3 scripts/hold_cells.py --lefs $(CELL_LEFS_ALL)
-hold_cells_stages = cts=$(BUILD)/$(1)/cts.def route_global=$(BUILD)/$(1)/route_global.def route=$(BUILD)/$(1)/final.def
+hold_cells_stages = cts=$($(1)_DIR)/cts.def route_global=$($(1)_DIR)/route_global.def route=$($(1)_DIR)/final.def
 
 check-hold-cells: $(CHECK_LEVELS:%=check-hold-cells/%)
 
 check-hold-cells/%: FORCE
 	@mkdir -p $(CHECKS)/$*
 	$(HOLD_CELLS_RUN) --level $* --stages $(call hold_cells_stages,$*) \
-	    --power $(BUILD)/signoff/$*/power/instances.tsv $($*_HOLD_LIMITS) --out $(CHECKS)/$*/hold_cells.txt
+	    --power $($*_SIGNOFF_RUN)/power/instances.tsv $($*_HOLD_LIMITS) --out $(CHECKS)/$*/hold_cells.txt
 
 # The bad input is the partition's layout read with the top's power table, and the partition held to a limit of
 # 100 cells.
@@ -226,12 +228,12 @@ CLOCK_SKEW_LIMIT_PS := 60
 CLOCK_LATENCY_LIMIT_PS := 350
 CLOCK_ENV = SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) LATENCY_LIMIT_PS=$(CLOCK_LATENCY_LIMIT_PS) CLOCK_PART_MODULE=dtc_part \
     CLOCK_PART_PIN=clk
-dtc_part_CLOCK_NETLIST ?= $(BUILD)/signoff/dtc_part/layout/final.v
+dtc_part_CLOCK_NETLIST ?= $(PART_SIGNOFF)/dtc_part/layout/final.v
 dtc_top_CLOCK_NETLIST ?= $(BUILD)/signoff/dtc_top/layout/final.v
-dtc_part_CLOCK_SPEF ?= $(BUILD)/signoff/dtc_part/parasitics/SS.spef
+dtc_part_CLOCK_SPEF ?= $(PART_SIGNOFF)/dtc_part/parasitics/SS.spef
 dtc_top_CLOCK_SPEF ?= $(BUILD)/signoff/dtc_top/parasitics/SS.spef
 dtc_part_CLOCK_LIBS = $(dtc_part_MACRO_LIBS)
-dtc_top_CLOCK_LIBS = $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(dtc_part_MACRO_LIBS)
+dtc_top_CLOCK_LIBS = $(QUEUE_LIB) $(dtc_part_MACRO_LIBS)
 
 check-clock-tree: $(CHECK_LEVELS:%=check-clock-tree/%)
 

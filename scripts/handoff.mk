@@ -1,10 +1,11 @@
 # HAND-OFF VIEWS
 # The views of each revision land in build/handoff/<revision>/<level>. Both levels are taken as they stand from
 # their layout folders and from their sign-off runs, so a hand-off never starts a flow stage or a sign-off run.
-# Both grades and the short outline are handed off, the limit-80 revision at 850 MHz on the strip only.
+# Both grades, the short outline and the register-file derivative are handed off, the limit-80 revision at 850 MHz
+# on the strip only. The derivative's partitions are the strip's.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_REVISIONS ?= base truncation limit80
-ifneq ($(GRADE)-$(OUTLINE),g850-strip)
+ifneq ($(GRADE)-$(OUTLINE)-$(QUEUE),g850-strip-base)
 HANDOFF_REVISIONS := base truncation
 endif
 HANDOFF_CORNERS := SS TT FF
@@ -15,11 +16,11 @@ HANDOFF_MODES := func shift
 # make handoff-truncation truncation_dtc_part_DIR=build/dtc_part truncation_dtc_part_SIGNOFF=build/signoff/dtc_part
 base_dtc_part_DIR ?= $(PART)
 base_dtc_top_DIR ?= $(TOP)
-base_dtc_part_SIGNOFF ?= $(BUILD)/signoff/dtc_part
+base_dtc_part_SIGNOFF ?= $(PART_SIGNOFF)/dtc_part
 base_dtc_top_SIGNOFF ?= $(BUILD)/signoff/dtc_top
-truncation_dtc_part_DIR ?= $(BUILD)/dtc_part_eco
+truncation_dtc_part_DIR ?= $(PART_BUILD)/dtc_part_eco
 truncation_dtc_top_DIR ?= $(BUILD)/dtc_top_eco
-truncation_dtc_part_SIGNOFF ?= $(BUILD)/signoff/dtc_part_eco
+truncation_dtc_part_SIGNOFF ?= $(PART_SIGNOFF)/dtc_part_eco
 truncation_dtc_top_SIGNOFF ?= $(BUILD)/signoff/dtc_top_eco
 limit80_dtc_part_DIR ?= $(BUILD)/dtc_part_limit80
 limit80_dtc_top_DIR ?= $(BUILD)/dtc_top_limit80
@@ -32,6 +33,7 @@ handoff:
 	$(MAKE) --no-print-directory GRADE=g850 handoff-grade
 	$(MAKE) --no-print-directory GRADE=g1000 handoff-grade
 	$(MAKE) --no-print-directory GRADE=g850 OUTLINE=short handoff-grade
+	$(MAKE) --no-print-directory GRADE=g850 QUEUE=rf64 handoff-grade
 
 handoff-grade: $(HANDOFF_REVISIONS:%=handoff-%)
 
@@ -53,7 +55,7 @@ HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_SIGNOFF)/parasitics/%.spef)
 handoff_dtc_part_LEFS = $(PART_MACRO_LEFS)
 handoff_dtc_top_LEFS = $(QUEUE_LEF) $(HANDOFF_PART_VIEWS)/dtc_part.lef
 handoff_dtc_part_LIBS = $(PLATFORM)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
-handoff_dtc_top_LIBS = $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+handoff_dtc_top_LIBS = $(QUEUE_LIB)
 handoff_dtc_part_SDC = $(PART_SDC)
 handoff_dtc_top_SDC = $(TOP_SDC)
 

@@ -11,6 +11,7 @@ set clock_offsets {
     }
     dtc_top {
         fakeregfile_128x64 {wclk 0 rclk 0}
+        fakeregfile_64x64 {wclk 0 rclk 0}
     }
 }
 

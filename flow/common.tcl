@@ -19,9 +19,15 @@ set vt_flavors {RVT LVT}
 if {[info exists ::env(VT_FLAVORS)]} {
     set vt_flavors $::env(VT_FLAVORS)
 }
+# The register-file derivative (QUEUE rf64) builds each output queue from two 64x64 register files.
+set queue base
+if {[info exists ::env(QUEUE)]} {
+    set queue $::env(QUEUE)
+}
+set queue_macro [dict get {base fakeregfile_128x64 rf64 fakeregfile_64x64} $queue]
 set macros {fakeregfile_32x46 fakeregfile_64x64}
 if {$level eq "dtc_top"} {
-    set macros {fakeregfile_128x64}
+    set macros [list $queue_macro]
 }
 set lib_corners [list $corner]
 set corner_option {}

@@ -98,7 +98,7 @@ foreach inst $partitions {
 # OUTPUT QUEUES
 # One row across the bottom of the top region, outputs 2j and 2j+1 of pair j facing across a pin channel that holds
 # the pair's transport and merge logic.
-set queue_master [[ord::get_db] findMaster fakeregfile_128x64]
+set queue_master [[ord::get_db] findMaster $queue_macro]
 set queue_width [expr {[$queue_master getWidth] / double($dbu)}]
 set queue_pin_channel 10.0
 set pair_width [expr {2 * $queue_width + $queue_pin_channel}]
@@ -126,11 +126,15 @@ if {$outline eq "short"} {
         set previous_right [expr {$left + $pair_width}]
     }
 }
-foreach inst $queues {
-    regexp {g_pair\D*(\d)\D*g_output\D*(\d)} [$inst getName] -> pair side
-    set x [expr {[lindex $pair_left $pair] + $side * ($queue_width + $queue_pin_channel)}]
-    set orient [expr {$side == 0 ? "MY" : "R0"}]
-    place_macro -macro_name [$inst getName] -location [list $x $queue_bottom] -orientation $orient
+if {$queue eq "rf64"} {
+    source flow/floorplan_queues_rf64.tcl
+} else {
+    foreach inst $queues {
+        regexp {g_pair\D*(\d)\D*g_output\D*(\d)} [$inst getName] -> pair side
+        set x [expr {[lindex $pair_left $pair] + $side * ($queue_width + $queue_pin_channel)}]
+        set orient [expr {$side == 0 ? "MY" : "R0"}]
+        place_macro -macro_name [$inst getName] -location [list $x $queue_bottom] -orientation $orient
+    }
 }
 foreach inst [concat $partitions $queues] {
     $inst setPlacementStatus FIRM

@@ -124,7 +124,7 @@ if {$partition_instances ne {}} {
 }
 
 # QUEUES
-define_pdn_grid -name queues -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name queues -voltage_domains CORE -macro -cells $queue_macro -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid queues -layers {M4 M5}
 
 pdngen

@@ -14,6 +14,10 @@ set outline strip
 if {[info exists ::env(OUTLINE)]} {
     set outline $::env(OUTLINE)
 }
+set queue base
+if {[info exists ::env(QUEUE)]} {
+    set queue $::env(QUEUE)
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -64,11 +68,19 @@ foreach net [$block getNets] {
 }
 
 # OUTLINE RATIO
-if {$level eq "dtc_top" && $outline eq "short"} {
+# The short outline is held to about 2:1, and the register-file derivative's taller top region to about 3.67:1.
+set ratio_range {}
+if {$outline eq "short"} {
+    set ratio_range {1.9 2.1}
+} elseif {$queue eq "rf64"} {
+    set ratio_range {3.3 3.8}
+}
+if {$level eq "dtc_top" && $ratio_range ne {}} {
+    lassign $ratio_range lowest highest
     set ratio [expr {double([$die dy]) / [$die dx]}]
     puts "outline [format %.1f [microns [$die dx]]] x [format %.1f [microns [$die dy]]] um, [format %.2f $ratio]:1"
-    if {$ratio < 1.9 || $ratio > 2.1} {
-        fail "the die is [format %.2f $ratio]:1, outside 1.9 to 2.1"
+    if {$ratio < $lowest || $ratio > $highest} {
+        fail "the die is [format %.2f $ratio]:1, outside $lowest to $highest"
     }
 }
 
@@ -133,6 +145,9 @@ foreach inst [$block getInsts] {
     }
 }
 set paired_master [dict get {dtc_part fakeregfile_64x64 dtc_top fakeregfile_128x64} $level]
+if {$level eq "dtc_top" && $queue eq "rf64"} {
+    set paired_master fakeregfile_64x64
+}
 set minimum_channel 6.0
 # The short outline's tables stand in two columns, the east one about 21 um inside the core.
 set table_reach [dict get {strip 15.0 short 25.0} $outline]

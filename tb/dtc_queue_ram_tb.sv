@@ -31,6 +31,7 @@ module dtc_queue_ram_tb;
   logic [63:0] expected_data;
   bit expected_known = 1'b0;         // the last read took a written word
   logic [63:0] held_data;            // read_data at the last check
+  bit held_valid = 1'b0;
   bit pop_check = 1'b0;
   logic [63:0] pop_word;
   string case_name = "start";
@@ -73,7 +74,7 @@ module dtc_queue_ram_tb;
     edge_pop_word = pop_word;
     if ($isunknown({read_enable, write_enable}) || (read_enable && $isunknown(read_address))
         || (write_enable && $isunknown({write_address, write_data})))
-      $fatal(1, "%s: cycle %0d: the bench drove an unknown input", case_name, cycle);
+      $fatal(1, "QUEUE RAM FAIL %s: cycle %0d: the bench drove an unknown input", case_name, cycle);
 
     // Reads take the word before this edge's write.
     if (edge_read) begin
@@ -115,29 +116,37 @@ module dtc_queue_ram_tb;
     // Check
     if (expected_known) begin
       if ($isunknown(read_data))
-        $fatal(1, "%s: cycle %0d: read_data is %h after a read of a written word (address %0d)", case_name, cycle,
-               read_data, last_read_address);
+        $fatal(1, "QUEUE RAM FAIL %s: cycle %0d: read_data is %h after a read of a written word (address %0d)",
+               case_name, cycle, read_data, last_read_address);
       if (read_data !== expected_data)
-        $fatal(1, "%s: cycle %0d: read_data %h, expected %h (address %0d, %s)", case_name, cycle, read_data,
-               expected_data, last_read_address, edge_read ? "read at this edge" : "held");
-    end else if (!edge_read && read_data !== held_data) begin
-      $fatal(1, "%s: cycle %0d: read_data changed from %h to %h with read_enable low", case_name, cycle, held_data,
-             read_data);
+        $fatal(1, "QUEUE RAM FAIL %s: cycle %0d: read_data %h, expected %h (address %0d, %s)", case_name, cycle,
+               read_data, expected_data, last_read_address, edge_read ? "read at this edge" : "held");
+    end else if (!edge_read && held_valid && read_data !== held_data) begin
+      $fatal(1, "QUEUE RAM FAIL %s: cycle %0d: read_data changed from %h to %h with read_enable low", case_name,
+             cycle, held_data, read_data);
     end
     if (edge_pop && read_data !== edge_pop_word)
-      $fatal(1, "%s: cycle %0d: popped %h from address %0d, the queue holds %h", case_name, cycle, read_data,
-             edge_read_address, edge_pop_word);
+      $fatal(1, "QUEUE RAM FAIL %s: cycle %0d: popped %h from address %0d, the queue holds %h", case_name, cycle,
+             read_data, edge_read_address, edge_pop_word);
     if (edge_read && expected_known) checked_reads++;
     held_data = read_data;
+    held_valid = 1'b1;
   end
 
   // DRIVER
   // Inputs change a quarter period after the rising edge. Addresses and data of an idle port are random.
   longint unsigned serial = 0;
+  longint unsigned salt = 0;
 
+  // Words are a serial number through a bijective mix, so no two words of a run are equal and every bit toggles.
   function automatic logic [63:0] fresh_word();
+    logic [63:0] mixed;
+
     serial++;
-    return {serial[31:0], 32'($urandom)};
+    mixed = (serial ^ salt) * 64'h9e3779b97f4a7c15;
+    mixed = (mixed ^ (mixed >> 30)) * 64'hbf58476d1ce4e5b9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94d049bb133111eb;
+    return mixed ^ (mixed >> 31);
   endfunction
 
   function automatic logic [6:0] any_address();
@@ -203,14 +212,14 @@ module dtc_queue_ram_tb;
 
     if (pop) begin
       if (occupancy(pop_partition) == 0)
-        $fatal(1, "%s: the bench popped the empty partition %0d", case_name, pop_partition);
+        $fatal(1, "QUEUE RAM FAIL %s: the bench popped the empty partition %0d", case_name, pop_partition);
       read_at = {2'(pop_partition), read_pointer[pop_partition][4:0]};
       popped = pending[pop_partition].pop_front();
       read_pointer[pop_partition]++;
     end
     if (push) begin
       if (occupancy(push_partition) >= 32)
-        $fatal(1, "%s: the bench pushed into the full partition %0d", case_name, push_partition);
+        $fatal(1, "QUEUE RAM FAIL %s: the bench pushed into the full partition %0d", case_name, push_partition);
       write_at = {2'(push_partition), write_pointer[push_partition][4:0]};
       pending[push_partition].push_back(word);
       write_pointer[push_partition]++;
@@ -228,7 +237,8 @@ module dtc_queue_ram_tb;
 
   task automatic expect_occupancy(int partition, int words);
     if (occupancy(partition) != words || pending[partition].size() != words)
-      $fatal(1, "%s: partition %0d holds %0d words, expected %0d", case_name, partition, occupancy(partition), words);
+      $fatal(1, "QUEUE RAM FAIL %s: partition %0d holds %0d words, expected %0d", case_name, partition,
+             occupancy(partition), words);
   endtask
 
   // CASES
@@ -481,7 +491,7 @@ module dtc_queue_ram_tb;
   // RUN
   task automatic require(string name, int unsigned count);
     if (count == 0)
-      $fatal(1, "case not reached: %s", name);
+      $fatal(1, "QUEUE RAM FAIL case not reached: %s", name);
   endtask
 
   initial begin
@@ -489,6 +499,7 @@ module dtc_queue_ram_tb;
 
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    salt = {32'($urandom), 32'($urandom)};
     reset_pointers();
     idle(4);
 

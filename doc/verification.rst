@@ -392,3 +392,191 @@ four cores from a clean ``build/limit80``. Not yet run on the revision:
 gate-level simulation, equivalence, the frozen and goal checks and every
 layout check, which need its routed partition, and the grant trace on that
 partition's netlists.
+
+Queue memory of the register-file derivative
+--------------------------------------------
+
+The register-file derivative (build setting ``QUEUE=rf64``) keeps the 128
+words of each output queue in two ``fakeregfile_64x64`` banks, where the base
+has one ``fakeregfile_128x64`` (*Plan of tocantins-dtc*, Memories). Its
+wrapper ``rtl/dtc_queue_ram_rf64.v`` has the module name and ports of the
+base wrapper ``rtl/dtc_queue_ram.v``, and both must behave as the same
+memory.
+
+=================  =====  =====  ============================================
+port               dir    width  meaning
+=================  =====  =====  ============================================
+``clk``            in     1      both ports act at its rising edge
+``read_enable``    in     1      read at this edge
+``read_address``   in     7      word 0 to 127
+``read_data``      out    64     registered read data
+``write_enable``   in     1      write at this edge
+``write_address``  in     7      word 0 to 127
+``write_data``     in     64     word to write
+=================  =====  =====  ============================================
+
+A write at a rising edge stores ``write_data`` in word ``write_address``. A
+read at a rising edge loads ``read_data`` with the word that
+``read_address`` held before that edge, so a write of the same word at the
+same edge is seen only by the next read. While ``read_enable`` is low,
+``read_data`` holds. There is no reset, and the words and ``read_data`` are
+unknown until written and read. The merge addresses the memory as
+``{partition, slot}``, 32 words to each partition, with a write and a read
+pointer of 6 bits for each partition (a wrap bit over the slot). The core
+reset clears the pointers and leaves the words as they are.
+
+Bench
+~~~~~
+
+``tb/dtc_queue_ram_tb.sv`` was written from these rules before either
+wrapper was read. It keeps a reference model of the 128 words with a written
+flag for each, and the merge's pointers with the list of words that each
+partition holds. The ports are sampled at the rising edge and ``read_data`` is checked
+three quarters of a period later. The inputs for the next edge have changed
+by then, so read data that follows a live address is caught. After a read of
+a written word, ``read_data`` must equal the model's word in every bit and
+hold no X, and a pop must also return the partition's oldest word. While
+``read_enable`` is low, ``read_data`` must keep its value. An idle port gets
+random addresses and data. Every word is a bijective mix of a serial number,
+so no two words of a run are equal and every bit toggles.
+
+==========================  ==================================================
+case                        what it does
+==========================  ==================================================
+unwritten                   reads of words never written, for which only
+                            holding is checked
+bank boundary               words 63 and 64 written, read, and read while the
+                            other is written, back to back in both orders
+wrap                        words 127 and 0 written and read back to back in
+                            both orders
+different banks in one      a read of one bank with a write of the other, at
+cycle                       the same offset (words ``a`` and ``a + 64``) and
+                            at random ones, each written word read next
+same bank in one cycle      a read and a write of one word (the read gets the
+                            old word, the next read the new one), and of two
+                            words of one bank, at words 0, 63, 64, 127 and at
+                            random ones
+read_data holds             after a read, cycles with ``read_enable`` low in
+                            which the read address runs over both banks and
+                            the word and its twin in the other bank are
+                            written, then both are read
+segment full and empty      each partition filled to 32 words from slot 0 and
+                            from slot 20 (its slots wrap from 31 to 0), a pop
+                            and a push that meet at one word while full, then
+                            drained
+all words full and empty    all four partitions filled to 128 words and
+                            drained, then held at 31 or 32 words each with a
+                            push and a pop of two partitions in every cycle
+reset in mid-traffic        words in all four partitions (both banks), the
+                            pointers reset, each new word popped in the cycle
+                            after its push, then 2,000 cycles of traffic with
+                            a reset every 200 cycles and at least four words
+                            in every partition at each reset
+random                      20,000 cycles with reads and writes at 60% each,
+                            addresses drawn towards the bank edges, the other
+                            port's address and its twin in the other bank
+random queue traffic        8,000 cycles of pushes and pops as the merge
+                            makes them
+==========================  ==================================================
+
+A failure stops the run with ``$fatal`` and a line that begins ``QUEUE RAM
+FAIL``. The run also fails when one of its situations never occurred: reads
+of words 63 then 64, 64 then 63 and 127 then 0, writes of the same pairs, a
+read and a write of one word, of one bank and of both banks in one cycle, a
+cycle in which ``read_data`` holds, and one in which it holds across a write
+of the word last read. ``QUEUE RAM PASS`` is printed after the last check.
+
+``make check-queue-ram`` runs the bench in the project's four-state simulator
+on each wrapper with its own macro model, the wrapper file taken from
+``scripts/rtl_files.tcl`` as the flow takes it. Both pass: 32,909 cycles,
+18,341 reads of written words checked, of which 1,146 cycles read and wrote
+one word, 4,044 one bank and 5,087 both banks, and 14,552 cycles held
+``read_data``. The target took 0.8 s. Seeds 1 to 12 (``+seed=N``) also pass
+on both wrappers, and so does the bench in Verilator 5.046, which is not part
+of the target.
+
+Mutants
+~~~~~~~
+
+``make check-queue-ram-mutants`` runs ``scripts/queue_ram_mutants.py`` over
+the substitutions in ``scripts/queue_ram_mutants.txt``, each with its reason.
+It runs the unmutated ``rtl/dtc_queue_ram_rf64.v`` first and stops unless it
+passes. Each mutated copy is written under ``build/checks/queue_ram/mutants``
+and must end with a nonzero exit and the bench's failure line. A mutant that
+passes, a copy that does not compile, a time-out or a log without either line
+fails the run, as does a substitution whose text is not found exactly once in
+the wrapper. Mutants of kind ``equivalent`` must pass.
+
+Results at commit ``46f89be`` (3.0 s for all 30 runs):
+
+=================================  ===========================================  =======
+mutant                             change                                       outcome
+=================================  ===========================================  =======
+``select_inverted``                select takes the other bank                  killed
+``select_unregistered``            select from the live read address            killed
+``select_without_read_enable``     select register loaded at every edge         killed
+``select_on_write_enable``         select register loaded by the write enable   killed
+``select_wrong_bit``               select register from address bit 5           killed
+``select_from_write_address``      select register from the write bank          killed
+``read_bank_wrong_bit``            read bank decoded from address bit 5         killed
+``write_bank_wrong_bit``           write bank decoded from address bit 5        killed
+``read_banks_swapped``             read port and select on the other bank       killed
+``write_banks_swapped``            write port on the other bank                 killed
+``write_bank_from_read_address``   write bank from the read address             killed
+``bank0_read_always_on``           bank 0 read enable tied high                 killed
+``bank1_read_always_on``           bank 1 read enable tied high                 killed
+``bank0_write_both_banks``         bank 0 written at writes of either bank      killed
+``bank1_write_both_banks``         bank 1 written at writes of either bank      killed
+``bank0_write_enable_stuck``       bank 0 written without ``write_enable``      killed
+``bank0_read_bit5_dropped``        bank 0 read address bit 5 at 0               killed
+``bank1_read_bit0_dropped``        bank 1 read address bit 0 at 0               killed
+``bank1_write_bits_swapped``       bank 1 write address bits 5 and 4 swapped    killed
+``bank0_write_from_read_address``  bank 0 writes at the read address            killed
+``read_data_bank0_only``           read data from bank 0 alone                  killed
+``read_data_bank1_only``           read data from bank 1 alone                  killed
+``bank0_wmask_bit63``              bank 0 write mask bit 63 at 0                killed
+``bank1_wmask_bit0``               bank 1 write mask bit 0 at 0                 killed
+``bank1_data_bits_swapped``        bank 1 stores the word's halves swapped      killed
+``bank1_read_falling_edge``        bank 1 read port on the falling edge         killed
+``bank0_read_ignores_bank``        bank 0 read enable without the bank          passes
+``bank1_read_ignores_bank``        bank 1 read enable without the bank          passes
+``banks_swapped``                  both ports and the select on the other bank  passes
+=================================  ===========================================  =======
+
+All 26 mutants of kind ``killed`` fail the bench. Of these, 17 first fail
+within 40 cycles on an unknown word read from the wrong place. To see
+that the kills do not rest on X alone, we also ran the target twice with the
+simulator's random two-state start, at seeds 3 and 11. The unmutated file
+passes both times, and every mutant fails on a wrong value or on
+``read_data`` moving while it must hold.
+
+The last three mutants are equivalent at the ports, and the run requires them
+to pass:
+
+* A bank whose read port ignores the bank also reads at every read of the
+  other bank. Each such edge loads the select register with the other bank,
+  and the register keeps it until the next read, so the extra output is
+  never selected. The next read of the bank itself loads the same word in
+  both designs, since the writes are unchanged. The only difference is the
+  power of the extra reads.
+* Swapping the bank of both ports and of the select renames the banks. Every
+  word lies at the same offset of the other bank, and the select takes that
+  bank.
+
+A miter of the wrapper and each of the three, with the macro models
+flattened in, was proved equal from an all-zero start with Yosys and ABC's
+``dprove``, in about half a minute each. The same miter gives a
+counterexample in two cycles for ``select_inverted``,
+``bank0_read_always_on`` and ``bank0_wmask_bit63``. This proof is not part
+of the make targets, because the project's equivalence checker compares
+macros at their pins, where these mutants differ.
+
+What the queue memory runs leave open:
+
+* The wrappers are simulated with the behavioural macro models at zero
+  delay, never with the kit's views or a netlist of the derivative's top.
+* The Makefile has no ``QUEUE`` setting yet. Only ``scripts/rtl_files.tcl``
+  takes the queue memory as its second argument, so the top bench and the
+  merge have not run on the derivative's wrapper.
+* A read of a word never written is left unchecked, and the bench cannot see
+  the power of extra bank reads.

@@ -1725,3 +1725,182 @@ Risks
 * 536 output pins on 67.3 um of the top's east edge.
 * The drop of the wider top region at its east and west edges.
 * Spare cells within reach of the allocator for a later metal-only change.
+
+Register-file derivative
+------------------------
+
+The block has a derivative whose top holds no 128x64 register file. The
+released top is the only level with a modified memory view (the copy of
+``fakeregfile_128x64`` with its M4 straps trimmed, *Memories*). In the
+derivative each of the eight output queues is built from two kit
+``fakeregfile_64x64`` macros, the register file of the partitions' FIFOs,
+whose view is used as it stands. The block then holds 64 register files, 48
+in the partitions and 16 in the top. It is the 850 MHz grade on the strip,
+with the released partitions (``dtc_part`` and ``dtc_part_eco``, their
+layouts unchanged). The build setting is ``QUEUE=rf64`` (folder
+``build/rf64``), and the sign-off configurations are ``dtc_top_rf64`` and
+its truncation revision ``dtc_top_rf64_eco``.
+
+Specification
+~~~~~~~~~~~~~
+
+* Cycle-equal to the released block at every port, so the interface, the
+  reference model, the testbenches, the latency (17 cycles) and the rate
+  (5.95 stubs per cycle) stay as they are.
+* The 850 MHz top's targets and limits, with two changes in
+  ``dtc_top_rf64.limits.toml``: the macro power is taken at 1.0 mW for every
+  ``fakeregfile_64x64``, and the die is at most 63,500 um2. The IR report
+  must show exactly sixteen top macros at 1.0 mW.
+* Outline on the strip, held by the floorplan check between 3.3:1 and 3.8:1,
+  channels at most 12 um. Lanes west and east, AXI4-Lite, clock and test
+  ports north. The top routes up to M7, M8 and M9 carry the supply.
+* The project's clock limits (350 ps, 60 ps flat) and the register-file
+  offsets, now with 32 queue clock pins.
+
+Queue memory
+~~~~~~~~~~~~
+
+Only the queue's wrapper changes. ``rtl/dtc_queue_ram_rf64.v`` holds the
+module ``dtc_queue_ram`` with the ports of ``rtl/dtc_queue_ram.v``, and the
+RTL file list takes it in place of the base file when the build asks for the
+derivative (``scripts/rtl_files.tcl dtc_top rf64``). The netlists of every
+released configuration are therefore unchanged.
+
+* Words 0 to 63 lie in bank 0 and 64 to 127 in bank 1 (address bit 6). The
+  merge addresses its queue as ``{partition, slot[4:0]}``, so partitions 0
+  and 1 write bank 0 and partitions 2 and 3 bank 1. A read enables only its
+  own bank, and a write only its own.
+* The bank of the last read is registered with the read (``read_bank_q``,
+  loaded when ``read_enable`` is high). Read data is a 2:1 mux of the two
+  banks' outputs on that flop. Both the bank's output and the select change
+  only at the clock edge of a read, so ``read_data`` holds while
+  ``read_enable`` is low, exactly as the one macro's does.
+* A read and a write in the same cycle go to different banks or to the
+  same bank, and the bank's own two ports serve either case. A read of the
+  word being written returns the old word, as in the one-macro wrapper.
+* The select flop has no reset. Like the macros' outputs, ``read_data`` is
+  unknown until the first read, and the merge never uses it before then.
+
+The merge's read decision (``reading``) is taken from flops alone: the
+pointers, the crossing ends and the skid occupancy. No decision depends on
+read data within the cycle, so the mux sits only on the path from the
+macros' outputs through the trailer mux (``skid_word``) to the output
+skid's registers.
+
+=========================================  ===========  =============
+read data path at SS, estimate             base         derivative
+=========================================  ===========  =============
+macro clock to ``rdata_out`` (Liberty)     218 ps       218 ps
+bank select mux                            none         about 20 ps
+trailer mux, wires and skid setup          about 150    about 150 ps
+total against the period of 1,176 ps       about 370    about 390 ps
+=========================================  ===========  =============
+
+The select flop's clock to output (about 50 ps) runs in parallel with the
+macro's 218 ps, so the select is settled before the data arrives.
+The two kit views have the same timing tables (the Liberty differs in
+address width and area only), so the derivative's read path is the base's
+plus the mux, and about 750 ps stay free.
+
+Outline
+~~~~~~~
+
+The partitions fix the width (die 130.95 um, core 128.8 um). The top region
+is sized by ``flow/floorplan_top.tcl`` from the netlist, as on the strip:
+4,032.7 um2 of cells (scan twins counted: the strip's 3,999 um2 and
+33.7 um2 of bank muxes, enables and select flops) and 16 x 234.1 = 3,745.3 um2 of macros, at 52%
+over 128.8 um, 116.1 um, rounded up to the 2.16 um strap pitch as
+116.6 um (95.0 um on the strip).
+
+==============================  ==================  ==================
+                                strip               derivative
+==============================  ==================  ==================
+top region                      95.0 um             116.6 um
+queue macros                    8 x 280.9 um2       16 x 234.1 um2
+die                             131.0 x 459.0 um,   130.95 x 480.6 um,
+                                60,106 um2, 3.50:1  62,935 um2, 3.67:1
+channels                        10.8 um             10.8 um
+==============================  ==================  ==================
+
+Top region arrangement
+~~~~~~~~~~~~~~~~~~~~~~
+
+Data enters the top region from the south, on each partition's return buses,
+and leaves it on the east edge. Each transport pair (outputs 2j and 2j+1)
+pulls the four partitions' return buses, writes its two queues, and the two
+merges read them into the output skids at the east edge. The released top
+keeps each pair's two queues facing across a 10 um pin channel, with the
+pair's transport and merges in that channel, four pairs in one row along the
+south edge of the top region. The derivative keeps that arrangement and
+stacks each queue's two banks in its column (``flow/floorplan_queues_rf64.tcl``,
+sourced by the floorplan script when the queue memory is ``rf64``):
+
+* Bank 0 stands at the row's old place, 4.32 um above the region's south
+  edge, flipped north to south (R180 or MX), and bank 1 1.08 um above it in
+  the pair's orientation (MY or R0). Both banks' read data pins then meet at
+  the row boundary, where the read mux sits in the channel, 1 to 13 um from
+  both banks' pins.
+* The write data pins of the two banks are about 22 um apart in the same
+  channel. One write bus from the transport serves both.
+* The rest of the top region (the output skids, the register file and bus,
+  the clock divider and the reset synchronizers) stays above the macros, in
+  55 um instead of 57 um.
+* The floorplan check requires every queue bank to face another across a
+  channel of at least 6 um, as for the base queues.
+
+Pin access. The kit's 64x64 view has its 208 signal pins on M4 at its west
+edge (R0) on a 0.096 um pitch: read data at 0.1 to 6.1 um, write data at
+7.4 to 13.4 um, addresses at 14.7 to 16.9 um, write mask at 18.1 to
+24.2 um, enables and clocks at 25.4 to 25.7 um. Its M4 supply straps stop
+0.096 um short of the pin edge, so wires into its pins keep M4 corner
+spacing as in the partitions, and the view needs no copy. Each pin channel
+now takes the pins of four banks (832) on 61 um instead of two macros (416)
+on 34 um, the same density per micron of channel.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The top's macro power doubles from 8 to 16 mW, all in the top region. The
+grid is the strip's (``flow/grid_top.tcl``), with the macro grid on the
+queue banks found by the queue setting. The bumps follow the die, as on the
+strip (``scripts/bump_sources.py``), so the taller die gains one VDD row:
+210 VDD and 189 VSS feed points against 189 and 189. The strip's top drop
+was 1.98% of 2%, at ``u_part3``'s centre line, where the partitions' current
+meets the fewest bumps, not in the top region. The extra 8 mW lies under the
+northern bump rows, and the region is 21.6 um taller, so the derivative is
+judged by sign-off's IR check. The risk is the drop over the top region; a
+denser M8 over it (the 1,000 MHz grade's 1.0 um on 3.0 um) is the first
+fix if it fails.
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree is the strip's (``flow/clock_top.tcl``), which finds its
+sinks by query. It now drives 32 queue clock pins (``wclk`` and ``rclk`` of
+16 banks) instead of 16. Their planned offset is 0, as for the base queues
+(``flow/clock_offsets.tcl``), within the tolerance of 25 ps short and 10 ps
+over, judged by ``check-clock-tree`` on the flat top.
+
+Verification
+~~~~~~~~~~~~
+
+* The wrapper's testbench (``tb/dtc_queue_ram_tb.sv``, from the wrapper's
+  contract above) runs on both wrappers, and its mutants on the derivative's
+  (*Verification*, Queue memory of the register-file derivative).
+* A formal proof shows the two-bank wrapper equal to the one-macro wrapper at
+  ``read_data`` for every sequence of reads and writes, with the macros'
+  behavioural models (``macros/``) read in place, and fails with the banks
+  swapped. The kit's own Verilog of the register files has one port and
+  other pin names, so the project's models of the Liberty's ports are read.
+* The locked testbench's whole suite on the derivative's RTL and on its
+  routed top netlist with the released partitions' netlists; the grant
+  traces as before.
+
+Risks
+~~~~~
+
+* Drop over the top region with twice the macro current.
+* The transport's write buses now reach two banks, 22 um apart, in each
+  channel.
+* 832 pins in each pin channel, beside the read muxes.
+* 32 queue clock pins on the balanced tree, at offset 0.

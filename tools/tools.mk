@@ -19,6 +19,7 @@ SIM_RUN = poppy sim
 CHECK_THREADS ?= 4
 CHECK_PNR_RUN = laypnr -exit -no_init -threads $(CHECK_THREADS)
 GATE_SIM_RUN = poppy sim --threads $(CHECK_THREADS) -nospecify
+REPLACE_EQUIV_RUN = THREADS=$(CHECK_THREADS) sh tools/replace_equiv.sh
 
 # ROUTER SETTINGS
 # Commands of the router's own that a level's layout stages source (ROUTER_SETTINGS_TCL).

@@ -343,3 +343,4 @@ include eco/limit80.mk
 include eco/eco_layout.mk
 include eco/limit80_layout.mk
 include scripts/handoff.mk
+include scripts/queue_ram_equiv.mk

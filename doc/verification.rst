@@ -392,3 +392,116 @@ four cores from a clean ``build/limit80``. Not yet run on the revision:
 gate-level simulation, equivalence, the frozen and goal checks and every
 layout check, which need its routed partition, and the grant trace on that
 partition's netlists.
+
+Queue memory equivalence
+------------------------
+
+The register-file derivative builds each output queue (``dtc_queue_ram``, 128
+words of 64 bits) from two ``fakeregfile_64x64`` register files instead of one
+``fakeregfile_128x64``, with ``rtl/dtc_queue_ram_rf64.v`` in place of
+``rtl/dtc_queue_ram.v``. Address bit 6 picks the bank. The bank of each read
+is registered on ``read_enable`` and selects ``read_data`` until the next read.
+We prove that the two-bank wrapper can stand for the one-macro wrapper at
+``read_data``.
+
+Both wrappers are read with the register file models in ``macros/`` as they
+are. The kit's Verilog models in ``$FLOW_HOME/platforms/asap7/verilog`` are not
+used. They have a single address, clock and chip enable, where the kit's
+library and abstract views have separate read and write ports, and they are
+not the models that the project's benches and checks read.
+
+=====================  ================================================  =========
+wrapper                state                                             flop bits
+=====================  ================================================  =========
+one macro              128 words, the macro's read register              8,256
+two banks              2 x 64 words, two read registers, the registered  8,321
+                       bank
+=====================  ================================================  =========
+
+What is proved
+~~~~~~~~~~~~~~
+
+For every start state of the two-bank wrapper there is a start state of the
+one-macro wrapper such that, for every sequence of inputs, the two
+``read_data`` outputs are equal in every cycle from the first. The inputs
+(``read_enable``, ``read_address``, ``write_enable``, ``write_address``,
+``write_data`` and ``clk``) are unconstrained throughout, so the claim covers
+every sequence of reads and writes, including a read and a write of one word in the
+same cycle and cycles without a read. It is a claim about every cycle, not a
+bounded depth.
+
+Neither the memories nor the read registers have a reset, so the proof assumes
+no fixed start state. The start state of the two-bank wrapper is arbitrary: any
+contents of both banks, of both read registers and of the registered bank. The
+start state of the one-macro wrapper is chosen to suit it, and nothing else is
+assumed. One state that serves has word ``a`` of the macro equal to word
+``a[5:0]`` of bank ``a[6]`` and the macro's read register equal to the read
+register of the bank that the registered bank names. Every read and write keeps
+this correspondence.
+
+Every behaviour of the two-bank wrapper at ``read_data`` is therefore one that
+the one-macro wrapper can show. A read of a word written in an earlier cycle
+returns in both the last data written to it before the read, whatever their
+power-up, and ``read_data`` before such a read shows only what the one-macro
+wrapper could have powered up with. The merge is to read only words that it
+has written (*Plan of tocantins-dtc*, Memories), a rule that this proof does
+not check.
+
+The converse, that every start state of the one-macro wrapper has a matching
+start state of the two-bank wrapper, is not proved. The equivalence checker
+found no relation between the registers in that direction. The derivative
+only replaces the base queue and does not need it.
+
+Engine
+~~~~~~
+
+The proof runs in the project's equivalence checker, in the mode that takes
+every power-up of the netlist and lets the reference power up as suits it
+(``tools/README.rst`` names the tool and holds the job). The one-macro wrapper
+is the reference, read by the synthesis tool's word-level reference writer with
+its model flattened into it. The two-bank wrapper is elaborated by Yosys
+(``scripts/queue_ram_equiv.ys``) into gate cells with the models' memories as
+flops. The address and data of a write port are unknown while its write enable
+is low, and the checker refuses unknown values in a netlist, so the elaboration
+drops the selects that carry them. The checker's result is a certificate, which
+a separate proof checker accepts, of the claim above for all cycles. The claim
+also rests on the reference writer and Yosys reading the Verilog alike. Both
+wrapper files are taken from ``scripts/rtl_files.tcl`` for the base and rf64
+queue settings, so the check follows any change to them.
+
+``make check-queue-ram-equiv`` passes only when the proof exits 0 and prints
+exactly one result line, ``EQUIVALENCE PROVED`` with 64 outputs compared. A
+pass verdict that does not read word for word as expected, no answer, the
+120 s budget running out, a time-out, a refused input or a missing tool all end
+as ``EQUIVALENCE UNDECIDED`` and fail the check.
+
+The -fails twin
+~~~~~~~~~~~~~~~
+
+``make check-queue-ram-equiv-fails`` applies
+``tests/cases/swap_queue_banks.sed`` to a copy of the two-bank wrapper in
+``build/queue_ram_equiv``, so that the copy returns bank 0's data where it
+should return bank 1's and the reverse. It passes only when the proof of the
+copy ends in a counterexample, ``EQUIVALENCE REFUTED`` at a bit of
+``read_data``. Any other end fails it, a proof that passes included. The
+counterexample differs at ``read_data[0]`` in frame 4 of the trace, after two
+rising edges of ``clk``, and its waves are written to
+``build/queue_ram_equiv/swapped/trace.vcd``.
+
+Results
+~~~~~~~
+
+Both targets ran from an empty ``build/queue_ram_equiv`` with four threads.
+The Yosys elaboration takes about 3 s of each.
+
+=================================  ==============================================  =====
+target                             result line                                     time
+=================================  ==============================================  =====
+``check-queue-ram-equiv``          ``EQUIVALENCE PROVED: 64 outputs compared from  7 s
+                                   every power-up of the netlist, 8256 registers
+                                   in the RTL and 8321 in the netlist``
+``check-queue-ram-equiv-fails``    ``EQUIVALENCE REFUTED: read_data[0] differs in  9 s
+                                   frame 4, waves in .../swapped/trace.vcd``
+=================================  ==============================================  =====
+
+Neither target runs in CI yet.

@@ -491,17 +491,17 @@ rising edges of ``clk``, and its waves are written to
 Results
 ~~~~~~~
 
-Both targets ran from an empty ``build/queue_ram_equiv`` with four threads.
-The Yosys elaboration takes about 3 s of each.
+Each target ran four times with four threads, three times in a work tree and
+once in a fresh clone. The Yosys elaboration takes about 3 s of each run.
 
-=================================  ==============================================  =====
+=================================  ==============================================  ======
 target                             result line                                     time
-=================================  ==============================================  =====
-``check-queue-ram-equiv``          ``EQUIVALENCE PROVED: 64 outputs compared from  7 s
+=================================  ==============================================  ======
+``check-queue-ram-equiv``          ``EQUIVALENCE PROVED: 64 outputs compared from  7-8 s
                                    every power-up of the netlist, 8256 registers
                                    in the RTL and 8321 in the netlist``
-``check-queue-ram-equiv-fails``    ``EQUIVALENCE REFUTED: read_data[0] differs in  9 s
+``check-queue-ram-equiv-fails``    ``EQUIVALENCE REFUTED: read_data[0] differs in  8-10 s
                                    frame 4, waves in .../swapped/trace.vcd``
-=================================  ==============================================  =====
+=================================  ==============================================  ======
 
 Neither target runs in CI yet.

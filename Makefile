@@ -386,3 +386,4 @@ include eco/eco_layout.mk
 include eco/limit80_layout.mk
 include scripts/handoff.mk
 include scripts/queue_ram.mk
+include scripts/queue_ram_equiv.mk

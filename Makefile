@@ -67,10 +67,11 @@ model:
 # CONTENT STAMPS
 # A stage runs again when the sha256 of its inputs' contents or of its command changes, whatever the files' dates.
 # The stamp file is rewritten only when the sum differs, so make sees it as new only then.
+# Each make writes its sum into a file of its own first, so that makes that run side by side can check one stage.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@sum=$(1).new.$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$sum; \
+	    if cmp -s $$sum $(1); then rm $$sum; else mv $$sum $(1); fi
 endef
 
 # A layout stage: level, stage name, script, checkpoint it starts from, other inputs.
@@ -349,9 +350,10 @@ signoff-early-part: $(PART)/place.odb
 
 # FULL SIGN-OFF
 # Every level of a grade is built to GDS and signed off, the partition first, because the top's levels check reads
-# the partition's run. The project's own checks then run on the routed levels. Both grades of the strip are signed
-# off, the 850 MHz grade first, and then the short outline. Every step runs, and the target fails if any of them
-# fails.
+# the partition's run. The project's own checks then run on the routed levels. The strip's 850 MHz grade runs first
+# and the register-file derivative after it, since the derivative's tops read the strip partitions' runs. Beside
+# them run the 1,000 MHz grade and then the short outline, whose top reads the strip partition's views, built by
+# then; their log goes to build/signoff_logs. Every step runs, and the target fails if any of them fails.
 SIGNOFF_PROJECT_CHECKS ?= own-checks
 SIGNOFF_FLAGS ?=
 
@@ -369,12 +371,20 @@ signoff-grade:
 	for check in $(SIGNOFF_PROJECT_CHECKS); do $(MAKE) -k CHECK_STAGE=final $$check || status=1; done; \
 	exit $$status
 
+SIGNOFF_SIDE_LOG := build/signoff_logs/g1000_short.log
+
 signoff:
+	@mkdir -p $(dir $(SIGNOFF_SIDE_LOG))
 	@status=0; \
+	( side=0; \
+	  $(MAKE) GRADE=g1000 signoff-grade || side=1; \
+	  $(MAKE) GRADE=g850 OUTLINE=short signoff-grade || side=1; \
+	  exit $$side ) > $(SIGNOFF_SIDE_LOG) 2>&1 & side_job=$$!; \
 	$(MAKE) GRADE=g850 signoff-grade || status=1; \
-	$(MAKE) GRADE=g1000 signoff-grade || status=1; \
-	$(MAKE) GRADE=g850 OUTLINE=short signoff-grade || status=1; \
 	$(MAKE) GRADE=g850 QUEUE=rf64 signoff-grade || status=1; \
+	wait $$side_job || status=1; \
+	echo "verdicts of the 1,000 MHz grade and the short outline ($(SIGNOFF_SIDE_LOG)):"; \
+	grep -E "^SIGNOFF |\*\*\* \[" $(SIGNOFF_SIDE_LOG) || true; \
 	exit $$status
 .PHONY: signoff signoff-grade signoff-part signoff-top
 

@@ -156,8 +156,8 @@ signoff-limit80:
 	exit $$status
 .PHONY: signoff-part-limit80 signoff-top-limit80 signoff-limit80
 
-# The limit-80 revision is delivered at 850 MHz on the strip only.
-ifeq ($(GRADE)-$(OUTLINE),g850-strip)
+# The limit-80 revision is delivered at 850 MHz on the strip only, with the base queue memory.
+ifeq ($(GRADE)-$(OUTLINE)-$(QUEUE),g850-strip-base)
 SIGNOFF_PROJECT_CHECKS += signoff-limit80
 endif
 

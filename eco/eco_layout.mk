@@ -132,7 +132,7 @@ eco-own-checks: FORCE
 signoff-part-eco: $(ECO_PART)/final.gds $(ECO_PART_VIEWS) $(ECO_PART)/synth.v $(PART)/final.odb
 	signoff run signoff/dtc_part$(CONFIG_SUFFIX)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_PART_SIGNOFF)/dtc_part_eco
 
-signoff-top-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/start.def
+signoff-top-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/start.def $(ECO_SRC)/applied
 	signoff run signoff/dtc_top$(CONFIG_SUFFIX)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/dtc_top_eco
 
 # The revision's grant trace (eco/eco.mk) runs on the routed netlist that sign-off exported, as well as on the

@@ -20,7 +20,11 @@ specification's targets and the plan's clock sections alone (*Plan of
 tocantins-dtc*, Clock structure and 1,000 MHz grade). O1 to O13 came from
 one review of the short outline before its first placement, given the
 specification's targets and the plan's section alone (*Plan of
-tocantins-dtc*, Short outline). P1 to P12 are the counterexamples of the protocol
+tocantins-dtc*, Short outline). D1 to D30 came from one review of the
+register-file derivative, given the specification's targets and the plan's
+section alone (*Plan of tocantins-dtc*, Register-file derivative). It was made
+after the derivative's first placement and routing (run J1), not before them,
+and its cases were worked against that run and the next. P1 to P12 are the counterexamples of the protocol
 model (*Plan of tocantins-dtc*, Protocol model), each beside the directed bench
 case that reaches it. Each case prints what it reached and fails its run when
 it did not; "broken copy" names the scratch copy of the RTL, with the rule
@@ -897,3 +901,205 @@ removed, on which the case was seen to fail.
      - Corrected: the top region is rounded up to the 2.16 um strap pitch,
        and the areas and the die's width are restated.
      - none needed
+   * - D1
+     - The read path through the bank mux at SS. The select flop runs beside
+       the macro's 218 ps, so the mux adds about 20 ps and about 750 ps stay
+       free before OCV and the clock offsets.
+     - fine
+     - The plan's table is marked as an estimate, not as sign-off slack.
+     - sign-off setup at SS with OCV on J1 (+74.8 ps worst, on the transport
+       from ``u_part3``, not on a queue path)
+   * - D2
+     - The enable decode ahead of the banks (``reading`` to both banks' read
+       enables and the select flop) spans 52 um between a queue's two banks,
+       and nothing was budgeted for it.
+     - minor
+     - No change: these are register-to-macro paths inside the top region,
+       timed by sign-off at every corner and in both modes.
+     - sign-off setup and hold of J1 in both modes
+   * - D3
+     - The select flop makes a new short path through two mux levels into
+       the skid registers, which could miss hold at FF on all 64 bits.
+     - minor
+     - No change: the hold repair sees the path like any other.
+     - sign-off hold at FF of J1 (+7.2 ps worst over the top) and flat hold
+       (+7.0 ps)
+   * - D4
+     - The die has 565 um2 of margin under 63,500 um2. Top cells 0.8% over
+       the estimate would round the region up one strap pitch, 4.4% over
+       would break the goal.
+     - major
+     - The cell area is the synthesized netlist's (4,032.7 um2, scan twins
+       counted), read by the floorplan script. The locked die goal is judged
+       by sign-off.
+     - sign-off goals of J1 (62,935 um2)
+   * - D5
+     - The free height above the banks did not follow from the figures.
+     - minor
+     - Corrected in the plan: the stacks end 61.4 um above the region's south
+       edge, leaving 55.2 um (57.1 um on the strip).
+     - none needed
+   * - D6
+     - The pin density per micron of channel was misstated, and the hot spot
+       is the 256 read data pins about the row boundary.
+     - minor
+     - Corrected in the plan.
+     - none needed
+   * - D7
+     - Routing demand about the row boundary, where read data, the muxes'
+       outputs and bank 0's write nets meet in a 10 um channel.
+     - major
+     - No change before routing. The global route's overflow stayed in the
+       lane port column, as on the strip, and detailed routing ended clean.
+     - global route of J1 (4,182 overflowing tracks, strip 4,392, none in the
+       pin channels), detailed route of J1 (0 violations), sign-off routing
+       and drc
+   * - D8
+     - A minimum-distance check would fail the 1.08 um gap inside each
+       stack, and the gap leaves row fragments between the banks.
+     - minor
+     - The floorplan check pairs banks by pin edge only. The tap cells' 2 um
+       halo keeps every row out of the gap.
+     - floorplan check of J1 (keep-outs and pairs pass)
+   * - D9
+     - Flipped banks could put their pins off the M4 tracks, or the view
+       could refuse the orientation.
+     - minor
+     - The view allows X and Y symmetry. Bank origins are on the 0.054 um
+       site grid.
+     - detailed route of J1 (0 violations) and sign-off routing
+   * - D10
+     - The added VDD bump row leaves VSS without a new feed point, and the
+       strip's VSS drop was 1.98%.
+     - major
+     - No change: the partitions' current sets the VSS peak at
+       ``u_part3``, below the top region.
+     - sign-off IR of J1: 1.97% VSS at ``u_part3``, 1.62% VDD at
+       ``u_part2``
+   * - D11
+     - The macro grid might miss the 64x64 view's M4 straps.
+     - minor
+     - The macro grid finds the banks by the queue setting, as the
+       partitions' grid finds their FIFOs.
+     - sign-off grid and IR of J1
+   * - D12
+     - The IR model's macro count: 64 instances of the 64x64 register file
+       exist, 48 of them inside the partitions.
+     - major
+     - None needed in the design: sign-off adds the limits' 1.0 mW to each of
+       the sixteen top banks (4.71 mW of Liberty power on the workload, so
+       5.71 mW each) and takes each partition at its own run's 70.47 mW.
+     - IR inputs of J1's sign-off run, read: sixteen queue banks and four
+       partitions
+   * - D13
+     - 32 queue clock pins in a 35 ps window, two heights 52 um apart.
+     - major
+     - No change: the tree fits every register-file pin. The clock check
+       lists every top queue pin.
+     - ``check-clock-tree``: on J1 every queue pin lay within 8 ps of its
+       plan, but the flat insertion was 353.8 ps (top region padded late),
+       mended by the clock trim in J2
+   * - D14
+     - Bank boundary at words 63 and 64.
+     - fine
+     - none
+     - queue memory testbench (boundary cases), proof
+   * - D15
+     - A swap of both ports' banks is a permutation of storage that no port
+       sees, so a -fails twin built from it would pass.
+     - major
+     - The proof's -fails twin inverts the read data select, which
+       ``read_data`` shows. The mutation run keeps the both-sides swap as an
+       equivalent mutant that must pass. The bank that a partition's words
+       use is not a requirement of the block.
+     - ``check-queue-ram-equiv-fails``, ``check-queue-ram-mutants``
+   * - D16
+     - The proof's initial state and depth were not defined.
+     - major
+     - The proof matches every start state of the two-bank wrapper to one of
+       the one-macro wrapper and is unbounded (*Verification*, Queue memory
+       equivalence).
+     - ``check-queue-ram-equiv``
+   * - D17
+     - Wrap at word 127.
+     - fine
+     - none
+     - queue memory testbench, locked suite
+   * - D18
+     - Full and empty at 128 words and at a 32-word segment.
+     - fine
+     - none
+     - queue memory testbench, locked suite on the derivative's RTL and
+       routed netlist
+   * - D19
+     - Reset in mid-traffic with words in both banks.
+     - fine
+     - The select flop keeps no reset, so ``read_data`` matches the one
+       macro's after a reset.
+     - queue memory testbench, locked suite (reset runs)
+   * - D20
+     - A reset near a clock edge could let the select flop and a bank's
+       enable resolve differently.
+     - minor
+     - None needed: both resets pass two-flop synchronizers, so ``reading``
+       changes only with the clock.
+     - sign-off crossings of J1
+   * - D21
+     - Scan shift with the macros' enables and the select flop.
+     - minor
+     - The select flop is a scan flop on the chains. Shift writes to the
+       banks as it did to the one macro.
+     - ``check-scan-flush`` and shift timing of J1
+   * - D22
+     - "Cycle-equal at every port" cannot hold for the scan outputs, whose
+       chains are stitched again.
+     - major
+     - The plan's specification now names the functional ports. Scan chains
+       are judged by their flush and by the scan path check.
+     - ``check-scan-flush``, ``check-scan-paths`` of J1
+   * - D23
+     - The truncation revision must change the top only through the
+       partition's abstract.
+     - minor
+     - The revision copies the derivative's routed top and finishes it with
+       the revision's views, as the base revision does.
+     - sign-off frozen check of ``dtc_top_rf64_eco``
+   * - D24
+     - Two files define ``dtc_queue_ram``, so a glob could take both.
+     - minor
+     - The RTL file list takes one of them by the queue setting. The released
+       netlists are compared by checksum.
+     - the long make (synthesized netlists of every released configuration
+       equal to M6's)
+   * - D25
+     - A write-to-read collision window in the Liberty would make the model's
+       old-word rule wrong.
+     - minor
+     - The kit's Liberty of the 64x64 view has no arc between ``wclk`` and
+       ``rclk``, and both pins hang on one net in every bank.
+     - none needed
+   * - D26
+     - No equivalence of the derivative's netlists with its RTL.
+     - minor
+     - Sign-off proves the routed netlist equal to the RTL.
+     - sign-off equiv of J1
+   * - D27
+     - Latency and rate.
+     - fine
+     - none
+     - sign-off goals of J1 (17 cycles, 5.95 stubs per cycle)
+   * - D28
+     - SLVT mix.
+     - fine
+     - none
+     - ``check-figures`` of J1
+   * - D29
+     - Outline, channels and layers.
+     - fine
+     - none
+     - floorplan check of J1
+   * - D30
+     - Pin access with the unchanged view.
+     - fine
+     - none
+     - detailed route of J1, sign-off routing

@@ -1744,9 +1744,11 @@ its truncation revision ``dtc_top_rf64_eco``.
 Specification
 ~~~~~~~~~~~~~
 
-* Cycle-equal to the released block at every port, so the interface, the
-  reference model, the testbenches, the latency (17 cycles) and the rate
-  (5.95 stubs per cycle) stay as they are.
+* Cycle-equal to the released block at every functional port, so the
+  interface, the reference model, the testbenches, the latency (17 cycles)
+  and the rate (5.95 stubs per cycle) stay as they are. The scan chains are
+  stitched again by location, so the scan outputs are judged by the chains'
+  flush and paths, not cycle by cycle against the released block.
 * The 850 MHz top's targets and limits, with two changes in
   ``dtc_top_rf64.limits.toml``: the macro power is taken at 1.0 mW for every
   ``fakeregfile_64x64``, and the die is at most 63,500 um2. The IR report
@@ -1797,7 +1799,9 @@ total against the period of 1,176 ps       about 370    about 390 ps
 =========================================  ===========  =============
 
 The select flop's clock to output (about 50 ps) runs in parallel with the
-macro's 218 ps, so the select is settled before the data arrives.
+macro's 218 ps, so the select is settled before the data arrives. These are
+estimates without OCV, clock offsets or uncertainty; sign-off judges the
+path.
 The two kit views have the same timing tables (the Liberty differs in
 address width and area only), so the derivative's read path is the base's
 plus the mux, and about 750 ps stay free.
@@ -1843,8 +1847,9 @@ sourced by the floorplan script when the queue memory is ``rf64``):
 * The write data pins of the two banks are about 22 um apart in the same
   channel. One write bus from the transport serves both.
 * The rest of the top region (the output skids, the register file and bus,
-  the clock divider and the reset synchronizers) stays above the macros, in
-  55 um instead of 57 um.
+  the clock divider and the reset synchronizers) stays above the macros. The
+  stacks end 61.4 um above the region's south edge, which leaves 55.2 um
+  (57.1 um on the strip).
 * The floorplan check requires every queue bank to face another across a
   channel of at least 6 um, as for the base queues.
 
@@ -1854,8 +1859,9 @@ edge (R0) on a 0.096 um pitch: read data at 0.1 to 6.1 um, write data at
 24.2 um, enables and clocks at 25.4 to 25.7 um. Its M4 supply straps stop
 0.096 um short of the pin edge, so wires into its pins keep M4 corner
 spacing as in the partitions, and the view needs no copy. Each pin channel
-now takes the pins of four banks (832) on 61 um instead of two macros (416)
-on 34 um, the same density per micron of channel.
+now takes the pins of four banks (832) instead of two macros (420), at the
+kit's pitch on every bank edge. The new crowding is the read data of four
+banks, 256 pins, within about 13 um of the row boundary, beside the muxes.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -1880,6 +1886,17 @@ sinks by query. It now drives 32 queue clock pins (``wclk`` and ``rclk`` of
 16 banks) instead of 16. Their planned offset is 0, as for the base queues
 (``flow/clock_offsets.tcl``), within the tolerance of 25 ps short and 10 ps
 over, judged by ``check-clock-tree`` on the flat top.
+
+The top region's tree is deeper (eight levels against six) and came 30 ps
+later before its pads. In the first derivative top (run J1) the global route
+priced the spine to ``u_part3`` 37 ps slower than the routed layout gave, so
+the top region was padded to 374 ps on placement estimates and its registers
+came at 353.8 ps, 9.5 ps after the partitions' latest, over the 350 ps
+limit. The derivative therefore runs the 1,000 MHz grade's clock trim
+(``flow/clock_trim.tcl``), which fits the trunk's pads again on the
+extracted routed layout, between detailed routing and the last hold repair.
+In run J2 it swapped two of the top region's pads and brought its registers
+to 340.6 ps in the flow's extraction.
 
 Verification
 ~~~~~~~~~~~~

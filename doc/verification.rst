@@ -398,7 +398,8 @@ Queue memory of the register-file derivative
 
 The register-file derivative (build setting ``QUEUE=rf64``) keeps the 128
 words of each output queue in two ``fakeregfile_64x64`` banks, where the base
-has one ``fakeregfile_128x64`` (*Plan of tocantins-dtc*, Memories). Its
+has one ``fakeregfile_128x64`` (*Plan of tocantins-dtc*, Register-file
+derivative). Its
 wrapper ``rtl/dtc_queue_ram_rf64.v`` has the module name and ports of the
 base wrapper ``rtl/dtc_queue_ram.v``, and both must behave as the same
 memory.
@@ -567,17 +568,18 @@ A miter of the wrapper and each of the three, with the macro models
 flattened in, was proved equal from an all-zero start with Yosys and ABC's
 ``dprove``, in about half a minute each. The same miter gives a
 counterexample in two cycles for ``select_inverted``,
-``bank0_read_always_on`` and ``bank0_wmask_bit63``. This proof is not part
-of the make targets, because the project's equivalence checker compares
-macros at their pins, where these mutants differ.
+``bank0_read_always_on`` and ``bank0_wmask_bit63``. This proof of the
+equivalent mutants was a one-off and is not part of the make targets.
 
 What the queue memory runs leave open:
 
 * The wrappers are simulated with the behavioural macro models at zero
   delay, never with the kit's views or a netlist of the derivative's top.
-* The Makefile has no ``QUEUE`` setting yet. Only ``scripts/rtl_files.tcl``
-  takes the queue memory as its second argument, so the top bench and the
-  merge have not run on the derivative's wrapper.
+* The merge and the top with the derivative's wrapper are tested by the
+  locked top testbench, not by this bench: its whole suite runs on the
+  derivative's RTL in CI (``bench_rf64``, sign-off's bench check of
+  ``dtc_top_rf64``) and on the routed netlists in sign-off's gate-level
+  check of ``dtc_top_rf64`` and ``dtc_top_rf64_eco``.
 * A read of a word never written is left unchecked, and the bench cannot see
   the power of extra bank reads.
 
@@ -692,4 +694,5 @@ target                             result line                                  
                                    frame 4, waves in .../swapped/trace.vcd``
 =================================  ==============================================  ======
 
-Neither target runs in CI yet.
+Both targets run in CI (``queue_ram_equiv`` and ``queue_ram_equiv_fails``),
+beside the bench and its mutants (``queue_ram`` and ``queue_ram_mutants``).

@@ -277,6 +277,9 @@ TOP_ROUTE_SOURCE := route_detail
 ifneq ($(filter g1000,$(GRADE))$(filter rf64,$(QUEUE)),)
 TOP_ROUTE_SOURCE := clock_trim
 dtc_top_ENV += ROUTE_SOURCE=clock_trim
+ifeq ($(QUEUE),rf64)
+dtc_top_ENV += TRIM_TOP_SHORT_PS=0
+endif
 $(eval $(call layout_stage,dtc_top,clock_trim,flow/clock_trim.tcl,$(TOP)/route_detail.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(CLOCK_SCRIPTS)))
 endif
 $(eval $(call layout_stage,dtc_top,route,flow/route_hold.tcl,$(TOP)/$(TOP_ROUTE_SOURCE).odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(HOLD_SCRIPTS)))

@@ -90,12 +90,21 @@ dict for {name value} $latest {
 
 # Every chain but the latest partition's aims 5 ps short of it, as the global route fit did, and is left alone
 # within 4 ps of that. A pad's cell is swapped along the ladder while that brings the chain nearer, pad by pad.
+# TRIM_TOP_SHORT_PS sets the top region's own aim. The lane ports' budgets count from the mean arrival at the top
+# region's registers, so each ps that they come earlier is a ps of hold on every lane input into the partitions,
+# which only the routed hold repair at the fast corner can still mend. The register-file derivative aims them at
+# the partitions' latest (0 ps short).
+set top_short 5.0
+if {[info exists ::env(TRIM_TOP_SHORT_PS)]} {
+    set top_short $::env(TRIM_TOP_SHORT_PS)
+}
 set ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
     BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set db [ord::get_db]
 set swapped {}
 dict for {name chain} $chains {
-    set error [expr {$target - 5.0 - [dict get $latest $name]}]
+    set short [expr {$name eq "top" ? $top_short : 5.0}]
+    set error [expr {$target - $short - [dict get $latest $name]}]
     if {$name ne "top" && [dict get $latest $name] >= $target} continue
     if {abs($error) <= 4.0} continue
     set pads [trim_pads [lindex $chain 0]]
@@ -104,7 +113,7 @@ dict for {name chain} $chains {
             set best [list [[$pad getMaster] getName] $error]
             foreach cell $ladder {
                 $pad swapMaster [$db findMaster $cell]
-                set after [expr {$target - 5.0 - [chain_latest $chain]}]
+                set after [expr {$target - $short - [chain_latest $chain]}]
                 if {abs($after) < abs([lindex $best 1])} {
                     set best [list $cell $after]
                 }

@@ -314,6 +314,12 @@ dtc_top-transport: $(TOP)/final.odb flow/report_transport.tcl
 	@cat $(TOP)/reports/final_transport.txt
 .PHONY: dtc_top-transport
 
+# Worst setup slack through the output queues' register files on the routed top.
+dtc_top-queue: $(TOP)/final.odb flow/report_queue.tcl
+	$(dtc_top_ENV) $(PNR_RUN) flow/report_queue.tcl > $(TOP)/queue.log 2>&1 || { tail -20 $(TOP)/queue.log; exit 1; }
+	@cat $(TOP)/reports/final_queue.txt
+.PHONY: dtc_top-queue
+
 # The partitions' cells come from the partition's own GDS.
 $(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds flow/gds.py
 	GDS_DEF=$(TOP)/final.def GDS_OUT=$@ GDS_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" GDS_CELLS="$(CELL_GDS) $(PART)/final.gds" \

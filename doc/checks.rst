@@ -67,6 +67,14 @@ limit, since the grade has no earlier release to compare with. ``make vt-shares`
 prints the SLVT and LVT shares of both levels after placement, the clock tree, global
 route and routing, from the same script as ``check-figures``.
 
+With ``QUEUE=rf64`` every check runs on the register-file derivative's top in
+``build/rf64`` with the strip's partition. The derivative's queue memory has checks of
+its own (``scripts/queue_ram.mk``, ``scripts/queue_ram_equiv.mk``): the wrapper's
+testbench on both wrappers (``check-queue-ram``), its mutants
+(``check-queue-ram-mutants``), and the proof that the two-bank wrapper stands for the
+one-macro wrapper (``check-queue-ram-equiv``) with its twin, which swaps the read data
+select (*Verification of tocantins-dtc*, Queue memory equivalence).
+
 The hand-off views have a check of their own, ``check-handoff``, with its twin
 ``check-handoff-fails``. It runs at the end of ``make handoff`` and not under
 ``own-checks``, because it needs the built views of a revision. What it covers is
@@ -259,7 +267,10 @@ partition's utilization and the eight scan chains. With ``OUTLINE=short`` the FI
 stand in one row of eight, the tables may stand up to 25 um inside the west edge, and
 the top's die must lie between 1.9:1 and 2.1:1. ``check-floorplan-fails`` turns one FIFO
 and moves one lane pin, and ``check-floorplan-top-fails`` stretches the short top's die
-by 10%; both must fail, the second on the ratio.
+by 10%; both must fail, the second on the ratio. With ``QUEUE=rf64`` the top's queue
+banks must face each other across their channels like the base queues, and the die
+must lie between 3.3:1 and 3.8:1; ``make QUEUE=rf64 check-floorplan-top-fails``
+stretches that die by 10% and must fail on the ratio.
 
 Limits
 ------

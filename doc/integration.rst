@@ -256,6 +256,50 @@ and their sides are those of the 850 MHz grade. What differs:
   the 1,000 MHz grade's finer one, and the FIFOs' clocks lead the registers
   by 39.1 to 54.0 ps (write, plan 50) and 30.4 to 43.5 ps (read, plan 40).
 
+Register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 850 MHz grade is also delivered with each output queue built from two
+``fakeregfile_64x64`` banks, in the base and truncation revisions, built with
+``QUEUE=rf64`` (*Plan of tocantins-dtc*, Register-file derivative). Its
+partitions are the released ``dtc_part`` and its truncation revision, with
+their views unchanged, and ``make handoff`` writes the derivative's views
+into ``build/rf64/handoff/<revision>/<level>/``. Clocks, budgets, modes,
+ports and their sides are those of the 850 MHz grade on the strip. What
+differs:
+
+* Memories. The block holds 64 register files, every one from a kit view
+  used as it stands: in each partition four ``fakeregfile_32x46`` (tables)
+  and eight ``fakeregfile_64x64`` (FIFOs), and at the top sixteen
+  ``fakeregfile_64x64`` (``g_pair[j].g_output[k].u_merge.u_queue.u_bank0``
+  and ``u_bank1``). The LEF is the kit's ``lef/fakeregfile_64x64.lef``, the
+  Liberty its ``lib/NLDM/fakeregfile_64x64.lib``, and no modified memory view
+  is part of this hand-off.
+* The die is 130.95 x 480.6 um (62,935 um2, 3.67:1). The partitions stand in
+  R0 with their west edges at x = 8.064 um and their south edges at y =
+  272.976 (``u_part0``), 183.072, 93.168 and 3.216 um (``u_part3``), 10.8 um
+  apart. The top region above them is 116.6 um tall. The banks stand in two
+  rows, bank 0 at y = 367.208 um (R180 or MX) and bank 1 at y = 396.288 um
+  (MY or R0), in eight columns at x = 3.08, 21.44, 35.77, 54.13, 68.46,
+  86.82, 101.15 and 119.51 um.
+* Pins. The lane inputs stand as on the strip, each in the row of its
+  partition's pin. The 536 output-lane pins take the east edge beside the top
+  region, now 112.6 um of it, on M4 and M6 by turns. The north pins stand as
+  on the strip. ``make QUEUE=rf64 handoff-pins`` prints each group's span
+  from the views.
+* Supply. The grid is the strip's. The bumps
+  (``signoff/dtc_top_rf64_bumps.toml``) follow the strip's rule on the taller
+  die: three column pairs about the centre line, VDD rows at y = 17 to 479.5
+  um and VSS rows at y = 42 to 458 um, every 50 um, 210 VDD and 189 VSS feed
+  points. Sign-off's static drop at the top is 1.97% on VSS at ``u_part3``'s
+  centre line and 1.62% on VDD, within 2% (run J1).
+* Clocks. At the top's ``clk`` pin the flat clock check reads 344.8 ps of
+  insertion delay and 39.5 ps of skew at SS, partitions' registers included,
+  and ``cfg_clk`` 342.6 ps and 11.2 ps (run J3). The partitions' clock pins
+  are reached 172.4 to 181.9 ps after the top's pin, and their registers 305.2
+  to 344.3 ps. The 32 queue clock pins lie within 8 ps of the top's register
+  median (plan 0).
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -400,8 +444,9 @@ macro.
 Register files
 --------------
 
-All 56 macros are the kit's register files (``fakeregfile_32x46``,
-``fakeregfile_64x64``, ``fakeregfile_128x64``), with their pins on the left
+All 56 macros (64 in the register-file derivative) are the kit's register
+files (``fakeregfile_32x46``, ``fakeregfile_64x64``, ``fakeregfile_128x64``),
+with their pins on the left
 edge in M4. Their cells in the GDS are empty, and sign-off's DRC and LVS take
 them as their LEF pins. The memory's provider must deliver for each of the
 three:
@@ -418,7 +463,9 @@ Memories). The flow writes the copy at run time
 (``build/dtc_top/macros/fakeregfile_128x64.lef``) and the layout and sign-off
 of the top use it. The provider must confirm that the real macro's M4 supply
 shapes stop at least 0.096 um short of its side edges, as the copy has them,
-or the top must be routed again on the real view.
+or the top must be routed again on the real view. The register-file
+derivative needs no such copy: its queue banks use the kit's 64x64 view,
+whose straps already stop 0.096 um short.
 
 Estimates
 ---------

@@ -108,6 +108,9 @@ U4     8380658   short      GDS, full sign-off      +39.4     0         +5.5    
 M6     e30c3ec   all        clean make signoff      +39.4     0         +2.8      --           0      --
                  fourteen
 H7     e30c3ec   short      hand-off views          --        --        --        --           --     --
+J1     0e4461d   rf64 top   GDS, full sign-off      +74.8     0         +7.2      4,182        0      5,069
+J2     b5940ee   rf64 top   clock trim, sign-off    -8.3      -8.3      --        --           0      --
+J3     7d94107   rf64 top   top region's aim        +84.3     0         +7.0      --           0      --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -241,6 +244,12 @@ H7     e30c3ec   short      hand-off views          --        --        --      
   every configuration.
 * H7: *Hand-off views* (``handoff.rst``), of the short outline's base and
   truncation revisions in release 1.5.
+
+* J1 to J3: *Register-file derivative* (``rf64.rst``), the top built with
+  ``make QUEUE=rf64`` in the working tree over the strip's partitions (DEF
+  checksums equal M6's). Slack is sign-off's, J2's and J3's from its timing
+  checks alone. J1's overflow is the global route's at its end; J1 failed the
+  flat clock check (353.8 ps) and J2 sign-off's setup and slew.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

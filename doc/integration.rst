@@ -292,13 +292,16 @@ differs:
   die: three column pairs about the centre line, VDD rows at y = 17 to 479.5
   um and VSS rows at y = 42 to 458 um, every 50 um, 210 VDD and 189 VSS feed
   points. Sign-off's static drop at the top is 1.97% on VSS at ``u_part3``'s
-  centre line and 1.62% on VDD, within 2% (run J1).
+  centre line and 1.62% on VDD, within 2% (runs J1 and M7; each of the
+  sixteen banks counts at 5.71 mW, its Liberty power on the workload and the
+  1.0 mW that the limits add for each register file).
 * Clocks. At the top's ``clk`` pin the flat clock check reads 344.8 ps of
   insertion delay and 39.5 ps of skew at SS, partitions' registers included,
-  and ``cfg_clk`` 342.6 ps and 11.2 ps (run J3). The partitions' clock pins
-  are reached 172.4 to 181.9 ps after the top's pin, and their registers 305.2
-  to 344.3 ps. The 32 queue clock pins lie within 8 ps of the top's register
-  median (plan 0).
+  and ``cfg_clk`` 342.6 ps and 11.2 ps (runs J3 and M7). The partitions'
+  clock pins are reached 172.4 to 181.9 ps after the top's pin, and their registers 305.2
+  to 344.3 ps. The 32 queue clock pins lie 7.6 ps behind to 4.2 ps ahead of
+  the top's register median (plan 0, 25 ps behind to 10 ps ahead allowed; run
+  M7).
 
 Spare cells
 ~~~~~~~~~~~

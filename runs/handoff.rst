@@ -258,3 +258,30 @@ The views are in ``build/short/handoff/<revision>/<level>/`` beside those of
 the strip's grades, whose layouts are unchanged from release 1.4, so H6's
 views of them stand and were not built again. The views were not read in a
 timer session by hand, and the GDS was not read beyond its size.
+
+Release 1.6
+-----------
+
+Run H8 built the register-file derivative's views from the layouts and
+sign-off runs of M7's checkout (commit ``09a435a``): ``make GRADE=g850
+QUEUE=rf64 handoff-grade`` for the base and truncation revisions, then ``make
+QUEUE=rf64 check-handoff-fails``, in 1,086 s together, while the second run
+of the 1,000 MHz truncation revision's sign-off shared the machine for about
+eight minutes. The input check found every DEF and GDS to be those that the
+sign-off runs judged (the strip's partitions and their revision, and the
+derivative's two tops), the check passed on all four levels (16 views each,
+663 signal ports of the partition and 1,744 of the top), and the ``-fails``
+twin failed on a wrong layout, an empty Liberty, a missing LEF pin and an
+extra Liberty pin, as it should. The base top's timing models read, in the
+flow's mode of the constraints and not as sign-off figures::
+
+    handoff: dtc_top SS, worst setup slack 84.3 ps, worst hold slack 31.8 ps
+    handoff: dtc_top TT, worst setup slack 283.0 ps, worst hold slack 17.0 ps
+    handoff: dtc_top FF, worst setup slack 358.8 ps, worst hold slack 5.7 ps
+
+The views are in ``build/rf64/handoff/<revision>/<level>/``. The partitions'
+views there are written from the strip's released partition layouts, which
+M7 rebuilt equal to M6's. The other grades' layouts are unchanged from
+release 1.5, so H6's and H7's views of them stand and were not built again.
+The views were not read in a timer session by hand, and the GDS was not read
+beyond its size.

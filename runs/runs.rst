@@ -111,6 +111,9 @@ H7     e30c3ec   short      hand-off views          --        --        --      
 J1     0e4461d   rf64 top   GDS, full sign-off      +74.8     0         +7.2      4,182        0      5,069
 J2     b5940ee   rf64 top   clock trim, sign-off    -8.3      -8.3      --        --           0      --
 J3     7d94107   rf64 top   top region's aim        +84.3     0         +7.0      --           0      --
+M7     09a435a   all        clean make signoff      +39.4     0         +2.8      --           0      --
+                 sixteen
+H8     09a435a   rf64       hand-off views          --        --        --        --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -250,6 +253,20 @@ J3     7d94107   rf64 top   top region's aim        +84.3     0         +7.0    
   checksums equal M6's). Slack is sign-off's, J2's and J3's from its timing
   checks alone. J1's overflow is the global route's at its end; J1 failed the
   flat clock check (353.8 ps) and J2 sign-off's setup and slew.
+* M7: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+  ``09a435a``, release 1.6: all sixteen configurations rebuilt from the RTL in
+  10,117 s, fourteen with ``SIGNOFF PASS``. ``dtc_part_g1000_eco`` failed its
+  mutants check because sign-off could not start a bench script (``Text file
+  busy``), and ``dtc_top_g1000_eco`` its levels check on that run; ``make
+  GRADE=g1000 SIGNOFF_FLAGS=--record signoff-eco`` in the same checkout then
+  passed both (2,014 s). Every project check passes but ``check-hold-cells``
+  on the 850 MHz strip top's and the derivative top's power
+  (``signoff/pending``). The released layouts equal M6's (``e30c3ec`` rebuilt
+  beside it), and the derivative's top equals J3's. WNS and hold are the worst
+  over the sixteen. The figures are in ``signoff.csv`` and the excerpts in
+  ``signoff_<configuration>.txt``, renewed from M7 for every configuration.
+* H8: *Hand-off views* (``handoff.rst``), of the register-file derivative's
+  base and truncation revisions in release 1.6.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -162,6 +162,36 @@ dtc_top_limit80,setup_slack_ns,0.051174
 dtc_top_limit80,synth_cells,22705
 dtc_top_limit80,timed_endpoints,31800
 dtc_top_limit80,wire_length_um,625390
+dtc_top_rf64,bench_latency_cycles,17
+dtc_top_rf64,bench_stubs_per_cycle,5.95
+dtc_top_rf64,cell_area_um2,5069.47
+dtc_top_rf64,core_area_um2,61618.3
+dtc_top_rf64,die_area_um2,62934.6
+dtc_top_rf64,excepted_endpoints,40
+dtc_top_rf64,exceptions,7
+dtc_top_rf64,hold_slack_ns,0.006959
+dtc_top_rf64,max_delays_ns,0.5
+dtc_top_rf64,period_ns,1.176
+dtc_top_rf64,power_mw,380.434
+dtc_top_rf64,setup_slack_ns,0.08426
+dtc_top_rf64,synth_cells,22925
+dtc_top_rf64,timed_endpoints,33002
+dtc_top_rf64,wire_length_um,653598
+dtc_top_rf64_eco,bench_latency_cycles,17
+dtc_top_rf64_eco,bench_stubs_per_cycle,5.95
+dtc_top_rf64_eco,cell_area_um2,5069.47
+dtc_top_rf64_eco,core_area_um2,61618.3
+dtc_top_rf64_eco,die_area_um2,62934.6
+dtc_top_rf64_eco,excepted_endpoints,40
+dtc_top_rf64_eco,exceptions,7
+dtc_top_rf64_eco,hold_slack_ns,0.006959
+dtc_top_rf64_eco,max_delays_ns,0.5
+dtc_top_rf64_eco,period_ns,1.176
+dtc_top_rf64_eco,power_mw,380.436
+dtc_top_rf64_eco,setup_slack_ns,0.084264
+dtc_top_rf64_eco,synth_cells,22925
+dtc_top_rf64_eco,timed_endpoints,33002
+dtc_top_rf64_eco,wire_length_um,653598
 dtc_top_short,bench_latency_cycles,17
 dtc_top_short,bench_stubs_per_cycle,5.95
 dtc_top_short,cell_area_um2,4749.7

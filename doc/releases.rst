@@ -3,7 +3,8 @@ Releases of tocantins-dtc
 
 Each release is a commit whose revisions were rebuilt from the RTL to GDS and
 signed off by ``make signoff`` in a clean checkout, in the run named below.
-Release 1.4 stays buildable from ``527242d``, release 1.3 from ``1cd51d5``,
+Release 1.5 stays buildable from ``c2242e6``, release 1.4 from ``527242d``,
+release 1.3 from ``1cd51d5``,
 release 1.2 from ``06e6c3f``, release 1.1 from ``529fca4`` and release 1.0
 from ``75e0ef5``, where
 ``make signoff`` rebuilds and signs off their revisions as before. Runs are
@@ -12,6 +13,10 @@ listed in ``runs/runs.rst``.
 =======  ===================  =========================================
 release  sign-off run         revisions
 =======  ===================  =========================================
+1.6      M7 from ``09a435a``  base, truncation and limit-80 at 850 MHz,
+                              base and truncation at 1,000 MHz, base and
+                              truncation at 850 MHz on the short outline
+                              and of the register-file derivative
 1.5      M6 from ``e30c3ec``  base, truncation and limit-80 at 850 MHz,
                               base and truncation at 1,000 MHz, base and
                               truncation at 850 MHz on the short outline
@@ -23,6 +28,66 @@ release  sign-off run         revisions
 1.1      M2 from ``529fca4``  base, truncation and limit-80
 1.0      M1 from ``75e0ef5``  base and truncation
 =======  ===================  =========================================
+
+Release 1.6
+-----------
+
+Release 1.6 adds the register-file derivative of the 850 MHz grade on the
+strip, in its base and truncation revisions (*Plan of tocantins-dtc*,
+Register-file derivative; ``runs/rf64.rst``). Each of the top's eight output
+queues holds two kit ``fakeregfile_64x64`` banks instead of one
+``fakeregfile_128x64``, so the hand-off carries no modified memory view. Only
+the queue's wrapper changes (``rtl/dtc_queue_ram_rf64.v``, chosen by the
+build), and it is proved to stand for the one-macro wrapper. The top region
+is 116.6 um tall instead of 95.0 um, with the banks in two rows, and the
+derivative runs the clock trim of the 1,000 MHz grade aimed at the
+partitions' latest register. The partitions and every released layout are
+unchanged: run M7 rebuilt them with DEF checksums equal to M6's.
+
+==================================  ==================  =====
+figure at the top, strip ->         value               runs
+register-file derivative
+==================================  ==================  =====
+die (um2)                           60,106 -> 62,935    M6,
+                                                        M7
+outline                             3.50:1 -> 3.67:1    M6,
+                                                        M7
+worst setup at SS (ps)              +51.0 -> +84.3      M6,
+                                                        M7
+worst hold at FF (ps)               +2.8 -> +7.0        M6,
+                                                        M7
+clock insertion, skew, flat (ps)    344.4, 41.1 ->      M6,
+                                    344.8, 39.5         M7
+static drop                         1.98% -> 1.97%      M6,
+                                                        M7
+wire length (um)                    625,390 ->          M6,
+                                    653,598             M7
+standard-cell power (mW)            7.034 -> 7.253      M6,
+                                                        M7
+==================================  ==================  =====
+
+Release 1.6 is commit ``314030c``. Its flow, constraints and RTL are those of
+``09a435a``, from whose clean checkout run M7, ``make signoff
+SIGNOFF_FLAGS=--record``, rebuilt all sixteen configurations from the RTL to
+GDS in 10,117 s (169 minutes; a rebuild of M6's layouts from ``e30c3ec`` in
+a checkout of its own shared the machine for the first 36 of them) and
+wrote the figures of ``runs/signoff.csv``. Fourteen configurations gave
+``SIGNOFF PASS`` there. ``dtc_part_g1000_eco`` failed its mutants check
+because sign-off could not start one bench script (``Text file busy``), and
+``dtc_top_g1000_eco`` failed its levels check on that run. ``make GRADE=g1000
+SIGNOFF_FLAGS=--record signoff-eco`` in the same checkout then gave
+``SIGNOFF PASS`` for both in 2,014 s, with the same layouts; so the sixteen
+passes come from one checkout but not from one ``make signoff``. Every
+project check passes but ``check-hold-cells`` on the power of the strip's
+and the derivative's 850 MHz tops (``signoff/pending``). The released
+layouts equal M6's: the DEF of every level and revision, the synthesized
+netlists and the partitions' views were compared with a rebuild of
+``e30c3ec`` at the same thread count. Run H8 built the derivative's hand-off
+views (``runs/handoff.rst``). In a trial of CI on a clean clone of ``09a435a``
+with an empty ``HOME``, alone on the machine, ``make ci`` reported 29 of 29
+checks passed after 394 s; the wrapper's own exit status was lost (the shell
+that started it was killed with status 137 while ``make ci`` ran on), so the
+trial stands for the checks' verdicts and time, not for ``.ci/run``'s.
 
 Release 1.5
 -----------

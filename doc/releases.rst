@@ -83,11 +83,11 @@ and the derivative's 850 MHz tops (``signoff/pending``). The released
 layouts equal M6's: the DEF of every level and revision, the synthesized
 netlists and the partitions' views were compared with a rebuild of
 ``e30c3ec`` at the same thread count. Run H8 built the derivative's hand-off
-views (``runs/handoff.rst``). In a trial of CI on a clean clone of ``09a435a``
-with an empty ``HOME``, alone on the machine, ``make ci`` reported 29 of 29
-checks passed after 394 s; the wrapper's own exit status was lost (the shell
-that started it was killed with status 137 while ``make ci`` ran on), so the
-trial stands for the checks' verdicts and time, not for ``.ci/run``'s.
+views (``runs/handoff.rst``). CI's ``.ci/run`` on a clean clone of
+``cce442f`` (the release note's commit) with an empty ``HOME``, alone on the
+machine, passed 29 of 29 checks and exited 0 in 407 s. A first trial at
+``09a435a`` also reported 29 of 29 (394 s), but its wrapper's exit status was
+lost when the shell that started it was killed.
 
 Release 1.5
 -----------

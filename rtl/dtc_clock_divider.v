@@ -20,8 +20,9 @@ module dtc_clock_divider (
   wire config_asserting = config_reset_seen_n & ~config_reset_n;
 
   // PHASE
-  // Loading zero can only drop the next pulse, so the reload stretches one
-  // cfg_clk period to three clk periods at most and never shortens one.
+  // Loading zero can only drop the next pulse, so the reload never shortens a
+  // cfg_clk period. It stretches one to three clk periods, or to four when
+  // the two resets assert in consecutive cycles.
   reg phase;
 
   always @(posedge clk) begin

@@ -9,6 +9,7 @@ module dtc_reg_bus (
   input      [3:0]   bus_targets,
   input              bus_split,
   output reg         bus_done,
+  input              read_request,
   input      [3:0]   status_lane,
   output reg [31:0]  status_data,
   output reg [3:0]   reg_wr,
@@ -74,9 +75,34 @@ module dtc_reg_bus (
   end
 
   // STATUS READ
+  // A read address is a toggle of read_request from cfg_clk. The partition
+  // registers the word that reg_rsel selects, so the status as it stands
+  // after the first clk edge past the address arrives at the third edge and
+  // is held there until the register file answers, whatever the length of the
+  // cfg_clk periods between.
+  reg       read_seen;
+  reg [1:0] capture_delay;
+
+  always @(posedge clk) begin
+    if (!config_reset_n) begin
+      read_seen <= 1'b0;
+      capture_delay <= 2'd0;
+    end else begin
+      read_seen <= read_request;
+      capture_delay <= {capture_delay[0], read_request != read_seen};
+    end
+  end
+
   always @(posedge clk) begin
     reg_rsel <= status_lane[1:0];
-    status_data <= reg_rdata[32*status_lane[3:2] +: 32];
+  end
+
+  always @(posedge clk) begin
+    if (!config_reset_n) begin
+      status_data <= 32'd0;
+    end else if (capture_delay[1]) begin
+      status_data <= reg_rdata[32*status_lane[3:2] +: 32];
+    end
   end
 
 endmodule

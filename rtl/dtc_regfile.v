@@ -26,6 +26,7 @@ module dtc_regfile (
   output     [3:0]  bus_targets,
   output            bus_split,
   input             bus_done,
+  output reg        read_request,
   output     [3:0]  status_lane,
   input      [31:0] status_data,
   output     [15:0] lane_enable
@@ -232,8 +233,9 @@ module dtc_regfile (
   );
 
   // READ
-  // Every read answers two cycles after its address handshake, which leaves
-  // the register bus time to select a lane status and capture it.
+  // Every read answers at the second cfg_clk edge after its address
+  // handshake. read_request toggles with each address taken, and the register
+  // bus holds the lane status that it captures for the read until then.
   reg        read_busy;
   reg        read_stage;
   reg [13:0] read_address;
@@ -271,8 +273,10 @@ module dtc_regfile (
       cfg_rresp <= OKAY;
       read_busy <= 1'b0;
       read_stage <= 1'b0;
+      read_request <= 1'b0;
     end else begin
       cfg_arready <= cfg_arvalid & ~cfg_arready & ~read_busy & ~(read_status_request & ~core_reset_n);
+      read_request <= read_request ^ ar_handshake;
       if (ar_handshake) begin
         read_busy <= 1'b1;
       end else if (r_handshake) begin

@@ -84,6 +84,7 @@ module dtc_top #(
   wire [3:0]  bus_targets;
   wire        bus_split;
   wire        bus_done;
+  wire        read_request;
   wire [3:0]  status_lane;
   wire [31:0] status_data;
   wire [15:0] lane_enable;
@@ -115,6 +116,7 @@ module dtc_top #(
     .bus_targets    (bus_targets),
     .bus_split      (bus_split),
     .bus_done       (bus_done),
+    .read_request   (read_request),
     .status_lane    (status_lane),
     .status_data    (status_data),
     .lane_enable    (lane_enable)
@@ -137,6 +139,7 @@ module dtc_top #(
     .bus_targets    (bus_targets),
     .bus_split      (bus_split),
     .bus_done       (bus_done),
+    .read_request   (read_request),
     .status_lane    (status_lane),
     .status_data    (status_data),
     .reg_wr         (reg_wr),

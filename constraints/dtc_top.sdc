@@ -26,8 +26,8 @@ if {$mode eq "shift"} {
     # In shift mode test_mode holds the divider's gate open, so cfg_clk follows every clk pulse.
     create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 1 $cfg_gate
 } else {
-    # The divider's gate passes every other clk pulse.
-    create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 2 $cfg_gate
+    # The divider's gate passes the high phase of every other clk period.
+    create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} $cfg_gate
 }
 create_generated_clock -name cfg_clk_out -source $cfg_gate -divide_by 1 [get_ports cfg_clk_out]
 set_clock_uncertainty -setup 35 [all_clocks]

@@ -54,7 +54,7 @@ reason = "both resets are asynchronous at the pins and pass two-flop synchronize
 # reads as asynchronous here.
 [[crossing]]
 scheme = "static"
-from = ["u_part*.reg_rdata"]
+from = ["u_part*.reg_rdata[15]"]
 to = ["u_reg_bus.status_data"]
 modes = ["func"]
 reason = "reg_rdata bit 15 is a constant zero (Interface of tocantins-dtc, Register map)"

@@ -360,20 +360,21 @@ Clocks
 clock               where                  period       constraint
 ==================  =====================  ===========  ==================================
 ``clk``             input, north edge      1.176 ns     primary clock
-``cfg_clk_out``     output, north edge     2.352 ns     generated clock on the port, every
-                                                        other ``clk`` pulse
+``cfg_clk_out``     output, north edge     2.352 ns     generated clock on the port, from
+                                                        ``clk`` with edges 1, 2 and 5
 ==================  =====================  ===========  ==================================
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock, with
 derates of 5% on every delay and 10% on the register files. ``cfg_clk_out``
 is the internal ``cfg_clk`` forwarded to the AXI4-Lite master, which is
-clocked by it. It keeps running through both resets. When either reset
-asserts, the phase is reloaded and one period may last three ``clk``
-periods, never fewer than two. The ``cfg_*`` inputs and outputs are budgeted
-1,290 ps outside the block against ``cfg_clk_out`` (statement of work,
-Targets). The integrator declares ``cfg_clk_out`` at the instance pin as a
-clock generated from ``clk`` and divided by two, as the block's SDC does at
-its port.
+clocked by it. It is high for the high phase of every second ``clk``
+period. It keeps running through both resets. When either reset asserts, the
+phase is reloaded and one period may last three ``clk`` periods, or four when
+the two resets assert in consecutive cycles, never fewer than two. The
+``cfg_*`` inputs and outputs are budgeted 1,290 ps outside the block against
+``cfg_clk_out`` (statement of work, Targets). The integrator declares
+``cfg_clk_out`` at the instance pin as a clock generated from ``clk`` with
+edges 1, 2 and 5, as the block's SDC does at its port.
 
 The insertion delay of ``clk`` and the delay from ``clk`` to ``cfg_clk_out``
 depend on the layout. They stand in each corner's Liberty of the top (the
@@ -394,7 +395,9 @@ passes two plain ``clk`` flip-flops in the top, on assertion and on release
 alike, and the block's SDC bounds the wire from each pin to the first stage
 at 500 ps. A reset pulse must last at least 8 ``clk`` cycles (*Plan of
 tocantins-dtc*, Resets). ``rst_n`` also resets the far end of every input and
-output link, so the link partners must take the same reset. For a four-state
+output link, so the link partners must take the same reset. A transfer in
+progress when ``cfg_rst_n`` asserts is dropped without an answer, so the
+AXI4-Lite master must take ``cfg_rst_n`` as well. For a four-state
 simulation both resets must be released for at least three ``clk`` cycles
 before the first pulse, because the ``cfg_clk`` phase is set only when a
 reset asserts.

@@ -41,7 +41,10 @@ port             dir    description
 AXI4-Lite master. It rises on every second rising edge of ``clk``. It keeps
 running during either reset. When either reset is asserted, the phase of
 ``cfg_clk`` is reloaded, so one ``cfg_clk`` period may be three ``clk``
-periods long. No period is ever shorter than two.
+periods long, or four when the two resets assert in consecutive cycles. No
+period is ever shorter than two. A reset pin falling just after ``clk`` edge
+``N`` reloads the phase at edge ``N+3``, so ``cfg_clk`` does not rise at edge
+``N+4``.
 
 Both resets are sampled by ``clk`` through two flip-flops, on assertion and on
 release alike. A reset pulse must be held low for at least 8 ``clk`` cycles.
@@ -56,8 +59,12 @@ is correct.
   Tables, windows, ``r_ref``, ``k`` and the lane enables keep their values.
 * ``cfg_rst_n`` resets the AXI4-Lite interface, the configuration registers
   (windows, ``r_ref``, ``k``, lane enables) and their copies in the
-  partitions. Stubs already inside the block are still delivered. Tables are
-  never cleared.
+  partitions. Tables are never cleared. Stubs already inside the block are
+  still delivered, each tested against the old or the cleared windows,
+  ``r_ref`` and ``k``, so one may be discarded as unmatched. A transfer in
+  progress when ``cfg_rst_n`` asserts is dropped without an answer, so the
+  AXI4-Lite master must take the same reset, as the link partners take
+  ``rst_n``.
 
 Both edges of a reset pass the synchronizer, so a reset reaches the top's
 logic two ``clk`` cycles after its pin changes and the partitions' logic,
@@ -67,14 +74,16 @@ reset is released, no port completes a transfer for the logic behind it:
 * ``in_tready`` is low while either reset is active, and while the lane is
   disabled.
 * ``out_tvalid`` is low while ``rst_n`` is active.
-* The AXI4-Lite ports complete no handshake from the first ``cfg_clk`` edge
-  at which the synchronized ``cfg_rst_n`` is active until it is released.
-  While the synchronized ``rst_n`` alone is active, an access to a lane
-  status register is held (``arready`` or ``awready`` stays low) from the
-  first ``cfg_clk`` edge of the core reset until it has ended. Every other
-  register can be accessed during a core reset. The register file acts only
-  on ``cfg_clk`` edges, so a handshake that a ready raised one ``clk`` cycle
-  earlier can still complete in the first ``clk`` cycle of a reset.
+* The AXI4-Lite ports complete no handshake after the first ``cfg_clk`` edge
+  at which the synchronized ``cfg_rst_n`` is active, until it is released.
+  The readys and valids are ``cfg_clk`` registers with a synchronous reset,
+  so they still show their earlier values at that edge, and a handshake there
+  completes and is dropped with the reset. While the synchronized ``rst_n``
+  alone is active, an access to a lane status register is held (``arready``
+  or ``awready`` stays low) after the first ``cfg_clk`` edge of the core
+  reset until it has ended. A lane status access whose handshake falls on
+  that edge completes and is answered. Every other register can be accessed
+  during a core reset.
 
 Input lanes
 -----------
@@ -201,7 +210,10 @@ bits     name       meaning
 62:55    bx         crossing number of the marker from the lowest
                     partition that has an enabled lane
 54:16    --         zero
-15:0     count      stubs sent on this output in this crossing
+15:0     count      stubs sent on this output in this crossing,
+                    modulo 2^16 (more than 65,535 stubs of one
+                    crossing on one output can only occur in the
+                    base revision)
 ======== ========== ==========================================
 
 Latency and rate
@@ -209,7 +221,8 @@ Latency and rate
 
 Without contention, a stub leaves on its output at most 18 ``clk`` cycles after
 its input handshake: 18 cycles is the largest allowed distance between the
-input and output handshake edges, with ``out_tready`` high. With all sixteen
+input and output handshake edges, with ``out_tready`` high. The bound holds
+for every copy of a stub, also for a stub sent to both outputs of a pair. With all sixteen
 lanes saturated, 1.25 copies per stub on average spread evenly over the
 outputs, crossings of about 32 stubs per lane and ``out_tready`` high, the
 block delivers at least 5.2 stubs per cycle.
@@ -247,7 +260,8 @@ may arrive in either order or together. ``cfg_wstrb`` is ignored: every write
 writes the whole register. Address bits 1:0 are ignored. Unused register bits
 read as zero. Accesses to an address outside the map complete with
 ``DECERR`` (``2'b11``) and change nothing. Every other access completes with
-``OKAY``.
+``OKAY``. A read of a register whose write is in progress returns the old or
+the new value, and never the old value after a read has returned the new one.
 
 Register map
 ~~~~~~~~~~~~
@@ -258,7 +272,8 @@ address             access  register
 0x0000 + 0x100*n    W       lane ``n`` table, entry ``e`` low word at
 + 8*e                       ``+0`` (bits 31:0 of the entry)
 0x0004 + 0x100*n    W       entry ``e`` high word (bits 45:32 of the
-+ 8*e                       entry in ``wdata[13:0]``); writes the entry
++ 8*e                       entry in ``wdata[13:0]``, ``wdata[31:14]``
+                            ignored); writes the entry
 0x1000 + 0x10*m     RW      region ``m`` ``phi_min``, bits 15:0
 0x1004 + 0x10*m     RW      region ``m`` ``phi_max``, bits 15:0
 0x1008 + 0x10*m     RW      region ``m`` ``z_min``, bits 9:0, signed
@@ -269,10 +284,10 @@ address             access  register
 0x1100 + 4*n        R/W1C   lane ``n`` status
 ==================  ======  ==========================================
 
-Tables are write-only and read as zero. The low word of a table entry is held
-in the register file until a high word is written, which writes the 46-bit
-entry with the held low word. All configuration registers reset to zero with
-``cfg_rst_n``.
+Tables are write-only and read as zero. The register file holds one low word
+for all tables, and a high word of any entry writes that entry with the last
+low word written. ``cfg_rst_n`` clears the held low word and ``rst_n`` keeps
+it. All configuration registers reset to zero with ``cfg_rst_n``.
 
 Lane status:
 
@@ -284,7 +299,9 @@ bits     name        meaning
 7        --          reserved, reads zero
 14:8     last_count  ``count`` of the last closed crossing
 15       --          zero
-23:16    last_bx     crossing number of the last closed crossing
+23:16    last_bx     crossing number of the lane's own token that closed
+                     the last crossing (it can differ from the marker's
+                     when the lanes of a partition disagree)
 24       bx_error    sticky: the lanes of this lane's partition closed a
                      crossing with different crossing numbers. Writing 1
                      clears it for the whole partition.
@@ -310,10 +327,16 @@ it has written every entry of the lane's table. A disabled lane does not take
 part in closing crossings in its partition.
 
 A table or window write may arrive while stubs are in flight. Stubs accepted
-at the input after the write's response (``cfg_bvalid``) use the new value.
-Stubs accepted before the write's address handshake may use the old or the
-new value. A read and a write of one table entry in the same cycle read the
-old entry.
+at the input at a ``clk`` edge after the one at which ``cfg_bvalid`` rises
+use the new value. A lane enable or a ``bx_error`` clear has taken effect by
+that edge. Stubs accepted before the write's address handshake may use the
+old or the new value. A read and a write of one table entry in the same cycle
+read the old entry.
+
+While the block carries traffic, every partition keeps at least one lane
+enabled, and a lane is enabled only between its partition's crossings.
+Otherwise the order of that partition's crossings on the outputs is not
+specified.
 
 Test
 ----
@@ -432,6 +455,11 @@ occupancy is 64.
   whose push the top has already seen. The word appears on return bus
   ``j = f/2`` (``xfer_data[64j+63:64j]``) in cycle ``t+2``. At most one of ``xfer_pop[2j]`` and
   ``xfer_pop[2j+1]`` is high in a cycle.
+
+A stalled output holds 99 words of one partition (3 in its skid, 32 in that
+partition's part of its queue and 64 in the partition's FIFO) before that
+partition's allocator waits on it. A partition closes at most 68 crossings
+(4 crossing ends and 64 markers) ahead of a partition that closes none.
 
 Pull order
 ~~~~~~~~~~

@@ -66,8 +66,10 @@ edge  event
 18    output handshake
 ====  =====================================================================
 
-The distance between the two handshake edges is 17 cycles against the
-specification's limit of 18, one cycle of margin. The top bench's latency run closes a crossing on all sixteen
+The distance between the two handshake edges is 17 cycles. A stub sent to
+both outputs of one pair leaves on them after 17 and 18 cycles, because its
+two copies share the partition's return bus, so the worst case without
+contention is 18 cycles, the specification's limit. The top bench's latency run closes a crossing on all sixteen
 lanes in the same beat with one stub on one lane, for every lane, and prints
 the worst distance.
 
@@ -128,8 +130,9 @@ Clocks
 clock               source                            period     constraint
 ==================  ================================  =========  ==================
 ``clk``             port, north edge                  1.176 ns   primary clock
-``cfg_clk``         clock gate output in              2.352 ns   generated, divide
-                    ``dtc_clock_divider``                        by 2
+``cfg_clk``         clock gate output in              2.352 ns   generated from
+                    ``dtc_clock_divider``                        ``clk``, edges 1, 2
+                                                                 and 5
 ``cfg_clk_out``     output port, north edge           2.352 ns   generated on the
                                                                  port
 ==================  ================================  =========  ==================
@@ -138,7 +141,9 @@ clock               source                            period     constraint
 each cycle. It runs whenever ``clk`` runs, so neither reset stops it. The
 toggle flop is loaded with 0, the phase that passes no pulse, in the cycle in
 which either synchronized reset asserts, which can lengthen one ``cfg_clk``
-period to three ``clk`` periods and never shortens one. The AXI4-Lite master is clocked by
+period to three ``clk`` periods, or four when the two resets assert in
+consecutive cycles, and never shortens one. ``cfg_clk`` is high for the high
+phase of every second ``clk`` period. The AXI4-Lite master is clocked by
 ``cfg_clk_out`` and the ``cfg_*`` ports are timed against it. Paths between
 ``clk`` and ``cfg_clk`` are timed at one core period without exception.
 
@@ -260,10 +265,11 @@ partners are reset together with the block.
 A reset pulse must last at least 8 ``clk`` cycles. A pulse of ``L`` cycles
 reaches the synchronizer output for at least ``L - 1`` cycles, because its
 edges are sampled. Inside that window the configuration logic needs a
-``cfg_clk`` rising edge, and the first ``cfg_clk`` period after assertion can
-be three ``clk`` periods, which requires ``L - 1 >= 3``. The core logic needs
-a single ``clk`` edge after the partition's boundary register. We fix 8
-cycles for both resets, twice what is needed, so that the figure still holds
+``cfg_clk`` rising edge. The first one comes at most three ``clk`` edges after
+the synchronized ``cfg_rst_n`` asserts, or four when ``rst_n`` asserts one
+cycle after it, which requires ``L - 1 >= 4``. The core logic needs a single
+``clk`` edge after the partition's boundary register. We fix 8 cycles for
+both resets, nearly twice what is needed, so that the figure still holds
 if a register is added to a reset path. The bench applies each reset at that length, alone
 and together, at both phases against ``cfg_clk`` and in mid-traffic.
 
@@ -935,8 +941,8 @@ logic and wire per cycle           911 to
   column on M3 and M5 instead (see Pins and layers), so the routed slack is
   what counts: +198.6 ps on push, +175.5 ps on pop and +155.3 ps on return
   (run T5, ``make dtc_top-transport``). One more register stage on any of
-  these paths would give 18 cycles of latency, still within the limit, and a
-  second would break it.
+  these paths would break the limit of 18 cycles for the second copy of a
+  stub sent to both outputs of a pair.
 * Merge read decision: local to one merge, one cycle.
 
 RTL freeze
@@ -1745,8 +1751,8 @@ Specification
 ~~~~~~~~~~~~~
 
 * Cycle-equal to the released block at every functional port, so the
-  interface, the reference model, the testbenches, the latency (17 cycles)
-  and the rate (5.95 stubs per cycle) stay as they are. The scan chains are
+  interface, the reference model, the testbenches, the latency (18 cycles
+  at most) and the rate (5.95 stubs per cycle) stay as they are. The scan chains are
   stitched again by location, so the scan outputs are judged by the chains'
   flush and paths, not cycle by cycle against the released block.
 * The 850 MHz top's targets and limits, with two changes in

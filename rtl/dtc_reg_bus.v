@@ -97,12 +97,19 @@ module dtc_reg_bus (
     reg_rsel <= status_lane[1:0];
   end
 
-  always @(posedge clk) begin
-    if (!config_reset_n) begin
-      status_data <= 32'd0;
-    end else if (capture_delay[1]) begin
-      status_data <= reg_rdata[32*status_lane[3:2] +: 32];
-    end
+  // The capture clock also runs during the configuration reset, so that the
+  // status register leaves reset with a known value.
+  wire capture_clk;
+
+  dtc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_delay[1] | ~config_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always @(posedge capture_clk) begin
+    status_data <= reg_rdata[32*status_lane[3:2] +: 32];
   end
 
 endmodule

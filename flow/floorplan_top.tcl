@@ -251,24 +251,52 @@ puts "lane port buffers: $index"
 # cells out of it, and leave the placed buffers and taps outside any blockage.
 set column_right [expr {[$die xMin] + int(($west_gap - $halo) * $dbu)}]
 set column_top [expr {int($region_bottom * $dbu)}]
-set blockages 0
-foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box xMin] >= $column_right || [$row_box yMax] > $column_top} continue
-    set x [$row_box xMin]
-    set right [expr {min([$row_box xMax], $column_right)}]
-    set taken [expr {[dict exists $occupied [$row_box yMin]] ? [dict get $occupied [$row_box yMin]] : {}}]
+
+proc block_free_spans {row_box left_edge right} {
+    set x [expr {max([$row_box xMin], $left_edge)}]
+    set right [expr {min([$row_box xMax], $right)}]
+    set taken [expr {[dict exists $::occupied [$row_box yMin]] ? [dict get $::occupied [$row_box yMin]] : {}}]
+    set count 0
     foreach span [concat [lsort -integer -index 0 $taken] [list [list $right $right]]] {
         lassign $span left span_right
         set left [expr {min($left, $right)}]
         if {$left > $x} {
-            odb::dbBlockage_create $block $x [$row_box yMin] $left [$row_box yMax]
-            incr blockages
+            odb::dbBlockage_create $::block $x [$row_box yMin] $left [$row_box yMax]
+            incr count
         }
         set x [expr {max($x, $span_right)}]
     }
+    return $count
+}
+
+set blockages 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= $column_right || [$row_box yMax] > $column_top} continue
+    incr blockages [block_free_spans $row_box [$row_box xMin] $column_right]
 }
 puts "column blockages: $blockages"
+
+# WEST END
+# In the 850 MHz top on the strip the return nets of pair 0 climb from the partitions to registers at the very west
+# end of the top region, and their repeaters then crowd the channel mouths beside the lane pins of the column. A hard
+# blockage over the west end of the top region's lowest rows keeps those registers, and with them the repeaters, east
+# of the lane pins. The other tops route without it.
+set west_width 0.0
+if {[info exists ::env(TOP_WEST_BLOCKAGE_UM)]} {
+    set west_width $::env(TOP_WEST_BLOCKAGE_UM)
+}
+set west_right [expr {int(($die_left + $west_width) * $dbu)}]
+set west_top [expr {int(($region_bottom + $west_width) * $dbu)}]
+set blockages 0
+if {$west_width > 0} {
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < $column_top || [$row_box yMax] > $west_top} continue
+        incr blockages [block_free_spans $row_box [$row_box xMin] $west_right]
+    }
+}
+puts "west end blockages: $blockages"
 
 set names {}
 for {set output 0} {$output < 8} {incr output} {

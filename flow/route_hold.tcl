@@ -13,6 +13,14 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 source flow/hold_repair.tcl
 
+# This stage times the fast corner alone, so the setup bound of the hold repair cannot see the slow corner. The kit's
+# hold cells are three to four times slower there than at FF: at the top, one HB1 that closed a 1.2 ps hold shortfall
+# on a lane input of the register-file derivative cost that path 200 ps at SS. The top's last repair takes plain
+# buffers, which close the few picoseconds left here at a third of that cost.
+if {$level eq "dtc_top"} {
+    set hold_cells {}
+}
+
 # A level may bring settings of the router's own, kept with the tool layer.
 if {[info exists ::env(ROUTER_SETTINGS_TCL)] && $::env(ROUTER_SETTINGS_TCL) ne ""} {
     source $::env(ROUTER_SETTINGS_TCL)

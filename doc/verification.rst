@@ -48,6 +48,13 @@ run                             what it shows
                                 in the first cycle after it
 ``reset_config``                the same for ``cfg_rst_n``
 ``reset_both``                  both resets together
+``status_reset``                reads of a busy lane's status with the address
+                                handshake swept edge by edge across the fall
+                                of ``rst_n``, alone and with ``cfg_rst_n`` one
+                                cycle after or before it. Each answer must be
+                                the status right after the first ``clk`` edge
+                                past the handshake, and only ``cfg_rst_n`` may
+                                drop a read
 ==============================  ===============================================
 
 Every run also checks, on the ports alone, that a payload holds while valid

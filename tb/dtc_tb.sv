@@ -225,6 +225,13 @@ module dtc_tb;
   bit status_bx_cleared [PARTITIONS];    // a bx_error clear that the partition models do not follow
   int status_exact_reads;
   int status_update_reads;
+  bit status_snapshot_exact;             // the partition model was exact for the sample, in a reset or not
+
+  // The master gives up the transfers that a configuration reset cuts when the pin falls, or with drop_at_edge at
+  // the first cfg_clk edge at which the register file sees the synchronized reset and drops them itself.
+  bit drop_at_edge;
+  int read_drop_cycle;
+  bit read_drop_taken;                   // the dropped read's address had been taken
 
   // port values as sampled for the edge that follows
   bit [15:0] in_tready_seen;
@@ -781,12 +788,15 @@ module dtc_tb;
       status_neighbours[0] = status_before[status_read_lane];
       status_snapshot = word;
       status_snapshot_known = part_exact[part] && !status_bx_cleared[part] && core_history[3];
+      status_snapshot_exact = part_exact[part] && !status_bx_cleared[part];
     end
     else if (status_sampling && cycle == status_sample_cycle + 1) begin
       status_neighbours[1] = word;
       status_sampling = 1'b0;
-      if (!part_exact[part])
+      if (!part_exact[part]) begin
         status_snapshot_known = 1'b0;
+        status_snapshot_exact = 1'b0;
+      end
     end
     for (int lane = 0; lane < LANES; lane++)
       status_before[lane] = part_model[lane / PART_LANES].status_word(lane % PART_LANES);
@@ -825,30 +835,8 @@ module dtc_tb;
     config_at_edge = !config_history[3];
     core_at_edge = !core_history[3];
 
-    if (!cfg_rst_n) begin
-      if (write_active || write_request) begin
-        write_aborted = 1'b1;
-        write_done = 1'b1;
-      end
-      if (read_active || read_request) begin
-        read_aborted = 1'b1;
-        read_done = 1'b1;
-      end
-      write_active = 1'b0;
-      write_request = 1'b0;
-      write_posted = 1'b0;
-      posted_address.delete();
-      posted_value.delete();
-      read_active = 1'b0;
-      read_request = 1'b0;
-      aw_sent = 1'b0;
-      w_sent = 1'b0;
-      ar_sent = 1'b0;
-      cfg_awvalid = 1'b0;
-      cfg_wvalid = 1'b0;
-      cfg_arvalid = 1'b0;
-      cfg_bready = !readies_held || started;
-      cfg_rready = !readies_held || started;
+    if (!cfg_rst_n && !drop_at_edge) begin
+      abandon_transfers();
       return;
     end
 
@@ -900,6 +888,7 @@ module dtc_tb;
       status_sample_cycle = cycle;
       status_read_lane = int'(cfg_araddr[5:2]);
       status_snapshot_known = 1'b0;
+      status_snapshot_exact = 1'b0;
     end
     if (r_handshake) begin
       if (!(read_active && ar_sent))
@@ -919,6 +908,16 @@ module dtc_tb;
       read_done = 1'b1;
       ar_sent = 1'b0;
       reads_done++;
+    end
+
+    // The handshakes of this edge have completed, and the register file drops what is still open.
+    if (drop_at_edge && config_at_edge) begin
+      if (read_active || read_request) begin
+        read_drop_cycle = cycle;
+        read_drop_taken = ar_sent;
+      end
+      abandon_transfers();
+      return;
     end
 
     write_posted = write_posted && write_active;
@@ -961,6 +960,32 @@ module dtc_tb;
       cfg_bready = ($urandom_range(99) < axi_ready_percent);
       cfg_rready = ($urandom_range(99) < axi_ready_percent);
     end
+  endtask
+
+  task automatic abandon_transfers();
+    if (write_active || write_request) begin
+      write_aborted = 1'b1;
+      write_done = 1'b1;
+    end
+    if (read_active || read_request) begin
+      read_aborted = 1'b1;
+      read_done = 1'b1;
+    end
+    write_active = 1'b0;
+    write_request = 1'b0;
+    write_posted = 1'b0;
+    posted_address.delete();
+    posted_value.delete();
+    read_active = 1'b0;
+    read_request = 1'b0;
+    aw_sent = 1'b0;
+    w_sent = 1'b0;
+    ar_sent = 1'b0;
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    cfg_bready = !readies_held || started;
+    cfg_rready = !readies_held || started;
   endtask
 
   task automatic axi_write(bit [15:0] address, bit [31:0] value, output logic [1:0] resp, input int order = 0,
@@ -1672,6 +1697,160 @@ module dtc_tb;
     end
   endtask
 
+  // LANE STATUS ACROSS A RESET
+  // Lane 3 takes a stub in every cycle while a read of its status meets the fall of rst_n after clk edge P. The
+  // read's address handshake, at cfg_clk edge A, is swept across that fall edge by edge, with rst_n alone and with
+  // cfg_rst_n one cycle after or before it. Every answered read must give the status as it stood right after edge
+  // A+1 (Interface of tocantins-dtc, Register map), however near the reset, and only the configuration reset may
+  // drop one (drop_at_edge). The expected word is exact because partition 0's model steps with every handshake seen
+  // at lane 3's port and with both resets as the partition registers them, three clk edges after the pins.
+  localparam int SWEEP_LANE = 3;
+  localparam int SWEEP_OUTPUT = 5;
+  localparam bit [15:0] SWEEP_STATUS = 16'h110C;
+  int sweep_delays;
+
+  function automatic string edge_name(int offset);
+    return (offset < 0) ? $sformatf("P-%0d", -offset) : $sformatf("P+%0d", offset);
+  endfunction
+
+  task automatic test_status_reset();
+    string order_name [3];
+    int order;
+    int delay;
+    int target;
+    int waited;
+    int reset_fall;
+    int config_fall;
+    string phase;
+    int offset;
+    bit [31:0] value;
+    logic [1:0] resp;
+    int judged;
+    int dropped;
+    int dropped_taken;
+    bit [15:0] reached;                  // judged offsets A-P from -8 to +7
+    string judged_at;
+    string dropped_at;
+    order_name = '{"rst_n alone", "cfg_rst_n a cycle after rst_n", "cfg_rst_n a cycle before rst_n"};
+    configure(LAYOUT_STRIPS, 16'h0008);
+    gap_percent = 0;
+    ready_percent = 100;
+    axi_ready_percent = 100;
+    drop_at_edge = 1'b1;
+
+    for (order = 0; order < 3; order++) begin
+      judged = 0;
+      dropped = 0;
+      dropped_taken = 0;
+      reached = '0;
+      judged_at = "";
+      dropped_at = "";
+      for (delay = (order == 2) ? 1 : 0; delay < sweep_delays; delay++) begin
+        // a closed crossing for last_count and last_bx, then one that stays open
+        queue_for(16'h0008, traffic.next_bx, 2 + delay % 5, SWEEP_OUTPUT);
+        for (int index = 0; index < 100; index++)
+          traffic.push_beat(SWEEP_LANE, traffic.stub_beat((traffic.next_bx + 1) % 256, SWEEP_OUTPUT), 1'b0);
+        traffic.next_bx = (traffic.next_bx + 2) % 256;
+        target = 10 + int'($urandom_range(20));
+        waited = 0;
+        while (part_model[0].count[SWEEP_LANE] < target && waited < 200) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited == 200)
+          fail($sformatf("case status: lane %0d at count %0d after 200 cycles", SWEEP_LANE,
+                         part_model[0].count[SWEEP_LANE]));
+
+        // the read starts at the next cfg_clk edge, the reset 'delay' cycles from now
+        align_to_cfg(0);
+        fork
+          axi_read(SWEEP_STATUS, value, resp);
+          begin
+            if (order == 2) begin
+              wait_cycles(delay - 1);
+              config_reset = 1'b1;
+              model.settings.clear_registers();
+              config_fall = cycle + 1;
+              wait_cycles(1);
+            end
+            else begin
+              wait_cycles(delay);
+            end
+            core_reset = 1'b1;
+            traffic.clear();
+            model.reset_core();
+            reset_fall = cycle + 1;
+            wait_cycles(1);
+            if (last_cfg_edge == reset_fall)
+              phase = "on a cfg_clk edge";
+            else
+              phase = "between cfg_clk edges";
+            if (order == 1) begin
+              config_reset = 1'b1;
+              model.settings.clear_registers();
+              config_fall = cycle + 1;
+            end
+            wait_cycles(9);
+            core_reset = 1'b0;
+            config_reset = 1'b0;
+          end
+        join
+
+        // judge
+        if (read_aborted) begin
+          if (order == 0)
+            fail($sformatf("case status, %s: lane %0d status read dropped with no configuration reset",
+                           order_name[order], SWEEP_LANE));
+          dropped++;
+          dropped_taken += read_drop_taken;
+          if (dropped == 1)
+            dropped_at = " at";
+          dropped_at = {dropped_at, " ", edge_name(read_drop_cycle - reset_fall)};
+        end
+        else begin
+          offset = status_sample_cycle - reset_fall;
+          judged++;
+          judged_at = {judged_at, " ", edge_name(offset)};
+          if (offset >= -8 && offset < 8)
+            reached[offset + 8] = 1'b1;
+          if (resp !== 2'b00)
+            fail($sformatf("case status, %s: lane %0d status read answered %b", order_name[order], SWEEP_LANE,
+                           resp));
+          else if (!status_snapshot_exact)
+            fail($sformatf("case status, %s: no exact partition model for the read with its address at %s",
+                           order_name[order], edge_name(offset)));
+          else if (value !== status_snapshot)
+            fail($sformatf("case status, %s: lane %0d status with its address at A = %s (P %s) read %h, right after edge A+1 it was %h",
+                           order_name[order], SWEEP_LANE, edge_name(offset), phase, value, status_snapshot));
+
+          // The count must move at every edge near A, or a read one edge off would pass.
+          if (offset <= 2 && status_snapshot[6:0] != status_neighbours[0][6:0] + 7'd1)
+            fail($sformatf("case status: lane %0d count %0d after edge A and %0d after edge A+1", SWEEP_LANE,
+                           status_neighbours[0][6:0], status_snapshot[6:0]));
+          if (offset <= 1 && status_neighbours[1][6:0] != status_snapshot[6:0] + 7'd1)
+            fail($sformatf("case status: lane %0d count %0d after edge A+1 and %0d after edge A+2", SWEEP_LANE,
+                           status_snapshot[6:0], status_neighbours[1][6:0]));
+        end
+
+        // the configuration reset cleared the lane enables and windows
+        wait_cycles(6);
+        if (order != 0)
+          set_register(16'h1088, 32'(1 << SWEEP_LANE));
+      end
+
+      $display("case status, %s: %0d reads judged, A at%s; %0d dropped by cfg_rst_n%s", order_name[order], judged,
+               judged_at, dropped, dropped_at);
+      if (order == 0 && reached[11:7] != 5'h1F)
+        fail($sformatf("case status, %s: no judged read at every A from P-1 to P+3 (%b)", order_name[order],
+                       reached[11:7]));
+      if (order != 0 && (judged == 0 || dropped_taken == 0))
+        fail($sformatf("case status, %s: %0d reads judged and %0d dropped after their address handshake",
+                       order_name[order], judged, dropped_taken));
+    end
+    drop_at_edge = 1'b0;
+    drain();
+  endtask
+
   // MAIN
   initial begin
     model = new(PHI_BITS);
@@ -1690,6 +1869,7 @@ module dtc_tb;
     cases_only = $test$plusargs("cases_only");
     pull_stubs = 12;
     edge_rounds = 2;
+    sweep_delays = 12;
     test_name = "workload";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
@@ -1720,6 +1900,10 @@ module dtc_tb;
     status_snapshot_known = 1'b0;
     status_exact_reads = 0;
     status_update_reads = 0;
+    status_snapshot_exact = 1'b0;
+    drop_at_edge = 1'b0;
+    read_drop_cycle = 0;
+    read_drop_taken = 1'b0;
     for (int part = 0; part < PARTITIONS; part++)
       status_bx_cleared[part] = 1'b0;
     cycle_limit = 50000;
@@ -1817,6 +2001,7 @@ module dtc_tb;
       "reset_core": test_reset_core();
       "reset_config": test_reset_config();
       "reset_both": test_reset_both();
+      "status_reset": test_status_reset();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

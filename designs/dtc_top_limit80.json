@@ -77,6 +77,7 @@
       "+test=reset_core",
       "+test=reset_config",
       "+test=reset_both",
+      "+test=status_reset",
       "+test=truncate"
     ]
   },

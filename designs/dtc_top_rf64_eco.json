@@ -76,6 +76,7 @@
       "+test=reset_core",
       "+test=reset_config",
       "+test=reset_both",
+      "+test=status_reset",
       "+test=truncate"
     ]
   },

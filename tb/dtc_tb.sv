@@ -185,6 +185,7 @@ module dtc_tb;
   // AXI4-Lite master, on cfg_clk_out
   bit cfg_edge;
   int last_cfg_edge;
+  bit cfg_rise_due;                      // cfg_clk_out must rise at the coming clk edge
   bit write_request;
   bit write_active;
   bit write_done;
@@ -373,10 +374,16 @@ module dtc_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
+    // A reset pin that fell just after clk edge N reloads the cfg_clk phase at edge N+3, so that cfg_clk_out
+    // skips edge N+4. Two resets falling in consecutive cycles make it skip two edges, a period of four.
+    if (started && cfg_edge && !cfg_rise_due)
+      fail($sformatf("cfg_clk_out period of %0d clk cycles", cycle - last_cfg_edge));
+    if (started && !cfg_edge && cfg_rise_due)
+      fail($sformatf("cfg_clk_out did not rise %0d clk cycles after its last rise", cycle - last_cfg_edge));
+    cfg_rise_due = !cfg_edge && core_history[4:3] != 2'b10 && config_history[4:3] != 2'b10;
+
     if (cfg_edge) begin
       cfg_edge = 1'b0;
-      if (started && cycle - last_cfg_edge != 2 && cycle - last_cfg_edge != 3)
-        fail($sformatf("cfg_clk_out period of %0d clk cycles", cycle - last_cfg_edge));
       last_cfg_edge = cycle;
       axi_edge();
     end
@@ -1936,6 +1943,7 @@ module dtc_tb;
     errors = 0;
     cfg_edge = 1'b0;
     last_cfg_edge = 0;
+    cfg_rise_due = 1'b0;
     write_request = 1'b0;
     write_active = 1'b0;
     write_done = 1'b0;

@@ -233,6 +233,7 @@ module dtc_tb;
   bit drop_at_edge;
   int read_drop_cycle;
   bit read_drop_taken;                   // the dropped read's address had been taken
+  bit read_answer_in_reset;              // the read's response handshake fell on that edge
 
   // port values as sampled for the edge that follows
   bit [15:0] in_tready_seen;
@@ -911,6 +912,7 @@ module dtc_tb;
       status_snapshot_known = 1'b0;
       read_value = rdata_seen;
       read_resp = rresp_seen;
+      read_answer_in_reset = config_at_edge;
       read_active = 1'b0;
       read_done = 1'b1;
       ar_sent = 1'b0;
@@ -1735,6 +1737,7 @@ module dtc_tb;
     int judged;
     int dropped;
     int dropped_taken;
+    int answered_in_reset;
     bit [15:0] reached;                  // judged offsets A-P from -8 to +7
     string judged_at;
     string dropped_at;
@@ -1744,21 +1747,25 @@ module dtc_tb;
     ready_percent = 100;
     axi_ready_percent = 100;
     drop_at_edge = 1'b1;
+    traffic.next_bx = 240;
 
     for (order = 0; order < 3; order++) begin
       judged = 0;
       dropped = 0;
       dropped_taken = 0;
+      answered_in_reset = 0;
       reached = '0;
       judged_at = "";
       dropped_at = "";
       for (delay = (order == 2) ? 1 : 0; delay < sweep_delays; delay++) begin
         // a closed crossing for last_count and last_bx, then one that stays open
         queue_for(16'h0008, traffic.next_bx, 2 + delay % 5, SWEEP_OUTPUT);
-        for (int index = 0; index < 100; index++)
+        for (int index = 0; index < 130; index++)
           traffic.push_beat(SWEEP_LANE, traffic.stub_beat((traffic.next_bx + 1) % 256, SWEEP_OUTPUT), 1'b0);
         traffic.next_bx = (traffic.next_bx + 2) % 256;
-        target = 10 + int'($urandom_range(20));
+        // Later reads meet higher counts: unmatched passes 64 once cfg_rst_n has cleared the windows and every
+        // stub is discarded.
+        target = 12 + 8 * delay + int'($urandom_range(7));
         waited = 0;
         while (part_model[0].count[SWEEP_LANE] < target && waited < 200) begin
           @(posedge clk);
@@ -1817,6 +1824,7 @@ module dtc_tb;
         else begin
           offset = status_sample_cycle - reset_fall;
           judged++;
+          answered_in_reset += read_answer_in_reset;
           judged_at = {judged_at, " ", edge_name(offset)};
           if (offset >= -8 && offset < 8)
             reached[offset + 8] = 1'b1;
@@ -1845,14 +1853,14 @@ module dtc_tb;
           set_register(16'h1088, 32'(1 << SWEEP_LANE));
       end
 
-      $display("case status, %s: %0d reads judged, A at%s; %0d dropped by cfg_rst_n%s", order_name[order], judged,
-               judged_at, dropped, dropped_at);
+      $display("case status, %s: %0d reads judged, A at%s, %0d answered at the cfg_clk edge that took cfg_rst_n; %0d dropped%s",
+               order_name[order], judged, judged_at, answered_in_reset, dropped, dropped_at);
       if (order == 0 && reached[11:7] != 5'h1F)
         fail($sformatf("case status, %s: no judged read at every A from P-1 to P+3 (%b)", order_name[order],
                        reached[11:7]));
-      if (order != 0 && (judged == 0 || dropped_taken == 0))
-        fail($sformatf("case status, %s: %0d reads judged and %0d dropped after their address handshake",
-                       order_name[order], judged, dropped_taken));
+      if (order != 0 && (answered_in_reset == 0 || dropped_taken == 0))
+        fail($sformatf("case status, %s: %0d reads answered at the cfg_clk edge that took cfg_rst_n and %0d dropped after their address handshake",
+                       order_name[order], answered_in_reset, dropped_taken));
     end
     drop_at_edge = 1'b0;
     drain();
@@ -1911,6 +1919,7 @@ module dtc_tb;
     drop_at_edge = 1'b0;
     read_drop_cycle = 0;
     read_drop_taken = 1'b0;
+    read_answer_in_reset = 1'b0;
     for (int part = 0; part < PARTITIONS; part++)
       status_bx_cleared[part] = 1'b0;
     cycle_limit = 50000;

@@ -298,8 +298,8 @@
      finish_run();
 --- a/tb/dtc_tb.sv
 +++ b/tb/dtc_tb.sv
-@@ -1672,6 +1672,97 @@
-     end
+@@ -1866,6 +1866,97 @@
+     drain();
    endtask
  
 +  // TRUNCATION
@@ -396,10 +396,10 @@
    // MAIN
    initial begin
      model = new(PHI_BITS);
-@@ -1817,6 +1908,7 @@
-       "reset_core": test_reset_core();
+@@ -2019,6 +2110,7 @@
        "reset_config": test_reset_config();
        "reset_both": test_reset_both();
+       "status_reset": test_status_reset();
 +      "truncate": test_truncate();
        default: fail({"unknown test ", test_name});
      endcase

@@ -128,7 +128,7 @@
      clear_grants();
 --- a/tb/dtc_tb.sv
 +++ b/tb/dtc_tb.sv
-@@ -1673,16 +1673,19 @@
+@@ -1867,16 +1867,19 @@
    endtask
  
    // TRUNCATION
@@ -153,7 +153,7 @@
        traffic.push_beat(lane, traffic.empty_beat(traffic.next_bx), 1'b1);
    endfunction
  
-@@ -1694,9 +1697,57 @@
+@@ -1888,9 +1891,57 @@
      check_status(lanes);
    endtask
  
@@ -214,7 +214,7 @@
    task automatic test_truncate();
      int round;
      configure(LAYOUT_STRIPS, 16'hFFFF);
-@@ -1710,20 +1761,28 @@
+@@ -1904,20 +1955,28 @@
          queue_lane(lane, int'($urandom_range(3)), 1'b0);
      traffic.next_bx++;
      drain();
@@ -246,7 +246,7 @@
  
      ready_percent = 20;
      for (round = 0; round < 2; round++) begin
-@@ -1734,9 +1793,9 @@
+@@ -1928,9 +1987,9 @@
        wait_inputs();
      end
      drain();
@@ -258,7 +258,7 @@
      traffic.next_bx++;
      drain();
      expect_flags(16'hFFFF, 16'hFFFF);
-@@ -1757,10 +1816,12 @@
+@@ -1951,10 +2010,12 @@
      expect_flags(16'hFFFF, 16'h0000);
      queue_crossings(1, 16'hFFFF, 0, 3);
      for (int lane = 0; lane < LANES; lane++)

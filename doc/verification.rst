@@ -60,10 +60,11 @@ run                             what it shows
 Every run also checks, on the ports alone, that a payload holds while valid
 waits (input lanes, output lanes and every AXI4-Lite channel), that no handshake
 completes on a port whose logic is in reset, that no stub takes longer than 18
-cycles when nothing contends, and that ``in_tready`` of each lane is exactly the
-model's while no FIFO can be full. The checks follow the forms that the article
-*SVA sequence operators explained: throughout, within, intersect and their
-pitfalls* describes for stream handshakes. Verilator 5.046 builds no sequence
+cycles when nothing contends, that ``in_tready`` of each lane is exactly the
+model's while no FIFO can be full, and that ``cfg_clk_out`` rises at exactly the
+``clk`` edges that the reset pins leave it. The checks follow the forms that the
+article *SVA sequence operators explained: throughout, within, intersect and
+their pitfalls* describes for stream handshakes. Verilator 5.046 builds no sequence
 ranges, so they are written as one-cycle implications with a cycle counter for
 the latency bound.
 

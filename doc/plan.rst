@@ -304,7 +304,11 @@ partition and a window write strobes all four. A lane enable write goes to
 one partition per cycle with that partition's four bits. Status reads use a
 lane select ``reg_rsel[1:0]`` common to the four partitions, and each
 partition returns that lane's status on its own 32-bit ``reg_rdata`` one
-cycle later.
+cycle later. The register file toggles ``read_request`` with each read
+address, and the register bus captures the selected word three ``clk``
+edges later, through a clock gate, and holds it until the register file
+answers. A reset can stretch a ``cfg_clk`` period to four ``clk`` periods, so
+the answer's edge is not a fixed number of ``clk`` cycles after the address.
 Register addresses and fields are in *Interface of tocantins-dtc*.
 
 Transport and merge
@@ -549,6 +553,12 @@ its first density.
   Hard blockages cover every other site of the column. Without them, the
   repeaters of the transport nets were legalized into the column and global
   route found 1,840 nets crossing the column beside ``u_part0``.
+* In the 850 MHz top on the strip, a hard blockage also covers the west end
+  of the top region, 20 um wide and 20 um high above the column. Pair 0's
+  return registers otherwise sit above the column, and the repeaters of the
+  partitions' return nets for pair 0 follow them into the channel mouths
+  beside the lane pins, where global route then overflowed by 9,583 tracks.
+  The other tops route without it.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -887,7 +897,10 @@ then kept 6.9 ps in sign-off. Hold goes before setup repair and again after
 it, so that the setup repair's own hold pass, which takes plain buffers,
 finds little left. The repair on the routed layout loads the fast corner
 alone and cannot see setup. It adds few cells (a handful per level), and
-sign-off judges setup after it.
+sign-off judges setup after it. At the top it takes plain buffers instead of
+delay cells, because a delay cell is three to four times slower at SS than at
+FF. One ``HB1xp67`` there closed a 1.2 ps shortfall on a lane input of the
+register-file derivative and cost that path 201 ps at SS.
 
 Timing budget
 -------------

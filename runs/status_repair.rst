@@ -1,0 +1,114 @@
+Lane status repair of the top
+=============================
+
+Release 1.7 mends the top's lane status reads near a core reset, declares
+the real ``cfg_clk`` waveform and narrows the status bus's crossing entry to
+bit 15. The partitions do not change. Every top was laid out again from the
+new netlist and signed off with the partitions' released views. Slack below
+is in ps at SS for setup and FF for hold, the flow's own until a run says
+sign-off.
+
+Fault and mend
+--------------
+
+A reset reloads the ``cfg_clk`` phase and can stretch one ``cfg_clk`` period
+to three ``clk`` periods, or four when both resets assert in consecutive
+cycles. The register file loads ``cfg_rdata`` at its second ``cfg_clk`` edge
+after the read address, and the register bus sampled the selected lane
+status in every ``clk`` cycle. A read whose answer straddled a stretched
+period therefore returned the status of one or two edges later, or, when the
+address came two edges after the reset pin fell, the cleared status of the
+partition. The bench's new ``status_reset`` run sweeps the address handshake
+edge by edge across the fall of ``rst_n``, alone and with ``cfg_rst_n`` one
+cycle before or after it. On the RTL of release 1.6 it failed (run Z8)::
+
+    case status, rst_n alone: lane 3 status with its address at A = P+2 (P on a cfg_clk edge)
+        read 00000000, right after edge A+1 it was 00f6052e
+    case status, rst_n alone: lane 3 status with its address at A = P+0 (P on a cfg_clk edge)
+        read 00fa0242, right after edge A+1 it was 00fa0241
+
+The register file now toggles ``read_request`` with each address it takes,
+and the register bus loads ``status_data`` three ``clk`` edges later through a
+clock gate, which is the word as it stood right after the first ``clk`` edge
+past the address. The register then holds until the register file answers.
+No other place in the top counts ``clk`` cycles per ``cfg_clk`` period: the
+write request and its done flag are toggles, and the register file holds the
+write's address and data until the done toggle returns.
+
+A first version loaded ``status_data`` through a load enable with a reset
+(run Z1). Synthesis folded both into the 4:1 select of the partitions'
+status buses, global placement pulled that select into the channel under
+``u_part0``, and detailed placement then moved 769 cells by more than 20 um
+(12.7 um on average, 327 um at most). The setup repair that followed left
+3,110 more repair buffers in the routed top than the released one had, and
+the top's standard-cell area rose to 5,225.1 um2 in sign-off, over the
+release goal of 5,030. The clock gate keeps the released
+select on the register's data input.
+
+The bench's ``cfg_clk_out`` check now predicts every rising edge from the
+reset pins instead of allowing periods of two and three cycles. On a divider
+whose phase is reloaded by ``cfg_rst_n`` alone, it failed in the
+``reset_core`` and ``status_reset`` runs (run Z7)::
+
+    cycle 11363: cfg_clk_out period of 2 clk cycles
+
+Layout
+------
+
+The 850 MHz top on the strip failed global route with the new netlist (run
+Z2): 9,583 tracks of overflow against 4,532 in the released layout, 148% of
+the routable tracks at (14.8, 267.9) um::
+
+    [WARNING GRT-9012] 4% of the die asks for more than detailed routing can fill, up to 148% near (14.8, 267.9) um
+
+Global placement of the two netlists is alike, and the congestion grew in
+the west ends of all three channels, on the horizontal layers (M2 3,637,
+M4 2,882 and M6 2,504 tracks, against 1,107, 1,162 and 846 for the released
+netlist under the new constraints, run Z0). The repeater
+chains of ``u_part1``'s return bus 0 show the cause. They run from its pins at
+x = 70 to 76 um west along channel 2 and up to pair 0's return registers at
+the west end of the top region. Those registers stood at x = 13 to 25 um in
+the released layout and at x = 8 to 23 um in Z2, and the chains' second
+repeater moved with them from x = 20 to 23 um to x = 9 to 11 um, into the
+channel mouth beside the lane pins of the column. Channel 2 held 357 cells
+west of x = 20 um in the released layout and 963 in Z2. Blocking the channel
+mouths (run Z3) moved the hot spot to (58.1, 264.5) um at the same 148%. A
+hard blockage over the top region's west end, 20 um wide and 20 um high
+above the column, keeps pair 0's registers east of the lane pins. The top
+then routes with 4,473 tracks of overflow, as the released one, moves cells
+by 0.8 um on average at legalization and keeps 4,860.8 um2 of standard cells
+(runs Z4 and Z5). The other tops route without the blockage, and in the
+register-file derivative it raised the overflow from 165 to 3,540 tracks
+(Z4), so it is set for the 850 MHz top on the strip alone.
+
+The register-file derivative's top then missed setup on one lane input (Z5,
+sign-off's slack check)::
+
+    fail setup/func/SS: -0.00453 ns (at least 0), in_tdata[1019] to u_part3/in_tdata[251]
+
+The routed stage's hold repair had put one ``HB1xp67`` on that input for a
+1.2 ps shortfall (6.8 ps against the 8 ps margin at FF). That stage loads the
+fast corner alone, so the repair's setup bound cannot see SS, where the cell
+took 201 ps. With the cell swapped for a BUFx2, the input keeps 82.8 ps of
+hold at FF and 113.3 ps of setup at SS. The top's routed stage now repairs
+with plain buffers (run Z6). The partition's routed stage keeps the delay
+cells, and its DEF and views are byte for byte those of release 1.6.
+
+============================  ==========  ===========  ===========  ==========
+run Z6, flow's extraction     850 MHz     1,000 MHz    short        rf64
+============================  ==========  ===========  ===========  ==========
+global route overflow         4,473       1,597        203          165
+setup, SS                     +50.9       +57.6        +66.3        +68.5
+hold, FF                      +9.1        +8.8         +9.2         +9.7
+standard cells (um2)          4,860.8     4,976.1      4,696.9      5,168.7
+============================  ==========  ===========  ===========  ==========
+
+Constraints and crossings
+-------------------------
+
+Functional mode declares ``cfg_clk`` with edges 1, 2 and 5 of ``clk``, so it
+falls half a ``clk`` period after it rises, as the clock gate makes it. Inside
+the block only rising edges are used, and old RTL with the new SDC (run Z0)
+routes as the released layout did (4,264 tracks of overflow). The crossing
+entry of every top now names ``u_part*.reg_rdata[15]`` alone, and sign-off's
+crossing check passes with it.

@@ -114,6 +114,15 @@ J3     7d94107   rf64 top   top region's aim        +84.3     0         +7.0    
 M7     09a435a   all        clean make signoff      +39.4     0         +2.8      --           0      --
                  sixteen
 H8     09a435a   rf64       hand-off views          --        --        --        --           --     --
+Z0     3c9997c   dtc_top    new SDC, released RTL   +41.9     0         +6.2      4,264        --     4,987.0
+Z1     f75f2a4   dtc_top    load enable capture     +66.6     0         +8.5      --           --     5,225.1
+Z2     0f3ab1e   dtc_top    global route, failed    --        --        --        9,583        --     --
+Z3     0f3ab1e   dtc_top    channel mouths blocked  --        --        --        9,587        --     --
+Z4     0f3ab1e   all tops   west end blocked        +42.4     0         +9.1      4,473        --     4,860.5
+Z5     bd36357   rf64 top   setup, one lane input   -4.5      --        +8.1      165          --     --
+Z6     5e0db2e   all tops   routed, plain buffers   +50.9     0         +9.1      4,473        --     4,860.8
+Z7     5e105cf   bench      divider without reload  --        --        --        --           --     --
+Z8     2cef4a6   bench      status_reset, old RTL   --        --        --        --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -267,6 +276,19 @@ H8     09a435a   rf64       hand-off views          --        --        --      
   ``signoff_<configuration>.txt``, renewed from M7 for every configuration.
 * H8: *Hand-off views* (``handoff.rst``), of the register-file derivative's
   base and truncation revisions in release 1.6.
+
+* Z0 to Z8: *Lane status repair of the top* (``status_repair.rst``), in the
+  working tree over the released partitions. Z0 is the released netlist under
+  the new ``cfg_clk`` waveform, Z1 the first capture by load enable (sign-off
+  without the partition's run, so its levels and record checks failed and
+  its area missed the 5,030 um2 goal), Z2 to Z4 the 850 MHz strip top's
+  global route with the clock-gated capture, Z5 sign-off's slack check alone
+  on the derivative's top, and Z6 all four tops with the routed hold repair
+  on plain buffers. Z2 to Z6 are the flow's extraction but for Z5, and the
+  figures of Z4 and Z6 are the 850 MHz strip top's (``status_repair.rst``
+  gives the others). Z7 is the top bench on a divider whose phase only
+  ``cfg_rst_n`` reloads, which fails the ``cfg_clk_out`` edge check, and Z8
+  the ``status_reset`` run on the RTL of release 1.6, which fails it.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

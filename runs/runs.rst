@@ -114,7 +114,7 @@ J3     7d94107   rf64 top   top region's aim        +84.3     0         +7.0    
 M7     09a435a   all        clean make signoff      +39.4     0         +2.8      --           0      --
                  sixteen
 H8     09a435a   rf64       hand-off views          --        --        --        --           --     --
-Z0     3c9997c   dtc_top    new SDC, released RTL   +41.9     0         +6.2      4,264        --     4,987.0
+Z0     3c9997c   dtc_top    new SDC, released RTL   --        --        --        4,264        --     4,987.0
 Z1     f75f2a4   dtc_top    load enable capture     +66.6     0         +8.5      --           --     5,225.1
 Z2     0f3ab1e   dtc_top    global route, failed    --        --        --        9,583        --     --
 Z3     0f3ab1e   dtc_top    channel mouths blocked  --        --        --        9,587        --     --

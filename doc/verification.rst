@@ -169,6 +169,27 @@ run reads lane 9 while its 200-stub crossing runs and closes, and reports how
 many reads met an update of the lane (11 of 30 with seed 1). A check one
 cycle early or late fails.
 
+That check skips reads near a reset, where the partition models are not
+exact. The ``status_reset`` run covers them. Lane 3 takes a stub in every
+cycle, and a read of its status is started at a fixed ``cfg_clk`` alignment
+while the fall of ``rst_n`` moves one ``clk`` edge at a time against it, from
+the address handshake 15 edges after the fall to 6 edges before it. The sweep
+runs with ``rst_n`` alone and with ``cfg_rst_n`` one cycle after and one cycle
+before it. Every answered read is compared with partition 0's model right
+after the first ``clk`` edge past the handshake, with no tolerance. The
+model is exact there, because it steps with every handshake at lane 3's port
+and takes both resets as the partition registers them. A read may go
+unanswered only when the register file takes ``cfg_rst_n`` before its answer,
+an edge that the bench works out from the pins. On the RTL of release 1.6 the
+run failed at the address handshakes on the reset pin's edge and two edges
+after it (run Z8). Mutants of the capture that we injected by hand into a
+copy of the RTL (run Z9) were caught, but for the removed resets of ``read_seen``,
+``capture_delay`` and ``read_request`` and a ``read_request`` that toggles at
+every ``cfg_clk`` edge. A reset of 8 cycles or more clears the first three
+before any read, and the fourth differs only when a four-cycle ``cfg_clk``
+period ends at an answer, which cannot happen, because that period ends at the
+edge where the register file takes ``cfg_rst_n`` and drops the read.
+
 Coverage and mutants
 --------------------
 

@@ -123,6 +123,7 @@ Z5     bd36357   rf64 top   setup, one lane input   -4.5      --        +8.1    
 Z6     5e0db2e   all tops   routed, plain buffers   +50.9     0         +9.1      4,473        --     4,860.8
 Z7     5e105cf   bench      divider without reload  --        --        --        --           --     --
 Z8     2cef4a6   bench      status_reset, old RTL   --        --        --        --           --     --
+Z9     7ee464e   bench      mutants of the capture  --        --        --        --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -288,7 +289,10 @@ Z8     2cef4a6   bench      status_reset, old RTL   --        --        --      
   figures of Z4 and Z6 are the 850 MHz strip top's (``status_repair.rst``
   gives the others). Z7 is the top bench on a divider whose phase only
   ``cfg_rst_n`` reloads, which fails the ``cfg_clk_out`` edge check, and Z8
-  the ``status_reset`` run on the RTL of release 1.6, which fails it.
+  the ``status_reset`` run on the RTL of release 1.6, which fails it. Z9 is
+  the top bench on mutants of the new capture, each injected by hand into a
+  copy of the RTL outside the repository and not scripted
+  (``doc/verification.rst``, Lane status reads).
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -182,8 +182,11 @@ and takes both resets as the partition registers them. A read may go
 unanswered only when the register file takes ``cfg_rst_n`` before its answer,
 an edge that the bench works out from the pins. On the RTL of release 1.6 the
 run failed at the address handshakes on the reset pin's edge and two edges
-after it (run Z8). Mutants of the capture that we injected by hand into a
-copy of the RTL (run Z9) were caught, but for the removed resets of ``read_seen``,
+after it (run Z8). On the clock-gated capture, a gate held open (the
+behaviour of release 1.6) fails ``status_reset`` alone, and a gate opened one
+edge early fails nine runs (run Z10). Mutants of the first version of the
+capture, a load enable with a reset, were injected by hand into a copy of the
+RTL (run Z9) and were caught, but for the removed resets of ``read_seen``,
 ``capture_delay`` and ``read_request`` and a ``read_request`` that toggles at
 every ``cfg_clk`` edge. A reset of 8 cycles or more clears the first three
 before any read, and the fourth differs only when a four-cycle ``cfg_clk``

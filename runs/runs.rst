@@ -124,6 +124,7 @@ Z6     5e0db2e   all tops   routed, plain buffers   +50.9     0         +9.1    
 Z7     5e105cf   bench      divider without reload  --        --        --        --           --     --
 Z8     2cef4a6   bench      status_reset, old RTL   --        --        --        --           --     --
 Z9     7ee464e   bench      mutants of the capture  --        --        --        --           --     --
+Z10    9e3a061   bench      mutants of the gate     --        --        --        --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -290,9 +291,11 @@ Z9     7ee464e   bench      mutants of the capture  --        --        --      
   gives the others). Z7 is the top bench on a divider whose phase only
   ``cfg_rst_n`` reloads, which fails the ``cfg_clk_out`` edge check, and Z8
   the ``status_reset`` run on the RTL of release 1.6, which fails it. Z9 is
-  the top bench on mutants of the new capture, each injected by hand into a
-  copy of the RTL outside the repository and not scripted
-  (``doc/verification.rst``, Lane status reads).
+  the top bench on mutants of the first capture (load enable), each injected
+  by hand into a copy of the RTL outside the repository and not scripted
+  (``doc/verification.rst``, Lane status reads). Z10 is the same for the
+  clock-gated capture: the gate's enable tied high, and taken one edge early
+  from ``capture_delay[0]``.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -226,8 +226,9 @@ dtc_top_ENV = LEVEL=dtc_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TOP_LAYER=M7 PA
     PART_LEF=$(PART)/views/dtc_part.lef SYNC_FIRST_STAGES="$(TOP_SYNC_STAGES)" ROUTER_SETTINGS_TCL=$(ROUTER_SETTINGS) \
     QUEUE_LEF=$(QUEUE_LEF) FLOORPLAN_SETTINGS_TCL=$(FLOORPLAN_SETTINGS) HOLD_SETTINGS_TCL=$(HOLD_SETTINGS)
 
-# The 850 MHz top on the strip keeps its own logic off the west end of the top region (see flow/floorplan_top.tcl).
-ifeq ($(GRADE)-$(OUTLINE)-$(QUEUE),g850-strip-base)
+# The tops on the strip with one queue macro keep their own logic off the west end of the top region (see
+# flow/floorplan_top.tcl).
+ifeq ($(OUTLINE)-$(QUEUE),strip-base)
 dtc_top_ENV += TOP_WEST_BLOCKAGE_UM=20
 endif
 

@@ -553,12 +553,14 @@ its first density.
   Hard blockages cover every other site of the column. Without them, the
   repeaters of the transport nets were legalized into the column and global
   route found 1,840 nets crossing the column beside ``u_part0``.
-* In the 850 MHz top on the strip, a hard blockage also covers the west end
-  of the top region, 20 um wide and 20 um high above the column. Pair 0's
-  return registers otherwise sit above the column, and the repeaters of the
-  partitions' return nets for pair 0 follow them into the channel mouths
-  beside the lane pins, where global route then overflowed by 9,583 tracks.
-  The other tops route without it.
+* In the tops on the strip with one queue macro (850 and 1,000 MHz), a hard
+  blockage also covers the west end of the top region, 20 um wide and 20 um
+  high above the column. Pair 0's return registers otherwise sit above the
+  column, and the repeaters of the partitions' return nets for pair 0 follow
+  them into the channel mouths beside the lane pins, where global route then
+  overflowed by 9,583 tracks at 850 MHz and by 1,597 at 1,000 MHz, whose
+  detailed route then failed. The short outline and the register-file
+  derivative route without it.
 
 Pins and layers
 ~~~~~~~~~~~~~~~

@@ -278,10 +278,10 @@ foreach row [$block getRows] {
 puts "column blockages: $blockages"
 
 # WEST END
-# In the 850 MHz top on the strip the return nets of pair 0 climb from the partitions to registers at the very west
-# end of the top region, and their repeaters then crowd the channel mouths beside the lane pins of the column. A hard
-# blockage over the west end of the top region's lowest rows keeps those registers, and with them the repeaters, east
-# of the lane pins. The other tops route without it.
+# In the tops on the strip with one queue macro the return nets of pair 0 climb from the partitions to registers at the
+# very west end of the top region, and their repeaters then crowd the channel mouths beside the lane pins of the
+# column. A hard blockage over the west end of the top region's lowest rows keeps those registers, and with them the
+# repeaters, east of the lane pins. The short outline and the register-file derivative route without it.
 set west_width 0.0
 if {[info exists ::env(TOP_WEST_BLOCKAGE_UM)]} {
     set west_width $::env(TOP_WEST_BLOCKAGE_UM)

@@ -125,6 +125,7 @@ Z7     5e105cf   bench      divider without reload  --        --        --      
 Z8     2cef4a6   bench      status_reset, old RTL   --        --        --        --           --     --
 Z9     7ee464e   bench      mutants of the capture  --        --        --        --           --     --
 Z10    9e3a061   bench      mutants of the gate     --        --        --        --           --     --
+Z11    4136443   g1000 top  west end blocked        +33.4     0         +6.8      16           0      4,926.6
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -295,7 +296,8 @@ Z10    9e3a061   bench      mutants of the gate     --        --        --      
   by hand into a copy of the RTL outside the repository and not scripted
   (``doc/verification.rst``, Lane status reads). Z10 is the same for the
   clock-gated capture: the gate's enable tied high, and taken one edge early
-  from ``capture_delay[0]``.
+  from ``capture_delay[0]``. In Z6 the 1,000 MHz top's detailed route failed
+  (2,478 violations), and Z11 is that top with the west end blockage.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -77,9 +77,15 @@ hard blockage over the top region's west end, 20 um wide and 20 um high
 above the column, keeps pair 0's registers east of the lane pins. The top
 then routes with 4,473 tracks of overflow, as the released one, moves cells
 by 0.8 um on average at legalization and keeps 4,860.8 um2 of standard cells
-(runs Z4 and Z5). The other tops route without the blockage, and in the
-register-file derivative it raised the overflow from 165 to 3,540 tracks
-(Z4), so it is set for the 850 MHz top on the strip alone.
+(runs Z4 and Z5). The 1,000 MHz top on the strip has the same west end.
+With the new netlist it overflowed global route by 1,597 tracks, 127% at the
+mouth of channel 1 (8.0, 175.6) um, against 12 in the released layout, and
+its detailed route left 2,478 violations, so the clock trim's extraction
+refused the layout (657 faults, run Z6). With the blockage it routes with 16
+tracks of overflow (run Z11). In the register-file derivative the blockage
+raised the overflow from 165 to 3,540 tracks (Z4), and the short outline
+routes with 203 without it, so the blockage is set for the two tops on the
+strip with one queue macro.
 
 The register-file derivative's top then missed setup on one lane input (Z5,
 sign-off's slack check)::
@@ -94,13 +100,16 @@ hold at FF and 113.3 ps of setup at SS. The top's routed stage now repairs
 with plain buffers (run Z6). The partition's routed stage keeps the delay
 cells, and its DEF and views are byte for byte those of release 1.6.
 
+The tops' last layouts before the release run, in the flow's extraction:
+
 ============================  ==========  ===========  ===========  ==========
-run Z6, flow's extraction     850 MHz     1,000 MHz    short        rf64
+figure                        850 MHz     1,000 MHz    short        rf64
 ============================  ==========  ===========  ===========  ==========
-global route overflow         4,473       1,597        203          165
-setup, SS                     +50.9       +57.6        +66.3        +68.5
-hold, FF                      +9.1        +8.8         +9.2         +9.7
-standard cells (um2)          4,860.8     4,976.1      4,696.9      5,168.7
+run                           Z6          Z11          Z6           Z6
+global route overflow         4,473       16           203          165
+setup, SS                     +50.9       +33.4        +66.3        +68.5
+hold, FF                      +9.1        +6.8         +9.2         +9.7
+standard cells (um2)          4,860.8     4,926.6      4,696.9      5,168.7
 ============================  ==========  ===========  ===========  ==========
 
 Constraints and crossings

@@ -125,7 +125,7 @@ Z7     5e105cf   bench      divider without reload  --        --        --      
 Z8     2cef4a6   bench      status_reset, old RTL   --        --        --        --           --     --
 Z9     7ee464e   bench      mutants of the capture  --        --        --        --           --     --
 Z10    9e3a061   bench      mutants of the gate     --        --        --        --           --     --
-Z11    4136443   g1000 top  west end blocked        +33.4     0         +6.8      16           0      4,926.6
+Z11    4136443   g1000 top  west end blocked        +33.4     0         +6.8      16           --     4,926.6
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack

@@ -276,11 +276,11 @@ $(eval $(call layout_stage,dtc_top,place,flow/place_detail.tcl,$(TOP)/scan_stitc
 $(eval $(call layout_stage,dtc_top,cts,flow/cts.tcl,$(TOP)/place.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(CTS_SCRIPTS)))
 $(eval $(call layout_stage,dtc_top,route_global,flow/route_global.tcl,$(TOP)/cts.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS) $(HOLD_SCRIPTS)))
 $(eval $(call layout_stage,dtc_top,route_detail,flow/route_detail.tcl,$(TOP)/route_global.odb,$(TOP_SDC) $(PART_VIEWS) $(ROUTER_SETTINGS)))
-# In the 1,000 MHz grade and in the register-file derivative the trunk's pads are fitted again on the routed top
-# before its last hold repair. The derivative's first top (run J1) had its top region padded 34 ps too late, because
+# In the 1,000 MHz grade, on the short outline and in the register-file derivative the trunk's pads are fitted again
+# on the routed top before its last hold repair. The derivative's first top (run J1) had its top region padded 34 ps too late, because
 # the global route priced the spine to u_part3 37 ps slower than the routed layout.
 TOP_ROUTE_SOURCE := route_detail
-ifneq ($(filter g1000,$(GRADE))$(filter rf64,$(QUEUE)),)
+ifneq ($(filter g1000,$(GRADE))$(filter rf64,$(QUEUE))$(filter short,$(OUTLINE)),)
 TOP_ROUTE_SOURCE := clock_trim
 dtc_top_ENV += ROUTE_SOURCE=clock_trim
 ifeq ($(QUEUE),rf64)

@@ -79,6 +79,49 @@ proc chain_latest {chain} {
     return [clock_latest_below $tap]
 }
 
+# OVER-PADDED CHAINS
+# The global route fit can pad a partition's chain against another partition that it priced late, so that the padded
+# chain ends after every chain without pads. Such a chain aims 5 ps short of the latest chain without pads, as the fit
+# did, and loses its pads, nearest the tap first, while the delay that a pad adds between its input and its load
+# brings the chain nearer that aim. The net that fed a removed pad then feeds its load and is routed again.
+set bare_latest {}
+set padded {}
+dict for {name chain} $chains {
+    if {$name eq "top"} continue
+    set pads [trim_pads [lindex $chain 0]]
+    if {[llength $pads]} {
+        dict set padded $name $pads
+    } else {
+        lappend bare_latest [chain_latest $chain]
+    }
+}
+set bypassed_nets {}
+if {[llength $bare_latest]} {
+    set aim [expr {[tcl::mathfunc::max {*}$bare_latest] - 5.0}]
+    dict for {name pads} $padded {
+        set chain [dict get $chains $name]
+        set error [expr {[chain_latest $chain] - $aim}]
+        if {$error <= 9.0} continue
+        set load [clock_input [lindex $chain 0]]
+        set removed 0
+        foreach pad $pads {
+            set added [expr {[clock_arrival $load] - [clock_arrival [clock_input $pad]]}]
+            if {abs($error - $added) >= abs($error)} break
+            set source [[clock_input $pad] getNet]
+            set pad_net [$load getNet]
+            $load disconnect
+            $load connect $source
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_net
+            lappend bypassed_nets $source
+            set error [expr {$error - $added}]
+            incr removed
+        }
+        puts [format "clock trim: %s, %d of %d pads removed, about %.1f ps from the aim of the chains without pads" \
+            $name $removed [llength $pads] $error]
+    }
+}
+
 set latest {}
 dict for {name chain} $chains {
     dict set latest $name [chain_latest $chain]
@@ -128,7 +171,7 @@ dict for {name chain} $chains {
 
 # PLACEMENT AND ROUTING OF THE PADS
 set swapped [lsort -unique $swapped]
-if {[llength $swapped]} {
+if {[llength $swapped] || [llength $bypassed_nets]} {
     global_route -start_incremental
     set statuses {}
     foreach inst [$block getInsts] {
@@ -140,7 +183,7 @@ if {[llength $swapped]} {
         $inst setPlacementStatus $status
     }
     check_placement -verbose
-    set nets {}
+    set nets $bypassed_nets
     foreach pad $swapped {
         foreach iterm [$pad getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
@@ -167,4 +210,9 @@ if {[llength $swapped]} {
 puts "clock trim: [llength $swapped] pads swapped"
 
 # CHECKPOINT
+# The routed hold repair reads the global route's guides, which still name the nets of removed pads.
+file delete -force $build_dir/clock_trim.guide
+if {[llength $bypassed_nets]} {
+    write_guides $build_dir/clock_trim.guide
+}
 write_db $build_dir/clock_trim.odb

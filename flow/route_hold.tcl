@@ -6,7 +6,11 @@ if {[info exists ::env(ROUTE_SOURCE)]} {
     set source $::env(ROUTE_SOURCE)
 }
 read_db $build_dir/$source.odb
-read_guides $build_dir/route.guide
+set guides $build_dir/route.guide
+if {[file exists $build_dir/$source.guide]} {
+    set guides $build_dir/$source.guide
+}
+read_guides $guides
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl

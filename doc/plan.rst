@@ -1463,12 +1463,19 @@ placements, 1.3 ps of a partition change and the trim's 4 ps band.
 
 The trim has limits of its own:
 
-* It swaps cells and neither adds nor takes out a pad, so a chain whose pads
-  cannot reach its aim stays off it and the stage goes on (the top's chain
-  in X7 ended 8.2 ps short of its aim).
+* It swaps cells and adds no pad, so a chain whose pads cannot reach its
+  aim stays off it and the stage goes on (the top's chain in X7 ended 8.2 ps
+  short of its aim).
 * The reference is the latest partition by arrival. A padded partition that
-  the first fit left later than the unpadded one would become the reference
-  and pull the others later. None did in X5 to X7.
+  the first fit left more than 9 ps after the latest chain without pads, less
+  5 ps, first loses pads, nearest its tap first, while the delay that each
+  adds brings it nearer that aim. The short outline's top of release 1.7 had
+  such a chain: the global route priced ``u_part3``'s pin 17 ps late, and
+  ``u_part2`` got a pad that put its registers at 349.6 ps against 339.5 ps
+  for ``u_part3``. The trim took it out (332.0 ps), and the partitions'
+  latest became ``u_part1`` at 342.6 ps. The trim runs on the short outline's
+  top for that reason as well. None of the tops of the 1,000 MHz grade and
+  of the register-file derivative has such a chain.
 * It aims at SS. A chain's offset at FF differs by the share of its unmatched
   wire, up to about 60 ps on the trunk, which sign-off's FF hold judges.
 

@@ -194,14 +194,14 @@ views in ``build/g1000/handoff/<revision>/<level>/`` beside those of the
   with the register files' power of the specification scaled with the clock
   (0.47 mW per table, 1.18 mW per FIFO or queue). The static drop is
   0.98% in the partition and 1.78% at the top, within their 1% and 2%
-  (run M5, as in M4).
-* The netlists of release 1.4 use LVT cells on 23.4% of the partition's
-  cells and 19.0% of the top's (run M5).
-* At the top's ``clk`` pin, the flat clock check reads 334.3 ps of insertion
-  delay and 36.9 ps of skew at SS, partitions' registers included, and
-  ``cfg_clk`` 332.6 ps and 10.1 ps (run M5, release 1.3: 344.6 ps and
-  57.8 ps for ``clk``). The partitions' clock pins are reached 163.0 to
-  171.2 ps after the top's pin, and their registers 297.4 to 334.3 ps.
+  (run M8).
+* The layouts of release 1.7 use LVT cells on 23.4% of the partition's
+  cells and 23.3% of the top's (run M8).
+* At the top's ``clk`` pin, the flat clock check reads 332.6 ps of insertion
+  delay and 37.0 ps of skew at SS, partitions' registers included, and
+  ``cfg_clk`` 325.4 ps and 10.0 ps (run M8, release 1.3: 344.6 ps and
+  57.8 ps for ``clk``). The partitions' clock pins are reached 161.2 to
+  169.5 ps after the top's pin, and their registers 295.6 to 332.6 ps.
 * At a partition's ``clk`` pin, the grade's timing views give the clock tree
   paths at a 20 ps input slew as 100.3 ps (earliest, a FIFO's clock) to
   162.1 ps (latest register) at SS and 61.9 to 107.0 ps at FF, against
@@ -292,16 +292,16 @@ differs:
   die: three column pairs about the centre line, VDD rows at y = 17 to 479.5
   um and VSS rows at y = 42 to 458 um, every 50 um, 210 VDD and 189 VSS feed
   points. Sign-off's static drop at the top is 1.97% on VSS at ``u_part3``'s
-  centre line and 1.62% on VDD, within 2% (runs J1 and M7; each of the
+  centre line and 1.62% on VDD, within 2% (runs J1, M7 and M8; each of the
   sixteen banks counts at 5.71 mW, its Liberty power on the workload and the
   1.0 mW that the limits add for each register file).
-* Clocks. At the top's ``clk`` pin the flat clock check reads 344.8 ps of
-  insertion delay and 39.5 ps of skew at SS, partitions' registers included,
-  and ``cfg_clk`` 342.6 ps and 11.2 ps (runs J3 and M7). The partitions'
-  clock pins are reached 172.4 to 181.9 ps after the top's pin, and their registers 305.2
-  to 344.3 ps. The 32 queue clock pins lie 7.6 ps behind to 4.2 ps ahead of
-  the top's register median (plan 0, 25 ps behind to 10 ps ahead allowed; run
-  M7).
+* Clocks. At the top's ``clk`` pin the flat clock check reads 348.6 ps of
+  insertion delay and 43.6 ps of skew at SS, partitions' registers included,
+  and ``cfg_clk`` 339.5 ps and 7.6 ps (run M8). The latest registers are the
+  top's own. The partitions' clock pins are reached 172.1 to 180.4 ps after
+  the top's pin, and their registers 305.0 to 343.5 ps. The 32 queue clock
+  pins lie 6.4 ps behind to 4.9 ps ahead of the top's register median (plan
+  0, 25 ps behind to 10 ps ahead allowed; run M8).
 
 Spare cells
 ~~~~~~~~~~~
@@ -379,8 +379,8 @@ edges 1, 2 and 5, as the block's SDC does at its port.
 The insertion delay of ``clk`` and the delay from ``clk`` to ``cfg_clk_out``
 depend on the layout. They stand in each corner's Liberty of the top (the
 clock tree path groups of ``clk`` and the arc of ``cfg_clk_out``) and are not
-copied here. Our own clock tree check passes on the base of release 1.2 (run
-T7): 344.4 ps of insertion delay and 41.1 ps of skew at SS, partitions'
+copied here. Our own clock tree check passes on the base of release 1.7 (run
+M8): 345.7 ps of insertion delay and 49.6 ps of skew at SS, partitions'
 registers included, against the 350 ps and 60 ps that we allow. Inside the
 partition the FIFOs' clock pins lead its registers by design (Changes in
 release 1.2), which that check reports pin by pin and leaves out of the
@@ -437,12 +437,12 @@ bumps down. The drop in the package and ahead of the bumps is not in them.
 =============  ===========  =================  ===========  ======
 level          share        at 0.63 V          measured     run
 =============  ===========  =================  ===========  ======
-``dtc_part``   1%           6.3 mV             0.84%        P8
-``dtc_top``    2%           12.6 mV            1.98%        T7
+``dtc_part``   1%           6.3 mV             0.84%        M8
+``dtc_top``    2%           12.6 mV            1.98%        M8
 =============  ===========  =================  ===========  ======
 
-Sign-off reports 70.5 mW for one partition (P8) and 334.6 mW for the top
-(T7), in which each partition counts with the power of its own run, on the
+Sign-off reports 70.5 mW for one partition and 334.1 mW for the top (M8), in
+which each partition counts with the power of its own run, on the
 workload run of the top bench. Both figures, and both drops, are estimates, because
 the macros' power is assumed at 0.4 mW per table and 1.0 mW per FIFO or queue
 macro.
@@ -483,12 +483,12 @@ Power and IR drop rest on the assumed macro power.
 =======================  ============  ============  ======  ===================================
 figure                   partition     top           run     estimate
 =======================  ============  ============  ======  ===================================
-worst setup slack, SS    +74.7 ps      +51.0 ps      P8, T7  where the path touches a register
+worst setup slack, SS    +74.7 ps      +59.2 ps      M8      where the path touches a register
                                                              file
-worst hold slack, FF     +4.4 ps       +2.8 ps       P8, T7  where the path touches a register
+worst hold slack, FF     +4.4 ps       +7.7 ps       M8      where the path touches a register
                                                              file
-power on the workload    70.5 mW       334.6 mW      P8, T7  yes, macro power assumed
-static IR drop           0.84%         1.98%         P8, T7  yes, macro power assumed
+power on the workload    70.5 mW       334.1 mW      M8      yes, macro power assumed
+static IR drop           0.84%         1.98%         M8      yes, macro power assumed
 =======================  ============  ============  ======  ===================================
 
 In runs P5 and T4, before the scripted clock trees, the partition's worst
@@ -496,11 +496,11 @@ setup slack was shared by a window stage and a path into a module table, and
 the top's worst setup path ran from ``out_tready[6]`` to an output skid's
 clock gate and touched no register file. In P8 the partition's worst setup
 path is a window-test stage and its worst hold path at FF ends on a FIFO's
-write data, and in T7 the top's worst setup path runs from an input lane into
-``u_part3`` and its worst hold path from ``scan_in[3]`` into its chain's
-first flop. The other
-paths near them were not read for register files, so the figures above are
-taken as estimates.
+write data. In M8 the top's worst setup path runs from an input lane into
+``u_part3``, as in T7, and its worst hold path ends on a queue's read address
+(``g_pair[1].g_output[1]``), through a register file's view. The other paths
+near them were not read for register files, so the figures above are taken
+as estimates.
 The minimum period in each Liberty model follows from the level's worst
 setup slack and is an estimate in the same way. In the partition's model the
 checks of ``reg_wr``, ``reg_addr`` and ``reg_wdata`` end at the module tables'

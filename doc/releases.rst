@@ -3,7 +3,7 @@ Releases of tocantins-dtc
 
 Each release is a commit whose revisions were rebuilt from the RTL to GDS and
 signed off by ``make signoff`` in a clean checkout, in the run named below.
-Release 1.5 stays buildable from ``c2242e6``, release 1.4 from ``527242d``,
+Release 1.6 stays buildable from ``09a435a``, release 1.5 from ``c2242e6``, release 1.4 from ``527242d``,
 release 1.3 from ``1cd51d5``,
 release 1.2 from ``06e6c3f``, release 1.1 from ``529fca4`` and release 1.0
 from ``75e0ef5``, where
@@ -13,6 +13,10 @@ listed in ``runs/runs.rst``.
 =======  ===================  =========================================
 release  sign-off run         revisions
 =======  ===================  =========================================
+1.7      M8 from ``4136443``,  base, truncation and limit-80 at 850 MHz,
+         M9 from ``32b3f17``  base and truncation at 1,000 MHz, base and
+         (short outline)      truncation at 850 MHz on the short outline
+                              and of the register-file derivative
 1.6      M7 from ``09a435a``  base, truncation and limit-80 at 850 MHz,
                               base and truncation at 1,000 MHz, base and
                               truncation at 850 MHz on the short outline
@@ -28,6 +32,59 @@ release  sign-off run         revisions
 1.1      M2 from ``529fca4``  base, truncation and limit-80
 1.0      M1 from ``75e0ef5``  base and truncation
 =======  ===================  =========================================
+
+Release 1.7
+-----------
+
+Release 1.7 mends the top's lane status reads near a core reset, declares
+``cfg_clk`` with its real waveform and narrows the crossing entry of the
+partitions' status buses to bit 15 (``runs/status_repair.rst``). A read now
+returns the status as it stood right after the first ``clk`` edge past its
+address handshake however long the ``cfg_clk`` periods around it, as
+*Interface of tocantins-dtc* (Register map) requires; release 1.6 returned a
+later cycle's status, or the cleared one, for an address taken on the edge
+of the ``rst_n`` pin's fall or two edges after it. The register file toggles
+``read_request`` with each read address and the register bus captures the
+word through a clock gate three ``clk`` edges later. ``cfg_clk`` is declared
+with edges 1, 2 and 5 of ``clk`` in functional mode, so the hand-off SDCs
+carry its falling edge half a ``clk`` period after the rising one. The
+partitions are unchanged, with DEFs and views equal to release 1.6's.
+
+Every top was laid out again. The 850 MHz and 1,000 MHz tops on the strip
+keep a hard blockage over the west end of the top region, without which
+their global route overflowed by 9,583 and 1,597 tracks. The top's routed
+hold repair takes plain buffers, after a delay cell cost a lane input of the
+derivative 201 ps at SS. The short outline's top runs the clock trim, which
+now also takes out a pad that the global route fit added against a late
+estimate. Run M8 signed off all sixteen configurations in one ``make
+signoff``, and M9 the short outline's four again at ``32b3f17``.
+
+==================================  ===================  ===================  ====
+figure at the top, 1.6 -> 1.7       850 MHz strip        1,000 MHz strip      runs
+==================================  ===================  ===================  ====
+worst setup at SS (ps)              +51.0 -> +59.2       +76.3 -> +33.4       M7,
+                                                                              M8
+worst hold at FF (ps)               +2.8 -> +7.7         +7.7 -> +5.0         M7,
+                                                                              M8
+flat clock insertion, skew (ps)     344.4, 41.1 ->       334.3, 36.9 ->       M7,
+                                    345.7, 49.6          332.6, 37.0          M8
+standard-cell area (um2)            4,972.1 -> 4,860.8   4,934.4 -> 4,926.6   M7,
+                                                                              M8
+wire (um)                           625,390 -> 588,324   549,451 -> 559,851   M7,
+                                                                              M8
+hold-repair cells                   791 -> 643           515 -> 591           M7,
+                                                                              M8
+standard-cell power (mW)            7.034 -> 6.526       7.470 -> 7.472       M7,
+                                                                              M8
+static drop at the top              1.98% -> 1.98%       1.78% -> 1.78%       M7,
+                                                                              M8
+==================================  ===================  ===================  ====
+
+The register-file derivative's top went from +84.3 to +76.3 ps of setup and
+from +7.0 to +8.1 ps of hold, with 560 hold-repair cells against 745 and
+7.200 mW of standard-cell power against 7.253 mW, still over the bar of
+6.640 mW (``signoff/pending``). The short outline's figures are in the
+README.
 
 Release 1.6
 -----------

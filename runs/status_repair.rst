@@ -121,3 +121,47 @@ the block only rising edges are used, and old RTL with the new SDC (run Z0)
 routes as the released layout did (4,264 tracks of overflow). The crossing
 entry of every top now names ``u_part*.reg_rdata[15]`` alone, and sign-off's
 crossing check passes with it.
+
+Release build (M8)
+------------------
+
+Run M8, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+``4136443``, rebuilt every level from the RTL and gave ``SIGNOFF PASS`` for
+all sixteen configurations in one make, in 7,658 s. The partitions' DEFs
+and views equal those of a rebuild of release 1.6 at ``3c9997c`` in its own
+checkout, whose register-file derivative's top gave M7's DEF checksum
+(``3874925f3a96b069``), so the partitions are the released ones. The tops'
+DEFs equal those of Z6 and Z11 built in the working tree. Every project check
+passed but two: ``check-hold-cells`` on the derivative's top (7.200 mW,
+``signoff/pending``) and ``check-clock-tree`` on the short outline's top,
+base and truncation revision alike::
+
+    u_part2/ clk: clock pin at 166.9 ps, registers from 310.6 to 350.0 ps
+    CLOCK FAIL: clk reaches a sink after 350.0 ps
+
+The 850 MHz strip top passes ``check-hold-cells`` for the first time since
+release 1.1: 643 hold-repair cells and 6.526 mW of standard-cell power
+against 6.640 mW.
+
+==============================  ===============  ===============  ===============
+sign-off, M7 -> M8              850 MHz strip    1,000 MHz strip  rf64
+==============================  ===============  ===============  ===============
+setup at SS (ps)                +51.0 -> +59.2   +76.3 -> +33.4   +84.3 -> +76.3
+hold at FF (ps)                 +2.8 -> +7.7     +7.7 -> +5.0     +7.0 -> +8.1
+standard cells (um2)            4,972.1 ->       4,934.4 ->       5,069.5 ->
+                                4,860.8          4,926.6          5,168.7
+wire (um)                       625,390 ->       549,451 ->       653,598 ->
+                                588,324          559,851          626,722
+flat clock, insertion and       344.4, 41.1 ->   334.3, 36.9 ->   344.8, 39.5 ->
+skew (ps)                       345.7, 49.6      332.6, 37.0      348.6, 43.6
+hold-repair cells               791 -> 643       515 -> 591       745 -> 560
+standard-cell power (mW)        7.034 -> 6.526   7.470 -> 7.472   7.253 -> 7.200
+static drop at the top          1.98% -> 1.98%   1.78% -> 1.78%   1.97% -> 1.97%
+==============================  ===============  ===============  ===============
+
+The 1,000 MHz top lost 42.9 ps of setup. Its worst path is now a lane input
+into ``u_part3`` (``in_tdata[956]``), as at 850 MHz. That loss was not traced
+further, since the top passes. The mutants checks of M8 drew none of the new
+lines: each top's ``mutants.csv`` lists 50 mutants, none on ``read_request``,
+``read_seen``, ``capture_delay``, the capture gate or ``status_data``. The
+hand-made mutants of Z9 and Z10 stand in for them.

@@ -126,6 +126,8 @@ Z8     2cef4a6   bench      status_reset, old RTL   --        --        --      
 Z9     7ee464e   bench      mutants of the capture  --        --        --        --           --     --
 Z10    9e3a061   bench      mutants of the gate     --        --        --        --           --     --
 Z11    4136443   g1000 top  west end blocked        +33.4     0         +6.8      16           --     4,926.6
+M8     4136443   all        clean make signoff      +33.4     0         +4.4      --           0      --
+                 sixteen
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -298,6 +300,16 @@ Z11    4136443   g1000 top  west end blocked        +33.4     0         +6.8    
   clock-gated capture: the gate's enable tied high, and taken one edge early
   from ``capture_delay[0]``. In Z6 the 1,000 MHz top's detailed route failed
   (2,478 violations), and Z11 is that top with the west end blockage.
+* M8: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+  ``4136443``, release 1.7: all sixteen configurations rebuilt from the RTL
+  and ``SIGNOFF PASS`` for all sixteen in one make, in 7,658 s. The
+  partitions equal release 1.6's. Every project check passes but
+  ``check-hold-cells`` on the derivative's top (``signoff/pending``) and
+  ``check-clock-tree`` on the short outline's top (350.0 ps), which M9
+  repeats. WNS and hold are the worst over the sixteen. The figures are in
+  ``signoff.csv`` and the excerpts in ``signoff_<configuration>.txt``, renewed
+  from M8 for every configuration but the short outline's
+  (``status_repair.rst``).
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -126,7 +126,7 @@ Z8     2cef4a6   bench      status_reset, old RTL   --        --        --      
 Z9     7ee464e   bench      mutants of the capture  --        --        --        --           --     --
 Z10    9e3a061   bench      mutants of the gate     --        --        --        --           --     --
 Z11    4136443   g1000 top  west end blocked        +33.4     0         +6.8      16           --     4,926.6
-M8     4136443   all        clean make signoff      +33.4     0         +4.4      --           0      --
+M8     4136443   all        clean make signoff      +33.4     0         +3.2      --           0      --
                  sixteen
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 

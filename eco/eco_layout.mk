@@ -135,6 +135,15 @@ signoff-part-eco: $(ECO_PART)/final.gds $(ECO_PART_VIEWS) $(ECO_PART)/synth.v $(
 signoff-top-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/start.def $(ECO_SRC)/applied
 	signoff run signoff/dtc_top$(CONFIG_SUFFIX)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)/dtc_top_eco
 
+# The short outline's revision signs off with the strip's design files (designs/dtc_part_eco.json and
+# designs/dtc_top_eco.json), which name the strip's patched sources, so it brings those up to date first.
+ifeq ($(OUTLINE),short)
+build/eco/src/applied: FORCE
+	$(MAKE) --no-print-directory OUTLINE=strip GRADE=g850 eco-src
+
+signoff-part-eco signoff-top-eco: build/eco/src/applied
+endif
+
 # The revision's grant trace (eco/eco.mk) runs on the routed netlist that sign-off exported, as well as on the
 # synthesized one.
 # The register-file derivative's revision signs off its top alone, over the strip's revised partition and its

@@ -242,13 +242,13 @@ and their sides are those of the 850 MHz grade. What differs:
   rows at y = 25 to 325 um and VSS rows at y = 50 to 300 um, every 50 um.
   Sign-off's static drop is 0.82% in the partition and 1.87% at the top
   (VSS at ``u_part3``'s centre line; VDD 1.31%), within their 1% and 2%
-  (run M6).
+  (run M9).
 * Clocks. Each partition's ``clk`` pin stands on its north edge 96.8 um from
   its west edge, over the FIFO row's middle. At the top's ``clk`` pin the flat clock check
-  reads 341.7 ps of insertion delay and 50.1 ps of skew at SS, partitions'
-  registers included, and ``cfg_clk`` 338.6 ps and 12.5 ps (run M6). The
-  partitions' clock pins are reached 147.9 to 158.6 ps after the top's pin,
-  and their registers 291.6 to 341.7 ps. At a partition's ``clk`` pin its
+  reads 343.1 ps of insertion delay and 50.0 ps of skew at SS, partitions'
+  registers included, and ``cfg_clk`` 331.9 ps and 6.8 ps (run M9). The
+  partitions' clock pins are reached 149.3 to 160.1 ps after the top's pin,
+  and their registers 293.1 to 343.1 ps. At a partition's ``clk`` pin its
   timing views give the clock tree paths at a 20 ps input slew as 106.0 ps
   (earliest, a FIFO's clock) to 181.9 ps (latest register) at SS and 64.7 to
   126.4 ps at FF. Alone, with its port's edge, the partition reads 205.0 ps

@@ -197,7 +197,7 @@ Coverage and mutants
 --------------------
 
 Figures from the sign-off command's coverage and mutant checks in run M8
-(release 1.7), the same as at commit ``e10f60e``.
+(release 1.7).
 
 ==========  ===========  ===========  ==================  ==================
 level       lines        branches     mutants, all        mutants, control

@@ -128,6 +128,9 @@ Z10    9e3a061   bench      mutants of the gate     --        --        --      
 Z11    4136443   g1000 top  west end blocked        +33.4     0         +6.8      16           --     4,926.6
 M8     4136443   all        clean make signoff      +33.4     0         +3.2      --           0      --
                  sixteen
+Z12    d51f329   short top  trim, pad removed       +66.3     0         +9.2      203          --     4,696.7
+M9     32b3f17   short      clean signoff-grade     +39.4     0         +5.5      --           0      --
+M10    1ee860e   short      truncation revision     TRUNC_ROW
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -310,6 +313,16 @@ M8     4136443   all        clean make signoff      +33.4     0         +3.2    
   ``signoff.csv`` and the excerpts in ``signoff_<configuration>.txt``, renewed
   from M8 for every configuration but the short outline's
   (``status_repair.rst``).
+* Z12: the short outline's top with the clock trim that takes out a pad the
+  global route fit added (``status_repair.rst``), in the flow's extraction.
+* M9: ``make OUTLINE=short signoff-grade SIGNOFF_FLAGS=--record`` from a
+  clean checkout of ``32b3f17``: ``SIGNOFF PASS`` for ``dtc_part_short`` and
+  ``dtc_top_short``, every project check of both levels passing (flat clock
+  343.1 ps). Its truncation revision failed sign-off's design check for want
+  of the strip's patched sources, and the run was stopped in that revision's
+  top. WNS and hold are the partition's.
+* M10: ``make OUTLINE=short signoff-eco SIGNOFF_FLAGS=--record`` in M9's
+  checkout updated to ``1ee860e``. M10_NOTE
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -165,3 +165,31 @@ further, since the top passes. The mutants checks of M8 drew none of the new
 lines: each top's ``mutants.csv`` lists 50 mutants, none on ``read_request``,
 ``read_seen``, ``capture_delay``, the capture gate or ``status_data``. The
 hand-made mutants of Z9 and Z10 stand in for them.
+
+Short outline's clock (Z12, M9, M10)
+------------------------------------
+
+The short outline's top of M8 reached its latest register 350.0 ps after the
+clock pin, in ``u_part2``, where release 1.6's reached 341.7 ps. Its global
+route fit priced ``u_part3``'s pin 17 ps later than the routed layout
+(173.7 ps against 156.6 ps) and padded ``u_part2`` towards it, which the
+released top's fit did not (2.3 and 2.6 ps short of the aim, one pad kept
+in the new top only). The clock trim now runs on the short outline's top as
+well, and takes pads out of a partition's chain that ends more than 9 ps
+after its aim (run Z12)::
+
+    clock trim: u_part2, 1 of 1 pads removed, about -5.3 ps from the aim of the chains without pads
+    clock trim: u_part2 registers at 332.0 ps after the swaps
+
+The 1,000 MHz top and the derivative's have no such chain, and their DEFs
+and those of the 850 MHz top and the partitions are unchanged with the new
+trim. Run M9, ``make OUTLINE=short signoff-grade SIGNOFF_FLAGS=--record``
+from a clean checkout of ``32b3f17``, gave ``SIGNOFF PASS`` for the
+partition and the top, and the flat clock check reads 343.1 ps and 50.0 ps.
+Its truncation revision failed in sign-off's design check, because the short
+outline's revision signs off with the strip's design files, which name the
+strip's patched sources, and a make of the short outline alone never made
+them. The full ``make signoff`` had only passed because the strip's chain
+made them first. Run M10, ``make OUTLINE=short signoff-eco
+SIGNOFF_FLAGS=--record`` in M9's checkout updated to ``1ee860e``, makes them
+first and signed off the revision.

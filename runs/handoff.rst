@@ -285,3 +285,33 @@ M7 rebuilt equal to M6's. The other grades' layouts are unchanged from
 release 1.5, so H6's and H7's views of them stand and were not built again.
 The views were not read in a timer session by hand, and the GDS was not read
 beyond its size.
+
+Release 1.7
+-----------
+
+Run H9 built every grade's views again, since every top changed and the
+SDCs now declare ``cfg_clk`` with edges 1, 2 and 5 of ``clk`` in functional
+mode. ``make GRADE=g1000 handoff-grade`` (816 s), ``make GRADE=g850
+handoff-grade`` (1,276 s) and ``make GRADE=g850 QUEUE=rf64 handoff-grade``
+(RF64_SECONDS s) ran in M8's checkout (``4136443``), and ``make OUTLINE=short
+handoff-grade`` (SHORT_SECONDS s) in the checkout of M9 and M10
+(``1ee860e``). ``make check-handoff-fails`` then ran once in M8's checkout
+(FAILS_SECONDS s). The input check found every DEF and GDS to be those that
+the sign-off runs judged, the view check passed on every level of every
+revision (16 views each, 663 signal ports of the partition and 1,744 of the
+top), and the ``-fails`` twin failed on all four bad inputs. Every
+functional-mode SDC of the top declares::
+
+    create_generated_clock -name cfg_clk -source [get_ports {clk}] -edges {1 2 5} [get_pins {u_clock_divider.u_gate.u_icg/GCLK}]
+
+and the shift-mode SDCs keep ``-divide_by 1``. The 850 MHz base top's timing
+models read, in the flow's mode of the constraints and not as sign-off
+figures::
+
+    handoff: dtc_top SS, worst setup slack 66.6 ps, worst hold slack 27.5 ps
+    handoff: dtc_top TT, worst setup slack 282.5 ps, worst hold slack 19.1 ps
+    handoff: dtc_top FF, worst setup slack 356.8 ps, worst hold slack 7.7 ps
+
+The views are in ``build/handoff``, ``build/g1000/handoff``,
+``build/short/handoff`` and ``build/rf64/handoff``. They were not read in a
+timer session by hand, and the GDS was not read beyond its size.

@@ -130,7 +130,9 @@ M8     4136443   all        clean make signoff      +33.4     0         +3.2    
                  sixteen
 Z12    d51f329   short top  trim, pad removed       +66.3     0         +9.2      203          --     4,696.7
 M9     32b3f17   short      clean signoff-grade     +39.4     0         +5.5      --           0      --
-M10    1ee860e   short      truncation revision     TRUNC_ROW
+M10    1ee860e   short      truncation revision     +39.4     0         +5.5      --           0      --
+H9     4136443,  all        hand-off views          --        --        --        --           --     --
+       1ee860e
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -313,6 +315,8 @@ M10    1ee860e   short      truncation revision     TRUNC_ROW
   ``signoff.csv`` and the excerpts in ``signoff_<configuration>.txt``, renewed
   from M8 for every configuration but the short outline's
   (``status_repair.rst``).
+* H9: *Hand-off views* (``handoff.rst``), of every grade and revision in
+  release 1.7.
 * Z12: the short outline's top with the clock trim that takes out a pad the
   global route fit added (``status_repair.rst``), in the flow's extraction.
 * M9: ``make OUTLINE=short signoff-grade SIGNOFF_FLAGS=--record`` from a
@@ -322,7 +326,10 @@ M10    1ee860e   short      truncation revision     TRUNC_ROW
   of the strip's patched sources, and the run was stopped in that revision's
   top. WNS and hold are the partition's.
 * M10: ``make OUTLINE=short signoff-eco SIGNOFF_FLAGS=--record`` in M9's
-  checkout updated to ``1ee860e``. M10_NOTE
+  checkout updated to ``1ee860e``: ``SIGNOFF PASS`` for
+  ``dtc_part_short_eco`` and ``dtc_top_short_eco`` and every project check of
+  the revision passing, in 1,180 s. The excerpts and figures of the short
+  outline's four configurations are M9's and M10's.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.

@@ -194,7 +194,7 @@ dtc_top_rf64_eco,timed_endpoints,33016
 dtc_top_rf64_eco,wire_length_um,626722
 dtc_top_short,bench_latency_cycles,17
 dtc_top_short,bench_stubs_per_cycle,5.95
-dtc_top_short,cell_area_um2,4696.92
+dtc_top_short,cell_area_um2,4696.66
 dtc_top_short,core_area_um2,58790.1
 dtc_top_short,die_area_um2,59906.3
 dtc_top_short,excepted_endpoints,40
@@ -202,14 +202,14 @@ dtc_top_short,exceptions,7
 dtc_top_short,hold_slack_ns,0.00905
 dtc_top_short,max_delays_ns,0.5
 dtc_top_short,period_ns,1.176
-dtc_top_short,power_mw,334.407
+dtc_top_short,power_mw,334.401
 dtc_top_short,setup_slack_ns,0.083409
 dtc_top_short,synth_cells,22762
 dtc_top_short,timed_endpoints,31812
-dtc_top_short,wire_length_um,480404
+dtc_top_short,wire_length_um,480397
 dtc_top_short_eco,bench_latency_cycles,17
 dtc_top_short_eco,bench_stubs_per_cycle,5.95
-dtc_top_short_eco,cell_area_um2,4696.92
+dtc_top_short_eco,cell_area_um2,4696.66
 dtc_top_short_eco,core_area_um2,58790.1
 dtc_top_short_eco,die_area_um2,59906.3
 dtc_top_short_eco,excepted_endpoints,40
@@ -217,8 +217,8 @@ dtc_top_short_eco,exceptions,7
 dtc_top_short_eco,hold_slack_ns,0.00905
 dtc_top_short_eco,max_delays_ns,0.5
 dtc_top_short_eco,period_ns,1.176
-dtc_top_short_eco,power_mw,334.412
+dtc_top_short_eco,power_mw,334.406
 dtc_top_short_eco,setup_slack_ns,0.083409
 dtc_top_short_eco,synth_cells,22762
 dtc_top_short_eco,timed_endpoints,31812
-dtc_top_short_eco,wire_length_um,480404
+dtc_top_short_eco,wire_length_um,480397

@@ -13,10 +13,10 @@ listed in ``runs/runs.rst``.
 =======  ===================  =========================================
 release  sign-off run         revisions
 =======  ===================  =========================================
-1.7      M8 from ``4136443``,  base, truncation and limit-80 at 850 MHz,
-         M9 from ``32b3f17``  base and truncation at 1,000 MHz, base and
-         (short outline)      truncation at 850 MHz on the short outline
-                              and of the register-file derivative
+1.7      M8 from ``4136443``  base, truncation and limit-80 at 850 MHz,
+         (short outline: M9   base and truncation at 1,000 MHz, base and
+         from ``32b3f17``,    truncation at 850 MHz on the short outline
+         M10 at ``1ee860e``)  and of the register-file derivative
 1.6      M7 from ``09a435a``  base, truncation and limit-80 at 850 MHz,
                               base and truncation at 1,000 MHz, base and
                               truncation at 850 MHz on the short outline
@@ -57,7 +57,8 @@ hold repair takes plain buffers, after a delay cell cost a lane input of the
 derivative 201 ps at SS. The short outline's top runs the clock trim, which
 now also takes out a pad that the global route fit added against a late
 estimate. Run M8 signed off all sixteen configurations in one ``make
-signoff``, and M9 the short outline's four again at ``32b3f17``.
+signoff``, and M9 and M10 the short outline's four again at ``32b3f17`` and
+``1ee860e``.
 
 ==================================  ===================  ===================  ====
 figure at the top, 1.6 -> 1.7       850 MHz strip        1,000 MHz strip      runs

@@ -293,10 +293,10 @@ Run H9 built every grade's views again, since every top changed and the
 SDCs now declare ``cfg_clk`` with edges 1, 2 and 5 of ``clk`` in functional
 mode. ``make GRADE=g1000 handoff-grade`` (816 s), ``make GRADE=g850
 handoff-grade`` (1,276 s) and ``make GRADE=g850 QUEUE=rf64 handoff-grade``
-(RF64_SECONDS s) ran in M8's checkout (``4136443``), and ``make OUTLINE=short
+(896 s) ran in M8's checkout (``4136443``), and ``make OUTLINE=short
 handoff-grade`` (SHORT_SECONDS s) in the checkout of M9 and M10
 (``1ee860e``). ``make check-handoff-fails`` then ran once in M8's checkout
-(FAILS_SECONDS s). The input check found every DEF and GDS to be those that
+(2 s). The input check found every DEF and GDS to be those that
 the sign-off runs judged, the view check passed on every level of every
 revision (16 views each, 663 signal ports of the partition and 1,744 of the
 top), and the ``-fails`` twin failed on all four bad inputs. Every

@@ -294,7 +294,7 @@ SDCs now declare ``cfg_clk`` with edges 1, 2 and 5 of ``clk`` in functional
 mode. ``make GRADE=g1000 handoff-grade`` (816 s), ``make GRADE=g850
 handoff-grade`` (1,276 s) and ``make GRADE=g850 QUEUE=rf64 handoff-grade``
 (896 s) ran in M8's checkout (``4136443``), and ``make OUTLINE=short
-handoff-grade`` (SHORT_SECONDS s) in the checkout of M9 and M10
+handoff-grade`` (742 s) in the checkout of M9 and M10
 (``1ee860e``). ``make check-handoff-fails`` then ran once in M8's checkout
 (2 s). The input check found every DEF and GDS to be those that
 the sign-off runs judged, the view check passed on every level of every

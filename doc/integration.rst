@@ -12,9 +12,21 @@ integration needs beyond them, and where each figure comes from.
 Three revisions are delivered with the same pins and the same footprint. The
 base revision routes every stub. The truncation revision adds one functional
 ECO inside the routed partition, and the limit-80 revision changes that
-partition's metal and vias alone. All three passed sign-off at both levels
-(runs P8, T7, E8, E9, L3 and L4 of release 1.2, at commit ``d6f4a9b``), on the 3.5:1 die
-with its column of lane port buffers at the top.
+partition's metal and vias alone.
+
+The delivered views are those of release 1.7, whose flow, constraints and RTL
+are those of ``1ee860e``. Run M8, ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of ``4136443``, signed off all three revisions of the
+850 MHz grade on the strip of 3.5:1 at both levels, and the base and
+truncation revisions of the 1,000 MHz grade and of the register-file
+derivative. The short outline's base and truncation revision were signed
+off at both levels by run M9, ``make OUTLINE=short signoff-grade
+SIGNOFF_FLAGS=--record`` from a clean checkout of ``32b3f17``, and run M10,
+``make OUTLINE=short signoff-eco SIGNOFF_FLAGS=--record`` in that checkout
+updated to ``1ee860e``; ``1ee860e`` differs from ``4136443`` only in the
+short outline's clock trim and in the make of its truncation revision. Run
+H9 built the hand-off views from the layouts and sign-off runs of M8, M9
+and M10.
 
 Hand-off views
 --------------
@@ -22,7 +34,7 @@ Hand-off views
 The views are built by make from the routed databases and the sign-off runs,
 which must exist first (``make signoff``)::
 
-    make handoff                # all three revisions at 850 MHz, base and truncation at 1,000 MHz
+    make handoff                # every grade, outline and the derivative, all their revisions
     make handoff-base           # one revision, both levels, then check-handoff
     make handoff-pins           # outline and pin table of the built views
 
@@ -75,7 +87,9 @@ file                                 contents
   propagated clocks of the routed tree and needs no helper. Read with the
   hand-off netlist, SPEF and Liberty in OpenROAD, each level's six files give
   the worst setup and hold slack that sign-off reported for that mode and
-  corner (runs H1 and H2).
+  corner. That was shown on the views of the first two layouts, before
+  release 1.0 (runs H1 and H2), and has not been run on the views of any
+  release since, those of release 1.7 included.
 
 Timing model of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,10 +119,11 @@ checks against ``clk`` in place of their 500 ps bound to the synchronizers.
 At the top, ``scan_en`` and ``test_mode`` have hold checks alone, since the
 flow's mode takes their setup as false.
 
-The models carry the delays of the router's own timer, which reads setup up
+The models carry the delays of the router's own timer, which read setup up
 to 31 ps lower than sign-off's timer on the same views, most at TT and FF,
-and agrees with it on hold within 0.1 ps (runs H1 and H2). The partition's
-views, which its flow writes, come from the same timer.
+and agreed with it on hold within 0.1 ps, on the views of runs H1 and H2.
+That comparison has not been run on the views of release 1.7. The
+partition's views, which its flow writes, come from the same timer.
 
 The AXI4-Lite checks and arcs refer to ``clk`` as well. The AXI4-Lite
 slave's flops are clocked by ``cfg_clk``, on every second ``clk`` edge, which
@@ -146,11 +161,11 @@ three will differ only through the partitions' arcs.
   partition made with the truncation revision's base layers can be finished
   as either limit by its metal and via layers alone.
 
-Changes in release 1.2
-~~~~~~~~~~~~~~~~~~~~~~
+Clock offsets, hold cells and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 changes each level's clock tree and hold repair, and nothing at
-its pins (*Plan of tocantins-dtc*, Hold repair):
+The clock trees and hold repairs of both levels are planned in *Plan of
+tocantins-dtc*, Hold repair. What they mean for integration:
 
 * The partition clocks its eight FIFOs ahead of its registers, the write
   clock by 50 ps and the read clock by 40 ps at SS (planned, derates off),
@@ -161,10 +176,13 @@ its pins (*Plan of tocantins-dtc*, Hold repair):
   offset.
 * The hold repairs use the kit's RVT delay cells ``HB1xp67_ASAP7_75t_R`` to
   ``HB4xp67_ASAP7_75t_R``, which the netlists and GDS of every revision
-  therefore contain. No other new cell is used.
-* The scan chains keep their lengths, lockup latches and ports, but their
-  order inside each level changed, so a test program must take the chain
-  order from the delivered netlists of release 1.2.
+  therefore contain; the top's last repair, on its routed layout, uses plain
+  buffers. No other kind of cell is used for hold.
+* The scan chains are stitched by location on each layout, spare flops
+  included, so their order and the split of the top's flops among the eight
+  chains follow the layout of each grade, outline and derivative. The ports
+  and lockup latches are the same in all. A test program must take the chain
+  order and lengths from the delivered netlists of release 1.7.
 
 1,000 MHz grade
 ~~~~~~~~~~~~~~~
@@ -181,10 +199,10 @@ views in ``build/g1000/handoff/<revision>/<level>/`` beside those of the
   2.000 ns from the same divider. The lanes and test ports are budgeted
   400 ps outside the block and AXI4-Lite 1,100 ps outside against
   ``cfg_clk_out``. The grade's hand-off SDCs carry these figures.
-* The netlists of release 1.3 used LVT cells on 22.5% of the partition's
-  cells and 22.1% of the top's (against 10.4% and 15.5% at 850 MHz),
-  and no SLVT cell. The delay cells of the hold repair are those of the
-  850 MHz grade.
+* The layouts use LVT cells on 23.4% of the partition's cells and 23.2% of
+  the top's, against 10.4% and 15.5% at 850 MHz, and no SLVT cell (run M8,
+  counted on the signed DEFs). The delay cells of the hold repair are those
+  of the 850 MHz grade.
 * The top's M8 straps are 1.0 um wide on a 3 um pitch instead of 2.0 um on
   6 um, the same share of the layer, and ``u_part3``, the southernmost
   partition, has one more pair of M7 straps on either side of the pair over
@@ -195,19 +213,17 @@ views in ``build/g1000/handoff/<revision>/<level>/`` beside those of the
   (0.47 mW per table, 1.18 mW per FIFO or queue). The static drop is
   0.98% in the partition and 1.78% at the top, within their 1% and 2%
   (run M8).
-* The layouts of release 1.7 use LVT cells on 23.4% of the partition's
-  cells and 23.3% of the top's (run M8).
 * At the top's ``clk`` pin, the flat clock check reads 332.6 ps of insertion
   delay and 37.0 ps of skew at SS, partitions' registers included, and
-  ``cfg_clk`` 325.4 ps and 10.0 ps (run M8, release 1.3: 344.6 ps and
-  57.8 ps for ``clk``). The partitions' clock pins are reached 161.2 to
-  169.5 ps after the top's pin, and their registers 295.6 to 332.6 ps.
+  ``cfg_clk`` 325.4 ps and 10.0 ps (run M8). The partitions' clock pins
+  are reached 161.2 to 169.5 ps after the top's pin, and their registers
+  295.6 to 332.6 ps.
 * At a partition's ``clk`` pin, the grade's timing views give the clock tree
   paths at a 20 ps input slew as 100.3 ps (earliest, a FIFO's clock) to
-  162.1 ps (latest register) at SS and 61.9 to 107.0 ps at FF, against
-  97.2 to 170.2 ps and 58.9 to 114.4 ps in release 1.3. Alone, with its
-  port's edge, the partition reads 183.6 ps of insertion delay and 28.2 ps
-  of register skew. A top built on these views must fit its clock to them.
+  162.1 ps (latest register) at SS and 61.9 to 107.0 ps at FF. Alone, with
+  its port's edge, the partition reads 183.6 ps of insertion delay and
+  28.2 ps of register skew (run M8). A top built on these views must fit
+  its clock to them.
   The block's own top does so on its routed layout (*Plan of
   tocantins-dtc*, 1,000 MHz grade, Clock tree).
 * Inside the partition the FIFOs' clocks lead the registers as at 850 MHz:
@@ -252,9 +268,10 @@ and their sides are those of the 850 MHz grade. What differs:
   timing views give the clock tree paths at a 20 ps input slew as 106.0 ps
   (earliest, a FIFO's clock) to 181.9 ps (latest register) at SS and 64.7 to
   126.4 ps at FF. Alone, with its port's edge, the partition reads 205.0 ps
-  of insertion delay and 39.3 ps of register skew. The partition's tree is
-  the 1,000 MHz grade's finer one, and the FIFOs' clocks lead the registers
-  by 39.1 to 54.0 ps (write, plan 50) and 30.4 to 43.5 ps (read, plan 40).
+  of insertion delay and 39.3 ps of register skew (run M9). The partition's
+  tree is the 1,000 MHz grade's finer one, and the FIFOs' clocks lead the
+  registers by 39.1 to 54.0 ps (write, plan 50) and 30.4 to 43.5 ps (read,
+  plan 40).
 
 Register-file derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,17 +301,17 @@ differs:
   86.82, 101.15 and 119.51 um.
 * Pins. The lane inputs stand as on the strip, each in the row of its
   partition's pin. The 536 output-lane pins take the east edge beside the top
-  region, now 112.6 um of it, on M4 and M6 by turns. The north pins stand as
-  on the strip. ``make QUEUE=rf64 handoff-pins`` prints each group's span
-  from the views.
+  region, 112.4 um of it from y = 365.1 to 477.5 um, on M4 and M6 by turns
+  (run H9). The north pins stand as on the strip. ``make QUEUE=rf64
+  handoff-pins`` prints each group's span from the views.
 * Supply. The grid is the strip's. The bumps
   (``signoff/dtc_top_rf64_bumps.toml``) follow the strip's rule on the taller
   die: three column pairs about the centre line, VDD rows at y = 17 to 479.5
   um and VSS rows at y = 42 to 458 um, every 50 um, 210 VDD and 189 VSS feed
   points. Sign-off's static drop at the top is 1.97% on VSS at ``u_part3``'s
-  centre line and 1.62% on VDD, within 2% (runs J1, M7 and M8; each of the
-  sixteen banks counts at 5.71 mW, its Liberty power on the workload and the
-  1.0 mW that the limits add for each register file).
+  centre line and 1.62% on VDD, within 2% (run M8; each of the sixteen
+  banks counts at 5.71 mW, its Liberty power on the workload and the 1.0 mW
+  that the limits add for each register file).
 * Clocks. At the top's ``clk`` pin the flat clock check reads 348.6 ps of
   insertion delay and 43.6 ps of skew at SS, partitions' registers included,
   and ``cfg_clk`` 339.5 ps and 7.6 ps (run M8). The latest registers are the
@@ -307,12 +324,25 @@ Spare cells
 ~~~~~~~~~~~
 
 Both levels hold spare-cell islands for later changes in metal (*Plan of
-tocantins-dtc*, Spare cells): 19 islands and 266 cells in each partition and
-26 islands and 364 cells at the top, named ``spare_<island>_<cell>``. Their
-inputs are tied low by the island's ``TIELO`` (``spare_<island>_tie``), and
-gate outputs are open. The spare flops are clocked and sit in the scan
-chains, so they are part of the chain lengths and of the clock trees of the
-delivered views. The limit-80 revision uses eight of a partition's spares
+tocantins-dtc*, Spare cells). Each island holds 14 cells, its ``TIELO``
+included. The islands follow each layout's placement, so their number
+differs between grades and outlines. The delivered views hold, in every
+revision alike (counted on the signed DEFs of runs M8, M9 and M10):
+
+=====================================  =========================  =========================
+views                                  each partition             top
+=====================================  =========================  =========================
+850 MHz grade, strip                   19 islands, 266 cells      23 islands, 322 cells
+1,000 MHz grade, strip                 21 islands, 294 cells      21 islands, 294 cells
+850 MHz grade, short outline           23 islands, 322 cells      23 islands, 322 cells
+register-file derivative               19 islands, 266 cells      25 islands, 350 cells
+                                       (the strip's partition)
+=====================================  =========================  =========================
+
+The cells are named ``spare_<island>_<cell>``. Their inputs are tied low by
+the island's ``TIELO`` (``spare_<island>_tie``), and gate outputs are open.
+The spare flops are clocked and sit in the scan chains, so they are part of
+the chain lengths and of the clock trees of the delivered views. The limit-80 revision uses eight of a partition's spares
 (*Limit-80 ECO*). The hand-off netlists hold every spare, and the
 power-aware netlist connects them like any other cell.
 
@@ -320,15 +350,14 @@ Pins
 ----
 
 Pin sides are fixed by the statement of work. The layers and coordinates
-follow the layout, which has just been reshaped to 3.5:1, with a column of
-port buffers on the west side of the top and the partitions moved east, and
-may still move. The layers below are those of the base views of run H2. The
+follow the layout. The layers below are those of the views of release 1.7
+(run H9), the same for every grade, outline and the derivative. The
 outline and the span of each pin group along its edge are printed from the
-built views by ``make handoff-pins`` (``HANDOFF_REVISION=truncation`` for the
-other revision), and must be taken from there.
+built views by ``make handoff-pins`` (``HANDOFF_REVISION=truncation`` or
+``limit80`` for the other revisions), and must be taken from there.
 
 ====================================  =====  =======  =====  ===============
-group                                 dir    pins     edge   layer (H2)
+group                                 dir    pins     edge   layer (H9)
 ====================================  =====  =======  =====  ===============
 ``in_tdata``                          in     1,024    west   M4
 ``in_tvalid``, ``in_tlast``           in     16 + 16  west   M4
@@ -350,7 +379,9 @@ AXI4-Lite ``cfg_*``                   out    41       north  M5
 The supply pins are straps over the whole face of the die, which run north
 to south (see Power and IR drop).
 
-Every lane port meets a buffer of the top in the column on the west side.
+Every port of the input lanes meets a buffer of the top in a column along
+the west edge, and every port of the output lanes a buffer of the top near
+the east edge.
 The plan names M4 for the north pins, and the built views carry them on M5.
 
 Clocks
@@ -382,10 +413,9 @@ clock tree path groups of ``clk`` and the arc of ``cfg_clk_out``) and are not
 copied here. Our own clock tree check passes on the base of release 1.7 (run
 M8): 345.7 ps of insertion delay and 49.6 ps of skew at SS, partitions'
 registers included, against the 350 ps and 60 ps that we allow. Inside the
-partition the FIFOs' clock pins lead its registers by design (Changes in
-release 1.2), which that check reports pin by pin and leaves out of the
-skew. The builder's trees reached 389 ps
-in the first outline and 379 ps in the reshaped top.
+partition the FIFOs' clock pins lead its registers by design (Clock offsets,
+hold cells and scan chains), which that check reports pin by pin and leaves
+out of the skew.
 
 Resets
 ------
@@ -427,8 +457,11 @@ bumps alternating 25 um apart (a 50 x 25 um array, 50 x 50 um for each rail).
 This bump pitch is our assumption and must be confirmed with the package. The bump
 positions follow the die. ``scripts/bump_sources.py`` derives them from the
 routed top's DEF into ``signoff/dtc_top_bumps.toml``, the sources of the
-drop analysis, and the integrator must take them from that file once the
-layout is final.
+drop analysis, and the integrator must take them from that file. The
+script gives that file again from the signed top DEFs of both grades of run
+M8, and the short outline's and the derivative's files
+(``signoff/dtc_top_short_bumps.toml``, ``signoff/dtc_top_rf64_bumps.toml``)
+from the signed DEFs of runs M9 and M8.
 
 The statement of work allows 3% of static drop on each rail. The levels'
 drops add, so we share it out as below. The figures cover the block from the
@@ -491,13 +524,11 @@ power on the workload    70.5 mW       334.1 mW      M8      yes, macro power as
 static IR drop           0.84%         1.98%         M8      yes, macro power assumed
 =======================  ============  ============  ======  ===================================
 
-In runs P5 and T4, before the scripted clock trees, the partition's worst
-setup slack was shared by a window stage and a path into a module table, and
-the top's worst setup path ran from ``out_tready[6]`` to an output skid's
-clock gate and touched no register file. In P8 the partition's worst setup
-path is a window-test stage and its worst hold path at FF ends on a FIFO's
-write data. In M8 the top's worst setup path runs from an input lane into
-``u_part3``, as in T7, and its worst hold path ends on a queue's read address
+In M8 the partition's worst setup path is a window-test stage of lane 3
+(``curvature_low`` to ``tested_mask``) and its worst hold path at FF ends on
+the write data of FIFO 6, through a register file's view. The top's worst
+setup path runs from an input lane (``in_tdata[1009]``) into ``u_part3``,
+and its worst hold path ends on a queue's read address
 (``g_pair[1].g_output[1]``), through a register file's view. The other paths
 near them were not read for register files, so the figures above are taken
 as estimates.
@@ -525,4 +556,5 @@ report with another digest, and passes only when both refuse them.
 The check does not read the GDS beyond its size, nor compare the LEF's
 shapes with the layout, nor time the views. Sign-off judges the GDS (DRC,
 LVS) and the layout. The match of the views' timing with sign-off was run by
-hand, for runs H1 and H2.
+hand for the views of runs H1 and H2 alone, and not for those of release
+1.7.

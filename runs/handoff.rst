@@ -184,7 +184,7 @@ sign-off figures::
 
 The netlists and GDS now hold the kit's RVT delay cells, and the partition's
 FIFO clock offsets stay inside it (*Integration notes of tocantins-dtc*,
-Changes in release 1.2). The views were not read in a timer session by
+Clock offsets, hold cells and scan chains). The views were not read in a timer session by
 hand, and the GDS was not read beyond its size.
 
 Release 1.3

@@ -99,6 +99,45 @@ check-reset-known-fails:
 	! $(RESET_KNOWN) --work $(CHECKS)/reset_known/bad $(addprefix $(BAD_RTL)/,$(TOP_RTL)) $(MACRO_MODELS) \
 	    tb/reset_known_tb.sv
 
+# AXI4-LITE READS
+# The read bench of dtc_top (tests/dtc_axi_read_tb.sv), both runs on the RTL in the four-state simulator. Sign-off
+# runs the same bench in Verilator in its coverage and mutant checks.
+AXI_READ = GATE_SIM_RUN="$(GATE_SIM_RUN)" python3 scripts/simulate.py --top dtc_axi_read_tb --expect "BENCH PASS"
+AXI_READ_TESTS := idle_address next_address
+AXI_READ_WORK := $(CHECKS)/axi_read
+AXI_READ_BAD_RTL := $(AXI_READ_WORK)/bad_rtl
+
+check-axi-read: FORCE
+	@mkdir -p $(AXI_READ_WORK)
+	@status=0; \
+	for test in $(AXI_READ_TESTS); do \
+	    log=$(AXI_READ_WORK)/rtl_$$test.log; \
+	    $(AXI_READ) --work $(AXI_READ_WORK)/rtl_$$test $(TOP_RTL) $(MACRO_MODELS) tests/dtc_axi_read_tb.sv +test=$$test \
+	        > $$log 2>&1 \
+	        && echo "axi read: test $$test: pass" \
+	        || { echo "axi read: test $$test: FAIL, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# The bad RTL is a copy in which the register file takes the read address at every cfg_clk edge but that of the
+# address handshake. Each run must build, run and report a wrong answer.
+check-axi-read-fails:
+	rm -rf $(AXI_READ_BAD_RTL) && mkdir -p $(AXI_READ_BAD_RTL) && cp -r rtl $(AXI_READ_BAD_RTL)/
+	patch -s -p1 -d $(AXI_READ_BAD_RTL) < tests/cases/read_address_off_handshake.patch
+	@status=0; \
+	for test in $(AXI_READ_TESTS); do \
+	    log=$(AXI_READ_WORK)/bad_$$test.log; \
+	    if $(AXI_READ) --work $(AXI_READ_WORK)/bad_$$test $(addprefix $(AXI_READ_BAD_RTL)/,$(TOP_RTL)) $(MACRO_MODELS) \
+	        tests/dtc_axi_read_tb.sv +test=$$test > $$log 2>&1; then \
+	        echo "axi read: test $$test passed on the bad RTL, see $$log"; status=1; \
+	    elif grep -qE '^cycle [0-9]+: read of [0-9a-f]+ (answered|gave) ' $$log; then \
+	        echo "axi read: test $$test refused the bad RTL: $$(grep -m1 -E '^cycle [0-9]+: read of ' $$log)"; \
+	    else \
+	        echo "axi read: test $$test failed on the bad RTL without a wrong answer, see $$log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
 # FLAT TIMING
 # The top's netlist with the partition's linked into all four instances, each level's parasitics and the top's
 # SDC, one session for each mode and corner. Placed levels have no clock tree, so their clocks stay ideal and the

@@ -43,9 +43,12 @@ function_lane() {
     step bench_limit80 make limit80-bench
 }
 
-# The register-file derivative's queue memory and the locked benches on its RTL.
+# The top's function checks and AXI4-Lite read bench, the register-file derivative's queue memory and the locked
+# benches on its RTL.
 function_top_lane() {
     step function_top signoff run signoff/dtc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
+    step axi_read make check-axi-read
+    step axi_read_fails make check-axi-read-fails
     step queue_ram make check-queue-ram
     step queue_ram_mutants make check-queue-ram-mutants
     step queue_ram_equiv make check-queue-ram-equiv

@@ -55,6 +55,14 @@ to = ["u_reg_bus.status_data"]
 modes = ["func"]
 reason = "reg_rdata bit 15 is a constant zero (Interface of tocantins-dtc, Register map)"
 
+# BENCHES
+# The AXI4-Lite read bench (tests/dtc_axi_read_tb.sv): every answer is checked against the address of its own
+# handshake, while cfg_araddr changes at every edge with cfg_arvalid low, or carries the next read's address.
+[[extra_bench]]
+top = "dtc_axi_read_tb"
+files = ["tests/dtc_axi_read_tb.sv"]
+plusargs = ["+test=idle_address", "+test=next_address"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, "u_part*/scan_in*" = 0 }

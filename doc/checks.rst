@@ -47,6 +47,11 @@ target                     passes when
 Each target has a ``-fails`` twin, also in ``OWN_CHECKS``, that runs the check on a bad
 input kept in ``tests/cases`` and passes only when the check fails.
 
+``check-axi-read`` runs the top's AXI4-Lite read bench on the RTL, and its twin
+``check-axi-read-fails`` runs it on a copy of the RTL with a bad read address register
+(``doc/verification.rst``, AXI4-Lite reads). They need no layout and are not in
+``OWN_CHECKS``; CI runs both.
+
 The truncation revision adds ``eco-grant-trace`` (``eco/eco.mk``), which runs the
 revision's partition testbench on the patched partition's netlist. Its twin
 ``eco-grant-trace-fails`` runs the ``truncate`` run on the base netlist, which has no

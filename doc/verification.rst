@@ -2,7 +2,9 @@ Verification
 ============
 
 Two self-checking testbenches test the design against a reference model. Both
-were written from *Interface of tocantins-dtc*, not from the RTL. The model
+were written from *Interface of tocantins-dtc*, not from the RTL. A third,
+smaller bench checks the top's AXI4-Lite reads against the register map alone
+(AXI4-Lite reads, below). The model
 (``model/dtc_model_pkg.sv``) computes the conversion and match mask with the
 interface's integer formulas, predicts each output's crossings as sets of stub
 words with their trailers, and follows each partition cycle by cycle, so that it
@@ -192,6 +194,89 @@ every ``cfg_clk`` edge. A reset of 8 cycles or more clears the first three
 before any read, and the fourth differs only when a four-cycle ``cfg_clk``
 period ends at an answer, which cannot happen, because that period ends at the
 edge where the register file takes ``cfg_rst_n`` and drops the read.
+
+AXI4-Lite reads
+---------------
+
+The top bench's master holds ``cfg_araddr`` from a read's address handshake
+until it starts its next read. A register file that takes the read address
+at the wrong edges then gives the same answers: a copy of the RTL in which
+the register file loads it at every ``cfg_clk`` edge but that of the address
+handshake (``if (ar_handshake)`` inverted in ``rtl/dtc_regfile.v``) passes all
+twelve runs of the top bench (run Z13). The top bench is locked with the
+specification's limits, and sign-off's bench check already runs its twelve
+runs, the most it takes, so the test stands in a bench of its own,
+``tests/dtc_axi_read_tb.sv``, written from *Interface of tocantins-dtc*
+(Clocks and resets, AXI4-Lite, Register map).
+
+Its master on ``cfg_clk_out`` takes both resets low together for 12 cycles,
+writes each of the 35 read-write registers (windows, ``r_ref``, ``k`` and the
+lane enables) with a random value, and then makes 600 reads: half of them of
+those registers, the rest of tables, lane status words and addresses outside
+the map, each with random address bits 1:0. Every answer must carry the
+register map's response, and an ``OKAY`` answer the written value under the
+register's field, or zero for a table and for a lane status, since no stub is
+sent. The data of a ``DECERR`` answer is not checked, as the interface does not
+define it. ``cfg_rready`` and ``cfg_bready`` are high at 60% of the edges, so
+answers wait from none to several edges. The two runs differ in what the read
+address channel carries after each handshake:
+
+==================  ==========================================================
+run                 read address channel after a handshake
+==================  ==========================================================
+``idle_address``    ``cfg_arvalid`` low until the answer and for 0 to 3 edges
+                    after it, with ``cfg_araddr`` taking the next value of a
+                    16-bit LFSR at every edge of that time
+``next_address``    the next read at once: ``cfg_arvalid`` high with the next
+                    address while the read before it waits for its answer
+==================  ==========================================================
+
+The bench is an extra bench of ``signoff/dtc_top.toml``, so sign-off's
+coverage and mutant checks of the top run it in Verilator beside the top
+bench. Sign-off's bench check runs only the top bench, and no full sign-off
+has run since the read bench was added, so whether sign-off's gate
+simulation runs it has not been seen. ``make check-axi-read``
+runs both runs on the RTL in the project's four-state simulator, and ``make
+check-axi-read-fails`` runs them on the copy above
+(``tests/cases/read_address_off_handshake.patch``) and passes only when each
+run reports a wrong answer. CI runs both targets.
+
+Results of run Z13, at commit ``5312d67``:
+
+======================  ==================================  ==================================
+run                     RTL                                 copy with the read address
+                                                            taken off its handshake
+======================  ==================================  ==================================
+``idle_address``,       pass: 9,203 cycles, 600 reads       fails at cycle 529: a read of
+Verilator               (148 ``DECERR``), 440 edges with    ``0x1063`` answered ``DECERR``
+                        an answer held
+``next_address``,       pass: 7,313 cycles, 600 reads       fails at cycle 529: a read of
+Verilator               (148 ``DECERR``), 397 edges held    ``0x1063`` gave ``0x2FF``, not
+                                                            ``0x46D3``
+``idle_address``,       pass: 9,124 cycles, 600 reads       fails at cycle 534: a read of
+four-state              (147 ``DECERR``)                    ``0x1102`` answered ``DECERR``
+``next_address``,       pass: 7,364 cycles, 600 reads       fails at cycle 504: a read of
+four-state              (147 ``DECERR``)                    ``0x10B8`` answered ``OKAY``
+======================  ==================================  ==================================
+
+Each failure is the run's first wrong answer; every run on the copy stops at
+its twentieth.
+The two simulators draw different random streams, hence the different
+cycles. The Verilator runs on the RTL are those of sign-off's coverage and
+mutant checks in a CI trial at that commit, the runs on the copy a build of
+our own with the options of sign-off's bench build, and the four-state runs
+those of the two make targets. With the read bench added, the coverage and
+mutant checks of the top give the figures of run M8 (below): 579 of 580
+lines and 285 of 286 branches covered, 28 of 30 and 19 of 20 mutants caught,
+with the same survivors; the check's list of mutants names no run of the
+read bench as the one that caught a mutant.
+
+The write side has the same weakness, and no test was added for it. Copies
+whose register file takes ``cfg_awaddr`` or ``cfg_wdata`` at every edge but
+that of its handshake (``if (aw_handshake)`` or ``if (w_handshake)``
+inverted) pass all twelve runs of the top bench and both runs of the read
+bench, whose masters hold the write address and data until the next write
+(run Z14).
 
 Coverage and mutants
 --------------------

@@ -133,6 +133,8 @@ M9     32b3f17   short      clean signoff-grade     +39.4     0         +5.5    
 M10    1ee860e   short      truncation revision     +39.4     0         +5.5      --           0      --
 H9     4136443,  all        hand-off views          --        --        --        --           --     --
        1ee860e
+Z13    5312d67   bench      read bench, read fault  --        --        --        --           --     --
+Z14    5312d67   bench      write faults, probe     --        --        --        --           --     --
 =====  ========  =========  ======================  ========  ========  ========  ===========  =====  ==========
 
 * S1: *Trial synthesis of the phi precision* (``phi_trial.rst``). Slack
@@ -330,6 +332,17 @@ H9     4136443,  all        hand-off views          --        --        --      
   ``dtc_part_short_eco`` and ``dtc_top_short_eco`` and every project check of
   the revision passing, in 1,180 s. The excerpts and figures of the short
   outline's four configurations are M9's and M10's.
+* Z13: the top bench and the AXI4-Lite read bench
+  (``tests/dtc_axi_read_tb.sv``) on a copy of the RTL whose register file
+  takes the read address at every ``cfg_clk`` edge but that of the address
+  handshake. The top bench passes all twelve runs, and the read bench fails
+  both, in Verilator and in the four-state simulator, while it passes both
+  on the RTL. With it, the top's coverage and mutant checks give M8's
+  figures (``doc/verification.rst``, AXI4-Lite reads). Z14: both benches on
+  copies whose register file takes the write address or the write data at
+  every edge but that of its handshake; both pass every run. The copies were
+  made by hand outside the repository but for Z13's, which is
+  ``tests/cases/read_address_off_handshake.patch``.
 
 A DRC count of 0 means that the sign-off DRC found no marker beyond those of
 a stock block, and that the router's own check found none.
